@@ -1,0 +1,150 @@
+.. ===========================================================================
+.. interface.rst    Ports, registers and port protocols of dsic
+.. ===========================================================================
+
+=============
+dsic Interface
+=============
+
+1 Ports
+=======
+
+Every port is synchronous to the clock named in its row. The edge column gives
+the side of the block on which the pin is placed.
+
+================  ====  =====  ==========  ======  ==============================================
+Port              Dir   Width  Clock       Edge    Function
+================  ====  =====  ==========  ======  ==============================================
+clk_core          in    1                  south   Core clock, 941 ps
+rst_core_n        in    1      async       south   Core reset, active low
+tx_valid          in    1      clk_core    west    Transmit sample strobe
+tx_data           in    24     clk_core    west    Transmit sample {I[11:0], Q[11:0]}
+tx_train          in    1      clk_core    west    Marks the first preamble sample, with tx_valid
+rx_valid          in    1      clk_core    west    Received sample strobe
+rx_data           in    28     clk_core    west    Received sample {I[13:0], Q[13:0]}
+can_valid         out   1      clk_core    east    Cancelled sample strobe
+can_data          out   28     clk_core    east    Cancelled sample {I[13:0], Q[13:0]}
+clk_reg           in    1                  north   Register clock, 250 MHz
+rst_reg_n         in    1      async       north   Register-port reset, active low
+reg_req           in    1      clk_reg     north   Request, held until acknowledged
+reg_we            in    1      clk_reg     north   Write when 1, read when 0
+reg_addr          in    8      clk_reg     north   Register address
+reg_wdata         in    32     clk_reg     north   Write data
+reg_ack           out   1      clk_reg     north   One-cycle acknowledge
+reg_rdata         out   32     clk_reg     north   Read data, valid with reg_ack
+scan_en           in    1      static      north   Scan shift enable
+scan_mode         in    1      static      north   Test mode
+scan_in           in    8      test clock  north   Scan chain inputs
+scan_out          out   8      test clock  north   Scan chain outputs
+================  ====  =====  ==========  ======  ==============================================
+
+The sample streams are described in section 3 of the specification
+(*dsic: Receive-Chain Digital Self-Interference Canceller*). A pulse is one
+cycle of tx_valid or rx_valid. tx_train counts only with tx_valid. can_valid
+is a one-cycle pulse three cycles after the edge that samples rx_valid.
+can_data, reg_rdata and scan_out keep their values between pulses. In func
+mode scan_in is ignored and scan_out is 0.
+
+2 Register port protocol
+========================
+
+The master raises reg_req with reg_we, reg_addr and reg_wdata and holds all
+four until the block answers with a one-cycle reg_ack. For a read, reg_rdata
+carries the register's value in the cycle of reg_ack and keeps it until the
+next acknowledge. For a write, reg_rdata keeps the data of the previous read.
+The master may keep reg_req high in the cycle after reg_ack to start the next
+request, with the new address and data. A request is taken only while the
+bridge is idle, so back-to-back requests are served in order. A request takes
+about three clk_reg cycles plus four clk_core cycles from reg_req to reg_ack.
+
+3 Registers
+===========
+
+The address is a word address. Unlisted addresses read as 0 and ignore
+writes. The fields are listed below. RW fields read back what was written,
+after the stated clamps; W1C bits are cleared by writing 1.
+
+=====  ==============  ======  ============  ===============================================
+Addr   Register        Access  Reset         Fields
+=====  ==============  ======  ============  ===============================================
+0x00   CTRL            RW      0x00000000    [0] ENABLE, [1] LMS_EN
+0x01   DELAY           RW      0x00000003    [7:0] D, 3 to 255; a value below 3 is stored as 3
+0x02   STEP            RW      0x001F1F1F    [4:0] S1, [12:8] S3, [20:16] S5, LMS shifts
+0x03   DLOAD           RW      0x00000000    [30:0] Gram diagonal load
+0x04   RETRAIN         W / R   0x00000000    write [0] ARM; read [0] ARMED, [1] BUSY
+0x05   STATUS          R/W1C   0x00000000    see below
+0x06   RETRAIN_CYCLES  R       0x00000000    [31:0] cycles of the last retrain
+0x07   COEF_SEL        RW      0x00000000    [5:0] index k; read [31] HOLD_VALID
+0x08   COEF_I          R       0x00000000    held coefficient, I part sign-extended
+0x09   COEF_Q          R       0x00000000    held coefficient, Q part sign-extended
+0x0A   T21             R       0x00000000    active transform {I[15:0], Q[15:0]}
+0x0B   T31             R       0x00000000    active transform {I[15:0], Q[15:0]}
+0x0C   T32             R       0x00000000    active transform {I[15:0], Q[15:0]}
+0x0D   INFO            R       see below     [7:0] T, [15:8] S, [23:16] QLAT
+=====  ==============  ======  ============  ===============================================
+
+The STATUS bits are these.
+
+=====  ==============  ======  ========================================================
+Bit    Name            Access  Set by
+=====  ==============  ======  ========================================================
+0      INIT            R       memory initialization after a core reset
+1      ARMED           R       RETRAIN.ARM, cleared at the retrain start
+2      BUSY            R       retrain start, cleared at the commit or the failure
+3      DONE            W1C     a commit
+4      FAIL            W1C     a failed retrain
+5      TX_OVERRUN      W1C     a dropped transmit pulse
+6      RX_OVERRUN      W1C     a dropped received pulse
+7      LATE            W1C     a received sample passed without its estimate
+8      QUEUE_OVERFLOW  W1C     an estimate dropped at a full queue
+10:9   FAIL_CAUSE      R       1 PIVOT, 2 CAPTURE, 3 TIMEOUT; 0 after reset
+=====  ==============  ======  ========================================================
+
+3.1 Register timing
+-------------------
+
+A write takes effect in the core at the clk_core edge at which the request is
+served, before the acknowledge starts back. CTRL.ENABLE and DELAY act at that
+edge as section 3.1 of the specification states. DELAY written while ENABLE is
+1 is stored and read back at once, and is used from the next 0 to 1 write of
+ENABLE. STEP, LMS_EN and DLOAD act from the next clk_core cycle. DLOAD is
+taken by the solver when the Gram phase ends, so a write during a retrain is
+used by that retrain only if it lands before then.
+
+4 Meeting requests
+==================
+
+The table gives the outcome wherever two requests meet on one address or
+resource.
+
+=============================================  ================================================================
+Case                                           Outcome
+=============================================  ================================================================
+Coefficient read during an LMS update          A write of COEF_SEL starts a latch of the whole 46-bit word at
+                                               the next read of that address by its lane (within S cycles
+                                               while samples run), or at the next idle cycle of the bank when
+                                               no estimate is being built. The lane reads before the LMS
+                                               writes, so the held word is the coefficient from before that
+                                               period's update. COEF_I and COEF_Q return the two halves of
+                                               the same held word. HOLD_VALID is 0 from the COEF_SEL write
+                                               until the latch.
+Coefficient read during a retrain              The active page is read. The solver writes only the idle page.
+Register write during a retrain                Takes effect as in section 3.1. DELAY is used from the next
+                                               enable, so the running retrain keeps its D.
+ARM during a retrain                           Acknowledged, no effect. No second retrain is queued.
+ARM while armed                                No change.
+STATUS W1C and a setting event in one cycle    The bit is set (the event wins).
+DELAY written while samples run                Stored, used from the next 0 to 1 write of CTRL.ENABLE.
+ENABLE cleared during a retrain                The retrain is abandoned without a commit, BUSY and ARMED
+                                               are cleared and FAIL is not set.
+Transmit and received pulse in one cycle       Both are taken. Their order is free.
+Request across a core reset                    A request held across the reset is served after STATUS.INIT
+                                               falls. An acknowledge already crossing completes with the
+                                               data read before the reset.
+Request across a register-port reset           A request that had reached the core may complete there
+                                               without an acknowledge. The bridge raises no new request until
+                                               the core's acknowledge level has fallen.
+First access after a core reset                Served after the 256-cycle initialization, with reset values.
+First access after a register-port reset       Served normally once the bridge is out of reset.
+Sample pulses during initialization            Ignored. They are not numbered and set no status.
+=============================================  ================================================================

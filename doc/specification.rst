@@ -1,0 +1,533 @@
+.. ===========================================================================
+.. specification.rst    Datasheet of the dsic canceller block
+.. ===========================================================================
+
+======================================================
+dsic: Receive-Chain Digital Self-Interference Canceller
+======================================================
+
+1 Function
+==========
+
+The dsic block removes, for one receive chain of a four-stream full-duplex
+Wi-Fi access point, the transmit leakage that the analog canceller leaves in
+the received samples. It forms a nonlinear estimate of the leakage from the
+transmit samples and subtracts it from each received sample. The estimate is a
+parallel Hammerstein filter over the basis orders x, \|x\|^2 x and \|x\|^4 x.
+The three orders are decorrelated by a lower-triangular 3x3 transform with a
+unit diagonal, as in section III-A of *Adaptive Nonlinear Digital
+Self-interference Cancellation for Mobile Inband Full-Duplex Radio: Algorithms
+and RF Measurements*. Coefficients are solved from a 256-sample training
+window by a fixed-point Cholesky solver and then tracked by a delayed LMS on
+the decorrelated basis, after section III-B of the same paper.
+
+The block is one flat level, ``dsic``, clocked by ``clk_core`` at 1.0625 GHz
+(941 ps) and ``clk_reg`` at 250 MHz. Its size parameter ``LINEAR_TAPS`` (T)
+is accepted from 24 to 36. The figures of this document are for T = 32 where
+they depend on T.
+
+1.1 Derived sizes
+-----------------
+
+The main sizes follow from T as the table shows.
+
+=================================  ====================  ==========
+Quantity                           Formula               T = 32
+=================================  ====================  ==========
+Coefficients N                     T + 16                48
+Sample period S (cycles)           ceil(N / 4)           12
+Sample rate at S spacing           1062.5 / S MS/s       88.5
+Gram entries                       N (N + 1) / 2 + N     1,224
+Gram window samples                257 - T               225
+LMS error delay L (samples)        6                     6
+Estimate queue depth               6                     6
+Estimate latency QLAT (cycles)     3 S - 3               33
+Retrain wait W (samples)           6,400                 6,400
+=================================  ====================  ==========
+
+2 Number formats
+================
+
+2.1 Samples and coefficients
+----------------------------
+
+All values are two's complement integers. A complex value is a pair of equal
+width parts, the real part (I) in the upper half of every port or memory word.
+The formats are listed in the table below.
+
+==========================  ======================  ============================
+Value                       Width per part          Meaning
+==========================  ======================  ============================
+Transmit sample x           12                      tx_data {I[11:0], Q[11:0]}
+Received sample y           14                      rx_data {I[13:0], Q[13:0]}
+Cancelled sample            14                      can_data {I[13:0], Q[13:0]}
+Basis word psi, phi         12                      integer units of x
+Transform entry t           16                      13 fractional bits
+Coefficient word w          23                      20 fractional bits
+Lane coefficient c          14                      11 fractional bits
+Lane accumulator            32                      11 fractional bits
+Gram and correlation entry  32                      integer, scaled by 1/4
+Cholesky factor L, z        32                      15 fractional bits
+==========================  ======================  ============================
+
+2.2 Rounding and saturation
+---------------------------
+
+Every rounding in the block is round half to even of an exact integer. For an
+integer v and a shift s >= 1, rhte(v, s) is the integer nearest to v / 2^s,
+and the even one of the two nearest where v / 2^s lies exactly halfway.
+rhte(v, 0) is v. The rounding is symmetric, so rhte(-v, s) = -rhte(v, s).
+sat_n(v) clips v to the range of an n-bit signed integer, -2^(n-1) to
+2^(n-1) - 1. A complex operation applies both to each part. Products and
+sums are exact before the rounding that follows them, so the order in which
+hardware accumulates does not change a result.
+
+The complex product is (a + jb)(c + jd) = (ac - bd) + j(ad + bc), and the
+conjugate of (c + jd) is (c - jd).
+
+3 Real-time path
+================
+
+3.1 Sample streams
+------------------
+
+Transmit and received samples arrive as single-cycle pulses of tx_valid and
+rx_valid. There is no back-pressure. A pulse is accepted when it comes at
+least S cycles after the last accepted pulse of its stream. A pulse that comes
+sooner is dropped and sets a sticky overrun bit (TX_OVERRUN or RX_OVERRUN).
+The first pulse of each stream after reset is accepted.
+
+While CTRL.ENABLE is 0 every accepted received sample is passed to can_data
+unchanged. A 0 to 1 write of CTRL.ENABLE starts sample numbering. The first
+transmit pulse after it is transmit sample 0 and the first received pulse is
+received sample 0. Both numbers advance on every pulse, dropped ones
+included. At the same point the tap line is cleared, the delay D is taken from
+DELAY, the estimate queue is emptied and three zero estimates, for received
+samples 0, 1 and 2, are queued.
+
+The baseband must deliver transmit sample m no later than received sample m
+and no more than three samples earlier. Precisely, received sample m must be
+sampled no earlier than transmit sample m and no later than S - 1 cycles
+after transmit sample m + 3. The block's outputs are defined for any order,
+and sections 3.5 and 3.6 give the outcome outside this window.
+
+3.2 Reference alignment
+-----------------------
+
+Accepted transmit sample m is written into the delay memory at address
+m mod 256, as {7'b0, mark, x[23:0]} where mark is 1 when the sample carried an
+armed tx_train (section 5.1). At the same time the reference x[m + 3 - D] is
+read back. An index below 0 reads as zero with mark 0. A dropped transmit
+sample is not written, so a later reference to it reads that address's
+previous content, which is zero after reset. The reference read with
+transmit sample m starts estimate e = m + 3.
+
+3.3 Basis generation
+--------------------
+
+For each reference x = (xi, xq) the basis generator forms the raw basis:
+
+* m2 = xi^2 + xq^2
+* m4 = rhte(m2 * m2, 22)
+* psi1 = x
+* psi3 = sat12(rhte(m2 * x, 22))
+* psi5 = sat12(rhte(m4 * x, 22))
+
+and then applies the active transform (t21, t31, t32) to give the
+decorrelated basis:
+
+* phi1 = psi1
+* phi3 = sat12(psi3 + rhte(t21 * psi1, 13))
+* phi5 = sat12(psi5 + rhte(t31 * psi1 + t32 * psi3, 13))
+
+The transform is zero after reset, so phi equals psi until the first commit.
+
+3.4 Tap line and coefficient order
+----------------------------------
+
+Coefficient k is mapped to a basis order and a delay as below. The regressor
+of estimate e is u_k(e) = phi_order(k)(x[e - D - delay(k)]).
+
+===================  ==========  ================
+Index k              Order       Delay
+===================  ==========  ================
+0 to T - 1           phi1        k
+T to T + 7           phi3        k - T
+T + 8 to T + 15      phi5        k - T - 8
+===================  ==========  ================
+
+The tap line holds these words in flops. Each order's line has L = 6
+extension words beyond its last tap for the LMS regressor (section 3.7).
+
+Coefficient k is held by lane k mod 4 in slot k div 4, at bank address
+16 p + (k div 4) of page p. Slots k >= N read as a zero coefficient and a zero
+basis word. A bank word is {I[22:0], Q[22:0]}.
+
+3.5 Estimate
+------------
+
+Each lane uses the rounded upper bits of its coefficients:
+c = sat14(rhte(w, 9)). The estimate is::
+
+    acc(e) = sum over k < N of c_k * u_k(e)            (exact, 32 bits)
+    est(e) = rhte(acc(e), 11)
+
+The sum never exceeds 32 bits (48 products of at most 2^25 per part). Estimate
+e is queued exactly QLAT = 3 S - 3 cycles after the edge that samples
+transmit sample e - 3, tagged with e. A push onto a full queue (six entries)
+drops the new estimate and sets QUEUE_OVERFLOW.
+
+3.6 Receive path
+----------------
+
+Received sample r, sampled at an edge, is matched with the queue at that
+edge, after any push at the same edge. Entries older than r are discarded.
+When the head is estimate r the output is::
+
+    can(r) = sat14(y(r) - est(r))
+
+and the entry is removed. When the head is newer than r, or the queue is
+empty, y(r) is passed unchanged and LATE is set. can_valid rises exactly
+three cycles after the edge that samples rx_valid, so the receive latency is
+3 cycles. can_data keeps its value between pulses. A dropped received sample
+gives no output.
+
+3.7 LMS tracking
+----------------
+
+LMS is a delayed LMS on the MAC schedule. During estimate e it updates the
+coefficients of lane e mod 4, when CTRL.LMS_EN is 1, outside the pause of
+section 5.4, and when the error of received sample e - 6 is valid. That error
+is err = can(e - 6), and it is valid only when that sample was cancelled with
+its own estimate and was sampled no later than S cycles after the edge that
+samples transmit sample e - 3. Each coefficient k of the lane becomes::
+
+    w_k = sat23(w_k + rhte(err * conj(u_k(e - 6)), STEP.order(k)))
+
+The estimate e itself uses the coefficients from before this update. Every
+coefficient is therefore updated once every four samples. The shift of each
+order (STEP.S1, STEP.S3, STEP.S5) is a power-of-two step size, 0 to 31.
+
+4 Training window and solver
+============================
+
+4.1 Capture
+-----------
+
+A retrain is armed by a write of RETRAIN.ARM and starts at the next accepted
+transmit sample m0 with tx_train high, while CTRL.ENABLE is 1. The window
+holds the references x[m0 + n] and the received samples y(m0 + D + n) for
+n = 0 to 255, paired by number. The capture starts when the marked reference
+leaves the delay memory (estimate e0 = m0 + D). The capture memory holds, per
+window sample, the raw basis psi1, psi3 and psi5 and the received sample. A
+dropped transmit or received sample inside the window fails the retrain with
+cause CAPTURE.
+
+4.2 Order covariance and transform
+----------------------------------
+
+Six sums over the 256 window samples give the order covariance, with
+a, b in (1, 3, 5) and a >= b::
+
+    C_ab = sat32(rhte(sum over n of psi_a[n] * conj(psi_b[n]), 2))
+
+The 3x3 Cholesky of section 4.5 is run on C (rows 1, 3, 5 as indices 0, 1,
+2), without diagonal load. The transform follows from its factor::
+
+    t21 = sat16(-rhte(L_10 * r_0, 33 + k_0))
+    t32 = sat16(-rhte(L_21 * r_1, 33 + k_1))
+    t31 = sat16(-rhte(L_20 * r_0, 33 + k_0) + rhte(t21 * t32, 13))
+
+A pivot that is not positive fails the retrain with cause PIVOT.
+
+4.3 Decorrelation
+-----------------
+
+Every window sample's raw basis is transformed with the new transform by the
+formulas of section 3.3, giving phi[n] for n = 0 to 255.
+
+4.4 Gram matrix and cross-correlation
+-------------------------------------
+
+The sums run over the window samples whose whole tap history lies inside the
+window (covariance method), n = T - 1 to 255, with u_k[n] =
+phi_order(k)[n - delay(k)]. For i >= j::
+
+    g_ij = sat32(rhte(sum over n of conj(u_i[n]) * u_j[n], 2))
+    c_i  = sat32(rhte(sum over n of conj(u_i[n]) * y[n], 2))
+
+The sums are kept exact (at least 35 bits per part). The diagonal load is then
+added to every diagonal entry, g_ii = min(g_ii + DLOAD, 2^31 - 1). The
+diagonal entries are real.
+
+4.5 Cholesky with reciprocal square root
+----------------------------------------
+
+The factor L (lower, g = L L^H) is found column by column. For column j::
+
+    d_j = g_jj * 2^30 - sum over k < j of |L_jk|^2
+    fail when d_j <= 0
+    (r_j, k_j) = rsqrt(d_j)
+    for every i > j:
+        a_ij = g_ij * 2^30 - sum over k < j of L_ik * conj(L_jk)
+        L_ij = sat32(rhte(a_ij * r_j, 46 + k_j))
+
+The sums are exact, so an implementation may accumulate in any order. The
+reciprocal square root of a positive integer d is a mantissa r and a shift k:
+
+* b is the bit length of d, and k = floor((b - 31) / 2), from -15 to 15.
+* m = floor(d / 4^k) for k > 0, and m = d * 4^(-k) otherwise, so that
+  2^30 <= m < 2^32.
+* r is the integer nearest to 2^46 / sqrt(m), from 2^30 to 2^31. No tie
+  occurs.
+
+So 1 / sqrt(d) is close to r * 2^-(46 + k). The diagonal place of column j
+keeps r_j and k_j in place of L_jj, which is never needed.
+
+4.6 Substitution
+----------------
+
+Forward substitution gives z (15 fractional bits) and back substitution the
+coefficients w (20 fractional bits)::
+
+    z_i = sat32(rhte((c_i * 2^30 - sum over k < i of L_ik * z_k) * r_i, 46 + k_i))
+    w_i = sat23(rhte((z_i * 2^20 - sum over k > i of conj(L_ki) * w_k) * r_i, 46 + k_i))
+
+with i rising for z and falling for w. The N words w are written to the idle
+page of the coefficient banks.
+
+4.7 Cycle budget
+----------------
+
+The retrain counts from the edge that samples the marked transmit sample to
+the commit. The phases are listed with their budget at T = 32.
+
+=======================================  ================  ===========
+Phase                                    Work              Cycles
+=======================================  ================  ===========
+Capture                                  D + 256 samples   6,800 max
+Order covariance and 3x3 transform       256 reads         under 1,000
+Decorrelation                            256 rewrites      under 1,000
+Gram and cross-correlation               1,224 entries     under 45,000
+Cholesky                                 N^3/6 MACs        under 25,000
+Substitution and coefficient write       N^2 MACs          under 3,000
+Wait for the commit sample               remainder         
+=======================================  ================  ===========
+
+The solver's work after the capture must end within W S = 76,800 cycles at
+every T from 24 to 36. At S-cycle spacing and D = 255 the retrain takes
+(D + 253 + W) S = 82,896 cycles, below the plan's ceiling of 85,000 and the
+limit of 100,000.
+
+5 Retrain control
+=================
+
+5.1 Arming and start
+--------------------
+
+RETRAIN.ARM sets ARMED while no retrain is busy. A write of ARM while BUSY is
+1 is acknowledged and has no effect. The first accepted transmit sample with
+tx_train high while ARMED and CTRL.ENABLE are 1 is written to the delay memory
+with mark 1, clears ARMED and sets BUSY. tx_train on a dropped sample, or while
+not armed, is ignored.
+
+5.2 Commit at a fixed sample
+----------------------------
+
+The commit is made at a fixed point of the sample stream, so that the output
+does not depend on the solver's run time: the new transform and coefficients
+take effect from the first estimate started whose number is at least
+ec = e0 + 256 + W. The estimate ec - 1 is the last built with the old set.
+At the commit the active page of every bank is switched, the transform
+registers are loaded, and the sixteen nonlinear tap words (positions 0 to 7 of
+the phi3 and phi5 lines) are replaced by the words formed with the new
+transform from the same references. DONE is set and BUSY cleared.
+
+When the retrain has failed, nothing is committed at ec, FAIL is set with its
+cause and BUSY is cleared. A solver still running at ec fails with cause
+TIMEOUT. FAIL_CAUSE keeps the last cause until the next retrain starts.
+
+5.3 Retrain time
+----------------
+
+RETRAIN_CYCLES holds the cycles from the edge that samples the marked transmit
+sample to the edge at which the commit (or the failure) takes effect.
+
+5.4 LMS pause
+-------------
+
+No LMS update is made during estimates e with e0 <= e < ec + 6. From ec + 6
+on, the error comes from an estimate built with the new set.
+
+6 Registers
+===========
+
+The register map, the port protocol and every order of events at the ports
+are given in the interface document (*dsic Interface*). All configuration and
+status registers are in the clk_core domain.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The two clocks are asynchronous. The register bridge in the clk_reg domain
+carries each request to the core by a four-phase level handshake through
+two-flop synchronizers, with address, write flag and data held stable while
+the request level is high (qualified crossing). The core's read data is held
+stable while its acknowledge level is high.
+
+============  ==========  =========================================
+Clock         Period      Domain
+============  ==========  =========================================
+clk_core      941 ps      datapath, training path, solver, registers
+clk_reg       4.0 ns      register bridge
+============  ==========  =========================================
+
+7.2 Resets
+----------
+
+Each reset input passes through its own two-flop synchronizer, which
+scan_mode bypasses. Every flop has a synchronous reset or none.
+
+A core reset alone (rst_core_n) returns every core register to its reset
+value, empties the queue, stops any retrain and clears the sample numbers.
+After it ends, the core writes zero into all 256 words of the delay memory and
+all 32 words of every coefficient bank (256 cycles, STATUS.INIT is 1). No
+sample is accepted and no register access is served during that time. The
+core's read-data register has no reset, so an acknowledge already crossing
+completes with the data read before the reset. The bridge sees the core reset
+through its own synchronizer and blocks acknowledges from the first clk_reg
+edge at which it shows. A request held across a core reset is served once
+the initialization is over.
+
+A register-port reset alone (rst_reg_n) returns the bridge to idle. A request
+that reached the core before the reset took effect may complete in the core
+without an acknowledge. After its reset the bridge waits for the core's
+acknowledge level to fall before it raises a new request. The core and its
+streams are not affected.
+
+7.3 Modes
+---------
+
+The modes are fixed by the specification's limits.
+
+=========  ==========  ==========  ================================
+Mode       clk_core    clk_reg     Case analysis
+=========  ==========  ==========  ================================
+func       941 ps      4.0 ns      scan_en = 0, scan_mode = 0
+shift      10 ns       10 ns       scan_en = 1, scan_mode = 1
+capture    10 ns       10 ns       scan_en = 0, scan_mode = 1
+=========  ==========  ==========  ================================
+
+7.4 Scan and clock gating
+-------------------------
+
+Every flop is a scan flop on one of eight chains, seven on clk_core and one on
+clk_reg. No chain mixes clocks or ends on a synchronizer's first stage. The
+ASAP7 scan flop has only an inverted output, so chain segments invert. The
+scan ports stand in the RTL, scan_out tied low until the chains are stitched.
+
+The training path (capture, order covariance, decorrelation, Gram) and the
+solver each sit behind an integrated clock gate in a wrapper. Each gate is
+enabled while its unit works, while the synchronized core reset is asserted
+(so that its flops see the synchronous reset) and by scan_en.
+
+8 Memories
+==========
+
+All nine memories are platform macros behind one wrapper each. Read data
+leaves the macro after the clock edge that takes the address and is
+registered by the wrapper at the next edge, so a read takes two cycles.
+
+================================  ==================  ===================
+Instance                          Macro               Use
+================================  ==================  ===================
+u_ref_align.u_delay_ram           fakeram7_256x32     Transmit reference
+u_lane[0..3].u_coef_bank          fakeregfile_32x46   Coefficients
+u_train_capture.u_capture_ram     fakeram_256x128     Window samples
+u_gram_engine.u_gram_ram[0..2]    fakeram_256x128     Gram and correlation
+================================  ==================  ===================
+
+The Gram memories hold two complex entries per word, each {I[31:0], Q[31:0]}:
+1,224 entries at T = 32 and 1,430 at T = 36 against 1,536 places. The
+Cholesky factor and z overwrite g and c in place.
+
+9 Floorplan and power
+=====================
+
+The floorplan, the power grid and their derivation are given in the physical
+design document (*dsic Physical Design*).
+
+10 Units
+========
+
+10.1 Hierarchy
+--------------
+
+The top level instantiates the units below. The memory instance names are
+fixed by the floorplan scripts.
+
+==================  =================  ============================================
+Instance            Module             Function
+==================  =================  ============================================
+u_reg_bridge        reg_bridge         clk_reg side of the register port
+u_reg_file          reg_file           registers, core side of the handshake
+u_ref_align         ref_align          stream acceptance, numbering, delay memory
+u_basis_gen         basis_gen          raw basis, transform, shadow basis
+u_tap_line          tap_line           tap words and LMS extension words
+u_lane[0..3]        mac_lane           complex MAC and accumulator
+u_lane[0..3]        coef_bank          coefficient bank wrapper (u_coef_bank)
+u_rx_path           rx_path            lane sum, estimate queue, subtract, output
+u_lms_update        lms_update         error queue and coefficient update
+u_train_capture     train_capture      retrain control, window capture
+u_gram_engine       gram_engine        order covariance, decorrelation, Gram
+u_chol_solver       chol_solver        3x3 and NxN Cholesky, substitution
+==================  =================  ============================================
+
+Clock gates (clock_gate), synchronizers (sync_2ff), reset synchronizers
+(reset_sync) and memories (sram_256x32, sram_256x128 and coef_bank) are
+wrappers around the kit's cells and the platform's macros.
+
+10.2 Training path boundary
+---------------------------
+
+The real-time path and the training path meet at the signals below, all in
+the clk_core domain. Sample and estimate numbers are 16 bits and compared
+modulo 2^16.
+
+==================  ====  =====  =========================================================
+Signal              From  Width  Meaning
+==================  ====  =====  =========================================================
+est_start           RT    1      pulse, estimate est_num starts (its reference is read)
+est_num             RT    16     number e of the estimate
+est_mark            RT    1      the estimate's reference carries the training mark
+psi_valid           RT    1      pulse, raw basis of estimate psi_num is on psi_data
+psi_num             RT    16     estimate number of psi_data
+psi_data            RT    72     {psi1 I, Q, psi3 I, Q, psi5 I, Q}, 12 bits each
+rxs_valid           RT    1      pulse, received sample rxs_num accepted
+rxs_num             RT    16     received sample number
+rxs_data            RT    28     received sample
+train_start         RT    1      pulse, accepted tx_train while armed and enabled
+arm                 RT    1      pulse, RETRAIN.ARM written
+enable              RT    1      CTRL.ENABLE
+dload               RT    31     DLOAD
+active_page         RT    1      page the lanes read; the solver writes the other
+armed, busy         TP    1      retrain state
+done, fail          TP    1      pulses at the commit point
+fail_cause          TP    2      1 PIVOT, 2 CAPTURE, 3 TIMEOUT
+retrain_cycles      TP    32     cycles of the last retrain
+lms_block           TP    1      one cycle after est_start: no LMS update for that estimate
+commit              TP    1      one cycle after est_start: that estimate takes the new set
+new_t_valid         TP    1      new transform available (level until the commit)
+new_t21, t31, t32   TP    32     new transform, {I[15:0], Q[15:0]}
+cw_valid            TP    1      coefficient write to the idle page
+cw_lane             TP    2      lane
+cw_addr             TP    5      bank address
+cw_data             TP    46     coefficient word
+==================  ====  =====  =========================================================
+
+The real-time path applies a commit to the estimate whose est_start came one
+cycle before it: the page switch, the transform registers and the shadow tap
+words all take effect for that estimate.
