@@ -350,8 +350,10 @@ TIMEOUT. FAIL_CAUSE keeps the last cause until the next retrain starts.
 5.3 Retrain time
 ----------------
 
-RETRAIN_CYCLES holds the cycles from the edge that samples the marked transmit
-sample to the edge at which the commit (or the failure) takes effect.
+RETRAIN_CYCLES holds the number of cycles from the edge that samples the
+marked transmit sample to the edge that samples the transmit sample that
+starts the commit point's estimate (transmit sample ec - 3 or the first
+accepted one after it). It is written at the commit or the failure point.
 
 5.4 LMS pause
 -------------
