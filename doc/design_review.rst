@@ -1,0 +1,159 @@
+.. ===========================================================================
+.. design_review.rst    Review findings of the dsic plan and their cover
+.. ===========================================================================
+
+==================
+dsic Design Review
+==================
+
+1 Findings
+==========
+
+The plan was reviewed in three independent readings before design work, each
+looking for one class of failure: ordinary operation, limits and errors and
+mode changes, and the budgets. Findings R1 to R10 come from those readings.
+Findings P1 onward were found while the specification was written. The table
+gives each failing case, its severity, the fix (or the reason for none) and
+the test or run that covers it. Bench runs are named by their ``+test=``
+argument (see the testbench table in *dsic Tests*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - No start event exists for the estimates of received samples 0 to 2.
+       With the transmit stream one sample ahead, samples 0 and 1 find the
+       queue empty and sample 2 takes estimate 3, so every later sample is
+       cancelled with its neighbour's estimate. One dropped sample shifts the
+       pairing for good.
+     - High
+     - Three zero estimates are queued at enable. Both streams are numbered
+       from enable with drops counted, every estimate carries its received
+       sample's number, older entries are discarded and a sample whose
+       estimate is missing passes uncancelled with LATE set.
+     - Bench runs ``leads`` (transmit leads 0 to 3) and ``overrun`` (one
+       dropped sample in each stream), compared sample by sample with the
+       model.
+   * - R2
+     - LMS timed by the received stream: with received samples 5 cycles
+       after transmit samples and S = 12, one period's updates read tap words
+       of two samples, the regressor is off by one sample and the
+       coefficients run to saturation. For one lag every LMS write meets the
+       lane's read of the same address in one cycle.
+     - High
+     - LMS runs on the MAC schedule, takes its error from a queue indexed by
+       sample number, uses L = 6 extension words per order, and writes slot
+       s a fixed number of cycles after the lane reads it.
+     - Bench run ``leads`` (LMS at leads 0 to 3 and several phases), bit
+       exact with the model. An RTL assertion in lms_update fails when one
+       bank address is read and written in the same cycle.
+   * - R3
+     - The training and solver clock gates open only during a retrain or
+       shift, so their flops never see the synchronous core reset. From a
+       random start the solver can commit on the first retrain, and in
+       four-state simulation its outputs stay unknown.
+     - High
+     - Each gate is also enabled while the synchronized core reset is
+       asserted.
+     - Four-state reset simulation (no control output unknown after reset)
+       and sign-off's gate-level runs from random starts and all ones.
+   * - R4
+     - One cross-correlation product reaches 2^25 and 225 of them reach
+       7.5e9, over a 32-bit part. A preamble near -5 dBFS wraps, the pivots
+       stay positive and wrong coefficients commit without a status. At
+       T = 24 the diagonal load can wrap the Gram diagonal negative.
+     - High
+     - Sums are exact in at least 35 bits and stored shifted right by 2 with
+       half-to-even rounding. The diagonal load is added with saturation. The
+       model does the same.
+     - Bench run ``fullscale`` (full-scale transmit and received samples with
+       the largest diagonal load), bit exact with the model.
+   * - R5
+     - A write that arms a retrain reaches the core while rst_reg_n, already
+       asserted, has not reached the bridge, so the write takes effect with
+       no acknowledge. A core reset clears the read data while the
+       acknowledge is crossing, so reg_ack returns cleared or mixed data.
+     - Medium
+     - The core's read-data register has no reset, the bridge has its own
+       synchronizer of the core reset and blocks acknowledges, and it waits
+       for the core's acknowledge to fall after its own reset. Each outcome
+       is stated in the interface document, section 4.
+     - Bench run ``resets`` (each reset alone in mid-traffic, a request held
+       across a core reset, an access in the first cycle after each reset).
+   * - R6
+     - Every lane reads its bank in all 12 slots, so a readback never gets
+       the port. A 46-bit coefficient takes two 32-bit reads about 30 ns
+       apart while LMS rewrites it every 48 cycles, so most read pairs mix
+       two updates.
+     - Medium
+     - A write of COEF_SEL latches the whole word at the lane's next read of
+       that address, and both halves are read from the holding register.
+     - Bench run ``readback`` (readback during LMS tracking, checked against
+       the model's coefficient at the latch point).
+   * - R7
+     - The marked transmit sample leaves the delay memory D - 3 samples after
+       tx_train, so a capture that starts at tx_train holds up to 252
+       samples from before the preamble.
+     - Medium
+     - The capture starts when the marked reference leaves the delay memory
+       and pairs received samples by number. The wait counts in the retrain
+       budget.
+     - Bench runs ``fullscale`` (D = 255) and ``workload``, checking the
+       committed transform and coefficients against the model.
+   * - R8
+     - At T = 36 and P = 8 the retrain takes about 92,000 cycles, over the
+       plan's ceiling of 85,000.
+     - Medium
+     - The commit is made at a fixed sample ec = e0 + 256 + W with W = 6,400,
+       so the retrain takes (D + 253 + W) S cycles, 82,896 at T = 32 and
+       D = 255. The solver must finish within W S cycles at every T.
+     - The bench's ``FIGURE retrain_cycles`` against the locked goal, and the
+       solver's phase counts at T = 24, 32 and 36 in its unit bench.
+   * - R9
+     - With slices tied to the bank's pin rows and the two-row rule, the lane
+       registers and the tap line need 103 to 111% of the rows near the
+       banks.
+     - Medium
+     - One row a bit from each bank's lower edge (46 rows), banks in a column
+       with one lane band each, tap words spread over the bands by lane.
+     - The slice check after routing, and its first run on a deliberately
+       moved register.
+   * - R10
+     - The 3% IR-drop limit read as shared between this block and the top
+       gives 4.3 to 5.7% at the cells with thin M7 straps.
+     - Medium
+     - None. The block is one flat level and the 3% is its own limit from its
+       M7 supply pins down. The drop is met by the number of M7 straps and
+       by the M5 and M6 straps.
+     - Sign-off's ir check at 3% with the stated memory powers.
+   * - P1
+     - A commit made when the solver finishes lands at a sample that depends
+       on the solver's cycle count, so the output after a retrain cannot be
+       predicted at the sample level and two identical chains can commit at
+       different samples.
+     - Medium
+     - The commit is made at the fixed estimate number ec. A solver still
+       running then fails the retrain with cause TIMEOUT.
+     - Bench runs ``workload`` and ``fullscale``, bit exact with the model
+       across the commit.
+   * - P2
+     - A dropped transmit sample cannot be written at its cycle without a
+       second memory port, so its delay memory address keeps the previous
+       word and a later reference reads that word.
+     - Low
+     - None. The outcome is stated (specification section 3.2) and modelled.
+       Overrun is an error of the baseband.
+     - Bench run ``overrun``.
+   * - P3
+     - With full-scale received samples, z of the forward substitution can
+       exceed 32 bits (a bound of 2^31.9).
+     - Low
+     - z saturates to 32 bits, in the model and the RTL alike. The
+       coefficients of such a window are degraded, not wrong in sign.
+     - Bench run ``fullscale``.
