@@ -1,0 +1,19 @@
+// ===========================================================================
+// clock_gate.sv    Integrated clock gate wrapper
+// ===========================================================================
+
+module clock_gate (
+    input  clk,
+    input  enable,
+    input  scan_en,
+    output gclk
+);
+
+    ICGx1_ASAP7_75t_R u_icg (
+        .GCLK (gclk),
+        .ENA  (enable),
+        .SE   (scan_en),
+        .CLK  (clk)
+    );
+
+endmodule

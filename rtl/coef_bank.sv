@@ -1,0 +1,37 @@
+// ===========================================================================
+// coef_bank.sv    Coefficient register file wrapper
+// ===========================================================================
+
+module coef_bank (
+    input         clk,
+    input         ren,
+    input  [4:0]  raddr,
+    output [45:0] rdata,
+    input         wen,
+    input  [4:0]  waddr,
+    input  [45:0] wdata
+);
+
+    wire [45:0] macro_rdata;
+    reg  [45:0] read_word;
+
+    fakeregfile_32x46 u_macro (
+        .rclk      (clk),
+        .ren_in    (ren),
+        .raddr_in  (raddr),
+        .rdata_out (macro_rdata),
+        .wclk      (clk),
+        .wen_in    (wen),
+        .waddr_in  (waddr),
+        .wdata_in  (wdata),
+        .wmask_in  ({46{1'b1}})
+    );
+
+    // Read data register, no reset
+    always @(posedge clk) begin
+        read_word <= macro_rdata;
+    end
+
+    assign rdata = read_word;
+
+endmodule
