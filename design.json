@@ -33,7 +33,14 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=leads",
+                 "+test=overrun",
+                 "+test=fullscale +verilator+rand+reset+2 +verilator+seed+5",
+                 "+test=singular",
+                 "+test=readback",
+                 "+test=resets +verilator+rand+reset+2 +verilator+seed+9",
+                 "+test=registers"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dsic_model.py",
