@@ -1,0 +1,63 @@
+#!/bin/sh
+# ===========================================================================
+# train_units.sh    Build and run the training path unit benches
+# ===========================================================================
+# Usage: tests/unit/train_units.sh [bench ...] from the repository root.
+# Benches: rsqrt solver gram path. Builds go to build/train/.
+
+set -u
+BUILD=build/train
+FLAGS="--binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4"
+CASES=tests/cases
+FAILED=0
+mkdir -p "$BUILD"
+
+run() {
+    name=$1
+    shift
+    if "$@" > "$BUILD/$name.log" 2>&1 && grep -q "^UNIT PASS" "$BUILD/$name.log"; then
+        echo "PASS $name"
+    else
+        echo "FAIL $name"
+        FAILED=1
+    fi
+    grep -E "cycles|phases" "$BUILD/$name.log" | sed 's/^/    /'
+}
+
+build() {
+    dir=$1
+    shift
+    mkdir -p "$BUILD/$dir"
+    verilator $FLAGS -Mdir "$BUILD/$dir" -o bench "$@" > "$BUILD/$dir/build.log" 2>&1
+}
+
+benches=${*:-rsqrt solver gram path}
+
+for bench in $benches; do
+    case $bench in
+    rsqrt)
+        build rsqrt --top-module rsqrt_unit_tb tests/unit/rsqrt_unit_tb.sv rtl/rsqrt_unit.sv
+        run rsqrt "$BUILD/rsqrt/bench" +vectors=$CASES/unit_rsqrt_unit/vectors.txt
+        ;;
+    solver)
+        for taps in 24 32 36; do
+            build solver_t$taps --top-module chol_solver_tb -GTAPS=$taps tests/unit/chol_solver_tb.sv \
+                rtl/chol_solver.sv rtl/rsqrt_unit.sv rtl/sram_256x128.sv models/fakeram_256x128.sv
+        done
+        run solver_transform_a "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/transform_a
+        run solver_transform_b "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/transform_b
+        run solver_transform_fail "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/transform_fail
+        run solver_nxn_t24 "$BUILD/solver_t24/bench" +case=$CASES/unit_chol_solver/nxn_t24
+        run solver_nxn_t32 "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/nxn_t32
+        run solver_nxn_t32_load "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/nxn_t32_load
+        run solver_nxn_t36 "$BUILD/solver_t36/bench" +case=$CASES/unit_chol_solver/nxn_t36
+        run solver_pivot_t32 "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/pivot_t32
+        ;;
+    *)
+        echo "unknown bench $bench"
+        FAILED=1
+        ;;
+    esac
+done
+
+exit $FAILED
