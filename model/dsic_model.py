@@ -16,6 +16,7 @@ With a cycle, events up to that cycle are completed and an access that falls
 inside the initialization is served at its end.
 """
 
+import bisect
 from collections import deque
 
 try:
@@ -126,6 +127,7 @@ class Dsic:
         self.solver = None
         self.history = []
         self.estimates = {}
+        self.starts = []
 
     def reset_reg(self):
         """Register-port reset: the bridge only, no effect on the core."""
@@ -258,6 +260,33 @@ class Dsic:
         """Coefficient k that estimate e read (the word a readback latches in its period)."""
         return self.estimates[e]["coefs"][k]
 
+    def coef_after(self, k, e):
+        """Coefficient k of estimate e's page once that estimate's LMS update has landed."""
+        word = self.estimates[e]["coefs"][k]
+        for event in self.history:
+            if event[0] == "lms" and event[1] == e and event[4] == k:
+                word = event[6]
+        return word
+
+    def latch_candidates(self, k, cycle):
+        """Words a readback may hold after a COEF_SEL write at edge cycle while samples run.
+
+        The lane's slot timing inside a period is left to the design, so the
+        latch can fall in the period in progress or in the next one; with no
+        estimate in progress it takes the word left by the last update.
+        """
+        place = bisect.bisect_right(self.starts, (cycle, float("inf")))
+        words = []
+        if place and cycle < self.starts[place - 1][0] + self.period:
+            words.append(self.coef_used(k, self.starts[place - 1][1]))
+            if place < len(self.starts) and self.starts[place][0] <= cycle + self.period:
+                words.append(self.coef_used(k, self.starts[place][1]))
+        elif place:
+            words.append(self.coef_after(k, self.starts[place - 1][1]))
+        else:
+            words.append(self.coef(k))
+        return list(dict.fromkeys(words))
+
     def _write_coef(self, page, k, word, event, number):
         old = self.banks[k % 4][16 * page + k // 4]
         self.banks[k % 4][16 * page + k // 4] = word
@@ -379,6 +408,7 @@ class Dsic:
         est = (fx.rhte(re, 11), fx.rhte(im, 11))
         self.pushes.append((cycle + self.qlat, e, est))
         if self.log_estimates:
+            self.starts.append((cycle, e))
             self.estimates[e] = {"cycle": cycle, "page": self.page, "coefs": tuple(words),
                                  "transform": self.transform, "acc": (re, im), "est": est}
 

@@ -134,6 +134,17 @@ def test_rhte_ties_and_random():
         assert fx.rhte(-v, s) == -fx.rhte(v, s)
 
 
+def test_lane_coefficient_rounding():
+    assert fx.lane_coef((256, -256)) == (0, 0)
+    assert fx.lane_coef((768, -768)) == (2, -2)
+    assert fx.lane_coef((1280, 1279)) == (2, 2)
+    assert fx.lane_coef(((1 << 22) - 1, -(1 << 22))) == (8191, -8192)
+    rnd = random.Random(2)
+    for _ in range(5000):
+        w = (rnd.randint(-(1 << 22), (1 << 22) - 1), rnd.randint(-(1 << 22), (1 << 22) - 1))
+        assert fx.lane_coef(w) == tuple(ref_sat(ref_rhte(p, 9), 14) for p in w)
+
+
 def test_sat_limits():
     for n in (12, 14, 16, 23, 32):
         top = (1 << (n - 1)) - 1
@@ -483,7 +494,7 @@ def test_estimate_ready_boundary():
         d = dm.Dsic(32)
         S = d.period
         d.write(dm.CTRL, 1)
-        d.banks[0][0] = (1 << 20, 0)
+        d.banks[0][0] = ((1 << 20) + 768, 0)
         x = [(100 + 7 * m, -3 * m) for m in range(12)]
         base = 1000
         events = [(base + S * m, 1, fx.pack(x[m], 12)) for m in range(12)]
@@ -492,7 +503,8 @@ def test_estimate_ready_boundary():
         d.write(dm.STATUS, 0xFFFFFFFF, cycle=base + 8 * S - early - 1)
         out = d.rx(base + 8 * S - early, 0)
         results[early] = (bool(d.read(dm.STATUS, cycle=base + 8 * S) & 1 << dm.ST_LATE), fx.unpack(out, 14))
-    assert results[3] == (False, (-x[5][0], -x[5][1]))
+    want = tuple(-ref_rhte(2050 * p, 11) for p in x[5])
+    assert results[3] == (False, want)
     assert results[4] == (True, (0, 0))
 
 
@@ -526,14 +538,14 @@ def test_init_ignores_samples():
 
 def test_lms_error_deadline():
     # LMS during estimate 14 uses received sample 8, due S cycles after transmit sample 11.
-    def run(offset):
+    def run(offset, lead=1):
         d = dm.Dsic(32)
         S = d.period
         d.write(dm.STEP, 0)
         d.write(dm.CTRL, 3)
         base = 1000
         events = [(base + S * m, 1, fx.pack((64, 0) if m == 3 else (0, 0), 12)) for m in range(13)]
-        events += [(base + S * m + 1, 0, fx.pack((1000, 0), 14)) for m in range(8)]
+        events += [(base + S * m + lead, 0, fx.pack((1000, 0), 14)) for m in range(8)]
         events.append((base + 11 * S + offset, 0, fx.pack((1000, 0), 14)))
         run_events(d, events)
         d.flush()
@@ -544,6 +556,10 @@ def test_lms_error_deadline():
     outside, lms_out = run(period + 1)
     assert inside == (1000 * 64, 0) and lms_in
     assert outside == fx.ZERO and not lms_out
+
+    # received sample 8 passed without its own estimate gives no valid error
+    early, lms_early = run(8 * 12 - 8 - 11 * 12, lead=-8)
+    assert early == fx.ZERO and not lms_early
 
 
 def test_lms_update_value():
@@ -644,6 +660,13 @@ def test_retrain_then_lms_tracking():
     cancel = 10 * math.log10(power(y[ec + 3000:]) / power(out[ec + 3000:]))
     figure("cancellation_retrain_then_lms_db", round(cancel, 2))
     assert cancel >= 25.0
+
+    # readback latch: the period in progress, or the word left by the last update
+    cycle, e = d.starts[-200]
+    assert d.coef_used(5, e) in d.latch_candidates(5, cycle + 1)
+    last_cycle, last = d.starts[-1]
+    assert d.latch_candidates(5, last_cycle + 10 * d.period) == [d.coef(5)]
+    assert d.coef_after(5, last) == d.coef(5)
 
 
 def test_retrain_capture_failure():
