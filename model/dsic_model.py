@@ -1,20 +1,7 @@
 # ===========================================================================
 # dsic_model.py    Sample-level reference model of the canceller
 # ===========================================================================
-"""Bit-exact sample-level model of the dsic block with cycle stamps.
-
-Time is the clk_core edge count. Events are fed in cycle order, a received
-sample before a transmit sample of the same cycle. The model is constructed
-in the state after a core reset whose initialization is over.
-reset_core(cycle=c) takes c as the first clk_core edge at which the
-synchronized core reset is released; the initialization then holds edges c
-to c + 255, and the first sample that can be accepted is at edge c + 256.
-
-Register calls act at the moment of the call. With cycle=None every pending
-event is first completed, as when the streams have been quiet for a while.
-With a cycle, events up to that cycle are completed and an access that falls
-inside the initialization is served at its end.
-"""
+"""Bit-exact sample-level model of the dsic block, timed by clk_core edge."""
 
 import bisect
 from collections import deque
@@ -74,7 +61,6 @@ class Dsic:
         self.n_coef = taps + 16
         self.period = -(-self.n_coef // 4)
         self.qlat = 3 * self.period - 3
-        self.solver_cycles = None
         self.log_estimates = True
         self.reset_core()
 
@@ -83,9 +69,18 @@ class Dsic:
     # -----------------------------------------------------------------------
 
     def reset_core(self, cycle=None):
-        """Core reset released at edge cycle (None: initialization already over)."""
+        """Core reset whose synchronized release is at edge cycle.
+
+        The initialization holds edges cycle to cycle + 255, so the first
+        sample that can be accepted is at edge cycle + 256. With cycle=None the
+        initialization is taken as over, which is also the state in which the
+        model is constructed.
+        """
         self.init_end = None if cycle is None else cycle + INIT_CYCLES
         self.now = cycle
+
+        # the solver is taken to finish in time unless a run time is given
+        self.solver_cycles = getattr(self, "solver_cycles", None)
 
         # registers
         self.enable = 0
@@ -165,7 +160,12 @@ class Dsic:
     # -----------------------------------------------------------------------
 
     def write(self, addr, data, cycle=None):
-        """Register write served now (or at edge cycle)."""
+        """Register write served at edge cycle.
+
+        With cycle=None every pending event is completed first, as when both
+        streams have been quiet for a while. An access inside the
+        initialization is served at its end.
+        """
         self._settle(cycle)
         data &= MASK32
         if addr == CTRL:
@@ -173,6 +173,7 @@ class Dsic:
             if enable and not self.enable:
                 self._start_numbering()
             elif self.enable and not enable:
+                # an armed but not yet started retrain is dropped as well
                 if self.busy:
                     self.history.append(("abandon", self.now))
                 self.retrain = None
@@ -200,7 +201,7 @@ class Dsic:
             self.hold_valid = 1
 
     def read(self, addr, cycle=None):
-        """Register read served now (or at edge cycle), as an unsigned 32-bit value."""
+        """Register read served at edge cycle as in write(), an unsigned 32-bit value."""
         self._settle(cycle)
         if addr == CTRL:
             return self.enable | self.lms_en << 1
@@ -315,7 +316,7 @@ class Dsic:
     # -----------------------------------------------------------------------
 
     def tx(self, cycle, data24, train=False):
-        """Transmit pulse at edge cycle."""
+        """Transmit pulse at edge cycle (events in cycle order, received first on a tie)."""
         if self._in_init(cycle):
             return
         self._advance(cycle)
@@ -329,6 +330,8 @@ class Dsic:
                 self._window_drop_tx(m)
             return
         self.last_tx = cycle
+
+        # acceptance runs while disabled too, but only an enabled pulse is numbered and stored
         if not self.enable:
             return
 
@@ -352,6 +355,7 @@ class Dsic:
         self._start_estimate(m + 3, cycle)
 
     def _window_drop_tx(self, m):
+        # a window reference lost, or a window estimate never started
         rt = self.retrain
         if rt is None:
             return
@@ -381,7 +385,12 @@ class Dsic:
         return hit
 
     def regressor(self, e):
-        """Regressor u_k(e) for k < N under the active transform."""
+        """Regressor u_k(e) for k < N under the active transform.
+
+        Taps are indexed by sample number, so after a dropped transmit pulse
+        the next estimates still see every reference x[e - D - delay], the
+        skipped one included.
+        """
         base = e - self.delay
         u = [self._phi(base - k)[0] for k in range(self.taps)]
         u += [self._phi(base - k)[1] for k in range(8)]
@@ -513,6 +522,8 @@ class Dsic:
             self._solve(rt)
 
     def _solve(self, rt):
+        # DLOAD is taken when the window is complete, which a bench that writes it only
+        # between bursts cannot tell from the end of the Gram phase
         psi = rt.psi
         y = rt.y
         dload = self.dload
@@ -551,6 +562,7 @@ class Dsic:
         if rt.capture_failed:
             cause = CAPTURE
         elif rt.capture_end is None:
+            # window still incomplete at the commit point, so the solver has not finished
             cause = TIMEOUT
         elif self.solver_cycles is not None and cycle < rt.capture_end + self.solver_cycles:
             cause = TIMEOUT

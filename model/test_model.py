@@ -710,6 +710,62 @@ def test_retrain_pivot_failure():
     assert d.solver["fail"] == ("order", 0)
 
 
+def test_retrain_timeout_boundary():
+    delay = 3
+    results = {}
+    for extra in (0, 1):
+        d = dm.Dsic(24)
+        S = d.period
+        e0 = 40 + delay
+        available = (dm.WAIT - 2) * S - 2
+        d.solver_cycles = available + extra
+        count = e0 + dm.WINDOW + dm.WAIT + 5
+        x, y = channel(count, delay, 6)
+        d.write(dm.DELAY, delay)
+        d.write(dm.CTRL, 1)
+        d.write(dm.RETRAIN, 1)
+        drive(d, x, y, train_at=40)
+        status = d.read(dm.STATUS)
+        results[extra] = (status >> dm.ST_DONE & 1, status >> dm.ST_FAIL & 1, status >> 9 & 3)
+    assert results[0] == (1, 0, 0)
+    assert results[1] == (0, 1, dm.TIMEOUT)
+
+
+def test_retrain_abandoned_and_arm_rules():
+    d = dm.Dsic(32)
+    S = d.period
+    d.write(dm.CTRL, 1)
+    d.write(dm.RETRAIN, 1)
+    d.write(dm.RETRAIN, 1)
+    assert d.read(dm.RETRAIN) == 1
+    d.tx(100, fx.pack((5, 5), 12), train=True)
+    assert d.read(dm.RETRAIN) == 2 and d.delay_mem[0] == 1 << 24 | fx.pack((5, 5), 12)
+    d.tx(100 + S, fx.pack((5, 5), 12), train=True)
+    assert d.delay_mem[1] == fx.pack((5, 5), 12)
+    d.write(dm.CTRL, 0)
+    assert d.read(dm.RETRAIN) == 0 and d.read(dm.STATUS) == 0
+    assert ("abandon", d.now) in d.history
+
+
+def test_retrain_other_sizes():
+    for taps, seed in ((24, 7), (36, 8)):
+        d = dm.Dsic(taps)
+        delay = 255
+        count = 40 + delay + dm.WINDOW + dm.WAIT + 500
+        x, y = channel(count, delay, seed)
+        d.write(dm.DELAY, delay)
+        d.write(dm.CTRL, 1)
+        d.write(dm.RETRAIN, 1)
+        out = drive(d, x, y, train_at=40)
+        ec = 40 + delay + dm.WINDOW + dm.WAIT
+        cancel = 10 * math.log10(power(y[ec:]) / power(out[ec:]))
+        figure(f"cancellation_after_commit_db_T{taps}", round(cancel, 2))
+        figure(f"retrain_cycles_T{taps}_D255", d.read(dm.RETRAIN_CYCLES))
+        assert d.read(dm.STATUS) & 1 << dm.ST_DONE
+        assert d.read(dm.RETRAIN_CYCLES) == (delay + 253 + dm.WAIT) * d.period
+        assert cancel >= 25.0
+
+
 def test_lms_convergence_from_zero():
     d = dm.Dsic(32)
     delay = 10
