@@ -1,0 +1,254 @@
+// ===========================================================================
+// dsic_smoke_tb.sv    Top-level smoke testbench against the model
+// ===========================================================================
+
+`timescale 1ps / 1ps
+
+module dsic_smoke_tb #(
+    parameter TAPS = 32
+);
+
+    localparam integer COEFS     = TAPS + 16;
+    localparam integer MAX_LINES = 8192;
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+
+    reg clk_core = 1'b0;
+    reg clk_reg = 1'b0;
+
+    always #500 clk_core = ~clk_core;
+    always #1930 clk_reg = ~clk_reg;
+
+    // ------------------------------------------------------------------------
+    // Device under test
+    // ------------------------------------------------------------------------
+
+    reg         rst_core_n = 1'b0;
+    reg         rst_reg_n = 1'b0;
+    reg         tx_valid = 1'b0;
+    reg  [23:0] tx_data = 24'd0;
+    reg         tx_train = 1'b0;
+    reg         rx_valid = 1'b0;
+    reg  [27:0] rx_data = 28'd0;
+    wire        can_valid;
+    wire [27:0] can_data;
+    reg         reg_req = 1'b0;
+    reg         reg_we = 1'b0;
+    reg  [7:0]  reg_addr = 8'd0;
+    reg  [31:0] reg_wdata = 32'd0;
+    wire        reg_ack;
+    wire [31:0] reg_rdata;
+    wire [7:0]  scan_out;
+
+    dsic #(
+        .LINEAR_TAPS (TAPS)
+    ) u_dut (
+        .clk_core   (clk_core),
+        .rst_core_n (rst_core_n),
+        .tx_valid   (tx_valid),
+        .tx_data    (tx_data),
+        .tx_train   (tx_train),
+        .rx_valid   (rx_valid),
+        .rx_data    (rx_data),
+        .can_valid  (can_valid),
+        .can_data   (can_data),
+        .clk_reg    (clk_reg),
+        .rst_reg_n  (rst_reg_n),
+        .reg_req    (reg_req),
+        .reg_we     (reg_we),
+        .reg_addr   (reg_addr),
+        .reg_wdata  (reg_wdata),
+        .reg_ack    (reg_ack),
+        .reg_rdata  (reg_rdata),
+        .scan_en    (1'b0),
+        .scan_mode  (1'b0),
+        .scan_in    (8'd0),
+        .scan_out   (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Register port
+    // ------------------------------------------------------------------------
+
+    integer errors = 0;
+    integer outputs_checked = 0;
+    integer words_checked = 0;
+
+    task automatic register_access(input we, input [7:0] addr, input [31:0] data, output [31:0] value);
+        integer wait_cycles;
+        @(negedge clk_reg);
+        reg_req = 1'b1;
+        reg_we = we;
+        reg_addr = addr;
+        reg_wdata = data;
+        wait_cycles = 0;
+        @(posedge clk_reg);
+        while (!reg_ack) begin
+            wait_cycles = wait_cycles + 1;
+            if (wait_cycles > 400) begin
+                $display("TIMEOUT register access %02x", addr);
+                errors = errors + 1;
+                break;
+            end
+            @(posedge clk_reg);
+        end
+        value = reg_rdata;
+        @(negedge clk_reg);
+        reg_req = 1'b0;
+    endtask
+
+    task automatic register_write(input [7:0] addr, input [31:0] data);
+        reg [31:0] unused;
+        register_access(1'b1, addr, data, unused);
+    endtask
+
+    task automatic register_read(input [7:0] addr, output [31:0] value);
+        register_access(1'b0, addr, 32'd0, value);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Case files
+    // ------------------------------------------------------------------------
+
+    reg [39:0] config_words [0:15];
+    reg [83:0] cycle_words [0:MAX_LINES-1];
+    reg [31:0] length_words [0:0];
+    reg [45:0] coef_words [0:63];
+    reg [31:0] status_words [0:0];
+
+    // ------------------------------------------------------------------------
+    // One case
+    // ------------------------------------------------------------------------
+
+    task automatic run_case(input string path);
+        integer line;
+        integer lines;
+        integer k;
+        integer polls;
+        reg [83:0] word;
+        reg [83:0] previous;
+        reg [31:0] value;
+        reg [31:0] value_q;
+        reg [45:0] held;
+
+        for (line = 0; line < 16; line = line + 1) begin
+            config_words[line] = 40'hff_ffffffff;
+        end
+        $readmemh({path, "/config.hex"}, config_words);
+        $readmemh({path, "/cycles.hex"}, cycle_words);
+        $readmemh({path, "/length.hex"}, length_words);
+        $readmemh({path, "/coef.hex"}, coef_words);
+        $readmemh({path, "/status.hex"}, status_words);
+        lines = length_words[0];
+        if (lines < 100 || lines > MAX_LINES) begin
+            $display("bad case length %0d", lines);
+            errors = errors + 1;
+            lines = 0;
+        end
+
+        // Reset both domains
+        rst_core_n = 1'b0;
+        rst_reg_n = 1'b0;
+        repeat (8) @(posedge clk_reg);
+        rst_core_n = 1'b1;
+        rst_reg_n = 1'b1;
+        repeat (2) @(posedge clk_reg);
+
+        // Configuration, served once the initialization is over
+        for (line = 0; line < 16 && config_words[line] !== 40'hff_ffffffff; line = line + 1) begin
+            register_write(config_words[line][39:32], config_words[line][31:0]);
+        end
+        repeat (20) @(posedge clk_core);
+
+        // Streams
+        previous = 84'd0;
+        for (line = 0; line < lines; line = line + 1) begin
+            @(negedge clk_core);
+            if (line > 0) begin
+                if (can_valid !== previous[28]) begin
+                    $display("line %0d: can_valid %b, expected %b", line - 1, can_valid, previous[28]);
+                    errors = errors + 1;
+                end else if (previous[28] && can_data !== previous[27:0]) begin
+                    $display("line %0d: can_data %07x, expected %07x", line - 1, can_data, previous[27:0]);
+                    errors = errors + 1;
+                end else if (previous[28]) begin
+                    outputs_checked = outputs_checked + 1;
+                end
+            end
+            word = cycle_words[line];
+            tx_valid = word[83];
+            tx_train = word[82];
+            tx_data = word[81:58];
+            rx_valid = word[57];
+            rx_data = word[56:29];
+            previous = word;
+        end
+        @(negedge clk_core);
+        tx_valid = 1'b0;
+        rx_valid = 1'b0;
+        repeat (100) @(posedge clk_core);
+
+        // Coefficients and status
+        for (k = 0; k < COEFS; k = k + 1) begin
+            register_write(8'h07, k);
+            value = 32'd0;
+            polls = 0;
+            while (!value[31] && polls < 50) begin
+                register_read(8'h07, value);
+                polls = polls + 1;
+            end
+            if (!value[31]) begin
+                $display("coefficient %0d: HOLD_VALID never set", k);
+                errors = errors + 1;
+            end
+            register_read(8'h08, value);
+            register_read(8'h09, value_q);
+            held = {value[22:0], value_q[22:0]};
+            if (value !== {{9{held[45]}}, held[45:23]} || value_q !== {{9{held[22]}}, held[22:0]}) begin
+                $display("coefficient %0d: readback not sign-extended", k);
+                errors = errors + 1;
+            end
+            if (held !== coef_words[k]) begin
+                $display("coefficient %0d: %012x, expected %012x", k, held, coef_words[k]);
+                errors = errors + 1;
+            end else begin
+                words_checked = words_checked + 1;
+            end
+        end
+        register_read(8'h05, value);
+        if (value !== status_words[0]) begin
+            $display("status %03x, expected %03x", value, status_words[0]);
+            errors = errors + 1;
+        end
+        $display("%0d cycles, %0d outputs and %0d coefficient words checked", lines, outputs_checked, words_checked);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+
+    string case_path;
+
+    initial begin
+        if (!$value$plusargs("case=%s", case_path)) begin
+            $display("no +case given");
+            errors = errors + 1;
+        end else begin
+            run_case(case_path);
+        end
+        if (outputs_checked < 30 || words_checked < COEFS) begin
+            $display("TOO FEW checks");
+            errors = errors + 1;
+        end
+        if (errors == 0) begin
+            $display("UNIT PASS");
+            $finish;
+        end else begin
+            $display("UNIT FAIL (%0d errors)", errors);
+            $fatal(1, "dsic_smoke_tb failed");
+        end
+    end
+
+endmodule

@@ -1,0 +1,60 @@
+#!/bin/sh
+# ===========================================================================
+# realtime_units.sh    Build and run the real-time path unit benches
+# ===========================================================================
+# Usage: tests/unit/realtime_units.sh [bench ...] from the repository root.
+# Benches: smoke. Builds go to build/rt/.
+
+set -u
+BUILD=build/rt
+FLAGS="--binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4"
+CASES=tests/cases
+FAILED=0
+mkdir -p "$BUILD"
+
+CORE="rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_256x32.sv rtl/sram_256x128.sv
+      rtl/coef_bank.sv rtl/reg_bridge.sv rtl/reg_file.sv rtl/ref_align.sv rtl/basis_gen.sv
+      rtl/tap_line.sv rtl/mac_lane.sv rtl/rx_path.sv rtl/lms_update.sv rtl/train_capture.sv
+      rtl/gram_engine.sv rtl/chol_solver.sv rtl/rsqrt_unit.sv rtl/dsic.sv models/*.sv"
+
+run() {
+    name=$1
+    shift
+    if "$@" +verilator+quiet > "$BUILD/$name.log" 2>&1 && grep -q "^UNIT PASS" "$BUILD/$name.log"; then
+        echo "PASS $name"
+    else
+        echo "FAIL $name"
+        FAILED=1
+    fi
+    grep -E "checked" "$BUILD/$name.log" | sed 's/^/    /'
+}
+
+build() {
+    dir=$1
+    shift
+    mkdir -p "$BUILD/$dir"
+    verilator $FLAGS -Mdir "$BUILD/$dir" -o bench "$@" > "$BUILD/$dir/build.log" 2>&1
+}
+
+benches=${*:-smoke}
+
+for bench in $benches; do
+    case $bench in
+    smoke)
+        for taps in 24 32 36; do
+            build smoke_t$taps --top-module dsic_smoke_tb -GTAPS=$taps tests/unit/dsic_smoke_tb.sv $CORE
+        done
+        for path in $CASES/unit_dsic_smoke/t*; do
+            name=$(basename "$path")
+            taps=${name%%_*}
+            run "smoke_$name" "$BUILD/smoke_$taps/bench" +case=$path
+        done
+        ;;
+    *)
+        echo "unknown bench $bench"
+        FAILED=1
+        ;;
+    esac
+done
+
+exit $FAILED
