@@ -17,6 +17,7 @@
     "rtl/lms_update.sv",
     "rtl/train_capture.sv",
     "rtl/gram_engine.sv",
+    "rtl/rsqrt_unit.sv",
     "rtl/chol_solver.sv",
     "rtl/dsic.sv"
   ],
@@ -46,7 +47,7 @@
   "model": "model/dsic_model.py",
   "macros": ["fakeram7_256x32", "fakeregfile_32x46", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,33 @@
+# ===========================================================================
+# crossings.tcl    Clock domain crossings and asynchronous resets
+# ===========================================================================
+
+set crossing_bound 941
+
+# ---------------------------------------------------------------------------
+# Register bridge, clk_reg and clk_core
+# ---------------------------------------------------------------------------
+# Requests cross by a level handshake through two-flop synchronizers, with
+# address and data held while the level is high. The paths need a bounded
+# delay only, because the two clocks have no phase relation.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# Acknowledge level and held read data back to the bridge, bounded alike.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# No hold relation between asynchronous clocks, request direction.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# No hold relation between asynchronous clocks, acknowledge direction.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# ---------------------------------------------------------------------------
+# Reset inputs
+# ---------------------------------------------------------------------------
+# rst_core_n is asynchronous and enters through the two-flop reset
+# synchronizers of the core and of the bridge, so only its delay is bounded.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_core_n]
+# Asynchronous input, no hold relation to either clock.
+set_false_path -hold -from [get_ports rst_core_n]
+# rst_reg_n is asynchronous and enters through the bridge's own reset
+# synchronizer, so only its delay is bounded.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_reg_n]
+# Asynchronous input, no hold relation to clk_reg.
+set_false_path -hold -from [get_ports rst_reg_n]
