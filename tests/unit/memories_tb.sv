@@ -48,6 +48,17 @@ module memories_tb;
     reg  [45:0]  file_wmask = 46'd0;
     wire [45:0]  file_rdata;
 
+    reg          gate_enable = 1'b0;
+    reg          gate_scan = 1'b0;
+    wire         gated_clk;
+
+    clock_gate u_gate (
+        .clk     (clk),
+        .enable  (gate_enable),
+        .scan_en (gate_scan),
+        .gclk    (gated_clk)
+    );
+
     sram_256x32 u_narrow (
         .clk   (clk),
         .ce    (narrow_ce),
@@ -206,6 +217,54 @@ module memories_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Clock gate
+    // ------------------------------------------------------------------------
+
+    // A flop on the gated clock takes a counter that the free clock advances
+    // at the same edge, so a late gated edge shows as a wrong sample.
+    reg [15:0] source_count = 16'd0;
+    reg [15:0] gated_sample = 16'd0;
+    reg [15:0] gated_exp = 16'd0;
+    integer    gated_edges = 0;
+    integer    enabled_edges = 0;
+
+    reg gate_running = 1'b0;
+
+    // Enable from a flop of the free clock, as in the design
+    always @(posedge clk) begin
+        source_count <= source_count + 16'd1;
+        gate_enable <= gate_running && ($urandom % 2) != 0;
+    end
+
+    always @(posedge gated_clk) begin
+        gated_sample <= source_count;
+        gated_edges = gated_edges + 1;
+    end
+
+    always @(posedge clk) begin
+        if (gate_enable || gate_scan) begin
+            gated_exp = source_count;
+            enabled_edges = enabled_edges + 1;
+        end
+    end
+
+    // Gated clock high only while the free clock is high
+    always @(posedge gated_clk) begin
+        if (!clk) begin
+            errors = errors + 1;
+            $display("GLITCH on the gated clock at %0t", $time);
+        end
+    end
+
+    always @(negedge clk) begin
+        #0.1;
+        if (gated_clk) begin
+            errors = errors + 1;
+            $display("GLITCH on the gated clock at %0t", $time);
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Comparison
     // ------------------------------------------------------------------------
 
@@ -231,6 +290,7 @@ module memories_tb;
         compare({82'd0, u_bank.macro_rdata}, {82'd0, bank_macro_exp}, {82'd0, bank_macro_mask}, "fakeregfile_32x46 bank");
         compare({82'd0, bank_rdata}, {82'd0, bank_exp}, {82'd0, bank_mask}, "coef_bank");
         compare({82'd0, file_rdata}, {82'd0, file_exp}, {82'd0, file_mask}, "fakeregfile_32x46 mask");
+        compare({112'd0, gated_sample}, {112'd0, gated_exp}, {128{1'b1}}, "clock_gate");
     end
 
     // ------------------------------------------------------------------------
@@ -263,6 +323,7 @@ module memories_tb;
         end
 
         // Random traffic on a few addresses, so that hits are frequent
+        gate_running = 1'b1;
         for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
             @(negedge clk);
             narrow_ce = ($urandom % 4) != 0;
@@ -284,10 +345,13 @@ module memories_tb;
             file_waddr = $urandom % 6;
             file_wdata = random_word();
             file_wmask = random_word();
+            gate_scan = ($urandom % 8) == 0;
         end
 
         // Drain the read pipeline
         @(negedge clk);
+        gate_running = 1'b0;
+        gate_scan = 1'b0;
         narrow_ce = 1'b0;
         wide_ce = 1'b0;
         bank_ren = 1'b0;
@@ -296,11 +360,16 @@ module memories_tb;
         file_wen = 1'b0;
         repeat (4) @(negedge clk);
 
+        $display("gated edges %0d of %0d enabled", gated_edges, enabled_edges);
         $display("checks %0d, read after write %0d, read during write %0d, bank same address %0d, partial masks %0d, held reads %0d",
                  checks, read_after_write, read_during_write, bank_same_address, partial_masks, held_reads);
         if (read_after_write == 0 || read_during_write == 0 || bank_same_address == 0 || partial_masks == 0 || held_reads == 0) begin
             errors = errors + 1;
             $display("MISSING a covered case");
+        end
+        if (gated_edges != enabled_edges || gated_edges < CYCLES / 4 || gated_edges > CYCLES) begin
+            errors = errors + 1;
+            $display("GATED EDGES %0d against %0d enabled", gated_edges, enabled_edges);
         end
         if (checks < 7 * CYCLES) begin
             errors = errors + 1;
