@@ -141,7 +141,7 @@ module memories_tb;
     reg [45:0]  file_exp = 46'd0;
     reg [45:0]  file_mask = 46'd0;
 
-    // Coverage of the cases the brief of each memory names
+    // Coverage of the access cases
     integer read_after_write = 0;
     integer read_during_write = 0;
     integer bank_same_address = 0;

@@ -477,7 +477,7 @@ module reg_bridge_tb;
     end
 
     // ------------------------------------------------------------------------
-    // Scenario helpers
+    // Scenario tasks
     // ------------------------------------------------------------------------
 
     task automatic push(input logic we, input [7:0] addr, input [31:0] wdata, input [3:0] gap);
