@@ -51,7 +51,8 @@ mode scan_in is ignored and scan_out is 0.
 The master raises reg_req with reg_we, reg_addr and reg_wdata and holds all
 four until the block answers with a one-cycle reg_ack. For a read, reg_rdata
 carries the register's value in the cycle of reg_ack and keeps it until the
-next acknowledge. For a write, reg_rdata keeps the data of the previous read.
+next acknowledge. For a write, reg_rdata keeps the data of the previous read. reg_rdata has no
+reset value and is undefined until the first read.
 The master may keep reg_req high in the cycle after reg_ack to start the next
 request, with the new address and data. A request is taken only while the
 bridge is idle, so back-to-back requests are served in order. A request takes
@@ -143,7 +144,10 @@ Request across a core reset                    A request held across the reset i
                                                data read before the reset.
 Request across a register-port reset           A request that had reached the core may complete there
                                                without an acknowledge. The bridge raises no new request until
-                                               the core's acknowledge level has fallen.
+                                               the core's acknowledge level has fallen. A master that keeps
+                                               its request through the reset has it served again, so a
+                                               write of ARM or a W1C write can act twice. Masters must drop
+                                               reg_req during a register-port reset.
 First access after a core reset                Served after the 256-cycle initialization, with reset values.
 First access after a register-port reset       Served normally once the bridge is out of reset.
 Sample pulses during initialization            Ignored. They are not numbered and set no status.
