@@ -1,0 +1,244 @@
+# ===========================================================================
+# helpers.tcl    Small procedures shared by the stage scripts
+# ===========================================================================
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# Instance names keep the netlist's escapes (u_lane\[0\].x); match without them
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc find_insts {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [find_insts $pattern] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] macros match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# Edge length that a group of pins takes, with a quarter to spare
+proc pin_span {count} {
+  return [expr {1.25 * $count * $::pin_spacing}]
+}
+
+proc port_count {pattern} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc inst_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Scan twin of a flop master, or the master itself
+proc scan_master {master} {
+  if {[regexp {^([^_]+)_(.*)$} [$master getName] -> base suffix]
+      && [dict exists $::scan_twin $base]} {
+    return [[ord::get_db] findMaster [dict get $::scan_twin $base]_$suffix]
+  }
+  return $master
+}
+
+# Area that a cell takes once its flops are scan flops
+proc scan_area {inst} {
+  set master [scan_master [$inst getMaster]]
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Area of each top-level unit. Synthesis names registers and macros by
+# their hierarchy but not the logic between them, so each unnamed cell is
+# given to the unit of the nearest named cell, by a breadth-first search
+# from all named cells at once over nets of modest fanout.
+proc unit_areas {{max_fanout 32}} {
+  set unit [dict create]
+  set queue {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [plain_name $inst]
+    if {[regexp {^(u_[a-z_]+)[\[.]} $name -> owner]} {
+      dict set unit [$inst getId] $owner
+      lappend queue $inst
+    }
+  }
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach inst $queue {
+      set owner [dict get $unit [$inst getId]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $max_fanout} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {![dict exists $unit [$neighbour getId]]} {
+            dict set unit [$neighbour getId] $owner
+            lappend next $neighbour
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+  set areas [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set owner [expr {[dict exists $unit [$inst getId]] ? [dict get $unit [$inst getId]] : "top"}]
+    dict set areas $owner [expr {([dict exists $areas $owner] ? [dict get $areas $owner] : 0.0) + [scan_area $inst]}]
+  }
+  return $areas
+}
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+proc is_scan_flop {inst} {
+  return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Port that drives a clock pin, back through clock gates and repeaters
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+# Next stop of a chain from a net: the one scan input that it reaches
+# through repeaters, or the chain's scan output port. Returns the flop (or
+# the port name) and the inverters passed.
+proc next_in_chain {net port} {
+  set frontier [list [list $net 0]]
+  set found {}
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach item $frontier {
+      lassign $item net inverters
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+          lappend found [list $port $inverters]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" && [is_scan_flop $inst]} {
+          lappend found [list $inst $inverters]
+        } elseif {$pin eq "A" && [is_repeater $inst]} {
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            set step [string match INV* [[$inst getMaster] getName]]
+            lappend next [list $out [expr {$inverters + $step}]]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $found] != 1} {
+    return {}
+  }
+  return [lindex $found 0]
+}
+
+# Traces every chain from its scan input port and writes its length and
+# inversion count (flops and inverters between scan_in and scan_out), and
+# the order of its flops.
+proc write_scan_record {chains directory} {
+  set block [ord::get_db_block]
+  set report [open $directory/scan_chains.tsv w]
+  puts $report "chain\tclock\tlength\tinversions\tscan_in\tscan_out\tfirst\tlast"
+  set order [open $directory/scan_order.tsv w]
+  puts $order "chain\tposition\tinstance\tinversions_before"
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port "scan_out\[$chain\]"
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    set inversions 0
+    set clocks {}
+    while {1} {
+      set stop [next_in_chain $net $port]
+      if {$stop eq {}} {
+        error "scan chain $chain breaks after [llength $flops] flops"
+      }
+      lassign $stop inst passed
+      incr inversions $passed
+      if {$inst eq $port} {
+        break
+      }
+      puts $order "$chain\t[llength $flops]\t[plain_name $inst]\t$inversions"
+      lappend flops $inst
+      dict set clocks [clock_port [$inst findITerm CLK]] 1
+      incr inversions
+      set net [[$inst findITerm QN] getNet]
+    }
+    puts $report [format "%d\t%s\t%d\t%d\tscan_in\[%d\]\tscan_out\[%d\]\t%s\t%s" \
+      $chain [join [dict keys $clocks] ,] [llength $flops] $inversions $chain $chain \
+      [plain_name [lindex $flops 0]] [plain_name [lindex $flops end]]]
+    puts [format "scan: chain %d on %s, %d flops, %d inversions" \
+            $chain [join [dict keys $clocks] ,] [llength $flops] $inversions]
+  }
+  close $report
+  close $order
+}

@@ -1,0 +1,66 @@
+# ===========================================================================
+# legalize.tcl    Repair, legal placement and placed timing
+# ===========================================================================
+
+source [file dirname [info script]]/settings.tcl
+source $flow_dir/helpers.tcl
+
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+read_db $build_dir/9_scan_stitch.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+
+set_thread_count $threads
+set_dont_use $dont_use
+set_routing_layers -signal $route_layer_min-$route_layer_max -clock $clock_layer_min-$route_layer_max
+set block [ord::get_db_block]
+
+# Slice registers are released now, so that repair may size them and the
+# legalizer may nudge them; the slice check holds them to two rows.
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "legalize: $released slice registers released"
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + [inst_area $inst]}]
+    incr cells
+  }
+}
+puts [format "legalize: %d placed cells, cell area %.1f um2" $cells $cell_area]
+
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/place_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build_dir/place_paths.rpt
+
+if {[info exists ::env(ROUTE_ESTIMATE)] && $::env(ROUTE_ESTIMATE)} {
+  set routable [check_routability -allow_congestion -report_file $build_dir/place_congestion.rpt]
+  puts "legalize: routability estimate [expr {$routable ? "clean" : "congested"}]"
+}
+
+# Repair may put buffers on the scan paths: the chains are traced again
+write_scan_record [expr {$scan_chains_core + $scan_chains_reg}] $build_dir
+
+write_db $build_dir/10_placed.odb
+write_def $build_dir/10_placed.def
+write_verilog $build_dir/10_placed.v

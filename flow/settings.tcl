@@ -1,0 +1,165 @@
+# ===========================================================================
+# settings.tcl    Layout settings of the dsic block by stage
+# ===========================================================================
+
+set flow_dir   [file dirname [file normalize [info script]]]
+set build_dir  [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
+file mkdir $build_dir
+
+# ---------------------------------------------------------------------------
+# Platform
+# ---------------------------------------------------------------------------
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set lef_dir       $platform_dir/lef
+set lib_dir       $platform_dir/lib/NLDM
+
+set tech_lef      $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs     [list $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+                        $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+                        $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs    [list $lef_dir/fakeram7_256x32.lef \
+                        $lef_dir/fakeregfile_32x46.lef \
+                        $lef_dir/fakeram_256x128.lef]
+
+# Slow corner only: SS, 0.63 V, 100 C
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz
+                 OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz
+                 SEQ_%_SS_nldm_220123.lib} {
+    lappend slow_libs $lib_dir/asap7sc7p5t_[string map [list % $vt] $group]
+  }
+}
+set macro_libs    [list $lib_dir/fakeram7_256x32.lib \
+                        $lib_dir/fakeregfile_32x46.lib \
+                        $lib_dir/fakeram_256x128.lib]
+
+set site          asap7sc7p5t
+set row_height    0.27
+set site_width    0.054
+set tap_master    TAPCELL_ASAP7_75t_R
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Core width over height is 3:2. Die margin is whole rows and whole sites.
+set core_utilization    0.52
+set core_aspect         1.5
+set die_margin          1.08
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# Keep-out around every macro, on all sides, in microns
+set macro_halo          1.08
+
+# Track grid of the macros' M4 pins; macro origins stay on it
+set macro_grid          0.048
+
+# Macro origins step by 2.16 um vertically, the common multiple of the
+# row and the M4 pin grid
+set macro_step          2.16
+
+# Banks from the south, in the order that keeps every tap line shift within
+# two bands
+set lane_order          {0 1 3 2}
+
+# South strip least height, rows kept free at the north edge for the
+# register bridge and its pins, least width of each memory channel
+set south_strip_min     4.32
+set north_zone          8.64
+set channel_min         8.64
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+set pin_layer_hor       M4
+set pin_layer_ver       M5
+set pin_spacing         0.192
+set pin_corner_keepout  2.16
+
+# ---------------------------------------------------------------------------
+# Routing layers and the reserved M7 tracks
+# ---------------------------------------------------------------------------
+set route_layer_min     M2
+set route_layer_max     M7
+set clock_layer_min     M4
+set reserved_layer      M7
+set reserved_period     3
+set reserved_phase      0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+#                       width   spacing pitch   offset
+set rail_m1             {0.018  -       0.54    0}
+set rail_m2             {0.018  -       0.54    0}
+set strap_m5            {0.12   0.072   5.4     0.300}
+set strap_m6            {0.288  0.096   5.4     0.513}
+set strap_macro_m5      {0.12   0.072   2.16    0.300}
+# M7 straps: minimum width, one VDD and one VSS track per group of 28
+# reserved-track periods (84 tracks, 5.376 um)
+set strap_m7_width      0.032
+set strap_m7_groups     28
+set via_m6_m7_pitch     {0.08 0.08}
+
+# ---------------------------------------------------------------------------
+# Slices
+# ---------------------------------------------------------------------------
+# Coefficients and sample slots at T = 32
+set slice_taps          48
+set slice_slots         12
+
+# Register groups, from the bank's pins westward, each followed by a gap
+# in microns for the logic that it feeds. Scope lane: the captures are the
+# bit, or the part and the bit. Scope {tap K N}: the captures are the word
+# j < N, which is coefficient k = K + j, and the bit; word k goes to the
+# band of lane k mod 4, in the column of its slot k div 4. Offsets are for
+# T = 32.
+#   name           scope         pattern                                                    layout     gap
+set slice_groups {
+  {coefficient   lane          {^u_lane\[LANE\][./]u_coef_bank[./]read_word\[(\d+)\]}             {word 46}  1.08}
+  {lane_coef     lane          {^u_lane\[LANE\][./]u_mac[./]coef_(i|q)\[(\d+)\]}                  {part 14}  0.00}
+  {basis_coef    lane          {^u_lane\[LANE\][./]u_mac[./]basis_coef\[(\d+)\]}                  {iq 24}    6.48}
+  {product       lane          {^u_lane\[LANE\][./]u_mac[./]product_(ii|qq|iq|qi)\[(\d+)\]}       {part 26}  1.08}
+  {term          lane          {^u_lane\[LANE\][./]u_mac[./]term_(i|q)\[(\d+)\]}                  {part 27}  1.08}
+  {accumulator   lane          {^u_lane\[LANE\][./]u_mac[./]acc_(i|q)\[(\d+)\]}                   {part 32}  2.16}
+  {basis_aligned lane          {^u_lane\[LANE\][./]u_mac[./]basis_aligned\[(\d+)\]}               {iq 24}    0.00}
+  {basis_read    lane          {^u_lane\[LANE\][./]u_mac[./]basis_read\[(\d+)\]}                  {iq 24}    2.16}
+  {tap_phi5      {tap 40 8}    {^u_tap_line[./]phi5_tap\[(\d+)\][./]word\[(\d+)\]}               {iq 24}    0.27}
+  {tap_phi3      {tap 32 8}    {^u_tap_line[./]phi3_tap\[(\d+)\][./]word\[(\d+)\]}               {iq 24}    0.27}
+  {tap_phi1      {tap 0 32}    {^u_tap_line[./]phi1_tap\[(\d+)\][./]word\[(\d+)\]}               {iq 24}    0.27}
+}
+
+# Parts of the complex products: real part rows (I) or imaginary (Q)
+set slice_parts         {i I q Q ii I qq I iq Q qi Q}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density       0.60
+set place_pad           1
+set threads             [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chains_core    7
+set scan_chains_reg     1
+set scan_chain_reg      7
+set scan_enable_fanout  24
+set scan_bin_height     2.7
+set sync_instance       {sync}
+set scan_buffer         BUFx4_ASAP7_75t_R
+set scan_inverter       INVx3_ASAP7_75t_R
+set scan_twin {
+  DFFHQNx1  SDFHx1
+  DFFHQNx2  SDFHx2
+  DFFHQNx3  SDFHx3
+  DFFHQx4   SDFHx4
+  DFFLQNx1  SDFLx1
+  DFFLQNx2  SDFLx2
+  DFFLQNx3  SDFLx3
+  DFFLQx4   SDFLx4
+}
