@@ -24,15 +24,15 @@ module train_capture #(
     input          enable,
 
     // Retrain status
-    output         armed,
-    output         busy,
-    output         done,
-    output         fail,
-    output [1:0]   fail_cause,
-    output [31:0]  retrain_cycles,
-    output         lms_block,
-    output         commit,
-    output         new_t_valid,
+    output reg     armed,
+    output reg     busy,
+    output reg     done,
+    output reg     fail,
+    output reg [1:0]  fail_cause,
+    output reg [31:0] retrain_cycles,
+    output reg     lms_block,
+    output reg     commit,
+    output reg     new_t_valid,
 
     // Gated clocks of the training path and the solver
     output         train_clk,
@@ -54,5 +54,406 @@ module train_capture #(
     input  [127:0] capture_wdata,
     output [127:0] capture_rdata
 );
+
+    // Window and wait in samples
+    localparam integer WINDOW = 256;
+    localparam integer WAIT   = 6400;
+    localparam [15:0]  COMMIT_DISTANCE = WINDOW + WAIT;
+    localparam [15:0]  LMS_DELAY = 16'd6;
+
+    // Failure causes
+    localparam [1:0] CAUSE_PIVOT   = 2'd1;
+    localparam [1:0] CAUSE_CAPTURE = 2'd2;
+    localparam [1:0] CAUSE_TIMEOUT = 2'd3;
+
+    // Retrain phases
+    localparam [2:0] P_IDLE     = 3'd0;
+    localparam [2:0] P_CAPTURE  = 3'd1;
+    localparam [2:0] P_COV      = 3'd2;
+    localparam [2:0] P_SOLVE3   = 3'd3;
+    localparam [2:0] P_GRAM     = 3'd4;
+    localparam [2:0] P_SOLVEN   = 3'd5;
+    localparam [2:0] P_FINISHED = 3'd6;
+
+    // Estimate tracking
+    localparam [1:0] TRACK_OFF   = 2'd0;
+    localparam [1:0] TRACK_FIRST = 2'd1;
+    localparam [1:0] TRACK_ON    = 2'd2;
+
+    // -----------------------------------------------------------------------
+    // Retrain controller, free-running clock
+    // -----------------------------------------------------------------------
+
+    reg  [2:0]  phase;
+    reg         enable_seen;
+    reg  [1:0]  track;
+    reg  [15:0] first_est;
+    reg  [15:0] last_est;
+    reg         gap_seen;
+    reg  [15:0] first_gap;
+    reg         window_known;
+    reg  [15:0] window_start;
+    reg  [15:0] commit_est;
+    reg         capture_failed;
+    reg         pivot_failed;
+    reg  [8:0]  psi_next;
+    reg  [8:0]  rx_next;
+    reg  [31:0] cycle_count;
+    reg         pause_tail;
+    reg  [15:0] pause_end;
+    reg         train_run_seen;
+    reg         solver_run_seen;
+    wire        writer_idle;
+
+    wire        enable_fall   = enable_seen & ~enable;
+    wire        capturing     = (phase == P_CAPTURE) & window_known & ~capture_failed;
+
+    // Positions against the window, modulo 2^16
+    wire [15:0] est_from_start = est_num - first_est;
+    wire [15:0] est_in_window  = est_num - window_start;
+    wire [15:0] est_to_commit  = est_num - commit_est;
+    wire [15:0] est_to_resume  = est_num - pause_end;
+    wire [15:0] psi_in_window  = psi_num - window_start;
+    wire [15:0] rx_in_window   = rxs_num - window_start;
+    wire        gap            = (track == TRACK_ON) && (est_num != last_est + 16'd1);
+
+    // Commit point: first estimate started at or after ec
+    wire        commit_point   = est_start & busy & window_known & ~est_to_commit[15];
+    wire [1:0]  commit_cause   = capture_failed ? CAUSE_CAPTURE
+                               : (phase != P_FINISHED) ? CAUSE_TIMEOUT
+                               : pivot_failed ? CAUSE_PIVOT : 2'd0;
+    wire [15:0] commit_resume  = commit_est + LMS_DELAY;
+    wire [15:0] est_to_new_end = est_num - commit_resume;
+
+    // Window samples accepted for the capture memory
+    wire        psi_in      = psi_valid & capturing & (psi_in_window < 16'(WINDOW));
+    wire        psi_skip    = psi_valid & capturing & ~psi_in_window[15] & (psi_next < 9'(WINDOW))
+                            & ((psi_in_window >= 16'(WINDOW)) | (psi_in_window[8:0] != psi_next));
+    wire        rx_in       = rxs_valid & capturing & (rx_in_window < 16'(WINDOW));
+    wire        rx_skip     = rxs_valid & capturing & ~rx_in_window[15] & (rx_next < 9'(WINDOW))
+                            & ((rx_in_window >= 16'(WINDOW)) | (rx_in_window[8:0] != rx_next));
+    wire        psi_accept  = psi_in & ~psi_skip;
+    wire        rx_accept   = rx_in & ~rx_skip;
+    wire        window_full = (psi_next == 9'(WINDOW)) & (rx_next == 9'(WINDOW));
+
+    // LMS pause from e0 to ec + 5
+    wire        paused_now  = (busy & window_known)
+                            | (busy & ~window_known & (track != TRACK_OFF) & est_mark)
+                            | (pause_tail & est_to_resume[15])
+                            | (commit_point & est_to_new_end[15]);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            armed <= 1'b0;
+            busy <= 1'b0;
+            done <= 1'b0;
+            fail <= 1'b0;
+            fail_cause <= 2'd0;
+            retrain_cycles <= 32'd0;
+            lms_block <= 1'b0;
+            commit <= 1'b0;
+            new_t_valid <= 1'b0;
+            phase <= P_IDLE;
+            enable_seen <= 1'b0;
+            track <= TRACK_OFF;
+            first_est <= 16'd0;
+            last_est <= 16'd0;
+            gap_seen <= 1'b0;
+            first_gap <= 16'd0;
+            window_known <= 1'b0;
+            window_start <= 16'd0;
+            commit_est <= 16'd0;
+            capture_failed <= 1'b0;
+            pivot_failed <= 1'b0;
+            psi_next <= 9'd0;
+            rx_next <= 9'd0;
+            cycle_count <= 32'd0;
+            pause_tail <= 1'b0;
+            pause_end <= 16'd0;
+            train_run_seen <= 1'b0;
+            solver_run_seen <= 1'b0;
+        end else begin
+            enable_seen <= enable;
+            train_run_seen <= train_run;
+            solver_run_seen <= solver_run;
+            done <= 1'b0;
+            fail <= 1'b0;
+            commit <= 1'b0;
+            lms_block <= est_start & paused_now;
+            cycle_count <= cycle_count + 32'd1;
+
+            // Arming and start
+            if (arm && !busy) begin
+                armed <= 1'b1;
+            end
+            if (train_start && armed && !busy) begin
+                armed <= 1'b0;
+                busy <= 1'b1;
+                fail_cause <= 2'd0;
+                phase <= P_CAPTURE;
+                cycle_count <= 32'd1;
+                gap_seen <= 1'b0;
+                window_known <= 1'b0;
+                capture_failed <= 1'b0;
+                pivot_failed <= 1'b0;
+                psi_next <= 9'd0;
+                rx_next <= 9'd0;
+                if (est_start) begin
+                    track <= TRACK_ON;
+                    first_est <= est_num;
+                    last_est <= est_num;
+                end else begin
+                    track <= TRACK_FIRST;
+                end
+            end
+
+            // Transmit numbering through the window: a missing estimate
+            // number is a dropped transmit sample
+            if (est_start && busy) begin
+                if (track == TRACK_FIRST) begin
+                    track <= TRACK_ON;
+                    first_est <= est_num;
+                end
+                if (track != TRACK_OFF) begin
+                    last_est <= est_num;
+                end
+                if (gap) begin
+                    capture_failed <= 1'b1;
+                    if (!gap_seen) begin
+                        gap_seen <= 1'b1;
+                        first_gap <= last_est + 16'd1;
+                    end
+                end
+                if (!window_known && track != TRACK_OFF) begin
+                    if (est_mark) begin
+                        window_known <= 1'b1;
+                        window_start <= est_num;
+                        commit_est <= est_num + COMMIT_DISTANCE;
+                    end else if (track == TRACK_ON && est_from_start > 16'd252) begin
+                        // The marked estimate was never started. Its number
+                        // is taken as the first missing one.
+                        window_known <= 1'b1;
+                        window_start <= gap_seen ? first_gap : last_est + 16'd1;
+                        commit_est <= (gap_seen ? first_gap : last_est + 16'd1) + COMMIT_DISTANCE;
+                        capture_failed <= 1'b1;
+                    end
+                end
+                if (window_known && track == TRACK_ON && !est_in_window[15] && est_in_window >= 16'(WINDOW - 1)) begin
+                    track <= TRACK_OFF;
+                end
+            end
+
+            // Window capture
+            if (psi_accept) begin
+                psi_next <= psi_next + 9'd1;
+            end
+            if (rx_accept) begin
+                rx_next <= rx_next + 9'd1;
+            end
+            if (psi_skip || rx_skip) begin
+                capture_failed <= 1'b1;
+            end
+
+            // Compute phases
+            case (phase)
+                P_CAPTURE: begin
+                    if (capture_failed) begin
+                        phase <= P_FINISHED;
+                    end else if (window_full && writer_idle) begin
+                        phase <= P_COV;
+                    end
+                end
+                P_COV: begin
+                    if (gram_done) begin
+                        phase <= P_SOLVE3;
+                    end
+                end
+                P_SOLVE3: begin
+                    if (solver_done) begin
+                        if (solver_pivot_fail) begin
+                            pivot_failed <= 1'b1;
+                            phase <= P_FINISHED;
+                        end else begin
+                            new_t_valid <= 1'b1;
+                            phase <= P_GRAM;
+                        end
+                    end
+                end
+                P_GRAM: begin
+                    if (gram_done) begin
+                        phase <= P_SOLVEN;
+                    end
+                end
+                P_SOLVEN: begin
+                    if (solver_done) begin
+                        pivot_failed <= solver_pivot_fail;
+                        phase <= P_FINISHED;
+                    end
+                end
+                default: begin
+                end
+            endcase
+
+            // Commit or failure at the fixed sample
+            if (commit_point) begin
+                busy <= 1'b0;
+                phase <= P_IDLE;
+                track <= TRACK_OFF;
+                new_t_valid <= 1'b0;
+                retrain_cycles <= cycle_count;
+                pause_tail <= 1'b1;
+                pause_end <= commit_resume;
+                if (commit_cause == 2'd0) begin
+                    commit <= 1'b1;
+                    done <= 1'b1;
+                end else begin
+                    fail <= 1'b1;
+                    fail_cause <= commit_cause;
+                end
+            end else if (est_start && pause_tail && !est_to_resume[15]) begin
+                pause_tail <= 1'b0;
+            end
+
+            // Abandon when the canceller is disabled
+            if (enable_fall) begin
+                armed <= 1'b0;
+                busy <= 1'b0;
+                phase <= P_IDLE;
+                track <= TRACK_OFF;
+                new_t_valid <= 1'b0;
+                pause_tail <= 1'b0;
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Clock gates
+    // -----------------------------------------------------------------------
+    // Each gate stays open one cycle after its phases so that the units see
+    // their start fall, and during reset so that they see the reset.
+
+    wire train_run  = (phase != P_IDLE) && (phase != P_FINISHED);
+    wire solver_run = (phase == P_SOLVE3) || (phase == P_SOLVEN);
+
+    clock_gate u_train_gate (
+        .clk     (clk),
+        .enable  (train_run | train_run_seen | rst),
+        .scan_en (scan_en),
+        .gclk    (train_clk)
+    );
+
+    clock_gate u_solver_gate (
+        .clk     (clk),
+        .enable  (solver_run | solver_run_seen | rst),
+        .scan_en (scan_en),
+        .gclk    (solver_clk)
+    );
+
+    assign gram_start   = (phase == P_COV) || (phase == P_GRAM);
+    assign gram_mode    = (phase == P_GRAM);
+    assign solver_start = solver_run;
+    assign solver_mode  = (phase == P_SOLVEN);
+
+    // -----------------------------------------------------------------------
+    // Capture writer, training clock
+    // -----------------------------------------------------------------------
+    // Each window word is {28'b0, psi[71:0], y[27:0]}. The two halves arrive
+    // at different times, so each is merged into its word by a
+    // read-modify-write of four cycles; both streams are at least ten cycles
+    // apart, so one held sample per stream is enough.
+
+    localparam [2:0] W_IDLE  = 3'd0;
+    localparam [2:0] W_READ  = 3'd1;
+    localparam [2:0] W_WAIT  = 3'd2;
+    localparam [2:0] W_MERGE = 3'd3;
+
+    wire        writer_clear = rst | (phase != P_CAPTURE);
+
+    reg  [2:0]   writer_state;
+    reg          op_psi;
+    reg  [7:0]   op_index;
+    reg          psi_held;
+    reg  [7:0]   psi_index;
+    reg  [71:0]  psi_word;
+    reg          rx_held;
+    reg  [7:0]   rx_index;
+    reg  [27:0]  rx_word;
+    reg          writer_ce;
+    reg          writer_we;
+    reg  [7:0]   writer_addr;
+    reg  [127:0] writer_wdata;
+    wire [127:0] ram_rdata;
+
+    assign writer_idle = (writer_state == W_IDLE) & ~psi_held & ~rx_held & ~writer_ce;
+
+    always @(posedge train_clk) begin
+        if (writer_clear) begin
+            writer_state <= W_IDLE;
+            psi_held <= 1'b0;
+            rx_held <= 1'b0;
+            writer_ce <= 1'b0;
+            writer_we <= 1'b0;
+        end else begin
+            writer_ce <= 1'b0;
+            writer_we <= 1'b0;
+            if (psi_accept) begin
+                psi_held <= 1'b1;
+                psi_index <= psi_in_window[7:0];
+                psi_word <= psi_data;
+            end
+            if (rx_accept) begin
+                rx_held <= 1'b1;
+                rx_index <= rx_in_window[7:0];
+                rx_word <= rxs_data;
+            end
+            case (writer_state)
+                W_IDLE: begin
+                    if (psi_held || rx_held) begin
+                        op_psi <= psi_held;
+                        op_index <= psi_held ? psi_index : rx_index;
+                        writer_ce <= 1'b1;
+                        writer_addr <= psi_held ? psi_index : rx_index;
+                        writer_state <= W_READ;
+                    end
+                end
+                W_READ: begin
+                    writer_state <= W_WAIT;
+                end
+                W_WAIT: begin
+                    writer_state <= W_MERGE;
+                end
+                W_MERGE: begin
+                    writer_ce <= 1'b1;
+                    writer_we <= 1'b1;
+                    writer_addr <= op_index;
+                    if (op_psi) begin
+                        writer_wdata <= {28'd0, psi_word, ram_rdata[27:0]};
+                        psi_held <= psi_accept;
+                    end else begin
+                        writer_wdata <= {28'd0, ram_rdata[99:28], rx_word};
+                        rx_held <= rx_accept;
+                    end
+                    writer_state <= W_IDLE;
+                end
+                default: begin
+                    writer_state <= W_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Capture memory: the writer owns it during the capture
+    wire         own_port = (phase == P_CAPTURE);
+
+    sram_256x128 u_capture_ram (
+        .clk   (train_clk),
+        .ce    (own_port ? writer_ce : capture_ce),
+        .we    (own_port ? writer_we : capture_we),
+        .addr  (own_port ? writer_addr : capture_addr),
+        .wdata (own_port ? writer_wdata : capture_wdata),
+        .rdata (ram_rdata)
+    );
+
+    assign capture_rdata = ram_rdata;
 
 endmodule

@@ -60,6 +60,15 @@ for bench in $benches; do
             run gram_t$taps "$BUILD/gram_t$taps/bench" +case=$CASES/unit_gram_engine/window_t$taps
         done
         ;;
+    path)
+        for taps in 24 32 36; do
+            build path_t$taps --top-module train_path_tb -GLINEAR_TAPS=$taps tests/unit/train_path_tb.sv \
+                rtl/train_capture.sv rtl/gram_engine.sv rtl/chol_solver.sv rtl/rsqrt_unit.sv \
+                rtl/clock_gate.sv rtl/sram_256x128.sv models/fakeram_256x128.sv \
+                models/ICGx1_ASAP7_75t_R.sv
+            run path_t$taps "$BUILD/path_t$taps/bench" +case=$CASES/unit_train_path/window_t$taps
+        done
+        ;;
     *)
         echo "unknown bench $bench"
         FAILED=1
