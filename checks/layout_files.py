@@ -216,7 +216,7 @@ def read_def(path, keep=(), net_filter=None):
 
     Header statements (units, die, rows, tracks) are always read. Nets and
     special nets are kept as token lists, and only those for which
-    net_filter(tokens) is true when a filter is given.
+    net_filter(tokens, design) is true when a filter is given.
     """
     design = Def(path)
     section = None
@@ -271,7 +271,7 @@ def read_def(path, keep=(), net_filter=None):
         elif section == "FILLS":
             design.fills.append(_fill(tokens, where))
         elif section in ("SPECIALNETS", "NETS"):
-            if net_filter is None or net_filter(tokens):
+            if net_filter is None or net_filter(tokens, design):
                 design.routes[section].append((where, tokens))
     if not ended:
         raise FormatError(f"{path}: no 'END DESIGN', the file is cut short")
