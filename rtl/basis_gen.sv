@@ -64,13 +64,13 @@ module basis_gen (
     // Step sequence
     // ------------------------------------------------------------------------
 
-    reg [11:1] step;
+    reg [12:1] step;
 
     always @(posedge clk) begin
         if (rst) begin
-            step <= 11'd0;
+            step <= 12'd0;
         end else begin
-            step <= {step[10:1], est_start};
+            step <= {step[11:1], est_start};
         end
     end
 
@@ -225,7 +225,7 @@ module basis_gen (
     // ------------------------------------------------------------------------
 
     // Complex 16 x 12 products for the active set (t21, t31, t32) and the new
-    // set that feeds the shadow words, one product a cycle.
+    // set that feeds the shadow words, one product a cycle, three cycles long.
     reg  [31:0] term_t;
     reg  [23:0] term_p;
 
@@ -247,25 +247,37 @@ module basis_gen (
         end
     end
 
-    wire signed [15:0] term_t_i = term_t[31:16];
-    wire signed [15:0] term_t_q = term_t[15:0];
-    wire signed [11:0] term_p_i = term_p[23:12];
-    wire signed [11:0] term_p_q = term_p[11:0];
+    // Operands are registered first, then the 12-bit operand is split as in
+    // the lanes: two narrow products per term, joined in the last stage.
+    reg  [31:0] operand_t;
+    reg  [23:0] operand_p;
 
-    reg  signed [27:0] product_ii;
-    reg  signed [27:0] product_qq;
-    reg  signed [27:0] product_iq;
-    reg  signed [27:0] product_qi;
+    always @(posedge clk) begin
+        operand_t <= term_t;
+        operand_p <= term_p;
+    end
+
+    wire signed [15:0] t_i = operand_t[31:16];
+    wire signed [15:0] t_q = operand_t[15:0];
+    wire signed [5:0]  p_i_high = operand_p[23:18];
+    wire signed [5:0]  p_q_high = operand_p[11:6];
+    wire signed [6:0]  p_i_low = {1'b0, operand_p[17:12]};
+    wire signed [6:0]  p_q_low = {1'b0, operand_p[5:0]};
+
+    reg  signed [22:0] real_high;
+    reg  signed [23:0] real_low;
+    reg  signed [22:0] imag_high;
+    reg  signed [23:0] imag_low;
     reg  signed [28:0] term_i;
     reg  signed [28:0] term_q;
 
     always @(posedge clk) begin
-        product_ii <= term_t_i * term_p_i;
-        product_qq <= term_t_q * term_p_q;
-        product_iq <= term_t_i * term_p_q;
-        product_qi <= term_t_q * term_p_i;
-        term_i <= product_ii - product_qq;
-        term_q <= product_iq + product_qi;
+        real_high <= t_i * p_i_high - t_q * p_q_high;
+        real_low <= t_i * p_i_low - t_q * p_q_low;
+        imag_high <= t_i * p_q_high + t_q * p_i_high;
+        imag_low <= t_i * p_q_low + t_q * p_i_low;
+        term_i <= (real_high <<< 6) + real_low;
+        term_q <= (imag_high <<< 6) + imag_low;
     end
 
     // ------------------------------------------------------------------------
@@ -298,34 +310,34 @@ module basis_gen (
     wire signed [11:0] psi5_q = psi5[11:0];
 
     always @(posedge clk) begin
-        if (step[5]) begin
+        if (step[6]) begin
             round21_i <= term_round_i;
             round21_q <= term_round_q;
         end
-        if (step[6]) begin
+        if (step[7]) begin
             term31_i <= term_i;
             term31_q <= term_q;
-        end
-        if (step[7]) begin
-            round21_new_i <= term_round_i;
-            round21_new_q <= term_round_q;
             phi3 <= {clip12(psi3_i + round21_i), clip12(psi3_q + round21_q)};
         end
         if (step[8]) begin
+            round21_new_i <= term_round_i;
+            round21_new_q <= term_round_q;
+        end
+        if (step[9]) begin
             term31_new_i <= term_i;
             term31_new_q <= term_q;
             phi3_shadow <= {clip12(psi3_i + round21_new_i), clip12(psi3_q + round21_new_q)};
         end
-        if (step[9]) begin
+        if (step[10]) begin
             round5_i <= round13(sum5_i);
             round5_q <= round13(sum5_q);
         end
-        if (step[10]) begin
+        if (step[11]) begin
             round5_new_i <= round13(sum5_new_i);
             round5_new_q <= round13(sum5_new_q);
             phi5 <= {clip12(psi5_i + round5_i), clip12(psi5_q + round5_q)};
         end
-        if (step[11]) begin
+        if (step[12]) begin
             phi5_shadow <= {clip12(psi5_i + round5_new_i), clip12(psi5_q + round5_new_q)};
         end
     end

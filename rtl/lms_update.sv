@@ -145,20 +145,24 @@ module lms_update #(
     // Error times conjugate regressor
     // ------------------------------------------------------------------------
 
+    // Split regressor parts as in the lanes: two narrow products per term in
+    // the first stage, joined in the second.
     wire signed [13:0] e_i = update_err[27:14];
     wire signed [13:0] e_q = update_err[13:0];
-    wire signed [11:0] u_i = u_word[23:12];
-    wire signed [11:0] u_q = u_word[11:0];
+    wire signed [5:0]  u_i_high = u_word[23:18];
+    wire signed [5:0]  u_q_high = u_word[11:6];
+    wire signed [6:0]  u_i_low = {1'b0, u_word[17:12]};
+    wire signed [6:0]  u_q_low = {1'b0, u_word[5:0]};
 
     reg         product_valid;
     reg         product_write;
     reg  [3:0]  product_slot;
     reg  [1:0]  product_lane;
     reg  [4:0]  product_shift;
-    reg  signed [25:0] product_ii;
-    reg  signed [25:0] product_qq;
-    reg  signed [25:0] product_qi;
-    reg  signed [25:0] product_iq;
+    reg  signed [20:0] real_high;
+    reg  signed [21:0] real_low;
+    reg  signed [20:0] imag_high;
+    reg  signed [21:0] imag_low;
 
     always @(posedge clk) begin
         if (rst | ~enable) begin
@@ -173,10 +177,10 @@ module lms_update #(
         product_slot <= u_slot;
         product_lane <= u_lane;
         product_shift <= u_shift;
-        product_ii <= e_i * u_i;
-        product_qq <= e_q * u_q;
-        product_qi <= e_q * u_i;
-        product_iq <= e_i * u_q;
+        real_high <= e_i * u_i_high + e_q * u_q_high;
+        real_low <= e_i * u_i_low + e_q * u_q_low;
+        imag_high <= e_q * u_i_high - e_i * u_q_high;
+        imag_low <= e_q * u_i_low - e_i * u_q_low;
     end
 
     reg         term_valid;
@@ -200,8 +204,8 @@ module lms_update #(
         term_slot <= product_slot;
         term_lane <= product_lane;
         term_shift <= product_shift;
-        term_i <= product_ii + product_qq;
-        term_q <= product_qi - product_iq;
+        term_i <= (real_high <<< 6) + real_low;
+        term_q <= (imag_high <<< 6) + imag_low;
     end
 
     // ------------------------------------------------------------------------

@@ -17,19 +17,15 @@ module mac_lane (
 );
 
     // ------------------------------------------------------------------------
-    // Basis alignment
+    // Basis register
     // ------------------------------------------------------------------------
 
-    // The basis word is taken with the bank address and waits for the
-    // coefficient, which leaves the bank two cycles later.
-    reg  [23:0] basis_read;
-    reg  [23:0] basis_aligned;
+    // The basis word comes with the coefficient word, two cycles after the
+    // bank read.
     reg  [23:0] basis_coef;
 
     always @(posedge clk) begin
-        basis_read <= basis;
-        basis_aligned <= basis_read;
-        basis_coef <= basis_aligned;
+        basis_coef <= basis;
     end
 
     // ------------------------------------------------------------------------
@@ -60,25 +56,30 @@ module mac_lane (
     // Complex multiply
     // ------------------------------------------------------------------------
 
+    // The basis word is split into a signed upper and an unsigned lower six
+    // bits, so that the first stage holds two narrow products per term and
+    // the second stage joins them.
     wire signed [13:0] c_i = coef_i;
     wire signed [13:0] c_q = coef_q;
-    wire signed [11:0] u_i = basis_coef[23:12];
-    wire signed [11:0] u_q = basis_coef[11:0];
+    wire signed [5:0]  u_i_high = basis_coef[23:18];
+    wire signed [5:0]  u_q_high = basis_coef[11:6];
+    wire signed [6:0]  u_i_low = {1'b0, basis_coef[17:12]};
+    wire signed [6:0]  u_q_low = {1'b0, basis_coef[5:0]};
 
-    reg  signed [25:0] product_ii;
-    reg  signed [25:0] product_qq;
-    reg  signed [25:0] product_iq;
-    reg  signed [25:0] product_qi;
+    reg  signed [20:0] real_high;
+    reg  signed [21:0] real_low;
+    reg  signed [20:0] imag_high;
+    reg  signed [21:0] imag_low;
     reg  signed [26:0] term_i;
     reg  signed [26:0] term_q;
 
     always @(posedge clk) begin
-        product_ii <= c_i * u_i;
-        product_qq <= c_q * u_q;
-        product_iq <= c_i * u_q;
-        product_qi <= c_q * u_i;
-        term_i <= product_ii - product_qq;
-        term_q <= product_iq + product_qi;
+        real_high <= c_i * u_i_high - c_q * u_q_high;
+        real_low <= c_i * u_i_low - c_q * u_q_low;
+        imag_high <= c_i * u_q_high + c_q * u_i_high;
+        imag_low <= c_i * u_q_low + c_q * u_i_low;
+        term_i <= (real_high <<< 6) + real_low;
+        term_q <= (imag_high <<< 6) + imag_low;
     end
 
     // ------------------------------------------------------------------------

@@ -186,9 +186,7 @@ module tap_line #(
                 assign next_word = phi1_word[k-1];
             end
             always @(posedge clk) begin
-                if (restart) begin
-                    word <= 24'd0;
-                end else if (shift1) begin
+                if (shift1) begin
                     word <= next_word;
                 end
             end
@@ -206,9 +204,7 @@ module tap_line #(
                 assign next_word = phi3_word[k-1];
             end
             always @(posedge clk) begin
-                if (restart) begin
-                    word <= 24'd0;
-                end else if (shift3) begin
+                if (shift3) begin
                     word <= next_word;
                 end
             end
@@ -226,9 +222,7 @@ module tap_line #(
                 assign next_word = phi5_word[k-1];
             end
             always @(posedge clk) begin
-                if (restart) begin
-                    word <= 24'd0;
-                end else if (shift5) begin
+                if (shift5) begin
                     word <= next_word;
                 end
             end
@@ -269,6 +263,34 @@ module tap_line #(
     endgenerate
 
     // ------------------------------------------------------------------------
+    // Words shifted in since enable
+    // ------------------------------------------------------------------------
+
+    // The line reads as zero at enable. Rather than clearing every word, each
+    // line counts its shifts and a word beyond the count reads as zero.
+    reg  [5:0] count1;
+    reg  [3:0] count3;
+    reg  [3:0] count5;
+
+    always @(posedge clk) begin
+        if (rst | restart) begin
+            count1 <= 6'd0;
+            count3 <= 4'd0;
+            count5 <= 4'd0;
+        end else begin
+            if (shift1 && count1 != LINE1) begin
+                count1 <= count1 + 6'd1;
+            end
+            if (shift3 && count3 != LINE3) begin
+                count3 <= count3 + 4'd1;
+            end
+            if (shift5 && count5 != LINE3) begin
+                count5 <= count5 + 4'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Word of each coefficient
     // ------------------------------------------------------------------------
 
@@ -276,21 +298,31 @@ module tap_line #(
     // samples older for the LMS regressor. Indices k >= N give zero.
     wire [23:0] tap_word [0:63];
     wire [23:0] extension_word [0:63];
+    wire [63:0] tap_live;
+    wire [63:0] extension_live;
 
     generate
         for (k = 0; k < 64; k = k + 1) begin : coefficient_word
             if (k < TAPS) begin : linear
                 assign tap_word[k] = phi1_word[k];
                 assign extension_word[k] = phi1_word[k+6];
+                assign tap_live[k] = (count1 > k);
+                assign extension_live[k] = (count1 > k + 6);
             end else if (k < TAPS + 8) begin : third
                 assign tap_word[k] = phi3_word[k-TAPS];
                 assign extension_word[k] = phi3_word[k-TAPS+6];
+                assign tap_live[k] = (count3 > k - TAPS);
+                assign extension_live[k] = (count3 > k - TAPS + 6);
             end else if (k < COEFS) begin : fifth
                 assign tap_word[k] = phi5_word[k-TAPS-8];
                 assign extension_word[k] = phi5_word[k-TAPS-2];
+                assign tap_live[k] = (count5 > k - TAPS - 8);
+                assign extension_live[k] = (count5 > k - TAPS - 2);
             end else begin : unused
                 assign tap_word[k] = 24'd0;
                 assign extension_word[k] = 24'd0;
+                assign tap_live[k] = 1'b0;
+                assign extension_live[k] = 1'b0;
             end
         end
     endgenerate
@@ -327,13 +359,6 @@ module tap_line #(
 
     assign mac_addr = {mac_page, mac_slot};
 
-    genvar lane;
-
-    generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : lane_select
-            assign lane_basis[24*lane +: 24] = tap_word[{mac_slot, 2'b00} + lane];
-        end
-    endgenerate
 
     // ------------------------------------------------------------------------
     // Read pipeline
@@ -380,6 +405,17 @@ module tap_line #(
     assign acc_enable = acc_valid_delay[2];
     assign acc_first = acc_first_delay[2];
 
+    // The basis word is selected when the bank returns the coefficient, two
+    // cycles after the read, so the lanes need no delay registers for it.
+    genvar lane;
+
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : lane_select
+            wire [5:0] index = {old_slot, 2'b00} + lane;
+            assign lane_basis[24*lane +: 24] = tap_live[index] ? tap_word[index] : 24'd0;
+        end
+    endgenerate
+
     // ------------------------------------------------------------------------
     // LMS regressor slots
     // ------------------------------------------------------------------------
@@ -403,7 +439,9 @@ module tap_line #(
         end
     end
 
-    assign regressor = extension_word[{lms_slot, lms_lane}];
+    wire [5:0] lms_index = {lms_slot, lms_lane};
+
+    assign regressor = extension_live[lms_index] ? extension_word[lms_index] : 24'd0;
 
     // ------------------------------------------------------------------------
     // Schedule checks
@@ -415,14 +453,17 @@ module tap_line #(
         if (PERIOD < 10 || PERIOD > 13) begin : period_check
             $error("tap_line: sample period outside 10 to 13");
         end
-        if (SHIFT3 < 9 || SHIFT5 < 12) begin : formed_check
+        if (SHIFT3 < 10 || SHIFT5 < 13) begin : formed_check
             $error("tap_line: nonlinear word shifted before it is formed");
         end
-        if (SHIFT3 > PERIOD + 7 || SHIFT5 > PERIOD + 10) begin : survive_check
+        if (SHIFT3 > PERIOD + 7 || SHIFT5 > PERIOD + 11) begin : survive_check
             $error("tap_line: nonlinear word overwritten before its shift");
         end
         if ((TAPS - 1) / 4 > 2 * PERIOD - 15) begin : regressor_check
             $error("tap_line: linear regressor read after the next shift");
+        end
+        if ((TAPS - 1) / 4 > PERIOD - 3) begin : lane_check
+            $error("tap_line: linear lane word read after the next shift");
         end
     endgenerate
 

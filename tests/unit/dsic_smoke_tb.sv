@@ -115,12 +115,25 @@ module dsic_smoke_tb #(
     reg [39:0] config_words [0:15];
     reg [83:0] cycle_words [0:MAX_LINES-1];
     reg [31:0] length_words [0:0];
+    reg [71:0] write_words [0:7];
     reg [45:0] coef_words [0:63];
     reg [31:0] status_words [0:0];
 
     // ------------------------------------------------------------------------
     // One case
     // ------------------------------------------------------------------------
+
+    integer current_line = -1;
+
+    task automatic stream_writes;
+        integer index;
+        for (index = 0; index < 8 && write_words[index] !== {72{1'b1}}; index = index + 1) begin
+            while (current_line < write_words[index][71:40]) begin
+                @(negedge clk_core);
+            end
+            register_write(write_words[index][39:32], write_words[index][31:0]);
+        end
+    endtask
 
     task automatic run_case(input string path);
         integer line;
@@ -136,9 +149,16 @@ module dsic_smoke_tb #(
         for (line = 0; line < 16; line = line + 1) begin
             config_words[line] = 40'hff_ffffffff;
         end
+        for (line = 0; line < MAX_LINES; line = line + 1) begin
+            cycle_words[line] = 84'd0;
+        end
         $readmemh({path, "/config.hex"}, config_words);
         $readmemh({path, "/cycles.hex"}, cycle_words);
         $readmemh({path, "/length.hex"}, length_words);
+        for (line = 0; line < 8; line = line + 1) begin
+            write_words[line] = {72{1'b1}};
+        end
+        $readmemh({path, "/writes.hex"}, write_words);
         $readmemh({path, "/coef.hex"}, coef_words);
         $readmemh({path, "/status.hex"}, status_words);
         lines = length_words[0];
@@ -162,9 +182,13 @@ module dsic_smoke_tb #(
         end
         repeat (20) @(posedge clk_core);
 
-        // Streams
+        // Streams, with register writes started at their lines
         previous = 84'd0;
+        fork
+            stream_writes();
+        join_none
         for (line = 0; line < lines; line = line + 1) begin
+            current_line = line;
             @(negedge clk_core);
             if (line > 0) begin
                 if (can_valid !== previous[28]) begin

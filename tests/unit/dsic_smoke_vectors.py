@@ -7,8 +7,10 @@
 Each case directory under tests/cases/unit_dsic_smoke holds config.hex (the
 register writes made before the streams start, one {address, data} word a
 line), cycles.hex (one line a clk_core edge: tx_valid, tx_train, tx_data,
-rx_valid, rx_data, expected can_valid and can_data after that edge),
-length.hex (the number of cycle lines), coef.hex (the expected {COEF_I,
+rx_valid, rx_data, expected can_valid and can_data after that edge, listed
+only where not zero, each after its @address),
+length.hex (the number of cycle lines), writes.hex (register writes made
+while the streams run, {line, address, data}, in a quiet gap), coef.hex (the expected {COEF_I,
 COEF_Q} of every coefficient at the end) and status.hex (STATUS at the end).
 """
 
@@ -57,10 +59,12 @@ def leakage(xs, r, delay, taps, cubic):
 
 
 def make_case(name, taps, seed, samples, delay, lag, lms_en, step, amplitude,
-              jitter=0, tx_drop=(), rx_drop=(), disabled=False):
+              jitter=0, tx_drop=(), rx_drop=(), disabled=False, second=None):
     """lag is the received sample's offset from its transmit sample, in cycles
     (an int, or a (low, high) range drawn per sample); jitter widens the
-    transmit spacing by up to that many cycles."""
+    transmit spacing by up to that many cycles. second = (samples, delay)
+    adds a second run after CTRL is cleared, DELAY rewritten and CTRL set
+    again in a quiet gap."""
     rng = random.Random(seed)
     model = dm.Dsic(taps)
     period = model.period
@@ -82,18 +86,34 @@ def make_case(name, taps, seed, samples, delay, lag, lms_en, step, amplitude,
 
     # Pulse times, one received sample per transmit sample
     events = {}
+    writes = []
     tx_time = 16
     rx_time = None
-    for m in range(samples):
-        if m > 0:
-            tx_time += period + rng.randint(0, jitter)
-        events.setdefault(tx_time, {})["tx"] = m
-        offset = lag if isinstance(lag, int) else rng.randint(*lag)
-        rx_next = tx_time + offset
-        if rx_time is not None:
-            rx_next = max(rx_next, rx_time + period)
-        rx_time = rx_next
-        events.setdefault(rx_time, {})["rx"] = m
+    runs = [(samples, delay, 0)]
+    if second is not None:
+        runs.append((second[0], second[1], samples))
+    for run, (count, run_delay, first) in enumerate(runs):
+        if run > 0:
+            gap = max(tx_time, rx_time) + 6 * period
+            writes.append((gap, dm.CTRL, 0))
+            writes.append((gap, dm.DELAY, run_delay))
+            writes.append((gap, dm.CTRL, 1 | lms_en << 1))
+            tx_time = gap + 200
+            rx_time = None
+        for m in range(first, first + count):
+            if m > first:
+                tx_time += period + rng.randint(0, jitter)
+            events.setdefault(tx_time, {})["tx"] = m
+            offset = lag if isinstance(lag, int) else rng.randint(*lag)
+            rx_next = tx_time + offset
+            if rx_time is not None:
+                rx_next = max(rx_next, rx_time + period)
+            rx_time = rx_next
+            events.setdefault(rx_time, {})["rx"] = (m, run_delay, first)
+    for cycle, addr, data in writes:
+        events.setdefault(cycle, {})["write"] = True
+    xs += [(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
+           for _ in range(sum(r[0] for r in runs))]
     for t in tx_drop:
         events.setdefault(t, {})["tx_extra"] = True
     for t in rx_drop:
@@ -104,6 +124,10 @@ def make_case(name, taps, seed, samples, delay, lag, lms_en, step, amplitude,
     expected = {}
     for cycle in range(last + 1):
         event = events.get(cycle, {})
+        if "write" in event:
+            for when, addr, data in writes:
+                if when == cycle:
+                    model.write(addr, data, cycle=cycle)
         tx_valid = 0
         tx_data = 0
         rx_valid = 0
@@ -112,7 +136,8 @@ def make_case(name, taps, seed, samples, delay, lag, lms_en, step, amplitude,
         # Received sample first, as the model asks
         if "rx" in event or "rx_extra" in event:
             if "rx" in event:
-                y = leakage(xs, event["rx"], delay, channel, 0.3)
+                m, run_delay, first = event["rx"]
+                y = leakage(xs[first:], m - first, run_delay, channel, 0.3)
                 noise_i = rng.randint(-3, 3)
                 noise_q = rng.randint(-3, 3)
                 y = (fx.sat(int(round(y[0])) + noise_i, 14), fx.sat(int(round(y[1])) + noise_q, 14))
@@ -146,9 +171,13 @@ def make_case(name, taps, seed, samples, delay, lag, lms_en, step, amplitude,
             word = tx_valid << 83 | tx_train << 82 | tx_data << 58 | rx_valid << 57 | rx_data << 29
             if can is not None:
                 word |= 1 << 28 | can
-            out.write("%021x\n" % word)
+            if word:
+                out.write("@%x %021x\n" % (cycle, word))
     with open(os.path.join(path, "length.hex"), "w") as out:
         out.write("%08x\n" % len(lines))
+    with open(os.path.join(path, "writes.hex"), "w") as out:
+        for cycle, addr, data in writes:
+            out.write("%08x%02x%08x\n" % (cycle, addr, data))
     with open(os.path.join(path, "coef.hex"), "w") as out:
         for k in range(64):
             if k < taps + 16:
@@ -182,11 +211,13 @@ def main():
               rx_drop=(16 + s * 200 + 20 + 4,))
     make_case("tx_drop", 32, 13, 300, 6, 20, 1, (9, 8, 8), 1200,
               tx_drop=(16 + s * 150 + 5,))
+    make_case("reenable", 32, 14, 250, 9, 30, 1, (9, 8, 8), 1500, second=(250, 4))
     for taps in (24, 36):
         period = (taps + 16 + 3) // 4
         make_case("lms_d5", taps, 20 + taps, 400, 5, 16, 1, (9, 8, 8), 1500)
         make_case("jitter", taps, 21 + taps, 400, 9, (0, 3 * period), 1, (9, 8, 8), 1500, jitter=4)
         make_case("lead3", taps, 22 + taps, 300, 7, 4 * period - 1, 1, (9, 8, 8), 1200)
+        make_case("reenable", taps, 23 + taps, 200, 12, 20, 1, (9, 8, 8), 1500, second=(200, 3))
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 # realtime_units.sh    Build and run the real-time path unit benches
 # ===========================================================================
 # Usage: tests/unit/realtime_units.sh [bench ...] from the repository root.
-# Benches: smoke. Builds go to build/rt/.
+# Benches: lane basis rx lms smoke. Builds go to build/rt/.
 
 set -u
 BUILD=build/rt
@@ -26,7 +26,7 @@ run() {
         echo "FAIL $name"
         FAILED=1
     fi
-    grep -E "checked" "$BUILD/$name.log" | sed 's/^/    /'
+    grep -E "checked|checks|outputs" "$BUILD/$name.log" | sed 's/^/    /'
 }
 
 build() {
@@ -36,10 +36,26 @@ build() {
     verilator $FLAGS -Mdir "$BUILD/$dir" -o bench "$@" > "$BUILD/$dir/build.log" 2>&1
 }
 
-benches=${*:-smoke}
+benches=${*:-lane basis rx lms smoke}
 
 for bench in $benches; do
     case $bench in
+    lane)
+        build lane --top-module mac_lane_tb tests/unit/mac_lane_tb.sv rtl/mac_lane.sv
+        run lane "$BUILD/lane/bench"
+        ;;
+    basis)
+        build basis --top-module basis_gen_tb tests/unit/basis_gen_tb.sv rtl/basis_gen.sv
+        run basis "$BUILD/basis/bench"
+        ;;
+    rx)
+        build rx --top-module rx_path_tb tests/unit/rx_path_tb.sv rtl/rx_path.sv
+        run rx "$BUILD/rx/bench"
+        ;;
+    lms)
+        build lms --top-module lms_update_tb tests/unit/lms_update_tb.sv rtl/lms_update.sv
+        run lms "$BUILD/lms/bench"
+        ;;
     smoke)
         for taps in 24 32 36; do
             build smoke_t$taps --top-module dsic_smoke_tb -GTAPS=$taps tests/unit/dsic_smoke_tb.sv $CORE
