@@ -128,6 +128,7 @@ module chol_solver #(
     reg          st_base_y;
     reg          st_half;
     reg  [5:0]   st_k;
+    reg  [5:0]   st_kfirst;
     reg  [9:0]   st_kword;
     reg  [3:0]   st_slot;
     reg  [1:0]   st_op;
@@ -242,6 +243,10 @@ module chol_solver #(
     wire         slot_free     = ~write_request;
     wire         issue         = st_busy & ~st_issued & slot_free;
     wire         last_word     = (st_q == st_qlast);
+
+    // In the back substitution w_k of an odd k after the first shares the
+    // word of w_(k-1), which is still held, so only L_ki is read
+    wire         reuse_y       = st_column & ~st_header & ~st_phase & st_k[0] & (st_k != st_kfirst);
     wire [6:0]   pair_index    = {st_q, 1'b0};
 
     // Tag of the read issued this cycle
@@ -291,6 +296,12 @@ module chol_solver #(
         end else begin
             if (!st_phase) begin
                 tag_word = st_kword + {5'd0, st_offset};
+                if (reuse_y) begin
+                    tag_fire0 = 1'b1;
+                    tag_xh    = st_half;
+                    tag_yh    = 1'b1;
+                    tag_last  = (st_k == size - 6'd1);
+                end
             end else begin
                 tag_fire0 = 1'b1;
                 tag_xh    = st_half;
@@ -303,7 +314,7 @@ module chol_solver #(
 
     // The stream ends in its slot max(reads, MIN_PERIOD) - 1; a write from
     // the post unit takes the port and does not count as a slot
-    wire st_final_issue = st_phase & (st_column ? tag_last : last_word);
+    wire st_final_issue = st_column ? (tag_last & (st_phase | reuse_y)) : (st_phase & last_word);
     wire st_end = st_busy & slot_free & (st_issued | (issue & st_final_issue))
                 & (st_slot >= MIN_PERIOD - 1);
 
@@ -326,7 +337,7 @@ module chol_solver #(
                 st_slot <= st_slot + 4'd1;
             end
             if (issue) begin
-                st_phase <= ~st_phase;
+                st_phase <= reuse_y ? 1'b0 : ~st_phase;
                 if (st_final_issue) begin
                     st_issued <= 1'b1;
                 end
@@ -346,8 +357,12 @@ module chol_solver #(
             st_base_y <= launch_base_y;
             st_half <= launch_half;
             st_k <= launch_k;
+            st_kfirst <= launch_k;
             st_kword <= launch_kword;
             st_op <= launch_op;
+        end else if (issue && reuse_y) begin
+            st_k <= st_k + 6'd1;
+            st_kword <= st_kword + {5'd0, st_k[5:1]} + 10'd1;
         end else if (issue && st_phase) begin
             if (!st_column) begin
                 st_q <= st_q + 6'd1;
@@ -437,6 +452,9 @@ module chol_solver #(
                 m0_valid <= rt_fire0;
                 m0_last <= rt_last & ~rt_fire1;
                 fire1_pending <= rt_fire1;
+            end else if (tag3_valid && rt_fire0) begin
+                m0_valid <= 1'b1;
+                m0_last <= rt_last;
             end
         end
 
@@ -449,10 +467,14 @@ module chol_solver #(
             m0_op <= fire1_op;
             m0_x <= x_word[127:64];
             m0_y <= y_word[127:64];
-        end else begin
+        end else if (rt_is_y) begin
             m0_op <= rt_op;
             m0_x <= x_fire0;
             m0_y <= y_fire0;
+        end else begin
+            m0_op <= rt_op;
+            m0_x <= rt_xh ? ram_rdata[127:64] : ram_rdata[63:0];
+            m0_y <= rt_yh ? y_word[127:64] : y_word[63:0];
         end
         fire1_last <= rt_last;
         fire1_op <= rt_op;

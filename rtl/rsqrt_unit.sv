@@ -64,11 +64,17 @@ module rsqrt_unit (
                     end
                 end
 
-                // Scale by powers of four into [2^30, 2^32)
+                // Scale by powers of four into [2^30, 2^32), by 4^4 while far
                 NORMALIZE: begin
-                    if (norm[61:32] != 30'd0) begin
+                    if (norm[61:40] != 22'd0) begin
+                        norm <= norm >> 8;
+                        exponent <= exponent + 5'd4;
+                    end else if (norm[39:32] != 8'd0) begin
                         norm <= norm >> 2;
                         exponent <= exponent + 5'd1;
+                    end else if (norm[31:22] == 10'd0) begin
+                        norm <= norm << 8;
+                        exponent <= exponent - 5'd4;
                     end else if (norm[31:30] == 2'd0) begin
                         norm <= norm << 2;
                         exponent <= exponent - 5'd1;
