@@ -183,6 +183,7 @@ module gram_engine #(
     reg  signed [28:0] decor3_re, decor3_im;
     reg  signed [28:0] decor5_re, decor5_im;
     reg  [1:0]   decor_stage;
+    reg          decor_ready;
     reg          decor_write;
     reg  [127:0] decor_wdata;
     reg  [7:0]   decor_waddr;
@@ -843,8 +844,6 @@ module gram_engine #(
 
     // One sample each four cycles. The result is ready one period after its
     // read, on a read slot, so the write is held one cycle more
-    reg decor_ready;
-
     always @(posedge clk) begin
         if (clear) begin
             decor_stage <= 2'd0;

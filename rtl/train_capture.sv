@@ -106,6 +106,8 @@ module train_capture #(
     wire        writer_idle;
 
     wire        enable_fall   = enable_seen & ~enable;
+    wire        train_run     = (phase != P_IDLE) && (phase != P_FINISHED);
+    wire        solver_run    = (phase == P_SOLVE3) || (phase == P_SOLVEN);
     wire        capturing     = (phase == P_CAPTURE) & window_known & ~capture_failed;
 
     // Positions against the window, modulo 2^16
@@ -331,9 +333,6 @@ module train_capture #(
     // -----------------------------------------------------------------------
     // Each gate stays open one cycle after its phases so that the units see
     // their start fall, and during reset so that they see the reset.
-
-    wire train_run  = (phase != P_IDLE) && (phase != P_FINISHED);
-    wire solver_run = (phase == P_SOLVE3) || (phase == P_SOLVEN);
 
     clock_gate u_train_gate (
         .clk     (clk),
