@@ -1,0 +1,141 @@
+#!/bin/sh
+# ===========================================================================
+# selftest.sh    Every check fails its bad case and passes good ones
+# ===========================================================================
+
+set -u
+cd "$(dirname "$0")/.." || exit 1
+
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export FLOW_HOME
+BUILD=${BUILD:-build/dsic}
+PNR_BUILD=${PNR_BUILD:-$BUILD/pnr}
+CHECK_BUILD=${CHECK_BUILD:-$BUILD/checks}
+START_DEF=${START_DEF:-$CHECK_BUILD/6_scan_swap.def}
+PLACED_DEF=${PLACED_DEF:-$PNR_BUILD/10_placed.def}
+PLACED_NETLIST=${PLACED_NETLIST:-$PNR_BUILD/10_placed.v}
+FINAL_DEF=${FINAL_DEF:-$BUILD/final/dsic.def}
+FINAL_NETLIST=${FINAL_NETLIST:-$BUILD/final/dsic.v}
+WORK=$CHECK_BUILD/selftest
+CASES=tests/cases
+
+LEF_DIR=$FLOW_HOME/platforms/asap7/lef
+TECH_LEF=$LEF_DIR/asap7_tech_1x_201209.lef
+LEFS="$TECH_LEF $LEF_DIR/asap7sc7p5t_28_R_1x_220121a.lef $LEF_DIR/asap7sc7p5t_28_L_1x_220121a.lef
+      $LEF_DIR/asap7sc7p5t_28_SL_1x_220121a.lef $LEF_DIR/fakeram7_256x32.lef
+      $LEF_DIR/fakeregfile_32x46.lef $LEF_DIR/fakeram_256x128.lef"
+
+rm -rf "$WORK"
+mkdir -p "$WORK"
+passed=0
+failed=0
+
+# ---------------------------------------------------------------------------
+# expect NAME PASS|FAIL LABEL COMMAND ...
+# ---------------------------------------------------------------------------
+# A bad case must fail on its figure, not because the check could not run.
+expect() {
+    name=$1
+    wanted=$2
+    label=$3
+    shift 3
+    log=$WORK/$name.$label.log
+    "$@" > "$log" 2>&1
+    status=$?
+    line=$(grep "^CHECK $name " "$log" | tail -n 1)
+    got=$(echo "$line" | awk '{print $3}')
+    figure=$(echo "$line" | awk '{print $4}')
+    if [ "$wanted" = PASS ] && [ $status -eq 0 ] && [ "$got" = PASS ]; then
+        verdict=ok
+    elif [ "$wanted" = FAIL ] && [ $status -ne 0 ] && [ "$got" = FAIL ] && [ "$figure" != none ]; then
+        verdict=ok
+    else
+        verdict=wrong
+    fi
+    if [ $verdict = ok ]; then
+        passed=$((passed + 1))
+        echo "selftest: ok     $name on $label: $line"
+    else
+        failed=$((failed + 1))
+        echo "selftest: WRONG  $name on $label: expected $wanted, exit $status: ${line:-no result line} (see $log)"
+    fi
+}
+
+# First of the files given that exists
+first() {
+    for candidate in "$@"; do
+        if [ -f "$candidate" ]; then
+            echo "$candidate"
+            return
+        fi
+    done
+}
+
+# ---------------------------------------------------------------------------
+# Utilization
+# ---------------------------------------------------------------------------
+expect utilization FAIL loose python3 checks/utilization.py --def $CASES/check_utilization/loose.def --lef $LEFS
+expect utilization PASS good python3 checks/utilization.py --def $CASES/check_utilization/good.def --lef $LEFS
+if [ -f "$START_DEF" ]; then
+    expect utilization PASS build python3 checks/utilization.py --def "$START_DEF" --lef $LEFS
+fi
+
+# ---------------------------------------------------------------------------
+# SLVT share
+# ---------------------------------------------------------------------------
+expect slvt_share FAIL heavy python3 checks/slvt_share.py --netlist $CASES/check_slvt_share/heavy.v --lef $LEFS
+expect slvt_share PASS good python3 checks/slvt_share.py --netlist $CASES/check_slvt_share/good.v --lef $LEFS
+netlist=$(first "$FINAL_NETLIST" "$PLACED_NETLIST")
+if [ -n "$netlist" ]; then
+    expect slvt_share PASS build python3 checks/slvt_share.py --netlist "$netlist" --lef $LEFS
+fi
+
+# ---------------------------------------------------------------------------
+# Slices
+# ---------------------------------------------------------------------------
+expect slices FAIL moved python3 checks/slices.py --def $CASES/check_slices/moved.def \
+    --slices $CASES/check_slices/slices.tsv
+expect slices PASS good python3 checks/slices.py --def $CASES/check_slices/good.def \
+    --slices $CASES/check_slices/slices.tsv
+layout=$(first "$FINAL_DEF" "$PLACED_DEF")
+if [ -n "$layout" ] && [ -f "$PNR_BUILD/slices.tsv" ]; then
+    expect slices PASS build python3 checks/slices.py --def "$layout" --slices "$PNR_BUILD/slices.tsv"
+fi
+
+# ---------------------------------------------------------------------------
+# Reserved M7 tracks
+# ---------------------------------------------------------------------------
+expect m7_tracks FAIL moved python3 checks/m7_tracks.py --def $CASES/check_m7_tracks/moved.def --lef "$TECH_LEF"
+expect m7_tracks PASS good python3 checks/m7_tracks.py --def $CASES/check_m7_tracks/good.def --lef "$TECH_LEF"
+if [ -n "$layout" ]; then
+    expect m7_tracks PASS build python3 checks/m7_tracks.py --def "$layout" --lef "$TECH_LEF"
+fi
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+expect scan_shift FAIL broken python3 checks/scan_shift.py --netlist $CASES/check_scan_shift/broken.v \
+    --chains $CASES/check_scan_shift/chains.tsv --build "$WORK/scan_broken"
+expect scan_shift PASS good python3 checks/scan_shift.py --netlist $CASES/check_scan_shift/good.v \
+    --chains $CASES/check_scan_shift/chains.tsv --build "$WORK/scan_good"
+if [ -n "$netlist" ] && [ -f "$PNR_BUILD/scan_chains.tsv" ]; then
+    expect scan_shift PASS build python3 checks/scan_shift.py --netlist "$netlist" \
+        --chains "$PNR_BUILD/scan_chains.tsv" --build "$WORK/scan_build"
+fi
+
+# ---------------------------------------------------------------------------
+# Four-state reset
+# ---------------------------------------------------------------------------
+for mutant in status_reset solver_gate_reset; do
+    if python3 checks/xcheck_mutant.py $mutant "$WORK/$mutant/rtl" > "$WORK/$mutant.log" 2>&1; then
+        expect reset_xcheck FAIL $mutant python3 checks/reset_xcheck.py --build "$WORK/$mutant" \
+            --replace "$WORK/$mutant/rtl"
+    else
+        failed=$((failed + 1))
+        echo "selftest: WRONG  reset_xcheck: mutant $mutant not written: $(cat "$WORK/$mutant.log")"
+    fi
+done
+expect reset_xcheck PASS rtl python3 checks/reset_xcheck.py --build "$WORK/xcheck"
+
+echo "selftest: $passed passed, $failed failed"
+[ $failed -eq 0 ]
