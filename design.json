@@ -39,6 +39,7 @@
                  "+test=overrun",
                  "+test=fullscale +verilator+rand+reset+2 +verilator+seed+5",
                  "+test=singular",
+                 "+test=capture",
                  "+test=readback",
                  "+test=resets +verilator+rand+reset+2 +verilator+seed+9",
                  "+test=registers"]

@@ -489,8 +489,6 @@ module dsic_tb;
   int          ops_done       = 0;
   int          ops_aborted    = 0;
   int          reads_checked  = 0;
-  logic [31:0] last_read      = '0;
-  bit          last_read_set  = 1'b0;
   int          last_hits   = 0;
   int          retrain_value  = -1;
 
@@ -574,8 +572,13 @@ module dsic_tb;
       if ($realtime > core_assert_time + settle
           && (!rst_core_n || $realtime < core_release_time + INIT_CYCLES * core_period))
         fail("reg_ack during the core reset or its initialization");
-      rdata_held = reg_rdata;
-      rdata_set  = 1'b1;
+      if (op_now >= 0 && !op_write[op_now]) begin
+        rdata_held = reg_rdata;
+        rdata_set  = 1'b1;
+      end else if (rdata_set && reg_rdata !== rdata_held) begin
+        fail($sformatf("reg_rdata changed at a write acknowledge: %08h to %08h", rdata_held, reg_rdata));
+        rdata_held = reg_rdata;
+      end
     end else begin
       if (reg_ack !== 1'b0 && rst_reg_n && $realtime > reg_release_time + settle)
         fail("reg_ack is unknown");
@@ -589,7 +592,6 @@ module dsic_tb;
 
   task automatic run_master();
     if (!rst_reg_n) begin
-      last_read_set = 1'b0;
       if (op_now >= 0) begin
         ops_aborted++;
         ops_done++;
@@ -601,15 +603,8 @@ module dsic_tb;
 
     // acknowledge
     if (op_now >= 0 && reg_ack === 1'b1) begin
-      if (op_write[op_now]) begin
-        if (last_read_set && reg_rdata !== last_read)
-          fail($sformatf("reg_rdata %08h with a write acknowledge, the previous read gave %08h",
-                         reg_rdata, last_read));
-      end else begin
+      if (!op_write[op_now])
         check_read(op_now, reg_rdata);
-        last_read     = reg_rdata;
-        last_read_set = 1'b1;
-      end
       ops_done++;
       op_now = -1;
     end
@@ -679,11 +674,12 @@ module dsic_tb;
     $finish;
   end
 
+  // Counted in time, not in clk_core edges, so that it also ends a run whose
+  // clock or end of case never comes.
   initial begin : watchdog
     wait (loaded);
-    while (cycle < end_cycle + WATCHDOG)
-      @(posedge clk_core);
-    $display("BENCH FAIL watchdog at cycle %0d", cycle);
+    #((end_cycle + WATCHDOG) * core_period);
+    $display("BENCH FAIL watchdog at %.1f ns, cycle %0d", $realtime, cycle);
     $finish;
   end
 

@@ -149,6 +149,7 @@ class Case:
         self.resets = []
         self.measure = []
         self.notes = []
+        self.phases = []
         self.t = 0
         self.core_reset(0, 32)
         self.reg_reset(0, 24)
@@ -371,7 +372,7 @@ class Case:
         commits = [h for h in self.model.history if h[0] == "commit"]
 
         # first output of the new set: compare with a run that never retrains
-        if first_new and marked and commits:
+        if first_new and marked and commits and any(e.kind == "rd" and e.result["tag"] == "retrain" for e in self.events):
             fresh = Case.__new__(Case)
             fresh.__dict__.update(self.__dict__)
             fresh.events = [self._copy(e) for e in self.events]
@@ -382,6 +383,14 @@ class Case:
                     e.flags |= 2
                     self.notes.append(f"first output of the new set: received edge {e.cycle}, commit estimate {ec}")
                     break
+            else:
+                raise ValueError(f"{self.name}: no output differs from the old set")
+
+        for label, first, last in self.phases:
+            ys = [fx.unpack(e.args[0], 14) for e in outputs if first <= e.index < last][-100:]
+            cans = [fx.unpack(e.result, 14) for e in outputs if first <= e.index < last][-100:]
+            self.notes.append(f"{label}: last 100 received {level_dbfs(ys, 14):.1f} dBFS, "
+                              f"cancelled {level_dbfs(cans, 14):.1f} dBFS")
 
         os.makedirs(out_dir, exist_ok=True)
         stim = [HEADER, f"# {self.name}: {self.title}"]
@@ -513,7 +522,9 @@ def lms_phases(c, rng, phases, count_for, step):
         c.qwrite(DELAY, delay)
         c.qwrite(CTRL, ENABLE | LMS_EN)
         start = c.t + 100
+        first = len(c.events)
         c.t = c.stream(xs, ys, start, lead=lead, phase=phase) + 100
+        c.phases.append((f"lead {lead}, phase {phase}, D = {delay}", first, len(c.events)))
         c.qread(STATUS)
 
 
@@ -545,24 +556,17 @@ def case_leads():
 
 
 def case_overrun():
-    c = Case("overrun", "a dropped sample in each stream, late estimates, queue overflow")
+    c = Case("overrun", "late estimates, queue overflow, then a dropped sample in each stream")
     rng = random.Random(13)
     delay = 8
     c.qwrite(STEP, step_word(3, 1, 0))
     c.qwrite(DELAY, delay)
     c.qwrite(CTRL, ENABLE | LMS_EN)
 
-    # one extra pulse in each stream, the transmit one past address 255
-    xs = transmit(rng, 520)
+    # inside the window, coefficients learnt
+    xs = transmit(rng, 300)
     ys = Channel(41, delay).receive(xs)
-    start = c.t + 100
-    c.t = c.stream(xs, ys, start, lead=1, phase=3) + 100
-    c.tx(start + S * 300 + 5, (1000, -1000))
-    c.rx(start + S * 401 + 3 + 7, (123, -456))
-    c.qread(STATUS)
-    c.qwrite(STATUS, 1 << 5)
-    c.qread(STATUS)
-    c.qwrite(STATUS, 1 << 6)
+    c.t = c.stream(xs, ys, c.t + 100, lead=1, phase=3) + 100
     c.qread(STATUS)
 
     # received samples a sample ahead of their transmit samples: late
@@ -592,6 +596,21 @@ def case_overrun():
     c.qwrite(CTRL, ENABLE | LMS_EN)
     c.t = c.stream(xs, ys, c.t + 100, lead=3, phase=10) + 100
     c.qread(STATUS)
+
+    # one extra pulse in each stream, the transmit one past address 255
+    xs = transmit(rng, 520)
+    ys = Channel(41, delay).receive(xs)
+    c.qwrite(CTRL, 0)
+    c.qwrite(CTRL, ENABLE | LMS_EN)
+    start = c.t + 100
+    c.t = c.stream(xs, ys, start, lead=1, phase=3) + 100
+    c.rx(start + S * 201 + 3 + 7, (123, -456))
+    c.tx(start + S * 300 + 5, (1000, -1000))
+    c.qread(STATUS)
+    c.qwrite(STATUS, 1 << 5)
+    c.qread(STATUS)
+    c.qwrite(STATUS, 1 << 6)
+    c.qread(STATUS)
     c.end(c.t + 200)
     return c
 
@@ -606,7 +625,7 @@ def case_fullscale():
     ys = full_scale(rng, count, 14)
     c.qwrite(DELAY, delay)
     c.qwrite(DLOAD, 0x7FFFFFFF)
-    c.qwrite(RETRAIN, 1)
+    c.qwrite(RETRAIN, 1, baseline=False)
     c.qwrite(CTRL, ENABLE)
     c.qread(RETRAIN)
     start = c.t + 100
@@ -628,7 +647,7 @@ def case_fullscale():
 
 
 def case_singular():
-    c = Case("singular", "abandoned retrain, all-zero window failing on a pivot, ARM while busy")
+    c = Case("singular", "abandoned retrain, all-zero windows failing on a pivot at D = 3 and 5, ARM while busy")
     rng = random.Random(15)
     delay = 3
     c.qwrite(DELAY, delay)
@@ -671,6 +690,100 @@ def case_singular():
     c.read(tx_at(ec + 150), RETRAIN)
     c.t = tx_at(count) + 200
     c.t = c.coef_readback(c.t, 5)
+
+    # the same failure at D = 5, where the marked reference is read back
+    # after it was written
+    delay = 5
+    ec = m0 + delay + WINDOW + WAIT
+    count = ec + 100
+    xs = transmit(rng, count)
+    for m in range(m0, m0 + WINDOW):
+        xs[m] = (0, 0)
+    ys = Channel(52, delay).receive(xs)
+    c.qwrite(CTRL, 0)
+    c.qwrite(DELAY, delay)
+    c.qwrite(STATUS, 0x1F8)
+    c.qwrite(RETRAIN, 1)
+    c.qwrite(CTRL, ENABLE)
+    start = c.t + 100
+    tx_at = lambda m: start + S * m
+    c.stream(xs, ys, start, lead=0, phase=9, train={m0: 1})
+    c.write(tx_at(3000), RETRAIN, 1)
+    c.read(tx_at(3020), RETRAIN)
+    c.read(tx_at(ec + 20), STATUS)
+    c.read(tx_at(ec + 30), RETRAIN_CYCLES)
+    c.read(tx_at(ec + 40), RETRAIN)
+    for i, addr in enumerate((T21, T31, T32)):
+        c.read(tx_at(ec + 50 + 5 * i), addr)
+    c.t = tx_at(count) + 200
+    c.t = c.coef_readback(c.t, 5)
+    c.end(c.t + 200)
+    return c
+
+
+def correlated_full_scale(rng, count, delay):
+    """Full-scale transmit samples and a received stream at four times them."""
+    xs = []
+    for _ in range(count):
+        if rng.random() < 0.3:
+            xs.append((rng.choice([2047, -2048]), rng.choice([2047, -2048])))
+        else:
+            xs.append((rng.randint(-2048, 2047), rng.randint(-2048, 2047)))
+    ys = []
+    for r in range(count):
+        x = xs[r - delay] if r >= delay else (0, 0)
+        ys.append((clip(4 * x[0] + rng.gauss(0, 3), 14), clip(4 * x[1] + rng.gauss(0, 3), 14)))
+    return xs, ys
+
+
+def case_capture():
+    c = Case("capture", "a window with a dropped sample at D = 6, then a retrain at D = 3 on full-scale leakage")
+    rng = random.Random(18)
+
+    # retrain at D = 6: a received pulse inside its window comes too soon
+    delay = 6
+    m1 = 20
+    ec = m1 + delay + WINDOW + WAIT
+    count = ec + 60
+    xs, ys = correlated_full_scale(rng, count, delay)
+    c.qwrite(DELAY, delay)
+    c.qwrite(RETRAIN, 1)
+    c.qwrite(CTRL, ENABLE)
+    start = c.t + 100
+    tx_at = lambda m: start + S * m
+    end = c.stream(xs, ys, start, lead=1, phase=6, train={m1: 1})
+    c.rx(start + S * (m1 + delay + 100 + 1) + 6 + 5, (2000, -2000))
+    c.read(tx_at(m1 + 200), RETRAIN)
+    c.read(tx_at(ec + 20), STATUS)
+    c.read(tx_at(ec + 30), RETRAIN_CYCLES)
+    c.read(tx_at(ec + 40), RETRAIN)
+    c.t = end + 100
+    c.t = c.coef_readback(c.t, 0)
+    c.qwrite(STATUS, 0x1F8)
+
+    # committed retrain at D = 3, no diagonal load
+    delay = 3
+    m0 = 10
+    ec = m0 + delay + WINDOW + WAIT
+    count = ec + 60
+    xs, ys = correlated_full_scale(rng, count, delay)
+    c.qwrite(CTRL, 0)
+    c.qwrite(DELAY, delay)
+    c.qwrite(DLOAD, 0)
+    c.qwrite(RETRAIN, 1, baseline=False)
+    c.qwrite(CTRL, ENABLE)
+    start = c.t + 100
+    tx_at = lambda m: start + S * m
+    end = c.stream(xs, ys, start, lead=3, phase=0, train={m0: 1})
+    c.read(tx_at(ec + 10), RETRAIN_CYCLES, tag="retrain")
+    c.read(tx_at(ec + 20), STATUS)
+    for i, addr in enumerate((T21, T31, T32)):
+        c.read(tx_at(ec + 30 + 5 * i), addr)
+    c.t = end + 100
+    for k in (0, 2, 31, 32, 40, 47):
+        c.t = c.coef_readback(c.t, k)
+    c.qwrite(STATUS, 1 << 3)
+    c.qread(STATUS)
     c.end(c.t + 200)
     return c
 
@@ -844,7 +957,7 @@ def case_registers():
 
 
 CASES = [case_workload, case_leads, case_overrun, case_fullscale, case_singular,
-         case_readback, case_resets, case_registers]
+         case_capture, case_readback, case_resets, case_registers]
 
 
 def main(argv):
