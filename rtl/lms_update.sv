@@ -7,7 +7,6 @@ module lms_update #(
 ) (
     input             clk,
     input             rst,
-    input             enable,
     input             restart,
 
     // Errors of cancelled samples
@@ -21,6 +20,7 @@ module lms_update #(
     input             decide_lms_en,
     input      [14:0] decide_step,
     input             decide_block,
+    input             decide_enabled,
 
     // Regressor slots
     input             lms_valid,
@@ -93,7 +93,7 @@ module lms_update #(
         if (rst) begin
             update_on <= 1'b0;
         end else if (decide) begin
-            update_on <= enable & decide_lms_en & ~decide_block & found;
+            update_on <= decide_enabled & decide_lms_en & ~decide_block & found;
         end
     end
 
@@ -114,7 +114,7 @@ module lms_update #(
     reg  [23:0] u_word;
 
     always @(posedge clk) begin
-        if (rst | ~enable) begin
+        if (rst) begin
             u_valid <= 1'b0;
         end else begin
             u_valid <= lms_valid;
@@ -165,7 +165,7 @@ module lms_update #(
     reg  signed [21:0] imag_low;
 
     always @(posedge clk) begin
-        if (rst | ~enable) begin
+        if (rst) begin
             product_valid <= 1'b0;
         end else begin
             product_valid <= u_valid;
@@ -192,7 +192,7 @@ module lms_update #(
     reg  signed [26:0] term_q;
 
     always @(posedge clk) begin
-        if (rst | ~enable) begin
+        if (rst) begin
             term_valid <= 1'b0;
         end else begin
             term_valid <= product_valid;
@@ -231,7 +231,7 @@ module lms_update #(
     reg         step_up_q;
 
     always @(posedge clk) begin
-        if (rst | ~enable) begin
+        if (rst) begin
             step_valid <= 1'b0;
         end else begin
             step_valid <= term_valid;
@@ -264,7 +264,7 @@ module lms_update #(
     integer stage;
 
     always @(posedge clk) begin
-        if (rst | ~enable) begin
+        if (rst) begin
             old_word_valid <= {OLD_DELAY{1'b0}};
         end else begin
             old_word_valid <= {old_word_valid[OLD_DELAY-1:1], old_valid};
@@ -307,7 +307,7 @@ module lms_update #(
     wire signed [27:0] sum_q = w_q + step_floor_q + $signed({27'd0, step_up_q});
 
     always @(posedge clk) begin
-        if (rst | ~enable) begin
+        if (rst) begin
             write_enable <= 4'd0;
         end else begin
             write_enable <= (step_valid & step_write) ? (4'd1 << step_lane) : 4'd0;

@@ -187,8 +187,8 @@ module ref_align #(
             est_start <= 1'b0;
             train_start <= 1'b0;
         end else begin
-            est_start <= sample_go_read & enable;
-            train_start <= sample_go_read & enable & sample_mark;
+            est_start <= sample_go_read;
+            train_start <= sample_go_read & sample_mark;
         end
     end
 

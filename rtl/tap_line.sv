@@ -47,6 +47,7 @@ module tap_line #(
     output            decide_lms_en,
     output     [14:0] decide_step,
     output            decide_block,
+    output            decide_enabled,
     output reg        lms_valid,
     output reg [3:0]  lms_slot,
     output reg [1:0]  lms_lane,
@@ -90,7 +91,7 @@ module tap_line #(
     reg [LAST:1] stage;
 
     always @(posedge clk) begin
-        if (rst | ~enable) begin
+        if (rst | restart) begin
             stage <= {LAST{1'b0}};
         end else begin
             stage <= {stage[LAST-1:1], est_start};
@@ -110,10 +111,15 @@ module tap_line #(
     // Estimate context
     // ------------------------------------------------------------------------
 
+    // An estimate started before ENABLE is cleared runs to its end. Its LMS
+    // update is made when ENABLE was still set S cycles after the edge that
+    // sampled its transmit sample.
+
     reg  [15:0] number;
     reg         number_lms_en;
     reg  [14:0] number_step;
     reg         number_block;
+    reg         number_enabled;
     reg  [15:0] tag_middle;
     reg  [15:0] tag_last;
     reg  [SHIFT5:2] commit_stage;
@@ -126,6 +132,9 @@ module tap_line #(
         end
         if (stage[1]) begin
             number_block <= lms_block;
+        end
+        if (stage[PERIOD-3]) begin
+            number_enabled <= enable;
         end
         if (stage[PERIOD]) begin
             tag_middle <= number;
@@ -147,6 +156,7 @@ module tap_line #(
     assign decide_lms_en = number_lms_en;
     assign decide_step = number_step;
     assign decide_block = number_block;
+    assign decide_enabled = number_enabled;
     assign push_tag = tag_last;
 
     wire commit3 = commit_stage[SHIFT3];
@@ -337,7 +347,7 @@ module tap_line #(
     reg  [1:0] mac_lane;
 
     always @(posedge clk) begin
-        if (rst | ~enable) begin
+        if (rst | restart) begin
             mac_valid <= 1'b0;
         end else if (shift1) begin
             mac_valid <= 1'b1;
@@ -372,7 +382,7 @@ module tap_line #(
     reg  [2:0] acc_first_delay;
 
     always @(posedge clk) begin
-        if (rst | ~enable) begin
+        if (rst | restart) begin
             read_valid <= 1'b0;
             old_valid <= 1'b0;
             acc_valid_delay <= 3'd0;
@@ -421,7 +431,7 @@ module tap_line #(
     // ------------------------------------------------------------------------
 
     always @(posedge clk) begin
-        if (rst | ~enable) begin
+        if (rst | restart) begin
             lms_valid <= 1'b0;
         end else if (stage[PERIOD-1]) begin
             lms_valid <= 1'b1;

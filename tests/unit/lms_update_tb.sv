@@ -44,7 +44,6 @@ module lms_update_tb;
     ) u_dut (
         .clk           (clk),
         .rst           (rst),
-        .enable        (1'b1),
         .restart       (restart),
         .err_valid     (err_valid),
         .err_num       (err_num),
@@ -54,6 +53,7 @@ module lms_update_tb;
         .decide_lms_en (decide_lms_en),
         .decide_step   (decide_step),
         .decide_block  (decide_block),
+        .decide_enabled (1'b1),
         .lms_valid     (lms_valid),
         .lms_slot      (lms_slot),
         .lms_lane      (lms_lane),

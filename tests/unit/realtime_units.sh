@@ -3,7 +3,7 @@
 # realtime_units.sh    Build and run the real-time path unit benches
 # ===========================================================================
 # Usage: tests/unit/realtime_units.sh [bench ...] from the repository root.
-# Benches: lane basis rx lms smoke. Builds go to build/rt/.
+# Benches: lane basis rx lms ref smoke. Builds go to build/rt/.
 
 set -u
 BUILD=build/rt
@@ -26,7 +26,7 @@ run() {
         echo "FAIL $name"
         FAILED=1
     fi
-    grep -E "checked|checks|outputs" "$BUILD/$name.log" | sed 's/^/    /'
+    grep -E "checked|checks|outputs|starts" "$BUILD/$name.log" | sed 's/^/    /'
 }
 
 build() {
@@ -36,7 +36,7 @@ build() {
     verilator $FLAGS -Mdir "$BUILD/$dir" -o bench "$@" > "$BUILD/$dir/build.log" 2>&1
 }
 
-benches=${*:-lane basis rx lms smoke}
+benches=${*:-lane basis rx lms ref smoke}
 
 for bench in $benches; do
     case $bench in
@@ -55,6 +55,11 @@ for bench in $benches; do
     lms)
         build lms --top-module lms_update_tb tests/unit/lms_update_tb.sv rtl/lms_update.sv
         run lms "$BUILD/lms/bench"
+        ;;
+    ref)
+        build ref --top-module ref_align_tb tests/unit/ref_align_tb.sv rtl/ref_align.sv rtl/sram_256x32.sv \
+            models/fakeram7_256x32.sv
+        run ref "$BUILD/ref/bench"
         ;;
     smoke)
         for taps in 24 32 36; do
