@@ -181,6 +181,9 @@ module train_path_tb #(
     integer     index;
     reg [63:0]  word;
     string      case_dir;
+    string      scenario;
+    integer     abandon_cycle = -1;
+    integer     expect_cause = 0;
     string      line;
     string      key;
     integer     file;
@@ -191,7 +194,8 @@ module train_path_tb #(
     endfunction
 
     function automatic [71:0] psi_of(input integer e);
-        if (e >= E0 && e < E0 + 256) psi_of = window[e - E0][99:28];
+        if (e >= E0 && e < E0 + 256 && scenario == "pivot") psi_of = 72'd0;
+        else if (e >= E0 && e < E0 + 256) psi_of = window[e - E0][99:28];
         else psi_of = {8{e[8:0]}};
     endfunction
 
@@ -216,7 +220,13 @@ module train_path_tb #(
         psi_valid <= 1'b0;
         rxs_valid <= 1'b0;
         train_start <= 1'b0;
-        arm <= (cycle + 1 == 50);
+        // ARM before the start, and again while busy, which must do nothing
+        arm <= (cycle + 1 == 50) || (cycle + 1 == tx_cycle(E0 + 20));
+        if (scenario == "abandon" && abandon_cycle < 0 && u_train_capture.phase == 3'd4
+            && u_gram_engine.state == 4'd4) begin
+            enable <= 1'b0;
+            abandon_cycle = cycle;
+        end
         if (cycle + 1 >= FIRST) begin
             m_now = (cycle + 1 - FIRST) / S;
             offset = (cycle + 1 - FIRST) % S;
@@ -231,7 +241,8 @@ module train_path_tb #(
                 psi_num <= 16'(m_now + 3);
                 psi_data <= psi_of(m_now + 3);
             end
-            if (offset == 3) begin
+            if (offset == 3 && !(scenario == "capture" && m_now == E0 + 50)
+                && !(scenario == "timeout" && m_now >= E0 + 100)) begin
                 rxs_valid <= 1'b1;
                 rxs_num <= 16'(m_now);
                 rxs_data <= y_of(m_now);
@@ -270,8 +281,15 @@ module train_path_tb #(
             cw_count = cw_count + 1;
         end
 
-        // LMS pause for e0 <= e < ec + 6
-        if (lms_block !== ((last_est >= E0) && (last_est < EC + 6) && (cycle == last_est_start + 1))) begin
+        // ARM while busy does nothing
+        if (busy && armed) begin
+            $display("armed while busy at cycle %0d", cycle);
+            errors = errors + 1;
+        end
+
+        // LMS pause for e0 <= e < ec + 6, ended by an abandonment
+        if (lms_block !== ((last_est >= E0) && (last_est < EC + 6) && (cycle == last_est_start + 1)
+                           && (abandon_cycle < 0 || cycle <= abandon_cycle + 2))) begin
             if (cycle == last_est_start + 1 || lms_block) begin
                 $display("lms_block %b for estimate %0d", lms_block, last_est);
                 errors = errors + 1;
@@ -279,7 +297,9 @@ module train_path_tb #(
         end
 
         if (commit || done || fail) begin
-            if (!commit || !done || fail || cycle != last_est_start + 1 || last_est != EC) begin
+            if ((expect_cause == 0 && (!commit || !done || fail)) || (expect_cause != 0 && (commit || done || !fail
+                || fail_cause != 2'(expect_cause))) || cycle != last_est_start + 1 || last_est != EC
+                || abandon_cycle >= 0) begin
                 $display("commit %b done %b fail %b cause %0d at estimate %0d, cycle %0d",
                          commit, done, fail, fail_cause, last_est, cycle);
                 errors = errors + 1;
@@ -294,6 +314,10 @@ module train_path_tb #(
     end
 
     initial begin
+        if (!$value$plusargs("scenario=%s", scenario)) begin
+            scenario = "commit";
+        end
+        expect_cause = (scenario == "pivot") ? 1 : (scenario == "capture") ? 2 : (scenario == "timeout") ? 3 : 0;
         if (!$value$plusargs("case=%s", case_dir)) begin
             case_dir = $sformatf("tests/cases/unit_train_path/window_t%0d", LINEAR_TAPS);
         end
@@ -332,35 +356,55 @@ module train_path_tb #(
         rst <= 1'b0;
 
         wait (commit_cycle >= 0 || cycle > tx_cycle(EC + 20));
+        if (scenario == "abandon") begin
+            // The retrain was dropped, so no commit point is expected
+        end
         repeat (S * 8) @(posedge clk_core);
 
-        if (commit_cycle < 0) begin
-            $display("no commit");
-            errors = errors + 1;
-        end
-        if (new_t21 !== t21_expect || new_t31 !== t31_expect || new_t32 !== t32_expect) begin
-            $display("transform %h %h %h expected %h %h %h", new_t21, new_t31, new_t32,
-                     t21_expect, t31_expect, t32_expect);
-            errors = errors + 1;
-        end
-        if (cw_count != N) begin
-            $display("%0d coefficient writes, expected %0d", cw_count, N);
-            errors = errors + 1;
-        end
-        for (index = 0; index < N; index = index + 1) begin
-            if (!cw_hit[index] || cw_seen[index] !== cw_expect[index]) begin
+        if (scenario == "abandon") begin
+            if (commit_cycle >= 0 || abandon_cycle < 0 || busy || armed || new_t_valid) begin
+                $display("abandonment: commit %0d, abandoned at %0d, busy %b armed %b new_t_valid %b",
+                         commit_cycle, abandon_cycle, busy, armed, new_t_valid);
                 errors = errors + 1;
-                if (errors < 12) begin
-                    $display("coefficient %0d: %h expected %h", index, cw_seen[index], cw_expect[index]);
+            end
+        end else if (commit_cycle < 0) begin
+            $display("no commit point");
+            errors = errors + 1;
+        end
+        if (expect_cause == 0 && scenario != "abandon") begin
+            if (new_t21 !== t21_expect || new_t31 !== t31_expect || new_t32 !== t32_expect) begin
+                $display("transform %h %h %h expected %h %h %h", new_t21, new_t31, new_t32,
+                         t21_expect, t31_expect, t32_expect);
+                errors = errors + 1;
+            end
+            if (cw_count != N) begin
+                $display("%0d coefficient writes, expected %0d", cw_count, N);
+                errors = errors + 1;
+            end
+            for (index = 0; index < N; index = index + 1) begin
+                if (!cw_hit[index] || cw_seen[index] !== cw_expect[index]) begin
+                    errors = errors + 1;
+                    if (errors < 12) begin
+                        $display("coefficient %0d: %h expected %h", index, cw_seen[index], cw_expect[index]);
+                    end
                 end
             end
-        end
-        if (retrain_cycles != 32'(tx_cycle(EC - 3) - tx_cycle(M0))) begin
-            $display("retrain_cycles %0d, expected %0d", retrain_cycles, tx_cycle(EC - 3) - tx_cycle(M0));
+        end else if (expect_cause != 0 && cw_count != 0) begin
+            $display("%0d coefficient writes in a failed retrain", cw_count);
             errors = errors + 1;
         end
+        if (scenario != "abandon") begin
+            if (retrain_cycles != 32'(tx_cycle(EC - 3) - tx_cycle(M0))) begin
+                $display("retrain_cycles %0d, expected %0d", retrain_cycles, tx_cycle(EC - 3) - tx_cycle(M0));
+                errors = errors + 1;
+            end
+            if (fail_cause != 2'(expect_cause)) begin
+                $display("fail_cause %0d, expected %0d", fail_cause, expect_cause);
+                errors = errors + 1;
+            end
+        end
         if (busy || armed || new_t_valid) begin
-            $display("busy %b armed %b new_t_valid %b after the commit", busy, armed, new_t_valid);
+            $display("busy %b armed %b new_t_valid %b at the end", busy, armed, new_t_valid);
             errors = errors + 1;
         end
         if (gated_edges_idle > 1) begin
@@ -368,10 +412,11 @@ module train_path_tb #(
             errors = errors + 1;
         end
 
-        $display("phases at T = %0d: capture ends %0d cycles after the start, order covariance %0d, 3x3 %0d, decorrelation and Gram %0d, NxN solve %0d, compute %0d of %0d",
+        if (scenario == "commit") $display("phases at T = %0d: capture ends %0d cycles after the start, order covariance %0d, 3x3 %0d, decorrelation and Gram %0d, NxN solve %0d, compute %0d of %0d",
                  LINEAR_TAPS, phase_at[2] - phase_at[1], phase_at[3] - phase_at[2], phase_at[4] - phase_at[3],
                  phase_at[5] - phase_at[4], phase_at[6] - phase_at[5], phase_at[6] - phase_at[2], 6400 * S);
-        $display("retrain_cycles %0d, errors %0d", retrain_cycles, errors);
+        $display("scenario %s: retrain_cycles %0d, fail_cause %0d, errors %0d", scenario, retrain_cycles,
+                 fail_cause, errors);
         if (errors == 0) begin
             $display("UNIT PASS");
             $finish;

@@ -21,7 +21,7 @@ run() {
         echo "FAIL $name"
         FAILED=1
     fi
-    grep -E "cycles|phases" "$BUILD/$name.log" | sed 's/^/    /'
+    grep -E "cycles|phases|scenario" "$BUILD/$name.log" | sed 's/^/    /'
 }
 
 build() {
@@ -67,6 +67,9 @@ for bench in $benches; do
                 rtl/clock_gate.sv rtl/sram_256x128.sv models/fakeram_256x128.sv \
                 models/ICGx1_ASAP7_75t_R.sv
             run path_t$taps "$BUILD/path_t$taps/bench" +case=$CASES/unit_train_path/window_t$taps
+        done
+        for scenario in capture timeout pivot abandon; do
+            run path_$scenario "$BUILD/path_t32/bench" +case=$CASES/unit_train_path/window_t32 +scenario=$scenario
         done
         ;;
     *)
