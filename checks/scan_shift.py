@@ -37,7 +37,8 @@ def read_chains(path):
     if not os.path.isfile(path):
         raise layout_files.FormatError(f"{path}: no such file")
     with open(path) as handle:
-        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+        rows = [line.rstrip("\n").split("\t") for line in handle
+                if line.strip() and not line.startswith("#")]
     if not rows or rows[0] != COLUMNS:
         raise layout_files.FormatError(f"{path}: header is not {' '.join(COLUMNS)}")
     chains = {}

@@ -22,7 +22,8 @@ def result(passed, figure, note=None):
 
 def read_positions(path):
     with open(path) as handle:
-        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+        rows = [line.rstrip("\n").split("\t") for line in handle
+                if line.strip() and not line.startswith("#")]
     if not rows or rows[0] != COLUMNS:
         raise layout_files.FormatError(f"{path}: header is not {' '.join(COLUMNS)}")
     positions = {}

@@ -81,6 +81,7 @@ def main():
     with open(os.path.join(HERE, "broken.v"), "w") as handle:
         handle.write(netlist(True))
     with open(os.path.join(HERE, "chains.tsv"), "w") as handle:
+        handle.write("# Written by make_cases.py\n")
         handle.write("chain\tclock\tlength\tinversions\tscan_in\tscan_out\tfirst\tlast\n")
         for chain, length in enumerate(LENGTHS):
             clock = "clk_reg" if chain == REG_CHAIN else "clk_core"

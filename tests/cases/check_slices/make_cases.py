@@ -55,6 +55,7 @@ def write_def(path, moves):
 
 def main():
     with open(os.path.join(HERE, "slices.tsv"), "w") as handle:
+        handle.write("# Written by make_cases.py\n")
         handle.write("instance\tlane\tgroup\tindex\trow\tx_um\ty_um\n")
         for bit in range(BITS):
             row = slice_row(bit)
