@@ -75,10 +75,11 @@ module dsic_tb;
   // Case data
   // =========================================================================
 
-  string       test_name = "workload";
-  bit          loaded    = 1'b0;
-  int          end_cycle = 0;
-  bit          measure_sample_cycles = 1'b0;
+  string       test_name       = "workload";
+  real         core_period     = 0.941;
+  bit          loaded          = 1'b0;
+  int          end_cycle       = 0;
+  bit          measure_spacing = 1'b0;
 
   int          tx_cycle[$];
   logic [23:0] tx_word[$];
@@ -127,6 +128,11 @@ module dsic_tb;
   // Case files
   // =========================================================================
 
+  function automatic void check_fields(input int found, input int wanted, input string line);
+    if (found != wanted)
+      fail($sformatf("malformed case line: %s", line));
+  endfunction
+
   function automatic void load_stimulus(input string path);
     int          fd;
     string       line;
@@ -150,17 +156,20 @@ module dsic_tb;
       fields = $sscanf(line, "%s", kind);
       if (kind == "tx") begin
         fields = $sscanf(line, "%s %d %h %d %d", kind, c, word, a, b);
+        check_fields(fields, 5, line);
         tx_cycle.push_back(c);
         tx_word.push_back(word[23:0]);
         tx_strobe.push_back(a[0]);
         tx_flags.push_back(b);
       end else if (kind == "rx") begin
         fields = $sscanf(line, "%s %d %h %d", kind, c, word, a);
+        check_fields(fields, 4, line);
         rx_cycle.push_back(c);
         rx_word.push_back(word[27:0]);
         rx_flags.push_back(a);
       end else if (kind == "wr") begin
         fields = $sscanf(line, "%s %d %h %h %d", kind, c, a, word, b);
+        check_fields(fields, 5, line);
         op_cycle.push_back(c);
         op_write.push_back(1'b1);
         op_addr.push_back(a[7:0]);
@@ -169,6 +178,7 @@ module dsic_tb;
         op_read.push_back(-1);
       end else if (kind == "rd") begin
         fields = $sscanf(line, "%s %d %h %d", kind, c, a, b);
+        check_fields(fields, 4, line);
         op_cycle.push_back(c);
         op_write.push_back(1'b0);
         op_addr.push_back(a[7:0]);
@@ -178,16 +188,19 @@ module dsic_tb;
         reads++;
       end else if (kind == "core_reset") begin
         fields = $sscanf(line, "%s %d %d", kind, c, a);
+        check_fields(fields, 3, line);
         core_reset_cycle.push_back(c);
         core_reset_length.push_back(a);
       end else if (kind == "reg_reset") begin
         fields = $sscanf(line, "%s %d %d", kind, c, a);
+        check_fields(fields, 3, line);
         reg_reset_cycle.push_back(c);
         reg_reset_length.push_back(a);
       end else if (kind == "measure") begin
-        measure_sample_cycles = 1'b1;
+        measure_spacing = 1'b1;
       end else if (kind == "end") begin
         fields = $sscanf(line, "%s %d", kind, end_cycle);
+        check_fields(fields, 2, line);
       end else begin
         fail($sformatf("unknown stimulus line: %s", line));
       end
@@ -216,9 +229,11 @@ module dsic_tb;
       fields = $sscanf(line, "%s", kind);
       if (kind == "can") begin
         fields = $sscanf(line, "%s %h", kind, word);
+        check_fields(fields, 2, line);
         can_expected.push_back(word[27:0]);
       end else if (kind == "read") begin
         fields = $sscanf(line, "%s %s %h %d", kind, tag, mask, count);
+        check_fields(fields, 4, line);
         if (count < 1 || count > MAX_CHOICES)
           fail($sformatf("bad expected read: %s", line));
         read_tag.push_back(tag);
@@ -227,6 +242,7 @@ module dsic_tb;
         read_count.push_back(count);
       end else if (kind == "choice") begin
         fields = $sscanf(line, "%s %h", kind, word);
+        check_fields(fields, 2, line);
         read_choice.push_back(word);
       end else begin
         fail($sformatf("unknown expected line: %s", line));
@@ -241,6 +257,7 @@ module dsic_tb;
     int    reads;
 
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
     folder = {"tests/cases/", test_name, "/"};
     load_stimulus({folder, "stimulus"});
     load_expected({folder, "expected"});
@@ -268,12 +285,11 @@ module dsic_tb;
   // Clocks
   // =========================================================================
 
-  real core_period = 0.941;
   real core_low;
   real core_high;
 
   initial begin : core_clock
-    void'($value$plusargs("period_ns=%f", core_period));
+    wait (loaded);
 
     // whole picoseconds, so that the period is exact
     core_low  = $floor(core_period * 500.0) / 1000.0;
@@ -661,7 +677,7 @@ module dsic_tb;
     if (outputs_seen + reads_checked == 0)
       fail("nothing was compared");
 
-    if (measure_sample_cycles)
+    if (measure_spacing)
       $display("FIGURE sample_cycles %0d", sample_spacing);
     if (max_latency >= 0)
       $display("FIGURE rx_latency_cycles %0d", max_latency);
