@@ -100,6 +100,10 @@ expect slices PASS good python3 checks/slices.py --def $CASES/check_slices/good.
 layout=$(first "$FINAL_DEF" "$PLACED_DEF")
 if [ -n "$layout" ] && [ -f "$PNR_BUILD/slices.tsv" ]; then
     expect slices PASS build python3 checks/slices.py --def "$layout" --slices "$PNR_BUILD/slices.tsv"
+    python3 $CASES/check_slices/move_register.py "$layout" "$PNR_BUILD/slices.tsv" "$WORK/slices_moved.def" \
+        > "$WORK/slices_moved.log" 2>&1
+    expect slices FAIL build_moved python3 checks/slices.py --def "$WORK/slices_moved.def" \
+        --slices "$PNR_BUILD/slices.tsv"
 fi
 
 # ---------------------------------------------------------------------------
@@ -109,6 +113,8 @@ expect m7_tracks FAIL moved python3 checks/m7_tracks.py --def $CASES/check_m7_tr
 expect m7_tracks PASS good python3 checks/m7_tracks.py --def $CASES/check_m7_tracks/good.def --lef "$TECH_LEF"
 if [ -n "$layout" ]; then
     expect m7_tracks PASS build python3 checks/m7_tracks.py --def "$layout" --lef "$TECH_LEF"
+    python3 $CASES/check_m7_tracks/move_wire.py "$layout" "$WORK/m7_moved.def" > "$WORK/m7_moved.log" 2>&1
+    expect m7_tracks FAIL build_moved python3 checks/m7_tracks.py --def "$WORK/m7_moved.def" --lef "$TECH_LEF"
 fi
 
 # ---------------------------------------------------------------------------
@@ -121,6 +127,10 @@ expect scan_shift PASS good python3 checks/scan_shift.py --netlist $CASES/check_
 if [ -n "$netlist" ] && [ -f "$PNR_BUILD/scan_chains.tsv" ]; then
     expect scan_shift PASS build python3 checks/scan_shift.py --netlist "$netlist" \
         --chains "$PNR_BUILD/scan_chains.tsv" --build "$WORK/scan_build"
+    python3 $CASES/check_scan_shift/cut_chain.py "$netlist" "$PNR_BUILD/scan_chains.tsv" "$WORK/scan_cut.v" \
+        > "$WORK/scan_cut.log" 2>&1
+    expect scan_shift FAIL build_cut python3 checks/scan_shift.py --netlist "$WORK/scan_cut.v" \
+        --chains "$PNR_BUILD/scan_chains.tsv" --build "$WORK/scan_build_cut"
 fi
 
 # ---------------------------------------------------------------------------
