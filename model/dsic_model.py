@@ -62,6 +62,7 @@ class Dsic:
         self.period = -(-self.n_coef // 4)
         self.qlat = 3 * self.period - 3
         self.log_estimates = True
+        self.taps_by_number = True
         self.reset_core()
 
     # -----------------------------------------------------------------------
@@ -111,6 +112,9 @@ class Dsic:
         self.rx_num = 0
         self.refs = {}
         self.phi_cache = {}
+        self.line = {}
+        self.position = {}
+        self.shifts = 0
         self.queue = deque()
         self.pushes = deque()
         self.errors = {}
@@ -303,6 +307,9 @@ class Dsic:
         self.rx_num = 0
         self.refs = {}
         self.phi_cache = {}
+        self.line = {}
+        self.position = {}
+        self.shifts = 0
         self.errors = {}
         self.pending_lms = None
         self.pauses = []
@@ -366,6 +373,8 @@ class Dsic:
         oldest = m - 2 * WINDOW
         self.refs = {j: v for j, v in self.refs.items() if j >= oldest}
         self.phi_cache = {j: v for j, v in self.phi_cache.items() if j >= oldest}
+        self.position = {e: v for e, v in self.position.items() if e >= oldest}
+        self.line = {p: j for p, j in self.line.items() if p >= self.shifts - 2 * WINDOW}
 
     def reference(self, j):
         """Reference word x[j] as read from the delay memory, {mark, x}."""
@@ -384,17 +393,24 @@ class Dsic:
             self.phi_cache[j] = hit
         return hit
 
-    def regressor(self, e):
-        """Regressor u_k(e) for k < N under the active transform.
+    def regressor(self, e, back=0):
+        """Regressor u_k(e - back) for k < N under the active transform.
 
         Taps are indexed by sample number, so after a dropped transmit pulse
         the next estimates still see every reference x[e - D - delay], the
-        skipped one included.
+        skipped one included. With taps_by_number False the line instead
+        shifts once per started estimate, and u_k(e - back) is the word
+        delay(k) + back places down the line at estimate e.
         """
-        base = e - self.delay
-        u = [self._phi(base - k)[0] for k in range(self.taps)]
-        u += [self._phi(base - k)[1] for k in range(8)]
-        u += [self._phi(base - k)[2] for k in range(8)]
+        if self.taps_by_number:
+            base = e - back - self.delay
+            refs = [base - k for k in range(self.taps)]
+        else:
+            top = self.position[e] - back
+            refs = [self.line.get(top - k, -1) for k in range(self.taps)]
+        u = [self._phi(j)[0] for j in refs]
+        u += [self._phi(j)[1] for j in refs[:8]]
+        u += [self._phi(j)[2] for j in refs[:8]]
         return u
 
     # -----------------------------------------------------------------------
@@ -407,6 +423,9 @@ class Dsic:
             self._commit_point(e, cycle)
 
         words = self.coefs()
+        self.position[e] = self.shifts
+        self.line[self.shifts] = e - self.delay
+        self.shifts += 1
         u = self.regressor(e)
         re = im = 0
         for word, x in zip(words, u):
@@ -503,7 +522,7 @@ class Dsic:
         if record is None or not record[2] or record[0] > cycle + self.period:
             return
         err = record[1]
-        u = self.regressor(e - LMS_DELAY)
+        u = self.regressor(e, LMS_DELAY)
         for k in range(e % 4, self.n_coef, 4):
             order = fx.coef_map(k, self.taps)[0]
             word = fx.lms_step(self._bank_word(self.page, k), err, u[k], step[order])
