@@ -9,7 +9,7 @@ module dsic_smoke_tb #(
 );
 
     localparam integer COEFS     = TAPS + 16;
-    localparam integer MAX_LINES = 8192;
+    localparam integer MAX_LINES = 131072;
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -116,6 +116,8 @@ module dsic_smoke_tb #(
     reg [83:0] cycle_words [0:MAX_LINES-1];
     reg [31:0] length_words [0:0];
     reg [71:0] write_words [0:7];
+    reg [127:0] commit_words [0:0];
+    reg [45:0] solution_words [0:63];
     reg [45:0] coef_words [0:63];
     reg [31:0] status_words [0:0];
 
@@ -124,6 +126,74 @@ module dsic_smoke_tb #(
     // ------------------------------------------------------------------------
 
     integer current_line = -1;
+
+    function automatic bit has_file(input string name);
+        integer handle;
+        handle = $fopen(name, "r");
+        if (handle != 0) begin
+            $fclose(handle);
+        end
+        has_file = (handle != 0);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Training path boundary, played from the model's retrain
+    // ------------------------------------------------------------------------
+
+    // For a case with a retrain the bench drives the boundary of section 10.2
+    // of the specification: ARMED until the marked sample, the model's
+    // solution written to the idle page before any LMS write, lms_block and
+    // commit one cycle after est_start, and the new transform throughout.
+    reg         boundary_on = 1'b0;
+    reg         drive_armed = 1'b0;
+    reg         drive_block = 1'b0;
+    reg         drive_commit = 1'b0;
+    reg         committed = 1'b0;
+    reg         drive_cw_valid = 1'b0;
+    reg  [1:0]  drive_cw_lane = 2'd0;
+    reg  [4:0]  drive_cw_addr = 5'd0;
+    reg  [45:0] drive_cw_data = 46'd0;
+    integer     commit_first = 0;
+    integer     commit_point = 0;
+
+    task automatic start_boundary;
+        commit_first = commit_words[0][127:112];
+        commit_point = commit_words[0][111:96];
+        boundary_on = 1'b1;
+        drive_armed = 1'b1;
+        force u_dut.armed = drive_armed;
+        force u_dut.busy = 1'b0;
+        force u_dut.fail = 1'b0;
+        force u_dut.fail_cause = 2'd0;
+        force u_dut.lms_block = drive_block;
+        force u_dut.commit = drive_commit;
+        force u_dut.done = drive_commit;
+        force u_dut.new_t21 = commit_words[0][95:64];
+        force u_dut.new_t31 = commit_words[0][63:32];
+        force u_dut.new_t32 = commit_words[0][31:0];
+        force u_dut.cw_valid = drive_cw_valid;
+        force u_dut.cw_lane = drive_cw_lane;
+        force u_dut.cw_addr = drive_cw_addr;
+        force u_dut.cw_data = drive_cw_data;
+    endtask
+
+    always @(posedge clk_core) begin
+        if (boundary_on) begin
+            if (u_dut.train_start) begin
+                drive_armed <= 1'b0;
+                force u_dut.armed = 1'b0;
+            end
+            drive_block <= u_dut.est_start && u_dut.est_num >= commit_first && u_dut.est_num < commit_point + 6;
+            drive_commit <= u_dut.est_start && u_dut.est_num >= commit_point && !committed;
+            if (u_dut.est_start && u_dut.est_num >= commit_point) begin
+                committed <= 1'b1;
+            end
+            drive_cw_valid <= (current_line >= 0 && current_line < COEFS);
+            drive_cw_lane <= current_line[1:0];
+            drive_cw_addr <= {1'b1, current_line[5:2]};
+            drive_cw_data <= solution_words[current_line[5:0]];
+        end
+    end
 
     task automatic stream_writes;
         integer index;
@@ -159,6 +229,11 @@ module dsic_smoke_tb #(
             write_words[line] = {72{1'b1}};
         end
         $readmemh({path, "/writes.hex"}, write_words);
+        commit_words[0] = {128{1'b1}};
+        if (has_file({path, "/commit.hex"})) begin
+            $readmemh({path, "/commit.hex"}, commit_words);
+            $readmemh({path, "/solution.hex"}, solution_words);
+        end
         $readmemh({path, "/coef.hex"}, coef_words);
         $readmemh({path, "/status.hex"}, status_words);
         lines = length_words[0];
@@ -187,6 +262,9 @@ module dsic_smoke_tb #(
         fork
             stream_writes();
         join_none
+        if (commit_words[0] !== {128{1'b1}}) begin
+            start_boundary();
+        end
         for (line = 0; line < lines; line = line + 1) begin
             current_line = line;
             @(negedge clk_core);

@@ -59,12 +59,14 @@ def leakage(xs, r, delay, taps, cubic):
 
 
 def make_case(name, taps, seed, samples, delay, lag, lms_en, step, amplitude,
-              jitter=0, tx_drop=(), rx_drop=(), disabled=False, second=None):
+              jitter=0, tx_drop=(), rx_drop=(), disabled=False, second=None, train=None):
     """lag is the received sample's offset from its transmit sample, in cycles
     (an int, or a (low, high) range drawn per sample); jitter widens the
     transmit spacing by up to that many cycles. second = (samples, delay)
     adds a second run after CTRL is cleared, DELAY rewritten and CTRL set
-    again in a quiet gap."""
+    again in a quiet gap. train = m0 arms a retrain before the streams and
+    marks transmit sample m0; the bench then plays the training path's part
+    at its boundary from commit.hex and solution.hex."""
     rng = random.Random(seed)
     model = dm.Dsic(taps)
     period = model.period
@@ -78,6 +80,9 @@ def make_case(name, taps, seed, samples, delay, lag, lms_en, step, amplitude,
     write(dm.STEP, step[0] | step[1] << 8 | step[2] << 16)
     if not disabled:
         write(dm.CTRL, 1 | lms_en << 1)
+    if train is not None:
+        # The bench plays ARMED itself, so the arm reaches the model alone
+        model.write(dm.RETRAIN, 1)
 
     xs = []
     for _ in range(samples + 8):
@@ -149,14 +154,18 @@ def make_case(name, taps, seed, samples, delay, lag, lms_en, step, amplitude,
             if can is not None:
                 expected[cycle + LATENCY] = can
         if "tx" in event or "tx_extra" in event:
+            tx_train = 0
             if "tx" in event:
                 x = xs[event["tx"]]
+                tx_train = int(event["tx"] == train)
             else:
                 x = (rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
             tx_valid = 1
             tx_data = fx.pack(x, 12)
-            model.tx(cycle, tx_data)
-        lines.append([tx_valid, 0, tx_data, rx_valid, rx_data])
+            model.tx(cycle, tx_data, train=bool(tx_train))
+        else:
+            tx_train = 0
+        lines.append([tx_valid, tx_train, tx_data, rx_valid, rx_data])
 
     model.flush()
     path = os.path.join(OUT, "t%d_%s" % (taps, name))
@@ -185,6 +194,18 @@ def make_case(name, taps, seed, samples, delay, lag, lms_en, step, amplitude,
             else:
                 word = (0, 0)
             out.write("%012x\n" % fx.pack(word, 23))
+    if train is not None:
+        starts = [h for h in model.history if h[0] == "start"]
+        commits = [h for h in model.history if h[0] == "commit"]
+        assert len(starts) == 1 and len(commits) == 1, model.history[-3:]
+        e0 = train + delay
+        ec = e0 + dm.WINDOW + dm.WAIT
+        t = model.solver["t"]
+        with open(os.path.join(path, "commit.hex"), "w") as out:
+            out.write("%04x%04x%08x%08x%08x\n" % (e0, ec, fx.pack(t[0], 16), fx.pack(t[1], 16), fx.pack(t[2], 16)))
+        with open(os.path.join(path, "solution.hex"), "w") as out:
+            for k in range(taps + 16):
+                out.write("%012x\n" % fx.pack(model.solver["w"][k], 23))
     status = model.status_word()
     with open(os.path.join(path, "status.hex"), "w") as out:
         out.write("%08x\n" % status)
@@ -212,6 +233,7 @@ def main():
     make_case("tx_drop", 32, 13, 300, 6, 20, 1, (9, 8, 8), 1200,
               tx_drop=(16 + s * 150 + 5,))
     make_case("reenable", 32, 14, 250, 9, 30, 1, (9, 8, 8), 1500, second=(250, 4))
+    make_case("commit", 32, 15, 7000, 5, 20, 1, (11, 10, 10), 1800, train=40)
     for taps in (24, 36):
         period = (taps + 16 + 3) // 4
         make_case("lms_d5", taps, 20 + taps, 400, 5, 16, 1, (9, 8, 8), 1500)
