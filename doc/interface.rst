@@ -109,8 +109,9 @@ served, before the acknowledge starts back. CTRL.ENABLE and DELAY act at that
 edge as section 3.1 of the specification states. DELAY written while ENABLE is
 1 is stored and read back at once, and is used from the next 0 to 1 write of
 ENABLE. STEP, LMS_EN and DLOAD act from the next clk_core cycle. DLOAD is
-taken by the solver when the Gram phase ends, so a write during a retrain is
-used by that retrain only if it lands before then.
+taken when the training window is complete, so a write during a retrain is
+used by that retrain only if it lands before then. STATUS.INIT cannot be read
+as 1, because no access is served during the initialization.
 
 4 Meeting requests
 ==================

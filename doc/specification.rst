@@ -98,7 +98,8 @@ sooner is dropped and sets a sticky overrun bit (TX_OVERRUN or RX_OVERRUN).
 The first pulse of each stream after reset is accepted.
 
 While CTRL.ENABLE is 0 every accepted received sample is passed to can_data
-unchanged. A 0 to 1 write of CTRL.ENABLE starts sample numbering. The first
+unchanged. Pulses are checked for spacing and can set the overrun bits while
+CTRL.ENABLE is 0, but they are not numbered or written. A 0 to 1 write of CTRL.ENABLE starts sample numbering. The first
 transmit pulse after it is transmit sample 0 and the first received pulse is
 received sample 0. Both numbers advance on every pulse, dropped ones
 included. At the same point the tap line is cleared, the delay D is taken from
@@ -156,8 +157,13 @@ T to T + 7           phi3        k - T
 T + 8 to T + 15      phi5        k - T - 8
 ===================  ==========  ================
 
-The tap line holds these words in flops. Each order's line has L = 6
-extension words beyond its last tap for the LMS regressor (section 3.7).
+The tap line holds these words in flops and shifts once per started
+estimate. After a dropped transmit pulse the line therefore lacks that
+pulse's reference: until it has shifted through, tap k of an estimate holds
+the reference of the k-th estimate started before it, while the pairing of
+estimates with received samples by number is kept. Each order's line has
+L = 6 extension words beyond its last tap for the LMS regressor
+(section 3.7).
 
 Coefficient k is held by lane k mod 4 in slot k div 4, at bank address
 16 p + (k div 4) of page p. Slots k >= N read as a zero coefficient and a zero
@@ -204,8 +210,10 @@ samples transmit sample e - 3. Each coefficient k of the lane becomes::
 
     w_k = sat23(w_k + rhte(err * conj(u_k(e - 6)), STEP.order(k)))
 
-The estimate e itself uses the coefficients from before this update. Every
-coefficient is therefore updated once every four samples. The shift of each
+The estimate e itself uses the coefficients from before this update, and
+estimate e + 1 uses the updated ones. CTRL.LMS_EN and STEP are taken when the
+estimate starts. Every coefficient is therefore updated once every four
+samples. The shift of each
 order (STEP.S1, STEP.S3, STEP.S5) is a power-of-two step size, 0 to 31.
 
 4 Training window and solver
@@ -219,9 +227,13 @@ transmit sample m0 with tx_train high, while CTRL.ENABLE is 1. The window
 holds the references x[m0 + n] and the received samples y(m0 + D + n) for
 n = 0 to 255, paired by number. The capture starts when the marked reference
 leaves the delay memory (estimate e0 = m0 + D). The capture memory holds, per
-window sample, the raw basis psi1, psi3 and psi5 and the received sample. A
-dropped transmit or received sample inside the window fails the retrain with
-cause CAPTURE.
+window sample, the raw basis psi1, psi3 and psi5 and the received sample.
+
+The retrain fails with cause CAPTURE when a transmit sample m0 to m0 + 255,
+the transmit sample that would start an estimate e0 to e0 + 255, or a
+received sample e0 to e0 + 255 is dropped. The failure is reported at the
+commit point. A window that is still incomplete there fails with cause
+TIMEOUT. The diagonal load is taken when the window is complete.
 
 4.2 Order covariance and transform
 ----------------------------------
@@ -238,7 +250,9 @@ The 3x3 Cholesky of section 4.5 is run on C (rows 1, 3, 5 as indices 0, 1,
     t32 = sat16(-rhte(L_21 * r_1, 33 + k_1))
     t31 = sat16(-rhte(L_20 * r_0, 33 + k_0) + rhte(t21 * t32, 13))
 
-A pivot that is not positive fails the retrain with cause PIVOT.
+A pivot that is not positive, in any of the three columns, fails the
+retrain with cause PIVOT. Note that psi5 rounds to zero for a transmit window
+below about -21 dBFS, so a retrain must use a preamble above that level.
 
 4.3 Decorrelation
 -----------------
@@ -344,7 +358,8 @@ the phi3 and phi5 lines) are replaced by the words formed with the new
 transform from the same references. DONE is set and BUSY cleared.
 
 When the retrain has failed, nothing is committed at ec, FAIL is set with its
-cause and BUSY is cleared. A solver still running at ec fails with cause
+cause and BUSY is cleared. Clearing CTRL.ENABLE abandons a retrain and clears
+ARMED and BUSY without setting FAIL. A solver still running at ec fails with cause
 TIMEOUT. FAIL_CAUSE keeps the last cause until the next retrain starts.
 
 5.3 Retrain time

@@ -62,7 +62,6 @@ class Dsic:
         self.period = -(-self.n_coef // 4)
         self.qlat = 3 * self.period - 3
         self.log_estimates = True
-        self.taps_by_number = True
         self.reset_core()
 
     # -----------------------------------------------------------------------
@@ -396,18 +395,12 @@ class Dsic:
     def regressor(self, e, back=0):
         """Regressor u_k(e - back) for k < N under the active transform.
 
-        Taps are indexed by sample number, so after a dropped transmit pulse
-        the next estimates still see every reference x[e - D - delay], the
-        skipped one included. With taps_by_number False the line instead
-        shifts once per started estimate, and u_k(e - back) is the word
-        delay(k) + back places down the line at estimate e.
+        The line shifts once per started estimate, so u_k(e - back) is the
+        word delay(k) + back places down the line at estimate e. After a
+        dropped transmit pulse the line lacks that pulse's reference.
         """
-        if self.taps_by_number:
-            base = e - back - self.delay
-            refs = [base - k for k in range(self.taps)]
-        else:
-            top = self.position[e] - back
-            refs = [self.line.get(top - k, -1) for k in range(self.taps)]
+        top = self.position[e] - back
+        refs = [self.line.get(top - k, -1) for k in range(self.taps)]
         u = [self._phi(j)[0] for j in refs]
         u += [self._phi(j)[1] for j in refs[:8]]
         u += [self._phi(j)[2] for j in refs[:8]]

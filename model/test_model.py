@@ -509,33 +509,28 @@ def test_estimate_ready_boundary():
 
 
 def test_dropped_transmit_tap_reading():
-    # After transmit pulse 11 is dropped, estimate 15 reads x[11] by number (never
-    # written, so zero) where a line shifted per started estimate holds x[10].
-    # Output 15 is received sample 15, after the dropped received pulse at index 11.
-    outputs = {}
-    for by_number in (True, False):
-        d = dm.Dsic(32)
-        d.taps_by_number = by_number
-        S = d.period
-        d.write(dm.CTRL, 1)
-        d.banks[1][0] = (1 << 20, 0)
-        xs = [(50 + 9 * m, 7 - 4 * m) for m in range(20)]
-        events = [(1000 + S * m, 1, fx.pack(xs[m], 12)) for m in range(20)]
-        events += [(1000 + S * m + 2, 0, 0) for m in range(20)]
-        events += [(1000 + S * 10 + 1, 1, fx.pack((999, 999), 12)), (1000 + S * 10 + 3, 0, 0)]
-        out = []
-        for cycle, kind, data in sorted(events):
-            if kind == 0:
-                word = d.rx(cycle, data)
-                out.append(None if word is None else fx.unpack(word, 14))
-            else:
-                d.tx(cycle, data)
-        outputs[by_number] = out
-    differ = [n for n, (a, b) in enumerate(zip(outputs[True], outputs[False])) if a != b]
-    assert differ == [15]
-    assert outputs[True][15] == (0, 0)
-    assert outputs[False][15] == (-xs[10][0], -xs[10][1])
-    assert outputs[True][16] == (-xs[11][0], -xs[11][1])
+    # After transmit pulse 11 is dropped, estimate 15 holds x[10] at tap 1,
+    # because the line shifts once per started estimate. Output 14 has no
+    # estimate and output 11 is a dropped received pulse.
+    d = dm.Dsic(32)
+    S = d.period
+    d.write(dm.CTRL, 1)
+    d.banks[1][0] = (1 << 20, 0)
+    xs = [(50 + 9 * m, 7 - 4 * m) for m in range(20)]
+    events = [(1000 + S * m, 1, fx.pack(xs[m], 12)) for m in range(20)]
+    events += [(1000 + S * m + 2, 0, 0) for m in range(20)]
+    events += [(1000 + S * 10 + 1, 1, fx.pack((999, 999), 12)), (1000 + S * 10 + 3, 0, 0)]
+    out = []
+    for cycle, kind, data in sorted(events):
+        if kind == 0:
+            word = d.rx(cycle, data)
+            out.append(None if word is None else fx.unpack(word, 14))
+        else:
+            d.tx(cycle, data)
+    assert out[11] is None
+    assert out[14] == (0, 0)
+    assert out[15] == (-xs[10][0], -xs[10][1])
+    assert out[16] == (-xs[11][0], -xs[11][1])
 
 
 def test_queue_overflow_and_late():
