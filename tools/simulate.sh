@@ -2,12 +2,7 @@
 # ===========================================================================
 # simulate.sh    Simulator runs of the project's own checks
 # ===========================================================================
-# tools/simulate.sh VIEW FILELIST TOP LOG SEED [PLUSARG ...]
-#   VIEW rtl            four states, every register unknown at the start
-#   VIEW rtl:MODULE     the same, but MODULE's registers start at random
-#                       known values drawn from SEED
-#   VIEW gates          a netlist with the kit's cell models, timing off
-# The exit status is the simulator's: 1 on $error or a failed assertion.
+# tools/simulate.sh rtl|rtl:MODULE|gates FILELIST TOP LOG SEED [PLUSARG ...]
 
 set -u
 if [ $# -lt 5 ]; then
@@ -24,6 +19,9 @@ shift 5
 SIM_TOOL=${SIM_TOOL:-poppy}
 SIM_THREADS=${SIM_THREADS:-4}
 
+# Every view runs in four states. rtl:MODULE starts the registers of MODULE
+# at random known values, and gates runs a netlist on the kit's cell models
+# without their timing checks.
 case $view in
 rtl)
     options=""
@@ -40,5 +38,6 @@ gates)
     ;;
 esac
 
+# Exit status 1 on $error or a failed assertion
 "$SIM_TOOL" sim -f "$list" --top "$top" --seed "$seed" --threads "$SIM_THREADS" \
     $options "$@" > "$log" 2>&1
