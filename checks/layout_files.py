@@ -391,7 +391,7 @@ def transform(rect, origin, orient):
 
 def _pin(tokens, where):
     # Shapes are relative to the PLACED or FIXED point of their port, which
-    # follows them; a pin may have several ports.
+    # follows them. A pin may have several ports.
     name = tokens[1]
     pin = {"name": name, "net": None, "use": None, "shapes": []}
     pending = []

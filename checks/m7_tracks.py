@@ -78,7 +78,7 @@ class Shapes:
                     x = previous[0] if values[0] == "*" else int(values[0])
                     y = previous[1] if values[1] == "*" else int(values[1])
                     # Regular wires extend half their width past a point
-                    # unless it says otherwise; special wires end on it.
+                    # unless it says otherwise, and special wires end on it.
                     extension = int(values[2]) if len(values) == 3 else (0 if special else width // 2)
                     point = (x, y, extension)
                     if previous is not None and layer == self.layer:

@@ -28,9 +28,9 @@ module scan_shift_tb;
     wire         reg_ack;
     wire  [31:0] reg_rdata;
 
-    // Both clocks come from the tester's shift clock; no chain mixes them.
-    // The resets stay released, because scan_mode takes them straight from
-    // the pins.
+    // Both clocks come from the tester's shift clock, since no chain mixes
+    // them. The resets stay released, because scan_mode takes them straight
+    // from the pins.
     dsic dut (
         .clk_core   (clk),
         .rst_core_n (1'b1),
