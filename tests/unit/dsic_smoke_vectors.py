@@ -59,20 +59,16 @@ def leakage(xs, r, delay, taps, cubic):
 
 
 def make_case(name, taps, seed, samples, delay, lag, lms_en, step, amplitude,
-              jitter=0, tx_drop=(), rx_drop=(), disabled=False, second=None, train=None,
-              line_taps=False):
+              jitter=0, tx_drop=(), rx_drop=(), disabled=False, second=None, train=None):
     """lag is the received sample's offset from its transmit sample, in cycles
     (an int, or a (low, high) range drawn per sample); jitter widens the
     transmit spacing by up to that many cycles. second = (samples, delay)
     adds a second run after CTRL is cleared, DELAY rewritten and CTRL set
     again in a quiet gap. train = m0 arms a retrain before the streams and
     marks transmit sample m0; the bench then plays the training path's part
-    at its boundary from commit.hex and solution.hex. line_taps runs the
-    model with its tap line shifted once per started estimate instead of the
-    taps indexed by sample number."""
+    at its boundary from commit.hex and solution.hex."""
     rng = random.Random(seed)
     model = dm.Dsic(taps)
-    model.taps_by_number = not line_taps
     period = model.period
     config = []
 
@@ -238,8 +234,8 @@ def main():
               rx_drop=(16 + s * 200 + 20 + 4,))
     make_case("tx_drop", 32, 13, 300, 6, 20, 1, (9, 8, 8), 1200,
               tx_drop=(16 + s * 150 + 5,))
-    make_case("tx_drop_line", 32, 13, 300, 6, 20, 1, (9, 8, 8), 1200,
-              tx_drop=(16 + s * 150 + 5, 16 + s * 220 + 3, 16 + s * 220 + 8), line_taps=True)
+    make_case("tx_drops", 32, 18, 300, 6, 20, 1, (9, 8, 8), 1200,
+              tx_drop=(16 + s * 150 + 5, 16 + s * 220 + 3, 16 + s * 220 + 8))
     make_case("reenable", 32, 14, 250, 9, 30, 1, (9, 8, 8), 1500, second=(250, 4))
     make_case("commit", 32, 15, 7000, 5, 20, 1, (11, 10, 10), 1800, train=40)
     for taps in (24, 36):
