@@ -18,8 +18,7 @@ PLACED_NETLIST ?= $(PNR_BUILD)/10_placed.v
 FINAL_DEF      ?= $(BUILD)/final/dsic.def
 FINAL_NETLIST  ?= $(BUILD)/final/dsic.v
 
-START_ODB      ?= $(PNR_BUILD)/6_scan_swap.odb
-START_DEF      ?= $(CHECK_BUILD)/6_scan_swap.def
+START_DEF      ?= $(PNR_BUILD)/6_scan_swap.def
 SLVT_NETLIST   ?= $(FINAL_NETLIST)
 SLICES_DEF     ?= $(FINAL_DEF)
 SLICES_TSV     ?= $(PNR_BUILD)/slices.tsv
@@ -62,13 +61,8 @@ SELFTEST_RUN    = BUILD=$(BUILD) PNR_BUILD=$(PNR_BUILD) CHECK_BUILD=$(CHECK_BUIL
 # ---------------------------------------------------------------------------
 .PHONY: check-utilization check-slvt check-slices check-m7 check-scan check-xcheck check-selftest
 
-# The scan swap stage writes no DEF of its own
-$(START_DEF): $(START_ODB) checks/write_def.tcl
-	@mkdir -p $(@D)
-	CHECK_ODB=$< CHECK_DEF=$@ $(PNR_STAGE) checks/write_def.tcl > $(CHECK_BUILD)/write_def.log 2>&1 \
-	  || { tail -20 $(CHECK_BUILD)/write_def.log; exit 1; }
-
-check-utilization: $(START_DEF)
+# Each check reads what the build holds and fails where an input is missing
+check-utilization:
 	$(call run_check,utilization,$(UTILIZATION_RUN))
 
 check-slvt:

@@ -86,7 +86,7 @@ def main():
             far.append((rows, name, position["y_um"], y))
 
     print(f"slices: {len(positions)} registers, row height {row_height:.3f} um")
-    print(f"slices: largest move {worst} rows across and {worst_x:.3f} um along the rows")
+    print(f"slices: largest move {worst} row{'' if worst == 1 else 's'} across and {worst_x:.3f} um along the rows")
     for rows, name, wanted, found in sorted(far, reverse=True)[:REPORT_LIMIT]:
         print(f"slices: {name}: {rows} rows away (y = {found:.3f} um, slice row at {wanted:.3f} um)")
     if far:
