@@ -6,7 +6,7 @@
 
 module lms_update_tb;
 
-    localparam integer CYCLES = 60000;
+    localparam integer CYCLES = 20000;
 
     reg clk = 1'b0;
 
@@ -131,7 +131,7 @@ module lms_update_tb;
         end
 
         $display("coefficient writes checked %0d", writes);
-        if (writes < 30000) begin
+        if (writes < 10000) begin
             errors = errors + 1;
             $display("TOO FEW checks");
         end

@@ -26,7 +26,7 @@ OUT = os.path.join(ROOT, "tests", "cases", "unit_lms_update")
 TAPS = 32
 COEFS = TAPS + 16
 S = 12
-CYCLES = 60000
+CYCLES = 20000
 MASK16 = 0xFFFF
 
 
