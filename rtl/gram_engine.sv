@@ -482,16 +482,6 @@ module gram_engine #(
                 end
 
                 S_SETUP: begin
-                    for (slot = 0; slot < 4; slot = slot + 1) begin
-                        slot_a_channel[slot] <= setup_a_channel[slot];
-                        slot_a_lag[slot] <= setup_a_lag[slot];
-                        slot_b_channel[slot] <= setup_b_channel[slot];
-                        slot_b_lag[slot] <= setup_b_lag[slot];
-                        slot_length[slot] <= setup_length[slot];
-                        slot_row[slot] <= setup_row[slot];
-                        slot_col[slot] <= setup_col[slot];
-                        slot_rowword[slot] <= setup_vector[slot] ? 10'(ZBASE) : row_word(setup_row[slot]);
-                    end
                     step_last <= setup_max - 6'd1;
                     sample <= first_sample;
                     half_step <= 1'b0;
@@ -952,7 +942,16 @@ module gram_engine #(
             queue_half[2'(queue_tail + 3'(latch_bits[0]))] <= slot_col[{latch_pair, 1'b1}][0];
         end
         for (e = 0; e < 4; e = e + 1) begin
-            if ((e < 2 && latch_a[e % 2]) || (e >= 2 && latch_b[e % 2])) begin
+            if (state == S_SETUP && !clear) begin
+                slot_a_channel[e] <= setup_a_channel[e];
+                slot_a_lag[e] <= setup_a_lag[e];
+                slot_b_channel[e] <= setup_b_channel[e];
+                slot_b_lag[e] <= setup_b_lag[e];
+                slot_length[e] <= setup_length[e];
+                slot_row[e] <= setup_row[e];
+                slot_col[e] <= setup_col[e];
+                slot_rowword[e] <= setup_vector[e] ? 10'(ZBASE) : row_word(setup_row[e]);
+            end else if ((e < 2 && latch_a[e % 2]) || (e >= 2 && latch_b[e % 2])) begin
                 slot_row[e] <= slot_row[e] + 6'd1;
                 slot_col[e] <= slot_col[e] + 6'd1;
                 slot_rowword[e] <= slot_rowword[e] + {5'd0, slot_row[e][5:1]} + 10'd1;
