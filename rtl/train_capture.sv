@@ -204,7 +204,15 @@ module train_capture #(
                     track <= TRACK_ON;
                     first_est <= est_num;
                     last_est <= est_num;
-                end else begin
+                end
+                // At D = 3 the marked reference is read with its own sample,
+                // so its estimate starts in the same cycle as the retrain.
+                if (est_start && est_mark) begin
+                    window_known <= 1'b1;
+                    window_start <= est_num;
+                    commit_est <= est_num + COMMIT_DISTANCE;
+                end
+                if (!est_start) begin
                     track <= TRACK_FIRST;
                 end
             end
