@@ -129,7 +129,7 @@ Coefficient read during an LMS update          A write of COEF_SEL starts a latc
                                                writes, so the held word is the coefficient from before that
                                                period's update. COEF_I and COEF_Q return the two halves of
                                                the same held word. HOLD_VALID is 0 from the COEF_SEL write
-                                               until the latch.
+                                               until the latch. An index k of N or more latches zero at once.
 Coefficient read during a retrain              The active page is read. The solver writes only the idle page.
 Register write during a retrain                Takes effect as in section 3.1. DELAY is used from the next
                                                enable, so the running retrain keeps its D.

@@ -211,8 +211,8 @@ samples transmit sample e - 3. Each coefficient k of the lane becomes::
     w_k = sat23(w_k + rhte(err * conj(u_k(e - 6)), STEP.order(k)))
 
 The estimate e itself uses the coefficients from before this update, and
-estimate e + 1 uses the updated ones. CTRL.LMS_EN and STEP are taken when the
-estimate starts. Every coefficient is therefore updated once every four
+estimate e + 1 uses the updated ones. CTRL.LMS_EN and STEP are the values
+held before the edge that samples transmit sample e - 3. Every coefficient is therefore updated once every four
 samples. The shift of each
 order (STEP.S1, STEP.S3, STEP.S5) is a power-of-two step size, 0 to 31.
 
@@ -328,8 +328,9 @@ Substitution and coefficient write       N^2 MACs          under 3,000
 Wait for the commit sample               remainder         
 =======================================  ================  ===========
 
-The solver's work after the capture must end within W S = 76,800 cycles at
-every T from 24 to 36. At S-cycle spacing and D = 255 the retrain takes
+The solver's work after the capture must end within (W - 6) S cycles at
+every T from 24 to 36 (76,728 at T = 32), because the last window sample can
+arrive up to six samples after its reference. At S-cycle spacing and D = 255 the retrain takes
 (D + 253 + W) S = 82,896 cycles, below the plan's ceiling of 85,000 and the
 limit of 100,000.
 
