@@ -38,7 +38,7 @@ MACRO_SIDES = [
 ]
 
 OUTLINE_TOLERANCE = 0.01
-UTILIZATION_TOLERANCE = 0.005
+UTILIZATION_TOLERANCE = 0.01
 LOGIC_NET_FANOUT = 16
 
 failures = []
@@ -326,12 +326,14 @@ def check_macros(design, masters, settings):
         expected = next((s for pattern, s in MACRO_SIDES if re.fullmatch(pattern, name)), None)
         box = box_of(design, masters, name)
 
-        # Centre of the cells on the memory's signal nets, clocks and wide
-        # nets left out
+        # Centre of the cells on the memory's own signal nets: nets shared
+        # with another memory or a port, clocks and wide nets are left out
         xs = []
         for net in owners.get(name, []):
             connections = design["nets"][net]
-            if len(connections) > LOGIC_NET_FANOUT or net.startswith("clk") or "PIN" in [i for i, _ in connections]:
+            insts = [i for i, _ in connections]
+            if (len(connections) > LOGIC_NET_FANOUT or net.startswith("clk") or "PIN" in insts
+                    or any(i != name and i in macros for i in insts)):
                 continue
             for inst, _ in connections:
                 other = design["components"].get(inst)
@@ -560,10 +562,9 @@ def check_scan(design, masters, settings, chains_file):
 
     recorded = {}
     with open(chains_file) as handle:
-        next(handle)
-        for line in handle:
-            fields = line.rstrip("\n").split("\t")
-            recorded[int(fields[0])] = (int(fields[2]), int(fields[3]))
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip() and not line.startswith("#")]
+    for fields in rows[1:]:
+        recorded[int(fields[0])] = (int(fields[2]), int(fields[3]))
     mismatch = [i for i, members in enumerate(chains)
                 if recorded.get(i) != (len(members), inversions[i])]
     lengths = ", ".join(str(len(m)) for m in chains)

@@ -207,9 +207,12 @@ proc next_in_chain {net port} {
 # the order of its flops.
 proc write_scan_record {chains directory} {
   set block [ord::get_db_block]
+  set writer "# written by flow/[file tail [info script]]"
   set report [open $directory/scan_chains.tsv w]
+  puts $report $writer
   puts $report "chain\tclock\tlength\tinversions\tscan_in\tscan_out\tfirst\tlast"
   set order [open $directory/scan_order.tsv w]
+  puts $order $writer
   puts $order "chain\tposition\tinstance\tinversions_before"
   for {set chain 0} {$chain < $chains} {incr chain} {
     set port "scan_out\[$chain\]"
@@ -241,4 +244,101 @@ proc write_scan_record {chains directory} {
   }
   close $report
   close $order
+}
+
+# ---------------------------------------------------------------------------
+# Slices
+# ---------------------------------------------------------------------------
+# Row r of a band holds bit r of the bank word {I[22:0], Q[22:0]}, counted
+# from the bank's lower edge in the order of its read-data pins. A part of
+# another width spreads over its half of the rows by significance.
+set half_rows 23
+proc slice_row {layout bit {part {}}} {
+  lassign $layout kind width
+  switch $kind {
+    word { return $bit }
+    q    { return [expr {int(($bit + 0.5) * $::half_rows / $width)}] }
+    i    { return [expr {$::half_rows + int(($bit + 0.5) * $::half_rows / $width)}] }
+    iq   {
+      if {$bit < $width / 2} {
+        return [slice_row [list q [expr {$width / 2}]] $bit]
+      }
+      return [slice_row [list i [expr {$width / 2}]] [expr {$bit - $width / 2}]]
+    }
+    part {
+      set half [string tolower [dict get $::slice_parts $part]]
+      return [slice_row [list $half $width] $bit]
+    }
+  }
+  error "slices: unknown layout $layout"
+}
+
+# Register columns of one lane's band, from the bank's pins westward in the
+# order of slice_groups: each is {group width gap cells}, a cell {inst row
+# index}. A group with several bits on one row, or a tap group with one
+# word per slot, takes several columns. Widths are those of the scan twins.
+proc slice_plan {lane} {
+  set plan {}
+  foreach group $::slice_groups {
+    lassign $group name scope pattern layout gap
+    set pattern [string map [list LANE $lane] $pattern]
+    set columns [dict create]
+    foreach inst [find_insts $pattern] {
+      set captures [lrange [regexp -inline $pattern [plain_name $inst]] 1 end]
+      set column 0
+      if {[lindex $scope 0] eq "tap"} {
+        lassign $scope - offset count
+        lassign $captures word bit
+        set k [expr {$offset + $word}]
+        if {$word >= $count || $k % 4 != $lane} {
+          continue
+        }
+        set column [expr {$::slice_slots - 1 - $k / 4}]
+        set row [slice_row $layout $bit]
+        set index "$k.$bit"
+      } elseif {[llength $captures] == 2} {
+        lassign $captures part bit
+        set row [slice_row $layout $bit $part]
+        set index "$part$bit"
+      } else {
+        set bit [lindex $captures 0]
+        set row [slice_row $layout $bit]
+        set index $bit
+      }
+      dict lappend columns $column [list $inst $row $index]
+    }
+    if {[dict size $columns] == 0} {
+      error "slices: lane $lane group $name matches no register"
+    }
+
+    set split [dict create]
+    dict for {column cells} $columns {
+      set count [dict create]
+      foreach cell $cells {
+        set row [lindex $cell 1]
+        dict incr count $row
+        dict lappend split [list $column [expr {[dict get $count $row] - 1}]] $cell
+      }
+    }
+    set keys [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $split]]]
+    foreach key $keys {
+      set cells [dict get $split $key]
+      set width 0.0
+      foreach cell $cells {
+        set width [expr {max($width, [um [[scan_master [[lindex $cell 0] getMaster]] getWidth]])}]
+      }
+      set after [expr {[lindex $scope 0] eq "tap" || $key eq [lindex $keys end] ? $gap : 0.0}]
+      lappend plan [list $name $width $after $cells]
+    }
+  }
+  return $plan
+}
+
+# Width that the band's columns take
+proc slice_span {lane} {
+  set span 0.0
+  foreach column [slice_plan $lane] {
+    set span [expr {$span + [lindex $column 1] + [lindex $column 2]}]
+  }
+  return $span
 }

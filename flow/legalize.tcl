@@ -32,6 +32,8 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------

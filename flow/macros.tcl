@@ -68,12 +68,24 @@ set strip       [expr {max($south_strip_min, ceil([area_of u_rx_path] / ($core_w
 set bank_y      [expr {ceil(($core_bottom + $strip) / $macro_step) * $macro_step}]
 set bank_pitch  [expr {floor(($core_top - $north_zone - $bank_y) / 4 / $macro_step) * $macro_step}]
 
-# The west part ends with the bank column and holds the rest of the
-# real-time path, the delay memory and the banks at the placement density.
+# The west part ends with the bank column. It holds the rest of the
+# real-time path, the delay memory and the banks at the placement density,
+# and it is at least as wide as a band's slice columns, with the delay
+# memory and a zone for the basis generator west of them.
 set bank_width  [um [[$bank(0) getMaster] getWidth]]
 set bank_height [um [[$bank(0) getMaster] getHeight]]
+set delay_width [um [[$delay_ram getMaster] getWidth]]
 set west_area   [expr {$realtime_area / $place_density + [inst_area $delay_ram] + 4 * [inst_area $bank(0)]}]
-set west_end    [expr {$core_left + $west_area / ($core_top - $bank_y)}]
+set by_area     [expr {$west_area / ($core_top - $bank_y)}]
+set span        0.0
+foreach lane {0 1 2 3} {
+  set span [expr {max($span, [slice_span $lane])}]
+}
+set basis_zone  [expr {[area_of u_basis_gen] / $place_density / (4 * $bank_pitch)}]
+set by_slices   [expr {$delay_width + $basis_zone + $span + 2 * $macro_halo + $bank_width}]
+set west_end    [expr {$core_left + max($by_area, $by_slices)}]
+puts [format "macros: west part %.2f um by area, %.2f um by slices (columns %.2f um, basis zone %.2f um)" \
+        $by_area $by_slices $span $basis_zone]
 set bank_x      [snap [expr {$west_end - $bank_width}] $site_width]
 puts [format "macros: south strip %.2f um, bank pitch %.2f um, west part %.2f um wide" \
         $strip $bank_pitch [expr {$west_end - $core_left}]]
@@ -116,11 +128,13 @@ set channel_west [expr {$channel_min + $free_width * $west_share}]
 puts [format "macros: channels hold %.0f um2 west and %.0f um2 middle, west channel %.2f um" \
         $area_west $area_middle $channel_west]
 
+# The pairs stay in the eastern two thirds, which may widen the west channel
 set ram_y   [expr {floor(($core_top - $ram_height) / $macro_grid) * $macro_grid}]
-set pair_a  [snap [expr {$west_end + $macro_halo + $channel_west}] $site_width]
+set pair_a  [expr {max($west_end + $macro_halo + $channel_west, $core_left + $core_width / 3)}]
+set pair_a  [expr {ceil($pair_a / $site_width) * $site_width}]
 set pair_b  [snap [expr {$core_right - $channel_min - 2 * $ram_width}] $site_width]
-if {$pair_a < $core_left + $core_width / 3} {
-  error "macros: the west memory pair starts inside the western third"
+if {$pair_b - $pair_a - 2 * $ram_width < $channel_min} {
+  error "macros: the middle channel is narrower than [format %.2f $channel_min] um"
 }
 place_memory $capture_ram  $pair_a                              $ram_y R0
 place_memory $gram_ram(0)  [expr {$pair_a + $ram_width}]        $ram_y MY

@@ -113,4 +113,7 @@ if {$misplaced > 0} {
   error "pdn: $misplaced M7 supply shapes are not on block-owned tracks"
 }
 
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $build_dir/5_pdn.odb

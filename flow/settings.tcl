@@ -122,18 +122,17 @@ set slice_groups {
   {coefficient   lane          {^u_lane\[LANE\][./]u_coef_bank[./]read_word\[(\d+)\]}             {word 46}  1.08}
   {lane_coef     lane          {^u_lane\[LANE\][./]u_mac[./]coef_(i|q)\[(\d+)\]}                  {part 14}  0.00}
   {basis_coef    lane          {^u_lane\[LANE\][./]u_mac[./]basis_coef\[(\d+)\]}                  {iq 24}    6.48}
-  {product       lane          {^u_lane\[LANE\][./]u_mac[./]product_(ii|qq|iq|qi)\[(\d+)\]}       {part 26}  1.08}
+  {partial_low   lane          {^u_lane\[LANE\][./]u_mac[./](real|imag)_low\[(\d+)\]}             {part 22}  0.00}
+  {partial_high  lane          {^u_lane\[LANE\][./]u_mac[./](real|imag)_high\[(\d+)\]}            {part 21}  1.08}
   {term          lane          {^u_lane\[LANE\][./]u_mac[./]term_(i|q)\[(\d+)\]}                  {part 27}  1.08}
-  {accumulator   lane          {^u_lane\[LANE\][./]u_mac[./]acc_(i|q)\[(\d+)\]}                   {part 32}  2.16}
-  {basis_aligned lane          {^u_lane\[LANE\][./]u_mac[./]basis_aligned\[(\d+)\]}               {iq 24}    0.00}
-  {basis_read    lane          {^u_lane\[LANE\][./]u_mac[./]basis_read\[(\d+)\]}                  {iq 24}    2.16}
+  {accumulator   lane          {^u_lane\[LANE\][./]u_mac[./]acc_(i|q)\[(\d+)\]}                   {part 32}  3.24}
   {tap_phi5      {tap 40 8}    {^u_tap_line[./]phi5_tap\[(\d+)\][./]word\[(\d+)\]}               {iq 24}    0.27}
   {tap_phi3      {tap 32 8}    {^u_tap_line[./]phi3_tap\[(\d+)\][./]word\[(\d+)\]}               {iq 24}    0.27}
   {tap_phi1      {tap 0 32}    {^u_tap_line[./]phi1_tap\[(\d+)\][./]word\[(\d+)\]}               {iq 24}    0.27}
 }
 
-# Parts of the complex products: real part rows (I) or imaginary (Q)
-set slice_parts         {i I q Q ii I qq I iq Q qi Q}
+# Parts of the complex values: real part rows (I) or imaginary (Q)
+set slice_parts         {i I q Q real I imag Q}
 
 # ---------------------------------------------------------------------------
 # Placement

@@ -56,9 +56,11 @@ $(PNR_BUILD)/9_scan_stitch.odb: $(PNR_BUILD)/8_place.odb flow/scan_stitch.tcl $(
 $(PNR_BUILD)/10_placed.odb: $(PNR_BUILD)/9_scan_stitch.odb flow/legalize.tcl $(SDC) $(FLOW_COMMON)
 	$(call run_stage,legalize)
 
+# The full picture is drawn large and scaled down for the documents
 $(PNR_BUILD)/dsic_placed.png: $(PNR_BUILD)/10_placed.odb flow/picture.tcl
 	$(PICTURE_RUN) flow/picture.tcl > $(PNR_BUILD)/picture.log 2>&1 \
 	  || { tail -25 $(PNR_BUILD)/picture.log; exit 1; }
+	magick $(PNR_BUILD)/dsic_placed_full.png -resize 640x -colors 64 $@
 
 .PHONY: floorplan macros pins tracks pdn scan_swap slices place scan_stitch legalize picture floorplan_check floorplan_check_bad
 floorplan:   $(PNR_BUILD)/1_floorplan.odb
