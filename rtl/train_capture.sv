@@ -141,6 +141,7 @@ module train_capture #(
     // LMS pause from e0 to ec + 5
     wire        paused_now  = (busy & window_known)
                             | (busy & ~window_known & (track != TRACK_OFF) & est_mark)
+                            | (train_start & armed & ~busy & est_mark)
                             | (pause_tail & est_to_resume[15])
                             | (commit_point & est_to_new_end[15]);
 

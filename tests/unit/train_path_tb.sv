@@ -3,12 +3,12 @@
 // ===========================================================================
 
 module train_path_tb #(
-    parameter LINEAR_TAPS = 32
+    parameter LINEAR_TAPS = 32,
+    parameter D = 10
 );
 
     localparam integer N      = LINEAR_TAPS + 16;
     localparam integer S      = (N + 3) / 4;
-    localparam integer D      = 10;
     localparam integer M0     = 20;
     localparam integer E0     = M0 + D;
     localparam integer EC     = E0 + 256 + 6400;

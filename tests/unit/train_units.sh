@@ -68,6 +68,11 @@ for bench in $benches; do
                 models/ICGx1_ASAP7_75t_R.sv
             run path_t$taps "$BUILD/path_t$taps/bench" +case=$CASES/unit_train_path/window_t$taps
         done
+        build path_d3 --top-module train_path_tb -GLINEAR_TAPS=32 -GD=3 tests/unit/train_path_tb.sv \
+            rtl/train_capture.sv rtl/gram_engine.sv rtl/chol_solver.sv rtl/rsqrt_unit.sv \
+            rtl/clock_gate.sv rtl/sram_256x128.sv models/fakeram_256x128.sv \
+            models/ICGx1_ASAP7_75t_R.sv
+        run path_d3 "$BUILD/path_d3/bench" +case=$CASES/unit_train_path/window_t32
         for scenario in capture timeout pivot abandon; do
             run path_$scenario "$BUILD/path_t32/bench" +case=$CASES/unit_train_path/window_t32 +scenario=$scenario
         done
