@@ -414,7 +414,7 @@ module train_path_tb #(
 
         if (scenario == "commit") $display("phases at T = %0d: capture ends %0d cycles after the start, order covariance %0d, 3x3 %0d, decorrelation and Gram %0d, NxN solve %0d, compute %0d of %0d",
                  LINEAR_TAPS, phase_at[2] - phase_at[1], phase_at[3] - phase_at[2], phase_at[4] - phase_at[3],
-                 phase_at[5] - phase_at[4], phase_at[6] - phase_at[5], phase_at[6] - phase_at[2], 6400 * S);
+                 phase_at[5] - phase_at[4], phase_at[6] - phase_at[5], phase_at[6] - phase_at[2], (6400 - 6) * S);
         $display("scenario %s: retrain_cycles %0d, fail_cause %0d, errors %0d", scenario, retrain_cycles,
                  fail_cause, errors);
         if (errors == 0) begin
