@@ -502,7 +502,7 @@ def check_scan(design, masters, settings, chains_file):
         owner = parent(name)
         if not re.search(sync_pattern, owner.split(".")[-1] if owner else ""):
             return False
-        return not any(parent(source) == owner for source in fanin_flops(name, "D", 3))
+        return not any(parent(source) == owner for source in fanin_flops(name, "D", 6))
 
     chains = []
     inversions = []

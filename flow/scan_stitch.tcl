@@ -34,8 +34,9 @@ if {[lsort [dict keys $by_clock]] ne {clk_core clk_reg}} {
 # Synchronizer first stages
 # ---------------------------------------------------------------------------
 # A flop inside a synchronizer instance is a first stage when no flop of the
-# same instance lies in the fan-in of its D input within three cells (the
-# reset gating sits between the stages). No chain may end on one.
+# same instance lies in the fan-in of its D input within six cells: the
+# reset gating and the buffers of placement may sit between the stages. No
+# chain may end on one.
 proc fanin_flops {iterm depth} {
   set net [$iterm getNet]
   if {$net eq "NULL" || $depth == 0} {
@@ -72,7 +73,7 @@ foreach flop $flops {
     continue
   }
   set same 0
-  foreach source [fanin_flops [$flop findITerm D] 3] {
+  foreach source [fanin_flops [$flop findITerm D] 6] {
     if {[parent $source] eq $owner} {
       set same 1
     }
@@ -236,21 +237,44 @@ proc port_net {name} {
   return $net
 }
 
+# A link longer than scan_link_limit gets a buffer beside its source flop,
+# so that the long scan wire does not load the flop's functional net.
+proc place_beside {inst other} {
+  lassign [center $other] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set link_buffers 0
 foreach item $chains {
   lassign $item chain clock order
   set previous [port_net "scan_in\[$chain\]"]
+  set source {}
   foreach flop $order {
+    if {$source ne {}} {
+      lassign [center $source] x1 y1
+      lassign [center $flop] x2 y2
+      if {abs($x1 - $x2) + abs($y1 - $y2) > [dbu $scan_link_limit]} {
+        set name "scan_link_${chain}_[incr link_buffers]"
+        set buffer [odb::dbInst_create $block [$db findMaster $scan_link_buffer] "${name}_buffer"]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $net
+        place_beside $buffer $source
+        set previous $net
+      }
+    }
     [$flop findITerm SI] connect $previous
     set previous [output_net $flop]
+    set source $flop
   }
 
   set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] "scan_out_${chain}_buffer"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect [port_net "scan_out\[$chain\]"]
-  lassign [center [lindex $order end]] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  place_beside $buffer $source
 }
+puts "scan_stitch: $link_buffers links longer than $scan_link_limit um buffered"
 
 # Every SDFH passes its stored value on through QN, so each flop inverts
 # once; the record counts these and any inverters on the way.

@@ -151,6 +151,8 @@ set scan_enable_fanout  24
 set scan_bin_height     2.7
 set sync_instance       {sync}
 set scan_buffer         BUFx4_ASAP7_75t_R
+set scan_link_buffer    BUFx2_ASAP7_75t_R
+set scan_link_limit     10.0
 set scan_inverter       INVx3_ASAP7_75t_R
 set scan_twin {
   DFFHQNx1  SDFHx1

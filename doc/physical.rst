@@ -1,0 +1,355 @@
+.. ===========================================================================
+.. physical.rst    Floorplan, power grid, slices and scan of dsic
+.. ===========================================================================
+
+=====================
+dsic Physical Design
+=====================
+
+1 Floorplan
+===========
+
+The block is one flat ASAP7 level with a rectangular core 3:2 wide east-west.
+The real-time path holds the western part of the core and a strip along its
+south edge, and the training path the eastern two thirds under four large
+memories that stand against the north edge. The layout scripts in ``flow/``
+find every object by its instance or port name and derive each position from
+the netlist, so the figures below follow the netlist that is placed. They
+are those of the netlist synthesized at T = 32 (76,496 cells, 12,698 flops).
+
+1.1 Core size
+-------------
+
+The core area is set so that the standard-cell area after the scan flop swap
+plus the macro area is 52% of it. Each flop counts with the area of its scan
+twin, because the swap comes after the floorplan. Width and height follow
+from the area and the 3:2 ratio and are rounded to whole sites (0.054 um)
+and rows (0.27 um). The table gives the derivation.
+
+====================================  ==========================  =====================
+Quantity                              Rule                        Value
+====================================  ==========================  =====================
+Standard cells after the scan swap    sum of LEF areas            11,739.0 um2
+Macros (nine)                         sum of LEF areas            6,377.6 um2
+Core area A                           (cells + macros) / 0.52     34,839.6 um2
+Core width                            sqrt(1.5 A), whole sites    228.582 um
+Core height                           width / 1.5, whole rows     152.280 um
+Rows and sites                                                    564 x 4,233
+Starting utilization                  after rounding              52.05%
+Die                                   core + 1.08 um a side       230.742 x 154.440 um
+====================================  ==========================  =====================
+
+The die margin of 1.08 um is four rows and twenty sites, so that the rows
+start on the platform's M2 track pattern and the pins sit outside the core.
+
+1.2 Regions
+-----------
+
+The core is divided by the data flow. The table lists the regions with
+their extent in the current floorplan (core coordinates in um, origin at
+the die's lower left corner).
+
+====================  ==================  ==================  ==========================================
+Region                x                   y                   Holds
+====================  ==================  ==================  ==========================================
+South strip           1.08 to 229.66      1.08 to 5.40        lane sum, estimate queue, receive path
+West part             1.08 to 74.34       6.48 to 153.36      delay memory, basis generator, tap line,
+                                                              four lanes, LMS, register file
+Bank column           68.26 to 74.34      6.48 to 144.72      four coefficient banks
+North zone            1.08 to 74.34       144.72 to 153.36    register bridge, north pins
+West channel          74.34 to 87.32      69.36 to 153.36     window capture
+Middle channel        120.76 to 187.60    69.36 to 153.36     Gram engine and solver
+East channel          221.04 to 229.66    69.36 to 153.36     Gram memory 2 read register
+Under the memories    74.34 to 229.66     5.40 to 69.36       rest of the training path
+====================  ==================  ==================  ==========================================
+
+The south strip is the area of the receive path at the placement density
+spread over the core width, rounded up to 2.16 um, with 4.32 um as its least
+height. Here 487 um2 / (228.6 um x 0.6) gives 3.6 um, so the least height
+holds. The north zone is 8.64 um,
+enough for the register bridge and the 95 north pins above it.
+
+The west part ends with the bank column, and its width is the larger of
+two figures. By area it must hold the real-time units other than the
+receive path (4,841 um2) at the placement density, with the delay memory
+and the banks, over the height from the foot of the bank column to the
+north edge, which takes 60.10 um. By geometry it must hold, side by side,
+the delay memory (8.36 um), a zone for the basis generator (its 994 um2 at
+the placement density over the four bands, 11.99 um), the register columns
+of one band (44.66 um, section 6), the keep-outs on either side of them
+(2 x 1.08 um) and the bank (6.08 um), which takes 73.24 um. The geometry
+governs.
+
+2 Memories
+==========
+
+The pins of all three memory types lie on the west edge of their LEF views,
+on M4. Every memory is therefore placed R0, pins facing west, or MY, pins
+facing east, never rotated, with its pins towards the logic that uses them.
+Origins lie on the M4 track grid (0.048 um), and the banks' origins also on
+rows, on a 2.16 um grid. The table lists the placement.
+
+=========================================  ==================  ======  =================  =========
+Instance                                   Macro               Orient  Origin (um)        Pins face
+=========================================  ==================  ======  =================  =========
+u_ref_align.u_delay_ram.u_macro            fakeram7_256x32     MY      1.080, 20.064      east
+u_lane[0].u_coef_bank.u_macro              fakeregfile_32x46   R0      68.256, 6.480      west
+u_lane[1].u_coef_bank.u_macro              fakeregfile_32x46   R0      68.256, 41.040     west
+u_lane[3].u_coef_bank.u_macro              fakeregfile_32x46   R0      68.256, 75.600     west
+u_lane[2].u_coef_bank.u_macro              fakeregfile_32x46   R0      68.256, 110.160    west
+u_train_capture.u_capture_ram.u_macro      fakeram_256x128     R0      87.318, 69.360     west
+u_gram_engine.u_gram_ram[0].u_macro        fakeram_256x128     MY      104.038, 69.360    east
+u_gram_engine.u_gram_ram[1].u_macro        fakeram_256x128     R0      187.596, 69.360    west
+u_gram_engine.u_gram_ram[2].u_macro        fakeram_256x128     MY      204.316, 69.360    east
+=========================================  ==================  ======  =================  =========
+
+The delay memory stands at the west edge with its pins east towards the
+basis generator, level with the two lowest bands, because the heads of the
+three tap lines are all in the band of lane 0. It stays above the received
+and transmit pins of the west edge.
+
+The four coefficient banks stand in a column at the east end of the west
+part, pins west towards their lanes. The column runs from the south strip to
+the north zone, so the bank pitch is the quarter of that height rounded down
+to 2.16 um: (144.72 - 6.48) / 4 = 34.56 um. Each lane's band is the bank
+pitch tall and level with its bank. Tap word k is read by lane k mod 4 and
+shifts each sample into the band of lane (k + 1) mod 4. With the lanes in
+the order 0, 1, 3, 2 from the south every shift crosses at most two bands,
+where the order 0 to 3 would take the shift from lane 3 to lane 0 across
+three.
+
+The four 256x128 memories stand flush with the north edge (within one M4
+track) in two back-to-back pairs, each an R0 memory beside an MY memory,
+pins outward. The capture memory faces the west channel and the window
+capture logic beside the real-time path. Gram memories 0 and 1 face the
+middle channel, which holds the Gram engine and the solver. Gram memory 2
+faces the east channel, which holds its read register. The west pair starts
+at the eastern two thirds of the core at the latest. Each channel is at
+least 8.64 um wide, and the west and middle channels share the remaining
+width in proportion to the area of the units they hold (337 and 6,074 um2).
+
+The three Gram memories share their address and write data, which are
+driven from the middle channel, so the inputs of Gram memory 2 cross the
+east pair (33 um) on M5 and M6.
+
+Rows are cut 1.08 um around every memory (four rows, twenty sites). The
+keep-out leaves the M4 pins room for their M5 escapes and keeps the hold
+buffers of the memory inputs close to the pins.
+
+3 Pins
+======
+
+Pins on the west and east edges are on M4, pins on the north and south
+edges on M5, at least 0.192 um apart. A group of n pins is given a stretch of
+1.25 x n x 0.192 um of its edge, and the pin placer orders the pins within
+it. The table gives the plan.
+
+==================================  =====  ===================  =======================================
+Ports                               Edge   Stretch (um)         Reason
+==================================  =====  ===================  =======================================
+rx_valid, rx_data (29)              west   3.24 to 10.20        receive path in the south strip
+tx_valid, tx_data, tx_train (26)    west   10.20 to 16.44       reference alignment, below the memory
+can_valid, can_data (29)            east   3.24 to 10.20        end of the south strip
+reg_* (75), clk_reg, rst_reg_n      north  3.24 to 68.26        register bridge in the north zone
+scan_en, scan_mode, scan_in,        north  3.24 to 68.26        beside the register port
+scan_out (18)
+clk_core, rst_core_n                south  whole edge           placed by the pin placer (x 57 and 63)
+==================================  =====  ===================  =======================================
+
+4 Routing layers and the reserved M7 tracks
+===========================================
+
+Signals are routed on M2 to M7, clocks on M4 to M7. The top owns every third
+M7 track across the block for the sample buses of the other receive chains.
+M7 is vertical with a 0.064 um pitch, its tracks at x = 0.016 + 0.064 i from
+the die's west edge, as many as fit with half a wire width to spare at the
+east edge. The tracks with i = 0 mod 3 are the top's.
+
+=========================================  ==============================  ========
+Quantity                                   Rule                            Value
+=========================================  ==============================  ========
+M7 tracks across the die                   (230.742 - 0.032) / 0.064 + 1   3,605
+Reserved for the top                       i = 0 mod 3                     1,202
+Owned by the block                                                         2,403
+Block supply straps                        two tracks every 84             86
+Block tracks left for signals                                              2,317
+=========================================  ==============================  ========
+
+Each reserved track carries an obstruction of one wire width (0.032 um) over
+the whole die height, so that neither the router nor the grid puts a shape
+on it. A wire on the neighbouring block track then keeps the minimum spacing
+of 0.032 um from it. Between two reserved tracks only minimum-width wires
+fit: the free space is 0.160 um, and a wider M7 wire needs 0.072 um of
+spacing on both sides.
+
+5 Power grid
+============
+
+VDD and VSS are carried by M1 and M2 rails, M5 and M6 straps, M5 straps over
+the memories, and M7 straps that are the block's supply pins. The top's M8
+straps feed the M7 straps where they cross. The table lists the layers.
+
+=====  ==========  ===========  ==========  ====================================
+Layer  Width (um)  Spacing      Pitch (um)  Use
+=====  ==========  ===========  ==========  ====================================
+M1     0.018       rails        0.54        standard-cell rails
+M2     0.018       rails        0.54        rails, joined to M5 by via stacks
+M5     0.12        0.072        5.4         straps over the core
+M5     0.12        0.072        2.16        straps over the memories, on their
+                                            M4 supply pins
+M6     0.288       0.096        5.4         straps over core and memories
+M7     0.032       0.032        5.376       block supply pins, VDD and VSS pairs
+=====  ==========  ===========  ==========  ====================================
+
+Of each group of three M7 tracks the first is the top's, so the VDD strap
+takes the second track and the VSS strap the third, both at the minimum
+width. A pair repeats every 28 groups (84 tracks, 5.376 um), the whole
+number of groups nearest the 5.4 um pitch of the M5 and M6 straps, so that
+every M7 strap meets the M6 straps of its net as often as the M5 straps do.
+That gives 43 pairs across the core and costs the block 86 of its 2,403 M7
+tracks (3.6%). Because the M7 straps are thin, the static drop is met by
+their number and by the M5 and M6 straps under them. The drop itself is
+judged at sign-off from the M7 pins down, with the memories at the powers
+given in the requirements.
+
+The vias between M6 and M7 are given a cut pitch of 0.08 um both ways. The
+grid generator's own arrays stand 34 nm apart, below the 45 nm that the
+deck asks for between these cuts. The grid generator keeps more than the
+rules' spacing from an obstruction and would drop every M7 strap between
+two reserved tracks, so the reserved-track obstructions are lifted while it
+runs and put back after it. The grid stage then checks that every M7
+supply shape lies on a block-owned track, and that each supply net is
+connected.
+
+6 Slices
+========
+
+The lane registers, the accumulators and the tap words are placed as
+bit-ordered slices before global placement. Row r of a band, counted from
+the bank's lower edge, holds bit r of the bank word {I[22:0], Q[22:0]} in
+the order of the bank's read-data pins (rdata_out[0] lowest), so a band has
+46 slice rows (12.42 um). A register of another width spreads over its half
+of the rows by significance: bit b of an n-bit part goes to row
+floor((b + 0.5) x 23 / n) of the Q half (rows 0 to 22) or 23 plus that of
+the I half. Bits that land on one row take further columns.
+
+The register groups stand in columns from the bank's pins westward, each
+followed by space for the logic that it feeds. The table lists them for
+lane 0.
+
+===============  ======================================  =======  ========  =========
+Group            Registers                               Bits     Columns   Gap (um)
+===============  ======================================  =======  ========  =========
+coefficient      coef_bank read_word                     46       1         1.08
+lane_coef        mac coef_i, coef_q                      28       1         0
+basis_coef       mac basis_coef                          24       1         6.48
+partial_low      mac real_low, imag_low                  44       1         0
+partial_high     mac real_high, imag_high                42       1         1.08
+term             mac term_i, term_q                      54       2         1.08
+accumulator      mac acc_i, acc_q                        64       2         3.24
+tap words        tap_line phi5, phi3, phi1 words         288      12        0.27 each
+===============  ======================================  =======  ========  =========
+
+The gap after basis_coef holds the four partial multipliers, the one after
+the accumulator the tap word multiplexer. Tap word k (0 to N - 1) goes to
+the band of lane k mod 4, in the column of its slot k div 4, slot 11 next
+to the accumulators and slot 0 at the west end beside the basis generator.
+The linear words are coefficients 0 to T - 1, the third-order words T to T +
+7 and the fifth-order words T + 8 to T + 15. Extension and shadow words are
+left to the placer.
+
+The 2,360 slice registers are fixed during global placement, so that the
+lanes and the tap line form around them, and released before repair and
+legalization, so that the sizer may strengthen them and the legalizer may
+move them by a row where a buffer needs the site. Holding them fixed to
+the end would leave the accumulators, whose adder must finish in one cycle,
+at the smallest flop. The slice check holds every register within two rows
+of its position after routing. The positions are written to ``slices.tsv``
+in the layout's build folder (instance, lane, group, index, row, x and y in
+um), which that check reads.
+
+7 Placement
+===========
+
+Global placement is timing driven and routability driven, with a target
+density of 0.60 and one site of padding on either side of each cell. The
+standard cells fill about 45% of the free core area, so a target density
+of 0.60 lets the placer keep each unit close to its memory and pins
+instead of spreading it evenly over the core. Taps are placed every 25 um in
+each row, with a tap at both ends of every row piece, as the platform
+places them.
+
+8 Scan
+======
+
+After the floorplan every flop is replaced by its scan twin: DFFHQNx1 to x3
+by SDFHx1 to x3, DFFHQx4 by SDFHx4 with an inverter behind QN, and the
+negative-edge flops by their SDFL twins. The twin keeps the flop's name and
+nets. A flop with no twin, or one with an asynchronous reset, stops the
+stage.
+
+The chains are stitched by location after the first global placement. The
+clk_core flops are cut by x into seven stripes of equal count, one a chain.
+Each chain runs south down the west half of its stripe and back north up
+the east half, in a serpentine of 2.7 um bins, so that both ends lie near
+the scan pins on the north edge. The clk_reg flops form chain 7. The clock
+of each flop is traced back through clock gates and buffers to its port,
+so no chain mixes clocks. A synchronizer's first stage (a flop of a
+synchronizer instance with no flop of the same instance in the fan-in of
+its D input) is moved from the end of a chain to its middle. A link longer
+than 10 um gets a buffer beside its source flop, so that the long scan wire
+does not load the functional net.
+
+The table gives the chains of the current netlist.
+
+=======  ========  ===========  ============
+Chains   Clock     Length       Inversions
+=======  ========  ===========  ============
+0 to 6   clk_core  1,802 each   1,802 each
+7        clk_reg   84           84
+=======  ========  ===========  ============
+
+Every SDFH passes its stored value to the next scan input through QN, so
+each flop inverts once, and the bit at scan_out is the bit at scan_in
+inverted as often as the chain has flops and inverters. scan_en drives its
+loads through a buffer tree: the loads are cut in halves across the wider
+side until each group holds at most 24, a buffer at each group's centre
+drives it, and the buffers are grouped again, level by level, up to the
+port (three levels, 992 buffers). The chains are traced again after
+repair, which may buffer a scan link, and each chain's length and
+inversion count are written to ``scan_chains.tsv`` and the order of its
+flops to ``scan_order.tsv`` in the layout's build folder.
+
+9 Flow stages
+=============
+
+Each stage reads the database of the one before and writes its own. The
+make targets are in ``flow/stages.mk``, and ``tools/`` names the tools that
+run them. The table lists the stages.
+
+=============  ==================  ========================  ====================================
+Target         Script              Database                  Work
+=============  ==================  ========================  ====================================
+floorplan      floorplan.tcl       1_floorplan.odb           core from the netlist, tracks
+macros         macros.tcl          2_macros.odb              memories, rows cut, taps
+pins           pins.tcl            3_pins.odb                pin stretches, pin placement
+tracks         tracks.tcl          4_tracks.odb              reserved M7 tracks blocked
+pdn            pdn.tcl             5_pdn.odb                 power grid, grid checks
+scan_swap      scan_swap.tcl       6_scan_swap.odb, .def     scan twins
+slices         slices.tcl          7_slices.odb              slice registers fixed
+place          place.tcl           8_place.odb               global placement
+scan_stitch    scan_stitch.tcl     9_scan_stitch.odb         chains, scan enable tree
+legalize       legalize.tcl        10_placed.odb, .def, .v   repair, legal placement, timing
+picture        picture.tcl         dsic_placed.png           picture of the placed block
+=============  ==================  ========================  ====================================
+
+``checks/floorplan_check.py`` (``make floorplan_check``) holds the placed
+block and ``flow/settings.tcl`` to this document: outline and starting
+utilization, keep-outs, pin edges, memory orientation and the side on which
+each memory's own logic lies, the memory regions, routing layers, the
+blockage on every reserved M7 track and the absence of supply or signal
+shapes there, and the chains traced from scan_in to scan_out with their
+clocks, ends and recorded lengths. ``make floorplan_check_bad`` plants four
+faults in a copy of the placed DEF (a bank turned R180, a cancelled output
+on the west edge, a reserved track without its blockage, a chain cut at its
+first flop) and requires the check to fail on each.
