@@ -259,12 +259,14 @@ The linear words are coefficients 0 to T - 1, the third-order words T to T +
 left to the placer.
 
 The 2,360 slice registers are fixed during global placement, so that the
-lanes and the tap line form around them, and released before repair and
-legalization, so that the sizer may strengthen them and the legalizer may
-move them by a row where a buffer needs the site. Holding them fixed to
-the end would leave the accumulators, whose adder must finish in one cycle,
-at the smallest flop. The slice check holds every register within two rows
-of its position after routing. The positions are written to ``slices.tsv``
+lanes and the tap line form around them. They are released for electrical
+repair, so that the sizer may strengthen them, and those left at their
+size are held again while the legalizer runs, so that only new and resized
+cells move. They leave placement released, because holding them fixed to
+the end would keep the accumulators, whose adder must finish in one cycle,
+at the smallest flop, and the later stages hold them around each
+legalization in the same way. The slice check holds every register within
+two rows of its position after routing. The positions are written to ``slices.tsv``
 in the layout's build folder (instance, lane, group, index, row, x and y in
 um), which that check reads.
 

@@ -17,20 +17,36 @@ set_dont_use $dont_use
 set_routing_layers -signal $route_layer_min-$route_layer_max -clock $clock_layer_min-$route_layer_max
 set block [ord::get_db_block]
 
-# Slice registers are released now, so that repair may size them and the
-# legalizer may nudge them; the slice check holds them to two rows.
-set released 0
+# Slice registers are released for repair, so that the sizer may strengthen
+# them. Those left at their size are held again while the legalizer runs,
+# so that only new and resized cells move, and then released for the stages
+# after placement. The slice check holds them to two rows.
+set slices {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    lappend slices [list $inst [[$inst getMaster] getName]]
     $inst setPlacementStatus PLACED
-    incr released
   }
 }
-puts "legalize: $released slice registers released"
 
 estimate_parasitics -placement
 repair_design
+
+set resized 0
+foreach item $slices {
+  lassign $item inst master
+  if {[[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus FIRM
+  } else {
+    incr resized
+  }
+}
 detailed_placement
+foreach item $slices {
+  [lindex $item 0] setPlacementStatus PLACED
+}
+puts "legalize: [llength $slices] slice registers, $resized resized by repair and legalized again"
+
 check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS
