@@ -264,8 +264,8 @@ repair, so that the sizer may strengthen them, and those left at their
 size are held again while the legalizer runs, so that only new and resized
 cells move. They leave placement released, because holding them fixed to
 the end would keep the accumulators, whose adder must finish in one cycle,
-at the smallest flop, and the later stages hold them around each
-legalization in the same way. The slice check holds every register within
+at the smallest flop. The stages after placement must hold them in the
+same way around each legalization. The slice check holds every register within
 two rows of its position after routing. The positions are written to ``slices.tsv``
 in the layout's build folder (instance, lane, group, index, row, x and y in
 um), which that check reads.
