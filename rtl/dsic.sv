@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module dsic #(
-    parameter LINEAR_TAPS = 32
+    parameter LINEAR_TAPS = 24
 ) (
     // Core clock and reset
     input         clk_core,

@@ -16,12 +16,12 @@ import dsic_model as dm  # noqa: E402
 import fixed as fx  # noqa: E402
 
 # ---------------------------------------------------------------------------
-# Block figures at LINEAR_TAPS = 32
+# Block figures, all derived from LINEAR_TAPS
 # ---------------------------------------------------------------------------
 
-TAPS = 32
+TAPS = 24
 N_COEF = TAPS + 16
-S = 12
+S = -(-N_COEF // 4)
 QLAT = 3 * S - 3
 INIT = 256
 WINDOW = 256
@@ -504,7 +504,7 @@ def case_workload():
     c.read(tx_at(after + 50), STATUS)
     c.read(tx_at(after + 60), RETRAIN)
     at = tx_at(after + 80)
-    for k in (0, 17, 33, 44):
+    for k in (0, 17, TAPS + 1, TAPS + 12):
         at = c.coef_readback(at, k)
     c.read(tx_at(count - 10), STATUS)
     c.end(tx_at(count) + 400)
@@ -531,8 +531,8 @@ def lms_phases(c, rng, phases, count_for, step):
 def case_leads():
     c = Case("leads", "transmit leads 0 to 3 at several phases, D = 3 and 255, LMS on")
     rng = random.Random(12)
-    phases = [(0, 0, 3), (1, 5, 3), (2, 11, 3), (3, 7, 3),
-              (0, 3, 255), (1, 9, 255), (2, 1, 255), (3, 11, 255)]
+    phases = [(0, 0, 3), (1, 5, 3), (2, S - 1, 3), (3, 7, 3),
+              (0, 3, 255), (1, S - 3, 255), (2, 1, 255), (3, S - 1, 255)]
     lms_phases(c, rng, phases, lambda d: 320 if d < 100 else 420, step_word(3, 1, 0))
 
     # DELAY written while enabled is used from the next enable only
@@ -594,7 +594,7 @@ def case_overrun():
     ys = Channel(41, delay).receive(xs)
     c.qwrite(CTRL, 0)
     c.qwrite(CTRL, ENABLE | LMS_EN)
-    c.t = c.stream(xs, ys, c.t + 100, lead=3, phase=10) + 100
+    c.t = c.stream(xs, ys, c.t + 100, lead=3, phase=S - 2) + 100
     c.qread(STATUS)
 
     # one extra pulse in each stream, the transmit one past address 255
@@ -640,7 +640,7 @@ def case_fullscale():
     for i, addr in enumerate((T21, T31, T32)):
         c.read(tx_at(ec + 50 + 5 * i), addr)
     c.t = tx_at(count) + 200
-    for k in (0, 1, 31, 32, 39, 40, 47):
+    for k in (0, 1, TAPS - 1, TAPS, TAPS + 7, TAPS + 8, N_COEF - 1):
         c.t = c.coef_readback(c.t, k)
     c.end(c.t + 200)
     return c
@@ -780,7 +780,7 @@ def case_capture():
     for i, addr in enumerate((T21, T31, T32)):
         c.read(tx_at(ec + 30 + 5 * i), addr)
     c.t = end + 100
-    for k in (0, 2, 31, 32, 40, 47):
+    for k in (0, 2, TAPS - 1, TAPS, TAPS + 8, N_COEF - 1):
         c.t = c.coef_readback(c.t, k)
     c.qwrite(STATUS, 1 << 3)
     c.qread(STATUS)
@@ -802,7 +802,7 @@ def case_readback():
     tx_at = lambda m: start + S * m
     end = c.stream(xs, ys, start, lead=1, phase=7)
     at = tx_at(300)
-    for k in (0, 1, 2, 3, 13, 31, 32, 36, 39, 40, 45, 47):
+    for k in (0, 1, 2, 3, 13, TAPS - 1, TAPS, TAPS + 4, TAPS + 7, TAPS + 8, TAPS + 13, N_COEF - 1):
         at = c.coef_readback(at, k, spacing=80)
 
     # two selects with one read between them, and I and Q reads back to back
@@ -816,7 +816,7 @@ def case_readback():
 
     # streams stopped: the latch is taken at an idle cycle of the bank
     c.t = end + 200
-    for k in (7, 30, 41, 50):
+    for k in (7, TAPS - 2, TAPS + 9, N_COEF + 2):
         c.t = c.coef_readback(c.t, k)
     c.end(c.t + 200)
     return c
