@@ -80,6 +80,14 @@ from   = ["u_reg_file.core_rdata"]
 reason = "read data held stable while the acknowledge level is high, taken when the synchronized acknowledge is seen"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[31]"]
+reason = "no register of the register map has a writable bit 31, so synthesis drops the bridge's copy of it"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]
