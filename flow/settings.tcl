@@ -107,18 +107,23 @@ set via_m6_m7_pitch     {0.08 0.08}
 # ---------------------------------------------------------------------------
 # Slices
 # ---------------------------------------------------------------------------
-# Coefficients and sample slots at T = 32
-set slice_taps          48
-set slice_slots         12
+# Coefficients and sample slots follow LINEAR_TAPS, read from the top
+# level's default so that the slices never disagree with the netlist
+set top_source          [open rtl/dsic.sv]
+regexp {parameter\s+LINEAR_TAPS\s*=\s*(\d+)} [read $top_source] -> linear_taps
+close $top_source
+set slice_taps          [expr {$linear_taps + 16}]
+set slice_slots         [expr {($slice_taps + 3) / 4}]
+set slice_phi5_start    [expr {$linear_taps + 8}]
 
 # Register groups, from the bank's pins westward, each followed by a gap
 # in microns for the logic that it feeds. Scope lane: the captures are the
 # bit, or the part and the bit. Scope {tap K N}: the captures are the word
 # j < N, which is coefficient k = K + j, and the bit; word k goes to the
-# band of lane k mod 4, in the column of its slot k div 4. Offsets are for
-# T = 32.
+# band of lane k mod 4, in the column of its slot k div 4. The phi3 words
+# start at coefficient T and the phi5 words at T + 8.
 #   name           scope         pattern                                                    layout     gap
-set slice_groups {
+set slice_groups [subst -nocommands -nobackslashes {
   {coefficient   lane          {^u_lane\[LANE\][./]u_coef_bank[./]read_word\[(\d+)\]}             {word 46}  1.08}
   {lane_coef     lane          {^u_lane\[LANE\][./]u_mac[./]coef_(i|q)\[(\d+)\]}                  {part 14}  0.00}
   {basis_coef    lane          {^u_lane\[LANE\][./]u_mac[./]basis_coef\[(\d+)\]}                  {iq 24}    6.48}
@@ -126,10 +131,10 @@ set slice_groups {
   {partial_high  lane          {^u_lane\[LANE\][./]u_mac[./](real|imag)_high\[(\d+)\]}            {part 21}  1.08}
   {term          lane          {^u_lane\[LANE\][./]u_mac[./]term_(i|q)\[(\d+)\]}                  {part 27}  1.08}
   {accumulator   lane          {^u_lane\[LANE\][./]u_mac[./]acc_(i|q)\[(\d+)\]}                   {part 32}  3.24}
-  {tap_phi5      {tap 40 8}    {^u_tap_line[./]phi5_tap\[(\d+)\][./]word\[(\d+)\]}               {iq 24}    0.27}
-  {tap_phi3      {tap 32 8}    {^u_tap_line[./]phi3_tap\[(\d+)\][./]word\[(\d+)\]}               {iq 24}    0.27}
-  {tap_phi1      {tap 0 32}    {^u_tap_line[./]phi1_tap\[(\d+)\][./]word\[(\d+)\]}               {iq 24}    0.27}
-}
+  {tap_phi5      {tap $slice_phi5_start 8}            {^u_tap_line[./]phi5_tap\[(\d+)\][./]word\[(\d+)\]}    {iq 24}    0.27}
+  {tap_phi3      {tap $linear_taps 8}                {^u_tap_line[./]phi3_tap\[(\d+)\][./]word\[(\d+)\]}    {iq 24}    0.27}
+  {tap_phi1      {tap 0 $linear_taps}                {^u_tap_line[./]phi1_tap\[(\d+)\][./]word\[(\d+)\]}    {iq 24}    0.27}
+}]
 
 # Parts of the complex values: real part rows (I) or imaginary (Q)
 set slice_parts         {i I q Q real I imag Q}
