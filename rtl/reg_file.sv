@@ -113,8 +113,33 @@ module reg_file #(
         .q   (request)
     );
 
-    wire serve = request & ~core_ack & ~init;
-    wire write = serve & core_we;
+    // The request's address and data are taken into the core domain one
+    // cycle before the access, so that no path runs from the clk_reg flops
+    // through the register decode. They are stable while the request is up.
+    reg         taken;
+    reg  [7:0]  access_addr;
+    reg         access_we;
+    reg  [31:0] access_wdata;
+    wire        take = request & ~core_ack & ~init & ~taken;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            taken <= 1'b0;
+        end else begin
+            taken <= take;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take) begin
+            access_addr <= core_addr;
+            access_we <= core_we;
+            access_wdata <= core_wdata;
+        end
+    end
+
+    wire serve = taken;
+    wire write = serve & access_we;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -126,13 +151,13 @@ module reg_file #(
         end
     end
 
-    wire write_ctrl    = write & (core_addr == ADDR_CTRL);
-    wire write_delay   = write & (core_addr == ADDR_DELAY);
-    wire write_step    = write & (core_addr == ADDR_STEP);
-    wire write_dload   = write & (core_addr == ADDR_DLOAD);
-    wire write_retrain = write & (core_addr == ADDR_RETRAIN);
-    wire write_status  = write & (core_addr == ADDR_STATUS);
-    wire write_select  = write & (core_addr == ADDR_COEF_SEL);
+    wire write_ctrl    = write & (access_addr == ADDR_CTRL);
+    wire write_delay   = write & (access_addr == ADDR_DELAY);
+    wire write_step    = write & (access_addr == ADDR_STEP);
+    wire write_dload   = write & (access_addr == ADDR_DLOAD);
+    wire write_retrain = write & (access_addr == ADDR_RETRAIN);
+    wire write_status  = write & (access_addr == ADDR_STATUS);
+    wire write_select  = write & (access_addr == ADDR_COEF_SEL);
 
     // ------------------------------------------------------------------------
     // Configuration registers
@@ -142,7 +167,7 @@ module reg_file #(
     reg [4:0] step_3;
     reg [4:0] step_5;
 
-    assign restart = write_ctrl & core_wdata[0] & ~enable;
+    assign restart = write_ctrl & access_wdata[0] & ~enable;
     assign step = {step_5, step_3, step_1};
 
     always @(posedge clk) begin
@@ -156,21 +181,21 @@ module reg_file #(
             dload <= 31'd0;
             arm <= 1'b0;
         end else begin
-            arm <= write_retrain & core_wdata[0];
+            arm <= write_retrain & access_wdata[0];
             if (write_ctrl) begin
-                enable <= core_wdata[0];
-                lms_en <= core_wdata[1];
+                enable <= access_wdata[0];
+                lms_en <= access_wdata[1];
             end
             if (write_delay) begin
-                delay <= (core_wdata[7:0] < 8'd3) ? 8'd3 : core_wdata[7:0];
+                delay <= (access_wdata[7:0] < 8'd3) ? 8'd3 : access_wdata[7:0];
             end
             if (write_step) begin
-                step_1 <= core_wdata[4:0];
-                step_3 <= core_wdata[12:8];
-                step_5 <= core_wdata[20:16];
+                step_1 <= access_wdata[4:0];
+                step_3 <= access_wdata[12:8];
+                step_5 <= access_wdata[20:16];
             end
             if (write_dload) begin
-                dload <= core_wdata[30:0];
+                dload <= access_wdata[30:0];
             end
         end
     end
@@ -183,7 +208,7 @@ module reg_file #(
     reg  [8:3] sticky;
 
     wire [8:3] events = {queue_overflow, late, rx_overrun, tx_overrun, fail, done};
-    wire [8:3] clears = write_status ? core_wdata[8:3] : 6'd0;
+    wire [8:3] clears = write_status ? access_wdata[8:3] : 6'd0;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -210,7 +235,7 @@ module reg_file #(
     wire [4:0]  target_addr = {active_page, coef_sel[5:2]};
     wire        lane_hit = pending & mac_valid & (mac_addr == target_addr);
     wire        idle_read = pending & ~lane_hit & ~bank_busy;
-    wire        out_of_range = (core_wdata[5:0] >= COEFS);
+    wire        out_of_range = (access_wdata[5:0] >= COEFS);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -224,7 +249,7 @@ module reg_file #(
             capture_first <= lane_hit | idle_read;
             capture_second <= capture_first;
             if (write_select) begin
-                coef_sel <= core_wdata[5:0];
+                coef_sel <= access_wdata[5:0];
                 hold_valid <= out_of_range;
                 pending <= ~out_of_range;
                 if (out_of_range) begin
@@ -252,7 +277,7 @@ module reg_file #(
     reg [31:0] read_value;
 
     always @(*) begin
-        case (core_addr)
+        case (access_addr)
             ADDR_CTRL:           read_value = {30'd0, lms_en, enable};
             ADDR_DELAY:          read_value = {24'd0, delay};
             ADDR_STEP:           read_value = {11'd0, step_5, 3'd0, step_3, 3'd0, step_1};
