@@ -6,7 +6,7 @@
 # Benches: lane basis rx lms ref smoke. Builds go to build/rt/.
 
 set -u
-BUILD=build/rt
+BUILD=${BUILD:-build/rt}
 FLAGS="--binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4"
 CASES=tests/cases
 FAILED=0
