@@ -504,6 +504,8 @@ module dsic_tb;
   bit          op_late        = 1'b0;
   int          ops_done       = 0;
   int          ops_aborted    = 0;
+  int          op_cut         = -1;
+  int          cut_acks       = 0;
   int          reads_checked  = 0;
   int          last_hits   = 0;
   int          retrain_value  = -1;
@@ -573,12 +575,15 @@ module dsic_tb;
 
   task automatic check_port();
     realtime settle;
+    bit      late_ack;
 
     settle = 4.0 * REG_PERIOD;
-    if (!rst_reg_n)
-      rdata_set = 1'b0;
 
+    // reg_rdata changes only with an acknowledge, also across a register-port
+    // reset. The acknowledge of a request cut by that reset may still come in
+    // its first clk_reg cycles, and then carries the cut read's data.
     if (reg_ack === 1'b1) begin
+      late_ack = op_now < 0 && op_cut >= 0 && $realtime <= reg_assert_time + settle;
       if (ack_before === 1'b1)
         fail("reg_ack high for more than one clk_reg cycle");
       if (op_now < 0 && $realtime > reg_assert_time + settle)
@@ -588,7 +593,18 @@ module dsic_tb;
       if ($realtime > core_assert_time + settle
           && (!rst_core_n || $realtime < core_release_time + INIT_CYCLES * core_period))
         fail("reg_ack during the core reset or its initialization");
-      if (op_now >= 0 && !op_write[op_now]) begin
+      if (late_ack) begin
+        cut_acks++;
+        if (!op_write[op_cut]) begin
+          check_read(op_cut, reg_rdata);
+          rdata_held = reg_rdata;
+          rdata_set  = 1'b1;
+        end else if (rdata_set && reg_rdata !== rdata_held) begin
+          fail($sformatf("reg_rdata changed at a write acknowledge: %08h to %08h", rdata_held, reg_rdata));
+          rdata_held = reg_rdata;
+        end
+        op_cut = -1;
+      end else if (op_now >= 0 && !op_write[op_now]) begin
         rdata_held = reg_rdata;
         rdata_set  = 1'b1;
       end else if (rdata_set && reg_rdata !== rdata_held) begin
@@ -603,26 +619,29 @@ module dsic_tb;
         rdata_held = reg_rdata;
       end
     end
+    if (op_cut >= 0 && $realtime > reg_assert_time + settle)
+      op_cut = -1;
     ack_before = reg_ack;
   endtask
 
   task automatic run_master();
-    if (!rst_reg_n) begin
-      if (op_now >= 0) begin
-        ops_aborted++;
-        ops_done++;
-        op_now = -1;
-      end
-      reg_req = 1'b0;
-      return;
-    end
-
     // acknowledge
     if (op_now >= 0 && reg_ack === 1'b1) begin
       if (!op_write[op_now])
         check_read(op_now, reg_rdata);
       ops_done++;
       op_now = -1;
+    end
+
+    if (!rst_reg_n) begin
+      if (op_now >= 0) begin
+        ops_aborted++;
+        ops_done++;
+        op_cut = op_now;
+        op_now = -1;
+      end
+      reg_req = 1'b0;
+      return;
     end
 
     // time-out, not counted while the core is in reset or initializing
@@ -681,8 +700,8 @@ module dsic_tb;
       $display("FIGURE sample_cycles %0d", sample_spacing);
     if (max_latency >= 0)
       $display("FIGURE rx_latency_cycles %0d", max_latency);
-    $display("case %s: %0d outputs and %0d reads compared, %0d operations cut by a reset",
-             test_name, outputs_seen, reads_checked, ops_aborted);
+    $display("case %s: %0d outputs and %0d reads compared, %0d operations cut by a reset, %0d of them acknowledged",
+             test_name, outputs_seen, reads_checked, ops_aborted, cut_acks);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -462,7 +462,11 @@ def case_workload():
     rng = random.Random(11)
     delay = 5
     count = 7300
-    m0 = 200
+
+    # The LMS pause ends at estimate ec + 6 = 0x1b00, whose eight low bits
+    # are zero, so that a pause end off by any power of two up to 128 shows
+    # in the outputs after it.
+    m0 = 0x1B00 - 6 - WAIT - WINDOW - delay
     xs = transmit(rng, count)
     ys = Channel(21, delay).receive(xs)
     c.notes.append(f"transmit {level_dbfs(xs, 12):.1f} dBFS, received {level_dbfs(ys, 14):.1f} dBFS")
@@ -873,6 +877,17 @@ def case_resets():
     c.read(tx_at(250) + 20, STEP)
     c.read(tx_at(300), STATUS)
     c.t = end + 100
+
+    # Register-port resets swept across a read's acknowledge, one clk_core
+    # cycle later each time. The read before it returns another value, so
+    # that read data taken without an acknowledge shows.
+    for offset in range(32):
+        at = c.t + 160 * offset
+        c.read(at, STEP)
+        c.read(at + 40, DLOAD)
+        c.reg_reset(at + 40 + offset, 10)
+    c.t += 160 * 32 + 100
+    c.qread(DLOAD)
 
     # a write held across a core reset is served after the initialization
     at = c.t + 50
