@@ -1,0 +1,101 @@
+# ===========================================================================
+# backend.mk    Clock tree, routing, GDS and hand-off views
+# ===========================================================================
+
+ifndef PNR_TOOL
+-include tools/tools.mk
+endif
+include tools/stages.mk
+
+PNR_BUILD   ?= build/pnr
+SDC         ?= constraints/func.sdc
+FLOW_HOME   ?= /opt/orfs/flow
+FINAL_DIR   ?= $(dir $(PNR_BUILD))final
+HANDOFF_DIR ?= $(dir $(PNR_BUILD))handoff
+export PNR_BUILD SDC FLOW_HOME PNR_THREADS FINAL_DIR HANDOFF_DIR
+
+BACKEND_COMMON = flow/settings.tcl flow/helpers.tcl flow/backend_settings.tcl
+VIEW_CORNERS   = ss tt ff
+GDS_MERGE      = flow/gds_merge.py
+GDS_RUN       ?= klayout -zz
+
+# $(call backend_stage,SCRIPT,LOG): one stage script, its log and wall time
+# beside the databases
+define backend_stage
+	@mkdir -p $(PNR_BUILD)
+	@echo "stage $(2)"
+	@start=$$(date +%s); \
+	$(PNR_STAGE) flow/$(1).tcl > $(PNR_BUILD)/$(2).log 2>&1 \
+	  || { tail -25 $(PNR_BUILD)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(PNR_BUILD)/$(2).time
+endef
+
+# $(call gds_merge,STAGE): the stage's DEF with the cells' layout, as GDS
+define gds_merge
+	@echo "gds $(1)"
+	@start=$$(date +%s); \
+	$(GDS_RUN) -rd def_file=$(PNR_BUILD)/$(1).def -rd gds_file=$(PNR_BUILD)/$(1).gds \
+	  -rd flow_home=$(FLOW_HOME) -r $(GDS_MERGE) > $(PNR_BUILD)/$(1)_gds.log 2>&1 \
+	  || { tail -25 $(PNR_BUILD)/$(1)_gds.log; exit 1; }; \
+	echo "$(1)_gds $$(( $$(date +%s) - start )) s" | tee $(PNR_BUILD)/$(1)_gds.time
+endef
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+$(PNR_BUILD)/11_cts.odb: $(PNR_BUILD)/10_placed.odb flow/cts.tcl $(SDC) $(BACKEND_COMMON)
+	$(call backend_stage,cts,cts)
+
+$(PNR_BUILD)/12_route.odb: $(PNR_BUILD)/11_cts.odb flow/route.tcl $(BACKEND_COMMON)
+	$(call backend_stage,route,route)
+
+$(PNR_BUILD)/13_fill.odb: $(PNR_BUILD)/12_route.odb flow/fill.tcl $(BACKEND_COMMON)
+	$(call backend_stage,fill,fill)
+
+$(PNR_BUILD)/14_final.odb: $(PNR_BUILD)/13_fill.odb flow/finish.tcl $(GDS_MERGE) $(BACKEND_COMMON)
+	$(call backend_stage,finish,finish)
+	$(call gds_merge,14_final)
+
+$(PNR_BUILD)/15_eco.odb: $(PNR_BUILD)/14_final.odb flow/eco.tcl $(GDS_MERGE) $(BACKEND_COMMON)
+	$(call backend_stage,eco,eco)
+	$(call gds_merge,15_eco)
+
+# The block as signed off: the last stage's DEF, netlist and GDS
+$(FINAL_DIR)/dsic.def: $(PNR_BUILD)/15_eco.odb
+	@mkdir -p $(FINAL_DIR)
+	cp $(PNR_BUILD)/15_eco.def $(FINAL_DIR)/dsic.def
+	cp $(PNR_BUILD)/15_eco.v $(FINAL_DIR)/dsic.v
+	cp $(PNR_BUILD)/15_eco.gds $(FINAL_DIR)/dsic.gds
+
+$(FINAL_DIR)/dsic.gds $(FINAL_DIR)/dsic.v: $(FINAL_DIR)/dsic.def
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Each corner's Liberty is written in a session of its own: with several
+# corners loaded, the fast view would take the slow clock-to-output.
+$(HANDOFF_DIR)/dsic_%.lib: $(FINAL_DIR)/dsic.def flow/views.tcl $(BACKEND_COMMON)
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "views $*"
+	@VIEW_CORNER=$* $(PNR_STAGE) flow/views.tcl > $(PNR_BUILD)/views_$*.log 2>&1 \
+	  || { tail -25 $(PNR_BUILD)/views_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/dsic.gds: $(FINAL_DIR)/dsic.def $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/dsic_$(corner).lib)
+	cp $(FINAL_DIR)/dsic.gds $(FINAL_DIR)/dsic.v $(HANDOFF_DIR)/
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+.PHONY: cts route fill finish eco final handoff backend_picture
+cts:     $(PNR_BUILD)/11_cts.odb
+route:   $(PNR_BUILD)/12_route.odb
+fill:    $(PNR_BUILD)/13_fill.odb
+finish:  $(PNR_BUILD)/14_final.odb
+eco:     $(PNR_BUILD)/15_eco.odb
+final:   $(FINAL_DIR)/dsic.def
+handoff: $(HANDOFF_DIR)/dsic.gds
+
+backend_picture: $(FINAL_DIR)/dsic.def
+	PICTURE_DEF=$(FINAL_DIR)/dsic.def PICTURE_PNG=$(PNR_BUILD)/dsic_routed.png \
+	  $(PICTURE_RUN) flow/picture.tcl > $(PNR_BUILD)/picture_routed.log 2>&1 \
+	  || { tail -25 $(PNR_BUILD)/picture_routed.log; exit 1; }

@@ -1,0 +1,155 @@
+# ===========================================================================
+# cts.tcl    Clock trees, memory clocks and repair at SS and FF
+# ===========================================================================
+
+source [file dirname [info script]]/backend_settings.tcl
+
+open_stage $build_dir/10_placed.odb $timing_corners 0
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Memory clock pins off the tree
+# ---------------------------------------------------------------------------
+# The tree builder would put the memories on a macro tree of their own and
+# clock them well ahead of the registers. Their clock pins are taken off
+# before the tree is built and fed from the register tree after it.
+set memory_clocks {}
+foreach inst [memory_insts] {
+  foreach pin [get_pins -of_objects [get_cells [plain_name $inst]] -filter "is_clock==1"] {
+    set iterm [$inst findITerm [get_property $pin name]]
+    set net [$iterm getNet]
+    lappend memory_clocks [list $inst $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $memory_clocks] memory clock pins taken off the tree"
+
+# ---------------------------------------------------------------------------
+# Trees
+# ---------------------------------------------------------------------------
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew
+report_cts -out_file $build_dir/cts_tree.rpt
+
+# ---------------------------------------------------------------------------
+# Memory clocks on the register tree
+# ---------------------------------------------------------------------------
+# Each memory is fed in parallel with the leaf buffer of its own clock's
+# tree that stands nearest to its clock pins, so that it is clocked with the
+# registers around it and its pin load stays off their net. A leaf further
+# than memory_clock_reach is tapped one level higher, and a second buffer
+# beside the pins drives them, so that the long wire carries no pin load.
+set memory_clock_reach 20.0
+
+proc tree_leaf_buffers {root_name} {
+  set leaves {}
+  set nets [list [[ord::get_db_block] findNet $root_name]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_repeater $inst]} {
+          continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        foreach load [$out getITerms] {
+          if {[is_scan_flop [$load getInst]]} {
+            lappend leaves $inst
+            break
+          }
+        }
+        lappend next $out
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc add_clock_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::memory_clock_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [dbu [snap [um $x] $::site_width]] [dbu [snap [um $y] $::row_height]]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set memory_pins [dict create]
+set memory_root [dict create]
+foreach entry $memory_clocks {
+  lassign $entry inst iterm root
+  dict lappend memory_pins [$inst getName] $iterm
+  dict set memory_root [$inst getName] $root
+}
+foreach name [dict keys $memory_pins] {
+  set inst [$block findInst $name]
+  set iterms [dict get $memory_pins $name]
+  set root [dict get $memory_root $name]
+  lassign [[lindex $iterms 0] getAvgXY] - pin_x pin_y
+
+  set nearest {}
+  set best 1e30
+  foreach leaf [tree_leaf_buffers $root] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq {}} {
+    error "cts: no leaf buffer under $root for $name"
+  }
+
+  set label clkmem_[string map {\\ {} [ _ ] _ . _} $name]
+  set tap [[$nearest findITerm A] getNet]
+  lassign [$nearest getLocation] leaf_x leaf_y
+  set stages 1
+  if {[um $best] > $memory_clock_reach && [driver_inst $tap] ne {} && [is_repeater [driver_inst $tap]]} {
+    set tap [[[driver_inst $tap] findITerm A] getNet]
+    set tap [add_clock_buffer ${label}_0 $tap [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]]
+    set stages 2
+  }
+  set net [add_clock_buffer $label $tap $pin_x $pin_y]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts [format "cts: %s on the tree of %s beside %s, %.1f um from its pins, %d buffers" \
+          [plain_name $inst] $root [plain_name $nearest] [um $best] $stages]
+}
+detailed_placement
+global_connect
+
+# ---------------------------------------------------------------------------
+# Repair behind the tree
+# ---------------------------------------------------------------------------
+# Port budgets follow the tree, so the mode file is read again now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+flow_constraints
+estimate_parasitics -placement
+report_stage cts_built
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_stage cts
+
+write_db $build_dir/11_cts.odb
