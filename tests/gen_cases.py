@@ -740,6 +740,22 @@ def correlated_full_scale(rng, count, delay):
     return xs, ys
 
 
+def narrowband(rng, count, delay):
+    """A tone with a slow amplitude ripple and little noise, and its leakage through three taps."""
+    xs = []
+    for n in range(count):
+        level = 1500 * (1 + 0.2 * math.sin(2 * math.pi * n / 37))
+        z = level * cmath.exp(2j * math.pi * 0.02 * n) + complex(rng.gauss(0, 0.5), rng.gauss(0, 0.5))
+        xs.append((clip(z.real, 12), clip(z.imag, 12)))
+    taps = [3.0, -1.2 + 0.7j, 0.5j]
+    ys = []
+    for r in range(count):
+        v = sum(h * complex(*xs[r - delay - j]) for j, h in enumerate(taps) if r - delay - j >= 0)
+        v += complex(rng.gauss(0, 2), rng.gauss(0, 2))
+        ys.append((clip(v.real, 14), clip(v.imag, 14)))
+    return xs, ys
+
+
 def case_capture():
     c = Case("capture", "a window with a dropped sample at D = 6, then a retrain at D = 3 on full-scale leakage")
     rng = random.Random(18)
@@ -788,6 +804,29 @@ def case_capture():
         c.t = c.coef_readback(c.t, k)
     c.qwrite(STATUS, 1 << 3)
     c.qread(STATUS)
+
+    # Narrowband retrain at D = 4. The pivots of the Gram factor are small,
+    # so that an error in a low product bit of the solver reaches the
+    # coefficients, and every coefficient is read back whole.
+    delay = 4
+    m2 = 40
+    ec = m2 + delay + WINDOW + WAIT
+    count = ec + 60
+    xs, ys = narrowband(random.Random(21), count, delay)
+    c.qwrite(CTRL, 0)
+    c.qwrite(DELAY, delay)
+    c.qwrite(RETRAIN, 1)
+    c.qwrite(CTRL, ENABLE)
+    start = c.t + 100
+    tx_at = lambda m: start + S * m
+    end = c.stream(xs, ys, start, lead=1, phase=4, train={m2: 1})
+    c.read(tx_at(ec + 10), RETRAIN_CYCLES)
+    c.read(tx_at(ec + 20), STATUS)
+    for i, addr in enumerate((T21, T31, T32)):
+        c.read(tx_at(ec + 30 + 5 * i), addr)
+    c.t = end + 100
+    for k in range(N_COEF):
+        c.t = c.coef_readback(c.t, k)
     c.end(c.t + 200)
     return c
 
