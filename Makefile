@@ -9,7 +9,7 @@
 #   pnr/                  floorplan to placement (flow/stages.mk, PNR_BUILD)
 #   pnr/10_placed.def     placed block with stitched chains (PLACED_DEF)
 #   pnr/10_placed.v       its netlist, the last netlist of CI's flow
-#   final/dsic.def, .gds  routed block for sign-off (FINAL_DEF, FINAL_GDS)
+#   final/dsic.def, .gds  routed block for sign-off (flow/backend.mk, FINAL_DEF, FINAL_GDS)
 #   eq/                   equivalence of EQ_NETLIST against the RTL
 #   bench/, early/        sign-off's bench and early runs
 #   stamps/               content hashes of each step's inputs
@@ -43,6 +43,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 include tools/tools.mk
 -include flow/stages.mk
+-include flow/backend.mk
 -include checks/checks.mk
 
 # ---------------------------------------------------------------------------
