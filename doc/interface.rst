@@ -42,8 +42,10 @@ The sample streams are described in section 3 of the specification
 (*dsic: Receive-Chain Digital Self-Interference Canceller*). A pulse is one
 cycle of tx_valid or rx_valid. tx_train counts only with tx_valid. can_valid
 is a one-cycle pulse three cycles after the edge that samples rx_valid.
-can_data, reg_rdata and scan_out keep their values between pulses. In func
-mode scan_in is ignored and scan_out is 0.
+can_data and reg_rdata keep their values between pulses. In func mode
+scan_in is ignored. scan_out is tied low in the RTL and, once the chains are
+stitched, shows the last flop of its chain in every mode, so its value in func
+mode carries no meaning.
 
 2 Register port protocol
 ========================
