@@ -164,22 +164,21 @@ module chol_solver #(
     // MAC stages
     reg          m0_valid;
     reg          m0_last;
-    reg  [1:0]   m0_op;
-    reg          m0_add;
-    reg  [63:0]  m0_x;
-    reg  [63:0]  m0_y;
-    reg  signed [33:0] rr_hh, ii_hh, ri_hh, ir_hh;
-    reg  signed [34:0] rr_mid, ii_mid, ri_mid, ir_mid;
-    reg  signed [33:0] rr_ll, ii_ll, ri_ll, ir_ll;
+    reg  [31:0]  m0_a;
+    reg  [31:0]  m0_b;
+    reg  [31:0]  m0_c;
+    reg  signed [33:0] m0_f1 [0:1];
+    reg  signed [33:0] m0_f2 [0:1];
+    reg  signed [33:0] m0_f3 [0:1];
+    reg  signed [40:0] k1_piece [0:3];
+    reg  signed [40:0] k2_piece [0:3];
+    reg  signed [40:0] k3_piece [0:3];
     reg          m1_valid;
     reg          m1_last;
-    reg          m1_add;
-    reg  [1:0]   m1_op;
     reg  signed [65:0] m2_re;
     reg  signed [65:0] m2_im;
     reg          m2_valid;
     reg          m2_last;
-    reg          m2_add;
     reg  signed [71:0] acc_re;
     reg  signed [71:0] acc_im;
     reg          m3_last;
@@ -433,6 +432,45 @@ module chol_solver #(
     wire [63:0] x_fire0   = rt_xh ? x_word[127:64] : x_word[63:0];
     wire [63:0] y_fire0   = rt_yh ? ram_rdata[127:64] : ram_rdata[63:0];
 
+    // Operands of the next product, with their form and sign
+    reg  [63:0] pick_x;
+    reg  [63:0] pick_y;
+    reg  [1:0]  pick_op;
+
+    always @(*) begin
+        if (direct_valid) begin
+            pick_op = OP_XY;
+            pick_x = direct_x;
+            pick_y = direct_y;
+        end else if (fire1_pending) begin
+            pick_op = fire1_op;
+            pick_x = x_word[127:64];
+            pick_y = y_word[127:64];
+        end else if (rt_is_y) begin
+            pick_op = rt_op;
+            pick_x = x_fire0;
+            pick_y = y_fire0;
+        end else begin
+            pick_op = rt_op;
+            pick_x = rt_xh ? ram_rdata[127:64] : ram_rdata[63:0];
+            pick_y = rt_yh ? y_word[127:64] : y_word[63:0];
+        end
+    end
+
+    // Every product but the direct one is subtracted from the base
+    wire        negate_a = ~direct_valid;
+    wire        negate_b = negate_a ^ (pick_op == OP_CXY);
+    wire        conj_y   = (pick_op == OP_XCY);
+    wire        negate_c = ~negate_a;
+    wire        negate_ad = negate_a ^ conj_y;
+    wire        negate_bd = negate_b ^ conj_y;
+    wire [33:0] pick_xr  = {{2{pick_x[63]}}, pick_x[63:32]};
+    wire [33:0] pick_xi  = {{2{pick_x[31]}}, pick_x[31:0]};
+    wire [33:0] pick_yr  = {{2{pick_y[63]}}, pick_y[63:32]};
+    wire [33:0] pick_yi  = {{2{pick_y[31]}}, pick_y[31:0]};
+
+    integer copy;
+
     always @(posedge clk) begin
         if (clear) begin
             fire1_pending <= 1'b0;
@@ -458,23 +496,16 @@ module chol_solver #(
             end
         end
 
-        m0_add <= direct_valid;
-        if (direct_valid) begin
-            m0_op <= OP_XY;
-            m0_x <= direct_x;
-            m0_y <= direct_y;
-        end else if (fire1_pending) begin
-            m0_op <= fire1_op;
-            m0_x <= x_word[127:64];
-            m0_y <= y_word[127:64];
-        end else if (rt_is_y) begin
-            m0_op <= rt_op;
-            m0_x <= x_fire0;
-            m0_y <= y_fire0;
-        end else begin
-            m0_op <= rt_op;
-            m0_x <= rt_xh ? ram_rdata[127:64] : ram_rdata[63:0];
-            m0_y <= rt_yh ? y_word[127:64] : y_word[63:0];
+        m0_a <= pick_x[63:32];
+        m0_b <= pick_x[31:0];
+        m0_c <= pick_y[63:32];
+        for (copy = 0; copy < 2; copy = copy + 1) begin
+            m0_f1[copy] <= (pick_xr ^ {34{negate_a}}) + (pick_xi ^ {34{negate_b}})
+                         + {33'd0, negate_a} + {33'd0, negate_b};
+            m0_f2[copy] <= (pick_yi ^ {34{negate_ad}}) + (pick_yr ^ {34{negate_c}})
+                         + {33'd0, negate_ad} + {33'd0, negate_c};
+            m0_f3[copy] <= (pick_yr ^ {34{negate_b}}) + (pick_yi ^ {34{negate_bd}})
+                         + {33'd0, negate_b} + {33'd0, negate_bd};
         end
         fire1_last <= rt_last;
         fire1_op <= rt_op;
@@ -508,15 +539,40 @@ module chol_solver #(
     // terms stay below 51 * 2^63 + 2^61 < 2^69. The forward substitution has
     // the same bound, the back substitution z 2^20 plus terms below 2^54.
 
-    // Stage 1: sixteen 17x17 partial products, high halves signed
-    wire signed [16:0] xr_h = {m0_x[63], m0_x[63:48]};
-    wire signed [16:0] xr_l = {1'b0, m0_x[47:32]};
-    wire signed [16:0] xi_h = {m0_x[31], m0_x[31:16]};
-    wire signed [16:0] xi_l = {1'b0, m0_x[15:0]};
-    wire signed [16:0] yr_h = {m0_y[63], m0_y[63:48]};
-    wire signed [16:0] yr_l = {1'b0, m0_y[47:32]};
-    wire signed [16:0] yi_h = {m0_y[31], m0_y[31:16]};
-    wire signed [16:0] yi_l = {1'b0, m0_y[15:0]};
+    // The product is formed with three multipliers: for x' = sa a + j sb b
+    // and y' = c + j sd d, where the signs give the form and the subtraction,
+    //     k1 = c (sa a + sb b)
+    //     k2 = a sa (sd d - c)
+    //     k3 = b sb (c + sd d)
+    // and x' y' = (k1 - k3) + j (k1 + k2). The sums in brackets are formed
+    // as the operands are registered. The second factors stay below 2^32 in
+    // magnitude, so 34 bits hold them.
+
+    // Stage 1: twelve pieces, each sum times one byte of a, b or c, the top
+    // byte signed. A piece is below 2^32 * 255 < 2^40 in magnitude. Each sum
+    // is held twice, one copy for the two low bytes and one for the two high
+    // ones, to halve the load on its register.
+    function automatic signed [8:0] factor_byte(input [31:0] word, input integer index);
+        begin
+            factor_byte = (index == 3) ? {word[31], word[31:24]} : {1'b0, word[8*index +: 8]};
+        end
+    endfunction
+
+    wire signed [42:0] k1_product [0:3];
+    wire signed [42:0] k2_product [0:3];
+    wire signed [42:0] k3_product [0:3];
+
+    genvar byte_index;
+
+    generate
+        for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1) begin : pieces
+            assign k1_product[byte_index] = m0_f1[byte_index/2] * factor_byte(m0_c, byte_index);
+            assign k2_product[byte_index] = m0_f2[byte_index/2] * factor_byte(m0_a, byte_index);
+            assign k3_product[byte_index] = m0_f3[byte_index/2] * factor_byte(m0_b, byte_index);
+        end
+    endgenerate
+
+    integer piece_index;
 
     always @(posedge clk) begin
         if (clear) begin
@@ -526,35 +582,26 @@ module chol_solver #(
             m1_valid <= m0_valid;
             m1_last <= m0_last;
         end
-        m1_add <= m0_add;
-        m1_op <= m0_op;
-        rr_hh  <= xr_h * yr_h;
-        rr_mid <= 35'(xr_h * yr_l) + 35'(xr_l * yr_h);
-        rr_ll  <= xr_l * yr_l;
-        ii_hh  <= xi_h * yi_h;
-        ii_mid <= 35'(xi_h * yi_l) + 35'(xi_l * yi_h);
-        ii_ll  <= xi_l * yi_l;
-        ri_hh  <= xr_h * yi_h;
-        ri_mid <= 35'(xr_h * yi_l) + 35'(xr_l * yi_h);
-        ri_ll  <= xr_l * yi_l;
-        ir_hh  <= xi_h * yr_h;
-        ir_mid <= 35'(xi_h * yr_l) + 35'(xi_l * yr_h);
-        ir_ll  <= xi_l * yr_l;
+        for (piece_index = 0; piece_index < 4; piece_index = piece_index + 1) begin
+            k1_piece[piece_index] <= k1_product[piece_index][40:0];
+            k2_piece[piece_index] <= k2_product[piece_index][40:0];
+            k3_piece[piece_index] <= k3_product[piece_index][40:0];
+        end
     end
 
-    // Stage 2: full products and the complex form
-    function automatic signed [65:0] join_product(input signed [33:0] high,
-                                                  input signed [34:0] middle,
-                                                  input signed [33:0] low);
+    // Stage 2: the three products joined into the complex form
+    function automatic signed [65:0] join_pieces(input signed [40:0] byte0,
+                                                 input signed [40:0] byte1,
+                                                 input signed [40:0] byte2,
+                                                 input signed [40:0] byte3);
         begin
-            join_product = (66'(high) <<< 32) + (66'(middle) <<< 16) + 66'(low);
+            join_pieces = 66'(byte0) + (66'(byte1) <<< 8) + (66'(byte2) <<< 16) + (66'(byte3) <<< 24);
         end
     endfunction
 
-    wire signed [65:0] prod_rr = join_product(rr_hh, rr_mid, rr_ll);
-    wire signed [65:0] prod_ii = join_product(ii_hh, ii_mid, ii_ll);
-    wire signed [65:0] prod_ri = join_product(ri_hh, ri_mid, ri_ll);
-    wire signed [65:0] prod_ir = join_product(ir_hh, ir_mid, ir_ll);
+    wire signed [65:0] k1 = join_pieces(k1_piece[0], k1_piece[1], k1_piece[2], k1_piece[3]);
+    wire signed [65:0] k2 = join_pieces(k2_piece[0], k2_piece[1], k2_piece[2], k2_piece[3]);
+    wire signed [65:0] k3 = join_pieces(k3_piece[0], k3_piece[1], k3_piece[2], k3_piece[3]);
 
     always @(posedge clk) begin
         if (clear) begin
@@ -564,29 +611,16 @@ module chol_solver #(
             m2_valid <= m1_valid;
             m2_last <= m1_last;
         end
-        m2_add <= m1_add;
-        case (m1_op)
-            OP_XY: begin
-                m2_re <= prod_rr - prod_ii;
-                m2_im <= prod_ri + prod_ir;
-            end
-            OP_CXY: begin
-                m2_re <= prod_rr + prod_ii;
-                m2_im <= prod_ri - prod_ir;
-            end
-            default: begin
-                m2_re <= prod_rr + prod_ii;
-                m2_im <= prod_ir - prod_ri;
-            end
-        endcase
+        m2_re <= k1 - k3;
+        m2_im <= k1 + k2;
     end
 
     // Stage 3: accumulate; the sum is handed over in the cycle after its
     // last term, and the next sum starts in that cycle
     wire signed [71:0] acc_base_re = m3_last ? 72'sd0 : acc_re;
     wire signed [71:0] acc_base_im = m3_last ? 72'sd0 : acc_im;
-    wire signed [71:0] term_re     = m2_valid ? (m2_add ? 72'(m2_re) : -72'(m2_re)) : 72'sd0;
-    wire signed [71:0] term_im     = m2_valid ? (m2_add ? 72'(m2_im) : -72'(m2_im)) : 72'sd0;
+    wire signed [71:0] term_re     = m2_valid ? 72'(m2_re) : 72'sd0;
+    wire signed [71:0] term_im     = m2_valid ? 72'(m2_im) : 72'sd0;
 
     always @(posedge clk) begin
         if (clear) begin
