@@ -42,7 +42,8 @@
                  "+test=capture",
                  "+test=readback",
                  "+test=resets +verilator+rand+reset+2 +verilator+seed+9",
-                 "+test=registers"]
+                 "+test=registers",
+                 "+test=lostmark"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dsic_model.py",

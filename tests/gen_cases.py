@@ -646,6 +646,31 @@ def case_fullscale():
     c.t = tx_at(count) + 200
     for k in (0, 1, TAPS - 1, TAPS, TAPS + 7, TAPS + 8, N_COEF - 1):
         c.t = c.coef_readback(c.t, k)
+
+    # Leakage gain 6 - 6j, beyond the coefficient range of 4, so that the
+    # solved coefficient 0 saturates high in I and low in Q
+    delay = 7
+    m0 = 20
+    ec = m0 + delay + WINDOW + WAIT
+    count = ec + 60
+    xs = transmit(rng, count)
+    ys = []
+    for r in range(count):
+        x = xs[r - delay] if r >= delay else (0, 0)
+        ys.append((clip(6 * (x[0] + x[1]) + rng.gauss(0, 2), 14), clip(6 * (x[1] - x[0]) + rng.gauss(0, 2), 14)))
+    c.qwrite(CTRL, 0)
+    c.qwrite(DELAY, delay)
+    c.qwrite(DLOAD, 0)
+    c.qwrite(RETRAIN, 1)
+    c.qwrite(CTRL, ENABLE)
+    start = c.t + 100
+    tx_at = lambda m: start + S * m
+    end = c.stream(xs, ys, start, lead=1, phase=2, train={m0: 1})
+    c.read(tx_at(ec + 10), STATUS)
+    c.read(tx_at(ec + 20), RETRAIN_CYCLES)
+    c.t = end + 100
+    for k in (0, 1, 2, TAPS, TAPS + 8):
+        c.t = c.coef_readback(c.t, k)
     c.end(c.t + 200)
     return c
 
@@ -721,6 +746,13 @@ def case_singular():
         c.read(tx_at(ec + 50 + 5 * i), addr)
     c.t = tx_at(count) + 200
     c.t = c.coef_readback(c.t, 5)
+
+    # Dropped transmit pulses fail the window with CAPTURE, LMS off. At
+    # D = 255 the pulse that would start the marked estimate and one inside
+    # the window are dropped, at D = 6 only the marked estimate's own.
+    for delay, drops in ((255, (252, 400)), (6, (3,))):
+        dropped_window(c, rng, delay, drops, ENABLE)
+    c.qread(STATUS)
     c.end(c.t + 200)
     return c
 
@@ -738,6 +770,36 @@ def correlated_full_scale(rng, count, delay):
         x = xs[r - delay] if r >= delay else (0, 0)
         ys.append((clip(4 * x[0] + rng.gauss(0, 3), 14), clip(4 * x[1] + rng.gauss(0, 3), 14)))
     return xs, ys
+
+
+def dropped_window(c, rng, delay, drops, control):
+    """Retrain from transmit sample 10 failing on dropped transmit pulses, read around its commit point.
+
+    An extra pulse 5 cycles after transmit m - 1 is numbered m and dropped,
+    and the pulses after it are numbered one higher. STATUS is read 13
+    samples before the commit point and again after it.
+    """
+    m0 = 10
+    ec = m0 + delay + WINDOW + WAIT
+    count = ec + 60
+    xs = transmit(rng, count)
+    ys = Channel(81, delay).receive(xs)
+    c.qwrite(CTRL, 0)
+    c.qwrite(DELAY, delay)
+    c.qwrite(STATUS, 0x1F8)
+    c.qwrite(RETRAIN, 1)
+    c.qwrite(CTRL, control)
+    start = c.t + 100
+    tx_at = lambda m: start + S * m
+    end = c.stream(xs, ys, start, lead=0, phase=5, train={m0: 1})
+    for shift, m in enumerate(drops):
+        c.tx(tx_at(m0 + m - 1 - shift) + 5, (700, -700))
+    c.read(tx_at(m0 + 300), RETRAIN)
+    c.read(tx_at(ec - 13), STATUS)
+    c.read(tx_at(ec + 10), STATUS)
+    c.read(tx_at(ec + 20), RETRAIN_CYCLES)
+    c.read(tx_at(ec + 30), RETRAIN)
+    c.t = end + 100
 
 
 def narrowband(rng, count, delay):
@@ -827,6 +889,35 @@ def case_capture():
     c.t = end + 100
     for k in range(N_COEF):
         c.t = c.coef_readback(c.t, k)
+
+    # Unlisted addresses one bit away from a register ignore writes and read
+    # as 0, while every register holds a value that such a write would change
+    listed = set(range(INFO + 1))
+    aliases = sorted({a ^ (1 << b) for a in listed for b in range(8)} - listed)
+    at = c.t
+    for i, addr in enumerate(aliases):
+        c.write(at + i, addr, 0xA5A5A5A5 if bin(addr ^ RETRAIN).count("1") == 1 else 0x5A5A5A5A)
+    at += REQUEST_LIMIT * len(aliases)
+    for i, addr in enumerate(sorted(listed) + aliases):
+        c.read(at + i, addr)
+    c.t = at + REQUEST_LIMIT * (len(listed) + len(aliases))
+    c.end(c.t + 200)
+    return c
+
+
+def case_lostmark():
+    c = Case("lostmark", "the marked estimate's transmit pulse dropped, with LMS on and after an earlier drop")
+    rng = random.Random(19)
+    c.qwrite(STEP, step_word(3, 1, 0))
+
+    # the commit point follows the marked estimate's number, not the number
+    # of the first dropped pulse
+    dropped_window(c, rng, 20, (5, 17), ENABLE)
+
+    # LMS stays paused from the marked estimate's number on, although that
+    # estimate never starts
+    dropped_window(c, rng, 255, (252, 400), ENABLE | LMS_EN)
+    c.qread(STATUS)
     c.end(c.t + 200)
     return c
 
@@ -1011,7 +1102,7 @@ def case_registers():
 
 
 CASES = [case_workload, case_leads, case_overrun, case_fullscale, case_singular,
-         case_capture, case_readback, case_resets, case_registers]
+         case_capture, case_readback, case_resets, case_registers, case_lostmark]
 
 
 def main(argv):
