@@ -201,15 +201,30 @@ module chol_solver #(
     reg  [9:0]   mul_addr;
     reg          mul_half;
     reg  [5:0]   mul_index;
-    reg  signed [53:0] piece;
+    reg          select_valid;
+    reg  signed [36:0] select_a;
+    reg  [16:0]  select_r;
+    reg  [1:0]   select_weight;
+    reg          select_first;
+    reg          select_end;
+    reg          select_part;
+    reg  signed [45:0] piece_low;
+    reg  signed [45:0] piece_high;
     reg          piece_valid;
-    reg  [1:0]   piece_weight;
+    reg  [3:0]   piece_weight;
     reg          piece_first;
     reg          piece_end;
     reg          piece_part;
     reg  signed [103:0] product;
     reg          product_ready;
     reg          product_part;
+    reg          round_valid;
+    reg          round_part;
+    reg          round_sign;
+    reg  [31:0]  round_shifted;
+    reg          round_half;
+    reg          round_sticky;
+    reg          round_overflow;
     reg  [5:0]   out_s;
     reg          out_narrow;
     reg  [2:0]   out_kind;
@@ -738,26 +753,29 @@ module chol_solver #(
 
     // Scale: a (72 bits) times r (32 bits) in four 37x17 pieces a part, with
     // the pieces (a lo, r lo), (a lo, r hi), (a hi, r lo), (a hi, r hi) at
-    // weights 0, 16, 36 and 52; the real part first
+    // weights 0, 16, 36 and 52; the real part first. The operands of a piece
+    // are registered, then multiplied in two halves of r, then accumulated.
     wire signed [71:0] mul_a   = mul_count[2] ? mul_a_im : mul_a_re;
     wire signed [36:0] a_piece = mul_count[1] ? {mul_a[71], mul_a[71:36]} : {1'b0, mul_a[35:0]};
-    wire signed [16:0] r_piece = mul_count[0] ? {1'b0, mul_r[31:16]} : {1'b0, mul_r[15:0]};
+    wire [16:0]        r_piece = mul_count[0] ? {1'b0, mul_r[31:16]} : {1'b0, mul_r[15:0]};
 
-    reg signed [103:0] piece_shifted;
+    function automatic signed [103:0] weighted(input signed [45:0] value, input [3:0] weight);
+        begin
+            weighted = ({104{weight[0]}} & 104'(value))
+                     | ({104{weight[1]}} & (104'(value) <<< 16))
+                     | ({104{weight[2]}} & (104'(value) <<< 36))
+                     | ({104{weight[3]}} & (104'(value) <<< 52));
+        end
+    endfunction
 
-    always @(*) begin
-        case (piece_weight)
-            2'd0: piece_shifted = 104'(piece);
-            2'd1: piece_shifted = 104'(piece) <<< 16;
-            2'd2: piece_shifted = 104'(piece) <<< 36;
-            default: piece_shifted = 104'(piece) <<< 52;
-        endcase
-    end
+    wire signed [103:0] piece_shifted = weighted(piece_low, piece_weight)
+                                      + (weighted(piece_high, piece_weight) <<< 9);
 
     always @(posedge clk) begin
         if (clear) begin
             mul_busy <= 1'b0;
             mul_count <= 3'd0;
+            select_valid <= 1'b0;
             piece_valid <= 1'b0;
             product_ready <= 1'b0;
         end else begin
@@ -770,7 +788,8 @@ module chol_solver #(
                     mul_busy <= 1'b0;
                 end
             end
-            piece_valid <= mul_busy;
+            select_valid <= mul_busy;
+            piece_valid <= select_valid;
             product_ready <= piece_valid & piece_end;
         end
         if (handoff_mul) begin
@@ -785,45 +804,65 @@ module chol_solver #(
             mul_half <= save_half;
             mul_index <= row;
         end
-        piece <= a_piece * r_piece;
-        piece_weight <= mul_count[1:0];
-        piece_first <= (mul_count[1:0] == 2'd0);
-        piece_end <= (mul_count[1:0] == 2'd3);
-        piece_part <= mul_count[2];
+        select_a <= a_piece;
+        select_r <= r_piece;
+        select_weight <= mul_count[1:0];
+        select_first <= (mul_count[1:0] == 2'd0);
+        select_end <= (mul_count[1:0] == 2'd3);
+        select_part <= mul_count[2];
+        piece_low <= select_a * $signed({1'b0, select_r[8:0]});
+        piece_high <= select_a * $signed({1'b0, select_r[16:9]});
+        piece_weight <= 4'd1 << select_weight;
+        piece_first <= select_first;
+        piece_end <= select_end;
+        piece_part <= select_part;
         product_part <= piece_part;
         if (piece_valid) begin
-            product <= piece_first ? piece_shifted : product + piece_shifted;
+            product <= (piece_first ? 104'sd0 : product) + piece_shifted;
         end
     end
 
-    // Round half to even at shift out_s, then saturate to 32 or 23 bits
+    // Round half to even at shift out_s, then saturate to 32 or 23 bits. The
+    // shift and the round bits are registered before the rounding.
     wire [103:0] one_wide   = 104'd1;
     wire [6:0]   top_place  = {1'b0, out_s} + (out_narrow ? 7'd22 : 7'd31);
     wire [103:0] half_place = one_wide << (out_s - 6'd1);
     wire [103:0] below_mask = half_place - one_wide;
     wire [103:0] high_mask  = ~((one_wide << top_place) - one_wide);
     wire [103:0] shifted    = product >>> out_s;
-    wire         half_bit   = |(product & half_place);
-    wire         sticky     = |(product & below_mask);
-    wire         round_up   = half_bit & (sticky | shifted[0]);
-    wire         overflow   = |((product ^ {104{product[103]}}) & high_mask);
-    wire [32:0]  rounded    = {shifted[31], shifted[31:0]} + {32'd0, round_up};
-    wire [23:0]  rounded_w  = {shifted[22], shifted[22:0]} + {23'd0, round_up};
+
+    always @(posedge clk) begin
+        if (clear) begin
+            round_valid <= 1'b0;
+        end else begin
+            round_valid <= product_ready;
+        end
+        round_part <= product_part;
+        round_sign <= product[103];
+        round_shifted <= shifted[31:0];
+        round_half <= |(product & half_place);
+        round_sticky <= |(product & below_mask);
+        round_overflow <= |((product ^ {104{product[103]}}) & high_mask);
+    end
+
+    wire         round_up  = round_half & (round_sticky | round_shifted[0]);
+    wire [32:0]  rounded   = {round_shifted[31], round_shifted[31:0]} + {32'd0, round_up};
+    wire [23:0]  rounded_w = {round_shifted[22], round_shifted[22:0]} + {23'd0, round_up};
 
     reg  [31:0]  saturated;
 
     always @(*) begin
         if (out_narrow) begin
-            if (overflow) begin
-                saturated = product[103] ? 32'hffc00000 : 32'h003fffff;
+            if (round_overflow) begin
+                saturated = round_sign ? 32'hffc00000 : 32'h003fffff;
             end else if (rounded_w[23:22] == 2'b01) begin
                 saturated = 32'h003fffff;
             end else begin
                 saturated = {{9{rounded_w[22]}}, rounded_w[22:0]};
             end
         end else begin
-            if (overflow) begin
-                saturated = product[103] ? 32'h80000000 : 32'h7fffffff;
+            if (round_overflow) begin
+                saturated = round_sign ? 32'h80000000 : 32'h7fffffff;
             end else if (rounded[32:31] == 2'b01) begin
                 saturated = 32'h7fffffff;
             end else begin
@@ -832,20 +871,22 @@ module chol_solver #(
         end
     end
 
+    // The place and shift of a product are taken in the cycle before its
+    // first round, and they hold until the write after its last.
     always @(posedge clk) begin
         if (clear) begin
             out_write <= 1'b0;
             out_raw_done <= 1'b0;
         end else begin
-            out_write <= product_ready & product_part & (out_kind != KIND_RAW);
-            out_raw_done <= product_ready & product_part & (out_kind == KIND_RAW);
+            out_write <= round_valid & round_part & (out_kind != KIND_RAW);
+            out_raw_done <= round_valid & round_part & (out_kind == KIND_RAW);
         end
         if (handoff_diag) begin
             out_save <= save_word;
             out_addr <= save_addr;
             out_half <= save_half;
             out_kind <= KIND_DIAG;
-        end else if (mul_busy && mul_count == 3'd3) begin
+        end else if (mul_busy && mul_count == 3'd5) begin
             out_s <= mul_s;
             out_narrow <= mul_narrow;
             out_kind <= mul_kind;
@@ -857,8 +898,8 @@ module chol_solver #(
         if (root_done) begin
             out_re <= root_mantissa;
             out_im <= {{27{root_shift[4]}}, root_shift};
-        end else if (product_ready) begin
-            if (product_part) begin
+        end else if (round_valid) begin
+            if (round_part) begin
                 out_im <= saturated;
             end else begin
                 out_re <= saturated;
@@ -866,7 +907,8 @@ module chol_solver #(
         end
     end
 
-    wire post_idle = ~mul_busy & ~piece_valid & ~product_ready & ~out_write & ~out_raw_done
+    wire post_idle = ~mul_busy & ~select_valid & ~piece_valid & ~product_ready & ~round_valid
+                   & ~out_write & ~out_raw_done
                    & ~root_start & ~root_busy & ~root_write;
     wire pipe_idle = ~st_busy & ~tag1_valid & ~tag2_valid & ~tag3_valid & ~fire1_pending
                    & ~m0_valid & ~m0_last & ~m1_valid & ~m1_last & ~m2_valid & ~m2_last
