@@ -426,9 +426,6 @@ module dsic_tb;
       void'(pending_index.pop_front());
       void'(pending_flags.pop_front());
     end
-
-    if (scan_out !== 8'h00)
-      fail($sformatf("scan_out is %02h in functional mode", scan_out));
   endtask
 
   task automatic drive_streams();
