@@ -530,6 +530,7 @@ rxs_data            RT    28     received sample
 train_start         RT    1      pulse, accepted tx_train while armed and enabled
 arm                 RT    1      pulse, RETRAIN.ARM written
 enable              RT    1      CTRL.ENABLE
+delay               RT    8      DELAY; the value at the 0 to 1 write of ENABLE is the D in effect
 dload               RT    31     DLOAD
 active_page         RT    1      page the lanes read; the solver writes the other
 armed, busy         TP    1      retrain state

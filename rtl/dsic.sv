@@ -490,6 +490,7 @@ module dsic #(
         .train_start       (train_start),
         .arm               (arm),
         .enable            (enable),
+        .delay             (delay),
         .armed             (armed),
         .busy              (busy),
         .done              (done),

@@ -22,6 +22,7 @@ module train_capture #(
     input          train_start,
     input          arm,
     input          enable,
+    input  [7:0]   delay,
 
     // Retrain status
     output reg     armed,
@@ -87,10 +88,7 @@ module train_capture #(
     reg  [2:0]  phase;
     reg         enable_seen;
     reg  [1:0]  track;
-    reg  [15:0] first_est;
     reg  [15:0] last_est;
-    reg         gap_seen;
-    reg  [15:0] first_gap;
     reg         window_known;
     reg  [15:0] window_start;
     reg  [15:0] commit_est;
@@ -101,6 +99,8 @@ module train_capture #(
     reg  [31:0] cycle_count;
     reg         pause_tail;
     reg  [15:0] pause_end;
+    reg  [7:0]  delay_used;
+    reg  [15:0] expected_start;
     reg         train_run_seen;
     reg         solver_run_seen;
     wire        writer_idle;
@@ -111,10 +111,10 @@ module train_capture #(
     wire        capturing     = (phase == P_CAPTURE) & window_known & ~capture_failed;
 
     // Positions against the window, modulo 2^16
-    wire [15:0] est_from_start = est_num - first_est;
     wire [15:0] est_in_window  = est_num - window_start;
     wire [15:0] est_to_commit  = est_num - commit_est;
     wire [15:0] est_to_resume  = est_num - pause_end;
+    wire [15:0] est_to_expected = est_num - expected_start;
     wire [15:0] psi_in_window  = psi_num - window_start;
     wire [15:0] rx_in_window   = rxs_num - window_start;
     wire        gap            = (track == TRACK_ON) && (est_num != last_est + 16'd1);
@@ -140,7 +140,7 @@ module train_capture #(
 
     // LMS pause from e0 to ec + 5
     wire        paused_now  = (busy & window_known)
-                            | (busy & ~window_known & (track != TRACK_OFF) & est_mark)
+                            | (busy & ~window_known & (track != TRACK_OFF) & (est_mark | ~est_to_expected[15]))
                             | (train_start & armed & ~busy & est_mark)
                             | (pause_tail & est_to_resume[15])
                             | (commit_point & est_to_new_end[15]);
@@ -159,10 +159,7 @@ module train_capture #(
             phase <= P_IDLE;
             enable_seen <= 1'b0;
             track <= TRACK_OFF;
-            first_est <= 16'd0;
             last_est <= 16'd0;
-            gap_seen <= 1'b0;
-            first_gap <= 16'd0;
             window_known <= 1'b0;
             window_start <= 16'd0;
             commit_est <= 16'd0;
@@ -173,10 +170,15 @@ module train_capture #(
             cycle_count <= 32'd0;
             pause_tail <= 1'b0;
             pause_end <= 16'd0;
+            delay_used <= 8'd3;
+            expected_start <= 16'd0;
             train_run_seen <= 1'b0;
             solver_run_seen <= 1'b0;
         end else begin
             enable_seen <= enable;
+            if (enable && !enable_seen) begin
+                delay_used <= delay;
+            end
             train_run_seen <= train_run;
             solver_run_seen <= solver_run;
             done <= 1'b0;
@@ -195,15 +197,15 @@ module train_capture #(
                 fail_cause <= 2'd0;
                 phase <= P_CAPTURE;
                 cycle_count <= 32'd1;
-                gap_seen <= 1'b0;
                 window_known <= 1'b0;
                 capture_failed <= 1'b0;
                 pivot_failed <= 1'b0;
                 psi_next <= 9'd0;
                 rx_next <= 9'd0;
+                // e0 = m0 + D, where the retrain's own estimate is m0 + 3
+                expected_start <= est_num + {8'd0, delay_used} - 16'd3;
                 if (est_start) begin
                     track <= TRACK_ON;
-                    first_est <= est_num;
                     last_est <= est_num;
                 end
                 // At D = 3 the marked reference is read with its own sample,
@@ -223,29 +225,24 @@ module train_capture #(
             if (est_start && busy) begin
                 if (track == TRACK_FIRST) begin
                     track <= TRACK_ON;
-                    first_est <= est_num;
                 end
                 if (track != TRACK_OFF) begin
                     last_est <= est_num;
                 end
                 if (gap) begin
                     capture_failed <= 1'b1;
-                    if (!gap_seen) begin
-                        gap_seen <= 1'b1;
-                        first_gap <= last_est + 16'd1;
-                    end
                 end
                 if (!window_known && track != TRACK_OFF) begin
                     if (est_mark) begin
                         window_known <= 1'b1;
                         window_start <= est_num;
                         commit_est <= est_num + COMMIT_DISTANCE;
-                    end else if (track == TRACK_ON && est_from_start > 16'd252) begin
-                        // The marked estimate was never started. Its number
-                        // is taken as the first missing one.
+                    end else if (track == TRACK_ON && !est_to_expected[15]) begin
+                        // The marked estimate was never started, because its
+                        // transmit sample was dropped
                         window_known <= 1'b1;
-                        window_start <= gap_seen ? first_gap : last_est + 16'd1;
-                        commit_est <= (gap_seen ? first_gap : last_est + 16'd1) + COMMIT_DISTANCE;
+                        window_start <= expected_start;
+                        commit_est <= expected_start + COMMIT_DISTANCE;
                         capture_failed <= 1'b1;
                     end
                 end

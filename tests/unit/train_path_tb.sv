@@ -88,6 +88,7 @@ module train_path_tb #(
         .train_start       (train_start),
         .arm               (arm),
         .enable            (enable),
+        .delay             (8'(D)),
         .armed             (armed),
         .busy              (busy),
         .done              (done),

@@ -6,7 +6,7 @@
 # Benches: rsqrt solver gram path. Builds go to build/train/.
 
 set -u
-BUILD=build/train
+BUILD=${BUILD:-build/train}
 FLAGS="--binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4"
 CASES=tests/cases
 FAILED=0
