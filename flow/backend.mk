@@ -6,6 +6,7 @@ ifndef PNR_TOOL
 -include tools/tools.mk
 endif
 include tools/stages.mk
+include tools/backend.mk
 
 PNR_BUILD   ?= build/pnr
 SDC         ?= constraints/func.sdc
@@ -14,7 +15,7 @@ FINAL_DIR   ?= $(dir $(PNR_BUILD))final
 HANDOFF_DIR ?= $(dir $(PNR_BUILD))handoff
 export PNR_BUILD SDC FLOW_HOME PNR_THREADS FINAL_DIR HANDOFF_DIR
 
-BACKEND_COMMON = flow/settings.tcl flow/helpers.tcl flow/backend_settings.tcl
+BACKEND_COMMON = flow/settings.tcl flow/helpers.tcl flow/backend_settings.tcl $(PNR_HOOKS)
 VIEW_CORNERS   = ss tt ff
 GDS_MERGE      = flow/gds_merge.py
 GDS_RUN       ?= klayout -zz
@@ -72,16 +73,26 @@ $(FINAL_DIR)/dsic.gds $(FINAL_DIR)/dsic.v: $(FINAL_DIR)/dsic.def
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-# Each corner's Liberty is written in a session of its own: with several
-# corners loaded, the fast view would take the slow clock-to-output.
-$(HANDOFF_DIR)/dsic_%.lib: $(FINAL_DIR)/dsic.def flow/views.tcl $(BACKEND_COMMON)
+# The timing models are written from a copy of the constraints without
+# set_driving_cell, and each corner in a session of its own.
+VIEW_SDC_DIR = $(PNR_BUILD)/view_sdc
+VIEW_SDC     = $(VIEW_SDC_DIR)/$(notdir $(SDC))
+
+$(VIEW_SDC): $(wildcard $(dir $(SDC))*.sdc $(dir $(SDC))*.tcl)
+	@mkdir -p $(VIEW_SDC_DIR)
+	for file in $^; do grep -v 'set_driving_cell' $$file > $(VIEW_SDC_DIR)/$$(basename $$file); done
+
+$(HANDOFF_DIR)/dsic_%.lib: $(PNR_BUILD)/15_eco.odb $(VIEW_SDC) flow/views.tcl $(BACKEND_COMMON)
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "views $*"
-	@VIEW_CORNER=$* $(PNR_STAGE) flow/views.tcl > $(PNR_BUILD)/views_$*.log 2>&1 \
+	@VIEW_CORNER=$* SDC=$(VIEW_SDC) MODE_SDC=$(SDC) $(PNR_STAGE) flow/views.tcl > $(PNR_BUILD)/views_$*.log 2>&1 \
 	  || { tail -25 $(PNR_BUILD)/views_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/dsic.gds: $(FINAL_DIR)/dsic.def $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/dsic_$(corner).lib)
-	cp $(FINAL_DIR)/dsic.gds $(FINAL_DIR)/dsic.v $(HANDOFF_DIR)/
+HANDOFF_FILES = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/dsic_$(corner).lib) $(HANDOFF_DIR)/dsic.gds
+
+$(HANDOFF_DIR)/dsic.gds: $(FINAL_DIR)/dsic.def
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/dsic.gds $@
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -93,7 +104,7 @@ fill:    $(PNR_BUILD)/13_fill.odb
 finish:  $(PNR_BUILD)/14_final.odb
 eco:     $(PNR_BUILD)/15_eco.odb
 final:   $(FINAL_DIR)/dsic.def
-handoff: $(HANDOFF_DIR)/dsic.gds
+handoff: $(HANDOFF_FILES)
 
 backend_picture: $(FINAL_DIR)/dsic.def
 	PICTURE_DEF=$(FINAL_DIR)/dsic.def PICTURE_PNG=$(PNR_BUILD)/dsic_routed.png \

@@ -19,6 +19,11 @@ set corner_tag          {ss SS tt TT ff FF}
 set rc_rules            $platform_dir/rcx_patterns.rules
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+set port_buffer         BUFx4_ASAP7_75t_R
+
+# ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 set clock_root_buffer   BUFx12_ASAP7_75t_L
@@ -50,11 +55,10 @@ set route_adjustments {
   M2  0.30
   M3  0.15
   M4  0.20
-  M5  0.15
+  M5  0.10
   M6  0.15
   M7  0.15
 }
-set route_threads       $threads
 
 # ---------------------------------------------------------------------------
 # Fill
@@ -72,6 +76,15 @@ set cell_gds            [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
 # The memories are abstracts without layout; their cells stay empty
 set gds_allow_empty     {^fake}
 set klayout_tech        $platform_dir/KLayout/asap7.lyt
+
+# ---------------------------------------------------------------------------
+# Tool options
+# ---------------------------------------------------------------------------
+# Options that only the router in use takes come from tools/
+set cts_options         {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
 
 # ---------------------------------------------------------------------------
 # Procedures
@@ -114,10 +127,12 @@ proc open_stage {odb corners tree_built} {
 }
 
 # Constraints of the flow's own repairs, on top of the mode file. scan_en
-# and scan_mode are left free, so that hold repair also sees the shift
-# paths, and the memory inputs keep extra hold margin.
+# and scan_mode are left free and scan_in is timed for hold, so that hold
+# repair also sees the shift paths, and the memory inputs keep extra hold
+# margin.
 proc flow_constraints {} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
+  unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
   set pins [memory_clock_pins]
   set_clock_uncertainty -hold [expr {8 + $::memory_hold_margin}] [get_pins $pins]
 }
@@ -145,11 +160,11 @@ proc memory_clock_pins {} {
 # Setup at SS, hold at FF and SS, skew and latency of the clocks
 proc report_stage {stage} {
   set report $::build_dir/${stage}_timing.rpt
-  set setup_wns [worst_slack -max -scene ss]
-  set setup_tns [total_negative_slack -max -scene ss]
-  set hold_ff   [worst_slack -min -scene ff]
-  set hold_ss   [worst_slack -min -scene ss]
-  set hold_tns  [total_negative_slack -min -scene ff]
+  set setup_wns [sta::worst_slack -max -scene ss]
+  set setup_tns [sta::total_negative_slack -max -scene ss]
+  set hold_ff   [sta::worst_slack -min -scene ff]
+  set hold_ss   [sta::worst_slack -min -scene ss]
+  set hold_tns  [sta::total_negative_slack -min -scene ff]
   puts [format "%s: setup SS WNS %.1f ps TNS %.1f ps, hold FF WNS %.1f ps TNS %.1f ps, hold SS WNS %.1f ps" \
           $stage $setup_wns $setup_tns $hold_ff $hold_tns $hold_ss]
   report_clock_skew -scenes ss

@@ -8,6 +8,50 @@ open_stage $build_dir/10_placed.odb $timing_corners 0
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Every port that switches gets a buffer of its own between it and the
+# logic. Ports that already have one keep it.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+proc unbuffered_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] == 0
+        || [$bterm getName] in $::clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+if {[llength [unbuffered_ports]] > 0} {
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+}
+
+# Ports under case analysis are passed by, so they are buffered one by one
+foreach bterm [unbuffered_ports] {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer \
+    -buffer_name port_buffer -net_name port_net
+}
+set left [lmap bterm [unbuffered_ports] {$bterm getName}]
+puts "cts: ports without a buffer of their own: [llength $left] ($left)"
+detailed_placement
+
+# ---------------------------------------------------------------------------
 # Memory clock pins off the tree
 # ---------------------------------------------------------------------------
 # The tree builder would put the memories on a macro tree of their own and
@@ -27,8 +71,7 @@ puts "cts: [llength $memory_clocks] memory clock pins taken off the tree"
 # ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cts_options
 report_cts -out_file $build_dir/cts_tree.rpt
 
 # ---------------------------------------------------------------------------
