@@ -202,16 +202,14 @@ module chol_solver #(
     reg          mul_half;
     reg  [5:0]   mul_index;
     reg          select_valid;
-    reg  signed [36:0] select_a;
+    reg  signed [40:0] select_a;
     reg  [16:0]  select_r;
-    reg  [1:0]   select_weight;
     reg          select_first;
     reg          select_end;
     reg          select_part;
-    reg  signed [45:0] piece_low;
-    reg  signed [45:0] piece_high;
+    reg  signed [50:0] piece_low;
+    reg  signed [49:0] piece_high;
     reg          piece_valid;
-    reg  [3:0]   piece_weight;
     reg          piece_first;
     reg          piece_end;
     reg          piece_part;
@@ -660,6 +658,14 @@ module chol_solver #(
     wire signed [31:0] diagonal = !run_mode ? base_re
                                 : (loaded > 33'sh07fffffff ? 32'sh7fffffff : loaded[31:0]);
 
+    // The loaded pivot is registered off the handoff path. Its base word is
+    // read at least four cycles before the pivot sum is handed over.
+    reg  signed [31:0] diagonal_entry;
+
+    always @(posedge clk) begin
+        diagonal_entry <= diagonal;
+    end
+
     reg  signed [71:0] base_shift_re;
     reg  signed [71:0] base_shift_im;
     reg         [31:0] scale_r;
@@ -668,7 +674,7 @@ module chol_solver #(
     always @(*) begin
         case (post_kind)
             KIND_DIAG: begin
-                base_shift_re = 72'(diagonal) <<< 30;
+                base_shift_re = 72'(diagonal_entry) <<< 30;
                 base_shift_im = 72'sd0;
             end
             KIND_W: begin
@@ -751,25 +757,18 @@ module chol_solver #(
         end
     end
 
-    // Scale: a (72 bits) times r (32 bits) in four 37x17 pieces a part, with
-    // the pieces (a lo, r lo), (a lo, r hi), (a hi, r lo), (a hi, r hi) at
-    // weights 0, 16, 36 and 52; the real part first. The operands of a piece
-    // are registered, then multiplied in two halves of r, then accumulated.
+    // Scale: a (72 bits) times r (32 bits) in four 41x17 pieces a part,
+    // (a hi, r hi), (a hi, r lo), (a lo, r hi), (a lo, r lo), with a split
+    // at bit 32 of a and bit 16 of r; the real part first. The weights fall
+    // by 16 from piece to piece, so the sum is shifted by 16 before each
+    // piece is added. The operands of a piece are registered before the
+    // multiply, which is split in two halves of r.
     wire signed [71:0] mul_a   = mul_count[2] ? mul_a_im : mul_a_re;
-    wire signed [36:0] a_piece = mul_count[1] ? {mul_a[71], mul_a[71:36]} : {1'b0, mul_a[35:0]};
-    wire [16:0]        r_piece = mul_count[0] ? {1'b0, mul_r[31:16]} : {1'b0, mul_r[15:0]};
+    wire signed [40:0] a_piece = mul_count[1] ? {1'b0, mul_a[31:0]} : {mul_a[71], mul_a[71:32]};
+    wire [16:0]        r_piece = mul_count[0] ? {1'b0, mul_r[15:0]} : {1'b0, mul_r[31:16]};
 
-    function automatic signed [103:0] weighted(input signed [45:0] value, input [3:0] weight);
-        begin
-            weighted = ({104{weight[0]}} & 104'(value))
-                     | ({104{weight[1]}} & (104'(value) <<< 16))
-                     | ({104{weight[2]}} & (104'(value) <<< 36))
-                     | ({104{weight[3]}} & (104'(value) <<< 52));
-        end
-    endfunction
-
-    wire signed [103:0] piece_shifted = weighted(piece_low, piece_weight)
-                                      + (weighted(piece_high, piece_weight) <<< 9);
+    wire signed [103:0] product_next = (piece_first ? 104'sd0 : product <<< 16)
+                                     + 104'(piece_low) + (104'(piece_high) <<< 9);
 
     always @(posedge clk) begin
         if (clear) begin
@@ -806,30 +805,39 @@ module chol_solver #(
         end
         select_a <= a_piece;
         select_r <= r_piece;
-        select_weight <= mul_count[1:0];
         select_first <= (mul_count[1:0] == 2'd0);
         select_end <= (mul_count[1:0] == 2'd3);
         select_part <= mul_count[2];
         piece_low <= select_a * $signed({1'b0, select_r[8:0]});
         piece_high <= select_a * $signed({1'b0, select_r[16:9]});
-        piece_weight <= 4'd1 << select_weight;
         piece_first <= select_first;
         piece_end <= select_end;
         piece_part <= select_part;
         product_part <= piece_part;
         if (piece_valid) begin
-            product <= (piece_first ? 104'sd0 : product) + piece_shifted;
+            product <= product_next;
         end
     end
 
     // Round half to even at shift out_s, then saturate to 32 or 23 bits. The
     // shift and the round bits are registered before the rounding.
-    wire [103:0] one_wide   = 104'd1;
-    wire [6:0]   top_place  = {1'b0, out_s} + (out_narrow ? 7'd22 : 7'd31);
-    wire [103:0] half_place = one_wide << (out_s - 6'd1);
-    wire [103:0] below_mask = half_place - one_wide;
-    wire [103:0] high_mask  = ~((one_wide << top_place) - one_wide);
-    wire [103:0] shifted    = product >>> out_s;
+    // The masks are compares of each bit place against the shift, which
+    // keeps carry chains out of them.
+    wire [6:0]   top_place = {1'b0, out_s} + (out_narrow ? 7'd22 : 7'd31);
+    wire [103:0] half_place;
+    wire [103:0] below_mask;
+    wire [103:0] high_mask;
+    wire [103:0] shifted   = product >>> out_s;
+
+    genvar place;
+
+    generate
+        for (place = 0; place < 104; place = place + 1) begin : round_masks
+            assign half_place[place] = (7'(place + 1) == {1'b0, out_s});
+            assign below_mask[place] = (7'(place + 1) < {1'b0, out_s});
+            assign high_mask[place]  = (7'(place) >= top_place);
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (clear) begin
