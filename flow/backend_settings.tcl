@@ -46,6 +46,10 @@ set hold_margin         10
 # hand on top of it, because sign-off extracts the long wires to the pins
 set memory_hold_margin  10
 
+# Slice registers that repair moved further than this many rows from
+# their slice positions are put back; the target allows two
+set slice_row_limit     1
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
@@ -206,4 +210,33 @@ proc extract_stage {stage} {
   extract_parasitics -ext_model_file $::rc_rules
   write_spef $::build_dir/$stage.spef
   read_spef $::build_dir/$stage.spef
+}
+
+# Slice registers moved by repair further than slice_row_limit rows are put
+# back on their slice positions before the cells are legalized again
+proc restore_slices {} {
+  set block [ord::get_db_block]
+  set row [dbu $::row_height]
+  set moved 0
+  set count 0
+  set records [open $::build_dir/slices.tsv]
+  foreach line [split [read $records] \n] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match instance\t* $line]} {
+      continue
+    }
+    lassign [split $line \t] name - - - - x y
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      error "restore_slices: no instance $name"
+    }
+    incr count
+    lassign [$inst getLocation] - now_y
+    if {abs($now_y - [dbu $y]) > $::slice_row_limit * $row && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setLocation [dbu $x] [dbu $y]
+      incr moved
+    }
+  }
+  close $records
+  detailed_placement
+  puts "slices: $moved of $count registers put back on their slice rows"
 }

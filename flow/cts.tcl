@@ -189,8 +189,9 @@ report_stage cts_built
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+restore_slices
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+restore_slices
 check_placement
 estimate_parasitics -placement
 report_stage cts

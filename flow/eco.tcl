@@ -49,7 +49,7 @@ if {$repair} {
       lappend changed $inst
     }
   }
-  detailed_placement
+  restore_slices
   foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED

@@ -25,8 +25,9 @@ report_stage route_global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+restore_slices
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+restore_slices
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repaired.rpt
 
