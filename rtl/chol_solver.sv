@@ -820,9 +820,8 @@ module chol_solver #(
     end
 
     // Round half to even at shift out_s, then saturate to 32 or 23 bits. The
-    // shift and the round bits are registered before the rounding.
-    // The masks are compares of each bit place against the shift, which
-    // keeps carry chains out of them.
+    // shift and the round bits are registered before the rounding. The masks
+    // compare each bit place with the shift, which keeps carry chains out.
     wire [6:0]   top_place = {1'b0, out_s} + (out_narrow ? 7'd22 : 7'd31);
     wire [103:0] half_place;
     wire [103:0] below_mask;
