@@ -314,25 +314,27 @@ page of the coefficient banks.
 ----------------
 
 The retrain counts from the edge that samples the marked transmit sample to
-the commit. The phases are listed with their budget at T = 32.
+the commit. The capture takes D + 256 samples (at most 5,110 cycles at
+T = 24 and D = 255). The compute after it is listed below by phase, as the
+training path's unit bench measures it, with the limit.
 
-=======================================  ================  ===========
-Phase                                    Work              Cycles
-=======================================  ================  ===========
-Capture                                  D + 256 samples   6,800 max
-Order covariance and 3x3 transform       256 reads         under 1,000
-Decorrelation                            256 rewrites      under 1,000
-Gram and cross-correlation               1,224 entries     under 45,000
-Cholesky                                 N^3/6 MACs        under 25,000
-Substitution and coefficient write       N^2 MACs          under 3,000
-Wait for the commit sample               remainder         
-=======================================  ================  ===========
+=========================  ===========  ===========  ===========
+Phase                      T = 24       T = 32       T = 36
+=========================  ===========  ===========  ===========
+Order covariance           1,052        1,052        1,052
+3x3 transform              308          308          308
+Decorrelation and Gram     23,969       28,689       31,049
+NxN solve and write        20,245       30,913       37,487
+Compute after capture      45,574       60,962       69,896
+Limit (W - 6) S            63,940       76,728       83,122
+=========================  ===========  ===========  ===========
 
 The solver's work after the capture must end within (W - 6) S cycles at
-every T from 24 to 36 (76,728 at T = 32), because the last window sample can
-arrive up to six samples after its reference. At S-cycle spacing and D = 255 the retrain takes
-(D + 253 + W) S = 82,896 cycles, below the plan's ceiling of 85,000 and the
-limit of 100,000.
+every T from 24 to 36, because the last window sample can arrive up to six
+samples after its reference. The wait for the commit sample fills the rest.
+At S-cycle spacing and D = 255 the retrain takes (D + 253 + W) S cycles:
+69,080 at T = 24, 82,896 at T = 32 and 89,804 at T = 36, all below the limit
+of 100,000. At T = 36 this is above the plan's own ceiling of 85,000.
 
 5 Retrain control
 =================
