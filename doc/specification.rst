@@ -23,27 +23,28 @@ the decorrelated basis, after section III-B of the same paper.
 
 The block is one flat level, ``dsic``, clocked by ``clk_core`` at 1.0625 GHz
 (941 ps) and ``clk_reg`` at 250 MHz. Its size parameter ``LINEAR_TAPS`` (T)
-is accepted from 24 to 36. The figures of this document are for T = 32 where
-they depend on T.
+is accepted from 24 to 36, and its default is 24, the value that comes
+nearest the block's cell estimate. Figures of this document that depend on T
+are given for T = 24 unless a column says otherwise.
 
 1.1 Derived sizes
 -----------------
 
 The main sizes follow from T as the table shows.
 
-=================================  ====================  ==========
-Quantity                           Formula               T = 32
-=================================  ====================  ==========
-Coefficients N                     T + 16                48
-Sample period S (cycles)           ceil(N / 4)           12
-Sample rate at S spacing           1062.5 / S MS/s       88.5
-Gram entries                       N (N + 1) / 2 + N     1,224
-Gram window samples                257 - T               225
-LMS error delay L (samples)        6                     6
-Estimate queue depth               6                     6
-Estimate latency QLAT (cycles)     3 S - 3               33
-Retrain wait W (samples)           6,400                 6,400
-=================================  ====================  ==========
+=================================  ====================  ==========  ==========
+Quantity                           Formula               T = 24      T = 32
+=================================  ====================  ==========  ==========
+Coefficients N                     T + 16                40          48
+Sample period S (cycles)           ceil(N / 4)           10          12
+Sample rate at S spacing           1062.5 / S MS/s       106.3       88.5
+Gram entries                       N (N + 1) / 2 + N     860         1,224
+Gram window samples                257 - T               233         225
+LMS error delay L (samples)        6                     6           6
+Estimate queue depth               6                     6           6
+Estimate latency QLAT (cycles)     3 S - 3               27          33
+Retrain wait W (samples)           6,400                 6,400       6,400
+=================================  ====================  ==========  ==========
 
 2 Number formats
 ================
