@@ -54,7 +54,10 @@ The master raises reg_req with reg_we, reg_addr and reg_wdata and holds all
 four until the block answers with a one-cycle reg_ack. For a read, reg_rdata
 carries the register's value in the cycle of reg_ack and keeps it until the
 next acknowledge. For a write, reg_rdata keeps the data of the previous read. reg_rdata has no
-reset value and is undefined until the first read.
+reset value, is undefined until the first read, and holds through a
+register-port reset. An acknowledge already on its way can still appear in
+the first three clk_reg cycles of a register-port reset, with valid read
+data.
 The master may keep reg_req high in the cycle after reg_ack to start the next
 request, with the new address and data. A request is taken only while the
 bridge is idle, so back-to-back requests are served in order. A request takes
