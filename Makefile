@@ -36,7 +36,7 @@ export FLOW_HOME
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/dsic.toml
-BENCH_CHECKS   := lock,design,bench,mutants
+BENCH_CHECKS   := lock,design,bench,coverage,mutants
 
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
