@@ -3,5 +3,5 @@
 # ===========================================================================
 
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds
-# it, and the port registers must stay within 30 ps of the mean arrival.
+# it, and the port registers must stay close to the mean arrival.
 set cts_options [list -max_skew $::clock_max_skew]
