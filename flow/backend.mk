@@ -20,15 +20,15 @@ VIEW_CORNERS   = ss tt ff
 GDS_MERGE      = flow/gds_merge.py
 GDS_RUN       ?= klayout -zz
 
-# $(call backend_stage,SCRIPT,LOG): one stage script, its log and wall time
-# beside the databases
+# $(call backend_stage,NAME): one stage script, its log and wall time beside
+# the databases
 define backend_stage
 	@mkdir -p $(PNR_BUILD)
-	@echo "stage $(2)"
+	@echo "stage $(1)"
 	@start=$$(date +%s); \
-	$(PNR_STAGE) flow/$(1).tcl > $(PNR_BUILD)/$(2).log 2>&1 \
-	  || { tail -25 $(PNR_BUILD)/$(2).log; exit 1; }; \
-	echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(PNR_BUILD)/$(2).time
+	$(PNR_STAGE) flow/$(1).tcl > $(PNR_BUILD)/$(1).log 2>&1 \
+	  || { tail -25 $(PNR_BUILD)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(PNR_BUILD)/$(1).time
 endef
 
 # $(call gds_merge,STAGE): the stage's DEF with the cells' layout, as GDS
@@ -36,7 +36,7 @@ define gds_merge
 	@echo "gds $(1)"
 	@start=$$(date +%s); \
 	$(GDS_RUN) -rd def_file=$(PNR_BUILD)/$(1).def -rd gds_file=$(PNR_BUILD)/$(1).gds \
-	  -rd flow_home=$(FLOW_HOME) -r $(GDS_MERGE) > $(PNR_BUILD)/$(1)_gds.log 2>&1 \
+	  -r $(GDS_MERGE) > $(PNR_BUILD)/$(1)_gds.log 2>&1 \
 	  || { tail -25 $(PNR_BUILD)/$(1)_gds.log; exit 1; }; \
 	echo "$(1)_gds $$(( $$(date +%s) - start )) s" | tee $(PNR_BUILD)/$(1)_gds.time
 endef
@@ -45,20 +45,20 @@ endef
 # Stages
 # ---------------------------------------------------------------------------
 $(PNR_BUILD)/11_cts.odb: $(PNR_BUILD)/10_placed.odb flow/cts.tcl $(SDC) $(BACKEND_COMMON)
-	$(call backend_stage,cts,cts)
+	$(call backend_stage,cts)
 
 $(PNR_BUILD)/12_route.odb: $(PNR_BUILD)/11_cts.odb flow/route.tcl $(BACKEND_COMMON)
-	$(call backend_stage,route,route)
+	$(call backend_stage,route)
 
 $(PNR_BUILD)/13_fill.odb: $(PNR_BUILD)/12_route.odb flow/fill.tcl $(BACKEND_COMMON)
-	$(call backend_stage,fill,fill)
+	$(call backend_stage,fill)
 
 $(PNR_BUILD)/14_final.odb: $(PNR_BUILD)/13_fill.odb flow/finish.tcl $(GDS_MERGE) $(BACKEND_COMMON)
-	$(call backend_stage,finish,finish)
+	$(call backend_stage,finish)
 	$(call gds_merge,14_final)
 
 $(PNR_BUILD)/15_eco.odb: $(PNR_BUILD)/14_final.odb flow/eco.tcl $(GDS_MERGE) $(BACKEND_COMMON)
-	$(call backend_stage,eco,eco)
+	$(call backend_stage,eco)
 	$(call gds_merge,15_eco)
 
 # The block as signed off: the last stage's DEF, netlist and GDS

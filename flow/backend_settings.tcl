@@ -5,7 +5,6 @@
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/helpers.tcl
 
-set final_dir   [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "$build_dir/final"}]
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build_dir/handoff"}]
 
 # ---------------------------------------------------------------------------
@@ -29,12 +28,14 @@ set port_buffer         BUFx4_ASAP7_75t_R
 set clock_root_buffer   BUFx12_ASAP7_75t_L
 set clock_buffers       {BUFx12_ASAP7_75t_L}
 set clock_wire_layer    M5
-# Skew budget of the tree in ps: port registers must stay within 30 ps of
-# the mean arrival
+# Skew budget of the tree in ps: port registers must stay within 5% of the
+# period (47 ps) of the mean arrival
 set clock_max_skew      25
 # Memory clock pins are fed by a buffer of their own beside the leaf buffer
-# nearest to them
+# nearest to them, and by a second one beside the pins where that leaf is
+# further away than the reach in um
 set memory_clock_buffer BUFx12_ASAP7_75t_L
+set memory_clock_reach  20.0
 
 # ---------------------------------------------------------------------------
 # Repair

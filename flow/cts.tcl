@@ -82,8 +82,6 @@ report_cts -out_file $build_dir/cts_tree.rpt
 # registers around it and its pin load stays off their net. A leaf further
 # than memory_clock_reach is tapped one level higher, and a second buffer
 # beside the pins drives them, so that the long wire carries no pin load.
-set memory_clock_reach 20.0
-
 proc tree_leaf_buffers {root_name} {
   set leaves {}
   set nets [list [[ord::get_db_block] findNet $root_name]]
