@@ -213,6 +213,31 @@ proc extract_stage {stage} {
   read_spef $::build_dir/$stage.spef
 }
 
+# Slice registers keep their cells and places from legalization on: repair
+# neither resizes nor moves them, and the placer works around them
+proc hold_slices {} {
+  set block [ord::get_db_block]
+  set held 0
+  set records [open $::build_dir/slices.tsv]
+  foreach line [split [read $records] \n] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match instance\t* $line]} {
+      continue
+    }
+    set name [lindex [split $line \t] 0]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      error "hold_slices: no instance $name"
+    }
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
+    incr held
+  }
+  close $records
+  puts "slices: $held registers held in place"
+}
+
 # Slice registers moved by repair further than slice_row_limit rows are put
 # back on their slice positions before the cells are legalized again
 proc restore_slices {} {

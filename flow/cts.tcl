@@ -6,6 +6,7 @@ source [file dirname [info script]]/backend_settings.tcl
 
 open_stage $build_dir/10_placed.odb $timing_corners 0
 set block [ord::get_db_block]
+hold_slices
 
 # ---------------------------------------------------------------------------
 # Port buffers
