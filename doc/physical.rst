@@ -15,7 +15,11 @@ south edge, and the training path the eastern two thirds under four large
 memories that stand against the north edge. The layout scripts in ``flow/``
 find every object by its instance or port name and derive each position from
 the netlist, so the figures below follow the netlist that is placed. They
-are those of the netlist synthesized at T = 32 (76,496 cells, 12,698 flops).
+are those of the netlist synthesized at T = 32 (76,496 cells, 12,698 flops,
+run PL01). The netlist of the frozen RTL at T = 24 (74,155 cells, 13,043
+flops) gives the same derivation with 11,540.5 um2 of cells, a core of
+227.340 x 151.470 um at 52.03% and a die of 229.500 x 153.630 um, and moves
+the positions below by about one percent (run F01).
 
 1.1 Core size
 -------------

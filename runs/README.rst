@@ -1,0 +1,43 @@
+.. ===========================================================================
+.. README.rst    Table of the dsic runs
+.. ===========================================================================
+
+=========
+dsic Runs
+=========
+
+1 Runs
+======
+
+Each run that decided something has a record in this folder. The table gives
+the stage each run reached and its main figures. Setup slack is at the slow
+corner (SS, 941 ps), hold at the fast corner (FF), both in func mode. Area
+is the standard-cell area.
+
+======  ========  ===========  ========  ========  ========  ========  =====  ==========
+Run     Commit    Stage        WNS ps    TNS ps    Hold ps   Overflow  DRC    Area um2
+======  ========  ===========  ========  ========  ========  ========  =====  ==========
+S01     0a93c29   synthesis    n/a       n/a       n/a       n/a       n/a    10,720
+PL01    28c0175   placement    -8.3      -8.3      n/a       3% >100%  n/a    12,063
+PL02    9464dca   placement    -21.6     -35.2     n/a       n/a       n/a    11,963
+RT01    8dd93ea   routed, ECO  +23.0     0.0       +12.0     0         0      11,907
+======  ========  ===========  ========  ========  ========  ========  =====  ==========
+
+Notes on the columns: PL01's overflow is the routability estimate of the
+placer (share of the die above 100%), RT01's DRC count is the router's own
+check after detailed routing, and RT01's figures are the flow's own timing
+after the ECO stage, with the router's extracted parasitics. The sign-off
+figures of a routed run are in its record.
+
+2 Records
+=========
+
+The records are listed below.
+
+======  ================================  ==============================================
+Run     Record                            Decided
+======  ================================  ==============================================
+S01     s01_linear_taps.rst               LINEAR_TAPS = 24
+PL01    pl01_first_placement.rst          scan link buffers, fixed slice registers
+PL02    pl02_crossing_path.rst            register access taken into the core domain
+======  ================================  ==============================================
