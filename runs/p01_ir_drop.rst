@@ -43,12 +43,12 @@ one point on every M7 strap of the net that such a strap crosses (602 a
 net, written by ``flow/feed_points.py``). The table gives the worst drop of
 each rail.
 
-=====  ============  ==========  =======  ================================
+=====  ============  ==========  =======  ==================================
 Rail   Worst drop    Share       Limit    Where
-=====  ============  ==========  =======  ================================
+=====  ============  ==========  =======  ==================================
 VDD    18.5 mV       2.65%       3%       u_lane[3].u_coef_bank (69.1, 79.8)
 VSS    14.1 mV       2.02%       3%       u_lane[3].u_coef_bank (69.1, 79.1)
-=====  ============  ==========  =======  ================================
+=====  ============  ==========  =======  ==================================
 
 The report's lines::
 
@@ -64,13 +64,34 @@ less than 4.2 mV. The other memories see 2.0 to 3.4 mV.
 A bank draws 9.8 mA from 6.08 x 16.8 um, about thirty times the block's
 mean current density. One M7 strap and one M8 line of each net cross a bank,
 so each bank has a single feed point of each net above it, and the largest
-share of its current comes down the via stack under that point. For the bank of lane 3
-the current file shows 2.38 mA in the M6 to M7 via at (71.12, 77.58), which
-has three cuts (2.7 ohm), and 1.94 mA in the M5 to M6 via below it (two cuts,
-5.9 ohm), which gives 6.5 + 11.4 mV, nearly all of the 18.5 mV. The drop
-is met, so the grid was not changed.
+share of its current comes down the via stack under that point. For the
+bank of lane 3 the current file shows 2.38 mA in the M6 to M7 via at
+(71.12, 77.58), which has three cuts (2.7 ohm), and 1.94 mA in the M5 to M6
+via below it (two cuts, 5.9 ohm). That gives 6.5 + 11.4 mV, nearly all of
+the 18.5 mV. The drop
+is met with the stated feed points, so the grid was not changed.
 
-SHIFTED_CASE
+The drop depends on where the top's straps fall. The same run was repeated
+with the M8 straps moved 2.7 um north, midway between two M6 straps of
+their net, and then with that placement on a block routed again with one
+more M7 pair over the bank column (x = 69.008 and 69.072, on block tracks
+1078 and 1079). The table gives the three runs.
+
+=================================  ==========  ========  ========
+M8 straps                          M7 pairs    VDD       VSS
+=================================  ==========  ========  ========
+over M6 straps of their net        43          2.65%     2.02%
+2.7 um north                       43          4.06%     3.50%
+2.7 um north                       43 + 1      3.58%     3.12%
+=================================  ==========  ========  ========
+
+Moved off the M6 straps, each feed point reaches the grid through 2.7 um of
+M7 strap in each direction (about 34 ohm), and only the banks exceed the
+limit. The worst standard cell then sees 14.7 mV (VDD) and 15.3 mV (VSS).
+The extra pair takes only half a point off, because a bank's current still
+has to run along thin M7 to reach an M6 strap. The stated M8 positions are
+therefore a requirement on the top, given in the integration notes, and the
+extra pair was not kept.
 
 Not checked: the drop at the slow and fast corners, glitch power (the
 activity comes from a run without cell delays), the current density of the
