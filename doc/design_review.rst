@@ -157,3 +157,40 @@ argument (see the testbench table in *dsic Tests*).
      - z saturates to 32 bits, in the model and the RTL alike. The
        coefficients of such a window are degraded, not wrong in sign.
      - Bench run ``fullscale``.
+   * - P4
+     - A transmit window below about -21 dBFS rounds psi5 to zero, so the
+       order covariance has a zero pivot and the retrain fails with PIVOT
+       however large the diagonal load (which the 3x3 does not take). In the
+       model 19 of 20 Gaussian windows at -22 dBFS fail, none at -20 dBFS.
+     - Low
+     - None in this revision. The specification (section 4.2) states that a
+       retrain needs a preamble above that level. A failed retrain keeps the
+       old coefficients and LMS goes on.
+     - Not covered by a bench run. Measured on the reference model only.
+   * - P5
+     - When the transmit sample whose reference is the marked one is dropped,
+       the marked estimate never starts. The retrain controller then took
+       the first missing estimate as e0, so it failed 12 samples early and
+       let LMS update inside its pause.
+     - Medium
+     - The controller takes e0 = m0 + D from the delay in effect, so the
+       commit point and the pause follow the specification whatever is
+       dropped.
+     - Bench run ``lostmark``, which failed before the fix.
+   * - P6
+     - The legalization after a timing repair pushed a slice register that
+       had just been put back on its row four rows away, against the limit
+       of two.
+     - Medium
+     - The clock tree stage holds every slice register in place, with no
+       resize, from its start.
+     - The slice check on the routed block (run SO01 failed it, run SO02
+       passes).
+   * - P7
+     - The register bridge's address ran through the whole register decode
+       into the core's read-data register, a crossing path of 963 ps against
+       the bound of 941 ps.
+     - Medium
+     - The register file takes address, write flag and data into the core
+       domain one cycle before the access.
+     - Run PL02 and sign-off's slack check.
