@@ -1,0 +1,96 @@
+# dsic: receive-chain digital self-interference canceller
+
+dsic removes, for one receive chain of a four-stream full-duplex Wi-Fi access point, the transmit leakage that the analog canceller leaves behind. It forms a nonlinear estimate of the leakage from the transmit samples (a parallel Hammerstein filter over x, |x|^2 x and |x|^4 x, decorrelated across orders) and subtracts it from every received sample. Coefficients are solved from a 256-sample training window by a fixed-point Cholesky solver and then tracked by delayed LMS. The block is one flat ASAP7 level with nine SRAM macros, clocked at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, with a 250 MHz register port. LINEAR_TAPS is 24 (40 coefficients, one sample every 10 cycles).
+
+![Placed and routed block](doc/dsic_layout.png)
+
+The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the floorplan and grid in [doc/physical.rst](doc/physical.rst), the top-level owner's notes in [doc/integration.rst](doc/integration.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
+
+## Status
+
+The figures come from the whole sign-off run SO01 (commit 21764ce, frozen RTL, record in [runs/so01_whole_signoff.rst](runs/so01_whole_signoff.rst)) unless the row names another run. Runs and their commits are listed in [runs/README.rst](runs/README.rst).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS, func | 941 ps, slack >= 0 | +32.6 ps | SO01 |
+| Hold, every mode, FF and SS | slack >= 0 | +11.9 ps (FF) | SO01 |
+| Register clock, test modes | 4.0 ns; 10 ns in shift and capture | met (+219.7 ps worst in test modes) | SO01 |
+| Port budgets, uncertainty, 5% and 10% derates | specification's limits | sdc, constrained, exceptions pass | SO01 |
+| Throughput | >= 80 MS/s | 106.25 MS/s (10 cycles a sample) | SO01 |
+| Retrain, tx_train to commit | <= 100,000 cycles | 69,080 at D = 255 | SO01 |
+| Receive latency | <= 4 cycles | 3 | SO01 |
+| Static IR drop per rail | <= 3% | VDD 2.67% (18.7 mV), VSS 2.02% | SO01, P01 |
+| SLVT share of cells | <= 28% | 8.0% | own check on SO01's layout |
+| Starting utilization | 52% | 52.03% | own check, F01 |
+| Outline | rectangle 3:2 | die 229.500 x 153.630 um (35,258 um2), core 227.340 x 151.470 um | F01 |
+| Slice registers after routing | <= 2 rows | 0 rows | own check, SO02 layout (4 rows on SO01's) |
+| Reserved M7 tracks | no route on them | 0 of 18,789 M7 shapes | own check on SO01's layout |
+| Scan | 8 chains, full scan | 7 on clk_core, 1 on clk_reg; shift through all, 0 wrong bits | own check on SO01's layout |
+| Four-state reset | no control output unknown | 0 unknown | own check |
+| DRC, routing, LVS | no marker | 0 router violations, 0 DRC markers, LVS clean | SO01 |
+| Coverage | 90% of lines and branches | 98.5%, 97.2% | SO01 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | SO01 |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 74,155 synthesized, 83,641 placed | SO01 |
+| Power, workload at TT | none | 83.1 mW (55.8 mW memories) | SO01 |
+
+The block is not signed off yet: SO01 ended SIGNOFF FAIL only because of pending rows under which nothing failed any more, and the rebuilt layout is in run SO02 (see below).
+
+## Closed and open
+
+Closed:
+
+- Specification, interface, physical design, integration notes and review table (findings R1 to R10 and P1 to P7, each with its cover) in doc/.
+- Bit-exact Python reference model (model/) that writes the bench's cases (tests/gen_cases.py, tests/cases/).
+- Full-size RTL of every unit with the nine macros behind wrappers, LINEAR_TAPS = 24 (run S01). The RTL is frozen at commit 05b3772 (run F01).
+- Top-level testbench written from the specification: ten runs, all passing in 6 s, with the three FIGURE lines; unit benches of every unit in tests/unit/.
+- Constraints by mode, synthesis, the layout flow from floorplan to GDS with scan, clock trees, routing, fill and a scripted ECO stage, and the hand-off views (`make handoff`).
+- CI: lock, design, bench, coverage and mutants; the flow through legalization; equivalence of the placed netlist; the early sign-off on the placed DEF; the floorplan and scan target check.
+- The project's own checks (checks/), each seen to fail on a bad input. The flat-timing check across a hierarchy does not apply, because the block is one flat level.
+
+Open:
+
+- SIGNOFF PASS has not been seen. Run SO02, on the layout rebuilt after the slice fix, is the first whole run with an empty pending list.
+- The cell count is about 50% over the estimate of 50,000, mostly in the training path (about 40,000 cells against a plan of 15,000 to 20,000). Three-multiplier products in the Gram engine and narrower Gram words are untried.
+- A retrain needs a preamble above about -21 dBFS (finding P4), and full-scale received samples saturate z in the solver (P3).
+- Memory timing and power rest on typical-only views and stated estimates, so slack into the memories, power and IR drop are estimates. The IR drop holds only with the top's M8 straps where the integration notes place them.
+- ASAP7 has no LVS deck and no antenna rules: LVS traced the GDS's metal to the cells' pins, DRC ran the flow's deck on a sample of windows, and antenna repair was never exercised.
+- Two mutants survive, both argued unreachable from the ports (tests/README.rst). The rtl check rests 1,410 of 40,215 compare points on random simulation.
+- Hold margin at FF is 11.9 ps. The coordinates in doc/physical.rst are those of the T = 32 floorplan, within about one percent of the frozen layout's.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs sign-off's lock, design, bench, coverage and mutants checks, synthesis and the layout flow through global placement and legalization (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan target check. Other targets:
+
+| Target | Result |
+|---|---|
+| `make synth` | synthesized netlist, build/dsic/synth/dsic.v |
+| `make legalize` | placed block with stitched scan chains, build/dsic/pnr/10_placed.def |
+| `make final` | clock trees, routing, fill, ECO and GDS, build/dsic/final/ |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, build/dsic/handoff/ |
+| `make signoff` | the whole sign-off run and the project's own target checks |
+
+Each step is redone when the content of its inputs changes. `build/` may be an empty folder or a link to a cache folder; nothing below it is committed.
+
+## Tools
+
+The flow needs the installed `signoff` command (the project's sign-off), the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst) with their versions and the steps each runs, OpenROAD for pictures, KLayout for the GDS merge, Verilator, Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| models/ | behavioural models of the three macro types and the clock gate cell |
+| model/ | bit-exact Python reference model and its self-check |
+| tb/, tests/ | top-level testbench, case generator and cases, unit benches |
+| constraints/ | SDC by mode (func, shift, capture) |
+| flow/ | layout stage scripts and settings |
+| tools/ | tool commands, synthesis and equivalence scripts |
+| checks/ | the project's own target checks |
+| signoff/ | sign-off configuration, locked limits, pending items |
+| runs/ | run table and run records |
+| doc/ | specification, interface, physical design, integration, review |
