@@ -21,14 +21,16 @@ S01     0a93c29   synthesis    n/a       n/a       n/a       n/a       n/a    10
 PL01    28c0175   placement    -8.3      -8.3      n/a       3% >100%  n/a    12,063
 PL02    9464dca   placement    -21.6     -35.2     n/a       n/a       n/a    11,963
 RT01    8dd93ea   routed, ECO  +23.0     0.0       +12.0     0         0      11,907
+PL03    869878b   placement    -24.3     -67.3     n/a       n/a       n/a    11,907
 SO01    21764ce   sign-off     +32.6     0.0       +11.9     0         0      12,335
+SO02    869878b   sign-off     +23.3     0.0       +9.6      0         0      12,192
 ======  ========  ===========  ========  ========  ========  ========  =====  ==========
 
 Notes on the columns: PL01's overflow is the routability estimate of the
 placer (share of the die above 100%), RT01's DRC count is the router's own
 check after detailed routing, and RT01's figures are the flow's own timing
-after the ECO stage, with the router's extracted parasitics. SO01's figures
-are sign-off's, with its own extraction, and its overflow and DRC columns
+after the ECO stage, with the router's extracted parasitics. SO01's and SO02's
+figures are sign-off's, with its own extraction, and its overflow and DRC columns
 are sign-off's router check and DRC deck. runs/signoff.csv holds the figures
 of the last whole run, written by sign-off's --record.
 
@@ -46,4 +48,5 @@ PL02    pl02_crossing_path.rst            register access taken into the core do
 F01     f01_rtl_freeze.rst                RTL freeze at 05b3772, die 229.500 x 153.630 um
 P01     p01_ir_drop.rst                   feed points of the assumed top M8 straps
 SO01    so01_whole_signoff.rst            pending list emptied, slice registers held
+SO02    so02_signoff_pass.rst             SIGNOFF PASS on the rebuilt block
 ======  ================================  ==============================================
