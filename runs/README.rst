@@ -45,6 +45,7 @@ Run     Record                            Decided
 S01     s01_linear_taps.rst               LINEAR_TAPS = 24
 PL01    pl01_first_placement.rst          scan link buffers, fixed slice registers
 PL02    pl02_crossing_path.rst            register access taken into the core domain
+B01     b01_first_route.rst               scan input hold, port buffers, slice put-back
 F01     f01_rtl_freeze.rst                RTL freeze at 05b3772, die 229.500 x 153.630 um
 P01     p01_ir_drop.rst                   feed points of the assumed top M8 straps
 SO01    so01_whole_signoff.rst            pending list emptied, slice registers held
