@@ -128,13 +128,18 @@ resource.
 Case                                           Outcome
 =============================================  ================================================================
 Coefficient read during an LMS update          A write of COEF_SEL starts a latch of the whole 46-bit word at
-                                               the next read of that address by its lane (within S cycles
-                                               while samples run), or at the next idle cycle of the bank when
-                                               no estimate is being built. The lane reads before the LMS
-                                               writes, so the held word is the coefficient from before that
-                                               period's update. COEF_I and COEF_Q return the two halves of
-                                               the same held word. HOLD_VALID is 0 from the COEF_SEL write
-                                               until the latch. An index k of N or more latches zero at once.
+                                               the next read of that address by its lane while an estimate
+                                               is being built, or at the next cycle in which no estimate
+                                               holds the bank. The lane reads before the LMS writes, so the
+                                               held word is the coefficient from before that period's
+                                               update. COEF_I and COEF_Q return the two halves of the same
+                                               held word. HOLD_VALID is 0 from the COEF_SEL write until the
+                                               latch. An index k of N or more latches zero at once.
+Coefficient read with no samples running       The same, before the first enable, while ENABLE is 0 and while
+                                               the streams pause. No register access waits for a sample:
+                                               COEF_SEL, COEF_I and COEF_Q are acknowledged as any register,
+                                               and HOLD_VALID rises at most 21 clk_core cycles after the edge
+                                               that serves the COEF_SEL write, with or without samples.
 Coefficient read during a retrain              The active page is read. The solver writes only the idle page.
 Register write during a retrain                Takes effect as in section 3.1. DELAY is used from the next
                                                enable, so the running retrain keeps its D.
@@ -150,11 +155,17 @@ Request across a core reset                    A request held across the reset i
                                                data read before the reset.
 Request across a register-port reset           A request that had reached the core may complete there
                                                without an acknowledge. The bridge raises no new request until
-                                               the core's acknowledge level has fallen. A master that keeps
+                                               it has sampled the core's acknowledge low in four clk_reg
+                                               cycles in a row after its reset, so the late acknowledge of
+                                               the cut request never completes the next one. A master that keeps
                                                its request through the reset has it served again, so a
                                                write of ARM or a W1C write can act twice. Masters must drop
                                                reg_req during a register-port reset.
 First access after a core reset                Served after the 256-cycle initialization, with reset values.
 First access after a register-port reset       Served normally once the bridge is out of reset.
 Sample pulses during initialization            Ignored. They are not numbered and set no status.
+ENABLE written between a transmit pulse and    The first transmit pulse after the write is transmit sample 0
+its received pulse                             and the first received pulse at its edge or later is received
+                                               sample 0. A received pulse between the write and transmit
+                                               sample 0 passes unchanged, unnumbered and without LATE.
 =============================================  ================================================================

@@ -100,12 +100,22 @@ The first pulse of each stream after reset is accepted.
 
 While CTRL.ENABLE is 0 every accepted received sample is passed to can_data
 unchanged. Pulses are checked for spacing and can set the overrun bits while
-CTRL.ENABLE is 0, but they are not numbered or written. A 0 to 1 write of CTRL.ENABLE starts sample numbering. The first
-transmit pulse after it is transmit sample 0 and the first received pulse is
-received sample 0. Both numbers advance on every pulse, dropped ones
-included. At the same point the tap line is cleared, the delay D is taken from
-DELAY, the estimate queue is emptied and three zero estimates, for received
-samples 0, 1 and 2, are queued.
+CTRL.ENABLE is 0, but they are not numbered or written. A 0 to 1 write of
+CTRL.ENABLE starts sample numbering. The first transmit pulse after it is
+transmit sample 0. The first received pulse sampled at the edge of transmit
+sample 0 or later is received sample 0. A received pulse that comes after the
+write but before transmit sample 0 is treated as while CTRL.ENABLE is 0: it is
+passed unchanged, is not numbered and sets no LATE. Both numbers advance on
+every pulse, dropped ones included. At the write the tap line is cleared, the
+delay D is taken from DELAY, the estimate queue is emptied and three zero
+estimates, for received samples 0, 1 and 2, are queued.
+
+The write comes from the asynchronous register port, so software cannot place
+it within the sample period. Numbering the received stream from transmit
+sample 0 makes the pairing of the two streams the same for every phase of the
+write. Had both streams been numbered from the write, a write between a
+transmit sample and its received sample would pair every received sample with
+the transmit sample after its own, and every estimate would come late.
 
 The baseband must deliver transmit sample m no later than received sample m
 and no more than three samples earlier. Precisely, received sample m must be
@@ -361,6 +371,19 @@ registers are loaded, and the sixteen nonlinear tap words (positions 0 to 7 of
 the phi3 and phi5 lines) are replaced by the words formed with the new
 transform from the same references. DONE is set and BUSY cleared.
 
+The basis generator forms the words of positions 1 to 7 under the new
+transform for each estimate that starts after the transform is solved, which
+is about 1,360 cycles after the window is complete. Position 0 is formed by
+estimate ec itself. The commit therefore also needs each of the seven
+estimates started last before it to have started after the transform was
+solved. Within the arrival rule of section 3.1 the transform is solved about
+140 samples after the window and more than 6,000 samples before ec, and a pause
+of both streams changes nothing because ec is counted in samples. Only a
+transmit stream that runs thousands of samples ahead of the received stream
+can break the condition. The retrain then fails with cause TIMEOUT, as one
+whose solver is still running at ec does, and no words formed under the old
+transform are committed.
+
 When the retrain has failed, nothing is committed at ec, FAIL is set with its
 cause and BUSY is cleared. Clearing CTRL.ENABLE abandons a retrain and clears
 ARMED and BUSY without setting FAIL. A solver still running at ec fails with cause
@@ -378,7 +401,11 @@ accepted one after it). It is written at the commit or the failure point.
 -------------
 
 No LMS update is made during estimates e with e0 <= e < ec + 6. From ec + 6
-on, the error comes from an estimate built with the new set.
+on, the error comes from an estimate built with the new set. The pause is the
+same when the retrain fails: LMS resumes at estimate ec + 6 on the old set.
+A pivot failure is found long before ec, but it ends the pause only there, so
+that the output does not depend on the solver's run time. Clearing
+CTRL.ENABLE ends the pause with the retrain.
 
 6 Registers
 ===========
@@ -425,9 +452,13 @@ the initialization is over.
 
 A register-port reset alone (rst_reg_n) returns the bridge to idle. A request
 that reached the core before the reset took effect may complete in the core
-without an acknowledge. After its reset the bridge waits for the core's
-acknowledge level to fall before it raises a new request. The core and its
-streams are not affected.
+without an acknowledge. The core serves a request in the cycle after it takes
+it, whatever the request level does then, and drops its acknowledge once it
+sees the request low. The acknowledge of a request cut by the reset therefore
+shows at the bridge within three clk_reg cycles of the reset edge. After its
+reset the bridge raises no request until it has sampled the core's
+acknowledge low in four clk_reg cycles in a row, so such an acknowledge is
+never taken for the next request. The core and its streams are not affected.
 
 7.3 Modes
 ---------
