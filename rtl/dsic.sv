@@ -202,31 +202,33 @@ module dsic #(
     wire [23:0]  est_x;
     wire         est_lms_en;
     wire [14:0]  est_step;
+    wire         tx_numbering;
 
     ref_align #(
         .PERIOD (PERIOD)
     ) u_ref_align (
-        .clk         (clk_core),
-        .rst         (rst),
-        .init        (init),
-        .init_addr   (init_addr),
-        .enable      (enable),
-        .restart     (restart),
-        .delay       (delay),
-        .lms_en      (lms_en),
-        .step        (step),
-        .armed       (armed),
-        .tx_valid    (tx_valid),
-        .tx_data     (tx_data),
-        .tx_train    (tx_train),
-        .tx_overrun  (tx_overrun),
-        .est_start   (est_start),
-        .est_num     (est_num),
-        .est_mark    (est_mark),
-        .est_x       (est_x),
-        .est_lms_en  (est_lms_en),
-        .est_step    (est_step),
-        .train_start (train_start)
+        .clk          (clk_core),
+        .rst          (rst),
+        .init         (init),
+        .init_addr    (init_addr),
+        .enable       (enable),
+        .restart      (restart),
+        .delay        (delay),
+        .lms_en       (lms_en),
+        .step         (step),
+        .armed        (armed),
+        .tx_valid     (tx_valid),
+        .tx_data      (tx_data),
+        .tx_train     (tx_train),
+        .tx_overrun   (tx_overrun),
+        .est_start    (est_start),
+        .est_num      (est_num),
+        .est_mark     (est_mark),
+        .est_x        (est_x),
+        .est_lms_en   (est_lms_en),
+        .est_step     (est_step),
+        .train_start  (train_start),
+        .tx_numbering (tx_numbering)
     );
 
     wire [23:0]  phi3;
@@ -399,6 +401,7 @@ module dsic #(
         .init           (init),
         .enable         (enable),
         .restart        (restart),
+        .tx_numbering   (tx_numbering),
         .rx_valid       (rx_valid),
         .rx_data        (rx_data),
         .can_valid      (can_valid),

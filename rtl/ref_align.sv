@@ -31,7 +31,10 @@ module ref_align #(
     output reg [23:0] est_x,
     output reg        est_lms_en,
     output reg [14:0] est_step,
-    output reg        train_start
+    output reg        train_start,
+
+    // Transmit sample 0 taken since enable, or in this cycle
+    output            tx_numbering
 );
 
     // ------------------------------------------------------------------------
@@ -92,6 +95,21 @@ module ref_align #(
             end
         end
     end
+
+    // Received samples are numbered from the edge of transmit sample 0 on, so
+    // that the pairing of the streams does not depend on where the enable
+    // write falls within the sample period.
+    reg         tx_seen;
+
+    always @(posedge clk) begin
+        if (rst | restart) begin
+            tx_seen <= 1'b0;
+        end else if (numbered) begin
+            tx_seen <= 1'b1;
+        end
+    end
+
+    assign tx_numbering = tx_seen | numbered;
 
     // ------------------------------------------------------------------------
     // Accepted sample register

@@ -10,6 +10,7 @@ module rx_path #(
     input             init,
     input             enable,
     input             restart,
+    input             tx_numbering,
 
     // Received stream
     input             rx_valid,
@@ -103,6 +104,7 @@ module rx_path #(
     wire        pulse = rx_valid & ~init;
     wire        spaced = (since_accept >= PERIOD);
     wire        accept = pulse & spaced;
+    wire        counted = enable & tx_numbering;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -119,7 +121,7 @@ module rx_path #(
             rx_count <= 16'd0;
         end else if (restart) begin
             rx_count <= 16'd0;
-        end else if (pulse & enable) begin
+        end else if (pulse & counted) begin
             rx_count <= rx_count + 16'd1;
         end
     end
@@ -151,7 +153,7 @@ module rx_path #(
 
     always @(posedge clk) begin
         if (accept) begin
-            in_enabled <= enable;
+            in_enabled <= counted;
             in_data <= rx_data;
             in_num <= rx_count;
         end

@@ -103,6 +103,7 @@ module train_capture #(
     reg  [15:0] expected_start;
     reg         train_run_seen;
     reg         solver_run_seen;
+    reg  [2:0]  shadow_count;
     wire        writer_idle;
 
     wire        enable_fall   = enable_seen & ~enable;
@@ -123,7 +124,8 @@ module train_capture #(
     wire        commit_point   = est_start & busy & window_known & ~est_to_commit[15];
     wire [1:0]  commit_cause   = capture_failed ? CAUSE_CAPTURE
                                : (phase != P_FINISHED) ? CAUSE_TIMEOUT
-                               : pivot_failed ? CAUSE_PIVOT : 2'd0;
+                               : pivot_failed ? CAUSE_PIVOT
+                               : (shadow_count != 3'd7) ? CAUSE_TIMEOUT : 2'd0;
     wire [15:0] commit_resume  = commit_est + LMS_DELAY;
     wire [15:0] est_to_new_end = est_num - commit_resume;
 
@@ -174,6 +176,7 @@ module train_capture #(
             expected_start <= 16'd0;
             train_run_seen <= 1'b0;
             solver_run_seen <= 1'b0;
+            shadow_count <= 3'd0;
         end else begin
             enable_seen <= enable;
             if (enable && !enable_seen) begin
@@ -202,6 +205,7 @@ module train_capture #(
                 pivot_failed <= 1'b0;
                 psi_next <= 9'd0;
                 rx_next <= 9'd0;
+                shadow_count <= 3'd0;
                 // e0 = m0 + D, where the retrain's own estimate is m0 + 3
                 expected_start <= est_num + {8'd0, delay_used} - 16'd3;
                 if (est_start) begin
@@ -249,6 +253,13 @@ module train_capture #(
                 if (window_known && track == TRACK_ON && !est_in_window[15] && est_in_window >= 16'(WINDOW - 1)) begin
                     track <= TRACK_OFF;
                 end
+            end
+
+            // The tap line's seven shadow words are formed under the new
+            // transform only by estimates started after it was solved, so the
+            // commit needs seven of them.
+            if (est_start && new_t_valid && shadow_count != 3'd7) begin
+                shadow_count <= shadow_count + 3'd1;
             end
 
             // Window capture
