@@ -80,7 +80,10 @@ $(SYNTH_DIR)/run.sha: $(STAMPS)/synth.sha
 	cat $(SYNTH_DIR)/figures.txt
 	cp $< $@
 
+# The recipe makes make read the netlist's date again after synthesis, so
+# that the layout stages see a changed netlist in the same run.
 $(NETLIST): $(SYNTH_DIR)/run.sha
+	@:
 
 .PHONY: synth
 synth: $(NETLIST)
