@@ -21,6 +21,11 @@ LMS_DELAY = 6
 QUEUE_DEPTH = 6
 INIT_CYCLES = 256
 
+# Cycles from the complete window to the solved transform: order covariance
+# and 3x3 transform of the specification's cycle budget
+TRANSFORM_CYCLES = 1052 + 308
+SHADOW_WORDS = 7
+
 CTRL, DELAY, STEP, DLOAD, RETRAIN, STATUS, RETRAIN_CYCLES = range(7)
 COEF_SEL, COEF_I, COEF_Q, T21, T31, T32, INFO = range(7, 14)
 
@@ -81,6 +86,7 @@ class Dsic:
 
         # the solver is taken to finish in time unless a run time is given
         self.solver_cycles = getattr(self, "solver_cycles", None)
+        self.transform_cycles = getattr(self, "transform_cycles", TRANSFORM_CYCLES)
 
         # registers
         self.enable = 0
@@ -109,16 +115,20 @@ class Dsic:
         self.delay = 3
         self.tx_num = 0
         self.rx_num = 0
+        self.tx0_cycle = None
+        self.rx_waiting = None
         self.refs = {}
         self.phi_cache = {}
         self.line = {}
         self.position = {}
         self.shifts = 0
+        self.recent_starts = deque(maxlen=SHADOW_WORDS)
         self.queue = deque()
         self.pushes = deque()
         self.errors = {}
         self.pending_lms = None
         self.pauses = []
+        self.lane_cache = {}
 
         # retrain and records
         self.retrain = None
@@ -304,11 +314,14 @@ class Dsic:
         self.delay = self.delay_reg
         self.tx_num = 0
         self.rx_num = 0
+        self.tx0_cycle = None
+        self.rx_waiting = None
         self.refs = {}
         self.phi_cache = {}
         self.line = {}
         self.position = {}
         self.shifts = 0
+        self.recent_starts.clear()
         self.errors = {}
         self.pending_lms = None
         self.pauses = []
@@ -326,6 +339,8 @@ class Dsic:
         if self._in_init(cycle):
             return
         self._advance(cycle)
+        if self.enable and self.tx0_cycle is None:
+            self._start_received(cycle)
         accepted = self.last_tx is None or cycle - self.last_tx >= self.period
         if not accepted:
             self._set(ST_TX_OVERRUN)
@@ -419,10 +434,15 @@ class Dsic:
         self.position[e] = self.shifts
         self.line[self.shifts] = e - self.delay
         self.shifts += 1
+        self.recent_starts.append(cycle)
         u = self.regressor(e)
         re = im = 0
         for word, x in zip(words, u):
-            c = fx.lane_coef(word)
+            c = self.lane_cache.get(word)
+            if c is None:
+                if len(self.lane_cache) > 4096:
+                    self.lane_cache.clear()
+                c = self.lane_cache[word] = fx.lane_coef(word)
             re += c[0] * x[0] - c[1] * x[1]
             im += c[0] * x[1] + c[1] * x[0]
         assert -(1 << 31) <= re < 1 << 31 and -(1 << 31) <= im < 1 << 31
@@ -464,22 +484,43 @@ class Dsic:
             return None
         self._advance(cycle)
         accepted = self.last_rx is None or cycle - self.last_rx >= self.period
-        if not accepted:
+        if accepted:
+            self.last_rx = cycle
+        else:
             self._set(ST_RX_OVERRUN)
-            if self.enable:
-                r = self.rx_num
-                self.rx_num += 1
-                rt = self.retrain
-                if rt is not None and rt.e0 <= r < rt.e0 + WINDOW:
-                    rt.capture_failed = True
-            return None
-        self.last_rx = cycle
         data28 &= (1 << 28) - 1
-        if not self.enable:
-            return data28
 
+        # Received pulses are numbered from the edge of transmit sample 0 on.
+        # One that comes earlier, or before a transmit pulse of the same edge
+        # that the caller has still to give, waits unnumbered.
+        if self.enable and self.tx0_cycle is None:
+            self.rx_waiting = (cycle, accepted, data28)
+            return data28 if accepted else None
+        if not self.enable:
+            return data28 if accepted else None
+        can = self._receive(cycle, accepted, data28)
+        return None if can is None else fx.pack(can, 14)
+
+    def _start_received(self, cycle):
+        """Transmit sample 0 at edge cycle: a received pulse of the same edge is received sample 0."""
+        self.tx0_cycle = cycle
+        waiting = self.rx_waiting
+        self.rx_waiting = None
+        if waiting is not None and waiting[0] == cycle:
+            can = self._receive(*waiting)
+
+            # received sample 0 meets its zero estimate, so the output given is unchanged
+            assert can is None or fx.pack(can, 14) == waiting[2]
+
+    def _receive(self, cycle, accepted, data28):
         r = self.rx_num
         self.rx_num += 1
+        rt = self.retrain
+        if not accepted:
+            if rt is not None and rt.e0 <= r < rt.e0 + WINDOW:
+                rt.capture_failed = True
+            return None
+
         y = fx.unpack(data28, 14)
         while self.queue and self.queue[0][0] < r:
             self.queue.popleft()
@@ -494,12 +535,11 @@ class Dsic:
         self.errors[r] = (cycle, can, own)
         self.errors.pop(r - 64, None)
 
-        rt = self.retrain
         if rt is not None and self.busy and rt.e0 <= r < rt.e0 + WINDOW:
             rt.y[r - rt.e0] = y
             rt.filled += 1
             self._capture_check(cycle)
-        return fx.pack(can, 14)
+        return can
 
     # -----------------------------------------------------------------------
     # LMS
@@ -580,6 +620,9 @@ class Dsic:
             cause = TIMEOUT
         elif rt.cause is not None:
             cause = rt.cause
+        elif len(self.recent_starts) < SHADOW_WORDS or self.recent_starts[0] <= rt.capture_end + self.transform_cycles:
+            # the shadow words of positions 1 to 7 were not all formed under the new transform
+            cause = TIMEOUT
 
         if cause is None:
             self.page ^= 1

@@ -489,6 +489,8 @@ def run_events(model, events):
 
 def test_estimate_ready_boundary():
     # Estimate 8 is queued QLAT cycles after transmit sample 5, at base + 8 S - 3.
+    # Transmit sample 0 comes with received sample 0, so that the received
+    # stream runs 8 cycles ahead from there on.
     results = {}
     for early in (3, 4):
         d = dm.Dsic(32)
@@ -497,7 +499,7 @@ def test_estimate_ready_boundary():
         d.banks[0][0] = ((1 << 20) + 768, 0)
         x = [(100 + 7 * m, -3 * m) for m in range(12)]
         base = 1000
-        events = [(base + S * m, 1, fx.pack(x[m], 12)) for m in range(12)]
+        events = [(base + S * m - (8 if m == 0 else 0), 1, fx.pack(x[m], 12)) for m in range(12)]
         events += [(base + S * m - 8, 0, 0) for m in range(8)]
         run_events(d, [ev for ev in events if ev[0] < base + 8 * S - early])
         d.write(dm.STATUS, 0xFFFFFFFF, cycle=base + 8 * S - early - 1)
@@ -558,7 +560,55 @@ def test_init_ignores_samples():
     d.tx(600, fx.pack((1, 1), 12))
     assert d.rx(755, 5) is None
     assert d.tx_num == 0 and d.rx_num == 0 and d.read(dm.STATUS) == 0
-    assert d.rx(756, 5) is not None and d.rx_num == 1
+    assert d.rx(756, 5) == 5 and d.rx_num == 0
+    d.tx(756, fx.pack((1, 1), 12))
+    assert d.tx_num == 1 and d.rx_num == 1
+
+
+def numbered_run(pre, lag, tx_first=False):
+    """Received pulses at base + pre before the stream, then transmit m at base + S m and received m lag later."""
+    d = dm.Dsic(32)
+    S = d.period
+    d.write(dm.CTRL, 1)
+    d.banks[0][0] = (1 << 20, 0)
+    base = 1000
+    x = [(64 * (m + 1), -32 * m) for m in range(16)]
+    y = [(1000 + 9 * m, 500 - 7 * m) for m in range(16)]
+    events = [(base + c, 0, fx.pack((3, -3), 14)) for c in pre]
+    events += [(base + S * m, 1, fx.pack(x[m], 12)) for m in range(16)]
+    events += [(base + S * m + lag, 0, fx.pack(y[m], 14)) for m in range(16)]
+    out = []
+    for cycle, kind, data in sorted(events, key=lambda ev: (ev[0], ev[1] if tx_first else -ev[1])):
+        if kind:
+            d.tx(cycle, data)
+        else:
+            word = d.rx(cycle, data)
+            out.append(None if word is None else fx.unpack(word, 14))
+    want = [y[r] if r < 3 else fx.csub(y[r], x[r - 3]) for r in range(16)]
+    return d, out, want
+
+
+def test_received_numbering_from_transmit_sample_0():
+    # Coefficient 0 at 1.0 gives can(r) = y(r) - x[r - 3], so a received
+    # stream numbered from the first pulse after the enable would be paired
+    # with the wrong transmit samples.
+    S = dm.Dsic(32).period
+    d, out, want = numbered_run((2 - 2 * S, 2 - S), 2)
+    assert out == [(3, -3), (3, -3)] + want
+    assert d.rx_num == 16 and d.read(dm.STATUS) == 0
+
+    # a received pulse at the edge of transmit sample 0 is received sample 0,
+    # whichever of the two the model is given first
+    for tx_first in (False, True):
+        d, out, want = numbered_run((-S,), 0, tx_first)
+        assert out == [(3, -3)] + want, tx_first
+        assert d.rx_num == 16 and d.read(dm.STATUS) == 0
+        assert d.errors[0][2]
+
+    # a dropped pulse before transmit sample 0 is not numbered either
+    d, out, want = numbered_run((-8, -3), 4)
+    assert out == [(3, -3), None] + want
+    assert d.rx_num == 16 and d.read(dm.STATUS) == 1 << dm.ST_RX_OVERRUN
 
 
 def test_lms_error_deadline():
@@ -754,6 +804,82 @@ def test_retrain_timeout_boundary():
         results[extra] = (status >> dm.ST_DONE & 1, status >> dm.ST_FAIL & 1, status >> 9 & 3)
     assert results[0] == (1, 0, 0)
     assert results[1] == (0, 1, dm.TIMEOUT)
+
+
+def ahead_run(stop, resume):
+    """Transmit stream run ahead to sample stop before the window completes, resumed resume cycles after it.
+
+    The window's last received sample comes 5 cycles after transmit sample
+    stop, and the transmit stream then pauses. Returns the model and the
+    commit estimate ec (T = 24, D = 3, marked transmit sample 20).
+    """
+    d = dm.Dsic(24)
+    S = d.period
+    delay = 3
+    m0 = 20
+    ec = m0 + delay + dm.WINDOW + dm.WAIT
+    last = m0 + delay + dm.WINDOW - 1
+    x, y = channel(ec + 10, delay, 9)
+    d.write(dm.DELAY, delay)
+    d.write(dm.CTRL, 1)
+    d.write(dm.RETRAIN, 1)
+    base = 100
+    for m in range(stop + 1):
+        d.tx(base + S * m, fx.pack(x[m], 12), train=(m == m0))
+    window_end = base + S * stop + 5
+    for r in range(last + 1):
+        d.rx(window_end - S * (last - r), fx.pack(y[r], 14))
+    at = window_end + resume
+    for m in range(stop + 1, ec + 5):
+        d.tx(at + S * (m - stop - 1), fx.pack(x[m], 12))
+    return d, ec, window_end
+
+
+def test_shadow_words_before_the_commit():
+    # The seven estimates started last before ec must start after the
+    # transform is solved, transform_cycles after the complete window.
+    solved = dm.Dsic(24).transform_cycles
+    outcome = {}
+    for name, stop, resume in (("six", 6679 - 10, 50000), ("seven", 6679 - 11, 50000),
+                               ("at solve", 6679 - 11, solved), ("after solve", 6679 - 11, solved + 1)):
+        d, ec, window_end = ahead_run(stop, resume)
+        assert ec == 6679 and d.solver["w"] is not None
+        status = d.read(dm.STATUS)
+        outcome[name] = (status >> dm.ST_DONE & 1, status >> dm.ST_FAIL & 1, status >> 9 & 3, d.page,
+                         d.estimates[ec]["transform"] == d.solver["t"])
+    assert outcome["six"] == (0, 1, dm.TIMEOUT, 0, False)
+    assert outcome["seven"] == (1, 0, 0, 1, True)
+    assert outcome["at solve"] == (0, 1, dm.TIMEOUT, 0, False)
+    assert outcome["after solve"] == (1, 0, 0, 1, True)
+
+
+def test_lms_resumes_at_ec_plus_6_after_failure():
+    # An all-zero window fails on the order pivot long before ec, and LMS
+    # stays paused until estimate ec + 6 all the same.
+    d = dm.Dsic(24)
+    S = d.period
+    delay = 3
+    m0 = 40
+    e0 = m0 + delay
+    ec = e0 + dm.WINDOW + dm.WAIT
+    x, y = channel(ec + 40, delay, 10)
+    for m in range(m0 - 30, m0 + dm.WINDOW):
+        x[m] = (0, 0)
+    d.write(dm.DELAY, delay)
+    d.write(dm.STEP, 3 | 1 << 8)
+    d.write(dm.CTRL, 3)
+    d.write(dm.RETRAIN, 1)
+    drive(d, x, y, train_at=m0)
+    d.flush()
+    status = d.read(dm.STATUS)
+    assert status & 1 << dm.ST_FAIL and status >> 9 & 3 == dm.PIVOT and d.page == 0
+    updated = sorted({h[1] for h in d.history if h[0] == "lms"})
+    assert not [e for e in updated if e0 <= e < ec + 6]
+    assert max(e for e in updated if e < e0) >= e0 - 5
+    assert ec + 6 in updated
+    first = [h for h in d.history if h[0] == "lms" and h[1] == ec + 6]
+    assert [h[4] % 4 for h in first] == [(ec + 6) % 4] * len(first)
+    assert any(h[5] != h[6] for h in first)
 
 
 def test_retrain_abandoned_and_arm_rules():
