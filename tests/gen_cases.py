@@ -38,6 +38,11 @@ REQUEST_LIMIT = 64
 LAND = 20
 OP_GAP = 96
 
+# HOLD_VALID rises at most 21 cycles after the write is served, so a COEF_SEL
+# read issued this long after the write's request must show it
+HOLD_LIMIT = 21
+HOLD_READ = REQUEST_LIMIT + HOLD_LIMIT + 1
+
 # The reset synchronizer adds two edges. Samples are kept away from the
 # uncertain edges at both ends of a reset and of the initialization.
 SYNC = 2
@@ -150,6 +155,7 @@ class Case:
         self.measure = []
         self.notes = []
         self.phases = []
+        self.free_until = None
         self.t = 0
         self.core_reset(0, 32)
         self.reg_reset(0, 24)
@@ -171,9 +177,10 @@ class Case:
     def rx(self, cycle, y):
         return self._add(cycle, "rx", fx.pack(y, 14))
 
-    def write(self, cycle, addr, data, when=0, baseline=True, uncertain=False):
+    def write(self, cycle, addr, data, when=0, baseline=True, uncertain=False, free=False):
+        """Register write; free marks one issued while samples run whose outcome must not depend on its landing."""
         event = self._add(cycle, "wr", addr, data & 0xFFFFFFFF, when)
-        event.result = {"baseline": baseline, "uncertain": uncertain}
+        event.result = {"baseline": baseline, "uncertain": uncertain, "free": free}
         return event
 
     def read(self, cycle, addr, when=0, tag="any", choices=None):
@@ -209,11 +216,25 @@ class Case:
         self.read(cycle + 3 * spacing, COEF_SEL)
         return cycle + 4 * spacing
 
-    def stream(self, xs, ys, start, lead=1, phase=0, spacing=S, train=None, skip=None):
-        """Transmit m at start + spacing m, received m at start + spacing (m + lead) + phase."""
+    def hold_readback(self, cycle, k):
+        """COEF_SEL write, then COEF_SEL, COEF_I and COEF_Q reads back to back once HOLD_VALID must be 1."""
+        sel = self.write(cycle, COEF_SEL, k)
+        sel.result["coef"] = k
+        self.read(cycle + HOLD_READ, COEF_SEL)
+        self.read(cycle + HOLD_READ + 1, COEF_I, tag="coef_i").result["select"] = sel
+        self.read(cycle + HOLD_READ + 2, COEF_Q, tag="coef_q").result["select"] = sel
+        return cycle + HOLD_READ + 3 * REQUEST_LIMIT
+
+    def stream(self, xs, ys, start, lead=1, phase=0, spacing=S, train=None, skip=None, first_tx=None):
+        """Transmit m at start + spacing m, received m at start + spacing (m + lead) + phase.
+
+        first_tx moves transmit sample 0 to another cycle.
+        """
         train = train or {}
         for m, x in enumerate(xs):
             c = start + spacing * m
+            if m == 0 and first_tx is not None:
+                c = first_tx
             if skip is None or not skip(c):
                 self.tx(c, x, train.get(m, 0))
         for m, y in enumerate(ys):
@@ -221,6 +242,15 @@ class Case:
             if skip is None or not skip(c):
                 self.rx(c, y)
         return start + spacing * (max(len(xs), len(ys) + lead) + 1) + phase
+
+    def pulses(self, xs, tx_at, ys, rx_at, train=None):
+        """Transmit m at tx_at(m) and received r at rx_at(r); returns the last cycle used."""
+        train = train or {}
+        for m, x in enumerate(xs):
+            self.tx(tx_at(m), x, train.get(m, 0))
+        for r, y in enumerate(ys):
+            self.rx(rx_at(r), y)
+        return max(tx_at(len(xs) - 1), rx_at(len(ys) - 1))
 
     def end(self, cycle):
         self.end_cycle = cycle
@@ -273,8 +303,12 @@ class Case:
                 end = max(end, release + INIT + REQUEST_LIMIT)
         return start, end
 
-    def evaluate(self, baseline=False):
-        """Run the model over the events; fill flags, outputs and read choices."""
+    def evaluate(self, baseline=False, landing=None, until=None):
+        """Run the model over the events; fill flags, outputs and read choices.
+
+        landing gives the model edge of free writes by event index, and until
+        ends the run after that cycle.
+        """
         self._check_guards()
         model = dm.Dsic(TAPS)
         order = {"release": 0, "rx": 1, "tx": 2, "wr": 3, "probe": 4}
@@ -293,6 +327,8 @@ class Case:
                 if e.result["uncertain"]:
                     continue
                 e.model_cycle = self._landing(e)
+                if landing is not None and e.index in landing:
+                    e.model_cycle = landing[e.index]
                 queue.append((e.model_cycle, order["wr"], e.index, e))
             elif e.kind == "rd":
                 start, end = self._read_window(e)
@@ -308,6 +344,8 @@ class Case:
         reads = [e for e in self.events if e.kind == "rd"]
         outputs = []
         for cycle, _, _, item in queue:
+            if until is not None and cycle > until:
+                break
             if isinstance(item, tuple):
                 if item[0] == "release":
                     model.reset_core(cycle=item[1])
@@ -366,16 +404,83 @@ class Case:
     # Files
     # -----------------------------------------------------------------------
 
+    def _fresh(self):
+        fresh = Case.__new__(Case)
+        fresh.__dict__.update(self.__dict__)
+        fresh.events = [self._copy(e) for e in self.events]
+        return fresh
+
+    @staticmethod
+    def _signature(events, until):
+        """Flags and outputs of every pulse and choices of every read up to cycle until."""
+        found = []
+        for e in events:
+            if e.kind in ("tx", "rx") and e.cycle <= until:
+                found.append((e.index, e.flags, e.result if e.kind == "rx" else None))
+            elif e.kind == "rd" and e.result["window"][1] <= until:
+                found.append((e.index, tuple(e.result["values"])))
+        return found
+
+    def _check_free_landings(self):
+        """Evaluate every class of landing of the free writes and require the same outcome.
+
+        A landing between two edges at which nothing happens in the model
+        acts as one at the earlier edge, so each free write is tried at every
+        edge of its 64-cycle window that holds a pulse, an estimate push, an
+        LMS deadline or a read, and at the first edge. Free writes are tried
+        together, the k-th landing of each in one evaluation, so the case must
+        separate them by idle streams.
+        """
+        free = [e for e in self.events if e.kind == "wr" and e.result["free"]]
+        if not free:
+            return 0
+        critical = set()
+        for e in self.events:
+            critical.add(e.cycle)
+            if e.kind == "tx":
+                critical.update((e.cycle + QLAT, e.cycle + S + 1))
+            elif e.kind == "rd":
+                critical.add(e.cycle + REQUEST_LIMIT)
+        options = {}
+        for w in free:
+            options[w.index] = sorted({w.cycle + 1} | {c for c in critical if w.cycle < c <= w.cycle + REQUEST_LIMIT})
+        until = self.end_cycle if self.free_until is None else self.free_until
+        nominal = self._fresh()
+        nominal.evaluate(until=until)
+        want = self._signature(nominal.events, until)
+        tries = max(len(v) for v in options.values())
+        for k in range(tries):
+            landing = {i: v[min(k, len(v) - 1)] for i, v in options.items()}
+            trial = self._fresh()
+            trial.evaluate(landing=landing, until=until)
+            got = self._signature(trial.events, until)
+            if got != want:
+                bad = next(a for a, b in zip(got, want) if a != b)
+                raise ValueError(f"{self.name}: outcome depends on the landing of a free write (try {k}, event {bad[0]})")
+        return tries
+
+    def _check_hold_reads(self):
+        """COEF_SEL reads must come late enough after a COEF_SEL write to expect HOLD_VALID."""
+        last = None
+        for e in sorted(self.events, key=lambda v: (v.cycle, v.index)):
+            if e.kind == "wr" and e.args[0] == COEF_SEL:
+                last = e
+            elif e.kind == "rd" and e.args[0] == COEF_SEL and last is not None:
+                if e.cycle - last.cycle < HOLD_READ:
+                    raise ValueError(f"{self.name}: COEF_SEL read at {e.cycle} only {e.cycle - last.cycle} cycles after its write")
+
     def build(self, out_dir, first_new=True):
+        self._check_hold_reads()
         outputs = self.evaluate()
+        tries = self._check_free_landings()
+        if tries:
+            self.notes.append(f"outcome checked for {tries} landings of each free write")
         marked = [e for e in self.events if e.kind == "tx" and e.flags & 2]
         commits = [h for h in self.model.history if h[0] == "commit"]
 
         # first output of the new set: compare with a run that never retrains
         if first_new and marked and commits and any(e.kind == "rd" and e.result["tag"] == "retrain" for e in self.events):
-            fresh = Case.__new__(Case)
-            fresh.__dict__.update(self.__dict__)
-            fresh.events = [self._copy(e) for e in self.events]
+            fresh = self._fresh()
             base = {e.index: e.result for e in fresh.evaluate(baseline=True)}
             ec = commits[0][1]
             for e in outputs:
@@ -573,12 +678,15 @@ def case_overrun():
     c.t = c.stream(xs, ys, c.t + 100, lead=1, phase=3) + 100
     c.qread(STATUS)
 
-    # received samples a sample ahead of their transmit samples: late
+    # Received samples a sample ahead of their transmit samples: late. The
+    # received stream is numbered from transmit sample 0, so that sample
+    # comes with received sample 0 and the transmit stream falls behind after it.
     xs = transmit(rng, 60)
     ys = Channel(41, delay).receive(xs)
     c.qwrite(CTRL, 0)
     c.qwrite(CTRL, ENABLE | LMS_EN)
-    c.t = c.stream(xs, ys, c.t + 100, lead=-1, phase=4) + 100
+    start = c.t + 100
+    c.t = c.stream(xs, ys, start, lead=-1, phase=4, first_tx=start - S + 4) + 100
     c.qread(STATUS)
     c.qwrite(STATUS, 1 << 7)
     c.qread(STATUS)
