@@ -47,6 +47,9 @@ set core_width  [expr {sqrt($core_area * $core_aspect)}]
 set core_height [expr {$core_width / $core_aspect}]
 set rows        [expr {int(round($core_height / $row_height))}]
 set sites       [expr {int(round($core_width / $site_width))}]
+puts [format "floorplan: the netlist alone gives a core of %d rows and %d sites" $rows $sites]
+set rows        $frozen_core_rows
+set sites       $frozen_core_sites
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
