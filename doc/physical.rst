@@ -15,32 +15,36 @@ south edge, and the training path the eastern two thirds under four large
 memories that stand against the north edge. The layout scripts in ``flow/``
 find every object by its instance or port name and derive each position from
 the netlist, so the figures below follow the netlist that is placed. They
-are those of the netlist synthesized at T = 32 (76,496 cells, 12,698 flops,
-run PL01). The netlist of the frozen RTL at T = 24 (74,155 cells, 13,043
-flops) gives the same derivation with 11,540.5 um2 of cells, a core of
-227.340 x 151.470 um at 52.03% and a die of 229.500 x 153.630 um, and moves
-the positions below by about one percent (run F01).
+are those of the flow's build of commit e2b9f8c, whose netlist of the RTL at
+the default T = 24 has 73,973 cells and 13,048 flops. The core outline is
+the exception. It is the outline of the RTL freeze (run F01), which later
+netlists keep, so that the die stays at 229.500 x 153.630 um.
 
 1.1 Core size
 -------------
 
-The core area is set so that the standard-cell area after the scan flop swap
-plus the macro area is 52% of it. Each flop counts with the area of its scan
-twin, because the swap comes after the floorplan. Width and height follow
-from the area and the 3:2 ratio and are rounded to whole sites (0.054 um)
-and rows (0.27 um). The table gives the derivation.
+The core area was set at the RTL freeze so that the standard-cell area after
+the scan flop swap plus the macro area is 52% of it. Each flop counts with
+the area of its scan twin, because the swap comes after the floorplan. Width
+and height follow from the area and the 3:2 ratio and are rounded to whole
+sites (0.054 um) and rows (0.27 um). For a later netlist the floorplan stage
+reports the core that this rule gives and then keeps the outline of the
+freeze, 561 rows of 4,210 sites. The table gives the derivation for the
+current netlist, whose rule core is two sites narrower than the one kept.
 
 ====================================  ==========================  =====================
 Quantity                              Rule                        Value
 ====================================  ==========================  =====================
-Standard cells after the scan swap    sum of LEF areas            11,739.0 um2
+Standard cells after the scan swap    sum of LEF areas            11,521.0 um2
 Macros (nine)                         sum of LEF areas            6,377.6 um2
-Core area A                           (cells + macros) / 0.52     34,839.6 um2
-Core width                            sqrt(1.5 A), whole sites    228.582 um
-Core height                           width / 1.5, whole rows     152.280 um
-Rows and sites                                                    564 x 4,233
-Starting utilization                  after rounding              52.05%
-Die                                   core + 1.08 um a side       230.742 x 154.440 um
+Core area A                           (cells + macros) / 0.52     34,420.4 um2
+Core width                            sqrt(1.5 A), whole sites    227.232 um
+Core height                           width / 1.5, whole rows     151.470 um
+Rows and sites by the rule                                        561 x 4,208
+Rows and sites kept                   outline of the RTL freeze   561 x 4,210
+Core kept                                                         227.340 x 151.470 um
+Starting utilization                  on the core kept            51.98%
+Die                                   core + 1.08 um a side       229.500 x 153.630 um
 ====================================  ==========================  =====================
 
 The die margin of 1.08 um is four rows and twenty sites, so that the rows
@@ -56,32 +60,32 @@ the die's lower left corner).
 ====================  ==================  ==================  ==========================================
 Region                x                   y                   Holds
 ====================  ==================  ==================  ==========================================
-South strip           1.08 to 229.66      1.08 to 5.40        lane sum, estimate queue, receive path
-West part             1.08 to 74.34       6.48 to 153.36      delay memory, basis generator, tap line,
+South strip           1.08 to 228.42      1.08 to 5.40        lane sum, estimate queue, receive path
+West part             1.08 to 72.28       6.48 to 152.55      delay memory, basis generator, tap line,
                                                               four lanes, LMS, register file
-Bank column           68.26 to 74.34      6.48 to 144.72      four coefficient banks
-North zone            1.08 to 74.34       144.72 to 153.36    register bridge, north pins
-West channel          74.34 to 87.32      69.36 to 153.36     window capture
-Middle channel        120.76 to 187.60    69.36 to 153.36     Gram engine and solver
-East channel          221.04 to 229.66    69.36 to 153.36     Gram memory 2 read register
-Under the memories    74.34 to 229.66     5.40 to 69.36       rest of the training path
+Bank column           66.20 to 72.28      6.48 to 136.08      four coefficient banks
+North zone            1.08 to 72.28       143.91 to 152.55    register bridge, north pins
+West channel          72.28 to 85.48      68.54 to 152.55     window capture
+Middle channel        118.92 to 186.35    68.54 to 152.55     Gram engine and solver
+East channel          219.79 to 228.42    68.54 to 152.55     Gram memory 2 read register
+Under the memories    72.28 to 228.42     5.40 to 68.54       rest of the training path
 ====================  ==================  ==================  ==========================================
 
 The south strip is the area of the receive path at the placement density
 spread over the core width, rounded up to 2.16 um, with 4.32 um as its least
-height. Here 487 um2 / (228.6 um x 0.6) gives 3.6 um, so the least height
+height. Here 486 um2 / (227.3 um x 0.6) gives 3.6 um, so the least height
 holds. The north zone is 8.64 um,
 enough for the register bridge and the 95 north pins above it.
 
 The west part ends with the bank column, and its width is the larger of
 two figures. By area it must hold the real-time units other than the
-receive path (4,841 um2) at the placement density, with the delay memory
+receive path (4,828 um2) at the placement density, with the delay memory
 and the banks, over the height from the foot of the bank column to the
-north edge, which takes 60.10 um. By geometry it must hold, side by side,
-the delay memory (8.36 um), a zone for the basis generator (its 994 um2 at
-the placement density over the four bands, 11.99 um), the register columns
-of one band (44.66 um, section 6), the keep-outs on either side of them
-(2 x 1.08 um) and the bank (6.08 um), which takes 73.24 um. The geometry
+north edge, which takes 60.29 um. By geometry it must hold, side by side,
+the delay memory (8.36 um), a zone for the basis generator (its 1,026 um2 at
+the placement density over the four bands, 13.20 um), the register columns
+of one band (41.42 um, section 6), the keep-outs on either side of them
+(2 x 1.08 um) and the bank (6.08 um), which takes 71.22 um. The geometry
 governs.
 
 2 Memories
@@ -96,15 +100,15 @@ rows, on a 2.16 um grid. The table lists the placement.
 =========================================  ==================  ======  =================  =========
 Instance                                   Macro               Orient  Origin (um)        Pins face
 =========================================  ==================  ======  =================  =========
-u_ref_align.u_delay_ram.u_macro            fakeram7_256x32     MY      1.080, 20.064      east
-u_lane[0].u_coef_bank.u_macro              fakeregfile_32x46   R0      68.256, 6.480      west
-u_lane[1].u_coef_bank.u_macro              fakeregfile_32x46   R0      68.256, 41.040     west
-u_lane[3].u_coef_bank.u_macro              fakeregfile_32x46   R0      68.256, 75.600     west
-u_lane[2].u_coef_bank.u_macro              fakeregfile_32x46   R0      68.256, 110.160    west
-u_train_capture.u_capture_ram.u_macro      fakeram_256x128     R0      87.318, 69.360     west
-u_gram_engine.u_gram_ram[0].u_macro        fakeram_256x128     MY      104.038, 69.360    east
-u_gram_engine.u_gram_ram[1].u_macro        fakeram_256x128     R0      187.596, 69.360    west
-u_gram_engine.u_gram_ram[2].u_macro        fakeram_256x128     MY      204.316, 69.360    east
+u_ref_align.u_delay_ram.u_macro            fakeram7_256x32     MY      1.080, 17.904      east
+u_lane[0].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.204, 6.480      west
+u_lane[1].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.204, 38.880     west
+u_lane[3].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.204, 71.280     west
+u_lane[2].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.204, 103.680    west
+u_train_capture.u_capture_ram.u_macro      fakeram_256x128     R0      85.482, 68.544     west
+u_gram_engine.u_gram_ram[0].u_macro        fakeram_256x128     MY      102.202, 68.544    east
+u_gram_engine.u_gram_ram[1].u_macro        fakeram_256x128     R0      186.354, 68.544    west
+u_gram_engine.u_gram_ram[2].u_macro        fakeram_256x128     MY      203.074, 68.544    east
 =========================================  ==================  ======  =================  =========
 
 The delay memory stands at the west edge with its pins east towards the
@@ -113,14 +117,15 @@ three tap lines are all in the band of lane 0. It stays above the received
 and transmit pins of the west edge.
 
 The four coefficient banks stand in a column at the east end of the west
-part, pins west towards their lanes. The column runs from the south strip to
-the north zone, so the bank pitch is the quarter of that height rounded down
-to 2.16 um: (144.72 - 6.48) / 4 = 34.56 um. Each lane's band is the bank
-pitch tall and level with its bank. Tap word k is read by lane k mod 4 and
-shifts each sample into the band of lane (k + 1) mod 4. With the lanes in
-the order 0, 1, 3, 2 from the south every shift crosses at most two bands,
-where the order 0 to 3 would take the shift from lane 3 to lane 0 across
-three.
+part, pins west towards their lanes. The column runs from the south strip
+towards the north zone, so the bank pitch is the quarter of that height
+rounded down to 2.16 um: (143.91 - 6.48) / 4 = 34.36 um gives 32.40 um. Each
+lane's band is the bank pitch tall and level with its bank, so the four
+bands end at 136.08 um, 7.83 um below the north zone. Tap word k is read by
+lane k mod 4 and shifts each sample into the band of lane (k + 1) mod 4.
+With the lanes in the order 0, 1, 3, 2 from the south every shift crosses
+at most two bands, where the order 0 to 3 would take the shift from lane 3
+to lane 0 across three.
 
 The four 256x128 memories stand flush with the north edge (within one M4
 track) in two back-to-back pairs, each an R0 memory beside an MY memory,
@@ -128,9 +133,11 @@ pins outward. The capture memory faces the west channel and the window
 capture logic beside the real-time path. Gram memories 0 and 1 face the
 middle channel, which holds the Gram engine and the solver. Gram memory 2
 faces the east channel, which holds its read register. The west pair starts
-at the eastern two thirds of the core at the latest. Each channel is at
-least 8.64 um wide, and the west and middle channels share the remaining
-width in proportion to the area of the units they hold (337 and 6,074 um2).
+at the eastern two thirds of the core at the latest. Each channel is given
+at least 8.64 um, and the west and middle channels share the remaining width
+in proportion to the area of the units they hold (343 and 5,865 um2). The
+east pair is rounded to the nearest site, which leaves the east channel
+8.626 um wide.
 
 The three Gram memories share their address and write data, which are
 driven from the middle channel, so the inputs of Gram memory 2 cross the
@@ -154,10 +161,10 @@ Ports                               Edge   Stretch (um)         Reason
 rx_valid, rx_data (29)              west   3.24 to 10.20        receive path in the south strip
 tx_valid, tx_data, tx_train (26)    west   10.20 to 16.44       reference alignment, below the memory
 can_valid, can_data (29)            east   3.24 to 10.20        end of the south strip
-reg_* (75), clk_reg, rst_reg_n      north  3.24 to 68.26        register bridge in the north zone
-scan_en, scan_mode, scan_in,        north  3.24 to 68.26        beside the register port
+reg_* (75), clk_reg, rst_reg_n      north  3.24 to 66.20        register bridge in the north zone
+scan_en, scan_mode, scan_in,        north  3.24 to 66.20        beside the register port
 scan_out (18)
-clk_core, rst_core_n                south  whole edge           placed by the pin placer (x 57 and 63)
+clk_core, rst_core_n                south  whole edge           placed by the pin placer (x 60.0, 59.6)
 ==================================  =====  ===================  =======================================
 
 4 Routing layers and the reserved M7 tracks
@@ -172,11 +179,11 @@ east edge. The tracks with i = 0 mod 3 are the top's.
 =========================================  ==============================  ========
 Quantity                                   Rule                            Value
 =========================================  ==============================  ========
-M7 tracks across the die                   (230.742 - 0.032) / 0.064 + 1   3,605
-Reserved for the top                       i = 0 mod 3                     1,202
-Owned by the block                                                         2,403
+M7 tracks across the die                   (229.500 - 0.032) / 0.064 + 1   3,586
+Reserved for the top                       i = 0 mod 3                     1,196
+Owned by the block                                                         2,390
 Block supply straps                        two tracks every 84             86
-Block tracks left for signals                                              2,317
+Block tracks left for signals                                              2,304
 =========================================  ==============================  ========
 
 Each reserved track carries an obstruction of one wire width (0.032 um) over
@@ -210,7 +217,7 @@ takes the second track and the VSS strap the third, both at the minimum
 width. A pair repeats every 28 groups (84 tracks, 5.376 um), the whole
 number of groups nearest the 5.4 um pitch of the M5 and M6 straps, so that
 every M7 strap meets the M6 straps of its net as often as the M5 straps do.
-That gives 43 pairs across the core and costs the block 86 of its 2,403 M7
+That gives 43 pairs across the core and costs the block 86 of its 2,390 M7
 tracks (3.6%). Because the M7 straps are thin, the static drop is met by
 their number and by the M5 and M6 straps under them. The drop itself is
 judged at sign-off from the M7 pins down, with the memories at the powers
@@ -251,18 +258,18 @@ partial_low      mac real_low, imag_low                  44       1         0
 partial_high     mac real_high, imag_high                42       1         1.08
 term             mac term_i, term_q                      54       2         1.08
 accumulator      mac acc_i, acc_q                        64       2         3.24
-tap words        tap_line phi5, phi3, phi1 words         288      12        0.27 each
+tap words        tap_line phi5, phi3, phi1 words         240      10        0.27 each
 ===============  ======================================  =======  ========  =========
 
 The gap after basis_coef holds the four partial multipliers, the one after
 the accumulator the tap word multiplexer. Tap word k (0 to N - 1) goes to
-the band of lane k mod 4, in the column of its slot k div 4, slot 11 next
+the band of lane k mod 4, in the column of its slot k div 4, slot 9 next
 to the accumulators and slot 0 at the west end beside the basis generator.
 The linear words are coefficients 0 to T - 1, the third-order words T to T +
 7 and the fifth-order words T + 8 to T + 15. Extension and shadow words are
 left to the placer.
 
-The 2,360 slice registers are fixed during global placement, so that the
+The 2,168 slice registers are fixed during global placement, so that the
 lanes and the tap line form around them. They are released for electrical
 repair, so that the sizer may strengthen them, and those left at their
 size are held again while the legalizer runs, so that only new and resized
@@ -311,7 +318,7 @@ The table gives the chains of the current netlist.
 =======  ========  ===========  ============
 Chains   Clock     Length       Inversions
 =======  ========  ===========  ============
-0 to 6   clk_core  1,802 each   1,802 each
+0 to 6   clk_core  1,852 each   1,852 each
 7        clk_reg   84           84
 =======  ========  ===========  ============
 
@@ -321,7 +328,7 @@ inverted as often as the chain has flops and inverters. scan_en drives its
 loads through a buffer tree: the loads are cut in halves across the wider
 side until each group holds at most 24, a buffer at each group's centre
 drives it, and the buffers are grouped again, level by level, up to the
-port (three levels, 992 buffers). The chains are traced again after
+port (three levels, 1,092 buffers). The chains are traced again after
 repair, which may buffer a scan link, and each chain's length and
 inversion count are written to ``scan_chains.tsv`` and the order of its
 flops to ``scan_order.tsv`` in the layout's build folder.
