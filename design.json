@@ -43,7 +43,9 @@
                  "+test=readback",
                  "+test=resets +verilator+rand+reset+2 +verilator+seed+9",
                  "+test=registers",
-                 "+test=lostmark"]
+                 "+test=lostmark",
+                 "+test=crossing",
+                 "+test=shadow"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dsic_model.py",

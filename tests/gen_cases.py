@@ -156,6 +156,7 @@ class Case:
         self.notes = []
         self.phases = []
         self.free_until = None
+        self.checks = []
         self.t = 0
         self.core_reset(0, 32)
         self.reg_reset(0, 24)
@@ -320,7 +321,7 @@ class Case:
                 queue.append((e.cycle, order[e.kind], e.index, e))
             elif e.kind == "wr":
                 if "coef" in e.result:
-                    late = e.cycle + REQUEST_LIMIT + S + 3
+                    late = max(e.cycle + REQUEST_LIMIT, self._landing(e)) + S + 3
                     queue.append((late, order["probe"], e.index, ("coef", e)))
                 if baseline and not e.result["baseline"]:
                     continue
@@ -472,6 +473,8 @@ class Case:
     def build(self, out_dir, first_new=True):
         self._check_hold_reads()
         outputs = self.evaluate()
+        for check in self.checks:
+            check()
         tries = self._check_free_landings()
         if tries:
             self.notes.append(f"outcome checked for {tries} landings of each free write")
@@ -1064,6 +1067,48 @@ def case_readback():
     return c
 
 
+def port_reset_sweep(c, held):
+    """Register-port resets swept across a request, with the next request waiting for their end.
+
+    The request after the reset writes a STEP value used nowhere else, and the
+    read after it must return that value, so that an acknowledge of the cut
+    request taken for the write shows. The COEF_SEL write selects the index
+    already held, and the cut DLOAD writes are read only as either value.
+    """
+    number = 0
+    for length, kinds in ((5, ("coef_i", "coef_sel", "dload")), (9, ("coef_i",)), (14, ("dload",))):
+        for kind in kinds:
+            for offset in range(24):
+                at = c.t
+                if kind == "coef_i":
+                    c.read(at, COEF_I)
+                elif kind == "coef_sel":
+                    c.write(at, COEF_SEL, held, uncertain=True)
+                else:
+                    c.write(at, DLOAD, 0x40000000 | number, uncertain=True)
+                value = step_word(number & 31, number >> 5 & 31, 0x11)
+                c.reg_reset(at + offset, length)
+                c.write(at + offset + 1, STEP, value)
+                c.read(at + offset + 2, STEP, choices=[value])
+                c.t += 160
+                number += 1
+
+    # a write cut by the reset, and a read of its register right after it;
+    # the STEP read before it leaves read data that neither DLOAD value has
+    for offset in range(24):
+        at = c.t
+        before = 0x20000000 | offset
+        c.write(at, DLOAD, before)
+        c.read(at + 70, STEP)
+        c.write(at + 140, DLOAD, 0x40000000 | offset, uncertain=True)
+        c.reg_reset(at + 140 + offset, 5)
+        c.read(at + 141 + offset, DLOAD, choices=[before, 0x40000000 | offset])
+        c.read(at + 142 + offset, INFO)
+        c.t += 300
+    c.qread(COEF_SEL)
+    c.qread(COEF_I)
+
+
 def case_resets():
     c = Case("resets", "each reset alone in mid-traffic and the access after it")
     rng = random.Random(17)
@@ -1126,6 +1171,11 @@ def case_resets():
         c.reg_reset(at + 40 + offset, 10)
     c.t += 160 * 32 + 100
     c.qread(DLOAD)
+
+    # Resets of one clk_reg cycle and longer swept across a request, with
+    # the next request raised as soon as the reset ends
+    c.t = c.hold_readback(c.t, 9)
+    port_reset_sweep(c, 9)
 
     # a write held across a core reset is served after the initialization
     at = c.t + 50
@@ -1209,8 +1259,245 @@ def case_registers():
     return c
 
 
+def case_crossing():
+    c = Case("crossing", "coefficient reads without samples, enable at every phase of the streams")
+    rng = random.Random(22)
+    delay = 4
+
+    # Coefficient reads before the first enable. The first COEF_SEL write
+    # comes during the initialization and is served at its end.
+    sel = c.write(100, COEF_SEL, 5)
+    sel.result["coef"] = 5
+    after_init = 32 + SYNC + INIT
+    c.read(after_init + HOLD_READ, COEF_SEL)
+    c.read(after_init + HOLD_READ + 1, COEF_I, tag="coef_i").result["select"] = sel
+    c.read(after_init + HOLD_READ + 2, COEF_Q, tag="coef_q").result["select"] = sel
+    c.t = after_init + HOLD_READ + 3 * REQUEST_LIMIT
+    for k in (0, N_COEF - 1):
+        c.t = c.hold_readback(c.t, k)
+
+    # LMS from zero, so that the coefficients are not zero
+    xs = transmit(rng, 600)
+    ys = Channel(91, delay).receive(xs)
+    c.qwrite(DELAY, delay)
+    c.qwrite(STEP, step_word(3, 1, 0))
+    c.qwrite(CTRL, ENABLE | LMS_EN)
+    end = c.stream(xs, ys, c.t + 100, lead=1, phase=7)
+
+    # readback while enabled, streams paused for thousands of cycles, each lane
+    c.t = end + 3000
+    first = len(c.events)
+    for k in (0, 1, 2, 3, TAPS + 1, TAPS + 10):
+        c.t = c.hold_readback(c.t, k)
+
+    # and while ENABLE is 0 after having been 1, past the last index too
+    c.qwrite(CTRL, 0)
+    for k in (4, TAPS + 5, N_COEF - 1, N_COEF + 3, 9):
+        c.t = c.hold_readback(c.t, k)
+    selects = [e for e in c.events[first:] if e.kind == "wr" and "coef" in e.result]
+
+    def nonzero():
+        for e in selects:
+            if (e.result["held"] == fx.ZERO) != (e.result["coef"] >= N_COEF):
+                raise ValueError(f"crossing: coefficient {e.result['coef']} read back as {e.result['held']}")
+    c.checks.append(nonzero)
+
+    # Enable written while both streams run at a phase the bench cannot set,
+    # LMS off. Transmit samples are zero up to the last one that can be
+    # transmit sample 0, so every landing gives the same outputs.
+    zero = 13
+    trial = 0
+    for lag, offsets in ((1, [1 + i // 5 for i in range(20)]), (3, [3] * 10), (S - 1, range(5))):
+        for offset in offsets:
+            xs = [(0, 0)] * zero + transmit(rng, 30)
+            ys = Channel(100 + trial, delay).receive(xs)
+            c.qwrite(CTRL, 0)
+            start = c.t + 100
+            end = c.stream(xs, ys, start, lead=0, phase=lag)
+            c.write(start + S * 4 + offset, CTRL, ENABLE, free=True)
+            c.t = end + 100
+            c.qread(STATUS)
+            trial += 1
+    c.free_until = c.t
+
+    # Enable written while idle, then received pulses before transmit sample
+    # 0 at every phase, the last one at its edge, with LMS on
+    c.qwrite(STEP, step_word(3, 1, 0))
+    for lag in range(S):
+        xs = transmit(rng, 60)
+        ys = Channel(120 + lag, delay).receive(xs)
+        c.qwrite(CTRL, 0)
+        c.qwrite(CTRL, ENABLE | LMS_EN)
+        start = c.t + 100
+        c.rx(start + lag - 2 * S, (321, -654))
+        c.rx(start + lag - S, (-987, 123))
+        c.t = c.stream(xs, ys, start, lead=0, phase=lag) + 100
+        c.qread(STATUS)
+
+    # a dropped received pulse before transmit sample 0 is not numbered either
+    xs = transmit(rng, 60)
+    ys = Channel(131, delay).receive(xs)
+    c.qwrite(CTRL, 0)
+    c.qwrite(CTRL, ENABLE | LMS_EN)
+    start = c.t + 100
+    c.rx(start - 12, (555, 555))
+    c.rx(start - 5, (-555, 555))
+    c.t = c.stream(xs, ys, start, lead=0, phase=3) + 100
+    c.qread(STATUS)
+    c.qwrite(STATUS, 1 << 6)
+
+    # A transmit pulse, ENABLE written after it, and its received pulse 70
+    # cycles later, after the write has landed: the write falls between the
+    # two, and the received pulse passes unnumbered.
+    xs = transmit(rng, 60)
+    ys = Channel(132, delay).receive(xs)
+    c.qwrite(CTRL, 0)
+    at = c.t + 100
+    c.tx(at, (800, -800))
+    c.write(at + 1, CTRL, ENABLE | LMS_EN)
+    c.rx(at + 70, (-1200, 900))
+    c.t = c.stream(xs, ys, at + 75, lead=0, phase=2) + 100
+    c.qread(STATUS)
+    c.qread(CTRL)
+    c.end(c.t + 200)
+    return c
+
+
+def readback_group(c, at, probes):
+    """Coefficient readbacks of the indices in probes from cycle at; the select events and the next cycle."""
+    selects = []
+    for k in probes:
+        selects.append(len(c.events))
+        at = c.coef_readback(at, k, spacing=80)
+    return [c.events[i] for i in selects], at
+
+
+def case_shadow():
+    c = Case("shadow", "commit across a pause, LMS after a failed retrain, transmit far ahead at the commit")
+    rng = random.Random(23)
+    delay = 4
+    pause = 60000
+    probes = (0, 1, 2, 3, TAPS + 1, TAPS + 9)
+
+    # Retrain at D = 4 whose streams both pause for longer than the solve,
+    # 50 samples after the window is complete
+    m0 = 20
+    ec = m0 + delay + WINDOW + WAIT
+    stop = m0 + delay + WINDOW - 1 + 50
+
+    # then LMS on the committed set, and a retrain on a silent window that
+    # fails on a pivot, with the leakage changed after the window
+    m1 = ec + 300
+    ec1 = m1 + delay + WINDOW + WAIT
+    count = ec1 + 600
+    xs = transmit(rng, count)
+    for m in range(m1 - 40, m1 + WINDOW):
+        xs[m] = (0, 0)
+    drift = m1 + 600
+    leakage = Channel(141, delay)
+    ys = leakage.receive(xs)
+    leakage.linear = [1.2 * cmath.exp(0.4j) * h for h in leakage.linear]
+    ys[drift:] = leakage.receive(xs)[drift:]
+
+    c.qwrite(DELAY, delay)
+    c.qwrite(STEP, step_word(6, 4, 2))
+    c.qwrite(RETRAIN, 1, baseline=False)
+    c.qwrite(CTRL, ENABLE)
+    start = c.t + 100
+
+    def tx_at(m):
+        return start + S * m + (pause if m > stop + 1 else 0)
+
+    c.pulses(xs, tx_at, ys, lambda r: tx_at(r + 1) + 4, train={m0: 1, m1: 1})
+    c.read(tx_at(40), RETRAIN)
+    c.read(tx_at(stop + 1) + pause // 2, RETRAIN)
+    c.write(tx_at(3000), CTRL, ENABLE | LMS_EN, baseline=False)
+    for i, addr in enumerate((T21, T31, T32)):
+        c.read(tx_at(ec + 20 + 5 * i), addr)
+    # Not the retrain_cycles figure, which the pause of both streams lengthens
+    # beyond the goal that holds at S-cycle spacing
+    c.read(tx_at(ec + 40), RETRAIN_CYCLES)
+    c.read(tx_at(ec + 50), STATUS)
+    c.write(tx_at(ec + 60), STATUS, 1 << 3)
+    readback_group(c, tx_at(ec + 80), (0, 5))
+
+    # Coefficients read while the failed retrain holds LMS, and again once
+    # LMS has resumed at ec + 6 of that retrain
+    c.write(tx_at(m1 - 100), RETRAIN, 1)
+    c.read(tx_at(m1 + 50), RETRAIN)
+    held, _ = readback_group(c, tx_at(m1 + 3000), probes)
+    c.read(tx_at(ec1 - 20), STATUS)
+    c.read(tx_at(ec1 + 10), STATUS)
+    c.read(tx_at(ec1 + 20), RETRAIN_CYCLES)
+    transform = [c.read(tx_at(ec1 + 30 + 5 * i), addr) for i, addr in enumerate((T21, T31, T32))]
+    tracked, at = readback_group(c, tx_at(ec1 + 300), probes)
+    if at > tx_at(count - 20):
+        raise ValueError("shadow: stream too short for the readbacks")
+    c.t = tx_at(count) + 200
+
+    def resumed():
+        for before, after in zip(held, tracked):
+            if len(before.result["words"]) != 1 or before.result["words"][0] in after.result["words"]:
+                raise ValueError(f"shadow: coefficient {before.result['coef']} unchanged after the LMS pause")
+    c.checks.append(resumed)
+
+    # Transmit stream run ahead until estimate ec - 7 has started, then the
+    # window's received samples, a transmit pause while the solver finishes
+    # and the received stream catches up, and both streams again. Six
+    # estimates start under the solved transform, so the retrain must fail
+    # with TIMEOUT and leave the active set as it was.
+    m2 = 20
+    ec2 = m2 + delay + WINDOW + WAIT
+    ahead = ec2 - 10
+    last = m2 + delay + WINDOW - 1
+    count = ec2 + 150
+    xs = transmit(rng, count)
+    ys = Channel(143, delay).receive(xs)
+    c.qwrite(CTRL, 0)
+    c.qwrite(STATUS, 0x1F8)
+    c.qwrite(RETRAIN, 1)
+    c.qwrite(CTRL, ENABLE)
+    start = c.t + 100
+    window_end = start + S * ahead + 5
+    resume = window_end + S * (ahead - last) + 10
+
+    def tx_ahead(m):
+        return start + S * m if m <= ahead else resume + S * (m - ahead - 1)
+
+    def rx_behind(r):
+        if r <= ahead:
+            return window_end + S * (r - last)
+        return resume + S * (r - ahead - 1) + 3
+
+    c.pulses(xs, tx_ahead, ys, rx_behind, train={m2: 1})
+    c.read(window_end + 2000, STATUS)
+    c.read(window_end + 52000, RETRAIN)
+    before, _ = readback_group(c, window_end + 53000, (0, TAPS + 1))
+    c.read(tx_ahead(ec2 + 20), STATUS)
+    c.read(tx_ahead(ec2 + 30), RETRAIN_CYCLES)
+    again = [c.read(tx_ahead(ec2 + 40 + 5 * i), addr) for i, addr in enumerate((T21, T31, T32))]
+    c.t = tx_ahead(count) + 200
+    first = len(c.events)
+    for k in (0, TAPS + 1):
+        c.t = c.hold_readback(c.t, k)
+    after = [e for e in c.events[first:] if e.kind == "wr"]
+    c.qread(STATUS)
+
+    def unchanged():
+        for first, second in zip(transform, again):
+            if first.result["values"] != second.result["values"] or first.result["values"] == [0]:
+                raise ValueError("shadow: transform registers changed by the failed retrain")
+        for first, second in zip(before, after):
+            if first.result["words"] != second.result["words"] or len(first.result["words"]) != 1:
+                raise ValueError(f"shadow: coefficient {first.result['coef']} changed by the failed retrain")
+    c.checks.append(unchanged)
+    c.end(c.t + 200)
+    return c
+
+
 CASES = [case_workload, case_leads, case_overrun, case_fullscale, case_singular,
-         case_capture, case_readback, case_resets, case_registers, case_lostmark]
+         case_capture, case_readback, case_resets, case_registers, case_lostmark,
+         case_crossing, case_shadow]
 
 
 def main(argv):
