@@ -55,9 +55,13 @@ four until the block answers with a one-cycle reg_ack. For a read, reg_rdata
 carries the register's value in the cycle of reg_ack and keeps it until the
 next acknowledge. For a write, reg_rdata keeps the data of the previous read. reg_rdata has no
 reset value, is undefined until the first read, and holds through a
-register-port reset. An acknowledge already on its way can still appear in
-the first three clk_reg cycles of a register-port reset, with valid read
-data.
+register-port reset. A master must drop reg_req in a register-port reset and
+keep it low over at least one rising edge of clk_reg. A request whose
+reg_req falls before its acknowledge is abandoned: from the first rising edge
+of clk_reg that samples reg_req low, it gets no acknowledge, even if the core
+completes it. An acknowledge can therefore appear in a register-port reset
+only before the master has dropped reg_req, with valid read data, and never
+completes a request raised after the reset.
 The master may keep reg_req high in the cycle after reg_ack to start the next
 request, with the new address and data. A request is taken only while the
 bridge is idle, so back-to-back requests are served in order. A request takes

@@ -102,7 +102,8 @@ While CTRL.ENABLE is 0 every accepted received sample is passed to can_data
 unchanged. Pulses are checked for spacing and can set the overrun bits while
 CTRL.ENABLE is 0, but they are not numbered or written. A 0 to 1 write of
 CTRL.ENABLE starts sample numbering. The first transmit pulse after it is
-transmit sample 0. The first received pulse sampled at the edge of transmit
+transmit sample 0, and a pulse sampled at the edge that serves the write
+counts as before it. The first received pulse sampled at the edge of transmit
 sample 0 or later is received sample 0. A received pulse that comes after the
 write but before transmit sample 0 is treated as while CTRL.ENABLE is 0: it is
 passed unchanged, is not numbered and sets no LATE. Both numbers advance on
@@ -382,7 +383,9 @@ of both streams changes nothing because ec is counted in samples. Only a
 transmit stream that runs thousands of samples ahead of the received stream
 can break the condition. The retrain then fails with cause TIMEOUT, as one
 whose solver is still running at ec does, and no words formed under the old
-transform are committed.
+transform are committed. Where several causes apply, CAPTURE is reported
+first, then TIMEOUT of a solver still running, then PIVOT, then TIMEOUT of
+the shadow words.
 
 When the retrain has failed, nothing is committed at ec, FAIL is set with its
 cause and BUSY is cleared. Clearing CTRL.ENABLE abandons a retrain and clears
@@ -457,8 +460,13 @@ it, whatever the request level does then, and drops its acknowledge once it
 sees the request low. The acknowledge of a request cut by the reset therefore
 shows at the bridge within three clk_reg cycles of the reset edge. After its
 reset the bridge raises no request until it has sampled the core's
-acknowledge low in four clk_reg cycles in a row, so such an acknowledge is
-never taken for the next request. The core and its streams are not affected.
+acknowledge low in four clk_reg cycles in a row. The bridge sees its own
+reset two clk_reg edges late, through the synchronizer, so it also abandons
+a request as soon as it samples reg_req low, which a master does only in a
+register-port reset. It then gives no acknowledge and waits in the same way.
+An acknowledge of a request cut by a reset is therefore never taken for the
+next request, however short the reset. The core and its streams are not
+affected.
 
 7.3 Modes
 ---------

@@ -77,7 +77,7 @@ module reg_bridge (
     // An acknowledge seen while the core reset shows is not taken. The core
     // reset clears it, and the request stays raised until the core serves
     // it again after its initialization.
-    assign ack_taken = !rst_reg && state == REQUEST && ack_seen && !core_rst;
+    assign ack_taken = !rst_reg && state == REQUEST && ack_seen && !core_rst && reg_req;
 
     // A request dropped by a register-port reset may still be served by the
     // core, and its acknowledge then reaches this side up to three cycles
@@ -99,7 +99,15 @@ module reg_bridge (
                     end
                 end
                 REQUEST: begin
-                    if (ack_taken) begin
+                    // A master drops its request only in a register-port
+                    // reset, which this side sees two edges late. The access
+                    // is abandoned there, so that its acknowledge can never
+                    // complete the request raised after the reset.
+                    if (!reg_req) begin
+                        request <= 1'b0;
+                        settle_count <= 2'd0;
+                        state <= SETTLE;
+                    end else if (ack_taken) begin
                         ack_pulse <= 1'b1;
                         request <= 1'b0;
                         state <= RELEASE;
