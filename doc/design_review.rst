@@ -12,7 +12,9 @@ dsic Design Review
 The plan was reviewed in three independent readings before design work, each
 looking for one class of failure: ordinary operation, limits and errors and
 mode changes, and the budgets. Findings R1 to R10 come from those readings.
-Findings P1 onward were found while the specification was written. The table
+Findings P1 onward were found while the specification was written. Findings
+S1 to S5 come from a second reading of the plan against the requirements,
+made after the first full pass to a signed-off layout. The table
 gives each failing case, its severity, the fix (or the reason for none) and
 the test or run that covers it. Bench runs are named by their ``+test=``
 argument (see the testbench table in *dsic Tests*).
@@ -194,3 +196,75 @@ argument (see the testbench table in *dsic Tests*).
      - The register file takes address, write flag and data into the core
        domain one cycle before the access.
      - Run PL02 and sign-off's slack check.
+   * - S1
+     - A coefficient read that completes only when the lane next reads its
+       address never completes while no samples run, before the first enable
+       or while the streams pause. The request is held until acknowledged,
+       so the port hangs and the write that would enable the canceller can
+       never be issued.
+     - High
+     - None needed. A read starts with a write of COEF_SEL, which is
+       acknowledged as any register, and the word is latched at the lane's
+       next read while an estimate is being built, or at the next cycle in
+       which no estimate holds the bank, at most 21 cycles after the write.
+       No access waits for a sample. The bound is stated in the interface
+       document, section 4.
+     - Bench run ``crossing`` (coefficient reads at the end of the
+       initialization, with ENABLE 0 and with both streams paused, each
+       checked against the model with HOLD_VALID set).
+   * - S2
+     - With both streams numbered from the enable write, a write that lands
+       between a transmit pulse and its received pulse numbers the received
+       stream one sample ahead. Every estimate is then late and every sample
+       passes uncancelled until the next enable. The write comes from the
+       asynchronous register port, so software cannot avoid that phase.
+     - High
+     - Received samples are numbered from the first received pulse at the
+       edge of transmit sample 0 or later. An earlier received pulse passes
+       unchanged, unnumbered and without LATE (specification section 3.1).
+     - Bench run ``crossing`` (enables landing at every phase of running
+       streams, received pulses before transmit sample 0 at every phase).
+       It failed with 1,237 mismatches on the RTL before the fix.
+   * - S3
+     - A register-port reset cuts a request that the core has taken. The
+       bridge sees its reset two clk_reg edges late and still completes the
+       cut request. After a reset of one clk_reg cycle the master has already
+       raised its next request, which takes that acknowledge: a write is
+       lost, or a read returns the old data.
+     - Medium
+     - The bridge abandons a request as soon as it samples reg_req low, which
+       a master does only in such a reset, and gives it no acknowledge. It
+       then waits for four low samples of the core's acknowledge, as after
+       its own reset (specification section 7.2, interface section 2).
+     - Bench run ``resets`` (resets of one, two and three clk_reg cycles
+       swept across reads and writes, each followed at once by a write and a
+       read back). It failed 7 of 96 one-cycle sweeps before the fix.
+   * - S4
+     - LMS paused at the capture resumes only with the first error of an
+       estimate built with the new set, which never comes after a failed
+       retrain, so tracking stops on the old set until a later retrain
+       succeeds.
+     - Medium
+     - None needed. The pause covers estimates e0 to ec + 5 whether the
+       retrain commits or fails, so LMS resumes at ec + 6 on the old set
+       (specification section 5.4). The failure is reported at ec, not when
+       it is found, so that the output does not depend on the solver's run
+       time.
+     - Bench run ``shadow`` (a pivot failure on a silent window while LMS
+       tracks, with the leakage changed after it, bit exact with the model,
+       and six coefficients changed after ec + 6).
+   * - S5
+     - The shadow tap words are formed only by samples that pass after the
+       new transform is solved. A pause of both streams during the solve
+       leaves them unformed at the commit, so the estimates after it use
+       wrong third- and fifth-order history and LMS trains on their errors.
+     - Medium
+     - The commit is made at the fixed estimate ec, 6,400 samples after the
+       window, so a pause of both streams cannot bring it ahead of the
+       shadow words. Only a transmit stream run thousands of samples ahead
+       of the received stream can, and the retrain then fails with cause
+       TIMEOUT unless seven estimates started under the solved transform
+       (specification section 5.2).
+     - Bench run ``shadow`` (a commit across a 60,000-cycle pause of both
+       streams, and a transmit stream run ahead that fails with TIMEOUT).
+       The RTL before the fix committed the latter with old words.

@@ -2,9 +2,9 @@
 .. interface.rst    Ports, registers and port protocols of dsic
 .. ===========================================================================
 
-=============
+==============
 dsic Interface
-=============
+==============
 
 1 Ports
 =======

@@ -2,9 +2,9 @@
 .. physical.rst    Floorplan, power grid, slices and scan of dsic
 .. ===========================================================================
 
-=====================
+====================
 dsic Physical Design
-=====================
+====================
 
 1 Floorplan
 ===========

@@ -2,9 +2,9 @@
 .. specification.rst    Datasheet of the dsic canceller block
 .. ===========================================================================
 
-======================================================
+=======================================================
 dsic: Receive-Chain Digital Self-Interference Canceller
-======================================================
+=======================================================
 
 1 Function
 ==========
