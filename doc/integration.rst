@@ -57,8 +57,8 @@ Ports                                    Edge   Layer  Stretch (um)
 rx_valid, rx_data                        west   M4     y = 3.24 to 10.20
 tx_valid, tx_train, tx_data              west   M4     y = 10.20 to 16.44
 can_valid, can_data                      east   M4     y = 3.24 to 10.20
-clk_reg, rst_reg_n, reg_*                north  M5     x = 3.24 to 68.26
-scan_en, scan_mode, scan_in, scan_out    north  M5     x = 3.24 to 68.26
+clk_reg, rst_reg_n, reg_*                north  M5     x = 3.24 to 66.20
+scan_en, scan_mode, scan_in, scan_out    north  M5     x = 3.24 to 66.20
 clk_core, rst_core_n                     south  M5     anywhere on the edge
 =======================================  =====  =====  =========================
 
@@ -186,7 +186,10 @@ clk_reg for rst_reg_n. Assertion and release both act two cycles after the
 synchronizer samples them. After rst_core_n is released the block
 initializes its memories for 256 clk_core cycles, during which it takes no
 sample and serves no register access. A register-port master must drop
-reg_req while rst_reg_n is low, as *dsic Interface* section 4 states.
+reg_req while rst_reg_n is low and keep it low over at least one rising edge
+of clk_reg, as *dsic Interface* sections 2 and 4 state. The bridge abandons
+a request whose reg_req falls before its acknowledge, so the late
+acknowledge of a request cut by the reset never completes the next one.
 
 6.3 Scan
 --------
