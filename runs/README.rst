@@ -24,12 +24,14 @@ RT01    8dd93ea   routed, ECO  +23.0     0.0       +12.0     0         0      11
 PL03    869878b   placement    -24.3     -67.3     n/a       n/a       n/a    11,907
 SO01    21764ce   sign-off     +32.6     0.0       +11.9     0         0      12,335
 SO02    869878b   sign-off     +23.3     0.0       +9.6      0         0      12,192
+PL04    978b2cf   placement    -85.4     -1,529.7  n/a       n/a       n/a    11,938
+SO03    978b2cf   sign-off     +31.7     0.0       +9.4      0         0      12,259
 ======  ========  ===========  ========  ========  ========  ========  =====  ==========
 
 Notes on the columns: PL01's overflow is the routability estimate of the
 placer (share of the die above 100%), RT01's DRC count is the router's own
 check after detailed routing, and RT01's figures are the flow's own timing
-after the ECO stage, with the router's extracted parasitics. SO01's and SO02's
+after the ECO stage, with the router's extracted parasitics. SO01's to SO03's
 figures are sign-off's, with its own extraction, and its overflow and DRC columns
 are sign-off's router check and DRC deck. runs/signoff.csv holds the figures
 of the last whole run, written by sign-off's --record.
@@ -50,4 +52,5 @@ F01     f01_rtl_freeze.rst                RTL freeze at 05b3772, die 229.500 x 1
 P01     p01_ir_drop.rst                   feed points of the assumed top M8 straps
 SO01    so01_whole_signoff.rst            pending list emptied, slice registers held
 SO02    so02_signoff_pass.rst             SIGNOFF PASS on the rebuilt block
+SO03    so03_second_review.rst            SIGNOFF PASS after the second review's fixes
 ======  ================================  ==============================================
