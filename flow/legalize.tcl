@@ -32,6 +32,17 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 repair_design
 
+# Setup repair here, ahead of the clock tree, because the solver's carry-save
+# trees of full-adder cells (one size only) reach 216 ps of slew once placed.
+# Slice registers keep their size, so that they stay on their rows.
+foreach item $slices {
+  [lindex $item 0] setDoNotTouch 1
+}
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+foreach item $slices {
+  [lindex $item 0] setDoNotTouch 0
+}
+
 set resized 0
 foreach item $slices {
   lassign $item inst master
