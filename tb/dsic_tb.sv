@@ -94,7 +94,7 @@ module dsic_tb;
   bit          op_write[$];
   logic  [7:0] op_addr[$];
   logic [31:0] op_data[$];
-  int          op_when[$];
+  int          op_mode[$];
   int          op_read[$];
 
   int          core_reset_cycle[$];
@@ -174,7 +174,7 @@ module dsic_tb;
         op_write.push_back(1'b1);
         op_addr.push_back(a[7:0]);
         op_data.push_back(word);
-        op_when.push_back(b);
+        op_mode.push_back(b);
         op_read.push_back(-1);
       end else if (kind == "rd") begin
         fields = $sscanf(line, "%s %d %h %d", kind, c, a, b);
@@ -183,7 +183,7 @@ module dsic_tb;
         op_write.push_back(1'b0);
         op_addr.push_back(a[7:0]);
         op_data.push_back('0);
-        op_when.push_back(b);
+        op_mode.push_back(b);
         op_read.push_back(reads);
         reads++;
       end else if (kind == "core_reset") begin
@@ -504,15 +504,22 @@ module dsic_tb;
   int          op_cut         = -1;
   int          cut_acks       = 0;
   int          reads_checked  = 0;
-  int          last_hits   = 0;
+  int          last_hits      = 0;
   int          retrain_value  = -1;
+  bit          op_through     = 1'b0;
+  int          held_done      = 0;
+  int          held_in_reset  = 0;
 
   function automatic bit op_due(input int index);
     if (op_cycle[index] > cycle)
       return 1'b0;
-    if (op_when[index] == 1 && !rst_core_n)
+    if ((op_mode[index] & 1) != 0 && !rst_core_n)
       return 1'b0;
     return 1'b1;
+  endfunction
+
+  function automatic bit op_held(input int index);
+    return (op_mode[index] & 2) != 0;
   endfunction
 
   function automatic void check_read(input int index, input logic [31:0] data);
@@ -583,7 +590,7 @@ module dsic_tb;
       late_ack = op_now < 0 && op_cut >= 0 && $realtime <= reg_assert_time + settle;
       if (ack_before === 1'b1)
         fail("reg_ack high for more than one clk_reg cycle");
-      if (op_now < 0 && $realtime > reg_assert_time + settle)
+      if (op_now < 0 && !late_ack)
         fail("reg_ack without a request");
       if (!rst_reg_n && $realtime > reg_assert_time + settle)
         fail("reg_ack during the register-port reset");
@@ -622,12 +629,30 @@ module dsic_tb;
   endtask
 
   task automatic run_master();
+    if (!rst_reg_n && op_now >= 0)
+      op_through = 1'b1;
+
     // acknowledge
     if (op_now >= 0 && reg_ack === 1'b1) begin
       if (!op_write[op_now])
         check_read(op_now, reg_rdata);
+      if (op_held(op_now)) begin
+        if (!op_through)
+          fail($sformatf("request to address %02h (issued at cycle %0d) held through no register-port reset",
+                         op_addr[op_now], op_cycle[op_now]));
+        held_done++;
+        if (!rst_reg_n)
+          held_in_reset++;
+      end
       ops_done++;
       op_now = -1;
+    end
+
+    // A held request keeps reg_req, address and data through the reset and
+    // is served again after it. Its time-out counts from the reset's end.
+    if (!rst_reg_n && op_now >= 0 && op_held(op_now)) begin
+      op_start = cycle;
+      return;
     end
 
     if (!rst_reg_n) begin
@@ -652,14 +677,15 @@ module dsic_tb;
     // next request, back to back when it is due
     if (op_now < 0) begin
       if (op_next < op_cycle.size() && op_due(op_next)) begin
-        op_now    = op_next;
+        op_now     = op_next;
         op_next++;
-        op_start  = cycle;
-        op_late   = 1'b0;
-        reg_req   = 1'b1;
-        reg_we    = op_write[op_now];
-        reg_addr  = op_addr[op_now];
-        reg_wdata = op_write[op_now] ? op_data[op_now] : noise;
+        op_start   = cycle;
+        op_late    = 1'b0;
+        op_through = 1'b0;
+        reg_req    = 1'b1;
+        reg_we     = op_write[op_now];
+        reg_addr   = op_addr[op_now];
+        reg_wdata  = op_write[op_now] ? op_data[op_now] : noise;
       end else begin
         reg_req = 1'b0;
       end
@@ -699,6 +725,9 @@ module dsic_tb;
       $display("FIGURE rx_latency_cycles %0d", max_latency);
     $display("case %s: %0d outputs and %0d reads compared, %0d operations cut by a reset, %0d of them acknowledged",
              test_name, outputs_seen, reads_checked, ops_aborted, cut_acks);
+    if (held_done > 0)
+      $display("case %s: %0d requests held through a register-port reset, %0d of them acknowledged during it",
+               test_name, held_done, held_in_reset);
     if (errors == 0)
       $display("BENCH PASS");
     else
