@@ -185,9 +185,10 @@ edges of each clock that samples it: clk_core and clk_reg for rst_core_n,
 clk_reg for rst_reg_n. Assertion and release both act two cycles after the
 synchronizer samples them. After rst_core_n is released the block
 initializes its memories for 256 clk_core cycles, during which it takes no
-sample and serves no register access. A register-port master must drop
+sample and serves no register access. A register-port master should drop
 reg_req while rst_reg_n is low and keep it low over at least one rising edge
-of clk_reg, as *dsic Interface* sections 2 and 4 state. The bridge abandons
+of clk_reg, as *dsic Interface* sections 2 and 4 state. One that keeps it
+high gets one acknowledge for the request, and a write may act twice. The bridge abandons
 a request whose reg_req falls before its acknowledge, so the late
 acknowledge of a request cut by the reset never completes the next one.
 

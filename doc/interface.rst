@@ -55,13 +55,15 @@ four until the block answers with a one-cycle reg_ack. For a read, reg_rdata
 carries the register's value in the cycle of reg_ack and keeps it until the
 next acknowledge. For a write, reg_rdata keeps the data of the previous read. reg_rdata has no
 reset value, is undefined until the first read, and holds through a
-register-port reset. A master must drop reg_req in a register-port reset and
-keep it low over at least one rising edge of clk_reg. A request whose
+register-port reset. A master should drop reg_req in a register-port reset
+and keep it low over at least one rising edge of clk_reg. A request whose
 reg_req falls before its acknowledge is abandoned: from the first rising edge
 of clk_reg that samples reg_req low, it gets no acknowledge, even if the core
 completes it. An acknowledge can therefore appear in a register-port reset
 only before the master has dropped reg_req, with valid read data, and never
-completes a request raised after the reset.
+completes a request raised after the reset. A master that keeps reg_req
+high through the reset instead gets one acknowledge for that request, as
+section 4 states, and after it follows the rules below as for any request.
 The master may keep reg_req high in the cycle after reg_ack to start the next
 request, with the new address and data. A request is taken only while the
 bridge is idle, so back-to-back requests are served in order. A request takes
@@ -161,10 +163,12 @@ Request across a register-port reset           A request that had reached the co
                                                without an acknowledge. The bridge raises no new request until
                                                it has sampled the core's acknowledge low in four clk_reg
                                                cycles in a row after its reset, so the late acknowledge of
-                                               the cut request never completes the next one. A master that keeps
-                                               its request through the reset has it served again, so a
-                                               write of ARM or a W1C write can act twice. Masters must drop
-                                               reg_req during a register-port reset.
+                                               the cut request never completes the next one. Masters should
+                                               drop reg_req during a register-port reset. A master that keeps
+                                               its request through the reset gets one acknowledge for it,
+                                               in the first clk_reg cycles of the reset, before the bridge
+                                               sees it, or after the bridge has served the request again.
+                                               A write of ARM or a W1C write can then act twice.
 First access after a core reset                Served after the 256-cycle initialization, with reset values.
 First access after a register-port reset       Served normally once the bridge is out of reset.
 Sample pulses during initialization            Ignored. They are not numbered and set no status.
