@@ -2,9 +2,9 @@
 .. so03_second_review.rst    Sign-off run after the second plan review
 .. ===========================================================================
 
-===========================================
+==========================================
 Run SO03: Sign-off after the Second Review
-===========================================
+==========================================
 
 A second reading of the plan raised five cases (findings S1 to S5 of *dsic
 Design Review*). Each was given a bench run, and the RTL frozen at 05b3772
