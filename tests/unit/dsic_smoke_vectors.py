@@ -106,10 +106,18 @@ def make_case(name, taps, seed, samples, delay, lag, lms_en, step, amplitude,
             tx_time = gap + 200
             rx_time = None
         for m in range(first, first + count):
+            lead = isinstance(lag, int) and lag < 0
             if m > first:
                 tx_time += period + rng.randint(0, jitter)
+            if m == first + 1 and lead:
+                # Received samples are numbered from transmit sample 0 on, so
+                # a received stream ahead of the transmit one takes its lead
+                # after it, by a late transmit sample 1.
+                tx_time -= lag
             events.setdefault(tx_time, {})["tx"] = m
             offset = lag if isinstance(lag, int) else rng.randint(*lag)
+            if m == first and lead:
+                offset = 0
             rx_next = tx_time + offset
             if rx_time is not None:
                 rx_next = max(rx_next, rx_time + period)

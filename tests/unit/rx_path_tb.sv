@@ -38,6 +38,8 @@ module rx_path_tb;
     wire         late;
     wire         queue_overflow;
 
+    // Numbering from transmit sample 0 is a rule of the top level, so the
+    // unit sees transmit sample 0 as taken.
     rx_path #(
         .PERIOD (PERIOD)
     ) u_dut (
@@ -46,6 +48,7 @@ module rx_path_tb;
         .init           (1'b0),
         .enable         (enable),
         .restart        (restart),
+        .tx_numbering   (1'b1),
         .rx_valid       (rx_valid),
         .rx_data        (rx_data),
         .can_valid      (can_valid),
