@@ -60,6 +60,10 @@ set frozen_core_rows    561
 # Keep-out around every macro, on all sides, in microns
 set macro_halo          1.08
 
+# Width of the strip along a wide memory's pin edge that holds its read
+# register, forty sites beyond the keep-out
+set memory_read_strip   2.16
+
 # Track grid of the macros' M4 pins; macro origins stay on it
 set macro_grid          0.048
 
