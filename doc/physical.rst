@@ -143,6 +143,14 @@ The three Gram memories share their address and write data, which are
 driven from the middle channel, so the inputs of Gram memory 2 cross the
 east pair (33 um) on M5 and M6.
 
+The read register of each memory's wrapper is fenced into a strip 2.16 um
+wide along the memory's pin edge, just beyond its keep-out, during global
+placement. Without it the placer pulled the 128 read registers of Gram
+memory 2 across the memory towards the logic they drive, which left the
+east channel nearly empty and the memory's pins facing away from its logic.
+The strips lie at x = 82.24, 120.00, 183.11 and 220.87 um (capture memory
+and Gram memories 0, 1 and 2).
+
 Rows are cut 1.08 um around every memory (four rows, twenty sites). The
 keep-out leaves the M4 pins room for their M5 escapes and keeps the hold
 buffers of the memory inputs close to the pins.
