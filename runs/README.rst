@@ -28,12 +28,14 @@ PL04    978b2cf   placement    -85.4     -1,529.7  n/a       n/a       n/a    11
 SO03    978b2cf   sign-off     +31.7     0.0       +9.4      0         0      12,259
 PL05    9bcd82d   placement    -10.5     -41.1     n/a       n/a       n/a    11,926
 SO04    92e0765   sign-off     +51.6     0.0       +9.1      0         0      12,359
+PL06    c8460ee   placement    +11.1     0.0       n/a       n/a       n/a    11,921
+SO05    c8460ee   sign-off     +26.3     0.0       +9.5      0         0      12,225
 ======  ========  ===========  ========  ========  ========  ========  =====  ==========
 
 Notes on the columns: PL01's overflow is the routability estimate of the
 placer (share of the die above 100%), RT01's DRC count is the router's own
 check after detailed routing, and RT01's figures are the flow's own timing
-after the ECO stage, with the router's extracted parasitics. SO01's to SO04's
+after the ECO stage, with the router's extracted parasitics. SO01's to SO05's
 figures are sign-off's, with its own extraction, and its overflow and DRC columns
 are sign-off's router check and DRC deck. runs/signoff.csv holds the figures
 of the last whole run, written by sign-off's --record.
@@ -56,4 +58,5 @@ SO01    so01_whole_signoff.rst            pending list emptied, slice registers 
 SO02    so02_signoff_pass.rst             SIGNOFF PASS on the rebuilt block
 SO03    so03_second_review.rst            SIGNOFF PASS after the second review's fixes
 SO04    so04_placement_repair.rst         setup repair at legalization, SIGNOFF PASS
+SO05    so05_read_register_strips.rst     read registers fenced at the pins, SIGNOFF PASS
 ======  ================================  ==============================================

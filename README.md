@@ -8,31 +8,31 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The block is signed off: the whole sign-off run SO04 (commit 92e0765, record in [runs/so04_placement_repair.rst](runs/so04_placement_repair.rst)) ended SIGNOFF PASS, and the project's own checks passed on the same layout. It follows the fixes for the second review of the plan (findings S1 to S5 in doc/design_review.rst, run SO03), which changed the RTL frozen at 05b3772 in three places, each named with its failing test. The figures below come from SO04 unless the row names another run. Runs and their commits are listed in [runs/README.rst](runs/README.rst).
+The block is signed off: the whole sign-off run SO05 (commit c8460ee, record in [runs/so05_read_register_strips.rst](runs/so05_read_register_strips.rst)) ended SIGNOFF PASS, and the project's own checks passed on the same layout. It follows the fixes for the second review of the plan (findings S1 to S5 in doc/design_review.rst, run SO03), which changed the RTL frozen at 05b3772 in three places, each named with its failing test. The figures below come from SO05 unless the row names another run. Runs and their commits are listed in [runs/README.rst](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, func | 941 ps, slack >= 0 | +51.6 ps | SO04 |
-| Placed setup at SS, before the clock tree | within 5% of the period (-47 ps) | -10.5 ps | PL05 |
-| Hold, every mode, FF and SS | slack >= 0 | +9.1 ps (FF) | SO04 |
-| Register clock, test modes | 4.0 ns; 10 ns in shift and capture | met (+234.9 ps worst in test modes) | SO04 |
-| Port budgets, uncertainty, 5% and 10% derates | specification's limits | sdc, constrained, exceptions pass | SO04 |
-| Throughput | >= 80 MS/s | 106.25 MS/s (10 cycles a sample) | SO04 |
-| Retrain, tx_train to commit | <= 100,000 cycles | 69,080 at D = 255 | SO04 |
-| Receive latency | <= 4 cycles | 3 | SO04 |
-| Static IR drop per rail | <= 3% | 2.67% worst (18.7 mV); VSS 2.02% in P01 | SO04, P01 |
-| SLVT share of cells | <= 28% | 15.77% (13.47% of the cell area) | own check, SO04 layout |
-| Starting utilization | 52% | 52.01% | own check, SO04 layout |
+| Core clock, setup at SS, func | 941 ps, slack >= 0 | +26.3 ps | SO05 |
+| Placed setup at SS, before the clock tree | within 5% of the period (-47 ps) | +11.1 ps | PL06 |
+| Hold, every mode, FF and SS | slack >= 0 | +9.5 ps (FF) | SO05 |
+| Register clock, test modes | 4.0 ns; 10 ns in shift and capture | met (+171.1 ps worst in test modes) | SO05 |
+| Port budgets, uncertainty, 5% and 10% derates | specification's limits | sdc, constrained, exceptions pass | SO05 |
+| Throughput | >= 80 MS/s | 106.25 MS/s (10 cycles a sample) | SO05 |
+| Retrain, tx_train to commit | <= 100,000 cycles | 69,080 at D = 255 | SO05 |
+| Receive latency | <= 4 cycles | 3 | SO05 |
+| Static IR drop per rail | <= 3% | 2.67% worst (18.7 mV); VSS 2.02% in P01 | SO05, P01 |
+| SLVT share of cells | <= 28% | 8.59% | own check, SO05 layout |
+| Starting utilization | 52% | 52.01% | own check, SO05 layout |
 | Outline | rectangle 3:2 | die 229.500 x 153.630 um (35,258 um2), core 227.340 x 151.470 um | F01, kept since |
-| Slice registers after routing | <= 2 rows | 0 rows | own check, SO04 layout |
-| Reserved M7 tracks | no route on them | 0 of 16,119 M7 shapes | own check, SO04 layout |
-| Scan | 8 chains, full scan | 7 on clk_core, 1 on clk_reg; shift through all, 0 wrong bits | own check, SO04 layout |
-| Four-state reset | no control output unknown | 0 unknown | own check, SO04 RTL |
-| DRC, routing, LVS | no marker | 0 router violations, 0 DRC markers, LVS clean | SO04 |
-| Coverage | 90% of lines and branches | 98.5%, 97.2% | SO04 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | SO04 |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 74,590 synthesized, 82,584 placed | SO04 |
-| Power, workload at TT | none | 83.9 mW (55.8 mW memories) | SO04 |
+| Slice registers after routing | <= 2 rows | 0 rows | own check, SO05 layout |
+| Reserved M7 tracks | no route on them | 0 of 16,209 M7 shapes | own check, SO05 layout |
+| Scan | 8 chains, full scan | 7 on clk_core, 1 on clk_reg; shift through all, 0 wrong bits | own check, SO05 layout |
+| Four-state reset | no control output unknown | 0 unknown | own check, SO05 RTL |
+| DRC, routing, LVS | no marker | 0 router violations, 0 DRC markers, LVS clean | SO05 |
+| Coverage | 90% of lines and branches | 98.5%, 97.2% | SO05 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | SO05 |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 74,590 synthesized, 82,241 placed | SO05 |
+| Power, workload at TT | none | 83.1 mW (55.8 mW memories) | SO05 |
 
 ## Closed and open
 
@@ -41,11 +41,11 @@ Closed:
 - Specification, interface, physical design, integration notes and review table (findings R1 to R10, P1 to P7 and S1 to S5, each with its cover) in doc/.
 - Bit-exact Python reference model (model/) that writes the bench's cases (tests/gen_cases.py, tests/cases/).
 - Full-size RTL of every unit with the nine macros behind wrappers, LINEAR_TAPS = 24 (run S01). The RTL was frozen at commit 05b3772 (run F01) and changed since only for the second review's failing tests (run SO03). The die outline of the freeze is kept by the floorplan.
-- Top-level testbench written from the specification: twelve runs, all passing in 8.1 s (SO04), with the three FIGURE lines, including requests held through a register-port reset; unit benches of every unit in tests/unit/.
+- Top-level testbench written from the specification: twelve runs, all passing in 8.5 s (SO05), with the three FIGURE lines, including requests held through a register-port reset; unit benches of every unit in tests/unit/.
 - Second review of the plan: S2 (received numbering from transmit sample 0), S3 (bridge abandons a request dropped in a register-port reset) and S5 (no commit without seven shadow words under the solved transform) fixed; S1 (coefficient read without samples) and S4 (LMS after a failed retrain) already handled; each shown by a bench run.
-- Constraints by mode, synthesis, the layout flow from floorplan to GDS with scan, setup repair at legalization (placed setup -10.5 ps, PL05), clock trees, routing, fill and a scripted ECO stage, and the hand-off views (`make handoff`).
-- CI: lock, design, bench, coverage and mutants; the flow through legalization; equivalence of the placed netlist; the early sign-off on the placed DEF; the floorplan and scan target check.
-- The whole sign-off (SO04, SIGNOFF PASS) and the project's own checks (checks/), each seen to fail on a bad input. The flat-timing check across a hierarchy does not apply, because the block is one flat level. signoff/pending is empty.
+- Constraints by mode, synthesis, the layout flow from floorplan to GDS with scan, setup repair at legalization, read registers of the wide memories fenced along their pin edges (placed setup +11.1 ps, PL06), clock trees, routing, fill and a scripted ECO stage, and the hand-off views (`make handoff`).
+- CI: lock, design, bench, coverage and mutants; the flow through legalization; equivalence of the placed netlist; the early sign-off on the placed DEF; the floorplan and scan target check. A clean clone with an empty HOME passed it at c8460ee in 14 min 37 s.
+- The whole sign-off (SO05, SIGNOFF PASS) and the project's own checks (checks/), each seen to fail on a bad input. The flat-timing check across a hierarchy does not apply, because the block is one flat level. signoff/pending is empty.
 - doc/physical.rst gives the figures of the current layout.
 
 Open:
@@ -56,7 +56,7 @@ Open:
 - ASAP7 has no LVS deck and no antenna rules: LVS traced the GDS's metal to the cells' pins, DRC ran the flow's deck on a sample of windows, and antenna repair was never exercised.
 - Three mutants survive, argued unreachable from the ports (tests/README.rst). The rtl check rests part of its compare points (1,404 of 40,230) on random simulation.
 - No bench run shows that exactly seven estimates under the solved transform suffice for a commit (only the model's tests do), and register-port resets are swept across single requests with the streams idle.
-- Hold margin at FF is 9.1 ps. Setup repair at legalization doubled the SLVT share to 15.77% of the cells (limit 28%).
+- Hold margin at FF is 9.5 ps.
 
 ## Building and testing
 
