@@ -98,3 +98,8 @@ max    = 100000
 [[goal]]
 figure = "bench_max_rx_latency_cycles"
 max    = 4
+
+# Outline of the RTL freeze: 52% starting utilization, 3:2, die 229.500 x 153.630 um
+[[goal]]
+figure = "die_area_um2"
+max    = 35260
