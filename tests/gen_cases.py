@@ -27,6 +27,14 @@ INIT = 256
 WINDOW = 256
 WAIT = 6400
 
+# Compute after the complete window by phase, from the specification's cycle
+# budget: order covariance and 3x3 transform, decorrelation and Gram, NxN
+# solve and coefficient write
+BUDGET = {24: (1052 + 308, 23969, 20245),
+          32: (1052 + 308, 28689, 30913),
+          36: (1052 + 308, 31049, 37487)}
+TRANSFORM_CYCLES, GRAM_CYCLES, SOLVE_CYCLES = BUDGET[TAPS]
+
 # ---------------------------------------------------------------------------
 # Bench timing, in clk_core edges
 # ---------------------------------------------------------------------------
@@ -42,6 +50,10 @@ OP_GAP = 96
 # read issued this long after the write's request must show it
 HOLD_LIMIT = 21
 HOLD_READ = REQUEST_LIMIT + HOLD_LIMIT + 1
+
+# A request queued behind back-to-back requests and a register-port reset is
+# served up to about 135 cycles after its cycle
+QUEUED_LIMIT = 3 * REQUEST_LIMIT
 
 # The reset synchronizer adds two edges. Samples are kept away from the
 # uncertain edges at both ends of a reset and of the initialization.
@@ -313,10 +325,13 @@ class Case:
 
     def _read_window(self, event):
         start = event.cycle
-        end = start + REQUEST_LIMIT
+        end = start + (QUEUED_LIMIT if event.result.get("queued") else REQUEST_LIMIT)
         if event.result["through_reset"]:
             end = max(end, self._held_end(event) + REQUEST_LIMIT)
         for a, release in self._reset_windows():
+            # issued in a core reset or its initialization, so served after it
+            if a <= start < release + INIT:
+                start = release + INIT
             if a <= end and release + INIT >= start:
                 end = max(end, release + INIT + REQUEST_LIMIT)
         return start, end
@@ -1283,8 +1298,222 @@ def case_resets():
     c.qread(STATUS)
 
     held_request_sweep(c)
+    solver_core_reset(c, rng)
+    retrain_port_resets(c, rng)
     c.end(c.t + 200)
     return c
+
+
+# ---------------------------------------------------------------------------
+# Resets during a retrain
+# ---------------------------------------------------------------------------
+
+def solver_core_reset(c, rng):
+    """Retrain stopped by a core reset halfway through its NxN solve, and the accesses right after the reset."""
+    delay = 6
+    m0 = 20
+    lead, phase = 1, 5
+    c.qwrite(CTRL, 0)
+    c.qwrite(DELAY, delay)
+    c.qwrite(STEP, step_word(3, 1, 0))
+    c.qwrite(DLOAD, 2000)
+    c.qwrite(RETRAIN, 1)
+    c.qwrite(CTRL, ENABLE | LMS_EN)
+    start = c.t + 100
+
+    # The window is complete with received sample e0 + 255, and the solve
+    # starts after the transform and the Gram phase
+    window = start + S * (m0 + delay + WINDOW - 1 + lead) + phase
+    solve = window + TRANSFORM_CYCLES + GRAM_CYCLES
+    reset_at = solve + SOLVE_CYCLES // 2
+    reset_len = 30
+    init_end = reset_at + reset_len + SYNC + INIT
+
+    # both streams run on through the reset into the initialization
+    count = (init_end - INIT_GUARD - 10 - start) // S - lead
+    xs = transmit(rng, count)
+    ys = Channel(72, delay).receive(xs)
+
+    def near_reset(cycle):
+        return reset_at - RESET_GUARD - 2 <= cycle <= reset_at + RESET_GUARD + 2
+
+    c.stream(xs, ys, start, lead=lead, phase=phase, train={m0: 1}, skip=near_reset)
+    c.read(solve - 2000, STATUS)
+    c.read(reset_at - 200, RETRAIN)
+    c.core_reset(reset_at, reset_len)
+    for i, addr in enumerate((RETRAIN, STATUS, DLOAD)):
+        c.read(reset_at + 10 + i, addr, when=CORE_WAIT)
+    c.t = init_end + 100
+
+    def solver_running():
+        probe = c._fresh()
+        probe.evaluate(until=reset_at - 1)
+        retrain = probe.model.retrain
+        if retrain is None or retrain.capture_end != window or retrain.cause is not None:
+            raise ValueError(f"{c.name}: no solvable window complete at edge {window}")
+        c.notes.append(f"core reset at edge {reset_at} in the solve, window complete at edge {window}, "
+                       f"solve from edge {solve} to {solve + SOLVE_CYCLES}")
+    c.checks.append(solver_running)
+
+
+PORT_RESET_LENGTHS = (5, 9, 14)
+PORT_RESET_OFFSETS = range(3, 60, 5)
+TRIAL_SPAN = 200
+
+
+def spread(first, last, count):
+    """Start cycles of count trials spread over first to last."""
+    step = (last - TRIAL_SPAN - first) // max(1, count - 1)
+    if step < TRIAL_SPAN:
+        raise ValueError(f"{count} trials do not fit between {first} and {last}")
+    return [first + i * step for i in range(count)]
+
+
+def retrain_port_resets(c, rng):
+    """Retrain with register-port resets across back-to-back requests in each of its phases.
+
+    Each trial raises three requests back to back, a read, a write and a
+    read, and a register-port reset of one to three clk_reg cycles cuts one
+    of them or falls just after them. A write and a read of its register
+    wait for the reset's end, and the read must return that write. The
+    written register is one whose value changes nothing at that time: DLOAD
+    before the window or after it is complete, STEP during the LMS pause.
+    """
+    delay = 5
+    m0 = 150
+    lead, phase = 2, 3
+    tracking = step_word(6, 4, 2)
+    c.qwrite(DELAY, delay)
+    c.qwrite(STEP, tracking)
+    c.qwrite(DLOAD, 3000)
+    c.qwrite(COEF_SEL, 9)
+    c.qwrite(RETRAIN, 1)
+    c.qwrite(CTRL, ENABLE | LMS_EN)
+    start = c.t + 100
+    e0 = m0 + delay
+    ec = e0 + WINDOW + WAIT
+    count = ec + 400
+    xs = transmit(rng, count)
+    ys = Channel(73, delay).receive(xs)
+
+    def tx_at(m):
+        return start + S * m
+
+    end = c.stream(xs, ys, start, lead=lead, phase=phase, train={m0: 1})
+
+    # Phase edges. LMS tracks up to estimate e0, which starts with transmit
+    # sample e0 - 3, and is paused from there to ec + 6. The capture ends
+    # with received sample e0 + 255, and the compute phases follow from the
+    # cycle budget. The commit is made as transmit sample ec - 3 starts
+    # estimate ec.
+    capture = tx_at(e0 - 3)
+    window = tx_at(e0 + WINDOW - 1 + lead) + phase
+    gram = window + TRANSFORM_CYCLES
+    solve = gram + GRAM_CYCLES
+    solved = solve + SOLVE_CYCLES
+    commit = tx_at(ec - 3)
+    combos = [(length, offset) for offset in PORT_RESET_OFFSETS for length in PORT_RESET_LENGTHS]
+    plan = [("tracking", tx_at(10), tx_at(m0) - 300, 5, (DLOAD,)),
+            ("capture", capture + 100, window - 300, 10, (STEP,)),
+            ("transform", window + 300, gram - 200, 3, (STEP,)),
+            ("gram", gram + 500, solve - 500, len(combos), (STEP, DLOAD)),
+            ("solve", solve + 500, solved - 500, len(combos), (DLOAD, STEP)),
+            ("after", commit + 1000, tx_at(count) - 300, 12, (DLOAD,))]
+
+    cuts = []
+    exacts = []
+    port_resets = []
+    number = 0
+    for label, first, last, trials, targets in plan:
+        starts = spread(first, last, trials)
+        for i, at in enumerate(starts):
+            length, offset = combos[(i * len(combos)) // trials]
+            target = targets[i % len(targets)]
+            cut, exact = port_reset_trial(c, at, length, offset, target, (STATUS, COEF_SEL), number)
+            cuts.append(cut)
+            exacts.append(exact)
+            port_resets.append(("reg", at + offset, length))
+            number += 1
+        c.notes.append(f"{label}: {trials} register-port resets from edge {starts[0]} to {starts[-1] + TRIAL_SPAN}")
+
+    # STEP back to the tracking value before the pause ends, and a reset
+    # right at the commit edge, with reads that the commit leaves unchanged
+    exacts.append(c.write(solved + 2000, STEP, tracking))
+    cut, exact = port_reset_trial(c, commit - 28, 14, 28, DLOAD, (INFO, COEF_SEL), number)
+    cuts.append(cut)
+    exacts.append(exact)
+    port_resets.append(("reg", commit, 14))
+
+    # after the commit
+    c.read(commit + 300, STATUS)
+    c.read(commit + 400, RETRAIN_CYCLES)
+    transform = [c.read(commit + 500 + 50 * i, addr) for i, addr in enumerate((T21, T31, T32))]
+    c.t = end + 100
+    for k in (0, 9, TAPS + 1, TAPS + 9):
+        c.t = c.hold_readback(c.t, k)
+
+    def outcome(events):
+        found = []
+        for e in events:
+            if e.kind in ("tx", "rx"):
+                found.append((e.index, e.flags, e.result if e.kind == "rx" else None))
+            elif e.kind == "rd" and e.result["choices"] is None:
+                found.append((e.index, tuple(e.result["values"])))
+        return found
+
+    def committed():
+        probe = c._fresh()
+        probe.evaluate(until=window)
+        retrain = probe.model.retrain
+        if retrain is None or retrain.capture_end != window or retrain.e0 != e0:
+            raise ValueError(f"{c.name}: window from estimate {e0} not complete at edge {window}")
+        if not any(h[0] == "commit" and h[1] == ec and h[2] == commit for h in c.model.history):
+            raise ValueError(f"{c.name}: no commit at edge {commit}")
+        for e in transform:
+            if len(e.result["values"]) != 1 or e.result["values"] == [0]:
+                raise ValueError(f"{c.name}: transform read at {e.cycle} does not show the commit")
+        for e in c.events:
+            if e.kind == "rd" and e.result.get("queued") and len(e.result["values"]) != 1:
+                raise ValueError(f"{c.name}: read at {e.cycle} of a trial can return {len(e.result['values'])} values")
+        c.notes.append(f"window complete at edge {window}, Gram from {gram}, solve from {solve} to {solved}, "
+                       f"commit at edge {commit}")
+
+    # Cut writes that act, and writes served late, change nothing
+    def harmless():
+        want = outcome(c.events)
+        cut_indices = {e.index for e in cuts}
+        moved = cut_indices | {e.index for e in exacts}
+        for land in (LAND, QUEUED_LIMIT):
+            trial = c._fresh()
+            trial.resets = [r for r in c.resets if r not in port_resets]
+            landing = {}
+            for e in trial.events:
+                if e.index in cut_indices:
+                    e.result["uncertain"] = False
+                if e.index in moved:
+                    landing[e.index] = e.cycle + land
+            trial.evaluate(landing=landing)
+            if outcome(trial.events) != want:
+                raise ValueError(f"{c.name}: writes of the register-port reset trials change the outcome")
+
+    c.checks += [committed, harmless]
+
+
+def port_reset_trial(c, at, length, offset, target, reads, number):
+    """Read, write and read back to back, a register-port reset, then a write and its read raised after the reset."""
+    if target == STEP:
+        value = step_word(number & 31, number >> 5 & 31, 0x16)
+        cut_value = step_word(31 - (number & 31), 0, 0x0A)
+    else:
+        value = 3000 + number
+        cut_value = 0x50000000 | number
+    c.read(at, reads[0]).result["queued"] = True
+    cut = c.write(at + 1, target, cut_value, uncertain=True)
+    c.read(at + 2, reads[1]).result["queued"] = True
+    c.reg_reset(at + offset, length)
+    exact = c.write(at + offset + 1, target, value)
+    c.read(at + offset + 2, target, choices=[value])
+    return cut, exact
 
 
 def case_registers():
@@ -1517,18 +1746,54 @@ def case_shadow():
                 raise ValueError(f"shadow: coefficient {before.result['coef']} unchanged after the LMS pause")
     c.checks.append(resumed)
 
-    # Transmit stream run ahead until estimate ec - 7 has started, then the
-    # window's received samples, a transmit pause while the solver finishes
-    # and the received stream catches up, and both streams again. Six
+    # Transmit stream run ahead until estimate ec - 7 has started: six
     # estimates start under the solved transform, so the retrain must fail
-    # with TIMEOUT and leave the active set as it was.
-    m2 = 20
-    ec2 = m2 + delay + WINDOW + WAIT
-    ahead = ec2 - 10
-    last = m2 + delay + WINDOW - 1
-    count = ec2 + 150
+    # with TIMEOUT and leave the active set as it was
+    again, before, after = transmit_ahead(c, rng, delay, 6, 143)
+
+    def unchanged():
+        for first, second in zip(transform, again):
+            if first.result["values"] != second.result["values"] or first.result["values"] == [0]:
+                raise ValueError("shadow: transform registers changed by the failed retrain")
+        for first, second in zip(before, after):
+            if first.result["words"] != second.result["words"] or len(first.result["words"]) != 1:
+                raise ValueError(f"shadow: coefficient {first.result['coef']} changed by the failed retrain")
+    c.checks.append(unchanged)
+
+    # One sample less ahead: exactly seven estimates start under the solved
+    # transform, so the retrain commits, and the transform and coefficients
+    # read after it are new
+    solved, old_words, new_words = transmit_ahead(c, rng, delay, 7, 144)
+
+    def changed():
+        for first, second in zip(again, solved):
+            if len(second.result["values"]) != 1 or first.result["values"] == second.result["values"]:
+                raise ValueError("shadow: transform registers not loaded by the commit")
+        for first, second in zip(old_words, new_words):
+            if len(second.result["words"]) != 1 or first.result["words"] == second.result["words"]:
+                raise ValueError(f"shadow: coefficient {first.result['coef']} not changed by the commit")
+    c.checks.append(changed)
+    c.end(c.t + 200)
+    return c
+
+
+def transmit_ahead(c, rng, delay, started, seed):
+    """Retrain whose transmit stream runs ahead of the window until estimate ec - started - 1 has started.
+
+    The transmit stream then pauses while the received stream supplies the
+    window and catches up, and both run again. The transform is solved long
+    into the pause, so the estimates ec - started to ec - 1 are the ones
+    started under it, which a check confirms on the model. Returns the
+    transform reads after the commit point and the coefficient selects
+    before and after it.
+    """
+    m0 = 20
+    ec = m0 + delay + WINDOW + WAIT
+    ahead = ec - 4 - started
+    last = m0 + delay + WINDOW - 1
+    count = ec + 150
     xs = transmit(rng, count)
-    ys = Channel(143, delay).receive(xs)
+    ys = Channel(seed, delay).receive(xs)
     c.qwrite(CTRL, 0)
     c.qwrite(STATUS, 0x1F8)
     c.qwrite(RETRAIN, 1)
@@ -1545,13 +1810,13 @@ def case_shadow():
             return window_end + S * (r - last)
         return resume + S * (r - ahead - 1) + 3
 
-    c.pulses(xs, tx_ahead, ys, rx_behind, train={m2: 1})
+    c.pulses(xs, tx_ahead, ys, rx_behind, train={m0: 1})
     c.read(window_end + 2000, STATUS)
     c.read(window_end + 52000, RETRAIN)
     before, _ = readback_group(c, window_end + 53000, (0, TAPS + 1))
-    c.read(tx_ahead(ec2 + 20), STATUS)
-    c.read(tx_ahead(ec2 + 30), RETRAIN_CYCLES)
-    again = [c.read(tx_ahead(ec2 + 40 + 5 * i), addr) for i, addr in enumerate((T21, T31, T32))]
+    c.read(tx_ahead(ec + 20), STATUS)
+    c.read(tx_ahead(ec + 30), RETRAIN_CYCLES)
+    transform = [c.read(tx_ahead(ec + 40 + 5 * i), addr) for i, addr in enumerate((T21, T31, T32))]
     c.t = tx_ahead(count) + 200
     first = len(c.events)
     for k in (0, TAPS + 1):
@@ -1559,16 +1824,31 @@ def case_shadow():
     after = [e for e in c.events[first:] if e.kind == "wr"]
     c.qread(STATUS)
 
-    def unchanged():
-        for first, second in zip(transform, again):
-            if first.result["values"] != second.result["values"] or first.result["values"] == [0]:
-                raise ValueError("shadow: transform registers changed by the failed retrain")
-        for first, second in zip(before, after):
-            if first.result["words"] != second.result["words"] or len(first.result["words"]) != 1:
-                raise ValueError(f"shadow: coefficient {first.result['coef']} changed by the failed retrain")
-    c.checks.append(unchanged)
-    c.end(c.t + 200)
-    return c
+    # The model's own count at the edge before estimate ec starts
+    point = tx_ahead(ec - 3)
+
+    def shadow_count():
+        probe = c._fresh()
+        probe.evaluate(until=point - 1)
+        model = probe.model
+        retrain = model.retrain
+        if retrain is None or retrain.ec != ec or retrain.capture_end is None:
+            raise ValueError(f"{c.name}: no complete window waiting for estimate {ec} at edge {point}")
+        solved_at = retrain.capture_end + model.transform_cycles
+        under = [e for e in range(retrain.e0, ec) if model.estimates[e]["cycle"] > solved_at]
+        if under != list(range(ec - started, ec)):
+            raise ValueError(f"{c.name}: {len(under)} estimates started under the solved transform, not {started}")
+        ends = [h for h in c.model.history if h[0] in ("commit", "fail") and h[2] == point]
+        if started >= dm.SHADOW_WORDS:
+            expected = len(ends) == 1 and ends[0][0] == "commit"
+        else:
+            expected = len(ends) == 1 and ends[0][0] == "fail" and ends[0][3] == dm.TIMEOUT
+        if not expected:
+            raise ValueError(f"{c.name}: retrain with {started} estimates under the solved transform ended as {ends}")
+        c.notes.append(f"{started} estimates started under the solved transform, "
+                       f"window complete at edge {retrain.capture_end}, commit point at edge {point}")
+    c.checks.append(shadow_count)
+    return transform, before, after
 
 
 CASES = [case_workload, case_leads, case_overrun, case_fullscale, case_singular,
