@@ -95,6 +95,7 @@ module dsic #(
     wire         lms_block;
     wire         commit;
     wire         new_t_valid;
+    wire [30:0]  solve_dload;
     wire [31:0]  new_t21;
     wire [31:0]  new_t31;
     wire [31:0]  new_t32;
@@ -494,6 +495,7 @@ module dsic #(
         .arm               (arm),
         .enable            (enable),
         .delay             (delay),
+        .dload             (dload),
         .armed             (armed),
         .busy              (busy),
         .done              (done),
@@ -503,6 +505,7 @@ module dsic #(
         .lms_block         (lms_block),
         .commit            (commit),
         .new_t_valid       (new_t_valid),
+        .solve_dload       (solve_dload),
         .train_clk         (train_clk),
         .solver_clk        (solver_clk),
         .gram_start        (gram_start),
@@ -552,7 +555,7 @@ module dsic #(
         .mode              (solver_mode),
         .done              (solver_done),
         .pivot_fail        (solver_pivot_fail),
-        .dload             (dload),
+        .dload             (solve_dload),
         .active_page       (active_page),
         .ram_ce            (solver_ram_ce),
         .ram_we            (solver_ram_we),

@@ -23,6 +23,7 @@ module train_capture #(
     input          arm,
     input          enable,
     input  [7:0]   delay,
+    input  [30:0]  dload,
 
     // Retrain status
     output reg     armed,
@@ -34,6 +35,7 @@ module train_capture #(
     output reg     lms_block,
     output reg     commit,
     output reg     new_t_valid,
+    output reg [30:0] solve_dload,
 
     // Gated clocks of the training path and the solver
     output         train_clk,
@@ -158,6 +160,7 @@ module train_capture #(
             lms_block <= 1'b0;
             commit <= 1'b0;
             new_t_valid <= 1'b0;
+            solve_dload <= 31'd0;
             phase <= P_IDLE;
             enable_seen <= 1'b0;
             track <= TRACK_OFF;
@@ -280,6 +283,7 @@ module train_capture #(
                         phase <= P_FINISHED;
                     end else if (window_full && writer_idle) begin
                         phase <= P_COV;
+                        solve_dload <= dload;
                     end
                 end
                 P_COV: begin

@@ -69,6 +69,7 @@ module train_path_tb #(
     wire [7:0]   solver_ram_addr;
     wire [127:0] solver_ram_wdata;
     wire [127:0] solver_ram_rdata;
+    wire [30:0]  solve_dload;
 
     train_capture #(
         .LINEAR_TAPS (LINEAR_TAPS)
@@ -89,6 +90,7 @@ module train_path_tb #(
         .arm               (arm),
         .enable            (enable),
         .delay             (8'(D)),
+        .dload             (dload),
         .armed             (armed),
         .busy              (busy),
         .done              (done),
@@ -98,6 +100,7 @@ module train_path_tb #(
         .lms_block         (lms_block),
         .commit            (commit),
         .new_t_valid       (new_t_valid),
+        .solve_dload       (solve_dload),
         .train_clk         (train_clk),
         .solver_clk        (solver_clk),
         .gram_start        (gram_start),
@@ -147,7 +150,7 @@ module train_path_tb #(
         .mode              (solver_mode),
         .done              (solver_done),
         .pivot_fail        (solver_pivot_fail),
-        .dload             (dload),
+        .dload             (solve_dload),
         .active_page       (active_page),
         .ram_ce            (solver_ram_ce),
         .ram_we            (solver_ram_we),
