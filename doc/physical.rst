@@ -218,6 +218,7 @@ M5     0.12        0.072        2.16        straps over the memories, on their
                                             M4 supply pins
 M6     0.288       0.096        5.4         straps over core and memories
 M7     0.032       0.032        5.376       block supply pins, VDD and VSS pairs
+M7     0.032       0.032        0.384       added pins over the bank column
 =====  ==========  ===========  ==========  ====================================
 
 Of each group of three M7 tracks the first is the top's, so the VDD strap
@@ -230,6 +231,20 @@ tracks (3.6%). Because the M7 straps are thin, the static drop is met by
 their number and by the M5 and M6 straps under them. The drop itself is
 judged at sign-off from the M7 pins down, with the memories at the powers
 given in the requirements.
+
+Each coefficient bank draws about 10 mA from 6.08 x 16.8 um, about thirty
+times the block's mean current density. With one M7 pair across a bank,
+nearly all of that current came down one via stack under one feed point,
+and where the top's M8 strap fell between two M6 straps of its net the
+feed point reached the grid only through 2.7 um of thin M7 each way: the
+banks then missed the 3% limit (4.09% on VDD, run P02). The bank column,
+widened by the macro halo on each side (x = 65.124 to 73.364 um),
+therefore has an M7 pair every two groups (0.384 um), 21 pairs on the same
+track phases as above, two of which coincide with pairs of the core
+pattern. A top M8 strap that crosses a bank then feeds it through about
+twenty short M7 runs in parallel wherever it falls. The added pairs take 38
+of the 86 block-owned M7 tracks over the column, where signal routes had
+used about a quarter of the capacity, and the reserved tracks stay open.
 
 The vias between M6 and M7 are given a cut pitch of 0.08 um both ways. The
 grid generator's own arrays stand 34 nm apart, below the 45 nm that the

@@ -52,6 +52,28 @@ add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitc
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -starts_with POWER \
   -spacing [expr {$track_pitch - $strap_m7_width}] -pitch $strap_pitch -offset $m7_offset
 
+# Each coefficient bank draws about 10 mA from 6 x 17 um, so the bank
+# column gets an M7 pair every bank_m7_groups groups: a top M8 strap that
+# lands between two M6 straps of its net then still feeds the banks through
+# many short M7 runs in parallel.
+set bank_lefts  {}
+set bank_rights {}
+foreach inst [find_insts {u_coef_bank[./]u_macro$}] {
+  lappend bank_lefts  [um [[$inst getBBox] xMin]]
+  lappend bank_rights [um [[$inst getBBox] xMax]]
+}
+set bank_left  [expr {[tcl::mathfunc::min {*}$bank_lefts] - $macro_halo}]
+set bank_right [expr {[tcl::mathfunc::max {*}$bank_rights] + $macro_halo}]
+set bank_pitch [expr {$bank_m7_groups * $group_pitch}]
+set bank_group [expr {int(ceil(($bank_left - $first_track) / $group_pitch))}]
+set bank_track [expr {$first_track + ($bank_group * $reserved_period + $reserved_phase + 1) * $track_pitch}]
+set bank_pairs [expr {int(floor(($bank_right - $bank_track - $track_pitch) / $bank_pitch)) + 1}]
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -starts_with POWER \
+  -spacing [expr {$track_pitch - $strap_m7_width}] -pitch $bank_pitch \
+  -offset [expr {$bank_track - $core_left}] -number_of_straps $bank_pairs
+puts [format "pdn: bank column %.3f to %.3f um, %d M7 pairs at %.3f um from x = %.3f um" \
+        $bank_left $bank_right $bank_pairs $bank_pitch $bank_track]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

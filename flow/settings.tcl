@@ -113,6 +113,8 @@ set strap_macro_m5      {0.12   0.072   2.16    0.300}
 set strap_m7_width      0.032
 set strap_m7_groups     28
 set via_m6_m7_pitch     {0.08 0.08}
+# Coefficient bank column: one M7 pair every two groups
+set bank_m7_groups      2
 
 # ---------------------------------------------------------------------------
 # Slices
