@@ -43,6 +43,9 @@ set memory_clock_reach  20.0
 #                       ps
 set setup_margin        0
 set hold_margin         10
+# Detailed routing takes up to 10 ps of the hold margin, so the ECO repairs
+# again below this
+set eco_hold_floor      5
 # The memories' hold check is 50 ps of the view itself; this is kept in
 # hand on top of it, because sign-off extracts the long wires to the pins
 set memory_hold_margin  10

@@ -10,11 +10,11 @@ read_spef $build_dir/14_final.spef
 set block [ord::get_db_block]
 report_stage eco_start
 
-# The ECO runs only where extracted timing fails, and then repairs up to
-# the flow's own margins
+# The ECO runs where extracted timing fails setup or leaves less hold
+# slack than the floor, and then repairs up to the flow's own margins
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
-set repair [expr {$setup_slack < 0 || $hold_slack < 0}]
+set repair [expr {$setup_slack < 0 || $hold_slack < $eco_hold_floor}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %s" $setup_slack $hold_slack \
         [expr {$repair ? "repair" : "nothing to repair"}]]
 
