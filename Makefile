@@ -92,8 +92,10 @@ synth: $(NETLIST)
 # Layout through placement
 # ---------------------------------------------------------------------------
 # Any change of the layout's scripts, settings or constraints redoes every
-# stage from the floorplan.
-$(eval $(call content_stamp,layout,$(wildcard flow/*.tcl flow/*.mk tools/stages.mk) $(CONSTRAINTS),$(FLOW_HOME),$(PNR_VERSION); $(OPENROAD_VERSION),))
+# stage from the floorplan. The view and picture scripts read the layout
+# and change nothing in it.
+LAYOUT_FILES := $(filter-out flow/views.tcl flow/picture.tcl,$(wildcard flow/*.tcl flow/*.mk tools/stages.mk))
+$(eval $(call content_stamp,layout,$(LAYOUT_FILES) $(CONSTRAINTS),$(FLOW_HOME),$(PNR_VERSION); $(OPENROAD_VERSION),))
 
 $(PNR_BUILD)/1_floorplan.odb: $(STAMPS)/layout.sha
 
@@ -129,9 +131,12 @@ early: legalize
 # The whole run, then the project's own target checks. Outside CI.
 SIGNOFF_CHECKS := check-utilization check-slvt check-slices check-m7 check-scan check-xcheck
 
+# SIGNOFF_FLAGS takes --record or --release for a run of record.
+SIGNOFF_FLAGS  ?=
+
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || failed="signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="signoff"; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -26,6 +26,11 @@ M7_DEF         ?= $(FINAL_DEF)
 SCAN_NETLIST   ?= $(FINAL_NETLIST)
 SCAN_CHAINS    ?= $(PNR_BUILD)/scan_chains.tsv
 
+# Hand-off views, and the sign-off slack run that the Liberty views are
+# held against
+VIEW_DIR       ?= $(BUILD)/handoff
+VIEW_SIGNOFF   ?= build/signoff/dsic
+
 LEF_DIR        ?= $(FLOW_HOME)/platforms/asap7/lef
 CHECK_TECH_LEF ?= $(LEF_DIR)/asap7_tech_1x_201209.lef
 CHECK_LEFS     ?= $(CHECK_TECH_LEF) \
@@ -52,6 +57,15 @@ M7_RUN          = $(CHECK_PYTHON) checks/m7_tracks.py --def $(M7_DEF) --lef $(CH
 SCAN_RUN        = $(CHECK_PYTHON) checks/scan_shift.py --netlist $(SCAN_NETLIST) \
                   --chains $(SCAN_CHAINS) --build $(CHECK_BUILD)/scan
 XCHECK_RUN      = $(CHECK_PYTHON) checks/reset_xcheck.py --build $(CHECK_BUILD)/xcheck
+VIEW_LEF_RUN    = $(CHECK_PYTHON) checks/view_lef.py --abstract $(VIEW_DIR)/dsic.lef --def $(FINAL_DEF)
+M7_ABSTRACT_RUN = $(CHECK_PYTHON) checks/m7_tracks.py --def $(FINAL_DEF) --lef $(CHECK_TECH_LEF) \
+                  --settings flow/settings.tcl --abstract $(VIEW_DIR)/dsic.lef
+VIEW_NETLIST_RUN = $(CHECK_PYTHON) checks/view_netlist.py --netlist $(VIEW_DIR)/dsic.v --final $(FINAL_NETLIST) \
+                  --def $(FINAL_DEF) --lef $(CHECK_LEFS)
+VIEW_LIBERTY_RUN = $(CHECK_PYTHON) checks/view_liberty.py --views $(VIEW_DIR) --signoff $(VIEW_SIGNOFF) \
+                  --sdc constraints/func.sdc
+VIEW_SDC_RUN    = $(CHECK_PYTHON) checks/view_sdc.py --views $(VIEW_DIR) --run "$(TIMING_RUN)" \
+                  --build $(CHECK_BUILD)/view_sdc
 SELFTEST_RUN    = BUILD=$(BUILD) PNR_BUILD=$(PNR_BUILD) CHECK_BUILD=$(CHECK_BUILD) \
                   START_DEF=$(START_DEF) FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) \
                   sh checks/selftest.sh
@@ -60,6 +74,7 @@ SELFTEST_RUN    = BUILD=$(BUILD) PNR_BUILD=$(PNR_BUILD) CHECK_BUILD=$(CHECK_BUIL
 # Checks
 # ---------------------------------------------------------------------------
 .PHONY: check-utilization check-slvt check-slices check-m7 check-scan check-xcheck check-selftest
+.PHONY: check-view-lef check-m7-abstract check-view-netlist check-view-liberty check-view-sdc check-views
 
 # Each check reads what the build holds and fails where an input is missing
 check-utilization:
@@ -82,3 +97,33 @@ check-xcheck:
 
 check-selftest:
 	$(call run_check,selftest,$(SELFTEST_RUN))
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The checks read the views that make handoff left; none of them builds
+# anything.
+check-view-lef:
+	$(call run_check,view_lef,$(VIEW_LEF_RUN))
+
+check-m7-abstract:
+	$(call run_check,m7_abstract,$(M7_ABSTRACT_RUN))
+
+check-view-netlist:
+	$(call run_check,view_netlist,$(VIEW_NETLIST_RUN))
+
+check-view-liberty:
+	$(call run_check,view_liberty,$(VIEW_LIBERTY_RUN))
+
+check-view-sdc:
+	$(call run_check,view_sdc,$(VIEW_SDC_RUN))
+
+VIEW_CHECKS := check-view-lef check-m7-abstract check-view-netlist check-view-liberty check-view-sdc
+
+check-views:
+	@failed=""; \
+	for step in $(VIEW_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-views: failed:$$failed"; exit 1; fi; \
+	echo "check-views: all view checks passed"

@@ -8,15 +8,17 @@ import bisect
 import sys
 
 import layout_files
+import view_files
 
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 REPORT_LIMIT = 10
+check_name = "m7_tracks"
 
 
 def result(passed, figure, note=None):
     if note:
-        print(f"m7_tracks: {note}")
-    print(f"CHECK m7_tracks {'PASS' if passed else 'FAIL'} {figure} 0")
+        print(f"{check_name}: {note}")
+    print(f"CHECK {check_name} {'PASS' if passed else 'FAIL'} {figure} 0")
     return 0 if passed else 1
 
 
@@ -177,7 +179,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--abstract", help="abstract LEF of the block, checked in place of the DEF's shapes")
     options = parser.parse_args()
+    global check_name
+    if options.abstract:
+        check_name = "m7_abstract"
 
     try:
         settings = layout_files.settings(options.settings)
@@ -221,7 +227,7 @@ def main():
     reserved = {tracks[index] for index in range(phase, len(tracks), period)}
     half = round(lef.layers[target]["width"] * dbu) / 2
     pitch = tracks[1] - tracks[0]
-    print(f"m7_tracks: {len(tracks)} {target} tracks at {pitch / dbu:.3f} um from x = {tracks[0] / dbu:.3f} um, "
+    print(f"{check_name}: {len(tracks)} {target} tracks at {pitch / dbu:.3f} um from x = {tracks[0] / dbu:.3f} um, "
           f"{len(reserved)} reserved (every {period} from index {phase})")
 
     # The flow's blockages must stand on exactly those tracks
@@ -244,7 +250,7 @@ def main():
         return result(False, "none", f"blockages and reserved tracks disagree: {len(blocked - reserved)} blocked "
                                      f"tracks not reserved {[x / dbu for x in extra]}, {len(reserved - blocked)} "
                                      f"reserved tracks not blocked {[x / dbu for x in missing]}")
-    print(f"m7_tracks: the {len(blocked)} {target} blockages stand on the reserved tracks")
+    print(f"{check_name}: the {len(blocked)} {target} blockages stand on the reserved tracks")
 
     # Shapes of the layer
     vias = dict(design.vias)
@@ -286,11 +292,94 @@ def main():
         if first < high:
             offenders.append((owner, kind, rect, tracks[first]))
     summary = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
-    print(f"m7_tracks: {len(shapes.found)} {target} shapes checked ({summary or 'none'})")
+    print(f"{check_name}: {len(shapes.found)} {target} shapes {'of the DEF ' if options.abstract else ''}checked "
+          f"({summary or 'none'})")
+    if options.abstract:
+        return abstract_mode(options.abstract, design, tracks, period, phase, half, target, shapes.found)
     for owner, kind, rect, x in offenders[:REPORT_LIMIT]:
         print(f"m7_tracks: {owner} ({kind}) from x = {rect[0] / dbu:.3f} to {rect[2] / dbu:.3f} um "
               f"covers the reserved track at x = {x / dbu:.3f} um")
     return result(not offenders, str(len(offenders)))
+
+
+def uncovered(rect, cover):
+    """Parts of rect that the rectangles in cover leave bare."""
+    pieces = [rect]
+    for x1, y1, x2, y2 in cover:
+        left = []
+        for px1, py1, px2, py2 in pieces:
+            if x1 >= px2 or x2 <= px1 or y1 >= py2 or y2 <= py1:
+                left.append((px1, py1, px2, py2))
+                continue
+            if px1 < x1:
+                left.append((px1, py1, x1, py2))
+            if x2 < px2:
+                left.append((x2, py1, px2, py2))
+            if py1 < y1:
+                left.append((max(px1, x1), py1, min(px2, x2), y1))
+            if y2 < py2:
+                left.append((max(px1, x1), y2, min(px2, x2), py2))
+        pieces = left
+        if not pieces:
+            break
+    return pieces
+
+
+def abstract_mode(path, design, tracks, period, phase, half, target, block_shapes):
+    """The abstract's obstruction and pins on the layer leave every reserved
+    track open, and still cover every shape of the block on it."""
+    try:
+        abstract = view_files.read_abstract(path)
+    except (view_files.FormatError, OSError, ValueError) as error:
+        return result(False, "none", str(error))
+    dbu = design.dbu
+    x0, y0 = design.die[0], design.die[1]
+    ox, oy = abstract.origin
+
+    def placed(rect):
+        return (round((rect[0] + ox) * dbu) + x0, round((rect[1] + oy) * dbu) + y0,
+                round((rect[2] + ox) * dbu) + x0, round((rect[3] + oy) * dbu) + y0)
+
+    obstructions = [placed(rect) for layer, rect in abstract.obstructions if layer == target]
+    pins = [(name, placed(rect)) for name, pin in abstract.pins.items()
+            for layer, rect in pin["shapes"] if layer == target]
+    if not obstructions:
+        return result(False, "none", f"the abstract has no {target} obstruction")
+    print(f"{check_name}: abstract {path}: {len(obstructions)} {target} obstruction rectangles, "
+          f"{len(pins)} {target} pin rectangles")
+
+    # No rectangle of the abstract on a reserved track
+    offenders = []
+    for owner, rect in [("obstruction", rect) for rect in obstructions] + [(f"pin {name}", rect) for name, rect in pins]:
+        low = bisect.bisect_right(tracks, rect[0] - half)
+        high = bisect.bisect_left(tracks, rect[2] + half)
+        first = low + (phase - low) % period
+        if first < high:
+            offenders.append((owner, rect, tracks[first]))
+    open_tracks = len(range(phase, len(tracks), period))
+    print(f"{check_name}: {len(offenders)} abstract rectangles cover a reserved track, "
+          f"{open_tracks - len({x for _, _, x in offenders})} of {open_tracks} reserved tracks open")
+    for owner, rect, x in offenders[:REPORT_LIMIT]:
+        print(f"{check_name}: {owner} from x = {rect[0] / dbu:.3f} to {rect[2] / dbu:.3f} um "
+              f"covers the reserved track at x = {x / dbu:.3f} um")
+
+    # Every shape of the block stays under the abstract
+    cover = sorted(obstructions + [rect for _, rect in pins])
+    starts = [rect[0] for rect in cover]
+    widest = max(rect[2] - rect[0] for rect in cover)
+    bare = []
+    for rect, owner, kind in block_shapes:
+        first = bisect.bisect_left(starts, rect[0] - widest)
+        last = bisect.bisect_right(starts, rect[2])
+        nearby = [other for other in cover[first:last] if other[2] > rect[0] and other[0] < rect[2]]
+        if uncovered(rect, nearby):
+            bare.append((rect, owner, kind))
+    print(f"{check_name}: {len(bare)} of {len(block_shapes)} block {target} shapes outside the abstract's "
+          f"{target} obstruction and pins")
+    for rect, owner, kind in bare[:REPORT_LIMIT]:
+        print(f"{check_name}: {owner} ({kind}) from x = {rect[0] / dbu:.3f} to {rect[2] / dbu:.3f} um, "
+              f"y = {rect[1] / dbu:.3f} to {rect[3] / dbu:.3f} um is not covered")
+    return result(not offenders and not bare, str(len(offenders) + len(bare)))
 
 
 if __name__ == "__main__":

@@ -73,26 +73,53 @@ $(FINAL_DIR)/dsic.gds $(FINAL_DIR)/dsic.v: $(FINAL_DIR)/dsic.def
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
+# The views are read from the block as make final leaves it. The layout
+# stamp leaves out the view script, so a change of it writes the views
+# again without routing the block again.
+VIEW_MODES    = func shift capture
+ROUTED_DEF    = $(PNR_BUILD)/15_eco.def
+ROUTED_GDS    = $(PNR_BUILD)/15_eco.gds
+VIEW_SDC_DIR  = $(PNR_BUILD)/view_sdc
+VIEW_SDC      = $(VIEW_SDC_DIR)/$(notdir $(SDC))
+MODE_FILES    = $(wildcard $(dir $(SDC))*.sdc $(dir $(SDC))*.tcl)
+VIEW_INPUTS   = $(ROUTED_DEF) flow/views.tcl $(BACKEND_COMMON)
+
+$(ROUTED_DEF) $(ROUTED_GDS): $(FINAL_DIR)/dsic.def
+	@:
+
+# $(call write_view,LOG,VARIABLES): one session of flow/views.tcl
+define write_view
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "views $(1)"
+	@start=$$(date +%s); \
+	$(2) $(PNR_STAGE) flow/views.tcl > $(PNR_BUILD)/views_$(1).log 2>&1 \
+	  || { tail -25 $(PNR_BUILD)/views_$(1).log; exit 1; }; \
+	echo "views_$(1) $$(( $$(date +%s) - start )) s" | tee $(PNR_BUILD)/views_$(1).time
+endef
+
 # The timing models are written from a copy of the constraints without
 # set_driving_cell, and each corner in a session of its own.
-VIEW_SDC_DIR = $(PNR_BUILD)/view_sdc
-VIEW_SDC     = $(VIEW_SDC_DIR)/$(notdir $(SDC))
-
-$(VIEW_SDC): $(wildcard $(dir $(SDC))*.sdc $(dir $(SDC))*.tcl)
+$(VIEW_SDC): $(MODE_FILES)
 	@mkdir -p $(VIEW_SDC_DIR)
 	for file in $^; do grep -v 'set_driving_cell' $$file > $(VIEW_SDC_DIR)/$$(basename $$file); done
 
-$(HANDOFF_DIR)/dsic_%.lib: $(PNR_BUILD)/15_eco.odb $(VIEW_SDC) flow/views.tcl $(BACKEND_COMMON)
-	@mkdir -p $(HANDOFF_DIR)
-	@echo "views $*"
-	@VIEW_CORNER=$* SDC=$(VIEW_SDC) MODE_SDC=$(SDC) $(PNR_STAGE) flow/views.tcl > $(PNR_BUILD)/views_$*.log 2>&1 \
-	  || { tail -25 $(PNR_BUILD)/views_$*.log; exit 1; }
+$(HANDOFF_DIR)/dsic_%.lib $(HANDOFF_DIR)/dsic_%.spef: $(VIEW_INPUTS) $(VIEW_SDC)
+	$(call write_view,$*,VIEW=corner VIEW_CORNER=$* SDC=$(VIEW_SDC))
 
-HANDOFF_FILES = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/dsic_$(corner).lib) $(HANDOFF_DIR)/dsic.gds
+$(HANDOFF_DIR)/dsic.lef $(HANDOFF_DIR)/dsic.v &: $(VIEW_INPUTS)
+	$(call write_view,abstract,VIEW=abstract)
 
-$(HANDOFF_DIR)/dsic.gds: $(FINAL_DIR)/dsic.def
+# Each mode file as read with the routed parasitics at SS
+$(HANDOFF_DIR)/dsic_%.sdc: $(dir $(SDC))%.sdc $(MODE_FILES) $(HANDOFF_DIR)/dsic_ss.spef $(VIEW_INPUTS)
+	$(call write_view,$*,VIEW=mode VIEW_MODE=$* MODE_SDC=$<)
+
+$(HANDOFF_DIR)/dsic.gds: $(ROUTED_GDS)
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_DIR)/dsic.gds $@
+	cp $< $@
+
+HANDOFF_FILES = $(HANDOFF_DIR)/dsic.gds $(HANDOFF_DIR)/dsic.lef $(HANDOFF_DIR)/dsic.v \
+                $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/dsic_$(corner).lib $(HANDOFF_DIR)/dsic_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/dsic_$(mode).sdc)
 
 # ---------------------------------------------------------------------------
 # Targets

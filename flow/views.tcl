@@ -1,43 +1,51 @@
 # ===========================================================================
-# views.tcl    Hand-off views of the routed block at one corner
+# views.tcl    Hand-off views of the routed block
 # ===========================================================================
 
 source [file dirname [info script]]/backend_settings.tcl
 
-# One corner a session: with several loaded, the fast model would take the
-# slow clock-to-output. The constraints (SDC) are a copy of the mode file
-# without port drivers, whose delay the model would add to every arc.
-set corner $::env(VIEW_CORNER)
+# VIEW is corner (VIEW_CORNER), abstract or mode (VIEW_MODE, MODE_SDC)
+set view   $::env(VIEW)
 set stage  15_eco
 file mkdir $handoff_dir
 
-open_stage $build_dir/$stage.odb [list $corner] 1
-extract_parasitics -ext_model_file $rc_rules
-write_spef $handoff_dir/dsic_$corner.spef
-read_spef $handoff_dir/dsic_$corner.spef
+# ---------------------------------------------------------------------------
+# Timing model and parasitics of one corner
+# ---------------------------------------------------------------------------
+# One corner a session: with several loaded, the fast model would take the
+# slow clock-to-output. The constraints (SDC) are a copy of the mode file
+# without port drivers, whose delay the model would add to every arc.
+if {$view eq "corner"} {
+  set corner $::env(VIEW_CORNER)
+  open_stage $build_dir/$stage.odb [list $corner] 1
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $handoff_dir/dsic_$corner.spef
+  read_spef $handoff_dir/dsic_$corner.spef
 
-write_timing_model -library_name dsic_$corner -cell_name dsic $handoff_dir/dsic_$corner.lib
-puts [format "views: %s setup %.1f ps, hold %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+  write_timing_model -library_name dsic_$corner -cell_name dsic $handoff_dir/dsic_$corner.lib
+  puts [format "views: %s setup %.1f ps, hold %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+}
 
-# The abstract, netlist and constraints do not depend on the corner
-if {$corner eq [lindex $view_corners 0]} {
+# ---------------------------------------------------------------------------
+# Abstract and netlist
+# ---------------------------------------------------------------------------
+if {$view eq "abstract"} {
+  read_db $build_dir/$stage.odb
+  set block [ord::get_db_block]
   write_abstract_lef $handoff_dir/dsic.lef
 
   # The abstract blocks all of M7, but every third track is the top's. Its
   # M7 obstruction is drawn again as one rectangle for each run of block
-  # tracks that no supply pin covers, so the reserved tracks stay open.
-  set block [ord::get_db_block]
+  # tracks that no pin covers, so the reserved tracks stay open.
   set m7 [[[ord::get_db] getTech] findLayer $reserved_layer]
   set half [expr {[$m7 getWidth] / 2}]
   set die [$block getDieArea]
   set pins {}
-  foreach net {VDD VSS} {
-    foreach bterm [[$block findNet $net] getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          if {[$box getTechLayer] eq $m7} {
-            lappend pins [list [$box xMin] [$box xMax]]
-          }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $m7} {
+          lappend pins [list [$box xMin] [$box xMax]]
         }
       }
     }
@@ -59,18 +67,20 @@ if {$corner eq [lindex $view_corners 0]} {
       }
       set run [list [lindex $run 0] [expr {$x + $half}]]
     } elseif {$run ne {}} {
-      lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" \
-        [um [lindex $run 0]] [um [$die yMin]] [um [lindex $run 1]] [um [$die yMax]]]
+      lappend rects [format "        RECT  %.3f %.3f %.3f %.3f ;" \
+        [um [expr {[lindex $run 0] - [$die xMin]}]] 0.0 \
+        [um [expr {[lindex $run 1] - [$die xMin]}]] [um [expr {[$die yMax] - [$die yMin]}]]]
       set run {}
     }
   }
 
   set file [open $handoff_dir/dsic.lef]
-  set lines [split [read $file] \n]
+  set lines [split [string trimright [read $file] \n] \n]
   close $file
   set kept {}
   set in_obs 0
   set in_m7 0
+  set replaced 0
   foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set in_obs 1
@@ -78,6 +88,7 @@ if {$corner eq [lindex $view_corners 0]} {
       set in_m7 [regexp "^\\s*LAYER $reserved_layer ;" $line]
       if {$in_m7} {
         lappend kept $line {*}$rects
+        incr replaced
         continue
       }
     }
@@ -85,12 +96,52 @@ if {$corner eq [lindex $view_corners 0]} {
       lappend kept $line
     }
   }
+  if {$replaced != 1} {
+    error "views: the abstract has $replaced $reserved_layer obstructions, one expected"
+  }
   set file [open $handoff_dir/dsic.lef w]
-  puts -nonewline $file [join $kept \n]
+  puts $file [join $kept \n]
   close $file
   puts "views: $reserved_layer obstruction in [llength $rects] rectangles, reserved tracks open"
-  write_verilog -remove_cells [list $tap_master {*}$filler_cells] $handoff_dir/dsic.v
-  # The mode file itself, with its port drivers, for timing at the top
+
+  # Taps, fillers, decaps and end caps carry no logic
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(CORE_SPACER|CORE_WELLTAP|ENDCAP)} [$master getType]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  set removed [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $physical} {
+      dict incr removed $master
+    }
+  }
+  write_verilog -remove_cells $physical $handoff_dir/dsic.v
+  dict for {master count} $removed {
+    puts "views: $count $master left out of the netlist"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Constraints of one mode
+# ---------------------------------------------------------------------------
+# The mode file with its port drivers, read as sign-off reads it (SS, the
+# routed parasitics, the tree built) and written out flat, so that the port
+# budgets keep their reference pins and the file reads without the
+# sign-off helper.
+if {$view eq "mode"} {
+  set mode $::env(VIEW_MODE)
+  foreach lib [corner_libs ss] {
+    read_liberty $lib
+  }
+  read_db $build_dir/$stage.odb
+  read_spef $handoff_dir/dsic_ss.spef
+  set ::clock_tree_built 1
   read_sdc $::env(MODE_SDC)
-  write_sdc -no_timestamp $handoff_dir/dsic.sdc
+  write_sdc -no_timestamp $handoff_dir/dsic_$mode.sdc
+  puts "views: $mode constraints written, [llength [all_clocks]] clocks"
 }
