@@ -16,6 +16,8 @@ PLACED_DEF=${PLACED_DEF:-$PNR_BUILD/10_placed.def}
 PLACED_NETLIST=${PLACED_NETLIST:-$PNR_BUILD/10_placed.v}
 FINAL_DEF=${FINAL_DEF:-$BUILD/final/dsic.def}
 FINAL_NETLIST=${FINAL_NETLIST:-$BUILD/final/dsic.v}
+VIEW_DIR=${VIEW_DIR:-$BUILD/handoff}
+VIEW_SIGNOFF=${VIEW_SIGNOFF:-build/signoff/dsic}
 WORK=$CHECK_BUILD/selftest
 CASES=tests/cases
 
@@ -146,6 +148,69 @@ for mutant in status_reset solver_gate_reset; do
     fi
 done
 expect reset_xcheck PASS rtl python3 checks/reset_xcheck.py --build "$WORK/xcheck"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The small abstracts describe the reserved-track case's DEF. The SDC check
+# takes its timing session from TIMING_RUN, which make check-selftest sets.
+SMALL_DEF=$CASES/check_m7_tracks/good.def
+expect view_lef FAIL moved python3 checks/view_lef.py --abstract $CASES/check_views_lef/moved.lef --def $SMALL_DEF
+expect view_lef PASS good python3 checks/view_lef.py --abstract $CASES/check_views_lef/good.lef --def $SMALL_DEF
+for bad in covered opened; do
+    expect m7_abstract FAIL $bad python3 checks/m7_tracks.py --def $SMALL_DEF --lef "$TECH_LEF" \
+        --abstract $CASES/check_views_lef/$bad.lef
+done
+expect m7_abstract PASS good python3 checks/m7_tracks.py --def $SMALL_DEF --lef "$TECH_LEF" \
+    --abstract $CASES/check_views_lef/good.lef
+expect view_netlist FAIL missing python3 checks/view_netlist.py --netlist $CASES/check_views_netlist/missing.v \
+    --final $CASES/check_views_netlist/final.v --def $CASES/check_views_netlist/layout.def --lef $LEFS
+expect view_netlist PASS good python3 checks/view_netlist.py --netlist $CASES/check_views_netlist/good.v \
+    --final $CASES/check_views_netlist/final.v --def $CASES/check_views_netlist/layout.def --lef $LEFS
+
+if [ -f "$VIEW_DIR/dsic.lef" ] && [ -f "$FINAL_DEF" ]; then
+    expect view_lef PASS build python3 checks/view_lef.py --abstract "$VIEW_DIR/dsic.lef" --def "$FINAL_DEF"
+    python3 $CASES/check_views_lef/move_pin.py "$VIEW_DIR/dsic.lef" "$WORK/lef_moved.lef" > "$WORK/lef_moved.log" 2>&1
+    expect view_lef FAIL build_moved python3 checks/view_lef.py --abstract "$WORK/lef_moved.lef" --def "$FINAL_DEF"
+    expect m7_abstract PASS build python3 checks/m7_tracks.py --def "$FINAL_DEF" --lef "$TECH_LEF" \
+        --abstract "$VIEW_DIR/dsic.lef"
+    python3 $CASES/check_views_lef/widen_obstruction.py "$VIEW_DIR/dsic.lef" "$WORK/lef_widened.lef" \
+        > "$WORK/lef_widened.log" 2>&1
+    expect m7_abstract FAIL build_widened python3 checks/m7_tracks.py --def "$FINAL_DEF" --lef "$TECH_LEF" \
+        --abstract "$WORK/lef_widened.lef"
+fi
+if [ -f "$VIEW_DIR/dsic.v" ] && [ -f "$FINAL_NETLIST" ] && [ -f "$FINAL_DEF" ]; then
+    expect view_netlist PASS build python3 checks/view_netlist.py --netlist "$VIEW_DIR/dsic.v" \
+        --final "$FINAL_NETLIST" --def "$FINAL_DEF" --lef $LEFS
+    python3 $CASES/check_views_netlist/drop_instance.py "$VIEW_DIR/dsic.v" "$WORK/netlist_dropped.v" \
+        > "$WORK/netlist_dropped.log" 2>&1
+    expect view_netlist FAIL build_dropped python3 checks/view_netlist.py --netlist "$WORK/netlist_dropped.v" \
+        --final "$FINAL_NETLIST" --lef $LEFS
+fi
+if [ -f "$VIEW_DIR/dsic_ss.lib" ] && [ -d "$VIEW_SIGNOFF/timing" ]; then
+    expect view_liberty PASS build python3 checks/view_liberty.py --views "$VIEW_DIR" --signoff "$VIEW_SIGNOFF"
+    python3 $CASES/check_views_liberty/drop_port.py "$VIEW_DIR" "$WORK/liberty_dropped" \
+        > "$WORK/liberty_dropped.log" 2>&1
+    expect view_liberty FAIL build_dropped python3 checks/view_liberty.py --views "$WORK/liberty_dropped" \
+        --signoff "$VIEW_SIGNOFF"
+fi
+if [ -f "$VIEW_DIR/dsic_func.sdc" ]; then
+    expect view_sdc PASS build python3 checks/view_sdc.py --views "$VIEW_DIR" --build "$WORK/sdc_build"
+    for bad in helper case; do
+        python3 $CASES/check_views_sdc/spoil_sdc.py "$VIEW_DIR" "$WORK/sdc_$bad" $bad > "$WORK/sdc_$bad.log" 2>&1
+        expect view_sdc FAIL build_$bad python3 checks/view_sdc.py --views "$WORK/sdc_$bad" --modes func \
+            --build "$WORK/sdc_${bad}_run"
+    done
+fi
+
+# ---------------------------------------------------------------------------
+# Unit cell counts
+# ---------------------------------------------------------------------------
+expect unit_cells FAIL bad python3 flow/unit_cells.py --netlist $CASES/unit_cells_bad/bad.v --lef $LEFS
+if [ -f "$BUILD/synth/dsic.v" ] && [ -f "$FINAL_DEF" ]; then
+    expect unit_cells PASS build python3 flow/unit_cells.py --netlist "$BUILD/synth/dsic.v" \
+        --def "$FINAL_DEF" --lef $LEFS
+fi
 
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -237,3 +237,67 @@ the two figures after the clock edge at the block's registers. For an
 output, the top's path from the pin to its register may take up to the
 upper figure before the next edge, and the lower figure is its hold side. scan_en and scan_mode are static in func mode, and
 scan_in and scan_out carry no data there.
+
+7.1 Timing exceptions
+---------------------
+
+The block is timed with sixteen exceptions, case analysis included, in the
+mode files and the crossings file of its constraints folder. The table gives
+each one with its source line, its modes, the endpoints it covers and its
+written reason. The endpoints of a path exception are those of the paths
+that it matches, at SS, in the sign-off timing run on the block of commit
+5dd6b85. Summed over the three modes they are the 8,912 excepted endpoints
+that the run reports out of 80,945 timed endpoints. For case analysis the
+table gives the pins that the constant holds, or the endpoints whose paths
+it selects, from an OpenSTA run of the same layout at SS with the same mode
+files.
+
+==========================================  ========  ================  ==========================================
+Exception (source line)                     Modes     Endpoints         Reason
+==========================================  ========  ================  ==========================================
+set_case_analysis 0 scan_en                 func      13,050 held       every scan flop takes its data input
+(func.sdc:17)
+set_case_analysis 0 scan_mode               func      2,071 selected    the reset synchronizers are not bypassed
+(func.sdc:19)
+set_case_analysis 1 scan_en                 shift     13,050 held       every scan flop takes its scan input
+(shift.sdc:17)
+set_case_analysis 1 scan_mode               shift     2,071 selected    scan_mode bypasses the reset
+(shift.sdc:19)                                                          synchronizers
+set_case_analysis 0 scan_en                 capture   13,050 held       every scan flop takes its data input
+(capture.sdc:17)
+set_case_analysis 1 scan_mode               capture   2,071 selected    scan_mode bypasses the reset
+(capture.sdc:19)                                                        synchronizers
+set_max_delay 941 -ignore_clock_latency     all       41 each mode      request level through two-flop
+-from clk_reg -to clk_core                                              synchronizers, address and data held
+(crossings.tcl:13)                                                      while it is high, no phase relation
+set_max_delay 941 -ignore_clock_latency     all       33 each mode      acknowledge level and held read data
+-from clk_core -to clk_reg                                              back to the bridge, bounded alike
+(crossings.tcl:15)
+set_false_path -hold -from clk_reg          all       41 each mode      no hold relation between asynchronous
+-to clk_core (crossings.tcl:17)                                         clocks, request direction
+set_false_path -hold -from clk_core         all       33 each mode      no hold relation between asynchronous
+-to clk_reg (crossings.tcl:19)                                          clocks, acknowledge direction
+set_max_delay 941 -ignore_clock_latency     all       4 func,           asynchronous, enters through the reset
+-from rst_core_n (crossings.tcl:26)                   2,071 shift,      synchronizers of the core and of the
+                                                      2,071 capture     bridge, so only its delay is bounded
+set_false_path -hold -from rst_core_n       all       as above          asynchronous input, no hold relation
+(crossings.tcl:28)                                                      to either clock
+set_max_delay 941 -ignore_clock_latency     all       2 func,           asynchronous, enters through the
+-from rst_reg_n (crossings.tcl:31)                    39 shift,         bridge's own reset synchronizer, so only
+                                                      39 capture        its delay is bounded
+set_false_path -hold -from rst_reg_n        all       as above          asynchronous input, no hold relation to
+(crossings.tcl:33)                                                      clk_reg
+set_false_path -from scan_in[*]             func      8                 with scan_en at 0 no scan flop takes
+(func.sdc:63)                                                           scan_in
+set_false_path -to scan_out[*]              func      8                 scan_out carries no data in functional
+(func.sdc:65)                                                           operation
+==========================================  ========  ================  ==========================================
+
+The scan enable pins held are those of the 13,048 scan flops and of the two
+clock gates. The selected endpoints of scan_mode are the data inputs of the
+synchronously reset registers and the enables of the two clock gates, which
+take the synchronized resets in func mode and the reset pins directly in
+shift and capture. The reset exceptions therefore cover more endpoints in
+the test modes. The eight endpoints of the scan_in exception are the scan
+inputs of the first flop of each chain, and those of the scan_out exception
+are the eight ports.
