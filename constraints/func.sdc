@@ -58,6 +58,11 @@ set_output_delay {*}$reg_clock  0 [get_ports {scan_out[7]}]
 # ---------------------------------------------------------------------------
 source [file join $constraints_dir crossings.tcl]
 
+# The two clocks have no phase relation in functional operation, so the
+# crossing paths of the register bridge have no hold relation either way.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
 # With scan_en at 0 no scan flop takes scan_in, so these paths carry no data
 # in functional operation.
 set_false_path -from [get_ports {scan_in[*]}]

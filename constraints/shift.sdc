@@ -24,4 +24,6 @@ source [file join $constraints_dir test_ports.tcl]
 # ---------------------------------------------------------------------------
 # Exceptions
 # ---------------------------------------------------------------------------
+# The tester drives both clocks in one phase, so the crossing paths of the
+# register bridge keep their hold checks here.
 source [file join $constraints_dir crossings.tcl]

@@ -141,6 +141,15 @@ proc open_stage {odb corners tree_built} {
 proc flow_constraints {} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+
+  # In shift and capture both clocks come from the tester in one phase, so
+  # the bridge's crossing paths get a hold check with the clocks' latencies
+  # and no edge of the functional periods.
+  unset_path_exceptions -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+  unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+  set_min_delay 0 -from [get_clocks clk_reg] -to [get_clocks clk_core]
+  set_min_delay 0 -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
   set pins [memory_clock_pins]
   set_clock_uncertainty -hold [expr {8 + $::memory_hold_margin}] [get_pins $pins]
 }
