@@ -14,7 +14,9 @@ looking for one class of failure: ordinary operation, limits and errors and
 mode changes, and the budgets. Findings R1 to R10 come from those readings.
 Findings P1 onward were found while the specification was written. Findings
 S1 to S5 come from a second reading of the plan against the requirements,
-made after the first full pass to a signed-off layout. The table
+made after the first full pass to a signed-off layout. Findings C1 to C5
+come from a later reading of the signed-off run SO05 and of the repository,
+and C6 from the bench run written for C2. The table
 gives each failing case, its severity, the fix (or the reason for none) and
 the test or run that covers it. Bench runs are named by their ``+test=``
 argument (see the testbench table in *dsic Tests*).
@@ -268,3 +270,81 @@ argument (see the testbench table in *dsic Tests*).
      - Bench run ``shadow`` (a commit across a 60,000-cycle pause of both
        streams, and a transmit stream run ahead that fails with TIMEOUT).
        The RTL before the fix committed the latter with old words.
+   * - C1
+     - The static drop meets 3% only with the top's M8 straps exactly over
+       the block's M6 straps of their net. With them 2.7 um off, the
+       coefficient banks read 4.09% on VDD and 3.51% on VSS, because each
+       bank takes nearly all of its 9.8 mA through one via stack under one
+       feed point and a run of thin M7 strap.
+     - Medium
+     - The bank column, widened by the macro halo, has an M7 pair every
+       two groups of tracks (0.384 um, 21 pairs on block-owned tracks), so
+       that every top M8 strap that crosses a bank feeds it through about
+       twenty short M7 runs. The drop is within 3% on both rails at
+       every tested offset of the top's straps at their 10.8 um pitch, and
+       the alignment is now recommended, not required (*dsic Integration
+       Notes*, section 5).
+     - Sign-off's ir check in run SO06 at the stated positions (1.52% on
+       VDD, 1.25% on VSS) and in run P02 with the straps 1.35, 2.7, 4.05
+       and 5.4 um off (at most 1.83% on VDD and 1.66% on VSS).
+   * - C2
+     - The requirements ask for each reset alone in mid-traffic, but the
+       register-port resets were swept only with both streams idle and
+       across single requests, and no core reset hit the solver.
+     - Medium
+     - Bench cases added (tests only). The resets run places 103
+       register-port resets of one to three clk_reg cycles across
+       back-to-back requests while both streams run, LMS tracks and a
+       retrain passes through capture, order covariance, Gram accumulation,
+       the solve and its commit, and a core reset in the middle of the
+       NxN solve, followed by reads in the first clk_reg cycle after it and
+       a retrain that commits. The case found fault C6.
+     - Bench run ``resets`` (every output bit exact with the model, every
+       request with its stated outcome), seen to fail on three faulty
+       copies of the RTL (*dsic Tests*, section 4).
+   * - C3
+     - No bench run showed the commit rule at its boundary: an RTL that
+       needed eight estimates under the solved transform would have passed
+       every run.
+     - Medium
+     - Bench case added (tests only): a transmit stream run ahead so that
+       exactly seven estimates start under the solved transform, which the
+       generator confirms on the model, and the retrain commits with DONE.
+     - Bench run ``shadow``, seen to fail (STATUS 0x790 for 0x188, 159
+       mismatches) on a copy of the RTL that needs eight estimates.
+   * - C4
+     - No document said which exception covers which endpoints. The
+       reading found the hold false paths between clk_reg and clk_core
+       wider than their reason: the clocks are asynchronous only in func
+       mode, and in capture mode, where the tester drives both in one
+       phase, they hid 41 real hold misses (worst -97 ps at FF), and 33
+       more checks in the other direction. The reset exceptions gave a
+       reason for func mode only.
+     - Low
+     - The hold false paths between the clocks apply in func mode only;
+       in shift and capture the crossing paths are timed, and the flow
+       repairs their hold with a minimum delay that counts both clock
+       latencies. The reset exceptions state their reason in the test
+       modes. *dsic Integration Notes*, section 7.1, tables every exception
+       with its modes, endpoints and reason.
+     - Sign-off's slack and exceptions checks in run SO06 (hold met in
+       every mode at every corner).
+   * - C5
+     - The planned size was still the estimate of 50,000 placed cells,
+       which the block misses by about 64%.
+     - Low
+     - The specification, section 10.3, states the planned size by unit
+       from the synthesis and layout that measured it, with its cause (the
+       training path is about 41,000 cells against a plan of 15,000 to
+       20,000). The design is neither padded nor cut.
+     - ``flow/unit_cells.py`` on the netlists of run SO06.
+   * - C6
+     - The NxN solve took DLOAD when it started, about 25,000 cycles after
+       the window was complete, where the specification (section 4.1) and
+       the interface (section 3.1) take it when the window is complete. A
+       DLOAD write during the Gram phase changed the retrain.
+     - Medium
+     - The training control takes DLOAD into a register of its own when
+       the window is complete, and the solve uses it (commit 41ed147).
+     - Bench run ``resets``, which failed with 106 mismatches before the
+       fix (*dsic Tests*, section 4).

@@ -336,14 +336,15 @@ its D input) is moved from the end of a chain to its middle. A link longer
 than 10 um gets a buffer beside its source flop, so that the long scan wire
 does not load the functional net.
 
-The table gives the chains of the current netlist.
+The table gives the chains of the netlist of run SO06.
 
-=======  ========  ===========  ============
-Chains   Clock     Length       Inversions
-=======  ========  ===========  ============
-0 to 6   clk_core  1,852 each   1,852 each
-7        clk_reg   84           84
-=======  ========  ===========  ============
+==============  ========  ===========  ============
+Chains          Clock     Length       Inversions
+==============  ========  ===========  ============
+0, 1, 3, 5      clk_core  1,856 each   1,856 each
+2, 4, 6         clk_core  1,857 each   1,857 each
+7               clk_reg   84           84
+==============  ========  ===========  ============
 
 Every SDFH passes its stored value to the next scan input through QN, so
 each flop inverts once, and the bit at scan_out is the bit at scan_in

@@ -596,52 +596,54 @@ words all take effect for that estimate.
 10.3 Planned size
 -----------------
 
-The planned size of the block at T = 24 is about 74,600 synthesized and
-82,200 placed standard cells, with nine memories. It replaces the plan's
+The planned size of the block at T = 24 is about 74,100 synthesized and
+81,900 placed standard cells, with nine memories. It replaces the plan's
 estimate of about 50,000 placed cells and stays below the ceiling of 100,000
 cells that the block's limits set. LINEAR_TAPS moves the count by about 1%
 over its range, because it changes only the tap line, the LMS extension
 words and the solver's loop bounds.
 
 The training path accounts for most of the difference. Retrain control, Gram
-engine and Cholesky solver map to about 41,000 cells against the plan's
+engine and Cholesky solver map to about 41,200 cells against the plan's
 15,000 to 20,000, because the solver's complex multiply-accumulate is built
 from sixteen 17 x 17 partial-product multipliers and the Gram engine keeps
 full 128-bit words. The real-time path and the register port take about
-33,400 cells, and the layout adds about 7,800 buffers for timing repair,
+32,800 cells, and the layout adds about 7,900 buffers for timing repair,
 hold, the ports, scan enable and the clock trees.
 
 The table gives the cells of each unit of section 10.1 in the synthesis and
-layout of commit 5dd6b85, as counted by ``flow/unit_cells.py``. The placed
-column counts the final layout without memories, taps and fillers, which is
-the placed-cell figure of sign-off.
+layout of sign-off run SO06 at commit 2ea0fd7, as counted by
+``flow/unit_cells.py``. The placed column counts the final layout without
+memories, taps and fillers, which is the placed-cell figure of sign-off.
+The totals equal the figures that SO06 reports, 74,098 synthesized and
+81,892 placed cells.
 
 =============================  ===========  =======
 Unit                           Synthesized   Placed
 =============================  ===========  =======
-u_reg_bridge                           268      263
-u_reg_file                             932      933
-u_ref_align                            766      754
-u_basis_gen                          7,040    7,007
-u_tap_line                           5,464    5,447
-u_lane[0..3].u_mac                  10,001    9,947
+u_reg_bridge                           275      269
+u_reg_file                             895      919
+u_ref_align                            775      775
+u_basis_gen                          6,980    6,960
+u_tap_line                           5,009    4,987
+u_lane[0..3].u_mac                  10,000    9,931
 u_lane[0..3].u_coef_bank               536      716
-u_rx_path                            3,166    3,175
-u_lms_update                         5,249    5,210
-u_train_capture                      2,351    2,369
-u_gram_engine                       14,042   13,986
-u_chol_solver                       24,750   24,583
-Top-level glue                          25       13
-Clock tree buffers                       0      445
-Port buffers                             0      177
-Repair buffers                           0    4,055
-Hold buffers                             0    2,048
-Scan enable and link buffers             0    1,113
-Standard cells                      74,590   82,241
-Training path, included above       41,143   40,938
+u_rx_path                            3,196    3,184
+u_lms_update                         5,174    5,152
+u_train_capture                      2,432    2,406
+u_gram_engine                       14,046   14,041
+u_chol_solver                       24,754   24,620
+Top-level glue                          26       22
+Clock tree buffers                       0      342
+Port buffers                             0      174
+Repair buffers                           0    4,291
+Hold buffers                             0    1,923
+Scan enable and link buffers             0    1,180
+Standard cells                      74,098   81,892
+Training path, included above       41,232   41,067
 Memories                                 9        9
 Taps and end caps                        0    4,712
-Fillers                                  0  525,849
+Fillers                                  0  526,599
 =============================  ===========  =======
 
 Registers, clock gates and memories carry their instance path in their
@@ -651,7 +653,7 @@ drives through other such cells. A cell that drives more than one unit goes
 to the unit whose registers drive it, and a cell that still fits no single
 unit is counted as top-level glue, with the reset synchronizers and the port
 cells. Cells that the layout flow adds are counted by their names. In layout
-the synthesized logic shrinks by 187 cells net, because timing repair
+the synthesized logic shrinks by 116 cells net, because timing repair
 removes synthesis buffers and rebuilds some logic, while the coefficient
 bank wrappers gain 183 tie cells for their memories' write masks. The count
 fails on a netlist or DEF that it cannot read and on any cell that fits no

@@ -30,15 +30,18 @@ PL05    9bcd82d   placement    -10.5     -41.1     n/a       n/a       n/a    11
 SO04    92e0765   sign-off     +51.6     0.0       +9.1      0         0      12,359
 PL06    c8460ee   placement    +11.1     0.0       n/a       n/a       n/a    11,921
 SO05    c8460ee   sign-off     +26.3     0.0       +9.5      0         0      12,225
+SO06    2ea0fd7   sign-off     +31.6     0.0       +6.0      0         0      12,203
+SO07    8a44135   release      +31.6     0.0       +6.0      0         0      12,203
 ======  ========  ===========  ========  ========  ========  ========  =====  ==========
 
 Notes on the columns: PL01's overflow is the routability estimate of the
 placer (share of the die above 100%), RT01's DRC count is the router's own
 check after detailed routing, and RT01's figures are the flow's own timing
-after the ECO stage, with the router's extracted parasitics. SO01's to SO05's
+after the ECO stage, with the router's extracted parasitics. SO01's to SO07's
 figures are sign-off's, with its own extraction, and its overflow and DRC columns
-are sign-off's router check and DRC deck. runs/signoff.csv holds the figures
-of the last whole run, written by sign-off's --record.
+are sign-off's router check and DRC deck. SO07 is the release run on the
+build of SO06. runs/signoff.csv holds the figures of SO06, written by
+sign-off's --record.
 
 2 Records
 =========
@@ -59,4 +62,8 @@ SO02    so02_signoff_pass.rst             SIGNOFF PASS on the rebuilt block
 SO03    so03_second_review.rst            SIGNOFF PASS after the second review's fixes
 SO04    so04_placement_repair.rst         setup repair at legalization, SIGNOFF PASS
 SO05    so05_read_register_strips.rst     read registers fenced at the pins, SIGNOFF PASS
+P02     p02_ir_offsets.rst                bank column M7 pairs, drop at moved M8 straps
+SO06    so06_closure.rst                  closure from a clean checkout, SIGNOFF PASS
+V01     v01_handoff_views.rst             hand-off views and their checks
+SO07    release_1_0.rst                   release 1.0, SIGNOFF PASS with --release
 ======  ================================  ==============================================
