@@ -10,70 +10,110 @@ dsic Integration Notes
 =======
 
 dsic is placed at the top level as one hard macro. It is a flat ASAP7 block
-with nine memories, a rectangular outline of about 230 x 154 um, and metal
-up to M7. Every third M7 track across it belongs to the top, and M8 and M9
-are left to the top's power grid. The block takes VDD and VSS from the top's
-M8 straps through its own M7 straps, which are its supply pins. The function
-is given in *dsic: Receive-Chain Digital Self-Interference Canceller*, the
-ports and registers in *dsic Interface*, and the floorplan and grid in *dsic
-Physical Design*. Positions below are in um from the lower left corner of
-the die, which is the origin of the abstract.
+with nine memories and 81,892 standard cells, a rectangular outline of
+229.500 x 153.630 um, and metal up to M7. Every third M7 track across it
+belongs to the top, and M8 and M9 are left to the top's power grid. The
+block takes VDD and VSS from the top's M8 straps through its own M7 straps,
+which are its supply pins. The function is given in *dsic: Receive-Chain
+Digital Self-Interference Canceller*, the ports and registers in *dsic
+Interface*, and the floorplan and grid in *dsic Physical Design*. Positions
+below are in um from the lower left corner of the die, which is the origin
+of the abstract.
+
+The figures are those of the released block, built from commit 2ea0fd7 and
+signed off in run SO06, the closure run at that commit. The static drop with
+the top's straps shifted comes from the drop runs P02 on the same block.
+Figures read from the views or the final netlist themselves are marked as
+such.
 
 2 Views
 =======
 
-The hand-off target of the Makefile writes the views of the routed block to
-one folder. The table lists them.
+The hand-off target of the Makefile writes the views of the routed block,
+as it was signed off, to one folder. The table lists them and how each is
+made.
 
-==============  ===============================  ==========================================
-View            File                             Content
-==============  ===============================  ==========================================
-Layout          dsic.gds                         routed block with cell layouts merged
-Abstract        dsic.lef                         outline, pins, obstructions by layer
-Timing          dsic_ss.lib, dsic_tt.lib,        timing model at each corner, each
-                dsic_ff.lib                      written with only its corner loaded
-Netlist         dsic.v                           routed netlist, taps and fillers removed
-Parasitics      dsic_ss.spef, dsic_tt.spef,      extracted wires of the routed block
-                dsic_ff.spef
-Constraints     dsic.sdc                         func mode, as the block was timed
-==============  ===============================  ==========================================
+===========  ===============================  ================================================
+View         File                             Made by
+===========  ===============================  ================================================
+Layout       dsic.gds                         final DEF merged with the standard cells'
+                                              layouts, the memory cells left empty
+Abstract     dsic.lef                         abstract of the routed block, with its M7
+                                              obstruction drawn again in 1,133 rectangles
+                                              that leave every reserved track open
+Netlist      dsic.v                           routed netlist without the 4,712 taps and
+                                              526,599 fillers
+Timing       dsic_ss.lib, dsic_tt.lib,        timing model of func mode at each corner,
+             dsic_ff.lib                      written with only that corner's Liberty
+                                              loaded, from the corner's own extraction and
+                                              the mode file without its port drivers
+Parasitics   dsic_ss.spef, dsic_tt.spef,      extraction of the routed wires, written with
+             dsic_ff.spef                     the timing model of the same corner
+Constraints  dsic_func.sdc, dsic_shift.sdc,   each mode file with its port drivers, read at
+             dsic_capture.sdc                 SS with the routed parasitics and the clock
+                                              tree built, and written out flat by the
+                                              timing tool
+===========  ===============================  ================================================
 
-The test modes are constrained by the mode files shift.sdc and capture.sdc
-of the block's constraints folder. The timing models are written from the
-constraints without their port drivers, so that the drive of the top's own
-cells is not counted twice.
+Besides the metal layers, the abstract's obstructions hold the cells'
+threshold-voltage implant shapes (LVTN to SLVTP, about 56,000 rectangles),
+as the router's abstract writer copies them from the cells' own views.
+
+The memories have abstract views only, so their cells in dsic.gds
+(fakeram7_256x32, fakeregfile_32x46 and fakeram_256x128) hold no layout,
+and the top's GDS merge must supply it. The timing models leave out the
+port drivers, so that the drive of the top's own cells is not counted
+twice. The model writer also leaves out path exceptions with ``-to``, so the
+models keep the clock-to-output arcs of scan_out, which func mode cuts.
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+88,974 nets and differ in fewer than 300 of their 3.85 million lines.
+
+The constraint files give each port budget with the reference register
+from which it counts (section 7). They source nothing, so they read in any
+timing tool without the sign-off command's procedure for the mean clock
+arrival (at_mean_arrival), which the mode files of the block's constraints
+folder call.
 
 3 Pins
 ======
 
-Pins on the west and east edges are on M4, pins on the north and south edges
-on M5. Each group is given a stretch of its edge, within which the pin
-placer orders the pins, and the abstract gives each pin exactly. The table
-gives the stretches.
+Pins on the west and east edges are on M4 (0.084 x 0.024 um), pins on the
+north and south edges on M5 (0.024 x 0.084 um), all at the die edge with
+their centres at least 0.192 um apart. Each group is given a stretch of its
+edge, within which the pin placer orders the pins, and the abstract gives
+each pin exactly. The table gives the stretches and the span of the pin
+centres in the final DEF and the abstract.
 
-=======================================  =====  =====  =========================
-Ports                                    Edge   Layer  Stretch (um)
-=======================================  =====  =====  =========================
-rx_valid, rx_data                        west   M4     y = 3.24 to 10.20
-tx_valid, tx_train, tx_data              west   M4     y = 10.20 to 16.44
-can_valid, can_data                      east   M4     y = 3.24 to 10.20
-clk_reg, rst_reg_n, reg_*                north  M5     x = 3.24 to 66.20
-scan_en, scan_mode, scan_in, scan_out    north  M5     x = 3.24 to 66.20
-clk_core, rst_core_n                     south  M5     anywhere on the edge
-=======================================  =====  =====  =========================
+=====================================  ====  =====  =====  ==================  ==================
+Ports                                  Pins  Edge   Layer  Stretch (um)        Pin centres (um)
+=====================================  ====  =====  =====  ==================  ==================
+rx_valid, rx_data                      29    west   M4     y = 3.24 to 10.20   y = 4.668 to 10.044
+tx_valid, tx_train, tx_data            26    west   M4     y = 10.20 to 16.44  y = 11.580 to 16.380
+can_valid, can_data                    29    east   M4     y = 3.24 to 10.20   y = 4.668 to 10.044
+clk_reg, rst_reg_n, reg_*              77    north  M5     x = 3.24 to 66.20   x = 4.860 to 66.108
+scan_en, scan_mode, scan_in, scan_out  18    north  M5     x = 3.24 to 66.20   x = 3.324 to 51.516
+clk_core                               1     south  M5     whole edge          x = 54.012
+rst_core_n                             1     south  M5     whole edge          x = 60.924
+=====================================  ====  =====  =====  ==================  ==================
+
+The two north groups share one stretch, so their pins interleave. These 181
+signal pins and the two supply pins of section 5.1 are all the pins of the
+abstract.
 
 4 Reserved M7 tracks
 ====================
 
-M7 is vertical with a pitch of 0.064 um. Its tracks lie at
-x = 0.016 + 0.064 i from the die's west edge, as many as fit in the die
-width, and track i belongs to the top when i is a multiple of 3
-(x = 0.016 + 0.192 k). On these tracks the block has no shape of any kind,
-supply straps included, over the whole die height. The abstract's M7
-obstruction covers only the block's own tracks and leaves the reserved ones
-open. The top must place the block with its origin on a multiple of
-0.064 um from the top's own M7 track origin, so that the two track grids
-coincide.
+M7 is vertical with a pitch of 0.064 um. Its 3,586 tracks lie at
+x = 0.016 + 0.064 i from the die's west edge, and track i belongs to the
+top when i is a multiple of 3 (x = 0.016 + 0.192 k, 1,196 tracks). On these
+tracks the block has no shape of any kind, supply straps included, over the
+whole die height. The abstract's M7 obstruction covers only the block's own
+tracks and leaves the reserved ones open.
+
+The top must place the block so that the two track grids coincide, that is
+with every block track x = 0.016 + 0.064 i on one of the top's M7 tracks.
+With the platform's track origin, 0.016 um from the die edge, at the top as
+well, the block's origin lies on a multiple of 0.064 um.
 
 5 Power
 =======
@@ -81,84 +121,117 @@ coincide.
 5.1 Supply pins
 ---------------
 
-The supply pins are minimum-width M7 straps that run the full core height,
-one VDD and one VSS strap in each group of 84 M7 tracks. The table gives
-them.
+The supply pins are minimum-width M7 straps that run the full core height.
+Across the core there is one VDD and one VSS strap in each group of 84 M7
+tracks. Over the coefficient bank column, widened by the macro keep-out on
+either side (x = 65.124 to 73.364 um), there is a pair every six tracks.
+Two pairs of the column fall on pairs of the core pattern, so each net has
+62 straps. The table gives them.
 
-===================  ==========================================
+===================  =======================================================
 Quantity             Value
-===================  ==========================================
-Straps               43 VDD and 43 VSS
+===================  =======================================================
+Straps               62 VDD and 62 VSS
 Width                0.032 um
-Pitch                5.376 um (84 tracks) for each net
-VDD centres          x = 1.232 + 5.376 j, j = 0 to 42
-VSS centres          x = 1.296 + 5.376 j, j = 0 to 42
-Extent               y = 1.071 to the top of the core
-Tracks               VDD on i = 84 j + 19, VSS on i = 84 j + 20
-===================  ==========================================
+Extent               y = 1.071 to 152.559 um
+Core pattern         43 pairs, 5.376 um (84 tracks) apart
+Core VDD centres     x = 1.232 + 5.376 j, j = 0 to 42, on track 84 j + 19
+Core VSS centres     x = 1.296 + 5.376 j, j = 0 to 42, on track 84 j + 20
+Column pattern       21 pairs, 0.384 um (6 tracks) apart
+Column VDD centres   x = 65.360 + 0.384 m, m = 0 to 20, on track 6 m + 1021
+Column VSS centres   x = 65.424 + 0.384 m, m = 0 to 20, on track 6 m + 1022
+Pairs in both        j = 12 and 13, which are m = 1 and 15
+===================  =======================================================
+
+The M7 stripes of the VDD and VSS special nets in the final DEF, and the
+supply pin shapes of the abstract, lie on exactly these 124 positions.
 
 Under the M7 straps the block has M6 straps 0.288 um wide on a 5.4 um pitch
 for each net, with the VDD centres at y = 1.977 + 5.4 k and the VSS centres
-at y = 1.593 + 5.4 k, and every M7 strap has vias to each M6 strap of its
-net.
+at y = 1.593 + 5.4 k (k = 0 to 27), and every M7 strap has vias to each M6
+strap of its net.
 
-5.2 Assumed top-level M8 straps
--------------------------------
+5.2 Top-level M8 straps
+-----------------------
 
-The block's static drop was analysed with the top's M8 straps given in the
-table, and the block meets its limit only with a grid at least as dense and
-placed as stated.
+The block needs horizontal M8 straps of each net at a pitch of 10.8 um or
+less, each crossing every M7 supply strap of its net. The table gives the
+straps with which the static drop was analysed.
 
-===================  ==========================================
+===================  ==================================================
 Quantity             Value
-===================  ==========================================
+===================  ==================================================
 Direction            horizontal
 Width                1.6 um
 Pitch                10.8 um for each net, VDD and VSS alternating
 VDD centres          y = 1.977 + 10.8 k in block coordinates
 VSS centres          y = 6.993 + 10.8 k in block coordinates
-Feed points          every crossing with an M7 strap of the same net
-===================  ==========================================
+Feed points          every crossing with an M7 strap of the same net,
+                     14 straps and 868 points for each net
+===================  ==================================================
 
-The pitch is twice the 5.4 um pitch of the block's M6 straps, so that every
-M8 strap lies over an M6 strap of its own net. Each feed point then sits
-over a via stack from M7 to M6, and the current needs no run along the M7
-strap, which at 0.032 um has about 12.5 ohm per um. A 1.6 um strap stays
-below the width of 1.805 um from which the technology asks for two cuts in
-a via to it, and the straps of the two nets stand at least 3.4 um apart. On
-the current block there are 14 M8 lines of each net and 602 feed points of
-each.
+The positions in the table are recommended, not required. Their pitch is
+twice the 5.4 um pitch of the block's M6 straps, so every M8 strap lies
+over an M6 strap of its own net, each feed point sits over a via stack from
+M7 to M6, and the current needs no run along the thin M7 straps. That gives
+the lowest drop. The coefficient banks draw about thirty times the block's
+mean current density. With the core pattern alone (the grid of run SO05, on
+the block of commit 5dd6b85), straps moved 2.7 um north, midway between two
+M6 straps of their net, took the drop at the banks to 4.09% on VDD and
+3.51% on VSS. The M7 straps over the bank column now give an M8 strap about
+twenty short M7 runs into each bank wherever it falls. The drop stays at
+1.83% or less on both rails at each of the offsets in section 5.3, which
+sample one M6 pitch in four steps. The top may therefore place the block
+without regard to its M8 positions, as long as the pitch is kept. Offsets
+between those sampled, and straps of the two nets moved by different
+amounts, were not analysed.
 
-The positions are a requirement, because the coefficient banks draw about
-thirty times the block's mean current density from under a single feed
-point of each net. With the same straps moved 2.7 um north, midway between
-two M6 straps of their net, the drop at the banks rose to 4.06% on VDD and
-3.50% on VSS. The top must therefore place the block with its origin so
-that its own M8 straps fall on the positions in the table. A denser M8 grid
-that keeps these lines is allowed, and any other grid needs a new analysis.
+A 1.6 um strap stays below the width of 1.805 um from which the technology
+asks for two cuts in a via to it, and at the recommended positions the
+straps of the two nets stand at least 3.4 um apart. A denser grid is
+allowed, and a sparser one needs a new analysis.
 
-5.3 Supply current and static drop
-----------------------------------
+5.3 Power and static drop
+-------------------------
 
-The block's power on the workload of the testbench, at the typical corner
-(0.7 V, 25 C), is given in the table. The memories are counted with their
-Liberty power and, on top of it, the estimate set for the drop analysis
-(4 mW for a 256x128 memory, 1.5 mW for the 256x32 and 1 mW for a
-coefficient bank).
+The block's power on the workload of the testbench (70.1 us, all 350,149
+pins annotated), at the typical corner (0.7 V, 25 C), is given in the
+table. The memories are counted with their Liberty power (34.3 mW) and, on
+top of it, the estimates set for the drop analysis (4 mW for a 256x128
+memory, 1.5 mW for the 256x32 and 1 mW for a coefficient bank, 21.5 mW
+together). The supply current is the total power over 0.7 V.
 
-===================  ==========
-Quantity             Value
-===================  ==========
-Total power          82.8 mW
-Memories             55.8 mW
-Supply current       118 mA
-Static drop, VDD     2.65%
-Static drop, VSS     2.02%
-Limit                3% a rail
-===================  ==========
+========================  ==========
+Quantity                  Value
+========================  ==========
+Total power               82.4 mW
+Memories                  55.8 mW
+Sequential                13.7 mW
+Combinational             7.9 mW
+Clock tree                5.0 mW
+Leakage (in the above)    1.3 mW
+Supply current            118 mA
+========================  ==========
 
-The drop is measured from the feed points down, so it does not include the
-drop of the top's own grid above M7.
+The static drop is given in the table for the recommended M8 positions and
+with the straps shifted north by the given offset. The limit is 3% of the
+supply on each rail.
+
+==============  ================  ================  ====
+M8 offset (um)  VDD               VSS               Run
+==============  ================  ================  ====
+0               1.52% (10.7 mV)   1.25% (8.75 mV)   SO06
+1.35            1.81% (12.7 mV)   1.54% (10.8 mV)   P02
+2.7             1.83% (12.8 mV)   1.66% (11.6 mV)   P02
+4.05            1.69% (11.8 mV)   1.61% (11.3 mV)   P02
+5.4             1.30% (9.11 mV)   1.33% (9.28 mV)   P02
+==============  ================  ================  ====
+
+At every offset the worst drop is at a coefficient bank, at the
+recommended positions the bank of lane 3 (69.244, 79.824 on VDD and 69.244,
+79.056 on VSS). The power is 82.4 mW in every run. The drop is measured from
+the feed points down, so it does not include the drop of the top's own grid
+above M7.
 
 6 Clocks, resets and test
 =========================
@@ -166,11 +239,34 @@ drop of the top's own grid above M7.
 6.1 Clocks
 ----------
 
-clk_core (941 ps) and clk_reg (4.0 ns) are asynchronous, and the top needs
-no phase relation between them. Each has its own clock tree in the block,
-and the timing models carry its insertion delay. The block is timed with a
-clock uncertainty of 28 ps for setup and 8 ps for hold, which must cover
-the jitter of the clocks that the top delivers.
+clk_core (941 ps) and clk_reg (4.0 ns) are asynchronous in func mode, and
+the top needs no phase relation between them there. In shift and capture
+the tester drives both at 10 ns in one phase, and the crossing paths of the
+register bridge are timed for hold between them (section 7.1). The test
+constraints create both clocks at their pins with the same waveform, so
+those hold checks take both edges to reach the pins together, within the
+hold uncertainty.
+
+Each clock has its own tree in the block. The table gives its insertion
+delay from the timing models, as their minimum and maximum clock tree paths
+for a rising edge at zero transition on the pin, and the mean arrival at
+the registers in the sign-off timing of SO06. The models' figures grow with
+the transition at the pin. Sign-off's mean counts from a BUFx4_ASAP7_75t_R
+on the pin, which the mode files put on every input, clock pins included.
+
+========  ======  ==============  ==============  ==================
+Clock     Corner  Model min (ps)  Model max (ps)  SO06 mean (ps)
+========  ======  ==============  ==============  ==================
+clk_core  SS      225.80          266.59          248.0
+clk_core  TT      167.80          201.83          184.7
+clk_core  FF      134.71          165.93          149.3
+clk_reg   SS      56.46           61.24           72.4
+clk_reg   TT      42.45           46.32           52.7
+clk_reg   FF      34.48           37.85           41.8
+========  ======  ==============  ==============  ==================
+
+The block is timed with a clock uncertainty of 28 ps for setup and 8 ps for
+hold, which must cover the jitter of the clocks that the top delivers.
 
 6.2 Resets
 ----------
@@ -185,20 +281,47 @@ edges of each clock that samples it: clk_core and clk_reg for rst_core_n,
 clk_reg for rst_reg_n. Assertion and release both act two cycles after the
 synchronizer samples them. After rst_core_n is released the block
 initializes its memories for 256 clk_core cycles, during which it takes no
-sample and serves no register access. A register-port master should drop
-reg_req while rst_reg_n is low and keep it low over at least one rising edge
-of clk_reg, as *dsic Interface* sections 2 and 4 state. One that keeps it
-high gets one acknowledge for the request, and a write may act twice. The bridge abandons
-a request whose reg_req falls before its acknowledge, so the late
-acknowledge of a request cut by the reset never completes the next one.
+sample and serves no register access. In shift and capture scan_mode takes
+both resets past the synchronizers to the flops, and the tester must hold
+them still while the clocks run.
+
+A register-port master should drop reg_req while rst_reg_n is low and keep
+it low over at least one rising edge of clk_reg, as *dsic Interface*
+sections 2 and 4 state. A master that keeps it high gets one acknowledge
+for the request, and a write of RETRAIN.ARM or a W1C write to STATUS can
+then act twice. The bridge abandons a request whose reg_req falls before
+its acknowledge, and after its reset it raises no request until it has seen
+the core's acknowledge low in four clk_reg cycles in a row, so the late
+acknowledge of a request cut by the reset never completes the next one. A
+request held across a core reset is served once the initialization is
+over.
 
 6.3 Scan
 --------
 
-The block has eight scan chains, seven on clk_core and one on clk_reg, with
-the ports scan_in and scan_out. The ASAP7 scan flop has only an inverted
-output, so each chain inverts once for each flop. The table gives the
-levels of the test inputs in each mode, which the top must drive.
+The block has eight scan chains, seven on clk_core and one on clk_reg, and
+chain n runs from scan_in[n] to scan_out[n]. The ASAP7 scan flop has only
+an inverted output, so each chain inverts once for each flop. The table
+gives the chains as the layout traced them, which the shift simulation of
+the final netlist matched with no wrong bit.
+
+=====  ========  ======  ==========
+Chain  Clock     Flops   Inversions
+=====  ========  ======  ==========
+0      clk_core  1,856   1,856
+1      clk_core  1,856   1,856
+2      clk_core  1,857   1,857
+3      clk_core  1,856   1,856
+4      clk_core  1,857   1,857
+5      clk_core  1,856   1,856
+6      clk_core  1,857   1,857
+7      clk_reg   84      84
+=====  ========  ======  ==========
+
+The eight chains hold all 13,079 flops of the block. A bit shifted through
+chain 2, 4 or 6 comes out inverted, and through the other chains unchanged.
+The table gives the levels of the test inputs in each mode, which the top
+must drive.
 
 =========  ==========  ==========  =======  =========
 Mode       clk_core    clk_reg     scan_en  scan_mode
@@ -208,9 +331,8 @@ shift      10 ns       10 ns       1        1
 capture    10 ns       10 ns       0        1
 =========  ==========  ==========  =======  =========
 
-In test modes scan_mode bypasses the reset synchronizers, so the tester
-drives the resets directly. The chain lengths of the current netlist are
-given in section 8 of *dsic Physical Design*.
+In shift and capture scan_mode bypasses the reset synchronizers, so the
+tester drives the resets directly (section 6.2).
 
 7 Port timing budgets
 =====================
@@ -229,14 +351,24 @@ rx_valid, rx_data                       clk_core  func            0 to 420 ps
 can_valid, can_data                     clk_core  func                          0 to 470 ps
 reg_req, reg_we, reg_addr, reg_wdata    clk_reg   func            0 to 1.8 ns
 reg_ack, reg_rdata                      clk_reg   func                          0 to 1.8 ns
-every port                              either    shift, capture  0 to 4.5 ns   0 to 4.5 ns
+tx_*, rx_* and can_* ports,             clk_core  shift, capture  0 to 4.5 ns   0 to 4.5 ns
+scan_in[0:6], scan_out[0:6]
+reg_* ports, scan_in[7], scan_out[7]    clk_reg   shift, capture  0 to 4.5 ns   0 to 4.5 ns
 ======================================  ========  ==============  ============  ============
 
 For an input, the top's path from its register to the pin takes between
 the two figures after the clock edge at the block's registers. For an
 output, the top's path from the pin to its register may take up to the
-upper figure before the next edge, and the lower figure is its hold side. scan_en and scan_mode are static in func mode, and
-scan_in and scan_out carry no data there.
+upper figure before the next edge, and the lower figure is its hold side.
+In func mode scan_in and scan_out carry a nominal delay of 0 on the clock
+of their chain and their paths are cut (section 7.1). scan_en and scan_mode
+are held by case analysis in every mode and have no budget. The resets have
+no budget either, and only their delay from the pin inside the block is
+bounded (section 7.1).
+
+In SO06 the block meets every mode at every corner. The least setup slack
+is +31.6 ps (func, SS) and the least hold slack +6.0 ps (shift and capture,
+FF).
 
 7.1 Timing exceptions
 ---------------------
@@ -244,60 +376,105 @@ scan_in and scan_out carry no data there.
 The block is timed with sixteen exceptions, case analysis included, in the
 mode files and the crossings file of its constraints folder. The table gives
 each one with its source line, its modes, the endpoints it covers and its
-written reason. The endpoints of a path exception are those of the paths
-that it matches, at SS, in the sign-off timing run on the block of commit
-5dd6b85. Summed over the three modes they are the 8,912 excepted endpoints
-that the run reports out of 80,945 timed endpoints. For case analysis the
-table gives the pins that the constant holds, or the endpoints whose paths
-it selects, from an OpenSTA run of the same layout at SS with the same mode
-files.
+written reason. The endpoints of a path exception are those that SO06
+reports it to cover at SS. Summed over the three modes they are the 8,888
+excepted endpoints that SO06 reports out of 81,131 timed endpoints. For case
+analysis the table gives the pins that the constant holds, or the endpoints
+whose paths it selects, counted on the final netlist of SO06.
 
 ==========================================  ========  ================  ==========================================
 Exception (source line)                     Modes     Endpoints         Reason
 ==========================================  ========  ================  ==========================================
-set_case_analysis 0 scan_en                 func      13,050 held       every scan flop takes its data input
+set_case_analysis 0 scan_en                 func      13,081 held       every scan flop takes its data input
 (func.sdc:17)
-set_case_analysis 0 scan_mode               func      2,071 selected    the reset synchronizers are not bypassed
+set_case_analysis 0 scan_mode               func      2,102 selected    the reset synchronizers are not bypassed
 (func.sdc:19)
-set_case_analysis 1 scan_en                 shift     13,050 held       every scan flop takes its scan input
+set_case_analysis 1 scan_en                 shift     13,081 held       every scan flop takes its scan input
 (shift.sdc:17)
-set_case_analysis 1 scan_mode               shift     2,071 selected    scan_mode bypasses the reset
+set_case_analysis 1 scan_mode               shift     2,102 selected    scan_mode bypasses the reset
 (shift.sdc:19)                                                          synchronizers
-set_case_analysis 0 scan_en                 capture   13,050 held       every scan flop takes its data input
+set_case_analysis 0 scan_en                 capture   13,081 held       every scan flop takes its data input
 (capture.sdc:17)
-set_case_analysis 1 scan_mode               capture   2,071 selected    scan_mode bypasses the reset
+set_case_analysis 1 scan_mode               capture   2,102 selected    scan_mode bypasses the reset
 (capture.sdc:19)                                                        synchronizers
 set_max_delay 941 -ignore_clock_latency     all       41 each mode      request level through two-flop
 -from clk_reg -to clk_core                                              synchronizers, address and data held
-(crossings.tcl:13)                                                      while it is high, no phase relation
+(crossings.tcl:14)                                                      while it is high, no phase relation in
+                                                                        functional operation
 set_max_delay 941 -ignore_clock_latency     all       33 each mode      acknowledge level and held read data
 -from clk_core -to clk_reg                                              back to the bridge, bounded alike
-(crossings.tcl:15)
-set_false_path -hold -from clk_reg          all       41 each mode      no hold relation between asynchronous
--to clk_core (crossings.tcl:17)                                         clocks, request direction
-set_false_path -hold -from clk_core         all       33 each mode      no hold relation between asynchronous
--to clk_reg (crossings.tcl:19)                                          clocks, acknowledge direction
+(crossings.tcl:16)
+set_false_path -hold -from clk_reg          func      41                no phase relation between the clocks in
+-to clk_core (func.sdc:63)                                              functional operation, so no hold
+                                                                        relation, request direction
+set_false_path -hold -from clk_core         func      33                the same, acknowledge direction
+-to clk_reg (func.sdc:64)
 set_max_delay 941 -ignore_clock_latency     all       4 func,           asynchronous, enters through the reset
--from rst_core_n (crossings.tcl:26)                   2,071 shift,      synchronizers of the core and of the
-                                                      2,071 capture     bridge, so only its delay is bounded
+-from rst_core_n (crossings.tcl:25)                   2,102 shift,      synchronizers of the core and of the
+                                                      2,102 capture     bridge, so only its delay is bounded.
+                                                                        In shift and capture taken past them
+                                                                        and held still by the tester
 set_false_path -hold -from rst_core_n       all       as above          asynchronous input, no hold relation
-(crossings.tcl:28)                                                      to either clock
+(crossings.tcl:27)                                                      to either clock
 set_max_delay 941 -ignore_clock_latency     all       2 func,           asynchronous, enters through the
 -from rst_reg_n (crossings.tcl:31)                    39 shift,         bridge's own reset synchronizer, so only
-                                                      39 capture        its delay is bounded
+                                                      39 capture        its delay is bounded. In shift and
+                                                                        capture taken past it and held still
 set_false_path -hold -from rst_reg_n        all       as above          asynchronous input, no hold relation to
 (crossings.tcl:33)                                                      clk_reg
 set_false_path -from scan_in[*]             func      8                 with scan_en at 0 no scan flop takes
-(func.sdc:63)                                                           scan_in
+(func.sdc:68)                                                           scan_in
 set_false_path -to scan_out[*]              func      8                 scan_out carries no data in functional
-(func.sdc:65)                                                           operation
+(func.sdc:70)                                                           operation
 ==========================================  ========  ================  ==========================================
 
-The scan enable pins held are those of the 13,048 scan flops and of the two
+The scan enable pins held are those of the 13,079 scan flops and of the two
 clock gates. The selected endpoints of scan_mode are the data inputs of the
-synchronously reset registers and the enables of the two clock gates, which
-take the synchronized resets in func mode and the reset pins directly in
-shift and capture. The reset exceptions therefore cover more endpoints in
-the test modes. The eight endpoints of the scan_in exception are the scan
+2,100 registers that the resets reach and the enables of the two clock
+gates. They take the synchronized resets in func mode and the reset pins
+directly in shift and capture, so the reset exceptions cover more endpoints
+in the test modes. The eight endpoints of the scan_in exception are the scan
 inputs of the first flop of each chain, and those of the scan_out exception
 are the eight ports.
+
+In shift and capture the crossing paths keep their bound of 941 ps, well
+inside the 10 ns test period, and are also timed for hold, because the
+tester drives both clocks in one phase. In SO06 these paths meet hold at
+every corner.
+
+8 Limits of the analysis
+========================
+
+Some figures above rest on views or checks that are weaker than the rest of
+the sign-off. The table lists them.
+
+=====================  ==============================================================
+Item                   Limit
+=====================  ==============================================================
+Memory timing          The memories have typical Liberty views only, read at every
+                       corner with twice the standard cells' derate (0.90 and 1.10
+                       against 0.95 and 1.05). Slack into and out of the memories is
+                       an estimate.
+Memory power and drop  The memories' power is their Liberty power plus the stated
+                       estimates (21.5 of 55.8 mW), so the power, the supply current
+                       and the static drop are estimates.
+Memory layout          The memories are empty cells in dsic.gds. DRC and LVS took
+                       them as black boxes with their LEF pins.
+LVS                    ASAP7 has no LVS deck. Sign-off traced the GDS metal and vias
+                       to the cells' pins (no open of 89,240 nets, no short) and
+                       extracted no device.
+DRC                    The deck ran on 74 of the die's 368 windows, with no
+                       violation. The 30,234 markers in 11 rules that stock blocks
+                       break too were not judged.
+Antennas               ASAP7 has no antenna rules, so the router's antenna repair
+                       has never had anything to repair and the block's nets were
+                       never checked for antennas.
+Static drop            Typical corner only, with activity from a run without cell
+                       delays (no glitches). Current density was not judged.
+Extraction             One set of RC rules serves every corner, so the three SPEF
+                       files are nearly the same.
+=====================  ==============================================================
+
+A top with its own antenna rules or LVS deck must therefore check the block
+with them, and the memories' own layouts and views must be merged and
+checked at the top.

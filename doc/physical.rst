@@ -172,7 +172,7 @@ can_valid, can_data (29)            east   3.24 to 10.20        end of the south
 reg_* (75), clk_reg, rst_reg_n      north  3.24 to 66.20        register bridge in the north zone
 scan_en, scan_mode, scan_in,        north  3.24 to 66.20        beside the register port
 scan_out (18)
-clk_core, rst_core_n                south  whole edge           placed by the pin placer (x 60.0, 59.6)
+clk_core, rst_core_n                south  whole edge           placed by the pin placer (x 54.0, 60.9 in SO06)
 ==================================  =====  ===================  =======================================
 
 4 Routing layers and the reserved M7 tracks

@@ -236,13 +236,16 @@ the block's views a pin moved by 0.048 um (view_lef 1), an M7 obstruction
 widened over a reserved track (m7_abstract 1), an instance left out
 (view_netlist 1), the Liberty pin tx_data[3] left out at SS (view_liberty 1),
 and a func SDC without its scan_en case analysis (view_sdc 1) or with the
-sign-off helper sourced first (view_sdc 949). The spoiled copies were made
-from the views of commit 5dd6b85.
+sign-off helper sourced first (view_sdc 949). The self-test ran again in
+the clean clone on the views of SO06 (``make check-selftest``), with all 41
+entries as expected::
+
+    selftest: 41 passed, 0 failed
 
 3 Not checked
 =============
 
-The self-test was not run again on the views of SO06. The GDS view is the
+The GDS view is the
 final GDS itself, and only sign-off's DRC and LVS judge it. The SPEF files
 were not compared with sign-off's own extraction, and the abstract's
 obstructions below M7 were not checked beyond the pins. No router or timer
