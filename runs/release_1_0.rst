@@ -26,7 +26,7 @@ It passed every check in 46 min 6 s, with all cores::
 
 The report states ``"release": true`` and no check not run.
 
-signoff/pending is empty, so no item was open. The release run compares its
+The project has no signoff/pending file, so no item was open. The release run compares its
 figures with the record of SO06, and they agree: 19 of 19 items of the record
 check passed, and the figures are those of SO06 (setup +31.6 ps, hold
 +6.0 ps, drop 1.52%, power 82.4 mW, 74,098 synthesized cells).

@@ -10,7 +10,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Release 1.0 of the block is signed off. The release run SO07 (`signoff run signoff/dsic.toml --release`, record in [runs/release_1_0.rst](runs/release_1_0.rst)) ended SIGNOFF PASS with signoff/pending empty, on the build of the closure run SO06: a fresh clone at commit 2ea0fd7, built from an empty build folder by `make signoff`, which passed sign-off and every one of the project's own checks ([runs/so06_closure.rst](runs/so06_closure.rst)). The release run was made at commit 8a44135, which adds only the record of SO06 to 2ea0fd7. Later commits change documents and run records only. The hand-off views were built from that block by `make handoff` and checked against it (run V01). The figures below come from SO06 and SO07 unless the row names another run. Runs and their commits are listed in [runs/README.rst](runs/README.rst).
+Release 1.0 of the block is signed off. The release run SO07 (`signoff run signoff/dsic.toml --release`, record in [runs/release_1_0.rst](runs/release_1_0.rst)) ended SIGNOFF PASS with no item pending (there is no signoff/pending file), on the build of the closure run SO06: a fresh clone at commit 2ea0fd7, built from an empty build folder by `make signoff`, which passed sign-off and every one of the project's own checks ([runs/so06_closure.rst](runs/so06_closure.rst)). The release run was made at commit 8a44135, which adds only the record of SO06 to 2ea0fd7. Later commits change documents and run records only. The hand-off views were built from that block by `make handoff` and checked against it (run V01). The figures below come from SO06 and SO07 unless the row names another run. Runs and their commits are listed in [runs/README.rst](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,7 +48,7 @@ Closed:
 - Synthesis, the layout flow from floorplan to GDS with scan, a supply grid that holds the drop within 3% wherever the top's M8 straps fall at their pitch (run P02), clock trees, routing, fill and a scripted ECO stage that also restores the hold margin.
 - Hand-off views (`make handoff`): GDS, abstract LEF with the reserved tracks open, Liberty and SPEF at SS, TT and FF, netlist, and SDC for func, shift and capture written flat; each checked against the signed-off block (run V01).
 - CI: lock, design, bench, coverage and mutants; the flow through legalization; equivalence of the placed netlist; the early sign-off on the placed DEF; the floorplan and scan target check.
-- The whole sign-off from a clean checkout (SO06, SIGNOFF PASS with --record) and the release run (SO07, SIGNOFF PASS with --release), with the project's own checks (checks/), each seen to fail on a bad input. The flat-timing check across a hierarchy does not apply, because the block is one flat level. signoff/pending is empty.
+- The whole sign-off from a clean checkout (SO06, SIGNOFF PASS with --record) and the release run (SO07, SIGNOFF PASS with --release), with the project's own checks (checks/), each seen to fail on a bad input. The flat-timing check across a hierarchy does not apply, because the block is one flat level. No item is pending: the project has no signoff/pending file.
 
 Open (weaknesses that stay with the release):
 
@@ -98,6 +98,6 @@ The flow needs the installed `signoff` command (the project's sign-off), the syn
 | flow/ | layout stage scripts and settings |
 | tools/ | tool commands, synthesis and equivalence scripts |
 | checks/ | the project's own target checks |
-| signoff/ | sign-off configuration, locked limits, pending items |
+| signoff/ | sign-off configuration and locked limits (a pending list would stand here) |
 | runs/ | run table and run records |
 | doc/ | specification, interface, physical design, integration, review |
