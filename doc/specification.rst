@@ -423,7 +423,10 @@ status registers are in the clk_core domain.
 7.1 Clocks
 ----------
 
-The two clocks are asynchronous. The register bridge in the clk_reg domain
+The two clocks are asynchronous in functional operation. In shift and
+capture the tester drives both at 10 ns in one phase, so the crossing paths
+are timed for hold there (*dsic Integration Notes*, section 7.1). The
+register bridge in the clk_reg domain
 carries each request to the core by a four-phase level handshake through
 two-flop synchronizers, with address, write flag and data held stable while
 the request level is high (qualified crossing). The core's read data is held
