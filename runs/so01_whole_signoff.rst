@@ -33,27 +33,27 @@ more. No check failed on the design. The lines of the report were these
 
 The pending list was emptied after this run. The main figures are below.
 
-==================================  =============  ==================
-Figure                              Value          Limit
-==================================  =============  ==================
-Setup slack, func SS                +32.6 ps       >= 0
-Hold slack, worst mode, FF          +11.9 ps       >= 0
-Setup slack, shift and capture SS   +219.7 ps      >= 0
+==================================  ======================  ==================
+Figure                              Value                   Limit
+==================================  ======================  ==================
+Setup slack, func SS                +32.6 ps                >= 0
+Hold slack, worst mode, FF          +11.9 ps                >= 0
+Setup slack, shift and capture SS   +219.7 ps               >= 0
 Clock skew                          40.6 ps
 Port skew                           14.2 ps
-Clock slew at TT                    28.6 ps        60 ps
-Router violations, DRC markers      0, 0           0
+Clock slew at TT                    28.6 ps                 60 ps
+Router violations, DRC markers      0, 0                    0
 Power, workload                     83.1 mW
-Static IR drop                      2.67% (18.7 mV)  3%
+Static IR drop                      2.67% (18.7 mV)         3%
 Placed cells                        83,641
 Utilization with taps and macros    54.7%
 Die                                 229.500 x 153.630 um
-Receive latency                     3 cycles       4
-Retrain at D = 255                  69,080 cycles  100,000
-Throughput                          106.25 MS/s    80
-Coverage, lines and branches        98.5%, 97.2%   90%
-Mutants, all and control            29/30, 19/20   26/30, 14/20
-==================================  =============  ==================
+Receive latency                     3 cycles                4
+Retrain at D = 255                  69,080 cycles           100,000
+Throughput                          106.25 MS/s             80
+Coverage, lines and branches        98.5%, 97.2%            90%
+Mutants, all and control            29/30, 19/20            26/30, 14/20
+==================================  ======================  ==================
 
 The project's own checks on the same layout passed for utilization
 (52.03%), SLVT share (8.0%), reserved M7 tracks (0 shapes of 18,789), scan
