@@ -134,7 +134,11 @@ SIGNOFF_CHECKS := check-utilization check-slvt check-slices check-m7 check-scan 
 # SIGNOFF_FLAGS takes --record or --release for a run of record.
 SIGNOFF_FLAGS  ?=
 
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+# Release 1.0, then ECO 1 on it (eco/eco.mk)
+signoff: signoff-release signoff-eco1
+
+.PHONY: signoff-release
+signoff-release: $(FINAL_DEF) $(FINAL_GDS)
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="signoff"; \
 	for step in $(SIGNOFF_CHECKS); do \
@@ -146,7 +150,12 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 # Continuous integration
 # ---------------------------------------------------------------------------
 # Every step runs, and each failure is listed at the end.
-CI_STEPS := bench legalize eq early floorplan_check
+CI_STEPS := release-lock bench eco1-bench eco1-frozen-bench legalize eq early floorplan_check
+
+# Release 1.0's sources, constraints, scripts and configuration are locked
+.PHONY: release-lock
+release-lock:
+	$(CHECK_PYTHON) checks/release_lock.py --manifest release/1_0.sha256
 
 .PHONY: ci
 ci:
@@ -162,3 +171,8 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------------------
+# ECO 1
+# ---------------------------------------------------------------------------
+include eco/eco.mk
