@@ -63,6 +63,27 @@ expect() {
     fi
 }
 
+# ---------------------------------------------------------------------------
+# refuses NAME LABEL COMMAND ...
+# ---------------------------------------------------------------------------
+# A tool that is no check must stop with its error line on a bad input.
+refuses() {
+    name=$1
+    label=$2
+    shift 2
+    log=$WORK/$name.$label.log
+    "$@" > "$log" 2>&1
+    status=$?
+    line=$(grep "^$name: ERROR " "$log" | tail -n 1)
+    if [ $status -ne 0 ] && [ -n "$line" ]; then
+        passed=$((passed + 1))
+        echo "selftest: ok     $name on $label: $line"
+    else
+        failed=$((failed + 1))
+        echo "selftest: WRONG  $name on $label: expected an error, exit $status (see $log)"
+    fi
+}
+
 # First of the files given that exists
 first() {
     for candidate in "$@"; do
@@ -163,6 +184,27 @@ for bad in covered opened; do
 done
 expect m7_abstract PASS good python3 checks/m7_tracks.py --def $SMALL_DEF --lef "$TECH_LEF" \
     --abstract $CASES/check_views_lef/good.lef
+
+# Obstructions on routing layers only, and the filter that keeps them so
+OBS_CASES=$CASES/check_views_lef_obs
+for bad in implant unknown; do
+    expect view_lef FAIL $bad python3 checks/view_lef.py --abstract $OBS_CASES/$bad.lef --def $SMALL_DEF \
+        --routing-obs-only "$TECH_LEF"
+done
+for bad in unknown malformed; do
+    refuses abstract_lef $bad python3 eco/abstract_lef.py $OBS_CASES/$bad.lef --tech-lef "$TECH_LEF" \
+        --output "$WORK/obs_$bad.lef"
+done
+if python3 eco/abstract_lef.py $OBS_CASES/implant.lef --tech-lef "$TECH_LEF" --output "$WORK/obs_implant.lef" \
+        > "$WORK/obs_implant.log" 2>&1; then
+    expect view_lef PASS implant_filtered python3 checks/view_lef.py --abstract "$WORK/obs_implant.lef" \
+        --def $SMALL_DEF --routing-obs-only "$TECH_LEF"
+    expect m7_abstract PASS implant_filtered python3 checks/m7_tracks.py --def $SMALL_DEF --lef "$TECH_LEF" \
+        --abstract "$WORK/obs_implant.lef"
+else
+    failed=$((failed + 1))
+    echo "selftest: WRONG  abstract_lef on implant: $(tail -n 1 "$WORK/obs_implant.log")"
+fi
 expect view_netlist FAIL missing python3 checks/view_netlist.py --netlist $CASES/check_views_netlist/missing.v \
     --final $CASES/check_views_netlist/final.v --def $CASES/check_views_netlist/layout.def --lef $LEFS
 expect view_netlist PASS good python3 checks/view_netlist.py --netlist $CASES/check_views_netlist/good.v \
@@ -178,6 +220,16 @@ if [ -f "$VIEW_DIR/dsic.lef" ] && [ -f "$FINAL_DEF" ]; then
         > "$WORK/lef_widened.log" 2>&1
     expect m7_abstract FAIL build_widened python3 checks/m7_tracks.py --def "$FINAL_DEF" --lef "$TECH_LEF" \
         --abstract "$WORK/lef_widened.lef"
+    if python3 eco/abstract_lef.py "$VIEW_DIR/dsic.lef" --tech-lef "$TECH_LEF" --output "$WORK/lef_routing.lef" \
+            > "$WORK/lef_routing.log" 2>&1; then
+        expect view_lef PASS build_routing python3 checks/view_lef.py --abstract "$WORK/lef_routing.lef" \
+            --def "$FINAL_DEF" --routing-obs-only "$TECH_LEF"
+        expect m7_abstract PASS build_routing python3 checks/m7_tracks.py --def "$FINAL_DEF" --lef "$TECH_LEF" \
+            --abstract "$WORK/lef_routing.lef"
+    else
+        failed=$((failed + 1))
+        echo "selftest: WRONG  abstract_lef on build: $(tail -n 1 "$WORK/lef_routing.log")"
+    fi
 fi
 if [ -f "$VIEW_DIR/dsic.v" ] && [ -f "$FINAL_NETLIST" ] && [ -f "$FINAL_DEF" ]; then
     expect view_netlist PASS build python3 checks/view_netlist.py --netlist "$VIEW_DIR/dsic.v" \
@@ -202,6 +254,13 @@ if [ -f "$VIEW_DIR/dsic_func.sdc" ]; then
             --build "$WORK/sdc_${bad}_run"
     done
 fi
+
+# ---------------------------------------------------------------------------
+# Release lock
+# ---------------------------------------------------------------------------
+expect release_lock FAIL wrong_hash python3 checks/release_lock.py \
+    --manifest $CASES/check_release_lock/wrong_hash.sha256
+expect release_lock PASS release python3 checks/release_lock.py --manifest release/1_0.sha256
 
 # ---------------------------------------------------------------------------
 # Unit cell counts

@@ -7,6 +7,7 @@ import argparse
 import collections
 import sys
 
+import layout_files
 import view_files
 
 REPORT_LIMIT = 10
@@ -23,13 +24,21 @@ def main():
     parser = argparse.ArgumentParser(description="Outline and pins of the abstract against the routed DEF")
     parser.add_argument("--abstract", required=True, help="hand-off LEF")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--routing-obs-only", metavar="TECH_LEF",
+                        help="technology LEF; every obstruction must lie on one of its routing layers")
     options = parser.parse_args()
 
     try:
         abstract = view_files.read_abstract(options.abstract)
         design = view_files.read_def_pins(options.def_file)
+        types = None
+        if options.routing_obs_only:
+            layers = layout_files.read_lef([options.routing_obs_only]).layers
+            types = {name: layer.get("type") for name, layer in layers.items()}
     except (view_files.FormatError, OSError, ValueError, IndexError) as error:
         return result(False, "none", str(error))
+    if types is not None and "ROUTING" not in types.values():
+        return result(False, "none", f"{options.routing_obs_only} has no layer of TYPE ROUTING")
     dbu = design.dbu
     faults = []
 
@@ -99,6 +108,19 @@ def main():
     print(f"view_lef: supply pins {'; '.join(supply) if supply else 'none'}")
     if not supply:
         faults.append("the abstract has no supply pins")
+
+    # Obstruction layers
+    if types is not None:
+        obstructions = collections.Counter(layer for layer, _ in abstract.obstructions)
+        print("view_lef: obstruction rectangles by layer: "
+              + (", ".join(f"{layer} {count} ({types.get(layer) or 'not in the technology LEF'})"
+                           for layer, count in sorted(obstructions.items())) or "none"))
+        for layer, count in sorted(obstructions.items()):
+            rectangles = f"{count} obstruction rectangle{'s' if count != 1 else ''}"
+            if layer not in types:
+                faults.append(f"{rectangles} on {layer}, which the technology LEF lacks")
+            elif types[layer] != "ROUTING":
+                faults.append(f"{rectangles} on {layer}, a layer of TYPE {types[layer]}")
     for fault in faults[:REPORT_LIMIT]:
         print(f"view_lef: {fault}")
     return result(not faults, str(len(faults)))
