@@ -348,3 +348,164 @@ argument (see the testbench table in *dsic Tests*).
        the window is complete, and the solve uses it (commit 41ed147).
      - Bench run ``resets``, which failed with 106 mismatches before the
        fix (*dsic Tests*, section 4).
+
+2 Findings of ECO 1
+===================
+
+Findings E1 to E5 were found in the request for ECO 1 (order dropping,
+specification section 11) and fixed in it. Findings E6 onward come from an
+independent reading of the ECO's plan against the requirements and the
+specification, made before the patch was written, which worked through a
+drop at the edge of its pivot, both orders dropped, DLOAD 0, a drop followed
+by a retrain without one, a retrain abandoned or failing after a drop, and
+reads of the new registers during a retrain and across each reset. The
+reading ran the release 1.0 model with the plan's rule on 60 windows of an
+OFDM-like preamble at each of six levels. The ECO's faults are planted in
+the patched copy of the RTL by the patches in ``tests/faults/``, and
+sign-off's faults check requires the bench to catch each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An order kept by the 3x3 can still give an all-zero Gram row. At
+       -30 dBFS psi3 is nonzero at three window samples and its tap 0 row
+       rounds to 0; at -21 dBFS psi5 survives only at a sample that no
+       fifth-order tap sees. With DLOAD 0 the NxN solve then fails PIVOT
+       (in the model about 19 of 60 windows at -21 dBFS and 5 of 60 at
+       -30 dBFS, with a drop in the 3x3 only).
+     - High
+     - The NxN solve drops too (section 11.2).
+     - Bench run ``fullscale``: a window near -21 dBFS at DLOAD 0 (psi5
+       pivot -141,316,699), bit exact; model tests.
+   * - E2
+     - Windows at -24 and -36 dBFS have dropped orders that are exactly
+       zero, so an RTL that drops only on a zero pivot, or keeps a dropped
+       order's words in the Gram, passes them.
+     - Medium
+     - Windows chosen on the model near -21 and -31 dBFS with a negative
+       pivot and nonzero dropped basis words, at DLOAD 0.
+     - Bench run ``fullscale`` (psi5 pivot -141,316,699 near -21 dBFS and
+       psi3 pivot -28,465,970 near -31 dBFS); fault
+       ``eco1_negative_pivot`` (drops only on a zero pivot) fails it. A
+       dropped order's words stay in the Gram by design and are left out
+       by the forced drop, whose fault ``eco1_forced_drop`` fails the same
+       run at a window with DLOAD 4096, not at these two.
+   * - E3
+     - A commit at -24 dBFS replaces a full set that still cancels 36 to
+       52 dB at -12 dBFS with one that gives 29 to 32 dB there.
+     - Medium
+     - ORDER_CTRL.DROP_EN, reset to release 1.0's behaviour.
+     - The -12, -24, -12 dBFS sequence in the ECO's run record, and in the
+       bench with dropping on (``fullscale``) and off (``singular``).
+   * - E4
+     - New flops need clock pins and scan, which an unchanged clock tree
+       and unchanged chains forbid.
+     - Low
+     - New flops join an existing leaf of their clock and a chain of their
+       domain; the chain record is traced again (*dsic Physical Design*,
+       section 10).
+     - Sign-off's frozen and clocks checks, the own scan shift check on
+       the ECO's layout.
+   * - E5
+     - Release 1.0's flow and sign-off configuration were open to edits
+       that would rebuild a different release 1.0.
+     - Low
+     - They are locked with the RTL, bench, cases and model in
+       ``release/1_0.sha256``.
+     - CI step ``release-lock``, seen to fail on a wrong hash in the
+       self-test.
+   * - E6
+     - A nonlinear column of a nearly empty order with a tiny positive
+       pivot (0 < d_j < 2^30) is kept with r_j close to 2^31, and its w
+       saturates at a lane value of 4.0 (39 of 60 windows at -30 dBFS).
+       When the level later rises without a retrain, that set cancels a
+       median of 6.7 dB (6 dB rise) and 13.4 dB (12 dB rise) worse than
+       the set without the column.
+     - High
+     - A nonlinear column is dropped at d_j < 2^36, in the 3x3 and the NxN
+       alike; d_j = 2^36 is kept (section 11.2).
+     - Model tests at 2^36 - 1, 2^36 and 2^36 + 1; bench run ``singular``
+       (two columns at exactly 2^36 kept, ORDERS 0x200); faults
+       ``eco1_tiny_pivot_kept`` and ``eco1_limit_inclusive``.
+   * - E7
+     - The solver returns its control flops to idle whenever its start is
+       low, which happens between the 3x3 and NxN runs, so flags held there
+       would lose the forced drop and ORDERS would read 0; flags never
+       cleared would carry over from a failed retrain.
+     - Medium
+     - The order and column flags are reset by the core reset only, and
+       cleared when a retrain's 3x3 solve starts.
+     - Bench run ``fullscale``: a window at DLOAD 4096 whose dropped
+       order has NxN pivots above 2^36, so that only the forced drop
+       clears its words (ORDERS 0xFF00); fault ``eco1_order_flags_cleared``.
+       An abandoned retrain after a drop is not in the bench (section 3).
+   * - E8
+     - A dropped column that skips its root would leave g_jj in its
+       diagonal place, where the substitution and the transform read it as
+       r_j, and the previous column's root in the solver's registers.
+     - Medium
+     - A dropped column writes r = 0 and k = 0 into its diagonal place and
+       its root registers (section 11.2).
+     - Fault ``eco1_diagonal_root_kept`` fails the ``fullscale``,
+       ``singular`` and ``registers`` runs. No bench window has a negative
+       NxN pivot with nonzero g_jj, none being found under the 2^36 rule.
+   * - E9
+     - The plan did not say which DROP_EN decides ORDERS when software
+       changes it between the complete window and the commit.
+     - Medium
+     - The value taken with DLOAD decides the rule and the flags; ORDERS
+       changes only at a commit or a core reset (*dsic Interface*,
+       section 5.1).
+     - Bench run ``singular``: DROP_EN cleared 200 samples after the
+       window is complete, the retrain commits with its drops and
+       ORDER_CTRL reads 0; fault ``eco1_live_drop_enable``.
+   * - E10
+     - The plan's example of a linear-column PIVOT (an all-zero window)
+       fails in the 3x3 and never reaches the NxN rule.
+     - Low
+     - The example is a window whose transmit samples are nonzero only in
+       samples 0 to T - 2 (section 11.2).
+     - Bench run ``singular``: that window with dropping on fails PIVOT at
+       NxN column 0 with ORDERS unchanged, and commits at DLOAD 1; fault
+       ``eco1_orders_on_fail``.
+   * - E11
+     - A dropped order keeps its transform row, so its words are not zero
+       and LMS may move its coefficients; "out of use" was untrue.
+     - Low
+     - None in the hardware, because the committed estimate does not
+       change. ORDERS is defined as what the solve dropped, and a STEP
+       shift of 31 holds a dropped order at zero (section 11.4).
+     - Not in the bench (section 3).
+   * - E12
+     - Release 1.0's benches cannot fail on the new address decode: an
+       ignored write to 0x0F, aliases at 0x1E, 0x1F, 0x2E, 0x2F, 0x4E, 0x4F,
+       0x8E or 0x8F, or nonzero upper bits of ORDERS.
+     - Low
+     - None in the design; a register case was added.
+     - Bench run ``registers`` (decode, aliases, reads after each reset);
+       faults ``eco1_order_ctrl_alias`` and ``eco1_orders_no_core_reset``.
+   * - E13
+     - The solve gets shorter with each column dropped at a pivot that is
+       not positive, so the phase table of section 4.7 holds only for
+       solves without drops.
+     - Low
+     - Stated in section 11.3; the commit point is fixed, so no result
+       changes.
+     - RETRAIN_CYCLES read bit exact in every ``fullscale`` window.
+
+3 Open points of ECO 1
+======================
+
+The bench does not cover an abandoned retrain after a drop, LMS moving the
+words of a dropped order, resets during a retrain with dropping on, or
+pivots at 2^36 - 1 and 2^36 + 1, which the model tests alone check. Some
+faults show mainly in ORDERS reads (``eco1_forced_drop``,
+``eco1_live_drop_enable``). The commit-floor figure counts the seven
+windows of the ``fullscale`` run, which are tagged with their level.

@@ -177,3 +177,68 @@ its received pulse                             and the first received pulse at i
                                                sample 0. A received pulse between the write and transmit
                                                sample 0 passes unchanged, unnumbered and without LATE.
 =============================================  ================================================================
+
+5 ECO 1: order dropping
+=======================
+
+Release 1.1 adds two registers to the map of section 3, for the order
+dropping of the specification's section 11. Every other register, port and
+protocol is unchanged. With ORDER_CTRL.DROP_EN at 0 since the last core
+reset, every access reads and acts exactly as in release 1.0, so the two
+addresses then read 0 as unlisted addresses did.
+
+=====  ==========  ======  ==========  =====================================================
+Addr   Register    Access  Reset       Fields
+=====  ==========  ======  ==========  =====================================================
+0x0E   ORDERS      R       0x00000000  [7:0] DROP3, [15:8] DROP5: columns dropped by the
+                                       solve of the coefficient set in use
+0x0F   ORDER_CTRL  RW      0x00000000  [0] DROP_EN: 1 selects order dropping
+=====  ==========  ======  ==========  =====================================================
+
+Bit d of DROP3 is set when the phi3 coefficient of delay d (k = T + d) was
+dropped, and bit d of DROP5 when the phi5 coefficient of delay d
+(k = T + 8 + d) was. An order whose byte reads 0xFF had all its columns
+dropped. The other bits of both registers read 0, writes to ORDERS are
+ignored, and only bit 0 of ORDER_CTRL is stored. The addresses one bit away
+from 0x0E and 0x0F (0x0A to 0x0D aside) stay unlisted and read 0.
+
+5.1 Timing and resets
+---------------------
+
+A write of DROP_EN acts as a write of DLOAD does (section 3.1). The value
+held when the training window is complete decides the rule of that retrain,
+so a write during a retrain is used by it only if it lands before then.
+
+ORDERS changes only at a commit and at a core reset. At the clk_core edge
+that sets STATUS.DONE, the edge at which the active page switches, it takes
+the drop flags of the committing retrain, which are all 0 for a retrain that
+took DROP_EN at 0. A read of ORDERS that follows a read of DONE as 1 therefore
+returns the new flags. A read during a retrain returns the flags of the set in
+use.
+A retrain that fails (PIVOT, CAPTURE or TIMEOUT) or is abandoned by clearing
+CTRL.ENABLE leaves ORDERS unchanged, whatever it dropped, and the next
+retrain starts its flags afresh.
+
+A core reset returns both registers to 0, and the first access after the
+initialization reads 0. A register-port reset changes neither, so the first
+access after it reads the values held before.
+
+LMS may move the coefficients of dropped columns after the commit, and
+ORDERS does not follow it: the register gives what the solve dropped. To
+hold a dropped order at zero, software sets that order's STEP shift to 31.
+
+5.2 Meeting requests
+--------------------
+
+The table adds the outcomes of the new registers to those of section 4.
+
+=============================================  ================================================================
+Case                                           Outcome
+=============================================  ================================================================
+ORDER_CTRL written during a retrain            Used by that retrain if it lands before the window is complete,
+                                               else from the next retrain.
+ORDERS read after DONE is seen as 1            The flags of the committed retrain.
+ORDERS read during a retrain                   The flags of the set in use, unchanged until the commit.
+Retrain failed or abandoned after a drop       ORDERS, coefficients and transform unchanged.
+ORDERS written                                 Acknowledged, no effect.
+=============================================  ================================================================

@@ -390,3 +390,38 @@ clocks, ends and recorded lengths. ``make floorplan_check_bad`` plants four
 faults in a copy of the placed DEF (a bank turned R180, a cancelled output
 on the west edge, a reserved track without its blockage, a chain cut at its
 first flop) and requires the check to fail on each.
+
+10 ECO 1 on the routed block
+============================
+
+Release 1.1 adds the order dropping of the specification's section 11 to
+release 1.0's routed block, which stays the base. ``eco/eco1.tcl`` (make
+target ``eco1-final``) reads release 1.0's last database and its chain
+record and writes the changed block under the same stage name,
+``15_eco``, in ``build/eco1/pnr``, so that the view rules of release 1.0
+read it unchanged.
+
+The change is built in the netlist by hand, from the patched RTL's
+function, because no tool computes a functional patch. New logic reads
+register outputs (QN of the scan flops), and where a register's next state
+changes, its old next state is taken through one new gate at the
+register's D pin. The script finds every object by query: registers by
+name, the synchronized core reset as the one cell that the reset
+synchronizer's second stage drives besides the chain, with the tree of
+repeaters behind it (each new cell takes the nearest net of the polarity
+that it needs), and the window-complete enable of DLOAD from the AO32 that
+drives bit 0 of its register, whose data and state pins are told apart by
+the registers that they reach. The netlist of the result is proved equal
+to the synthesis of the patched RTL and to the patched RTL itself by
+sign-off's equiv and rtl checks.
+
+Each new cell starts at the centre of the placed cells on its nets, and a
+gate in front of a D pin starts at its register. The placer then legalizes
+the new cells with every old cell locked, so no old cell moves or changes
+size. A new flop takes the clock leaf and scan enable of the nearest old
+flop on the same clock whose leaf has fewer than four new flops, and is
+stitched into the chain just ahead of that flop, away from the chain ends.
+The chain record is traced again from the ports. Every net on a pin of a
+new cell, and every scan link that was cut, loses its wires and is routed
+again by incremental global and detailed routing, with the reserved M7
+tracks still blocked. Fill is placed again in the gaps.

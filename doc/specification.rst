@@ -608,9 +608,14 @@ words and the solver's loop bounds.
 
 The training path accounts for most of the difference. Retrain control, Gram
 engine and Cholesky solver map to about 41,200 cells against the plan's
-15,000 to 20,000, because the solver's complex multiply-accumulate is built
-from sixteen 17 x 17 partial-product multipliers and the Gram engine keeps
-full 128-bit words. The real-time path and the register port take about
+15,000 to 20,000. The solver holds about 3,600 registers, most of them in
+its datapath: full 128-bit memory words for reads, writes and the saved
+halves, 72-bit accumulators and operands, and the registered byte products
+of its complex multiply-accumulate. That unit forms each complex product
+with three real multipliers (Gauss's method), each made of four 34 x 9-bit
+byte products, and the scale stage adds two products of a 41-bit operand
+with 9 and 8 bits of r. The Gram
+engine keeps full 128-bit words as well. The real-time path and the register port take about
 32,800 cells, and the layout adds about 7,900 buffers for timing repair,
 hold, the ports, scan enable and the clock trees.
 
@@ -661,3 +666,97 @@ removes synthesis buffers and rebuilds some logic, while the coefficient
 bank wrappers gain 183 tie cells for their memories' write masks. The count
 fails on a netlist or DEF that it cannot read and on any cell that fits no
 row.
+
+11 ECO 1: order dropping
+========================
+
+11.1 Purpose
+------------
+
+The access point's transmit power control scales the whole transmit signal,
+preamble included, so a retrain must work on preambles from full scale down
+to -36 dBFS (RMS of the transmit samples). In release 1.0 psi5 rounds to
+zero over the window below about -21 dBFS and psi3 below about -31 dBFS, so
+the 3x3 or the NxN factor meets a pivot that is not positive and the
+retrain fails with PIVOT. Release 1.1 adds order dropping: a third- or
+fifth-order column that the window cannot support is left out of the solve,
+and the retrain commits with the columns that remain.
+
+Dropping is chosen by software with ORDER_CTRL.DROP_EN (*dsic Interface*,
+section 5), which resets to 0. A commit at a low level replaces a full set
+that still cancels well at higher levels, so dropping is never forced on a
+retrain. With DROP_EN at 0 the block behaves as release 1.0: any pivot that
+is not positive fails the retrain with PIVOT.
+
+11.2 Drop rule
+--------------
+
+The DROP_EN value held when the window is complete, taken with DLOAD
+(section 4.1), decides the rule of the retrain. With it at 1, the columns
+below are dropped:
+
+* a column j of the 3x3 factor with j = 1 (psi3) or j = 2 (psi5) whose pivot
+  d_j is below 2^36,
+* a column j of the NxN factor with T <= j < N (phi3 and phi5) whose pivot
+  d_j is below 2^36,
+* every NxN column of an order that the 3x3 dropped, whatever its pivot.
+
+A dropped column takes r_j = 0 and k_j = 0 in place of the reciprocal
+square root of section 4.5, and keeps them in its diagonal place. By the
+formulas of sections 4.5 and 4.6 its entries L_ij (i > j), z_j and w_j are
+then zero, and every other result equals that of the solve without the
+column, because each term that involves the column is multiplied by r_j,
+z_j or w_j before any rounding. A linear column (column 0 of the 3x3, or
+j < T of the NxN) whose pivot is not positive still fails the retrain with
+PIVOT, as a window whose transmit samples are nonzero only in samples 0 to
+T - 2 does. The rule holds at any DLOAD, 0 included.
+
+The limit of 2^36 (64 in the units of the Gram entries) also drops columns
+whose pivot is positive but tiny. Such a column of a nearly empty order
+would be kept with r_j close to 2^31, and its coefficient would saturate at
+a lane value of 4.0. That set cancels little worse inside the window, but
+after a later rise of the level without a retrain it cancelled a median of
+6.7 dB (6 dB rise) and 13.4 dB (12 dB rise) worse than the set without the
+column, in the model's runs of the design review (finding E6).
+
+The transform follows from the factor by the formulas of section 4.2. With
+psi3 dropped, L_21 = 0 and r_1 = 0, so t32 = 0 and t31 decorrelates psi5
+against psi1 alone. The entries of a dropped order's own row (t21 for psi3,
+t31 and t32 for psi5) are computed as usual. They shape only the words of
+that order, whose coefficients the commit sets to zero.
+
+11.3 Commit, status and time
+----------------------------
+
+The commit point, the cause priority, the retrain cycles and the LMS pause
+of section 5 are unchanged. A dropped column's w = 0 is written to the idle
+page as any coefficient is. ORDERS takes the NxN drop flags at the commit,
+and a failed or abandoned retrain leaves it unchanged. A column dropped with
+a pivot that is not positive skips its root, about 40 cycles, and one
+dropped with a positive pivot runs it, so the solve takes no longer than
+the phases of section 4.7, which are for a solve without drops.
+
+11.4 LMS and later retrains
+---------------------------
+
+LMS treats a dropped coefficient as any other: it starts from zero at the
+commit and is updated with its order's step. With that order's STEP shift
+at 31 every update rounds to zero, because each part of err conj(u) is at
+most 2^25 in magnitude, so software that wants a dropped order held at zero
+sets it so. A
+later retrain solves every column afresh. At a level where no pivot is
+below 2^36 it commits the full set and ORDERS reads 0. A retrain that fails
+keeps the set in use, its ORDERS value included.
+
+11.5 Hardware
+-------------
+
+The change adds 38 registers. The register file holds DROP_EN and the 16
+ORDERS flags and decodes addresses 0x0E and 0x0F. Retrain control latches
+DROP_EN with DLOAD. The solver judges each pivot of a nonlinear column, on
+the registered pivot where it is positive, keeps two order flags of the
+3x3 and sixteen column flags of the NxN from the start of a retrain's 3x3
+solve until the next, and writes r = 0 and k = 0 for a dropped column. The
+change is made as an ECO on release 1.0's routed block, and its netlist is
+proved equal to the patched RTL (*dsic Physical Design* and the run record
+of release 1.1).
