@@ -111,20 +111,25 @@ eco1-final: $(ECO_FINAL_DEF) $(ECO_NETLIST) $(ECO_DESIGN)
 # the patched RTL for the reset check, and release 1.0's floorplan start and
 # slice record, which the ECO leaves as they are.
 ECO_SIGNOFF_OUT := build/signoff/dsic_eco1
-ECO_CHECK_VARS   = BUILD=$(ECO_BUILD) PNR_BUILD=$(PNR_BUILD) CHECK_BUILD=$(ECO_BUILD)/checks \
+ECO_CHECK_VARS   = PNR_BUILD=$(PNR_BUILD) CHECK_BUILD=$(ECO_BUILD)/checks \
                    FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_DIR)/dsic.v \
                    SCAN_CHAINS=$(ECO_PNR)/scan_chains.tsv VIEW_DIR=$(ECO_HANDOFF) \
                    VIEW_SIGNOFF=$(ECO_SIGNOFF_OUT) \
                    XCHECK_RUN="$(CHECK_PYTHON) checks/reset_xcheck.py --build $(ECO_BUILD)/checks/xcheck --replace $(ECO_SRC)/rtl"
 
-.PHONY: signoff-eco1 eco1-bench eco1-frozen-bench
+.PHONY: signoff-eco1 eco1-checks eco1-bench eco1-frozen-bench
 signoff-eco1: eco1-final
 	@failed=""; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || failed="signoff"; \
+	$(MAKE) --no-print-directory eco1-checks || failed="$$failed eco1-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-eco1: failed: $$failed"; exit 1; fi
+
+eco1-checks: eco1-final
+	@failed=""; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step $(ECO_CHECK_VARS) || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff-eco1: failed: $$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "eco1-checks: failed: $$failed"; exit 1; fi
 
 # The patched bench, and release 1.0's frozen runs on the patched RTL
 eco1-bench: $(ECO_DESIGN)
@@ -140,11 +145,20 @@ eco1-frozen-bench: $(ECO_DESIGN)
 # Release 1.0's view rules, run on the ECO's block, which they must not
 # rebuild. The abstract then keeps obstructions on routing layers only.
 .PHONY: eco1-handoff eco1-check-views
+handoff: eco1-handoff
+
 eco1-handoff: eco1-final
-	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) -o $(ECO_PNR)/15_eco.odb
+	$(MAKE) --no-print-directory -f flow/backend.mk handoff PNR_BUILD=$(ECO_PNR) FINAL_DIR=$(ECO_FINAL_DIR) \
+	  HANDOFF_DIR=$(ECO_HANDOFF) -o $(ECO_PNR)/15_eco.odb
 	python3 eco/abstract_lef.py $(ECO_HANDOFF)/dsic.lef --tech-lef $(CHECK_TECH_LEF) \
 	  --output $(ECO_HANDOFF)/dsic.lef | tee $(ECO_PNR)/views_abstract_obs.log
 
 eco1-check-views:
 	$(MAKE) --no-print-directory check-views $(ECO_CHECK_VARS) \
 	  VIEW_LEF_RUN="$(CHECK_PYTHON) checks/view_lef.py --abstract $(ECO_HANDOFF)/dsic.lef --def $(ECO_FINAL_DEF) --routing-obs-only $(CHECK_TECH_LEF)"
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO_FINAL_DEF)
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$(ECO_PNR)/dsic_routed.png \
+	  $(PICTURE_RUN) flow/picture.tcl > $(ECO_PNR)/picture_routed.log 2>&1 \
+	  || { tail -25 $(ECO_PNR)/picture_routed.log; exit 1; }
