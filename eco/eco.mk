@@ -162,3 +162,9 @@ eco1-picture: $(ECO_FINAL_DEF)
 	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$(ECO_PNR)/dsic_routed.png \
 	  $(PICTURE_RUN) flow/picture.tcl > $(ECO_PNR)/picture_routed.log 2>&1 \
 	  || { tail -25 $(ECO_PNR)/picture_routed.log; exit 1; }
+
+# The model's table of retrains against preamble level (run record of
+# release 1.1)
+.PHONY: eco1-levels
+eco1-levels: $(ECO_DESIGN)
+	cd $(ECO_SRC) && python3 model/eco_levels.py | tee ../levels.txt
