@@ -11,8 +11,9 @@ dsic Runs
 
 Each run that decided something has a record in this folder. The table gives
 the stage each run reached and its main figures. Setup slack is at the slow
-corner (SS, 941 ps), hold at the fast corner (FF), both in func mode. Area
-is the standard-cell area.
+corner (SS, 941 ps) in func mode, hold at the fast corner (FF); from SO06
+on, hold is the worst over every mode, which lies in shift and capture.
+Area is the standard-cell area.
 
 ======  ========  ===========  ========  ========  ========  ========  =====  ==========
 Run     Commit    Stage        WNS ps    TNS ps    Hold ps   Overflow  DRC    Area um2
@@ -32,16 +33,21 @@ PL06    c8460ee   placement    +11.1     0.0       n/a       n/a       n/a    11
 SO05    c8460ee   sign-off     +26.3     0.0       +9.5      0         0      12,225
 SO06    2ea0fd7   sign-off     +31.6     0.0       +6.0      0         0      12,203
 SO07    8a44135   release      +31.6     0.0       +6.0      0         0      12,203
+SO08    36e6728   ECO 1        +29.6     0.0       +6.2      0         0      12,243
+SO09    1f8f148   release 1.1  +29.6     0.0       +6.2      0         0      12,243
 ======  ========  ===========  ========  ========  ========  ========  =====  ==========
 
 Notes on the columns: PL01's overflow is the routability estimate of the
 placer (share of the die above 100%), RT01's DRC count is the router's own
 check after detailed routing, and RT01's figures are the flow's own timing
-after the ECO stage, with the router's extracted parasitics. SO01's to SO07's
+after the ECO stage, with the router's extracted parasitics. SO01's to SO09's
 figures are sign-off's, with its own extraction, and its overflow and DRC columns
 are sign-off's router check and DRC deck. SO07 is the release run on the
-build of SO06. runs/signoff.csv holds the figures of SO06, written by
-sign-off's --record.
+build of SO06. SO08 rebuilt release 1.0 from a clean checkout with SO06's
+figures, then made ECO 1 on it; its row gives the ECO's configuration,
+dsic_eco1. SO09 is release 1.1's release run on the build of SO08.
+runs/signoff.csv holds the figures of SO06 (dsic) and of SO08 (dsic_eco1),
+written by sign-off's --record.
 
 2 Records
 =========
@@ -66,4 +72,7 @@ P02     p02_ir_offsets.rst                bank column M7 pairs, drop at moved M8
 SO06    so06_closure.rst                  closure from a clean checkout, SIGNOFF PASS
 V01     v01_handoff_views.rst             hand-off views and their checks
 SO07    release_1_0.rst                   release 1.0, SIGNOFF PASS with --release
+SO08    so08_release_1_1.rst              ECO 1 on release 1.0, both SIGNOFF PASS
+V02     v02_handoff_views_1_1.rst         hand-off views of release 1.1, checks pass
+SO09    release_1_1.rst                   release 1.1, SIGNOFF PASS with --release
 ======  ================================  ==============================================
