@@ -478,3 +478,81 @@ Extraction             One set of RC rules serves every corner, so the three SPE
 A top with its own antenna rules or LVS deck must therefore check the block
 with them, and the memories' own layouts and views must be merged and
 checked at the top.
+
+9 Release 1.1
+=============
+
+Release 1.1 is ECO 1 (order dropping, specification section 11) made on
+release 1.0's routed block. Sections 1 to 8 give release 1.0's figures; this
+section gives what changes for the top. The figures are those of sign-off
+run SO08, the whole run of both releases from a clean checkout, and of the
+view checks V02 on its views.
+
+9.1 What stays
+--------------
+
+The outline, the pins and their order, the supply straps, the reserved M7
+tracks and the clock trees are those of release 1.0: sign-off's frozen check
+found no change of pins, pin order, outline, placement or clock tree cells,
+and the ECO moved or resized no cell of release 1.0. Every port keeps its
+function and budget. With ORDER_CTRL.DROP_EN at 0 since the last core reset
+the block acts as release 1.0 at its ports, and release 1.0's twelve bench
+runs pass on the patched RTL.
+
+9.2 Registers
+-------------
+
+Two registers are added: ORDERS at 0x0E (read only, reset 0) and ORDER_CTRL
+at 0x0F (DROP_EN in bit 0, reset 0). *dsic Interface*, section 5, gives
+their fields, timing and behaviour across each reset. Software that never
+writes ORDER_CTRL sees release 1.0's behaviour.
+
+9.3 Views
+---------
+
+Every view of section 2 is written again from the ECO's block by the same
+rules. The abstract keeps obstructions on the routing layers M1 to M7 only
+(18,779 rectangles, of which 1,133 on M7 leave all 1,196 reserved tracks
+open), where release 1.0's also held about 56,000 implant rectangles. Its
+pins and size are unchanged. The netlist has 82,221 instances against
+81,901. The table compares the figures that the top reads.
+
+==============================  ==================  ==================
+Figure                          Release 1.0 (SO06)  Release 1.1 (SO08)
+==============================  ==================  ==================
+Setup slack, func, SS           +31.6 ps            +29.6 ps
+Hold slack, shift/capture, FF   +6.0 ps             +6.2 ps
+Hold slack, func, FF            +9.1 ps             +9.1 ps
+clk_core mean arrival, SS       248.0 ps            248.3 ps
+clk_reg mean arrival, SS        72.4 ps             72.5 ps
+Largest Liberty port offset     31.6 ps             32.0 ps
+Power, workload at TT           82.4 mW             82.5 mW
+Static drop, VDD and VSS        1.52%, 1.25%        1.52%, 1.25%
+Standard cells                  81,892              82,212
+==============================  ==================  ==================
+
+9.4 Scan chains
+---------------
+
+The 38 new flops are stitched into chains 3 to 6, so their lengths change,
+and with them the polarity at scan_out of those four chains. The table
+gives the chains of the ECO's final netlist as traced from the ports. The
+inversions count every flop and every inverting cell on the links. In
+release 1.0's final netlist, timing repair had put inverter pairs on some
+links after the chains were recorded, so its counts of section 6.3 give the
+flops only; its polarities are as stated there.
+
+=====  ========  ======  ==========  =====================================
+Chain  Clock     Flops   Inversions  Bit at scan_out against release 1.0
+=====  ========  ======  ==========  =====================================
+0      clk_core  1,856   1,880       unchanged, not inverted
+1      clk_core  1,856   1,858       unchanged, not inverted
+2      clk_core  1,857   1,881       unchanged, inverted
+3      clk_core  1,889   1,899       now inverted (33 flops added)
+4      clk_core  1,860   1,896       now not inverted (3 flops added)
+5      clk_core  1,857   1,873       now inverted (1 flop added)
+6      clk_core  1,858   1,864       now not inverted (1 flop added)
+7      clk_reg   84      84          unchanged, not inverted
+=====  ========  ======  ==========  =====================================
+
+The eight chains hold all 13,117 flops of release 1.1.
