@@ -33,6 +33,27 @@ passed=0
 failed=0
 
 # ---------------------------------------------------------------------------
+# run_case NAME LABEL COMMAND ...    runs one case into its log
+# tally ok|wrong NAME LABEL TEXT     counts and prints its verdict
+# ---------------------------------------------------------------------------
+run_case() {
+    log=$WORK/$1.$2.log
+    shift 2
+    "$@" > "$log" 2>&1
+    status=$?
+}
+
+tally() {
+    if [ "$1" = ok ]; then
+        passed=$((passed + 1))
+        echo "selftest: ok     $2 on $3: $4"
+    else
+        failed=$((failed + 1))
+        echo "selftest: WRONG  $2 on $3: $4 (see $log)"
+    fi
+}
+
+# ---------------------------------------------------------------------------
 # expect NAME PASS|FAIL LABEL COMMAND ...
 # ---------------------------------------------------------------------------
 # A bad case must fail on its figure, not because the check could not run.
@@ -41,25 +62,16 @@ expect() {
     wanted=$2
     label=$3
     shift 3
-    log=$WORK/$name.$label.log
-    "$@" > "$log" 2>&1
-    status=$?
+    run_case "$name" "$label" "$@"
     line=$(grep "^CHECK $name " "$log" | tail -n 1)
     got=$(echo "$line" | awk '{print $3}')
     figure=$(echo "$line" | awk '{print $4}')
     if [ "$wanted" = PASS ] && [ $status -eq 0 ] && [ "$got" = PASS ]; then
-        verdict=ok
+        tally ok "$name" "$label" "$line"
     elif [ "$wanted" = FAIL ] && [ $status -ne 0 ] && [ "$got" = FAIL ] && [ "$figure" != none ]; then
-        verdict=ok
+        tally ok "$name" "$label" "$line"
     else
-        verdict=wrong
-    fi
-    if [ $verdict = ok ]; then
-        passed=$((passed + 1))
-        echo "selftest: ok     $name on $label: $line"
-    else
-        failed=$((failed + 1))
-        echo "selftest: WRONG  $name on $label: expected $wanted, exit $status: ${line:-no result line} (see $log)"
+        tally wrong "$name" "$label" "expected $wanted, exit $status: ${line:-no result line}"
     fi
 }
 
@@ -71,16 +83,12 @@ refuses() {
     name=$1
     label=$2
     shift 2
-    log=$WORK/$name.$label.log
-    "$@" > "$log" 2>&1
-    status=$?
+    run_case "$name" "$label" "$@"
     line=$(grep "^$name: ERROR " "$log" | tail -n 1)
     if [ $status -ne 0 ] && [ -n "$line" ]; then
-        passed=$((passed + 1))
-        echo "selftest: ok     $name on $label: $line"
+        tally ok "$name" "$label" "$line"
     else
-        failed=$((failed + 1))
-        echo "selftest: WRONG  $name on $label: expected an error, exit $status (see $log)"
+        tally wrong "$name" "$label" "expected an error, exit $status"
     fi
 }
 
