@@ -89,7 +89,8 @@ dsic_ff.spef, dsic_func.sdc, dsic_shift.sdc and dsic_capture.sdc. They are
 built again from a checkout of the release by ``make signoff
 SIGNOFF_FLAGS=--record`` and ``make handoff``; none of them is committed.
 What changed for the top is in *dsic Integration Notes*, section 9.
-Commits after 1f8f148 change documents and run records only.
+Commits after 1f8f148 change documents, run records and the checks'
+self-test script only; the self-test's 51 cases passed again at 23bcc7b.
 
 What was not checked, as the runs printed it: the memory views are typical
 only, so paths into the memories, their power and the static drop are

@@ -111,3 +111,7 @@ routing-layer option of view_lef unknown, malformed and implant-carrying
 abstracts::
 
     selftest: 51 passed, 0 failed
+
+At commit 23bcc7b, whose self-test script shares one routine for running a
+case and counting its verdict, the self-test ran again in the same clone
+with the same 51 results.

@@ -53,7 +53,7 @@ Closed in release 1.1:
 - Release 1.0's sources, constraints, scripts and configuration locked (release/1_0.sha256, CI step `release-lock`); release 1.0's twelve bench runs pass on the patched RTL (`make eco1-frozen-bench`).
 - Abstract LEF with obstructions on routing layers only, reserved tracks open (checked by the view checks).
 - Specification section 10.3 gives the solver's real structure (three real multipliers of four byte products each, about 3,600 registers).
-- CI also runs the ECO's lock, design, bench, coverage and mutants on the patched copy, and release 1.0's bench on the patched RTL.
+- CI also runs the ECO's lock, design, bench, coverage and mutants on the patched copy, and release 1.0's bench on the patched RTL. A clean clone with an empty HOME passed `.ci/run` at commit f9776ec in 16 min 48 s, alone on the machine.
 
 Closed in release 1.0 and unchanged: the specification, interface, physical design and integration notes; the bit-exact model and its cases; the full-size RTL; the testbench and unit benches; constraints by mode with every exception tabled; synthesis and the layout flow to GDS with scan; hand-off views; the project's own checks, each seen to fail on a bad input.
 
@@ -92,6 +92,7 @@ It checks release 1.0's locked files, runs sign-off's lock, design, bench, cover
 | `make eco1-check-views` | the view checks on release 1.1's views, with the abstract held to routing-layer obstructions |
 | `make eco1-bench`, `make eco1-frozen-bench` | the patched bench with coverage and mutants; release 1.0's bench on the patched RTL |
 | `make release-lock` | release 1.0's locked files against release/1_0.sha256 |
+| `make eco1-levels` | the patched model's table of retrains against preamble level (run record SO08, section 4), build/eco1/levels.txt |
 
 A release is built from an empty build folder by `make signoff SIGNOFF_FLAGS=--record`, followed by `make handoff`, `make check-views`, `make eco1-check-views` and `signoff run signoff/dsic_eco1.toml --release --out build/signoff/release_1_1`.
 
