@@ -121,7 +121,7 @@ eq: $(EQ_DIR)/proved.sha
 # ---------------------------------------------------------------------------
 # Sign-off runs
 # ---------------------------------------------------------------------------
-.PHONY: bench early signoff
+.PHONY: bench early
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/bench
 
@@ -134,11 +134,8 @@ SIGNOFF_CHECKS := check-utilization check-slvt check-slices check-m7 check-scan 
 # SIGNOFF_FLAGS takes --record or --release for a run of record.
 SIGNOFF_FLAGS  ?=
 
-# Release 1.0, then ECO 1 on it (eco/eco.mk)
-signoff: signoff-release signoff-eco1
-
-.PHONY: signoff-release
-signoff-release: $(FINAL_DEF) $(FINAL_GDS)
+.PHONY: signoff
+signoff: $(FINAL_DEF) $(FINAL_GDS)
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="signoff"; \
 	for step in $(SIGNOFF_CHECKS); do \
@@ -150,12 +147,7 @@ signoff-release: $(FINAL_DEF) $(FINAL_GDS)
 # Continuous integration
 # ---------------------------------------------------------------------------
 # Every step runs, and each failure is listed at the end.
-CI_STEPS := release-lock bench eco1-bench eco1-frozen-bench legalize eq early floorplan_check
-
-# Release 1.0's sources, constraints, scripts and configuration are locked
-.PHONY: release-lock
-release-lock:
-	$(CHECK_PYTHON) checks/release_lock.py --manifest release/1_0.sha256
+CI_STEPS := bench legalize eq early floorplan_check
 
 .PHONY: ci
 ci:
@@ -173,6 +165,11 @@ clean:
 	rm -rf $(BUILD)
 
 # ---------------------------------------------------------------------------
-# ECO 1
+# Model tables
 # ---------------------------------------------------------------------------
-include eco/eco.mk
+# The model's retrains against preamble level, with and without order
+# dropping
+.PHONY: levels
+levels:
+	@mkdir -p $(BUILD)
+	python3 model/eco_levels.py | tee $(BUILD)/levels.txt

@@ -57,7 +57,8 @@ M7_RUN          = $(CHECK_PYTHON) checks/m7_tracks.py --def $(M7_DEF) --lef $(CH
 SCAN_RUN        = $(CHECK_PYTHON) checks/scan_shift.py --netlist $(SCAN_NETLIST) \
                   --chains $(SCAN_CHAINS) --build $(CHECK_BUILD)/scan
 XCHECK_RUN      = $(CHECK_PYTHON) checks/reset_xcheck.py --build $(CHECK_BUILD)/xcheck
-VIEW_LEF_RUN    = $(CHECK_PYTHON) checks/view_lef.py --abstract $(VIEW_DIR)/dsic.lef --def $(FINAL_DEF)
+VIEW_LEF_RUN    = $(CHECK_PYTHON) checks/view_lef.py --abstract $(VIEW_DIR)/dsic.lef --def $(FINAL_DEF) \
+                  --routing-obs-only $(CHECK_TECH_LEF)
 M7_ABSTRACT_RUN = $(CHECK_PYTHON) checks/m7_tracks.py --def $(FINAL_DEF) --lef $(CHECK_TECH_LEF) \
                   --settings flow/settings.tcl --abstract $(VIEW_DIR)/dsic.lef
 VIEW_NETLIST_RUN = $(CHECK_PYTHON) checks/view_netlist.py --netlist $(VIEW_DIR)/dsic.v --final $(FINAL_NETLIST) \

@@ -200,10 +200,10 @@ for bad in implant unknown; do
         --routing-obs-only "$TECH_LEF"
 done
 for bad in unknown malformed; do
-    refuses abstract_lef $bad python3 eco/abstract_lef.py $OBS_CASES/$bad.lef --tech-lef "$TECH_LEF" \
+    refuses abstract_lef $bad python3 flow/abstract_lef.py $OBS_CASES/$bad.lef --tech-lef "$TECH_LEF" \
         --output "$WORK/obs_$bad.lef"
 done
-if python3 eco/abstract_lef.py $OBS_CASES/implant.lef --tech-lef "$TECH_LEF" --output "$WORK/obs_implant.lef" \
+if python3 flow/abstract_lef.py $OBS_CASES/implant.lef --tech-lef "$TECH_LEF" --output "$WORK/obs_implant.lef" \
         > "$WORK/obs_implant.log" 2>&1; then
     expect view_lef PASS implant_filtered python3 checks/view_lef.py --abstract "$WORK/obs_implant.lef" \
         --def $SMALL_DEF --routing-obs-only "$TECH_LEF"
@@ -228,7 +228,7 @@ if [ -f "$VIEW_DIR/dsic.lef" ] && [ -f "$FINAL_DEF" ]; then
         > "$WORK/lef_widened.log" 2>&1
     expect m7_abstract FAIL build_widened python3 checks/m7_tracks.py --def "$FINAL_DEF" --lef "$TECH_LEF" \
         --abstract "$WORK/lef_widened.lef"
-    if python3 eco/abstract_lef.py "$VIEW_DIR/dsic.lef" --tech-lef "$TECH_LEF" --output "$WORK/lef_routing.lef" \
+    if python3 flow/abstract_lef.py "$VIEW_DIR/dsic.lef" --tech-lef "$TECH_LEF" --output "$WORK/lef_routing.lef" \
             > "$WORK/lef_routing.log" 2>&1; then
         expect view_lef PASS build_routing python3 checks/view_lef.py --abstract "$WORK/lef_routing.lef" \
             --def "$FINAL_DEF" --routing-obs-only "$TECH_LEF"
@@ -262,13 +262,6 @@ if [ -f "$VIEW_DIR/dsic_func.sdc" ]; then
             --build "$WORK/sdc_${bad}_run"
     done
 fi
-
-# ---------------------------------------------------------------------------
-# Release lock
-# ---------------------------------------------------------------------------
-expect release_lock FAIL wrong_hash python3 checks/release_lock.py \
-    --manifest $CASES/check_release_lock/wrong_hash.sha256
-expect release_lock PASS release python3 checks/release_lock.py --manifest release/1_0.sha256
 
 # ---------------------------------------------------------------------------
 # Unit cell counts

@@ -509,3 +509,69 @@ pivots at 2^36 - 1 and 2^36 + 1, which the model tests alone check. Some
 faults show mainly in ORDERS reads (``eco1_forced_drop``,
 ``eco1_live_drop_enable``). The commit-floor figure counts the seven
 windows of the ``fullscale`` run, which are tagged with their level.
+
+4 Findings of revision 2
+========================
+
+Revision 2 rebuilds the training path to its planned size and gives the
+block a smaller outline, with the function of release 1.1 unchanged.
+Findings A1 to A5 were found in the request for the revision and fixed in
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Merging ECO 1 into the mainline alone fails CI: release 1.0's
+       manifest check fails on the merged files, and the patched-copy build
+       applies the patches a second time.
+     - High
+     - One change merges the patches in place, retires release 1.0's
+       manifest, its CI step and ECO 1's build on the routed block, and
+       moves the ten faults of order dropping and the commit-floor goal
+       into the mainline's configuration, with their paths from the root.
+     - ``make ci`` on the merge change; the faults check of every whole
+       sign-off run.
+   * - A2
+     - The model makes the transform available exactly 1,360 cycles after
+       the window is complete. With estimate ec - 7 starting 1,361 cycles
+       after it, a transform at +1,500 fails TIMEOUT where the model
+       commits, and one at +900 commits a case where the model says
+       TIMEOUT.
+     - Medium
+     - The transform takes effect exactly 1,360 cycles after the complete
+       window. It may be computed earlier and is then held.
+     - Training path unit bench: an assertion on the transform's time in
+       every run, and windows whose estimate ec - 7 starts 1,359, 1,360
+       and 1,361 cycles after the complete window.
+   * - A3
+     - A goal listed as pending stops SIGNOFF PASS and the release run, so
+       a revision that misses one can never be released as signed off.
+     - Medium
+     - Done is SIGNOFF PASS with no pending row. A goal still missed
+       after three attempts stays listed, and release 2.0 is then made
+       with the run's real verdict and a README that says it is not
+       signed off.
+     - The README's release table and the run record of release 2.0.
+   * - A4
+     - The locked bench already has the twelve runs it may have, so new
+       top-level runs cannot answer surviving mutants, and three new
+       survivors would take the mutant score below the bar.
+     - Medium
+     - Survivors are answered by unit-bench tests. A bar that the locked
+       bench still misses is listed with its figure and the survivors'
+       places.
+     - The unit benches named in the run record, and the mutants check.
+   * - A5
+     - A die goal equal to an outline derived from the revision's own
+       synthesis passes with nothing recovered.
+     - Medium
+     - The goal comes from the planned size: die_area_um2 at most
+       29,000 um2.
+     - The goal in the sign-off configuration.

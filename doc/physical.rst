@@ -395,8 +395,9 @@ first flop) and requires the check to fail on each.
 ============================
 
 Release 1.1 adds the order dropping of the specification's section 11 to
-release 1.0's routed block, which stays the base. ``eco/eco1.tcl`` (make
-target ``eco1-final``) reads release 1.0's last database and its chain
+release 1.0's routed block, which stays the base. The script
+``eco/eco1.tcl`` of commit 36e6728 (make target ``eco1-final`` there) reads
+release 1.0's last database and its chain
 record and writes the changed block under the same stage name,
 ``15_eco``, in ``build/eco1/pnr``, so that the view rules of release 1.0
 read it unchanged.

@@ -106,8 +106,13 @@ $(VIEW_SDC): $(MODE_FILES)
 $(HANDOFF_DIR)/dsic_%.lib $(HANDOFF_DIR)/dsic_%.spef: $(VIEW_INPUTS) $(VIEW_SDC)
 	$(call write_view,$*,VIEW=corner VIEW_CORNER=$* SDC=$(VIEW_SDC))
 
-$(HANDOFF_DIR)/dsic.lef $(HANDOFF_DIR)/dsic.v &: $(VIEW_INPUTS)
+# The abstract keeps obstructions on routing layers only, and leaves the
+# reserved M7 tracks open.
+$(HANDOFF_DIR)/dsic.lef $(HANDOFF_DIR)/dsic.v &: $(VIEW_INPUTS) flow/abstract_lef.py
 	$(call write_view,abstract,VIEW=abstract)
+	python3 flow/abstract_lef.py $(HANDOFF_DIR)/dsic.lef \
+	  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  --output $(HANDOFF_DIR)/dsic.lef | tee $(PNR_BUILD)/views_abstract_obs.log
 
 # Each mode file as read with the routed parasitics at SS
 $(HANDOFF_DIR)/dsic_%.sdc: $(dir $(SDC))%.sdc $(MODE_FILES) $(HANDOFF_DIR)/dsic_ss.spef $(VIEW_INPUTS)

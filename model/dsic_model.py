@@ -28,6 +28,7 @@ SHADOW_WORDS = 7
 
 CTRL, DELAY, STEP, DLOAD, RETRAIN, STATUS, RETRAIN_CYCLES = range(7)
 COEF_SEL, COEF_I, COEF_Q, T21, T31, T32, INFO = range(7, 14)
+ORDERS, ORDER_CTRL = 0x0E, 0x0F
 
 ST_INIT, ST_ARMED, ST_BUSY, ST_DONE, ST_FAIL = 0, 1, 2, 3, 4
 ST_TX_OVERRUN, ST_RX_OVERRUN, ST_LATE, ST_QUEUE_OVERFLOW = 5, 6, 7, 8
@@ -103,6 +104,8 @@ class Dsic:
         self.armed = 0
         self.busy = 0
         self.transform = (fx.ZERO, fx.ZERO, fx.ZERO)
+        self.drop_en = 0
+        self.orders = 0
 
         # memories
         self.delay_mem = [0] * 256
@@ -206,6 +209,8 @@ class Dsic:
                 self.armed = 1
         elif addr == STATUS:
             self.status &= ~(data & W1C_MASK)
+        elif addr == ORDER_CTRL:
+            self.drop_en = data & 1
         elif addr == COEF_SEL:
             self.coef_sel = data & 0x3F
 
@@ -240,6 +245,10 @@ class Dsic:
             return fx.pack(self.transform[addr - T21], 16)
         if addr == INFO:
             return self.taps | self.period << 8 | self.qlat << 16
+        if addr == ORDERS:
+            return self.orders
+        if addr == ORDER_CTRL:
+            return self.drop_en
         return 0
 
     def status_word(self):
@@ -574,16 +583,17 @@ class Dsic:
             self._solve(rt)
 
     def _solve(self, rt):
-        # DLOAD is taken when the window is complete, which a bench that writes it only
-        # between bursts cannot tell from the end of the Gram phase
+        # DLOAD and DROP_EN are taken when the window is complete, which a bench that
+        # writes them only between bursts cannot tell from the end of the Gram phase
         psi = rt.psi
         y = rt.y
         dload = self.dload
+        drop = self.drop_en
         cov = fx.order_covariance(psi)
-        t, factor3, fail3 = fx.transform(cov)
+        t, factor3, fail3 = fx.transform(cov, drop=drop)
         result = {"psi": psi, "y": y, "C": cov, "L3": factor3, "t": t, "dload": dload,
-                  "phi": None, "g": None, "c": None, "L": None, "z": None, "w": None,
-                  "fail": None}
+                  "drop": drop, "phi": None, "g": None, "c": None, "L": None, "z": None,
+                  "w": None, "fail": None, "orders": 0}
         rt.result = result
         self.solver = result
         rt.solved = True
@@ -595,7 +605,17 @@ class Dsic:
         phi = [fx.decorrelate(p, t) for p in psi]
         g, c = fx.gram(phi, y, self.taps, dload)
         result.update(phi=phi, g=[row[:] for row in g], c=c[:])
-        factor, fail = fx.cholesky(g)
+
+        # every column of an order that the 3x3 dropped is dropped in the NxN too
+        droppable = ()
+        forced = []
+        if drop:
+            droppable = range(self.taps, self.n_coef)
+            for order in fx.dropped(factor3):
+                first = self.taps + 8 * (order - 1)
+                forced += range(first, first + 8)
+        result["forced"] = forced
+        factor, fail = fx.cholesky(g, droppable=droppable, forced=forced)
         result["L"] = factor
         if fail is not None:
             result["fail"] = ("gram", fail)
@@ -603,6 +623,7 @@ class Dsic:
             return
         z, w = fx.substitution(factor, c)
         result.update(z=z, w=w)
+        result["orders"] = sum(1 << (k - self.taps) for k in fx.dropped(factor))
         idle = self.page ^ 1
         for k in range(self.n_coef):
             self._write_coef(idle, k, w[k], "solver", rt.m0)
@@ -627,6 +648,7 @@ class Dsic:
         if cause is None:
             self.page ^= 1
             self.transform = rt.result["t"]
+            self.orders = rt.result["orders"]
             self.phi_cache = {}
             self._set(ST_DONE)
             self.history.append(("commit", e, cycle, self.page))

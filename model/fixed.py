@@ -178,9 +178,12 @@ def order_covariance(psi_window):
     return cov
 
 
-def transform(cov):
-    """Transform (t21, t31, t32), the 3x3 factor and the failing column (None on success)."""
-    factor, fail = cholesky(cov)
+def transform(cov, drop=False):
+    """Transform (t21, t31, t32), the 3x3 factor and the failing column (None on success).
+
+    With drop, the psi3 and psi5 columns may be dropped (see cholesky).
+    """
+    factor, fail = cholesky(cov, droppable=(1, 2) if drop else ())
     if fail is not None:
         return None, factor, fail
     r0, k0 = factor[0][0]
@@ -243,17 +246,30 @@ def gram(phi_window, y_window, taps, dload):
 # ---------------------------------------------------------------------------
 
 
-def cholesky(g):
-    """Factor of lower g with (r, k) on the diagonal, and the failing column (None on success)."""
+# Pivot below which a droppable column is dropped
+DROP_LIMIT = 1 << 36
+
+
+def cholesky(g, droppable=(), forced=()):
+    """Factor of lower g with (r, k) on the diagonal, and the failing column (None on success).
+
+    A column in droppable whose pivot is below DROP_LIMIT, and every column in
+    forced, is dropped: its diagonal place holds (0, 0) and its entries below
+    are formed with r = 0, so they are 0. Any other column fails at a pivot
+    that is not positive.
+    """
     n = len(g)
     factor = [[None] * (i + 1) for i in range(n)]
     for j in range(n):
         d = g[j][j][0] << 30
         for k in range(j):
             d -= cabs2(factor[j][k])
-        if d <= 0:
+        if j in forced or (j in droppable and d < DROP_LIMIT):
+            r, shift = 0, 0
+        elif d <= 0:
             return factor, j
-        r, shift = rsqrt(d)
+        else:
+            r, shift = rsqrt(d)
         factor[j][j] = (r, shift)
         for i in range(j + 1, n):
             re = g[i][j][0] << 30
@@ -264,6 +280,11 @@ def cholesky(g):
                 im -= p[1]
             factor[i][j] = (sat(rhte(re * r, 46 + shift), 32), sat(rhte(im * r, 46 + shift), 32))
     return factor, None
+
+
+def dropped(factor):
+    """Columns of a complete factor that were dropped."""
+    return [j for j in range(len(factor)) if factor[j][j] == (0, 0)]
 
 
 def substitution(factor, c):

@@ -16,6 +16,7 @@ module chol_solver #(
 
     // Configuration
     input      [30:0]  dload,
+    input              drop_enable,
     input              active_page,
 
     // Gram memory access
@@ -35,7 +36,10 @@ module chol_solver #(
     output reg         cw_valid,
     output reg [1:0]   cw_lane,
     output reg [4:0]   cw_addr,
-    output reg [45:0]  cw_data
+    output reg [45:0]  cw_data,
+
+    // Nonlinear columns dropped by the last NxN solve
+    output reg [15:0]  drop_mask
 );
 
     // -----------------------------------------------------------------------
@@ -51,6 +55,7 @@ module chol_solver #(
     // order covariance uses rows 0 to 2 of the same map.
 
     localparam integer N          = LINEAR_TAPS + 16;
+    localparam integer TAPS       = LINEAR_TAPS;
     localparam integer ZBASE      = ((N + 1) * (N + 1)) / 4;
     localparam integer MIN_PERIOD = 8;
 
@@ -189,6 +194,9 @@ module chol_solver #(
     reg          root_write;
     reg  [60:0]  root_value;
     reg          pivot_bad;
+    reg          drop_now;
+    reg          drop_wait;
+    reg  [1:0]   order_drop;
     reg          mul_busy;
     reg  [2:0]   mul_count;
     reg  signed [71:0] mul_a_re;
@@ -727,18 +735,41 @@ module chol_solver #(
         .shift    (root_shift)
     );
 
+    // Order dropping: a nonlinear column whose pivot is below 2^36 is dropped
+    // while dropping is enabled, and so is every NxN column of an order that
+    // the 3x3 dropped. A dropped column takes r = 0 and k = 0 in place of its
+    // root, so its entries, z and w come out zero. A pivot that is not
+    // positive skips the root and writes the zero place one cycle later; a
+    // small positive one is judged on the registered pivot while its root
+    // runs, and the root's result is replaced.
+    wire         col_linear   = run_mode ? (col < 6'(TAPS)) : (col == 6'd0);
+    wire         col_fifth    = (col >= 6'(TAPS + 8));
+    wire         droppable    = drop_enable & ~col_linear;
+    wire         forced       = run_mode & ~col_linear & (col_fifth ? order_drop[1] : order_drop[0]);
+    wire         small_pivot  = (root_value[60:36] == 25'd0);
+    wire         drop_root    = root_start & droppable & (small_pivot | forced);
+    wire         zero_root    = drop_now | (drop_wait & root_done);
+    wire         col_dropped  = drop_now | drop_root;
+
     always @(posedge clk) begin
         if (clear) begin
             root_start <= 1'b0;
             root_busy <= 1'b0;
             root_write <= 1'b0;
             pivot_bad <= 1'b0;
+            drop_now <= 1'b0;
+            drop_wait <= 1'b0;
         end else begin
             root_start <= 1'b0;
-            root_write <= root_done;
+            root_write <= root_done | drop_now;
+            drop_now <= 1'b0;
             if (handoff_diag) begin
                 if (handoff_re <= 72'sd0) begin
-                    pivot_bad <= 1'b1;
+                    if (droppable & ~pivot_bad) begin
+                        drop_now <= 1'b1;
+                    end else begin
+                        pivot_bad <= 1'b1;
+                    end
                 end else begin
                     root_start <= 1'b1;
                     root_busy <= 1'b1;
@@ -747,13 +778,45 @@ module chol_solver #(
             if (root_done) begin
                 root_busy <= 1'b0;
             end
+            if (drop_root) begin
+                drop_wait <= 1'b1;
+            end else if (root_done) begin
+                drop_wait <= 1'b0;
+            end
         end
         if (handoff_diag) begin
             root_value <= handoff_re[60:0];
         end
-        if (root_done) begin
+        if (zero_root) begin
+            col_r <= 32'd0;
+            col_k <= 5'd0;
+        end else if (root_done) begin
             col_r <= root_mantissa;
             col_k <= root_shift;
+        end
+    end
+
+    // Dropped orders of the 3x3 and dropped columns of the NxN, kept from the
+    // start of a retrain's 3x3 solve until the next one
+    always @(posedge clk) begin
+        if (rst) begin
+            order_drop <= 2'd0;
+            drop_mask <= 16'd0;
+        end else if (run_begin & ~mode) begin
+            order_drop <= 2'd0;
+            drop_mask <= 16'd0;
+        end else begin
+            if (col_dropped & ~run_mode & (col == 6'd1)) begin
+                order_drop[0] <= 1'b1;
+            end
+            if (col_dropped & ~run_mode & (col == 6'd2)) begin
+                order_drop[1] <= 1'b1;
+            end
+            for (int i = 0; i < 16; i++) begin
+                if (col_dropped & run_mode & (col == 6'(TAPS + i))) begin
+                    drop_mask[i] <= 1'b1;
+                end
+            end
         end
     end
 
@@ -902,7 +965,10 @@ module chol_solver #(
             out_half <= mul_half;
             out_index <= mul_index;
         end
-        if (root_done) begin
+        if (zero_root) begin
+            out_re <= 32'd0;
+            out_im <= 32'd0;
+        end else if (root_done) begin
             out_re <= root_mantissa;
             out_im <= {{27{root_shift[4]}}, root_shift};
         end else if (round_valid) begin

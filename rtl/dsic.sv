@@ -85,6 +85,7 @@ module dsic #(
     wire         arm;
     wire         enable;
     wire [30:0]  dload;
+    wire         drop_enable;
     wire         active_page;
     wire         armed;
     wire         busy;
@@ -96,6 +97,8 @@ module dsic #(
     wire         commit;
     wire         new_t_valid;
     wire [30:0]  solve_dload;
+    wire         solve_drop;
+    wire [15:0]  drop_mask;
     wire [31:0]  new_t21;
     wire [31:0]  new_t31;
     wire [31:0]  new_t32;
@@ -173,6 +176,7 @@ module dsic #(
         .delay          (delay),
         .step           (step),
         .dload          (dload),
+        .drop_enable    (drop_enable),
         .arm            (arm),
         .tx_overrun     (tx_overrun),
         .rx_overrun     (rx_overrun),
@@ -187,6 +191,7 @@ module dsic #(
         .t21            (t21),
         .t31            (t31),
         .t32            (t32),
+        .drop_mask      (drop_mask),
         .active_page    (active_page),
         .mac_valid      (mac_valid),
         .mac_addr       (mac_addr),
@@ -496,6 +501,7 @@ module dsic #(
         .enable            (enable),
         .delay             (delay),
         .dload             (dload),
+        .drop_enable       (drop_enable),
         .armed             (armed),
         .busy              (busy),
         .done              (done),
@@ -506,6 +512,7 @@ module dsic #(
         .commit            (commit),
         .new_t_valid       (new_t_valid),
         .solve_dload       (solve_dload),
+        .solve_drop        (solve_drop),
         .train_clk         (train_clk),
         .solver_clk        (solver_clk),
         .gram_start        (gram_start),
@@ -556,6 +563,7 @@ module dsic #(
         .done              (solver_done),
         .pivot_fail        (solver_pivot_fail),
         .dload             (solve_dload),
+        .drop_enable       (solve_drop),
         .active_page       (active_page),
         .ram_ce            (solver_ram_ce),
         .ram_we            (solver_ram_we),
@@ -569,7 +577,8 @@ module dsic #(
         .cw_valid          (cw_valid),
         .cw_lane           (cw_lane),
         .cw_addr           (cw_addr),
-        .cw_data           (cw_data)
+        .cw_data           (cw_data),
+        .drop_mask         (drop_mask)
     );
 
 endmodule

@@ -27,6 +27,7 @@ module reg_file #(
     output reg  [7:0]  delay,
     output      [14:0] step,
     output reg  [30:0] dload,
+    output reg         drop_enable,
     output reg         arm,
 
     // Status sources
@@ -43,6 +44,7 @@ module reg_file #(
     input       [31:0] t21,
     input       [31:0] t31,
     input       [31:0] t32,
+    input       [15:0] drop_mask,
 
     // Coefficient readback
     input              active_page,
@@ -77,6 +79,8 @@ module reg_file #(
     localparam [7:0] ADDR_T31            = 8'h0b;
     localparam [7:0] ADDR_T32            = 8'h0c;
     localparam [7:0] ADDR_INFO           = 8'h0d;
+    localparam [7:0] ADDR_ORDERS         = 8'h0e;
+    localparam [7:0] ADDR_ORDER_CTRL     = 8'h0f;
 
     // ------------------------------------------------------------------------
     // Initialization
@@ -158,6 +162,7 @@ module reg_file #(
     wire write_retrain = write & (access_addr == ADDR_RETRAIN);
     wire write_status  = write & (access_addr == ADDR_STATUS);
     wire write_select  = write & (access_addr == ADDR_COEF_SEL);
+    wire write_order   = write & (access_addr == ADDR_ORDER_CTRL);
 
     // ------------------------------------------------------------------------
     // Configuration registers
@@ -179,6 +184,7 @@ module reg_file #(
             step_3 <= 5'd31;
             step_5 <= 5'd31;
             dload <= 31'd0;
+            drop_enable <= 1'b0;
             arm <= 1'b0;
         end else begin
             arm <= write_retrain & access_wdata[0];
@@ -196,6 +202,9 @@ module reg_file #(
             end
             if (write_dload) begin
                 dload <= access_wdata[30:0];
+            end
+            if (write_order) begin
+                drop_enable <= access_wdata[0];
             end
         end
     end
@@ -219,6 +228,16 @@ module reg_file #(
     end
 
     wire [31:0] status_word = {21'd0, fail_cause, sticky, busy, armed, init};
+
+    // Columns dropped by the solve of the coefficient set in use
+    reg  [15:0] orders;
+    always @(posedge clk) begin
+        if (rst) begin
+            orders <= 16'd0;
+        end else if (done) begin
+            orders <= drop_mask;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Coefficient readback
@@ -292,6 +311,8 @@ module reg_file #(
             ADDR_T31:            read_value = t31;
             ADDR_T32:            read_value = t32;
             ADDR_INFO:           read_value = {8'd0, INFO_QLAT, INFO_PERIOD, INFO_TAPS};
+            ADDR_ORDERS:         read_value = {16'd0, orders};
+            ADDR_ORDER_CTRL:     read_value = {31'd0, drop_enable};
             default:             read_value = 32'd0;
         endcase
     end

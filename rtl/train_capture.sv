@@ -24,6 +24,7 @@ module train_capture #(
     input          enable,
     input  [7:0]   delay,
     input  [30:0]  dload,
+    input          drop_enable,
 
     // Retrain status
     output reg     armed,
@@ -36,6 +37,7 @@ module train_capture #(
     output reg     commit,
     output reg     new_t_valid,
     output reg [30:0] solve_dload,
+    output reg     solve_drop,
 
     // Gated clocks of the training path and the solver
     output         train_clk,
@@ -161,6 +163,7 @@ module train_capture #(
             commit <= 1'b0;
             new_t_valid <= 1'b0;
             solve_dload <= 31'd0;
+            solve_drop <= 1'b0;
             phase <= P_IDLE;
             enable_seen <= 1'b0;
             track <= TRACK_OFF;
@@ -284,6 +287,7 @@ module train_capture #(
                     end else if (window_full && writer_idle) begin
                         phase <= P_COV;
                         solve_dload <= dload;
+                        solve_drop <= drop_enable;
                     end
                 end
                 P_COV: begin

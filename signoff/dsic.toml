@@ -14,6 +14,80 @@ def   = "build/dsic/final/dsic.def"
 gds   = "build/dsic/final/dsic.gds"
 
 # ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+# Every bench window with dropping on commits down to -36 dBFS
+[[goal]]
+figure = "bench_max_commit_floor_dbfs"
+max    = -36
+
+# ---------------------------------------------------------------------------
+# Faults of order dropping
+# ---------------------------------------------------------------------------
+# Each is planted in the RTL and the bench must catch it. A fault's copy of
+# the project needs the case files of the fullscale and singular runs,
+# which are over 1 MB.
+[[fault]]
+patch = "tests/faults/eco1_diagonal_root_kept.patch"
+fails = "bench"
+needs = ["tests/cases/fullscale/stimulus", "tests/cases/fullscale/expected",
+         "tests/cases/singular/stimulus", "tests/cases/singular/expected"]
+
+[[fault]]
+patch = "tests/faults/eco1_forced_drop.patch"
+fails = "bench"
+needs = ["tests/cases/fullscale/stimulus", "tests/cases/fullscale/expected",
+         "tests/cases/singular/stimulus", "tests/cases/singular/expected"]
+
+[[fault]]
+patch = "tests/faults/eco1_limit_inclusive.patch"
+fails = "bench"
+needs = ["tests/cases/fullscale/stimulus", "tests/cases/fullscale/expected",
+         "tests/cases/singular/stimulus", "tests/cases/singular/expected"]
+
+[[fault]]
+patch = "tests/faults/eco1_live_drop_enable.patch"
+fails = "bench"
+needs = ["tests/cases/fullscale/stimulus", "tests/cases/fullscale/expected",
+         "tests/cases/singular/stimulus", "tests/cases/singular/expected"]
+
+[[fault]]
+patch = "tests/faults/eco1_negative_pivot.patch"
+fails = "bench"
+needs = ["tests/cases/fullscale/stimulus", "tests/cases/fullscale/expected",
+         "tests/cases/singular/stimulus", "tests/cases/singular/expected"]
+
+[[fault]]
+patch = "tests/faults/eco1_order_ctrl_alias.patch"
+fails = "bench"
+needs = ["tests/cases/fullscale/stimulus", "tests/cases/fullscale/expected",
+         "tests/cases/singular/stimulus", "tests/cases/singular/expected"]
+
+[[fault]]
+patch = "tests/faults/eco1_order_flags_cleared.patch"
+fails = "bench"
+needs = ["tests/cases/fullscale/stimulus", "tests/cases/fullscale/expected",
+         "tests/cases/singular/stimulus", "tests/cases/singular/expected"]
+
+[[fault]]
+patch = "tests/faults/eco1_orders_no_core_reset.patch"
+fails = "bench"
+needs = ["tests/cases/fullscale/stimulus", "tests/cases/fullscale/expected",
+         "tests/cases/singular/stimulus", "tests/cases/singular/expected"]
+
+[[fault]]
+patch = "tests/faults/eco1_orders_on_fail.patch"
+fails = "bench"
+needs = ["tests/cases/fullscale/stimulus", "tests/cases/fullscale/expected",
+         "tests/cases/singular/stimulus", "tests/cases/singular/expected"]
+
+[[fault]]
+patch = "tests/faults/eco1_tiny_pivot_kept.patch"
+fails = "bench"
+needs = ["tests/cases/fullscale/stimulus", "tests/cases/fullscale/expected",
+         "tests/cases/singular/stimulus", "tests/cases/singular/expected"]
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 [[mode]]

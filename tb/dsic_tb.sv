@@ -252,13 +252,16 @@ module dsic_tb;
   endfunction
 
   initial begin : load
+    string cases;
     string folder;
     int    outputs;
     int    reads;
 
+    cases = "tests/cases/";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
-    folder = {"tests/cases/", test_name, "/"};
+    void'($value$plusargs("cases=%s", cases));
+    folder = {cases, test_name, "/"};
     load_stimulus({folder, "stimulus"});
     load_expected({folder, "expected"});
 
@@ -509,6 +512,8 @@ module dsic_tb;
   bit          op_through     = 1'b0;
   int          held_done      = 0;
   int          held_in_reset  = 0;
+  int          floor_level[$];
+  bit          floor_commit[$];
 
   function automatic bit op_due(input int index);
     if (op_cycle[index] > cycle)
@@ -527,6 +532,7 @@ module dsic_tb;
     int    hits;
     string tag;
     string text;
+    int    level;
 
     entry   = op_read[index];
     tag     = read_tag[entry];
@@ -548,6 +554,14 @@ module dsic_tb;
     end
     last_hits = hits;
     reads_checked++;
+
+    // STATUS after a retrain with dropping on, tagged with its preamble level
+    if (tag.len() > 5 && tag.substr(0, 4) == "dbfs=") begin
+      if ($sscanf(tag.substr(5, tag.len() - 1), "%d", level) != 1)
+        fail($sformatf("bad level tag %s", tag));
+      floor_level.push_back(level);
+      floor_commit.push_back(data[3] === 1'b1 && data[4] === 1'b0);
+    end
 
     if (tag == "retrain") begin
       retrain_value = data;
@@ -704,6 +718,40 @@ module dsic_tb;
   // End of run
   // =========================================================================
 
+  // Lowest level down to which every tagged window committed, walking the
+  // levels from the highest
+  function automatic void report_floor();
+    int  levels[$];
+    int  lowest;
+    bit  found;
+    bit  all_done;
+
+    foreach (floor_level[i])
+      levels.push_back(floor_level[i]);
+    levels = levels.unique();
+    levels.rsort();
+    found = 1'b0;
+    foreach (levels[i]) begin
+      all_done = 1'b1;
+      foreach (floor_level[j])
+        if (floor_level[j] == levels[i] && !floor_commit[j])
+          all_done = 1'b0;
+      if (!all_done)
+        break;
+      lowest = levels[i];
+      found = 1'b1;
+    end
+    foreach (floor_level[j])
+      if (floor_commit[j])
+        $display("window at %0d dBFS with dropping on: committed", floor_level[j]);
+      else
+        $display("window at %0d dBFS with dropping on: not committed", floor_level[j]);
+    if (found)
+      $display("FIGURE commit_floor_dbfs %0d", lowest);
+    else
+      fail($sformatf("no window at the highest level, %0d dBFS, committed", levels[0]));
+  endfunction
+
   initial begin : finish
     wait (loaded);
     while (cycle < end_cycle)
@@ -721,6 +769,8 @@ module dsic_tb;
 
     if (measure_spacing)
       $display("FIGURE sample_cycles %0d", sample_spacing);
+    if (floor_level.size() > 0)
+      report_floor();
     if (max_latency >= 0)
       $display("FIGURE rx_latency_cycles %0d", max_latency);
     $display("case %s: %0d outputs and %0d reads compared, %0d operations cut by a reset, %0d of them acknowledged",

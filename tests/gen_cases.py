@@ -814,6 +814,7 @@ def case_fullscale():
     c.t = end + 100
     for k in (0, 1, 2, TAPS, TAPS + 8):
         c.t = c.coef_readback(c.t, k)
+    order_levels(c)
     c.end(c.t + 200)
     return c
 
@@ -896,6 +897,7 @@ def case_singular():
     for delay, drops in ((255, (252, 400)), (6, (3,))):
         dropped_window(c, rng, delay, drops, ENABLE)
     c.qread(STATUS)
+    order_rules(c)
     c.end(c.t + 200)
     return c
 
@@ -1560,6 +1562,7 @@ def case_registers():
     for i, (addr, value) in enumerate(values):
         c.read(at + i, addr)
     c.t = at + REQUEST_LIMIT * len(values)
+    order_registers(c)
     c.end(c.t + 200)
     return c
 
@@ -1849,6 +1852,239 @@ def transmit_ahead(c, rng, delay, started, seed):
                        f"window complete at edge {retrain.capture_end}, commit point at edge {point}")
     c.checks.append(shadow_count)
     return transform, before, after
+
+
+# ===========================================================================
+# Order dropping
+# ===========================================================================
+
+ORDERS = 0x0E
+ORDER_CTRL = 0x0F
+DROP_EN = 1
+ORDER_ALIASES = (0x1E, 0x1F, 0x2E, 0x2F, 0x4E, 0x4F, 0x8E, 0x8F)
+
+
+def pivot(g, factor, j):
+    return (g[j][j][0] << 30) - sum(fx.cabs2(factor[j][k]) for k in range(j))
+
+
+def window_solve(window, dload):
+    """The model's solve of a transmit window with dropping on, for its pivots."""
+    model = dm.Dsic(TAPS)
+    model.dload = dload
+    model.drop_en = 1
+    retrain = dm.Retrain(0, 0, 3)
+    retrain.psi = [fx.raw_basis(x) for x in window]
+    retrain.y = [(0, 0)] * WINDOW
+    model._solve(retrain)
+    return retrain.result
+
+
+def negative_window(level, m0, count, first_seed):
+    """First transmit stream at level whose window has a dropped 3x3 pivot below zero.
+
+    The dropped order must have nonzero words in the window, and the window
+    must commit with dropping on and fail with PIVOT without it.
+    """
+    for seed in range(first_seed, first_seed + 200):
+        xs = transmit(random.Random(seed), count, level)
+        psi = [fx.raw_basis(x) for x in xs[m0:m0 + WINDOW]]
+        cov = fx.order_covariance(psi)
+        t, factor, fail = fx.transform(cov, drop=True)
+        if fail is not None or fx.transform(cov)[2] is None:
+            continue
+        for j in fx.dropped(factor):
+            if pivot(cov, factor, j) < 0 and any(p[j] != fx.ZERO for p in psi):
+                return seed, xs, j, pivot(cov, factor, j)
+    raise ValueError(f"no window with a negative pivot at {level} dBFS")
+
+
+def level_retrain(c, xs, delay, m0, level=None, title=None, floor=False, dload=0, drop=DROP_EN,
+                  before=(), orders=None):
+    """Retrain at transmit sample m0 on the workload channel, with reads of the new registers.
+
+    ORDERS and ORDER_CTRL are read during the retrain and after the commit
+    point. A level gives STATUS the tag from which the bench takes its
+    commit floor when floor is set. before(tx_at) adds events inside the run,
+    and orders is the value that ORDERS must hold after the commit point.
+    """
+    ec = m0 + delay + WINDOW + WAIT
+    ys = Channel(21, delay).receive(xs)
+    c.qwrite(CTRL, 0)
+    c.qwrite(DELAY, delay)
+    c.qwrite(DLOAD, dload)
+    c.qwrite(ORDER_CTRL, drop)
+    c.qwrite(STATUS, 0x1F8)
+    c.qwrite(RETRAIN, 1)
+    c.qwrite(CTRL, ENABLE)
+    start = c.t + 100
+    tx_at = lambda m: start + S * m
+    first = len(c.events)
+    end = c.stream(xs, ys, start, lead=1, phase=3, train={m0: 1})
+    label = title or f"{level} dBFS"
+    label += f", DLOAD {dload}, " + ("dropping on" if drop else "dropping off")
+    c.phases.append((label, first, len(c.events)))
+    c.read(tx_at(m0 + 40), ORDERS)
+    c.read(tx_at(m0 + 50), ORDER_CTRL)
+    c.read(tx_at(m0 + 2000), ORDERS)
+    for event in before:
+        event(tx_at)
+    status = c.read(tx_at(ec + 10), STATUS, tag=f"dbfs={level}" if floor else "any")
+    masks = c.read(tx_at(ec + 20), ORDERS)
+    if orders is not None:
+        value_check(c, masks, orders)
+    c.read(tx_at(ec + 30), ORDER_CTRL)
+    c.read(tx_at(ec + 40), RETRAIN_CYCLES)
+    for i, addr in enumerate((T21, T31, T32)):
+        c.read(tx_at(ec + 50 + 5 * i), addr)
+    c.t = end + 100
+    for k in (0, TAPS, TAPS + 7, TAPS + 8, N_COEF - 1):
+        c.t = c.coef_readback(c.t, k)
+    return status
+
+
+def value_check(c, read, want):
+    """Require the model to give one value, want, for a read."""
+    def check():
+        if read.result["values"] != [want]:
+            raise ValueError(f"{c.name}: read at {read.cycle} gives {read.result['values']}, not {want:#x}")
+    c.checks.append(check)
+
+
+def outcome_check(c, status, want):
+    """Require the model's STATUS read after a retrain to show DONE or FAIL with its cause."""
+    def check():
+        values = status.result["values"]
+        if len(values) != 1:
+            raise ValueError(f"{c.name}: STATUS at {status.cycle} has choices {values}")
+        value = values[0]
+        got = "commit" if value >> 3 & 1 else ("PIVOT" if value >> 9 & 3 == dm.PIVOT and value >> 4 & 1 else "other")
+        if got != want:
+            raise ValueError(f"{c.name}: retrain read at {status.cycle} ended as {got}, not {want}")
+    c.checks.append(check)
+
+
+def order_levels(c):
+    """Retrains with dropping on at -36, near -21 and -31, and the level sequence -12, -24, -12."""
+    delay = 5
+    m0 = 20
+    count = m0 + delay + WINDOW + WAIT + 130
+
+    # every order dropped
+    xs = transmit(random.Random(501), count, -36)
+    status = level_retrain(c, xs, delay, m0, level=-36, floor=True, orders=0xFFFF)
+    outcome_check(c, status, "commit")
+
+    # Windows with a negative 3x3 pivot on a dropped order. The first is
+    # solved again under a load of 4096, which makes the NxN pivots of the
+    # dropped order positive, so that only the forced drop zeroes its words.
+    for level, seed in ((-21, 600), (-31, 700)):
+        seed, xs, column, value = negative_window(level, m0, count, seed)
+        c.notes.append(f"{level} dBFS window of seed {seed}: 3x3 column {column} pivot {value}")
+        status = level_retrain(c, xs, delay, m0, level=level, floor=True)
+        outcome_check(c, status, "commit")
+        if level == -21:
+            solved = window_solve(xs[m0:m0 + WINDOW], 4096)
+            first = TAPS + 8 * (column - 1)
+            if min(pivot(solved["g"], solved["L"], j) for j in range(first, first + 8)) < fx.DROP_LIMIT:
+                raise ValueError(f"{c.name}: a forced column of the loaded window has a pivot below 2^36")
+            orders = 0xFF << 8 * (column - 1)
+            status = level_retrain(c, xs, delay, m0, level=level, floor=True, dload=4096, orders=orders)
+            outcome_check(c, status, "commit")
+
+    # level sequence; each retrain starts from the set left by the one before
+    for number, level in enumerate((-12, -24, -12)):
+        xs = transmit(random.Random(510 + number), count, level)
+        status = level_retrain(c, xs, delay, m0, level=level, floor=True)
+        outcome_check(c, status, "commit")
+
+
+def order_rules(c):
+    """Latched DROP_EN, the linear-column pivot and the level sequence with dropping off."""
+    delay = 4
+    m0 = 30
+    count = m0 + delay + WINDOW + WAIT + 130
+
+    # Transmit only in window samples 0 to T - 2: NxN column 0 has a zero
+    # pivot, and a load of 1 makes it positive. DROP_EN is cleared after the
+    # window is complete, so that the latched 1 decides the drops and ORDERS.
+    silent = [(300, -200) if m0 <= m < m0 + TAPS - 1 else (0, 0) for m in range(count)]
+    clear = lambda tx_at: c.write(tx_at(m0 + delay + WINDOW + 200), ORDER_CTRL, 0)
+    title = "burst in window samples 0 to T - 2"
+    status = level_retrain(c, silent, delay, m0, title=title, dload=1, before=(clear,), orders=0xFFFF)
+    outcome_check(c, status, "commit")
+    c.qread(ORDER_CTRL)
+
+    # the same window with no load fails with PIVOT and leaves ORDERS
+    status = level_retrain(c, silent, delay, m0, title=title, orders=0xFFFF)
+    outcome_check(c, status, "PIVOT")
+
+    # A varying burst keeps both orders in the 3x3. Under a load of 64 the
+    # zero-delay phi3 and phi5 columns, whose words are all zero, have a
+    # pivot of exactly 2^36 and are kept.
+    burst = [(0, 0)] * count
+    for n in range(TAPS - 1):
+        level = 700 + 60 * n
+        burst[m0 + n] = (round(level * math.cos(0.7 * n)), round(level * math.sin(0.7 * n)))
+    solved = window_solve(burst[m0:m0 + WINDOW], 64)
+    for j in (TAPS, TAPS + 8):
+        if pivot(solved["g"], solved["L"], j) != fx.DROP_LIMIT or j in fx.dropped(solved["L"]):
+            raise ValueError(f"{c.name}: column {j} of the burst window is not kept at a pivot of 2^36")
+    status = level_retrain(c, burst, delay, m0, title="varying burst", dload=64, orders=0x200)
+    outcome_check(c, status, "commit")
+
+    # level sequence with dropping off
+    for number, level in enumerate((-12, -24, -12)):
+        xs = transmit(random.Random(520 + number), count, level)
+        status = level_retrain(c, xs, delay, m0, level=level, drop=0, orders=0)
+        outcome_check(c, status, "PIVOT" if level == -24 else "commit")
+    c.qread(ORDERS)
+    c.qread(ORDER_CTRL)
+
+
+def order_registers(c):
+    """Decode of ORDERS and ORDER_CTRL with both nonzero, and their reads after each reset."""
+    delay = 5
+    m0 = 20
+    count = m0 + delay + WINDOW + WAIT + 130
+    c.qwrite(STEP, step_word(31, 31, 31))
+    xs = transmit(random.Random(530), count, -30)
+    status = level_retrain(c, xs, delay, m0, level=-30)
+    outcome_check(c, status, "commit")
+
+    # writes to ORDER_CTRL take bit 0 only, ORDERS ignores writes
+    for value in (0xFFFFFFFE, 0xFFFFFFFF):
+        c.qwrite(ORDER_CTRL, value)
+        c.qread(ORDER_CTRL)
+    for value in (0xFFFFFFFF, 0):
+        c.qwrite(ORDERS, value)
+        c.qread(ORDERS)
+
+    # one-bit neighbours read 0 and change neither register
+    for value in (0, 0xFFFFFFFF):
+        if value:
+            c.qwrite(ORDER_CTRL, 0)
+        for addr in ORDER_ALIASES:
+            c.qwrite(addr, value)
+            c.qread(addr)
+        c.qread(ORDERS)
+        c.qread(ORDER_CTRL)
+    c.qwrite(ORDER_CTRL, 1)
+
+    # register-port reset: both kept, read in the first cycle after it
+    at = c.t
+    c.reg_reset(at, 9)
+    c.read(at + 2, ORDERS)
+    c.read(at + 3, ORDER_CTRL)
+    c.t = at + 9 + 4 * REQUEST_LIMIT
+
+    # core reset: both cleared, read in the first cycle after the initialization
+    at = c.t
+    c.core_reset(at, 20)
+    c.read(at + 10, ORDERS, when=CORE_WAIT)
+    c.read(at + 11, ORDER_CTRL, when=CORE_WAIT)
+    c.t = at + 20 + SYNC + INIT + 4 * REQUEST_LIMIT
+    c.qread(ORDERS)
 
 
 CASES = [case_workload, case_leads, case_overrun, case_fullscale, case_singular,

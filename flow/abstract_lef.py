@@ -12,7 +12,7 @@ import sys
 import tempfile
 
 TOKEN = re.compile(r'(?P<string>"[^"]*")|(?P<comment>#[^\n]*)|(?P<word>[^\s";#]+)|(?P<semicolon>;)|(?P<quote>")')
-NOTE = "# Obstructions on routing layers only, kept by eco/abstract_lef.py"
+NOTE = "# Obstructions on routing layers only, kept by flow/abstract_lef.py"
 
 
 class FormatError(Exception):

@@ -4,7 +4,7 @@ dsic removes, for one receive chain of a four-stream full-duplex Wi-Fi access po
 
 ![Routed block of release 1.1, run SO08](doc/dsic_layout.png)
 
-The picture is the routed block of release 1.1, drawn by `make eco1-picture` (flow/picture.tcl) and scaled by `magick dsic_routed.png -resize 640x -colors 64`.
+The picture is the routed block of release 1.1, drawn by `make eco1-picture` at commit 36e6728 (flow/picture.tcl) and scaled by `magick dsic_routed.png -resize 640x -colors 64`.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the floorplan, grid and ECO method in [doc/physical.rst](doc/physical.rst), the top-level owner's notes in [doc/integration.rst](doc/integration.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
 
@@ -13,13 +13,15 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 | Release | Content | Built from | Sign-off |
 |---|---|---|---|
 | 1.1 | ECO 1 on release 1.0's routed block: retrains on preambles down to -36 dBFS by order dropping (ORDER_CTRL.DROP_EN, ORDERS), abstract obstructions on routing layers only | commit 36e6728 (SO08); release run at 1f8f148, which adds only SO08's figures | SO08 (whole run, --record), SO09 (--release), views V02 |
-| 1.0 | the block as first signed off | commit 2ea0fd7 (SO06); release run at 8a44135; locked since (release/1_0.sha256) | SO06, SO07 (--release), views V01; rebuilt and signed off again with the same figures in SO08 |
+| 1.0 | the block as first signed off | commit 2ea0fd7 (SO06); release run at 8a44135 | SO06, SO07 (--release), views V01; rebuilt with the same figures in SO08 |
 
-`make signoff` rebuilds both from a clean checkout: release 1.0 from its locked sources, then ECO 1 on its routed block, and runs sign-off and the project's own checks on each. Release 1.1's records are [runs/so08_release_1_1.rst](runs/so08_release_1_1.rst), [runs/v02_handoff_views_1_1.rst](runs/v02_handoff_views_1_1.rst) and [runs/release_1_1.rst](runs/release_1_1.rst); release 1.0's is [runs/so06_closure.rst](runs/so06_closure.rst) and [runs/release_1_0.rst](runs/release_1_0.rst). Runs and their commits are listed in [runs/README.rst](runs/README.rst).
+Each release is rebuilt from a clean checkout of its commit. At 1f8f148, `make signoff` builds release 1.0 from its sources and then ECO 1 on its routed block (build/dsic/final and build/eco1/final), `make handoff` writes the views of both (build/dsic/handoff and build/eco1/handoff), and `make check-views eco1-check-views` checks them. At 8a44135, `make final handoff` builds release 1.0 and its views. Sign-off's lock item at either commit compares the checkout's bench with the locked bench of today, which is release 1.1's, while the bench at those commits is release 1.0's (ECO 1's bench changes were patches), so that item is not expected to pass there; this was not run.
+
+Since release 1.1 the mainline holds release 1.1's function in place: ECO 1's RTL, model, bench and case changes are part of the sources, and the ECO's patches, its build on the routed block, release 1.0's manifest and their CI steps are gone. The faults of order dropping and the commit-floor goal are in the mainline's sign-off configuration. The mainline is revision 2 in progress, which rebuilds the training path to its planned size in a smaller outline with the same function.
 
 ## Status of release 1.1
 
-Release 1.1 is signed off by run SO08 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder: SIGNOFF PASS on both configurations and every own check passing on both layouts) and the release run SO09 (`signoff run signoff/dsic_eco1.toml --release`). The ECO is the script eco/eco1.tcl on release 1.0's routed database, with the RTL, model and bench changes as patches in eco/ that the build applies to a copy of the repository. Its netlist is proved equal to the synthesis of the patched RTL (equiv) and checked against the patched RTL (rtl). The figures of release 1.1 come from SO08's ECO configuration, dsic_eco1, unless the row names another run; those of release 1.0 from SO06, which SO08's configuration dsic gave again.
+Release 1.1 is signed off by run SO08 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder: SIGNOFF PASS on both configurations and every own check passing on both layouts) and the release run SO09 (`signoff run signoff/dsic_eco1.toml --release` at 1f8f148). The ECO is the script eco/eco1.tcl on release 1.0's routed database, with the RTL, model and bench changes as patches in eco/ that the build applies to a copy of the repository. Its netlist is proved equal to the synthesis of the patched RTL (equiv) and checked against the patched RTL (rtl). The figures of release 1.1 come from SO08's ECO configuration, dsic_eco1, unless the row names another run; those of release 1.0 from SO06, which SO08's configuration dsic gave again.
 
 | Target | Limit | Release 1.1 | Release 1.0 |
 |---|---|---|---|
@@ -50,7 +52,7 @@ Closed in release 1.1:
 
 - Order dropping (specification, section 11): with ORDER_CTRL.DROP_EN set, a third- or fifth-order column whose pivot is below 2^36 is dropped in the 3x3 and the NxN solve, every NxN column of an order that the 3x3 dropped too, and the retrain commits with the rest; ORDERS gives the dropped columns. Finding P4 is closed: every bench window with dropping on commits from -12 down to -36 dBFS, and the model's first retrain at -36 dBFS cancels 34.5 dB (runs/so08_release_1_1.rst).
 - Review of the change before the patch: findings E1 to E13 with their covers (doc/design_review.rst, section 2).
-- Release 1.0's sources, constraints, scripts and configuration locked (release/1_0.sha256, CI step `release-lock`); release 1.0's twelve bench runs pass on the patched RTL (`make eco1-frozen-bench`).
+- Release 1.0's sources, constraints, scripts and configuration were locked by a manifest while release 1.1 was built; release 1.0's twelve bench runs passed on the patched RTL (run SO08).
 - Abstract LEF with obstructions on routing layers only, reserved tracks open (checked by the view checks).
 - Specification section 10.3 gives the solver's real structure (three real multipliers of four byte products each, about 3,600 registers).
 - CI also runs the ECO's lock, design, bench, coverage and mutants on the patched copy, and release 1.0's bench on the patched RTL. A clean clone with an empty HOME passed `.ci/run` at commit f9776ec in 16 min 48 s, alone on the machine.
@@ -77,7 +79,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks release 1.0's locked files, runs sign-off's lock, design, bench, coverage and mutants checks on release 1.0 and on the ECO's patched copy, release 1.0's bench on the patched RTL, synthesis and the layout flow through global placement and legalization (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan target check. Other targets:
+It runs sign-off's lock, design, bench, coverage and mutants checks, synthesis and the layout flow through global placement and legalization (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan target check. Other targets:
 
 | Target | Result |
 |---|---|
@@ -85,16 +87,11 @@ It checks release 1.0's locked files, runs sign-off's lock, design, bench, cover
 | `make legalize` | placed block with stitched scan chains, build/dsic/pnr/10_placed.def |
 | `make final` | clock trees, routing, fill, ECO and GDS, build/dsic/final/ |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, build/dsic/handoff/ |
-| `make signoff` | release 1.0's and then ECO 1's whole sign-off run, each with the project's own target checks; `SIGNOFF_FLAGS=--record` for a run of record |
-| `make check-views` | the checks of release 1.0's hand-off views against its routed block and sign-off run |
-| `make eco1-src`, `make eco1-final` | the patched copy (build/eco1/src), its synthesis, and ECO 1 on the routed release 1.0 block, build/eco1/final/ |
-| `make handoff` | the views of both releases; release 1.1's in build/eco1/handoff/ |
-| `make eco1-check-views` | the view checks on release 1.1's views, with the abstract held to routing-layer obstructions |
-| `make eco1-bench`, `make eco1-frozen-bench` | the patched bench with coverage and mutants; release 1.0's bench on the patched RTL |
-| `make release-lock` | release 1.0's locked files against release/1_0.sha256 |
-| `make eco1-levels` | the patched model's table of retrains against preamble level (run record SO08, section 4), build/eco1/levels.txt |
+| `make signoff` | the whole sign-off run with the project's own target checks; `SIGNOFF_FLAGS=--record` for a run of record |
+| `make check-views` | the checks of the hand-off views against the routed block and the sign-off run |
+| `make levels` | the model's table of retrains against preamble level (run record SO08, section 4), build/dsic/levels.txt |
 
-A release is built from an empty build folder by `make signoff SIGNOFF_FLAGS=--record`, followed by `make handoff`, `make check-views`, `make eco1-check-views` and `signoff run signoff/dsic_eco1.toml --release --out build/signoff/release_1_1`.
+A release is built from an empty build folder by `make signoff SIGNOFF_FLAGS=--record`, followed by `make handoff`, `make check-views` and `signoff run signoff/dsic.toml --release --out build/signoff/release`.
 
 Each step is redone when the content of its inputs changes. `build/` may be an empty folder or a link to a cache folder; nothing below it is committed.
 
@@ -114,9 +111,7 @@ The flow needs the installed `signoff` command (the project's sign-off), the syn
 | flow/ | layout stage scripts and settings |
 | tools/ | tool commands, synthesis and equivalence scripts |
 | checks/ | the project's own target checks |
-| signoff/ | sign-off configurations of release 1.0 (dsic.toml) and ECO 1 (dsic_eco1.toml) and the locked limits (a pending list would stand here) |
-| eco/ | ECO 1: RTL, model and bench patches, the layout script, the abstract filter, make rules |
-| release/ | manifest of release 1.0's locked files |
-| tests/faults/ | faults planted in the patched copy for sign-off's faults check |
+| signoff/ | sign-off configuration (dsic.toml), the locked limits and the pending list |
+| tests/faults/ | faults planted in the RTL for sign-off's faults check |
 | runs/ | run table and run records |
 | doc/ | specification, interface, physical design, integration, review |
