@@ -760,3 +760,208 @@ solve until the next, and writes r = 0 and k = 0 for a dropped column. The
 change is made as an ECO on release 1.0's routed block, and its netlist is
 proved equal to the patched RTL (*dsic Physical Design* and the run record
 of release 1.1).
+
+12 Revision 2: the training path at its planned size
+=====================================================
+
+12.1 Purpose
+------------
+
+Release 1.1 synthesizes to 74,246 cells, of which the training path takes
+about 41,000 against the plan's 15,000 to 20,000. Revision 2 rebuilds the
+three units of the training path with the same function: every output,
+register read and cycle count at the ports is that of release 1.1, and the
+model is unchanged. The unit ports, the Gram memory layout of section 8,
+the order of the phases and the handshakes between the units stay as they
+are. The aim is at most 20,000 synthesized cells for the training path and
+53,000 for the block, so that the block fits a die of at most 29,000 um2.
+
+12.2 Cells of release 1.1 by cause
+----------------------------------
+
+The tables give where the cells of the three units go in the synthesis of
+release 1.1's RTL at the mainline's merge of ECO 1 (74,246 cells). Every
+logic cell is charged to the register groups that its output reaches inside
+the unit, and a cell that reaches several groups is split evenly among them,
+so the sums differ slightly from the unit count of section 10.3. A register
+costs about three cells in this library: the scan flop with its output
+inverter, and the multiplexer of its enable.
+
+The table gives the Gram engine (14,072 cells by the unit count).
+
+==========================================================  =====  ======
+Cause                                                       Flops   Cells
+==========================================================  =====  ======
+Eight real 12 x 16 multipliers with 28-bit product registers  224   3,533
+Four complex sum terms and four 36-bit complex accumulators   404   2,192
+Order queue of four unrounded sums with their addresses       341   1,736
+Decorrelation sums, rounding and write word                   244   1,223
+Gram write word (rounding, merge, 128 bits)                   128   1,005
+Operand registers and their multiplexers                      112     981
+Slot set-up and diagonal addressing                           136     902
+Held sample words (current, lagged, decorrelation)            300     895
+Control, tags and counters                                    197     877
+Gram memory read registers (three wrappers)                   384     384
+Capture write word                                            128     192
+Gram memory port multiplexer                                    3     191
+==========================================================  =====  ======
+
+The table gives the solver (24,373 cells by the unit count).
+
+==========================================================  =====  ======
+Cause                                                       Flops   Cells
+==========================================================  =====  ======
+Three real multipliers of four 34 x 9 byte products each      492   7,474
+Scale stage, two products of 41 x 9 and 41 x 8 bits           264   2,577
+Reciprocal square root                                        377   2,249
+Control, addresses, tags, drop flags, coefficient writes      480   2,260
+Full 128-bit words for reads, saved halves and writes         768   1,954
+Pre-adders of the Gauss products, held twice                  300   1,615
+Join of the byte products and complex combine                 132   1,510
+Rounding and saturation                                       100   1,130
+72-bit accumulators                                           144   1,102
+Scale operands held                                           182   1,050
+Base entry, diagonal load and direct operands                 288   1,001
+Transform outputs                                              96     630
+==========================================================  =====  ======
+
+Retrain control (2,429 cells) spends about 470 on a 128-bit capture write
+register and 430 on held basis and received words. The rest is its
+counters, numbers and status.
+
+The multipliers are not the larger part. Both units hold full 128-bit
+memory words, queues and duplicate operands in registers, at about three
+cells a bit, where a memory read at the right cycle would serve. The Gram
+engine already uses the shift structure of the covariance method (12.4), so
+its cost is in the registers around the sums, not in the number of
+products.
+
+12.3 Order covariance and decorrelation
+---------------------------------------
+
+The Gram engine has two complex multiply-accumulate lanes. Lane A forms
+conj(X) Y for a 12-bit X and a 16-bit Y, lane B for two 12-bit operands.
+Each lane forms only the two dot products of conj(X) Y, (xr yr + xi yi) and
+(xr yi - xi yr), and registers them. A conjugate on the other operand
+negates the imaginary part at the accumulator.
+
+The order covariance reads the capture memory once per sample in three
+passes, and the lanes form (C11, C31), (C51, C33) and (C55, C53). Each pass
+takes the 256 samples and a few cycles to drain.
+
+The decorrelation then reads each window sample, forms the products with
+the new transform on lane A (Y holds the transform word with its parts
+swapped, so the real and imaginary parts of X t come out crossed), and
+writes phi back in place, eight cycles per sample. The write data are
+formed from the wrapper's read register and the rounded sums, so no word
+is held.
+
+12.4 Gram and cross-correlation
+-------------------------------
+
+The Gram entries of one order pair and one lag lie on a diagonal of the
+matrix, and along it each entry follows from the one before by one product
+at the window's start and one at its end::
+
+    E(k + 1) = E(k) + conj(u(T - 2 - k)) v(T - 2 - k - l) - conj(u(255 - k)) v(255 - k - l)
+
+The sums are exact, so this gives every entry of a diagonal bit exact from
+its first entry, which is a full sum over the window. The c entries have
+no such structure and are full sums. There are 4 T + 61 full sums, as in
+release 1.1.
+
+A full-sum pass fixes a lag l and two sums, one for each lane. The capture
+memory is read in chains of stride l (samples m, m + l, m + 2 l, and so on),
+so that each read pairs the word just read with the one before it, which is
+sample n - l against sample n, and each lane keeps only the 24-bit part of
+the earlier word that its sum needs. Each read then gives both lanes a
+product, two complex products a cycle with one accumulator per lane. The
+walk along a diagonal takes four reads a step.
+
+12.5 Cholesky factor and substitution
+-------------------------------------
+
+The solver has two signed 33 x 32 multipliers with registered operands and
+products, shared by every phase. A complex product by Gauss's method takes
+three real products. A pair of terms, one word of x and one of y, takes
+three cycles on the two multipliers, and a single term two. The diagonal
+terms |L_jk|^2 take two squares in one cycle. The signs of the conjugate
+forms are applied at the accumulator, so the pre-adders stay 33 bits.
+
+The scale of a sum by r_j runs on the same two multipliers. The sum a is
+kept as a 63-bit window and an overflow flag per part, because with r at
+least 2^30 and a shift of at most 61 any larger a saturates. The high and
+low halves of a are multiplied by r in one cycle for each part, joined to a
+96-bit product and rounded and saturated to 32 or 23 bits. The transform's
+scales use the same path (the shift is brought to the range 31 to 61), as
+does the product t21 t32. The scale of row i is placed in the first free
+multiplier slot after its sum is complete, normally inside row i + 1. The
+forward and back substitutions use the same rule, and a read that needs
+z(i - 1) or w(i + 1) waits until that result is written.
+
+The reciprocal square root runs one bit a cycle, as in release 1.1, and
+starts from the handed-over pivot while the next rows of the column
+accumulate. A memory word that is written is read again two cycles ahead
+of its write and merged with the result, so no word is held for the write.
+
+12.6 Widths
+-----------
+
+=============================  ==========  ==========================================
+Quantity                       Bits        Reason
+=============================  ==========  ==========================================
+Gram lane A term               29          2 x 2^11 x 2^15
+Gram lane B term               25          2 x 2^22
+Gram lane A sum                35          257 terms of 2^25 (phi against y)
+Gram lane B sum                33          258 terms of 2^23 (phi against phi)
+Solver multiplier              33 x 32     pre-added 33-bit part against a 32-bit part
+Solver accumulator             71          51 terms of 2^63 and g 2^30, below 2^70
+Scale input                    63 + flag   larger sums saturate (r >= 2^30, shift <= 61)
+Scale product                  96          joined halves of a times r
+=============================  ==========  ==========================================
+
+12.7 Memory ports
+-----------------
+
+The capture memory is read every cycle during the covariance, the full
+sums and the walks, and read and written once every eight cycles in the
+decorrelation. The Gram memories are read and written by the Gram engine
+in events of four cycles (two reads and two writes, one entry each), and
+the two entries of one event never share a word. The solver reads the two
+words of a pair of terms and uses the third cycle of each pair for its
+re-read or write.
+
+12.8 Transform time
+-------------------
+
+The new transform is available to the basis generator exactly 1,360 cycles
+after the window is complete, at every T and with any drop, as in release
+1.1 (section 5.2). Retrain control counts the 1,360 cycles from the entry
+to the covariance phase and raises new_t_valid then, or when the 3x3 ends
+if that were later, which the cycle table excludes. The decorrelation may
+start as soon as the 3x3 has ended.
+
+12.9 Planned cycles and cells
+-----------------------------
+
+The table gives the planned cycles of each phase with the limit of section
+4.7.
+
+=========================  ===========  ===========  ===========
+Phase                      T = 24       T = 32       T = 36
+=========================  ===========  ===========  ===========
+Order covariance           about 810    about 810    about 810
+3x3 transform              about 260    about 260    about 260
+Transform held until       1,360        1,360        1,360
+Decorrelation and Gram     23,730       28,350       30,710
+NxN solve and write        20,500       34,000       42,600
+Compute after capture      45,300       63,420       74,380
+Limit (W - 6) S            63,940       76,728       83,122
+=========================  ===========  ===========  ===========
+
+The planned cells are about 2,100 for retrain control, 5,900 for the Gram
+engine and 10,900 for the solver, 18,900 for the training path. The two
+33 x 32 multipliers with their registers take about 4,450 of the solver's
+cells. Fewer multipliers cannot meet the cycle limit at T = 36: one
+complex product needs three real products, and at 1.7 cycles a product for
+every overhead the solver needs two products a cycle.
