@@ -516,7 +516,15 @@ windows of the ``fullscale`` run, which are tagged with their level.
 Revision 2 rebuilds the training path to its planned size and gives the
 block a smaller outline, with the function of release 1.1 unchanged.
 Findings A1 to A5 were found in the request for the revision and fixed in
-it.
+it. Findings A6 onward come from an independent reading of the revision's
+plan (specification section 12) against the requirements and the
+specification, made before the RTL was read, which worked through each
+phase's use of the shared datapaths and the hand-over between phases, the
+budget at T = 36, the seven-estimate condition at the earliest and latest
+transform, one and both orders dropped, pivot failures, TIMEOUT at ec,
+resets and abandons in each phase, and clock gating and scan of the new
+units. The reading ran the model for the transform's boundary and for a
+dropped column whose sum overflows.
 
 .. list-table::
    :header-rows: 1
@@ -575,3 +583,109 @@ it.
      - The goal comes from the planned size: die_area_um2 at most
        29,000 um2.
      - The goal in the sign-off configuration.
+   * - A6
+     - The model counts the 1,360 cycles from the edge that samples the
+       last window sample. Counting from the entry to the covariance phase
+       is the same edge only if the capture writer keeps its timing; one
+       cycle less makes the window whose estimate ec - 7 starts 1,360
+       cycles after the complete window commit where the model fails it
+       with TIMEOUT, and a check of the count from the phase entry cannot
+       see it.
+     - High
+     - The count starts at the same edge as in release 1.1, with the
+       capture writer's timing unchanged, whichever stream completes the
+       window.
+     - Training path unit bench: windows at 1,359, 1,360 and 1,361 cycles
+       compared with the model, and the transform's time asserted in every
+       run.
+   * - A7
+     - Nothing drains or clears the new pipeline state at the end of a
+       phase, an abandon or a failure at ec. A unit that reports done with
+       a write still pending has it frozen by its clock gate and fired
+       into the next phase's memory words; an abandon or a TIMEOUT with
+       the solver running leaves state that corrupts the next retrain.
+     - High
+     - Each unit reports done only when idle (no valid tag, pending sum,
+       root or write). Every abort clears the valid bits, pass state,
+       pending state, the root's busy flag, the 1,360 count, the held
+       transform and the 3x3 outcome while the clock gate is open.
+     - Training path unit bench: abandon after a drop, a core reset in
+       each solve phase, each followed by a retrain compared with the
+       model; the abandon and timeout scenarios.
+   * - A8
+     - The plan states the read-after-write wait only for z and w. In the
+       3x3, the pivot of column 1 reads L_10 before its scaled value is
+       written, so the transform is wrong.
+     - Medium
+     - One interlock: a read of a word whose scaled result is not yet
+       written waits for that write.
+     - Solver unit cases transform_a and transform_b, and every locked
+       run that commits.
+   * - A9
+     - The plan saturates every scale input beyond its 63-bit window,
+       which holds only for r at least 2^30. A dropped column has r = 0,
+       and its result must be 0 even when its sum overflows the window
+       (a model case gives a forward sum of -2.25 x 2^62 with z = 0).
+     - Medium
+     - r = 0 forces the result to 0 ahead of the overflow flag.
+     - Solver unit case with an engineered Gram image in which a dropped
+       column's sum overflows the window.
+   * - A10
+     - For streams outside the arrival rule, a 3x3 pivot failure is known
+       about 500 cycles earlier than in release 1.1, so a commit point
+       that falls within the first 1,360 cycles gives PIVOT where release
+       1.1 gives TIMEOUT. At T = 36 the NxN solve also ends later, which
+       moves the TIMEOUT boundary for such streams.
+     - Medium
+     - The 3x3 outcome is held to the 1,360 mark with the transform. The
+       later end of the solve at large T is stated in section 4.7, whose
+       table gives revision 2's measured cycles; it stays within the
+       limit of (W - 6) S.
+     - Training path unit bench: the phase table at T = 24, 32 and 36
+       against the limit.
+   * - A11
+     - The solver's cycle estimate leaves out the stalls that its own
+       memory-port rules force; a count with them gives 43,500 to 44,000
+       cycles at T = 36 against the 42,600 planned and the 45,000 budget.
+     - Low
+     - Measured cycles replace the estimate.
+     - Solver unit bench and training path unit bench at T = 24, 32 and
+       36.
+   * - A12
+     - The solver's cell estimate is below the plan's own cost of about
+       three cells a register, which leaves the training path near 19,500
+       to 19,800 cells and the block with little margin.
+     - Medium
+     - Cuts named before the RTL: wrapper read registers used as held
+       words, the base register merged into the pending sum, no joined
+       product register where timing allows.
+     - The unit count of each synthesis (section 10.3).
+   * - A13
+     - The order covariance conjugates the lower order, the Gram matrix the
+       row. A covariance pass set up like a Gram pass gives conj(C_ab).
+     - Low
+     - X is psi_b and Y psi_a for each covariance sum.
+     - Gram unit bench windows with complex cross terms.
+   * - A14
+     - The transform saturates to 16 bits, and the product t21 t32 must
+       use the saturated t21 and t32.
+     - Low
+     - sat16 in the round stage, and t21 and t32 taken from their output
+       registers.
+     - Solver unit transform cases.
+   * - A15
+     - A fallback that raises the transform when the 3x3 ends after the
+       1,360 mark would break identity silently, and a count behind the
+       training clock gate would stop while the gate is closed.
+     - Low
+     - An assertion in place of the fallback; the count runs on the
+       ungated clock.
+     - Training path unit bench assertion.
+   * - A16
+     - The Gram engine's write of an event has one cycle of margin against
+       the walk's next product; a register added in the write path would
+       write the next sum.
+     - Low
+     - The event's cycles are written against the read-to-accumulator
+       latency; a write register would move the walk's reads a cycle later.
+     - Gram unit benches compare every Gram word at T = 24, 32 and 36.
