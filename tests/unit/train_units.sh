@@ -66,15 +66,13 @@ for bench in $benches; do
                 rtl/train_capture.sv rtl/gram_engine.sv rtl/chol_solver.sv rtl/rsqrt_unit.sv \
                 rtl/clock_gate.sv rtl/sram_256x128.sv models/fakeram_256x128.sv \
                 models/ICGx1_ASAP7_75t_R.sv
-            run path_t$taps "$BUILD/path_t$taps/bench" +case=$CASES/unit_train_path/window_t$taps
         done
-        build path_d3 --top-module train_path_tb -GLINEAR_TAPS=32 -GD=3 tests/unit/train_path_tb.sv \
-            rtl/train_capture.sv rtl/gram_engine.sv rtl/chol_solver.sv rtl/rsqrt_unit.sv \
-            rtl/clock_gate.sv rtl/sram_256x128.sv models/fakeram_256x128.sv \
-            models/ICGx1_ASAP7_75t_R.sv
-        run path_d3 "$BUILD/path_d3/bench" +case=$CASES/unit_train_path/window_t32
-        for scenario in capture timeout pivot abandon; do
-            run path_$scenario "$BUILD/path_t32/bench" +case=$CASES/unit_train_path/window_t32 +scenario=$scenario
+        for path_case in path_t24 path_t32 path_t36 path_drop_t24 path_drop_t32 path_drop_t36 \
+                         path_shadow_t24 path_shadow_t32 path_shadow_t36 path_d3 path_tx_last path_rx_early \
+                         path_failures path_abandon path_reset_3x3 path_reset_factor \
+                         path_reset_substitution path_reset_write path_negative_pivot path_pivot_limit; do
+            taps=$(sed -n 's/^taps //p' $CASES/unit_train_path/$path_case/case.txt 2>/dev/null)
+            run $path_case "$BUILD/path_t${taps:-none}/bench" +case=$CASES/unit_train_path/$path_case
         done
         ;;
     *)
