@@ -47,9 +47,22 @@ set core_width  [expr {sqrt($core_area * $core_aspect)}]
 set core_height [expr {$core_width / $core_aspect}]
 set rows        [expr {int(round($core_height / $row_height))}]
 set sites       [expr {int(round($core_width / $site_width))}]
-puts [format "floorplan: the netlist alone gives a core of %d rows and %d sites" $rows $sites]
-set rows        $frozen_core_rows
-set sites       $frozen_core_sites
+puts [format "floorplan: the rule gives a core of %d sites by %d rows (%.3f x %.3f um)" \
+        $sites $rows [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+
+# A pinned outline, from the make variable or the settings, replaces the
+# rule's. It lays out a netlist at a size planned for another, or keeps the
+# outline frozen for later netlists.
+set outline [expr {[info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) ne ""
+                   ? $::env(CORE_OUTLINE) : $core_outline}]
+set pinned  0
+if {$outline ne ""} {
+  if {![regexp {^(\d+)x(\d+)$} $outline -> sites rows]} {
+    error "floorplan: outline $outline is not SITESxROWS"
+  }
+  set pinned 1
+  puts [format "floorplan: outline pinned at %d sites by %d rows" $sites $rows]
+}
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
@@ -75,6 +88,9 @@ puts $figures [format "macro_area_um2  %.3f" $macro_area]
 puts $figures [format "core_width_um   %.3f" $core_width]
 puts $figures [format "core_height_um  %.3f" $core_height]
 puts $figures [format "utilization     %.4f" $utilization]
+puts $figures [format "core_sites      %d" $sites]
+puts $figures [format "core_rows       %d" $rows]
+puts $figures [format "outline_pinned  %d" $pinned]
 close $figures
 
 write_db $build_dir/1_floorplan.odb

@@ -48,11 +48,10 @@ set core_utilization    0.52
 set core_aspect         1.5
 set die_margin          1.08
 
-# Core of the RTL freeze (run F01). Later netlists keep this outline, so
-# that the die stays at 229.500 x 153.630 um, and the 52% derivation above
-# is only reported for them.
-set frozen_core_sites   4210
-set frozen_core_rows    561
+# Outline kept for every netlist, as SITESxROWS of the core. Empty until
+# the freeze of the revision: the core then follows the rule above from the
+# netlist that is placed. The make variable CORE_OUTLINE overrides it.
+set core_outline        {}
 
 # ---------------------------------------------------------------------------
 # Macros

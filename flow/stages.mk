@@ -13,6 +13,11 @@ SDC         ?= constraints/func.sdc
 FLOW_HOME   ?= /opt/orfs/flow
 export PNR_BUILD NETLIST SDC FLOW_HOME PNR_THREADS
 
+# Core outline as SITESxROWS in place of the one that the netlist's area
+# gives, for instance 3803x507 for revision 2's planned 53,000 cells
+CORE_OUTLINE ?=
+export CORE_OUTLINE
+
 FLOW_COMMON = flow/settings.tcl flow/helpers.tcl
 
 # Each stage reads the database of the one before and writes its own; the
