@@ -70,8 +70,9 @@ set bank_pitch  [expr {floor(($core_top - $north_zone - $bank_y) / 4 / $macro_st
 
 # The west part ends with the bank column. It holds the rest of the
 # real-time path, the delay memory and the banks at the placement density,
-# and it is at least as wide as a band's slice columns, with the delay
-# memory and a zone for the basis generator west of them.
+# and it is at least as wide as a band's slice columns with a zone west of
+# them. That zone holds the delay memory and, around it, the basis
+# generator at the placement density over the four bands.
 set bank_width  [um [[$bank(0) getMaster] getWidth]]
 set bank_height [um [[$bank(0) getMaster] getHeight]]
 set delay_width [um [[$delay_ram getMaster] getWidth]]
@@ -81,10 +82,11 @@ set span        0.0
 foreach lane {0 1 2 3} {
   set span [expr {max($span, [slice_span $lane])}]
 }
-set basis_zone  [expr {[area_of u_basis_gen] / $place_density / (4 * $bank_pitch)}]
-set by_slices   [expr {$delay_width + $basis_zone + $span + 2 * $macro_halo + $bank_width}]
+set delay_height [um [[$delay_ram getMaster] getHeight]]
+set basis_zone  [expr {max($delay_width, ([area_of u_basis_gen] / $place_density + [inst_area $delay_ram]) / (4 * $bank_pitch))}]
+set by_slices   [expr {$basis_zone + $span + 2 * $macro_halo + $bank_width}]
 set west_end    [expr {$core_left + max($by_area, $by_slices)}]
-puts [format "macros: west part %.2f um by area, %.2f um by slices (columns %.2f um, basis zone %.2f um)" \
+puts [format "macros: west part %.2f um by area, %.2f um by slices (columns %.2f um, delay memory and basis zone %.2f um)" \
         $by_area $by_slices $span $basis_zone]
 set bank_x      [snap [expr {$west_end - $bank_width}] $site_width]
 puts [format "macros: south strip %.2f um, bank pitch %.2f um, west part %.2f um wide" \
@@ -101,7 +103,6 @@ foreach lane $lane_order {
 # The delay memory sits at the west edge level with the two lower bands,
 # pins east towards the basis generator, which feeds the tap line heads in
 # the lowest band. It stays clear of the received and transmit pins below.
-set delay_height [um [[$delay_ram getMaster] getHeight]]
 set west_pins    [expr {$core_bottom + $pin_corner_keepout + [pin_span [port_count rx_*]] + [pin_span [port_count tx_*]]}]
 set delay_y      [expr {max($bank_y + $bank_pitch - $delay_height / 2, $west_pins + $macro_halo)}]
 place_memory $delay_ram $core_left [expr {ceil($delay_y / $macro_grid) * $macro_grid}] MY

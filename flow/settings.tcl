@@ -127,6 +127,12 @@ set slice_taps          [expr {$linear_taps + 16}]
 set slice_slots         [expr {($slice_taps + 3) / 4}]
 set slice_phi5_start    [expr {$linear_taps + 8}]
 
+# Tap columns stand 0.81 um apart. At every band boundary two words of 24
+# bits shift across each column, and at a column pitch of 2.16 um these 48
+# wires take 37% of the vertical tracks (M3, M5 and the block's M7); at
+# 0.27 um apart they took half, and M5 there was the most crowded in the block.
+set tap_column_gap      0.81
+
 # Register groups, from the bank's pins westward, each followed by a gap
 # in microns for the logic that it feeds. Scope lane: the captures are the
 # bit, or the part and the bit. Scope {tap K N}: the captures are the word
@@ -142,9 +148,9 @@ set slice_groups [subst -nocommands -nobackslashes {
   {partial_high  lane          {^u_lane\[LANE\][./]u_mac[./](real|imag)_high\[(\d+)\]}            {part 21}  1.08}
   {term          lane          {^u_lane\[LANE\][./]u_mac[./]term_(i|q)\[(\d+)\]}                  {part 27}  1.08}
   {accumulator   lane          {^u_lane\[LANE\][./]u_mac[./]acc_(i|q)\[(\d+)\]}                   {part 32}  3.24}
-  {tap_phi5      {tap $slice_phi5_start 8}            {^u_tap_line[./]phi5_tap\[(\d+)\][./]word\[(\d+)\]}    {iq 24}    0.27}
-  {tap_phi3      {tap $linear_taps 8}                {^u_tap_line[./]phi3_tap\[(\d+)\][./]word\[(\d+)\]}    {iq 24}    0.27}
-  {tap_phi1      {tap 0 $linear_taps}                {^u_tap_line[./]phi1_tap\[(\d+)\][./]word\[(\d+)\]}    {iq 24}    0.27}
+  {tap_phi5      {tap $slice_phi5_start 8}            {^u_tap_line[./]phi5_tap\[(\d+)\][./]word\[(\d+)\]}    {iq 24}    $tap_column_gap}
+  {tap_phi3      {tap $linear_taps 8}                {^u_tap_line[./]phi3_tap\[(\d+)\][./]word\[(\d+)\]}    {iq 24}    $tap_column_gap}
+  {tap_phi1      {tap 0 $linear_taps}                {^u_tap_line[./]phi1_tap\[(\d+)\][./]word\[(\d+)\]}    {iq 24}    $tap_column_gap}
 }]
 
 # Parts of the complex values: real part rows (I) or imaginary (Q)
