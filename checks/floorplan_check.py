@@ -63,6 +63,17 @@ def read_settings(path):
     return settings
 
 
+def read_figures(path):
+    figures = {}
+    if os.path.isfile(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) == 2:
+                    figures[words[0]] = words[1]
+    return figures
+
+
 def read_lefs(paths):
     masters = {}
     for path in paths:
@@ -202,13 +213,16 @@ def overlaps(a, b):
 
 def core_box(design):
     rows = design["rows"]
-    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    # A row's DEF entry gives no height, so the top row takes the row pitch
+    levels = sorted({r[1] for r in rows})
+    pitch = min((b - a for a, b in zip(levels, levels[1:])), default=0)
+    return (min(r[0] for r in rows), levels[0], max(r[2] for r in rows), levels[-1] + pitch)
 
 
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-def check_outline_and_utilization(start, masters, settings):
+def check_outline_and_utilization(start, masters, settings, figures):
     units = start["units"]
     core = core_box(start)
     width = (core[2] - core[0]) / units
@@ -233,9 +247,10 @@ def check_outline_and_utilization(start, masters, settings):
     plain_flops = sum(1 for c in start["components"].values() if re.match(r"DFF", c["master"]))
     utilization = (cell_area + macro_area) / (width * height)
     target = float(settings["core_utilization"])
+    pinned = " on a pinned outline" if figures.get("outline_pinned") == "1" else ""
     report(abs(utilization - target) <= UTILIZATION_TOLERANCE, "start utilization",
            f"cells {cell_area:.1f} um2 after the scan swap ({scan_flops} scan flops, {plain_flops} plain) "
-           f"and macros {macro_area:.1f} um2 over the core: {100 * utilization:.2f}% (target {100 * target:.0f}%)")
+           f"and macros {macro_area:.1f} um2 over the core{pinned}: {100 * utilization:.2f}% (target {100 * target:.0f}%)")
     report(plain_flops == 0 and scan_flops > 0, "scan swap", f"{scan_flops} scan flops, {plain_flops} flops left unswapped")
 
 
@@ -600,12 +615,13 @@ def main():
         masters = read_lefs(lefs)
         start_design = read_def(start)
         design = read_def(placed)
+        figures = read_figures(os.path.join(args.build, "floorplan.txt"))
     except (AttributeError, ValueError, KeyError) as error:
         print(f"FAIL input: cannot read the layout ({error!r})")
         return 1
 
     try:
-        check_outline_and_utilization(start_design, masters, settings)
+        check_outline_and_utilization(start_design, masters, settings, figures)
         check_placed_utilization(design, masters)
         check_keepouts(design, masters, settings)
         check_pins(design)

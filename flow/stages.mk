@@ -87,8 +87,8 @@ floorplan_check: $(PNR_BUILD)/10_placed.odb
 # The check must fail on a copy of the layout with planted faults
 floorplan_check_bad: $(PNR_BUILD)/10_placed.odb
 	python3 tests/cases/floorplan_bad/mutate.py $(PNR_BUILD)/10_placed.def $(PNR_BUILD)/floorplan_bad.def
-	python3 checks/floorplan_check.py --build $(PNR_BUILD) --placed $(PNR_BUILD)/floorplan_bad.def \
-	  > $(PNR_BUILD)/floorplan_bad.txt; test $$? -eq 1
+	status=0; python3 checks/floorplan_check.py --build $(PNR_BUILD) --placed $(PNR_BUILD)/floorplan_bad.def \
+	  > $(PNR_BUILD)/floorplan_bad.txt || status=$$?; test $$status -eq 1
 	while read -r name; do \
 	  grep -qF "FAIL $$name:" $(PNR_BUILD)/floorplan_bad.txt || { echo "floorplan check missed: $$name"; exit 1; }; \
 	done < tests/cases/floorplan_bad/expected_failures.txt
