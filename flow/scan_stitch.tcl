@@ -152,21 +152,79 @@ proc clear_end {order} {
   return [concat [lrange $order 0 [expr {$middle - 1}]] $tail [lrange $order $middle end]]
 }
 
-set core_flops {}
-foreach flop [dict get $by_clock clk_core] {
-  lappend core_flops [list [lindex [center $flop] 0] $flop]
+# ---------------------------------------------------------------------------
+# Clock gate domains
+# ---------------------------------------------------------------------------
+# A scan link between flops under different clock gates, or none, sees the
+# skew between two branches of the tree, and most such links needed hold
+# buffers. The clk_core flops are therefore kept together by the gate that
+# clocks them: the domains are ordered west to east by their mean x, and
+# the stripes cut from that order, so that a chain changes domain at most
+# at a domain boundary.
+proc clock_gate_of {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return {}
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [plain_name $driver]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
 }
-set core_flops [lsort -integer -index 0 $core_flops]
+
+set domains [dict create]
+foreach flop [dict get $by_clock clk_core] {
+  dict lappend domains [clock_gate_of [$flop findITerm CLK]] [list [lindex [center $flop] 0] $flop]
+}
+set domain_order {}
+dict for {gate members} $domains {
+  set sum 0.0
+  foreach item $members {
+    set sum [expr {$sum + [lindex $item 0]}]
+  }
+  lappend domain_order [list [expr {$sum / [llength $members]}] $gate]
+  puts [format "scan_stitch: %6d clk_core flops under %s" [llength $members] \
+          [expr {$gate eq {} ? "no clock gate" : $gate}]]
+}
+set core_flops {}
+foreach item [lsort -real -index 0 $domain_order] {
+  set gate [lindex $item 1]
+  foreach member [lsort -integer -index 0 [dict get $domains $gate]] {
+    lappend core_flops [list $gate [lindex $member 1]]
+  }
+}
+
+# Each domain's part of a chain is ordered on its own, so that the chain
+# leaves a domain once
 set total [llength $core_flops]
 set chains {}
 for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
   set from [expr {$chain * $total / $scan_chains_core}]
   set to   [expr {($chain + 1) * $total / $scan_chains_core - 1}]
-  set members {}
+  set parts [dict create]
   foreach item [lrange $core_flops $from $to] {
-    lappend members [lindex $item 1]
+    dict lappend parts [lindex $item 0] [lindex $item 1]
   }
-  lappend chains [list $chain clk_core [clear_end [chain_order $members]]]
+  set order {}
+  dict for {gate members} $parts {
+    lappend order {*}[chain_order $members]
+  }
+  lappend chains [list $chain clk_core [clear_end $order]]
 }
 lappend chains [list $scan_chain_reg clk_reg [clear_end [chain_order [dict get $by_clock clk_reg]]]]
 
@@ -283,13 +341,18 @@ write_scan_record [expr {$scan_chains_core + $scan_chains_reg}] $build_dir
 # ---------------------------------------------------------------------------
 # Scan enable tree
 # ---------------------------------------------------------------------------
-# Loads are cut in halves across the wider side until each group has at
-# most scan_enable_fanout; a buffer at each group's centre drives it. The
-# buffers' inputs are grouped again, level by level, up to the port.
+# Loads are cut across the wider side until each group has at most
+# scan_enable_fanout; a buffer at each group's centre drives it. The
+# buffers' inputs are grouped again, level by level, up to the port. Each
+# cut gives either side a whole share of the groups that the loads need,
+# so that the groups fill to nearly scan_enable_fanout. Cutting in halves
+# left most groups with 12 to 20 loads and about twice the buffers.
 proc split_groups {sinks} {
-  if {[llength $sinks] <= $::scan_enable_fanout} {
+  set count [llength $sinks]
+  if {$count <= $::scan_enable_fanout} {
     return [list $sinks]
   }
+  set groups [expr {($count + $::scan_enable_fanout - 1) / $::scan_enable_fanout}]
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -300,7 +363,7 @@ proc split_groups {sinks} {
   set ys [lsort -integer $ys]
   set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
-  set half [expr {[llength $sorted] / 2}]
+  set half [expr {$count * ($groups / 2) / $groups}]
   return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] \
                  [split_groups [lrange $sorted $half end]]]
 }
