@@ -77,38 +77,47 @@ folder call.
 3 Pins
 ======
 
+Sections 3 to 5 give the block of revision 2, whose outline is planned at
+207.522 x 139.050 um. Their figures come from the release 1.1 netlist laid
+out at that outline (*dsic Physical Design*, section 1) and will be taken
+again from revision 2's routed block. The pin edges, their order and the rules for tracks and
+straps are those of the released block.
+
 Pins on the west and east edges are on M4 (0.084 x 0.024 um), pins on the
 north and south edges on M5 (0.024 x 0.084 um), all at the die edge with
 their centres at least 0.192 um apart. Each group is given a stretch of its
 edge, within which the pin placer orders the pins, and the abstract gives
 each pin exactly. The table gives the stretches and the span of the pin
-centres in the final DEF and the abstract.
+centres in the routed DEF at the planned outline.
 
 =====================================  ====  =====  =====  ==================  ==================
 Ports                                  Pins  Edge   Layer  Stretch (um)        Pin centres (um)
 =====================================  ====  =====  =====  ==================  ==================
 rx_valid, rx_data                      29    west   M4     y = 3.24 to 10.20   y = 4.668 to 10.044
 tx_valid, tx_train, tx_data            26    west   M4     y = 10.20 to 16.44  y = 11.580 to 16.380
-can_valid, can_data                    29    east   M4     y = 3.24 to 10.20   y = 4.668 to 10.044
-clk_reg, rst_reg_n, reg_*              77    north  M5     x = 3.24 to 66.20   x = 4.860 to 66.108
-scan_en, scan_mode, scan_in, scan_out  18    north  M5     x = 3.24 to 66.20   x = 3.324 to 51.516
-clk_core                               1     south  M5     whole edge          x = 54.012
-rst_core_n                             1     south  M5     whole edge          x = 60.924
+can_valid, can_data                    29    east   M4     y = 3.24 to 10.20   y = 3.324 to 10.044
+clk_reg, rst_reg_n, reg_*              77    north  M5     x = 3.24 to 67.28   x = 4.860 to 67.068
+scan_en, scan_mode, scan_in, scan_out  18    north  M5     x = 3.24 to 67.28   x = 3.324 to 67.260
+clk_core                               1     south  M5     whole edge          x = 48.444
+rst_core_n                             1     south  M5     whole edge          x = 57.852
 =====================================  ====  =====  =====  ==================  ==================
 
-The two north groups share one stretch, so their pins interleave. These 181
+The two north groups share one stretch, so their pins interleave. The north
+stretch ends at the bank column, whose position depends on the real-time
+path alone, so it is expected to stay. The west and east stretches are
+counted from the south edge and do not move with the outline. These 181
 signal pins and the two supply pins of section 5.1 are all the pins of the
 abstract.
 
 4 Reserved M7 tracks
 ====================
 
-M7 is vertical with a pitch of 0.064 um. Its 3,586 tracks lie at
-x = 0.016 + 0.064 i from the die's west edge, and track i belongs to the
-top when i is a multiple of 3 (x = 0.016 + 0.192 k, 1,196 tracks). On these
-tracks the block has no shape of any kind, supply straps included, over the
-whole die height. The abstract's M7 obstruction covers only the block's own
-tracks and leaves the reserved ones open.
+M7 is vertical with a pitch of 0.064 um. At the planned outline its 3,243
+tracks lie at x = 0.016 + 0.064 i from the die's west edge, and track i
+belongs to the top when i is a multiple of 3 (x = 0.016 + 0.192 k, 1,081
+tracks). On these tracks the block has no shape of any kind, supply straps
+included, over the whole die height. The abstract's M7 obstruction covers
+only the block's own tracks and leaves the reserved ones open.
 
 The top must place the block so that the two track grids coincide, that is
 with every block track x = 0.016 + 0.064 i on one of the top's M7 tracks.
@@ -124,31 +133,33 @@ well, the block's origin lies on a multiple of 0.064 um.
 The supply pins are minimum-width M7 straps that run the full core height.
 Across the core there is one VDD and one VSS strap in each group of 84 M7
 tracks. Over the coefficient bank column, widened by the macro keep-out on
-either side (x = 65.124 to 73.364 um), there is a pair every six tracks.
-Two pairs of the column fall on pairs of the core pattern, so each net has
-62 straps. The table gives them.
+either side (x = 66.204 to 74.444 um), there is a pair every six tracks.
+At the planned outline no pair of the column falls on a pair of the core
+pattern, so each net has 60 straps. The table gives them.
 
 ===================  =======================================================
 Quantity             Value
 ===================  =======================================================
-Straps               62 VDD and 62 VSS
+Straps               60 VDD and 60 VSS
 Width                0.032 um
-Extent               y = 1.071 to 152.559 um
-Core pattern         43 pairs, 5.376 um (84 tracks) apart
-Core VDD centres     x = 1.232 + 5.376 j, j = 0 to 42, on track 84 j + 19
-Core VSS centres     x = 1.296 + 5.376 j, j = 0 to 42, on track 84 j + 20
+Extent               y = 1.071 to 137.979 um
+Core pattern         39 pairs, 5.376 um (84 tracks) apart
+Core VDD centres     x = 1.232 + 5.376 j, j = 0 to 38, on track 84 j + 19
+Core VSS centres     x = 1.296 + 5.376 j, j = 0 to 38, on track 84 j + 20
 Column pattern       21 pairs, 0.384 um (6 tracks) apart
-Column VDD centres   x = 65.360 + 0.384 m, m = 0 to 20, on track 6 m + 1021
-Column VSS centres   x = 65.424 + 0.384 m, m = 0 to 20, on track 6 m + 1022
-Pairs in both        j = 12 and 13, which are m = 1 and 15
+Column VDD centres   x = 66.320 + 0.384 m, m = 0 to 20, on track 6 m + 1036
+Column VSS centres   x = 66.384 + 0.384 m, m = 0 to 20, on track 6 m + 1037
+Pairs in both        none
 ===================  =======================================================
 
-The M7 stripes of the VDD and VSS special nets in the final DEF, and the
-supply pin shapes of the abstract, lie on exactly these 124 positions.
+The M7 stripes of the VDD and VSS special nets in the routed DEF lie on
+exactly these 120 positions. The column pattern starts at the first block
+track inside the widened column, so it moves with the bank column, and
+whether it meets the core pattern depends on that position.
 
 Under the M7 straps the block has M6 straps 0.288 um wide on a 5.4 um pitch
 for each net, with the VDD centres at y = 1.977 + 5.4 k and the VSS centres
-at y = 1.593 + 5.4 k (k = 0 to 27), and every M7 strap has vias to each M6
+at y = 1.593 + 5.4 k (k = 0 to 25), and every M7 strap has vias to each M6
 strap of its net.
 
 5.2 Top-level M8 straps
@@ -156,7 +167,7 @@ strap of its net.
 
 The block needs horizontal M8 straps of each net at a pitch of 10.8 um or
 less, each crossing every M7 supply strap of its net. The table gives the
-straps with which the static drop was analysed.
+recommended straps at the planned outline.
 
 ===================  ==================================================
 Quantity             Value
@@ -164,10 +175,10 @@ Quantity             Value
 Direction            horizontal
 Width                1.6 um
 Pitch                10.8 um for each net, VDD and VSS alternating
-VDD centres          y = 1.977 + 10.8 k in block coordinates
-VSS centres          y = 6.993 + 10.8 k in block coordinates
+VDD centres          y = 1.977 + 10.8 k in block coordinates, k = 0 to 12
+VSS centres          y = 6.993 + 10.8 k in block coordinates, k = 0 to 12
 Feed points          every crossing with an M7 strap of the same net,
-                     14 straps and 868 points for each net
+                     13 straps and 780 points for each net
 ===================  ==================================================
 
 The positions in the table are recommended, not required. Their pitch is
@@ -175,16 +186,16 @@ twice the 5.4 um pitch of the block's M6 straps, so every M8 strap lies
 over an M6 strap of its own net, each feed point sits over a via stack from
 M7 to M6, and the current needs no run along the thin M7 straps. That gives
 the lowest drop. The coefficient banks draw about thirty times the block's
-mean current density. With the core pattern alone (the grid of run SO05, on
-the block of commit 5dd6b85), straps moved 2.7 um north, midway between two
-M6 straps of their net, took the drop at the banks to 4.09% on VDD and
-3.51% on VSS. The M7 straps over the bank column now give an M8 strap about
-twenty short M7 runs into each bank wherever it falls. The drop stays at
-1.83% or less on both rails at each of the offsets in section 5.3, which
-sample one M6 pitch in four steps. The top may therefore place the block
-without regard to its M8 positions, as long as the pitch is kept. Offsets
-between those sampled, and straps of the two nets moved by different
-amounts, were not analysed.
+mean current density. On the released block, with the core pattern alone,
+straps moved 2.7 um north, midway between two M6 straps of their net, took
+the drop at the banks to 4.09% on VDD and 3.51% on VSS. The M7 straps over
+the bank column give an M8 strap about twenty short M7 runs into each bank
+wherever it falls, and on the released block the drop stayed at 1.83% or
+less on both rails at each of the offsets in section 5.3. The planned
+outline keeps the pitches, the bank column and its straps, but its drop has
+not been analysed yet, so the freedom to place the block without regard to
+its M8 positions rests on the released block's analysis until revision 2's
+block is analysed.
 
 A 1.6 um strap stays below the width of 1.805 um from which the technology
 asks for two cuts in a via to it, and at the recommended positions the
@@ -194,7 +205,8 @@ allowed, and a sparser one needs a new analysis.
 5.3 Power and static drop
 -------------------------
 
-The block's power on the workload of the testbench (70.1 us, all 350,149
+The figures of this section are those of the released block (229.500 x
+153.630 um, section 1). The block's power on the workload of the testbench (70.1 us, all 350,149
 pins annotated), at the typical corner (0.7 V, 25 C), is given in the
 table. The memories are counted with their Liberty power (34.3 mW) and, on
 top of it, the estimates set for the drop analysis (4 mW for a 256x128

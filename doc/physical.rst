@@ -11,82 +11,108 @@ dsic Physical Design
 
 The block is one flat ASAP7 level with a rectangular core 3:2 wide east-west.
 The real-time path holds the western part of the core and a strip along its
-south edge, and the training path the eastern two thirds under four large
+south edge, and the training path the eastern part under four large
 memories that stand against the north edge. The layout scripts in ``flow/``
 find every object by its instance or port name and derive each position from
-the netlist, so the figures below follow the netlist that is placed. They
-are those of the flow's build of commit e2b9f8c, whose netlist of the RTL at
-the default T = 24 has 73,973 cells and 13,048 flops. The core outline is
-the exception. It is the outline of the RTL freeze (run F01), which later
-netlists keep, so that the die stays at 229.500 x 153.630 um.
+the netlist and the outline, so the figures below follow the netlist that
+is placed.
+
+Revision 2 rebuilds the training path and is planned at 53,000 synthesized
+cells, against 74,246 in release 1.1, so its outline is smaller. Until its
+netlist exists the floorplan is laid out with the release 1.1 netlist at
+the outline planned for revision 2 (``CORE_OUTLINE=3803x507``), which puts
+that netlist at 64% starting utilization instead of 52%. Figures given
+at the planned outline in this document come from that layout. They hold
+for the real-time path, which revision 2 keeps, and will be taken again on
+revision 2's netlist for the training path and the outline.
 
 1.1 Core size
 -------------
 
-The core area was set at the RTL freeze so that the standard-cell area after
-the scan flop swap plus the macro area is 52% of it. Each flop counts with
-the area of its scan twin, because the swap comes after the floorplan. Width
-and height follow from the area and the 3:2 ratio and are rounded to whole
-sites (0.054 um) and rows (0.27 um). For a later netlist the floorplan stage
-reports the core that this rule gives and then keeps the outline of the
-freeze, 561 rows of 4,210 sites. The table gives the derivation for the
-current netlist, whose rule core is two sites narrower than the one kept.
+The core is sized so that the standard-cell area after the scan flop swap
+plus the macro area is 52% of it. Each flop counts with the area of its
+scan twin, because the swap comes after the floorplan. The width follows
+from the area and the 3:2 ratio and is rounded to whole sites (0.054 um),
+and the height is the unrounded width over 1.5, rounded to whole rows
+(0.27 um). The die adds 1.08 um on each side, which is four rows and
+twenty sites, so that the rows start on the platform's M2 track pattern and
+the pins sit outside the core.
 
-====================================  ==========================  =====================
-Quantity                              Rule                        Value
-====================================  ==========================  =====================
-Standard cells after the scan swap    sum of LEF areas            11,521.0 um2
-Macros (nine)                         sum of LEF areas            6,377.6 um2
-Core area A                           (cells + macros) / 0.52     34,420.4 um2
-Core width                            sqrt(1.5 A), whole sites    227.232 um
-Core height                           width / 1.5, whole rows     151.470 um
-Rows and sites by the rule                                        561 x 4,208
-Rows and sites kept                   outline of the RTL freeze   561 x 4,210
-Core kept                                                         227.340 x 151.470 um
-Starting utilization                  on the core kept            51.98%
-Die                                   core + 1.08 um a side       229.500 x 153.630 um
-====================================  ==========================  =====================
+The floorplan stage applies this rule to the netlist that it reads. An
+outline given as sites by rows, in the make variable ``CORE_OUTLINE`` or in
+``core_outline`` in ``flow/settings.tcl``, replaces the rule's, and the
+stage still reports the rule's core. Revision 2's outline is set by the
+rule from its first netlist and then written into ``core_outline``, so
+that later netlists keep it. The table gives the derivation for the plan of
+revision 2 and for the release 1.1 netlist.
 
-The die margin of 1.08 um is four rows and twenty sites, so that the rows
-start on the platform's M2 track pattern and the pins sit outside the core.
+====================================  ==========================  ====================  ====================
+Quantity                              Rule                        Revision 2 (plan)     Release 1.1 netlist
+====================================  ==========================  ====================  ====================
+Synthesized cells                                                 53,000                74,246
+Standard cells after the scan swap    sum of LEF areas            8,241.5 um2           11,589.9 um2
+Macros (nine)                         sum of LEF areas            6,377.6 um2           6,377.6 um2
+Core area A                           (cells + macros) / 0.52     28,113.7 um2          34,552.9 um2
+Core width                            sqrt(1.5 A), whole sites    205.362 um            227.664 um
+Core height                           width / 1.5, whole rows     136.890 um            151.740 um
+Sites and rows                                                    3,803 x 507           4,216 x 562
+Die                                   core + 1.08 um a side       207.522 x 139.050 um  229.824 x 153.900 um
+Die area                                                          28,856 um2            35,370 um2
+====================================  ==========================  ====================  ====================
+
+The plan counts 0.1555 um2 a cell after the scan swap, the mean of release
+1.1. The die of the plan stays below the 29,000 um2 set for revision 2. The
+release 1.1 netlist at the planned outline starts at 63.91%.
 
 1.2 Regions
 -----------
 
 The core is divided by the data flow. The table lists the regions with
-their extent in the current floorplan (core coordinates in um, origin at
-the die's lower left corner).
+their extent at the planned outline (core coordinates in um, origin at the
+die's lower left corner).
 
 ====================  ==================  ==================  ==========================================
 Region                x                   y                   Holds
 ====================  ==================  ==================  ==========================================
-South strip           1.08 to 228.42      1.08 to 5.40        lane sum, estimate queue, receive path
-West part             1.08 to 72.28       6.48 to 152.55      delay memory, basis generator, tap line,
+South strip           1.08 to 206.44      1.08 to 5.40        no macro, cells as the placer puts them
+West part             1.08 to 73.35       6.48 to 137.97      delay memory, basis generator, tap line,
                                                               four lanes, LMS, register file
-Bank column           66.20 to 72.28      6.48 to 136.08      four coefficient banks
-North zone            1.08 to 72.28       143.91 to 152.55    register bridge, north pins
-West channel          72.28 to 85.48      68.54 to 152.55     window capture
-Middle channel        118.92 to 186.35    68.54 to 152.55     Gram engine and solver
-East channel          219.79 to 228.42    68.54 to 152.55     Gram memory 2 read register
-Under the memories    72.28 to 228.42     5.40 to 68.54       rest of the training path
+Lane bands            19.39 to 73.36      6.48 to 127.44      slice columns and the four
+                                                              coefficient banks
+North zone            1.08 to 73.35       129.33 to 137.97    register bridge, north pins
+West channel          73.35 to 85.32      53.95 to 137.97     window capture
+Middle channel        118.76 to 164.38    53.95 to 137.97     Gram engine and solver
+East channel          197.82 to 206.44    53.95 to 137.97     Gram memory 2 read register
+Under the memories    73.35 to 206.44     5.40 to 53.95       rest of the training path
 ====================  ==================  ==================  ==========================================
 
-The south strip is the area of the receive path at the placement density
-spread over the core width, rounded up to 2.16 um, with 4.32 um as its least
-height. Here 486 um2 / (227.3 um x 0.6) gives 3.6 um, so the least height
-holds. The north zone is 8.64 um,
-enough for the register bridge and the 95 north pins above it.
+The south strip keeps the banks and the delay memory off the south edge.
+Its height is the area of the receive path at the placement density spread
+over the core width, rounded up to 2.16 um, with 4.32 um as its least
+height. Here 491 um2 / (205.4 um x 0.6) gives 4.0 um, which rounds up to
+4.32 um. The receive path itself is placed freely and lies among the
+lanes, beside the lane sum that feeds it. Fenced into the strip (all of it
+but the lane sum), it left the global route with 13 tracks of overflow
+instead of 1 and 1.9% of the die above capacity instead of 1.1%, because
+the cancelled pins stay on the east edge and the sample and error words
+that the receive path sends back to the window capture and the LMS grew
+longer. The north zone is 8.64 um, enough for the register bridge and the
+95 north pins above it.
 
 The west part ends with the bank column, and its width is the larger of
 two figures. By area it must hold the real-time units other than the
 receive path (4,828 um2) at the placement density, with the delay memory
 and the banks, over the height from the foot of the bank column to the
-north edge, which takes 60.29 um. By geometry it must hold, side by side,
-the delay memory (8.36 um), a zone for the basis generator (its 1,026 um2 at
-the placement density over the four bands, 13.20 um), the register columns
-of one band (41.42 um, section 6), the keep-outs on either side of them
-(2 x 1.08 um) and the bank (6.08 um), which takes 71.22 um. The geometry
-governs.
+north edge, which takes 67.25 um. By geometry it must hold, side by side, a
+zone for the delay memory and the basis generator, the register columns of
+one band (46.82 um, section 6), the keep-outs on either side of them (2 x
+1.08 um) and the bank (6.08 um). The zone takes the basis generator's
+1,038 um2 at the placement density plus the delay memory's 351 um2 over
+the four bands (120.96 um), which is 17.21 um, so the geometry takes
+72.27 um and governs. The delay memory and the basis generator share the
+zone because the memory covers only a third of its height. Both figures
+depend on the real-time path alone, so they will not change with revision
+2's training path.
 
 2 Memories
 ==========
@@ -95,61 +121,74 @@ The pins of all three memory types lie on the west edge of their LEF views,
 on M4. Every memory is therefore placed R0, pins facing west, or MY, pins
 facing east, never rotated, with its pins towards the logic that uses them.
 Origins lie on the M4 track grid (0.048 um), and the banks' origins also on
-rows, on a 2.16 um grid. The table lists the placement.
+rows, on a 2.16 um grid. The table lists the placement at the planned
+outline.
 
 =========================================  ==================  ======  =================  =========
 Instance                                   Macro               Orient  Origin (um)        Pins face
 =========================================  ==================  ======  =================  =========
-u_ref_align.u_delay_ram.u_macro            fakeram7_256x32     MY      1.080, 17.904      east
-u_lane[0].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.204, 6.480      west
-u_lane[1].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.204, 38.880     west
-u_lane[3].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.204, 71.280     west
-u_lane[2].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.204, 103.680    west
-u_train_capture.u_capture_ram.u_macro      fakeram_256x128     R0      85.482, 68.544     west
-u_gram_engine.u_gram_ram[0].u_macro        fakeram_256x128     MY      102.202, 68.544    east
-u_gram_engine.u_gram_ram[1].u_macro        fakeram_256x128     R0      186.354, 68.544    west
-u_gram_engine.u_gram_ram[2].u_macro        fakeram_256x128     MY      203.074, 68.544    east
+u_ref_align.u_delay_ram.u_macro            fakeram7_256x32     MY      1.080, 17.520      east
+u_lane[0].u_coef_bank.u_macro              fakeregfile_32x46   R0      67.284, 6.480      west
+u_lane[1].u_coef_bank.u_macro              fakeregfile_32x46   R0      67.284, 36.720     west
+u_lane[3].u_coef_bank.u_macro              fakeregfile_32x46   R0      67.284, 66.960     west
+u_lane[2].u_coef_bank.u_macro              fakeregfile_32x46   R0      67.284, 97.200     west
+u_train_capture.u_capture_ram.u_macro      fakeram_256x128     R0      85.320, 53.952     west
+u_gram_engine.u_gram_ram[0].u_macro        fakeram_256x128     MY      102.040, 53.952    east
+u_gram_engine.u_gram_ram[1].u_macro        fakeram_256x128     R0      164.376, 53.952    west
+u_gram_engine.u_gram_ram[2].u_macro        fakeram_256x128     MY      181.096, 53.952    east
 =========================================  ==================  ======  =================  =========
 
 The delay memory stands at the west edge with its pins east towards the
-basis generator, level with the two lowest bands, because the heads of the
-three tap lines are all in the band of lane 0. It stays above the received
-and transmit pins of the west edge.
+basis generator, as low as the received and transmit pins of the west edge
+allow (their stretches end at 16.44 um), which puts it level with the two
+lowest bands. The heads of the three tap lines are all in the band of
+lane 0.
 
 The four coefficient banks stand in a column at the east end of the west
 part, pins west towards their lanes. The column runs from the south strip
 towards the north zone, so the bank pitch is the quarter of that height
-rounded down to 2.16 um: (143.91 - 6.48) / 4 = 34.36 um gives 32.40 um. Each
-lane's band is the bank pitch tall and level with its bank, so the four
-bands end at 136.08 um, 7.83 um below the north zone. Tap word k is read by
-lane k mod 4 and shifts each sample into the band of lane (k + 1) mod 4.
-With the lanes in the order 0, 1, 3, 2 from the south every shift crosses
-at most two bands, where the order 0 to 3 would take the shift from lane 3
-to lane 0 across three.
+rounded down to 2.16 um: (137.97 - 8.64 - 6.48) / 4 = 30.71 um gives
+30.24 um. Each lane's band is the bank pitch tall and level with its bank,
+so the four bands end at 127.44 um, 1.89 um below the north zone. Tap word
+k is read by lane k mod 4 and shifts each sample into the band of lane (k +
+1) mod 4. With the lanes in the order 0, 1, 3, 2 from the south every shift
+crosses at most two bands and every band boundary is crossed by exactly
+two shifts, the least that a cycle of four bands allows.
 
 The four 256x128 memories stand flush with the north edge (within one M4
 track) in two back-to-back pairs, each an R0 memory beside an MY memory,
-pins outward. The capture memory faces the west channel and the window
-capture logic beside the real-time path. Gram memories 0 and 1 face the
+pins outward. The capture memory faces the west channel, where the window
+capture writes it from the real-time path. Gram memories 0 and 1 face the
 middle channel, which holds the Gram engine and the solver. Gram memory 2
-faces the east channel, which holds its read register. The west pair starts
-at the eastern two thirds of the core at the latest. Each channel is given
-at least 8.64 um, and the west and middle channels share the remaining width
-in proportion to the area of the units they hold (343 and 5,865 um2). The
+faces the east channel, which holds its read register. Only two memories
+can face one channel, and of the four only the capture memory has logic of
+its own beside the Gram engine, so this order keeps two of the three Gram
+memories and the engine together. The west pair starts in the eastern two
+thirds of the core. Each channel is given at least 8.64 um, and the west
+and middle channels share the remaining 39.21 um in proportion to the area
+of the units they hold (354 and 5,895 um2 in the release 1.1 netlist). The
 east pair is rounded to the nearest site, which leaves the east channel
-8.626 um wide.
+8.626 um wide. With revision 2's smaller Gram engine and solver the middle
+channel keeps nearly all of the shared width.
+
+The memories are 84 um tall, so 48.55 um of the core height remains under
+them, against 63.14 um in release 1.1. Their read-data pins lie on the
+lowest 36.6 um of the pin edge, next to the logic under them.
 
 The three Gram memories share their address and write data, which are
-driven from the middle channel, so the inputs of Gram memory 2 cross the
-east pair (33 um) on M5 and M6.
+driven from the middle channel, so the inputs of Gram memory 2 and its
+registered read data cross the east pair (33.4 um) on M6, the one
+horizontal layer above the memories' obstructions (M1 to M4). At the
+planned outline M6 over the east pair is 66% used at global route, against
+48% over the west pair.
 
 The read register of each memory's wrapper is fenced into a strip 2.16 um
 wide along the memory's pin edge, just beyond its keep-out, during global
 placement. Without it the placer pulled the 128 read registers of Gram
 memory 2 across the memory towards the logic they drive, which left the
 east channel nearly empty and the memory's pins facing away from its logic.
-The strips lie at x = 82.24, 120.00, 183.11 and 220.87 um (capture memory
-and Gram memories 0, 1 and 2).
+At the planned outline the strips lie at x = 82.08, 119.84, 161.14 and
+198.90 um (capture memory and Gram memories 0, 1 and 2).
 
 Rows are cut 1.08 um around every memory (four rows, twenty sites). The
 keep-out leaves the M4 pins room for their M5 escapes and keeps the hold
@@ -161,7 +200,8 @@ buffers of the memory inputs close to the pins.
 Pins on the west and east edges are on M4, pins on the north and south
 edges on M5, at least 0.192 um apart. A group of n pins is given a stretch of
 1.25 x n x 0.192 um of its edge, and the pin placer orders the pins within
-it. The table gives the plan.
+it. The edges and the order along them are those of release 1.1. The table
+gives the plan at the planned outline.
 
 ==================================  =====  ===================  =======================================
 Ports                               Edge   Stretch (um)         Reason
@@ -169,11 +209,14 @@ Ports                               Edge   Stretch (um)         Reason
 rx_valid, rx_data (29)              west   3.24 to 10.20        receive path in the south strip
 tx_valid, tx_data, tx_train (26)    west   10.20 to 16.44       reference alignment, below the memory
 can_valid, can_data (29)            east   3.24 to 10.20        end of the south strip
-reg_* (75), clk_reg, rst_reg_n      north  3.24 to 66.20        register bridge in the north zone
-scan_en, scan_mode, scan_in,        north  3.24 to 66.20        beside the register port
+reg_* (75), clk_reg, rst_reg_n      north  3.24 to 67.28        register bridge in the north zone
+scan_en, scan_mode, scan_in,        north  3.24 to 67.28        beside the register port
 scan_out (18)
-clk_core, rst_core_n                south  whole edge           placed by the pin placer (x 54.0, 60.9 in SO06)
+clk_core, rst_core_n                south  whole edge           placed by the pin placer (x 48.4, 57.9)
 ==================================  =====  ===================  =======================================
+
+The north stretch ends at the west edge of the bank column, so it follows
+the width of the west part and not the outline.
 
 4 Routing layers and the reserved M7 tracks
 ===========================================
@@ -182,16 +225,18 @@ Signals are routed on M2 to M7, clocks on M4 to M7. The top owns every third
 M7 track across the block for the sample buses of the other receive chains.
 M7 is vertical with a 0.064 um pitch, its tracks at x = 0.016 + 0.064 i from
 the die's west edge, as many as fit with half a wire width to spare at the
-east edge. The tracks with i = 0 mod 3 are the top's.
+east edge. The tracks with i = 0 mod 3 are the top's, at x = 0.016 + 0.192 k,
+so the block's origin must lie on a multiple of 0.064 um at the top. The
+table gives the counts at the planned outline.
 
 =========================================  ==============================  ========
 Quantity                                   Rule                            Value
 =========================================  ==============================  ========
-M7 tracks across the die                   (229.500 - 0.032) / 0.064 + 1   3,586
-Reserved for the top                       i = 0 mod 3                     1,196
-Owned by the block                                                         2,390
-Block supply straps                        two tracks every 84             86
-Block tracks left for signals                                              2,304
+M7 tracks across the die                   (207.522 - 0.032) / 0.064 + 1   3,243
+Reserved for the top                       i = 0 mod 3                     1,081
+Owned by the block                                                         2,162
+Block supply straps                        two tracks a pair, 60 pairs     120
+Block tracks left for signals                                              2,042
 =========================================  ==============================  ========
 
 Each reserved track carries an obstruction of one wire width (0.032 um) over
@@ -206,7 +251,8 @@ spacing on both sides.
 
 VDD and VSS are carried by M1 and M2 rails, M5 and M6 straps, M5 straps over
 the memories, and M7 straps that are the block's supply pins. The top's M8
-straps feed the M7 straps where they cross. The table lists the layers.
+straps feed the M7 straps where they cross. The table lists the layers. The
+pitches are those of release 1.1, and the counts follow from the outline.
 
 =====  ==========  ===========  ==========  ====================================
 Layer  Width (um)  Spacing      Pitch (um)  Use
@@ -226,11 +272,10 @@ takes the second track and the VSS strap the third, both at the minimum
 width. A pair repeats every 28 groups (84 tracks, 5.376 um), the whole
 number of groups nearest the 5.4 um pitch of the M5 and M6 straps, so that
 every M7 strap meets the M6 straps of its net as often as the M5 straps do.
-That gives 43 pairs across the core and costs the block 86 of its 2,390 M7
-tracks (3.6%). Because the M7 straps are thin, the static drop is met by
-their number and by the M5 and M6 straps under them. The drop itself is
-judged at sign-off from the M7 pins down, with the memories at the powers
-given in the requirements.
+That gives 39 pairs across the core at the planned outline. Because the M7
+straps are thin, the static drop is met by their number and by the M5 and
+M6 straps under them. The drop itself is judged at sign-off from the M7
+pins down, with the memories at the powers given in the requirements.
 
 Each coefficient bank draws about 10 mA from 6.08 x 16.8 um, about thirty
 times the block's mean current density. With one M7 pair across a bank,
@@ -238,13 +283,21 @@ nearly all of that current came down one via stack under one feed point,
 and where the top's M8 strap fell between two M6 straps of its net the
 feed point reached the grid only through 2.7 um of thin M7 each way: the
 banks then missed the 3% limit (4.09% on VDD, run P02). The bank column,
-widened by the macro halo on each side (x = 65.124 to 73.364 um),
-therefore has an M7 pair every two groups (0.384 um), 21 pairs on the same
-track phases as above, two of which coincide with pairs of the core
-pattern. A top M8 strap that crosses a bank then feeds it through about
-twenty short M7 runs in parallel wherever it falls. The added pairs take 38
-of the 86 block-owned M7 tracks over the column, where signal routes had
-used about a quarter of the capacity, and the reserved tracks stay open.
+widened by the macro halo on each side (x = 66.204 to 74.444 um at the
+planned outline), therefore has an M7 pair every two groups (0.384 um), 21
+pairs on the same track phases as above. At the planned outline none of
+them falls on a pair of the core pattern, so each net has 60 straps and the
+supply pins take 120 of the 2,162 block-owned M7 tracks (5.6%). A top M8
+strap that crosses a bank then feeds it through about twenty short M7 runs
+in parallel wherever it falls.
+
+The memories and the real-time path keep their power at the planned
+outline, so the block's power falls less than its core area (18.4%), and
+the mean current density rises, by about a tenth if the power of the logic
+scales with its cell count. The static drop has not yet been analysed at
+the planned outline. It is judged at sign-off on
+revision 2's routed block, with the feed points of ``signoff/dsic.toml``
+written from that block by ``flow/feed_points.py``.
 
 The vias between M6 and M7 are given a cut pitch of 0.08 um both ways. The
 grid generator's own arrays stand 34 nm apart, below the 45 nm that the
@@ -325,10 +378,18 @@ nets. A flop with no twin, or one with an asynchronous reset, stops the
 stage.
 
 The chains are stitched by location after the first global placement. The
-clk_core flops are cut by x into seven stripes of equal count, one a chain.
-Each chain runs south down the west half of its stripe and back north up
-the east half, in a serpentine of 2.7 um bins, so that both ends lie near
-the scan pins on the north edge. The clk_reg flops form chain 7. The clock
+clk_core flops are grouped by the clock gate that clocks them (none, the
+training gate or the solver gate), the groups are ordered west to east by
+their mean x, and the flops, in that order and by x within a group, are cut
+into seven stripes of equal count, one a chain. Each chain runs south down
+the west half of its stripe and back north up the east half, in a
+serpentine of 2.7 um bins, so that both ends lie near the scan pins on the
+north edge. Where a stripe holds two groups, each group's part is ordered
+so on its own, and the chain changes group once. A link between flops under
+different gates sees the skew between two branches of the clock tree, and
+with stripes by x alone most such links needed hold buffers: with the
+release 1.1 netlist at the planned outline, grouping took the hold buffers
+on scan links from 820 to 229. The clk_reg flops form chain 7. The clock
 of each flop is traced back through clock gates and buffers to its port,
 so no chain mixes clocks. A synchronizer's first stage (a flop of a
 synchronizer instance with no flop of the same instance in the fan-in of
@@ -336,7 +397,9 @@ its D input) is moved from the end of a chain to its middle. A link longer
 than 10 um gets a buffer beside its source flop, so that the long scan wire
 does not load the functional net.
 
-The table gives the chains of the netlist of run SO06.
+Grouping lengthens some links, since the flops of one group lie among
+those of another: 158 links were buffered instead of 70. The table gives
+the chains of the released block (run SO06), which were cut by x alone.
 
 ==============  ========  ===========  ============
 Chains          Clock     Length       Inversions
@@ -349,13 +412,16 @@ Chains          Clock     Length       Inversions
 Every SDFH passes its stored value to the next scan input through QN, so
 each flop inverts once, and the bit at scan_out is the bit at scan_in
 inverted as often as the chain has flops and inverters. scan_en drives its
-loads through a buffer tree: the loads are cut in halves across the wider
-side until each group holds at most 24, a buffer at each group's centre
-drives it, and the buffers are grouped again, level by level, up to the
-port (three levels, 1,092 buffers). The chains are traced again after
-repair, which may buffer a scan link, and each chain's length and
-inversion count are written to ``scan_chains.tsv`` and the order of its
-flops to ``scan_order.tsv`` in the layout's build folder.
+loads through a buffer tree: the loads are cut across the wider side until
+each group holds at most 24, a buffer at each group's centre drives it, and
+the buffers are grouped again, level by level, up to the port. Each cut
+gives either side a whole share of the groups that its loads need, so the
+groups hold nearly 24 loads (two levels, 570 buffers with the release 1.1
+netlist, against three levels and 1,092 buffers when the loads were cut in
+halves). The chains are traced again after repair, which may buffer a scan
+link, and each chain's length and inversion count are written to
+``scan_chains.tsv`` and the order of its flops to ``scan_order.tsv`` in the
+layout's build folder.
 
 9 Flow stages
 =============
