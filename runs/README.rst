@@ -35,6 +35,7 @@ SO06    2ea0fd7   sign-off     +31.6     0.0       +6.0      0         0      12
 SO07    8a44135   release      +31.6     0.0       +6.0      0         0      12,203
 SO08    36e6728   ECO 1        +29.6     0.0       +6.2      0         0      12,243
 SO09    1f8f148   release 1.1  +29.6     0.0       +6.2      0         0      12,243
+FP01    0434a87   routed       +26.8     0.0       +6.9      3         0      12,289
 ======  ========  ===========  ========  ========  ========  ========  =====  ==========
 
 Notes on the columns: PL01's overflow is the routability estimate of the
@@ -45,7 +46,10 @@ figures are sign-off's, with its own extraction, and its overflow and DRC column
 are sign-off's router check and DRC deck. SO07 is the release run on the
 build of SO06. SO08 rebuilt release 1.0 from a clean checkout with SO06's
 figures, then made ECO 1 on it; its row gives the ECO's configuration,
-dsic_eco1. SO09 is release 1.1's release run on the build of SO08.
+dsic_eco1. SO09 is release 1.1's release run on the build of SO08. FP01
+is the release 1.1 netlist laid out at revision 2's planned outline, with
+the flow's own figures after detailed routing and the global router's
+overflow in tracks.
 runs/signoff.csv holds the figures of SO06 (dsic) and of SO08 (dsic_eco1),
 written by sign-off's --record.
 
@@ -75,4 +79,5 @@ SO07    release_1_0.rst                   release 1.0, SIGNOFF PASS with --relea
 SO08    so08_release_1_1.rst              ECO 1 on release 1.0, both SIGNOFF PASS
 V02     v02_handoff_views_1_1.rst         hand-off views of release 1.1, checks pass
 SO09    release_1_1.rst                   release 1.1, SIGNOFF PASS with --release
+FP01    fp01_planned_outline.rst          floorplan and scan chains at revision 2's outline
 ======  ================================  ==============================================
