@@ -192,10 +192,13 @@ the drop at the banks to 4.09% on VDD and 3.51% on VSS. The M7 straps over
 the bank column give an M8 strap about twenty short M7 runs into each bank
 wherever it falls, and on the released block the drop stayed at 1.83% or
 less on both rails at each of the offsets in section 5.3. The planned
-outline keeps the pitches, the bank column and its straps, but its drop has
-not been analysed yet, so the freedom to place the block without regard to
-its M8 positions rests on the released block's analysis until revision 2's
-block is analysed.
+outline keeps the pitches, the bank column and its straps, but sign-off has
+not judged its drop yet, and an estimate on equal terms (*dsic Physical
+Design*, section 5) put the planned outline's worst drop about a third above
+that of the release 1.1 outline, in the training logic rather than at the
+banks. The freedom to place the block without regard to its M8 positions
+therefore rests on the released block's analysis until revision 2's block
+is analysed.
 
 A 1.6 um strap stays below the width of 1.805 um from which the technology
 asks for two cuts in a via to it, and at the recommended positions the

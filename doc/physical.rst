@@ -294,10 +294,31 @@ in parallel wherever it falls.
 The memories and the real-time path keep their power at the planned
 outline, so the block's power falls less than its core area (18.4%), and
 the mean current density rises, by about a tenth if the power of the logic
-scales with its cell count. The static drop has not yet been analysed at
-the planned outline. It is judged at sign-off on
-revision 2's routed block, with the feed points of ``signoff/dsic.toml``
-written from that block by ``flow/feed_points.py``.
+scales with its cell count. Sign-off has not yet judged the static drop
+at the planned outline. The router's own drop analysis, run on the release
+1.1 netlist with its default activity (0.22 W at the slow corner, about
+2.7 times sign-off's workload power) and fed at the M8 crossings of the
+integration notes, gives the table below. It compares the two outlines on
+equal terms and is no sign-off figure.
+
+==============================  ===================  ===================
+Worst drop                      Rule outline         Planned outline
+                                (229.824 x 153.900)  (207.522 x 139.050)
+==============================  ===================  ===================
+VDD, anywhere                   3.04%                4.09%
+VSS, anywhere                   3.36%                4.46%
+VDD, at a coefficient bank      3.04%                3.05%
+==============================  ===================  ===================
+
+The banks keep their drop, since their column and its M7 pairs are
+unchanged. At the planned outline the worst point lies in the training
+logic under Gram memory 2 (198.6, 28.4), where that netlist is densest,
+with every cell at the same activity. Scaled by the ratio of the two
+columns, the released block's sign-off drop (1.52% on VDD) would become
+about 2.0% there. Revision 2's training path has about half the cells and
+is clock-gated outside training, so it should draw less. The drop is judged
+at sign-off on revision 2's routed block, with the feed points of
+``signoff/dsic.toml`` written from that block by ``flow/feed_points.py``.
 
 The vias between M6 and M7 are given a cut pitch of 0.08 um both ways. The
 grid generator's own arrays stand 34 nm apart, below the 45 nm that the
