@@ -100,12 +100,20 @@ route        48
 
 Global routing took 3.4 s of the route stage and detailed routing 16.0 s.
 
+The router's own drop analysis was run on this layout and on the release
+1.1 netlist routed at the outline that the rule gives it (229.824 x 153.900
+um), both with the default activity (0.22 W at the slow corner) and fed at
+the recommended M8 crossings. The worst VDD drop rose from 3.04% to 4.09%
+and moved from the banks, which stayed at 3.05%, to the training logic
+under Gram memory 2 at (198.6, 28.4). VSS rose from 3.36% to 4.46%. These
+compare the outlines and are no sign-off figures.
+
 3 Not checked
 =============
 
 The starting utilization check and the floorplan check's utilization item
 fail on these layouts (63.91% against 52% with 1% tolerance), as they must
 for a netlist larger than the one the outline was planned for. The slice
-and M7 track checks passed on the routed DEF. The static drop at the new
-outline, the sign-off timing and the congestion of revision 2's own
+and M7 track checks passed on the routed DEF. Sign-off's static drop at the
+new outline, sign-off timing and the congestion of revision 2's own
 training path were not run.
