@@ -40,6 +40,13 @@ mixed the flops of the ungated, training and solver clocks. The chains are
 now cut from the flops grouped by clock gate, and the scan enable groups
 are filled to nearly 24 loads.
 
+Walking each half stripe along Hilbert curves in square tiles, in place
+of rows of 2.7 um bins, left 252 hold buffers on scan links against 229, so
+the rows were kept. The buffers that remain sit on links between far
+branches of one domain's tree, which an order by location cannot see; an
+order by clock leaf would have to be made after the tree is built, and the
+chain record written again there.
+
 A fence of the receive path in the south strip was tried too. With the
 cancelled pins on the east edge it shortened little and lengthened the
 words sent back to the window capture and the LMS, and global routing got
