@@ -10,9 +10,9 @@ dsic Physical Design
 ===========
 
 The block is one flat ASAP7 level with a rectangular core 3:2 wide east-west.
-The real-time path holds the western part of the core and a strip along its
-south edge, and the training path the eastern part under four large
-memories that stand against the north edge. The layout scripts in ``flow/``
+The real-time path holds the western part of the core, and the training
+path the eastern part under four large memories that stand against the
+north edge. A strip along the south edge is kept free of memories. The layout scripts in ``flow/``
 find every object by its instance or port name and derive each position from
 the netlist and the outline, so the figures below follow the netlist that
 is placed.
@@ -93,7 +93,7 @@ height. Here 491 um2 / (205.4 um x 0.6) gives 4.0 um, which rounds up to
 4.32 um. The receive path itself is placed freely and lies among the
 lanes, beside the lane sum that feeds it. Fenced into the strip (all of it
 but the lane sum), it left the global route with 13 tracks of overflow
-instead of 1 and 1.9% of the die above capacity instead of 1.1%, because
+instead of 3 and 1.9% of the die above capacity instead of 1.2%, because
 the cancelled pins stay on the east edge and the sample and error words
 that the receive path sends back to the window capture and the LMS grew
 longer. The north zone is 8.64 um, enough for the register bridge and the
@@ -101,7 +101,7 @@ longer. The north zone is 8.64 um, enough for the register bridge and the
 
 The west part ends with the bank column, and its width is the larger of
 two figures. By area it must hold the real-time units other than the
-receive path (4,828 um2) at the placement density, with the delay memory
+receive path (4,850 um2) at the placement density, with the delay memory
 and the banks, over the height from the foot of the bank column to the
 north edge, which takes 67.25 um. By geometry it must hold, side by side, a
 zone for the delay memory and the basis generator, the register columns of
@@ -355,7 +355,7 @@ partial_low      mac real_low, imag_low                  44       1         0
 partial_high     mac real_high, imag_high                42       1         1.08
 term             mac term_i, term_q                      54       2         1.08
 accumulator      mac acc_i, acc_q                        64       2         3.24
-tap words        tap_line phi5, phi3, phi1 words         240      10        0.27 each
+tap words        tap_line phi5, phi3, phi1 words         240      10        0.81 each
 ===============  ======================================  =======  ========  =========
 
 The gap after basis_coef holds the four partial multipliers, the one after
@@ -365,6 +365,12 @@ to the accumulators and slot 0 at the west end beside the basis generator.
 The linear words are coefficients 0 to T - 1, the third-order words T to T +
 7 and the fifth-order words T + 8 to T + 15. Extension and shadow words are
 left to the placer.
+
+The tap columns stand 0.81 um apart. At every band boundary the words of
+two lanes shift across each column, 48 wires, which take 37% of the
+vertical tracks (M3, M5 and the block's M7) of a 2.16 um column pitch. At
+0.27 um apart they took half, and M5 over the tap columns was the most
+crowded in the block (run FP01).
 
 The 2,168 slice registers are fixed during global placement, so that the
 lanes and the tap line form around them. They are released for electrical
