@@ -168,8 +168,10 @@ thirds of the core. Each channel is given at least 8.64 um, and the west
 and middle channels share the remaining 39.21 um in proportion to the area
 of the units they hold (354 and 5,895 um2 in the release 1.1 netlist). The
 east pair is rounded to the nearest site, which leaves the east channel
-8.626 um wide. With revision 2's smaller Gram engine and solver the middle
-channel keeps nearly all of the shared width.
+8.626 um wide. Revision 2 shrinks the Gram engine and the solver far more
+than the window capture (to at most 15,500 and 2,300 cells), so the west
+channel will widen to about 13.7 um and the middle channel narrow to about
+42.8 um if their areas follow the cell counts.
 
 The memories are 84 um tall, so 48.55 um of the core height remains under
 them, against 63.14 um in release 1.1. Their read-data pins lie on the
