@@ -462,7 +462,7 @@ run them. The table lists the stages.
 =============  ==================  ========================  ====================================
 Target         Script              Database                  Work
 =============  ==================  ========================  ====================================
-floorplan      floorplan.tcl       1_floorplan.odb           core from the netlist, tracks
+floorplan      floorplan.tcl       1_floorplan.odb           core by rule or pinned, tracks
 macros         macros.tcl          2_macros.odb              memories, rows cut, taps
 pins           pins.tcl            3_pins.odb                pin stretches, pin placement
 tracks         tracks.tcl          4_tracks.odb              reserved M7 tracks blocked
