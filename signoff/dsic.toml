@@ -21,6 +21,22 @@ gds   = "build/dsic/final/dsic.gds"
 figure = "bench_max_commit_floor_dbfs"
 max    = -36
 
+# Revision 2: the block at its planned size (specification, section 12)
+[[goal]]
+figure = "synth_cells"
+max    = 53000
+
+# From the planned size, not from the revision's own synthesis: 53,000 cells
+# at 0.1555 um2 after the scan swap and the memories at 52%, 3:2
+[[goal]]
+figure = "die_area_um2"
+max    = 29000
+
+# Release 1.1's power on the same workload
+[[goal]]
+figure = "power_mw"
+max    = 82.5
+
 # ---------------------------------------------------------------------------
 # Faults of order dropping
 # ---------------------------------------------------------------------------
