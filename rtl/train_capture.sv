@@ -66,6 +66,9 @@ module train_capture #(
     localparam [15:0]  COMMIT_DISTANCE = WINDOW + WAIT;
     localparam [15:0]  LMS_DELAY = 16'd6;
 
+    // Order covariance and 3x3 of release 1.1: 1,052 + 308 cycles
+    localparam [10:0]  TRANSFORM_WAIT_LAST = 11'd1359;
+
     // Failure causes
     localparam [1:0] CAUSE_PIVOT   = 2'd1;
     localparam [1:0] CAUSE_CAPTURE = 2'd2;
@@ -108,6 +111,8 @@ module train_capture #(
     reg         train_run_seen;
     reg         solver_run_seen;
     reg  [2:0]  shadow_count;
+    reg  [10:0] transform_wait;
+    reg         transform_solved;
     wire        writer_idle;
 
     wire        enable_fall   = enable_seen & ~enable;
@@ -132,6 +137,12 @@ module train_capture #(
                                : (shadow_count != 3'd7) ? CAUSE_TIMEOUT : 2'd0;
     wire [15:0] commit_resume  = commit_est + LMS_DELAY;
     wire [15:0] est_to_new_end = est_num - commit_resume;
+
+    // The new transform is released a fixed time after the complete window,
+    // however early the order covariance and the 3x3 end
+    wire        transform_ready = transform_solved
+                                | ((phase == P_SOLVE3) & solver_done & ~solver_pivot_fail);
+    wire        transform_due   = (transform_wait == TRANSFORM_WAIT_LAST);
 
     // Window samples accepted for the capture memory
     wire        psi_in      = psi_valid & capturing & (psi_in_window < 16'(WINDOW));
@@ -183,6 +194,8 @@ module train_capture #(
             train_run_seen <= 1'b0;
             solver_run_seen <= 1'b0;
             shadow_count <= 3'd0;
+            transform_wait <= 11'd0;
+            transform_solved <= 1'b0;
         end else begin
             enable_seen <= enable;
             if (enable && !enable_seen) begin
@@ -212,6 +225,7 @@ module train_capture #(
                 psi_next <= 9'd0;
                 rx_next <= 9'd0;
                 shadow_count <= 3'd0;
+                transform_solved <= 1'b0;
                 // e0 = m0 + D, where the retrain's own estimate is m0 + 3
                 expected_start <= est_num + {8'd0, delay_used} - 16'd3;
                 if (est_start) begin
@@ -279,6 +293,14 @@ module train_capture #(
                 capture_failed <= 1'b1;
             end
 
+            // Transform release
+            if (!transform_due) begin
+                transform_wait <= transform_wait + 11'd1;
+            end
+            if (transform_due && transform_ready) begin
+                new_t_valid <= 1'b1;
+            end
+
             // Compute phases
             case (phase)
                 P_CAPTURE: begin
@@ -286,6 +308,7 @@ module train_capture #(
                         phase <= P_FINISHED;
                     end else if (window_full && writer_idle) begin
                         phase <= P_COV;
+                        transform_wait <= 11'd0;
                         solve_dload <= dload;
                         solve_drop <= drop_enable;
                     end
@@ -301,7 +324,7 @@ module train_capture #(
                             pivot_failed <= 1'b1;
                             phase <= P_FINISHED;
                         end else begin
-                            new_t_valid <= 1'b1;
+                            transform_solved <= 1'b1;
                             phase <= P_GRAM;
                         end
                     end
@@ -327,6 +350,7 @@ module train_capture #(
                 phase <= P_IDLE;
                 track <= TRACK_OFF;
                 new_t_valid <= 1'b0;
+                transform_solved <= 1'b0;
                 retrain_cycles <= cycle_count;
                 pause_tail <= 1'b1;
                 pause_end <= commit_resume;
@@ -348,6 +372,7 @@ module train_capture #(
                 phase <= P_IDLE;
                 track <= TRACK_OFF;
                 new_t_valid <= 1'b0;
+                transform_solved <= 1'b0;
                 pause_tail <= 1'b0;
             end
         end
