@@ -409,7 +409,10 @@ module train_capture #(
     // Each window word is {28'b0, psi[71:0], y[27:0]}. The two halves arrive
     // at different times, so each is merged into its word by a
     // read-modify-write of four cycles; both streams are at least ten cycles
-    // apart, so one held sample per stream is enough.
+    // apart, so one held sample per stream is enough. The merged word is
+    // formed in the cycle of the write from the read word, which the
+    // memory's read register keeps until then, and from the held sample,
+    // which the next sample of its stream cannot replace that early.
 
     localparam [2:0] W_IDLE  = 3'd0;
     localparam [2:0] W_READ  = 3'd1;
@@ -430,7 +433,6 @@ module train_capture #(
     reg          writer_ce;
     reg          writer_we;
     reg  [7:0]   writer_addr;
-    reg  [127:0] writer_wdata;
     wire [127:0] ram_rdata;
 
     assign writer_idle = (writer_state == W_IDLE) & ~psi_held & ~rx_held & ~writer_ce;
@@ -476,10 +478,8 @@ module train_capture #(
                     writer_we <= 1'b1;
                     writer_addr <= op_index;
                     if (op_psi) begin
-                        writer_wdata <= {28'd0, psi_word, ram_rdata[27:0]};
                         psi_held <= psi_accept;
                     end else begin
-                        writer_wdata <= {28'd0, ram_rdata[99:28], rx_word};
                         rx_held <= rx_accept;
                     end
                     writer_state <= W_IDLE;
@@ -490,6 +490,9 @@ module train_capture #(
             endcase
         end
     end
+
+    wire [127:0] writer_wdata = op_psi ? {28'd0, psi_word, ram_rdata[27:0]}
+                                       : {28'd0, ram_rdata[99:28], rx_word};
 
     // Capture memory: the writer owns it during the capture
     wire         own_port = (phase == P_CAPTURE);
