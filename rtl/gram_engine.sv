@@ -87,34 +87,36 @@ module gram_engine #(
     // Pass table
     // -----------------------------------------------------------------------
 
+    // The two sums of a pass take X from the same channel, so the lanes
+    // share their X operand
     function automatic [3:0] lane_a_kind(input gram, input [5:0] l, input [2:0] q);
         begin
             lane_a_kind = K_NONE;
             if (!gram) begin
                 case (q)
-                    3'd0: lane_a_kind = K_11;
-                    3'd1: lane_a_kind = K_51P;
+                    3'd0: lane_a_kind = K_31P;
+                    3'd1: lane_a_kind = K_33;
                     default: lane_a_kind = K_55;
                 endcase
             end else if (l == 6'd0) begin
                 case (q)
-                    3'd0: lane_a_kind = K_11;
+                    3'd0: lane_a_kind = K_C1;
                     3'd1: lane_a_kind = K_51P;
-                    3'd2: lane_a_kind = K_C1;
-                    3'd3: lane_a_kind = K_C3;
-                    default: lane_a_kind = K_C5;
+                    3'd2: lane_a_kind = K_C3;
+                    3'd3: lane_a_kind = K_C5;
+                    default: lane_a_kind = K_53P;
                 endcase
             end else if (l < 6'd8) begin
                 case (q)
-                    3'd0: lane_a_kind = K_11;
+                    3'd0: lane_a_kind = K_C1;
                     3'd1: lane_a_kind = K_51P;
-                    3'd2: lane_a_kind = K_51M;
-                    3'd3: lane_a_kind = K_C1;
-                    3'd4: lane_a_kind = K_C3;
-                    default: lane_a_kind = K_C5;
+                    3'd2: lane_a_kind = K_C3;
+                    3'd3: lane_a_kind = K_33;
+                    3'd4: lane_a_kind = K_C5;
+                    default: lane_a_kind = K_55;
                 endcase
             end else begin
-                lane_a_kind = (q == 3'd0) ? K_11 : K_C1;
+                lane_a_kind = (q == 3'd0) ? K_C1 : K_51P;
             end
         end
     endfunction
@@ -124,29 +126,29 @@ module gram_engine #(
             lane_b_kind = K_NONE;
             if (!gram) begin
                 case (q)
-                    3'd0: lane_b_kind = K_31P;
-                    3'd1: lane_b_kind = K_33;
-                    default: lane_b_kind = K_53P;
+                    3'd0: lane_b_kind = K_11;
+                    3'd1: lane_b_kind = K_53P;
+                    default: lane_b_kind = K_51M;
                 endcase
             end else if (l == 6'd0) begin
                 case (q)
-                    3'd0: lane_b_kind = K_31P;
-                    3'd1: lane_b_kind = K_33;
-                    3'd2: lane_b_kind = K_55;
-                    3'd3: lane_b_kind = K_53P;
+                    3'd0: lane_b_kind = K_11;
+                    3'd1: lane_b_kind = K_31P;
+                    3'd2: lane_b_kind = K_33;
+                    3'd3: lane_b_kind = K_55;
                     default: lane_b_kind = K_NONE;
                 endcase
             end else if (l < 6'd8) begin
                 case (q)
-                    3'd0: lane_b_kind = K_31P;
-                    3'd1: lane_b_kind = K_31M;
-                    3'd2: lane_b_kind = K_33;
-                    3'd3: lane_b_kind = K_55;
-                    3'd4: lane_b_kind = K_53P;
+                    3'd0: lane_b_kind = K_11;
+                    3'd1: lane_b_kind = K_31P;
+                    3'd2: lane_b_kind = K_31M;
+                    3'd3: lane_b_kind = K_53P;
+                    3'd4: lane_b_kind = K_51M;
                     default: lane_b_kind = K_53M;
                 endcase
             end else begin
-                lane_b_kind = (q == 3'd0) ? K_31P : K_51P;
+                lane_b_kind = (q == 3'd0) ? K_11 : K_31P;
             end
         end
     endfunction
@@ -232,13 +234,14 @@ module gram_engine #(
                 end
             endcase
 
-            // Covariance: C_ab = sum conj(psi_b) psi_a into rows 0 to 2
+            // Covariance: C_ab = sum conj(psi_b) psi_a into rows 0 to 2, and
+            // C_51 as the conjugate of sum conj(psi5) psi1
             if (!gram) begin
-                swap = 1'b0;
+                swap = (kind == K_51M);
                 length = 6'd1;
                 case (kind)
                     K_31P: {row, col} = {6'd1, 6'd0};
-                    K_51P: {row, col} = {6'd2, 6'd0};
+                    K_51M: {row, col} = {6'd2, 6'd0};
                     K_33:  {row, col} = {6'd1, 6'd1};
                     K_55:  {row, col} = {6'd2, 6'd2};
                     K_53P: {row, col} = {6'd2, 6'd1};
@@ -274,9 +277,10 @@ module gram_engine #(
     reg          pair_seen;
     reg  [5:0]   step;
     reg  [1:0]   quarter;
-    reg  [8:0]   decor_sample;
-    reg  [2:0]   decor_step;
     reg  [5:0]   emit_index;
+
+    // The decorrelation counts samples in read_next and cycles in step
+    wire [2:0]   decor_step = step[2:0];
 
     // Read tags: pair valid, first pair, tail of a walk step, last read of a step
     reg  [3:0]   read_tag;
@@ -290,7 +294,6 @@ module gram_engine #(
     wire [1:0]   x_channel_a = fields_a[22:21];
     wire [1:0]   y_channel_a = fields_a[20:19];
     wire         swap_a      = fields_a[18];
-    wire [1:0]   x_channel_b = fields_b[22:21];
     wire [1:0]   y_channel_b = fields_b[20:19];
     wire         swap_b      = fields_b[18];
     wire [5:0]   length_a    = fields_a[5:0];
@@ -348,18 +351,18 @@ module gram_engine #(
                         gram_run <= mode;
                         lag <= 6'd0;
                         pass <= 3'd0;
-                        decor_sample <= 9'd0;
-                        decor_step <= 3'd0;
+                        read_next <= 9'd0;
+                        step <= 6'd0;
                         state <= mode ? S_DECOR : S_SETUP;
                     end
                 end
 
                 // One sample each eight cycles: read, three products, write
                 S_DECOR: begin
-                    decor_step <= decor_step + 3'd1;
+                    step <= {3'd0, decor_step + 3'd1};
                     if (decor_step == 3'd7) begin
-                        decor_sample <= decor_sample + 9'd1;
-                        if (decor_sample == 9'd255) begin
+                        read_next <= read_next + 9'd1;
+                        if (read_next == 9'd255) begin
                             state <= S_SETUP;
                         end
                     end
@@ -440,9 +443,7 @@ module gram_engine #(
             tag2 <= tag1;
             tag3 <= tag2;
         end
-        if (state == S_DECOR) begin
-            capture_addr <= decor_sample[7:0];
-        end else if (walk_read_go) begin
+        if (walk_read_go) begin
             capture_addr <= walk_read;
         end else begin
             capture_addr <= read_next[7:0];
@@ -476,11 +477,10 @@ module gram_engine #(
     wire        decor_run  = (state == S_DECOR);
     wire        decor_op   = decor_run && (decor_step >= 3'd3) && (decor_step <= 3'd5);
     wire        direct     = decor_run | lag_zero;
-    wire [1:0]  x_select_a = decor_run ? ((decor_step == 3'd5) ? CH_3 : CH_1) : x_channel_a;
-    wire [23:0] x_live_a   = channel12(capture_rdata, x_select_a);
-    wire [23:0] x_live_b   = channel12(capture_rdata, x_channel_b);
+    wire [1:0]  x_select   = decor_run ? ((decor_step == 3'd5) ? CH_3 : CH_1) : x_channel_a;
+    wire [23:0] x_live     = channel12(capture_rdata, x_select);
     wire [23:0] y_live_b   = channel12(capture_rdata, y_channel_b);
-    wire        take_a     = decor_op | tag3[3];
+    wire        take_x     = decor_op | tag3[3];
 
     // X t as conj(X) (t_i + j t_r): its parts are Im(X t) and Re(X t)
     wire [31:0] t_crossed  = (decor_step == 3'd3) ? {t21[15:0], t21[31:16]}
@@ -488,23 +488,19 @@ module gram_engine #(
     wire [31:0] y_live_a   = decor_run ? t_crossed
                            : (y_channel_a == CH_Y) ? {{2{capture_rdata[27]}}, capture_rdata[27:14],
                                                       {2{capture_rdata[13]}}, capture_rdata[13:0]}
-                           : (y_channel_a == CH_5) ? widen(capture_rdata[51:28]) : widen(capture_rdata[99:76]);
+                           : (y_channel_a == CH_5) ? widen(capture_rdata[51:28]) : widen(capture_rdata[75:52]);
 
-    reg  [23:0] older_a;
-    reg  [23:0] older_b;
-    reg  [23:0] x_a;
+    reg  [23:0] older;
+    reg  [23:0] x_both;
     reg  [31:0] y_a;
-    reg  [23:0] x_b;
     reg  [23:0] y_b;
     reg         op_first;
     reg         op_negate;
 
     always @(posedge clk) begin
-        older_a <= x_live_a;
-        older_b <= x_live_b;
-        x_a <= take_a ? (direct ? x_live_a : older_a) : 24'd0;
+        older <= x_live;
+        x_both <= take_x ? (direct ? x_live : older) : 24'd0;
         y_a <= y_live_a;
-        x_b <= tag3[3] ? (lag_zero ? x_live_b : older_b) : 24'd0;
         y_b <= y_live_b;
         op_first <= decor_run ? (decor_step == 3'd3 || decor_step == 3'd4) : tag3[2];
         op_negate <= ~decor_run & tag3[1];
@@ -514,12 +510,12 @@ module gram_engine #(
     // Products conj(X) Y
     // -----------------------------------------------------------------------
 
-    wire signed [11:0] xa_re = x_a[23:12];
-    wire signed [11:0] xa_im = x_a[11:0];
+    wire signed [11:0] xa_re = x_both[23:12];
+    wire signed [11:0] xa_im = x_both[11:0];
     wire signed [15:0] ya_re = y_a[31:16];
     wire signed [15:0] ya_im = y_a[15:0];
-    wire signed [11:0] xb_re = x_b[23:12];
-    wire signed [11:0] xb_im = x_b[11:0];
+    wire signed [11:0] xb_re = x_both[23:12];
+    wire signed [11:0] xb_im = x_both[11:0];
     wire signed [11:0] yb_re = y_b[23:12];
     wire signed [11:0] yb_im = y_b[11:0];
 
@@ -550,18 +546,24 @@ module gram_engine #(
     reg  signed [32:0] acc_b_re;
     reg  signed [32:0] acc_b_im;
 
-    wire signed [34:0] base_a_re = product_first ? 35'sd0 : acc_a_re;
-    wire signed [34:0] base_a_im = product_first ? 35'sd0 : acc_a_im;
-    wire signed [32:0] base_b_re = product_first ? 33'sd0 : acc_b_re;
-    wire signed [32:0] base_b_im = product_first ? 33'sd0 : acc_b_im;
-    wire               negate_a_im = product_negate ^ (swap_a & ~decor_run);
-    wire               negate_b_im = product_negate ^ swap_b;
+    wire [34:0] base_a_re   = product_first ? 35'd0 : acc_a_re;
+    wire [34:0] base_a_im   = product_first ? 35'd0 : acc_a_im;
+    wire [32:0] base_b_re   = product_first ? 33'd0 : acc_b_re;
+    wire [32:0] base_b_im   = product_first ? 33'd0 : acc_b_im;
+    wire        negate_a_im = product_negate ^ (swap_a & ~decor_run);
+    wire        negate_b_im = product_negate ^ swap_b;
+
+    // Subtraction as the inverted term plus one
+    wire [34:0] term_a_re   = 35'(product_a_re) ^ {35{product_negate}};
+    wire [34:0] term_a_im   = 35'(product_a_im) ^ {35{negate_a_im}};
+    wire [32:0] term_b_re   = 33'(product_b_re) ^ {33{product_negate}};
+    wire [32:0] term_b_im   = 33'(product_b_im) ^ {33{negate_b_im}};
 
     always @(posedge clk) begin
-        acc_a_re <= product_negate ? base_a_re - 35'(product_a_re) : base_a_re + 35'(product_a_re);
-        acc_a_im <= negate_a_im ? base_a_im - 35'(product_a_im) : base_a_im + 35'(product_a_im);
-        acc_b_re <= product_negate ? base_b_re - 33'(product_b_re) : base_b_re + 33'(product_b_re);
-        acc_b_im <= negate_b_im ? base_b_im - 33'(product_b_im) : base_b_im + 33'(product_b_im);
+        acc_a_re <= base_a_re + term_a_re + 35'(product_negate);
+        acc_a_im <= base_a_im + term_a_im + 35'(negate_a_im);
+        acc_b_re <= base_b_re + term_b_re + 33'(product_negate);
+        acc_b_im <= base_b_im + term_b_im + 33'(negate_b_im);
     end
 
     // -----------------------------------------------------------------------
@@ -585,19 +587,21 @@ module gram_engine #(
         end
     endfunction
 
+    // phi3 is formed two cycles before phi5, on the same rounding
+    wire        phi3_turn  = decor_run && (decor_step == 3'd6);
+    wire [23:0] decor_base = phi3_turn ? capture_rdata[75:52] : capture_rdata[51:28];
+    wire [23:0] decor_word = {round_sat12(decor_base[23:12], acc_a_im[29:0]),
+                              round_sat12(decor_base[11:0], acc_a_re[29:0])};
+
     reg  [23:0] phi3_word;
 
     always @(posedge clk) begin
-        if (decor_run && decor_step == 3'd6) begin
-            phi3_word <= {round_sat12(capture_rdata[75:64], acc_a_im[29:0]),
-                          round_sat12(capture_rdata[63:52], acc_a_re[29:0])};
+        if (phi3_turn) begin
+            phi3_word <= decor_word;
         end
     end
 
-    assign capture_wdata = {28'd0, capture_rdata[99:76], phi3_word,
-                            round_sat12(capture_rdata[51:40], acc_a_im[29:0]),
-                            round_sat12(capture_rdata[39:28], acc_a_re[29:0]),
-                            capture_rdata[27:0]};
+    assign capture_wdata = {28'd0, capture_rdata[99:76], phi3_word, decor_word, capture_rdata[27:0]};
 
     // -----------------------------------------------------------------------
     // Entry writes
