@@ -538,30 +538,31 @@ module gram_engine #(
     // -----------------------------------------------------------------------
     // Accumulators
     // -----------------------------------------------------------------------
-    // A sum has at most 258 terms during a walk step: 2^25 each in lane A
-    // (35 bits), 2^23 in lane B (33 bits).
+    // Lane A holds at most 234 terms of 2^25 (a window sum and a walk step's
+    // head), so 34 bits. Lane B's terms are at most 2^23, but the 256 terms
+    // of a covariance sum reach 2^31, so 33 bits.
 
-    reg  signed [34:0] acc_a_re;
-    reg  signed [34:0] acc_a_im;
+    reg  signed [33:0] acc_a_re;
+    reg  signed [33:0] acc_a_im;
     reg  signed [32:0] acc_b_re;
     reg  signed [32:0] acc_b_im;
 
-    wire [34:0] base_a_re   = product_first ? 35'd0 : acc_a_re;
-    wire [34:0] base_a_im   = product_first ? 35'd0 : acc_a_im;
+    wire [33:0] base_a_re   = product_first ? 34'd0 : acc_a_re;
+    wire [33:0] base_a_im   = product_first ? 34'd0 : acc_a_im;
     wire [32:0] base_b_re   = product_first ? 33'd0 : acc_b_re;
     wire [32:0] base_b_im   = product_first ? 33'd0 : acc_b_im;
     wire        negate_a_im = product_negate ^ (swap_a & ~decor_run);
     wire        negate_b_im = product_negate ^ swap_b;
 
     // Subtraction as the inverted term plus one
-    wire [34:0] term_a_re   = 35'(product_a_re) ^ {35{product_negate}};
-    wire [34:0] term_a_im   = 35'(product_a_im) ^ {35{negate_a_im}};
+    wire [33:0] term_a_re   = 34'(product_a_re) ^ {34{product_negate}};
+    wire [33:0] term_a_im   = 34'(product_a_im) ^ {34{negate_a_im}};
     wire [32:0] term_b_re   = 33'(product_b_re) ^ {33{product_negate}};
     wire [32:0] term_b_im   = 33'(product_b_im) ^ {33{negate_b_im}};
 
     always @(posedge clk) begin
-        acc_a_re <= base_a_re + term_a_re + 35'(product_negate);
-        acc_a_im <= base_a_im + term_a_im + 35'(negate_a_im);
+        acc_a_re <= base_a_re + term_a_re + 34'(product_negate);
+        acc_a_im <= base_a_im + term_a_im + 34'(negate_a_im);
         acc_b_re <= base_b_re + term_b_re + 33'(product_negate);
         acc_b_im <= base_b_im + term_b_im + 33'(negate_b_im);
     end
@@ -612,17 +613,11 @@ module gram_engine #(
     // Steps are four cycles apart, so the writes of one step end before the
     // reads of the next. No two sums of a pass share a row.
 
-    function automatic [31:0] round_entry(input signed [34:0] value);
-        reg signed [34:0] rounded;
+    // A window sum has at most 233 terms of 2^25, so its rounded value fits
+    // in 32 bits and the saturation of the entries never acts
+    function automatic [31:0] round_entry(input [33:0] value);
         begin
-            rounded = (value >>> 2) + $signed({34'd0, value[1] & (value[0] | value[2])});
-            if (rounded > 35'sh07fffffff) begin
-                round_entry = 32'h7fffffff;
-            end else if (rounded < -35'sh080000000) begin
-                round_entry = 32'h80000000;
-            end else begin
-                round_entry = rounded[31:0];
-            end
+            round_entry = value[33:2] + {31'd0, value[1] & (value[0] | value[2])};
         end
     endfunction
 
@@ -674,8 +669,8 @@ module gram_engine #(
     wire [127:0] ram_read = (rdata_select_d2 == 2'd2) ? ram_rdata[383:256]
                           : (rdata_select_d2 == 2'd1) ? ram_rdata[255:128] : ram_rdata[127:0];
 
-    wire [34:0]  entry_sum   = write_lane_b ? {{2{acc_b_re[32]}}, acc_b_re} : acc_a_re;
-    wire [34:0]  entry_sum_i = write_lane_b ? {{2{acc_b_im[32]}}, acc_b_im} : acc_a_im;
+    wire [33:0]  entry_sum   = write_lane_b ? {acc_b_re[32], acc_b_re} : acc_a_re;
+    wire [33:0]  entry_sum_i = write_lane_b ? {acc_b_im[32], acc_b_im} : acc_a_im;
     wire [63:0]  entry       = {round_entry(entry_sum), round_entry(entry_sum_i)};
     wire [127:0] entry_merge = write_half ? {entry, ram_read[63:0]} : {ram_read[127:64], entry};
 
