@@ -54,6 +54,20 @@ def gram_case(name, taps, seed, scale, level):
         t, _, fail = fx.transform(cov)
         if fail is None:
             break
+    write_case(name, taps, psi, y, t)
+
+
+def extreme_case(name, taps):
+    """Every sample at negative full scale: the sums reach their largest
+    magnitude, and the transform, also at full scale, saturates phi3 and phi5."""
+    psi = [fx.raw_basis((-2048, -2048))] * 256
+    y = [(-8192, -8192)] * 256
+    t = ((-32768, 0), (0, -32768), (-32768, -32768))
+    write_case(name, taps, psi, y, t)
+
+
+def write_case(name, taps, psi, y, t):
+    cov = fx.order_covariance(psi)
     phi = [fx.decorrelate(p, t) for p in psi]
     g, c = fx.gram(phi, y, taps, 0)
     n = taps + 16
@@ -99,6 +113,10 @@ def main():
     gram_case("window_t24", 24, 31, 2047, 3000)
     gram_case("window_t32", 32, 32, 1400, 500)
     gram_case("window_t36", 36, 33, 2047, 8000)
+    gram_case("window_t25", 25, 34, 2047, 8000)
+    gram_case("window_t35", 35, 35, 1800, 4000)
+    extreme_case("extreme_t24", 24)
+    extreme_case("extreme_t36", 36)
 
 
 if __name__ == "__main__":

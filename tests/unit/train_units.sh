@@ -54,10 +54,13 @@ for bench in $benches; do
         run solver_pivot_t32 "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/pivot_t32
         ;;
     gram)
-        for taps in 24 32 36; do
+        for taps in 24 25 32 35 36; do
             build gram_t$taps --top-module gram_engine_tb -GTAPS=$taps tests/unit/gram_engine_tb.sv \
                 rtl/gram_engine.sv rtl/sram_256x128.sv models/fakeram_256x128.sv
             run gram_t$taps "$BUILD/gram_t$taps/bench" +case=$CASES/unit_gram_engine/window_t$taps
+        done
+        for taps in 24 36; do
+            run gram_extreme_t$taps "$BUILD/gram_t$taps/bench" +case=$CASES/unit_gram_engine/extreme_t$taps
         done
         ;;
     path)
