@@ -289,8 +289,12 @@ module gram_engine #(
     reg  [3:0]   tag3;
     reg  [3:1]   event_stage;
 
-    wire [22:0]  fields_a = kind_fields(gram_run, lane_a_kind(gram_run, lag, pass), lag);
-    wire [22:0]  fields_b = kind_fields(gram_run, lane_b_kind(gram_run, lag, pass), lag);
+    // Sum kinds of the pass, taken at its set-up
+    reg  [3:0]   kind_a;
+    reg  [3:0]   kind_b;
+
+    wire [22:0]  fields_a = kind_fields(gram_run, kind_a, lag);
+    wire [22:0]  fields_b = kind_fields(gram_run, kind_b, lag);
     wire [1:0]   x_channel_a = fields_a[22:21];
     wire [1:0]   y_channel_a = fields_a[20:19];
     wire         swap_a      = fields_a[18];
@@ -369,6 +373,8 @@ module gram_engine #(
                 end
 
                 S_SETUP: begin
+                    kind_a <= lane_a_kind(gram_run, lag, pass);
+                    kind_b <= lane_b_kind(gram_run, lag, pass);
                     read_next <= first_read;
                     chain_start <= first_read[7:0];
                     pair_seen <= 1'b0;
@@ -547,10 +553,16 @@ module gram_engine #(
     reg  signed [32:0] acc_b_re;
     reg  signed [32:0] acc_b_im;
 
-    wire [33:0] base_a_re   = product_first ? 34'd0 : acc_a_re;
-    wire [33:0] base_a_im   = product_first ? 34'd0 : acc_a_im;
-    wire [32:0] base_b_re   = product_first ? 33'd0 : acc_b_re;
-    wire [32:0] base_b_im   = product_first ? 33'd0 : acc_b_im;
+    // Each sum starts at half of its rounding step 2^s (s = 2 for the
+    // entries, 13 for the decorrelation). Then rhte(v, s) is the held value
+    // shifted right by s, with its last bit cleared where the bits shifted
+    // out are all zero: that is the tie, where it turns q + 1 into the even
+    // one of q and q + 1. No rounding needs a carry chain.
+    wire [33:0] bias_a      = decor_run ? 34'd4096 : 34'd2;
+    wire [33:0] base_a_re   = product_first ? bias_a : acc_a_re;
+    wire [33:0] base_a_im   = product_first ? bias_a : acc_a_im;
+    wire [32:0] base_b_re   = product_first ? 33'd2 : acc_b_re;
+    wire [32:0] base_b_im   = product_first ? 33'd2 : acc_b_im;
     wire        negate_a_im = product_negate ^ (swap_a & ~decor_run);
     wire        negate_b_im = product_negate ^ swap_b;
 
@@ -571,12 +583,11 @@ module gram_engine #(
     // Decorrelated words
     // -----------------------------------------------------------------------
 
-    function automatic [11:0] round_sat12(input signed [11:0] base, input signed [29:0] value);
-        reg signed [29:0] rounded;
+    function automatic [11:0] round_sat12(input signed [11:0] base, input [29:0] biased);
+        reg signed [16:0] rounded;
         reg signed [17:0] total;
         begin
-            // Keep both operands signed so that the shift stays arithmetic
-            rounded = (value >>> 13) + $signed({29'd0, value[12] & ((|value[11:0]) | value[13])});
+            rounded = {biased[29:14], biased[13] & (|biased[12:0])};
             total = 18'(base) + 18'(rounded);
             if (total > 18'sd2047) begin
                 round_sat12 = 12'h7ff;
@@ -615,9 +626,9 @@ module gram_engine #(
 
     // A window sum has at most 233 terms of 2^25, so its rounded value fits
     // in 32 bits and the saturation of the entries never acts
-    function automatic [31:0] round_entry(input [33:0] value);
+    function automatic [31:0] round_entry(input [33:0] biased);
         begin
-            round_entry = value[33:2] + {31'd0, value[1] & (value[0] | value[2])};
+            round_entry = {biased[33:3], biased[2] & (biased[1] | biased[0])};
         end
     endfunction
 
