@@ -66,6 +66,15 @@ def extreme_case(name, taps):
     write_case(name, taps, psi, y, t)
 
 
+def ties_case(name, taps, seed):
+    """A transform of odd multiples of 2^12: about half of the decorrelation
+    products end exactly halfway between two integers after the shift by 13."""
+    rng = random.Random(seed)
+    psi, y = window(rng, 2047, 2000)
+    t = ((4096, 0), (-4096, 12288), (0, 4096))
+    write_case(name, taps, psi, y, t)
+
+
 def write_case(name, taps, psi, y, t):
     cov = fx.order_covariance(psi)
     phi = [fx.decorrelate(p, t) for p in psi]
@@ -117,6 +126,7 @@ def main():
     gram_case("window_t35", 35, 35, 1800, 4000)
     extreme_case("extreme_t24", 24)
     extreme_case("extreme_t36", 36)
+    ties_case("ties_t32", 32, 36)
 
 
 if __name__ == "__main__":

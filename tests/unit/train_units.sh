@@ -62,6 +62,7 @@ for bench in $benches; do
         for taps in 24 36; do
             run gram_extreme_t$taps "$BUILD/gram_t$taps/bench" +case=$CASES/unit_gram_engine/extreme_t$taps
         done
+        run gram_ties_t32 "$BUILD/gram_t32/bench" +case=$CASES/unit_gram_engine/ties_t32
         ;;
     path)
         for taps in 24 32 36; do
