@@ -311,7 +311,7 @@ module gram_engine #(
     wire         sweep_last  = lag_zero ? (read_next[7:0] == 8'd255)
                                         : (stride_next[8] & (chain_start == 8'(T - 2)));
     wire         last_pass   = gram_run ? ((lag == 6'(T - 1)) && (pass == 3'd1)) : (pass == 3'd2);
-    wire [2:0]   passes_less = !gram_run ? 3'd2 : lag_zero ? 3'd4 : (lag < 6'd8) ? 3'd5 : 3'd1;
+    wire [2:0]   last_pass_index = !gram_run ? 3'd2 : lag_zero ? 3'd4 : (lag < 6'd8) ? 3'd5 : 3'd1;
     wire [7:0]   walk_head   = 8'(T - 2) - {2'd0, step};
     wire [7:0]   walk_tail   = 8'd255 - {2'd0, step};
     wire [7:0]   walk_base   = quarter[1] ? walk_tail : walk_head;
@@ -414,7 +414,7 @@ module gram_engine #(
                             done <= 1'b1;
                             state <= S_HOLD;
                         end else begin
-                            if (gram_run && pass == passes_less) begin
+                            if (gram_run && pass == last_pass_index) begin
                                 lag <= lag + 6'd1;
                                 pass <= 3'd0;
                             end else begin
