@@ -66,8 +66,13 @@ module train_capture #(
     localparam [15:0]  COMMIT_DISTANCE = WINDOW + WAIT;
     localparam [15:0]  LMS_DELAY = 16'd6;
 
-    // Order covariance and 3x3 of release 1.1: 1,052 + 308 cycles
-    localparam [10:0]  TRANSFORM_WAIT_LAST = 11'd1359;
+    // Transform release, counted from the cycle that completes the window.
+    // The last received sample reaches this unit 1 cycle after the edge that
+    // samples it at the port, the last basis word 14 cycles after its
+    // transmit sample, and the transform is due 1,360 cycles after the later
+    // of the two port edges.
+    localparam [10:0]  TRANSFORM_WAIT_LAST = 11'd1362;
+    localparam [3:0]   PSI_LATE_LIMIT      = 4'd13;
 
     // Failure causes
     localparam [1:0] CAUSE_PIVOT   = 2'd1;
@@ -113,6 +118,7 @@ module train_capture #(
     reg  [2:0]  shadow_count;
     reg  [10:0] transform_wait;
     reg         transform_solved;
+    reg  [3:0]  rx_done_age;
     wire        writer_idle;
 
     wire        enable_fall   = enable_seen & ~enable;
@@ -155,6 +161,13 @@ module train_capture #(
     wire        rx_accept   = rx_in & ~rx_skip;
     wire        window_full = (psi_next == 9'(WINDOW)) & (rx_next == 9'(WINDOW));
 
+    // The cycle whose accepted sample completes the window
+    wire        psi_last    = psi_accept & (psi_next == 9'(WINDOW - 1));
+    wire        rx_last     = rx_accept & (rx_next == 9'(WINDOW - 1));
+    wire        psi_done    = (psi_next == 9'(WINDOW)) | psi_last;
+    wire        rx_done     = (rx_next == 9'(WINDOW)) | rx_last;
+    wire        window_done = ~window_full & psi_done & rx_done & ~capture_failed;
+
     // LMS pause from e0 to ec + 5
     wire        paused_now  = (busy & window_known)
                             | (busy & ~window_known & (track != TRACK_OFF) & (est_mark | ~est_to_expected[15]))
@@ -196,6 +209,7 @@ module train_capture #(
             shadow_count <= 3'd0;
             transform_wait <= 11'd0;
             transform_solved <= 1'b0;
+            rx_done_age <= 4'd0;
         end else begin
             enable_seen <= enable;
             if (enable && !enable_seen) begin
@@ -226,6 +240,7 @@ module train_capture #(
                 rx_next <= 9'd0;
                 shadow_count <= 3'd0;
                 transform_solved <= 1'b0;
+                rx_done_age <= 4'd0;
                 // e0 = m0 + D, where the retrain's own estimate is m0 + 3
                 expected_start <= est_num + {8'd0, delay_used} - 16'd3;
                 if (est_start) begin
@@ -294,7 +309,14 @@ module train_capture #(
             end
 
             // Transform release
-            if (!transform_due) begin
+            if (rx_last) begin
+                rx_done_age <= 4'd1;
+            end else if (rx_done_age != 4'd0 && rx_done_age != PSI_LATE_LIMIT) begin
+                rx_done_age <= rx_done_age + 4'd1;
+            end
+            if (window_done) begin
+                transform_wait <= 11'(rx_done_age);
+            end else if (!transform_due) begin
                 transform_wait <= transform_wait + 11'd1;
             end
             if (transform_due && transform_ready) begin
@@ -308,7 +330,6 @@ module train_capture #(
                         phase <= P_FINISHED;
                     end else if (window_full && writer_idle) begin
                         phase <= P_COV;
-                        transform_wait <= 11'd0;
                         solve_dload <= dload;
                         solve_drop <= drop_enable;
                     end
