@@ -24,7 +24,7 @@ module chol_solver #(
     output reg         ram_we,
     output     [1:0]   ram_select,
     output     [7:0]   ram_addr,
-    output reg [127:0] ram_wdata,
+    output     [127:0] ram_wdata,
     input      [127:0] ram_rdata,
 
     // New transform
@@ -33,10 +33,10 @@ module chol_solver #(
     output reg [31:0]  new_t32,
 
     // Coefficient write to the idle page
-    output reg         cw_valid,
-    output reg [1:0]   cw_lane,
-    output reg [4:0]   cw_addr,
-    output reg [45:0]  cw_data,
+    output             cw_valid,
+    output     [1:0]   cw_lane,
+    output     [4:0]   cw_addr,
+    output     [45:0]  cw_data,
 
     // Nonlinear columns dropped by the last NxN solve
     output reg [15:0]  drop_mask
@@ -54,346 +54,500 @@ module chol_solver #(
     // overwrites g, and the diagonal place of row j takes {r_j, k_j}. The 3x3
     // order covariance uses rows 0 to 2 of the same map.
 
-    localparam integer N          = LINEAR_TAPS + 16;
-    localparam integer TAPS       = LINEAR_TAPS;
-    localparam integer ZBASE      = ((N + 1) * (N + 1)) / 4;
-    localparam integer MIN_PERIOD = 8;
-
-    // Post kinds
-    localparam [2:0] KIND_DIAG = 3'd0;
-    localparam [2:0] KIND_L    = 3'd1;
-    localparam [2:0] KIND_Z    = 3'd2;
-    localparam [2:0] KIND_W    = 3'd3;
-    localparam [2:0] KIND_RAW  = 3'd4;
-
-    // Product forms
-    localparam [1:0] OP_XCY = 2'd0;
-    localparam [1:0] OP_XY  = 2'd1;
-    localparam [1:0] OP_CXY = 2'd2;
+    localparam integer N      = LINEAR_TAPS + 16;
+    localparam integer TAPS   = LINEAR_TAPS;
+    localparam integer ZBASE  = ((N + 1) * (N + 1)) / 4;
+    localparam integer TOP    = (N - 1) / 2;
+    localparam integer TOP_LO = ((2 * TOP + 1) * (2 * TOP + 1)) / 4;
+    localparam integer TOP_HI = ((2 * TOP + 2) * (2 * TOP + 2)) / 4;
 
     // Controller states
-    localparam [4:0] S_IDLE      = 5'd0;
-    localparam [4:0] S_DIAG      = 5'd1;
-    localparam [4:0] S_DIAG_WAIT = 5'd2;
-    localparam [4:0] S_ROWS      = 5'd3;
-    localparam [4:0] S_COL_END   = 5'd4;
-    localparam [4:0] S_FWD       = 5'd5;
-    localparam [4:0] S_FWD_WAIT  = 5'd6;
-    localparam [4:0] S_BWD       = 5'd7;
-    localparam [4:0] S_BWD_WAIT  = 5'd8;
-    localparam [4:0] S_T21       = 5'd9;
-    localparam [4:0] S_T21_WAIT  = 5'd10;
-    localparam [4:0] S_T32       = 5'd11;
-    localparam [4:0] S_T32_WAIT  = 5'd12;
-    localparam [4:0] S_T31A      = 5'd13;
-    localparam [4:0] S_T31A_WAIT = 5'd14;
-    localparam [4:0] S_T31B_WAIT = 5'd15;
-    localparam [4:0] S_FINISH    = 5'd16;
-    localparam [4:0] S_HOLD      = 5'd17;
+    localparam [2:0] S_IDLE   = 3'd0;
+    localparam [2:0] S_RUN    = 3'd1;
+    localparam [2:0] S_RESULT = 3'd2;
+    localparam [2:0] S_FINISH = 3'd3;
+    localparam [2:0] S_HOLD   = 3'd4;
+
+    // Jobs: one sum each, or one transform step
+    localparam [2:0] J_DIAG   = 3'd0;
+    localparam [2:0] J_ROW    = 3'd1;
+    localparam [2:0] J_FWD    = 3'd2;
+    localparam [2:0] J_BWD    = 3'd3;
+    localparam [2:0] J_RAW    = 3'd4;
+    localparam [2:0] J_DIRECT = 3'd5;
+
+    // Steps of a job, each at most one memory read
+    localparam [2:0] P_X    = 3'd0;
+    localparam [2:0] P_X1   = 3'd1;
+    localparam [2:0] P_X2   = 3'd2;
+    localparam [2:0] P_BASE = 3'd3;
+    localparam [2:0] P_R    = 3'd4;
+    localparam [2:0] P_Y    = 3'd5;
+
+    // Multiplier operations
+    localparam [2:0] OP_NONE   = 3'd0;
+    localparam [2:0] OP_PAIR   = 3'd1;
+    localparam [2:0] OP_SINGLE = 3'd2;
+    localparam [2:0] OP_DIAG2  = 3'd3;
+    localparam [2:0] OP_DIAG1  = 3'd4;
+    localparam [2:0] OP_NULL   = 3'd5;
+    localparam [2:0] OP_SCALE  = 3'd6;
+    localparam [2:0] OP_DIRECT = 3'd7;
+
+    // Multiplier phases
+    localparam [3:0] PH_NONE = 4'd0;
+    localparam [3:0] PH_A    = 4'd1;
+    localparam [3:0] PH_B    = 4'd2;
+    localparam [3:0] PH_C    = 4'd3;
+    localparam [3:0] PH_SB   = 4'd4;
+    localparam [3:0] PH_D1   = 4'd5;
+    localparam [3:0] PH_D2   = 4'd6;
+    localparam [3:0] PH_NULL = 4'd7;
+    localparam [3:0] PH_S1   = 4'd8;
+    localparam [3:0] PH_S2   = 4'd9;
+
+    // Product forms: L conj(L), L z, conj(L) w
+    localparam [1:0] F_XCY = 2'd0;
+    localparam [1:0] F_XY  = 2'd1;
+    localparam [1:0] F_CXY = 2'd2;
+
+    // Result kinds
+    localparam [2:0] K_DIAG = 3'd0;
+    localparam [2:0] K_L    = 3'd1;
+    localparam [2:0] K_Z    = 3'd2;
+    localparam [2:0] K_W    = 3'd3;
+    localparam [2:0] K_RAW  = 3'd4;
+    localparam [2:0] K_DIR  = 3'd5;
+    localparam [2:0] K_DW   = 3'd6;
+
+    // Capture of the x word
+    localparam [1:0] X_NONE = 2'd0;
+    localparam [1:0] X_FULL = 2'd1;
+    localparam [1:0] X_LOW  = 2'd2;
+    localparam [1:0] X_HIGH = 2'd3;
 
     // -----------------------------------------------------------------------
-    // Registers
+    // Run control
     // -----------------------------------------------------------------------
+    // start is a level: its rising edge starts a run and a low level returns
+    // every control flop to idle.
 
-    // Run control: start is a level, its rising edge starts a run and a low
-    // level returns every control flop to idle
     reg          start_seen;
     wire         run_begin = start & ~start_seen;
     wire         clear     = rst | ~start;
 
-    // Controller
-    reg  [4:0]   state;
+    reg  [2:0]   state;
     reg          run_mode;
     reg  [5:0]   size;
-    reg  [30:0]  load_value;
-    reg  [5:0]   col;
-    reg  [9:0]   col_word;
-    reg  [5:0]   row;
+    reg          failed;
+    reg  [1:0]   tstep;
+
+    // Current job
+    reg  [2:0]   job;
+    reg  [2:0]   step;
+    reg  [5:0]   grp;
+    reg  [5:0]   jrow;
+    reg  [5:0]   jcol;
     reg  [9:0]   row_word;
-    reg  [2:0]   post_kind;
-    reg          raw_unit;
-    reg  [31:0]  col_r;
-    reg  [4:0]   col_k;
-    reg  [31:0]  raw_re;
-    reg  [31:0]  raw_im;
+    reg  [9:0]   col_word;
+    reg  [9:0]   bw_low;
+    reg  [9:0]   bw_high;
 
-    // Stream engine
-    reg          st_busy;
-    reg          st_column;
-    reg          st_phase;
-    reg          st_header;
-    reg          st_issued;
-    reg  [5:0]   st_q;
-    reg  [5:0]   st_qlast;
-    reg  [5:0]   st_kcount;
-    reg  [9:0]   st_xaddr;
-    reg  [9:0]   st_yaddr;
-    reg  [4:0]   st_offset;
-    reg          st_rk_x;
-    reg          st_base_y;
-    reg          st_half;
-    reg  [5:0]   st_k;
-    reg  [5:0]   st_kfirst;
-    reg  [9:0]   st_kword;
-    reg  [3:0]   st_slot;
-    reg  [1:0]   st_op;
+    // Issue bookkeeping
+    reg  [1:0]   mult_wait;
+    reg  [2:0]   base_wait;
+    reg  [2:0]   claim_wait;
+    reg  [9:1]   post_stage;
+    reg          handoff_pending;
+    reg          flight_claim_dw;
 
-    // Memory request and read tags
-    reg  [9:0]   request_word;
-    reg          tag1_valid;
-    reg          tag2_valid;
-    reg          tag3_valid;
-    reg  [12:0]  tag1;
-    reg  [12:0]  tag2;
-    reg  [12:0]  tag3;
-    reg  [9:0]   tag1_word;
-    reg  [9:0]   tag2_word;
-    reg  [9:0]   tag3_word;
+    // Row in flight between its last operation and the handoff
+    reg  [2:0]   flight_kind;
+    reg  [9:0]   flight_word;
+    reg          flight_half;
+    reg  [5:0]   flight_index;
 
-    // Read return
-    reg  [127:0] x_word;
-    reg  [127:0] y_word;
-    reg  [63:0]  base_entry;
-    reg  [127:0] save_word;
-    reg  [9:0]   save_addr;
-    reg          save_half;
-    reg  [31:0]  entry_r;
-    reg  [4:0]   entry_k;
-    reg          fire1_pending;
-    reg          fire1_last;
-    reg  [1:0]   fire1_op;
-    reg          direct_valid;
-    reg  [63:0]  direct_x;
-    reg  [63:0]  direct_y;
+    // Sum waiting for its scale
+    reg          pending_valid;
+    reg  [2:0]   pending_kind;
+    reg  [9:0]   pending_word;
+    reg          pending_half;
+    reg  [5:0]   pending_index;
+    reg  [62:0]  pending_re;
+    reg  [62:0]  pending_im;
+    reg          pending_over_re;
+    reg          pending_over_im;
+    reg          pending_sign_re;
+    reg          pending_sign_im;
+    reg          pending_positive;
+    reg          pending_small;
 
-    // MAC stages
-    reg          m0_valid;
-    reg          m0_last;
-    reg  [31:0]  m0_a;
-    reg  [31:0]  m0_b;
-    reg  [31:0]  m0_c;
-    reg  signed [33:0] m0_f1 [0:1];
-    reg  signed [33:0] m0_f2 [0:1];
-    reg  signed [33:0] m0_f3 [0:1];
-    reg  signed [40:0] k1_piece [0:3];
-    reg  signed [40:0] k2_piece [0:3];
-    reg  signed [40:0] k3_piece [0:3];
-    reg          m1_valid;
-    reg          m1_last;
-    reg  signed [65:0] m2_re;
-    reg  signed [65:0] m2_im;
-    reg          m2_valid;
-    reg          m2_last;
-    reg  signed [71:0] acc_re;
-    reg  signed [71:0] acc_im;
-    reg          m3_last;
-
-    // Post unit
-    reg          root_start;
+    // Root and scale factor of the current column or row
     reg          root_busy;
-    reg          root_write;
-    reg  [60:0]  root_value;
-    reg          pivot_bad;
-    reg          drop_now;
-    reg          drop_wait;
+    reg          r_valid;
+    reg  [31:0]  r_value;
+    reg  [4:0]   r_shift;
+    reg          dw_pending;
+    reg  [9:0]   dw_word;
+    reg          dw_half;
+
+    // Dropped orders of the 3x3
     reg  [1:0]   order_drop;
-    reg          mul_busy;
-    reg  [2:0]   mul_count;
-    reg  signed [71:0] mul_a_re;
-    reg  signed [71:0] mul_a_im;
-    reg  [31:0]  mul_r;
-    reg  [5:0]   mul_s;
-    reg          mul_narrow;
-    reg  [2:0]   mul_kind;
-    reg  [127:0] mul_save;
-    reg  [9:0]   mul_addr;
-    reg          mul_half;
-    reg  [5:0]   mul_index;
-    reg          select_valid;
-    reg  signed [40:0] select_a;
-    reg  [16:0]  select_r;
-    reg          select_first;
-    reg          select_end;
-    reg          select_part;
-    reg  signed [50:0] piece_low;
-    reg  signed [49:0] piece_high;
-    reg          piece_valid;
-    reg          piece_first;
-    reg          piece_end;
-    reg          piece_part;
-    reg  signed [103:0] product;
-    reg          product_ready;
-    reg          product_part;
-    reg          round_valid;
-    reg          round_part;
-    reg          round_sign;
-    reg  [31:0]  round_shifted;
-    reg          round_half;
-    reg          round_sticky;
-    reg          round_overflow;
-    reg  [5:0]   out_s;
-    reg          out_narrow;
-    reg  [2:0]   out_kind;
-    reg  [127:0] out_save;
-    reg  [9:0]   out_addr;
-    reg          out_half;
-    reg  [5:0]   out_index;
-    reg  [31:0]  out_re;
-    reg  [31:0]  out_im;
-    reg          out_write;
-    reg          out_raw_done;
 
     // -----------------------------------------------------------------------
-    // Stream descriptor from the controller
+    // Job geometry
     // -----------------------------------------------------------------------
 
-    reg          launch;
-    reg          launch_column;
-    reg  [5:0]   launch_kcount;
-    reg  [9:0]   launch_xaddr;
-    reg  [9:0]   launch_yaddr;
-    reg          launch_rk_x;
-    reg          launch_base_y;
-    reg          launch_half;
-    reg  [5:0]   launch_k;
-    reg  [9:0]   launch_kword;
-    reg  [1:0]   launch_op;
-
-    wire         write_request = out_write | root_write;
-    wire         slot_free     = ~write_request;
-    wire         issue         = st_busy & ~st_issued & slot_free;
-    wire         last_word     = (st_q == st_qlast);
-
-    // In the back substitution w_k of an odd k after the first shares the
-    // word of w_(k-1), which is still held, so only L_ki is read
-    wire         reuse_y       = st_column & ~st_header & ~st_phase & st_k[0] & (st_k != st_kfirst);
-    wire [6:0]   pair_index    = {st_q, 1'b0};
-
-    // Tag of the read issued this cycle
-    reg          tag_is_y;
-    reg          tag_fire0;
-    reg          tag_fire1;
-    reg          tag_xh;
-    reg          tag_yh;
-    reg          tag_last;
-    reg          tag_base;
-    reg          tag_rk;
-    reg          tag_save;
-    reg  [9:0]   tag_word;
+    reg  [5:0]   count;
 
     always @(*) begin
-        tag_is_y  = st_phase;
-        tag_fire0 = 1'b0;
-        tag_fire1 = 1'b0;
-        tag_xh    = 1'b0;
-        tag_yh    = 1'b0;
-        tag_last  = 1'b0;
-        tag_base  = 1'b0;
-        tag_rk    = 1'b0;
-        tag_save  = 1'b0;
-        tag_word  = st_phase ? st_yaddr : st_xaddr;
-        if (!st_column) begin
-            if (!st_phase) begin
-                tag_rk   = st_rk_x & last_word;
-                tag_base = ~st_base_y & last_word;
-                tag_save = ~st_base_y & last_word;
-            end else begin
-                tag_fire0 = (pair_index < {1'b0, st_kcount});
-                tag_fire1 = ((pair_index + 7'd1) < {1'b0, st_kcount});
-                tag_last  = last_word;
-                tag_base  = st_base_y & last_word;
-                tag_save  = st_base_y & last_word;
-            end
-        end else if (st_header) begin
-            if (!st_phase) begin
-                tag_rk = 1'b1;
-            end else begin
-                tag_base = 1'b1;
-                tag_save = 1'b1;
-                tag_last = (st_k == size);
-                tag_word = st_yaddr + {5'd0, st_offset};
-            end
-        end else begin
-            if (!st_phase) begin
-                tag_word = st_kword + {5'd0, st_offset};
-                if (reuse_y) begin
-                    tag_fire0 = 1'b1;
-                    tag_xh    = st_half;
-                    tag_yh    = 1'b1;
-                    tag_last  = (st_k == size - 6'd1);
-                end
-            end else begin
-                tag_fire0 = 1'b1;
-                tag_xh    = st_half;
-                tag_yh    = st_k[0];
-                tag_last  = (st_k == size - 6'd1);
-                tag_word  = st_yaddr + {5'd0, st_k[5:1]};
-            end
-        end
+        case (job)
+            J_ROW, J_DIAG: count = jcol;
+            J_FWD:         count = jrow;
+            J_BWD:         count = 6'(N - 1) - jrow;
+            default:       count = 6'd0;
+        endcase
     end
 
-    // The stream ends in its slot max(reads, MIN_PERIOD) - 1; a write from
-    // the post unit takes the port and does not count as a slot
-    wire st_final_issue = st_column ? (tag_last & (st_phase | reuse_y)) : (st_phase & last_word);
-    wire st_end = st_busy & slot_free & (st_issued | (issue & st_final_issue))
-                & (st_slot >= MIN_PERIOD - 1);
+    wire         count_zero  = (count == 6'd0);
+    wire         count_odd   = count[0];
+    wire [6:0]   grp_span    = {grp, 1'b0} + 7'd2;
+    wire         fwd_last    = (grp_span >= {1'b0, count});
+    wire         next_last   = (grp_span + 7'd2 >= {1'b0, count});
+    wire [5:0]   bwd_bottom  = (jrow + 6'd1) >> 1;
+    wire         bwd_last    = (grp == bwd_bottom);
+    wire         low_valid   = ({grp, 1'b0} >= {1'b0, jrow} + 7'd1);
+    wire         high_valid  = ({grp, 1'b1} <= 7'(N - 1));
+    wire         next_low    = ({grp - 6'd1, 1'b0} >= {1'b0, jrow} + 7'd1);
+    wire         last_group  = (job == J_BWD) ? bwd_last : fwd_last;
+    wire         near_end    = ({1'b0, size} - {1'b0, jcol} <= 7'd3);
+    wire [9:0]   row_half    = row_word + {5'd0, jrow[5:1]};
+    wire [9:0]   col_half    = col_word + {5'd0, jcol[5:1]};
+    wire [9:0]   z_half      = 10'(ZBASE) + {5'd0, jrow[5:1]};
+
+    // Transform steps read L10, L21 and L20 with r0, r1 and r0
+    wire [9:0]   raw_word    = (tstep == 2'd0) ? 10'd1 : 10'd2;
+    wire         raw_half    = (tstep == 2'd1);
+    wire [9:0]   raw_r_word  = (tstep == 2'd1) ? 10'd1 : 10'd0;
+    wire         raw_r_half  = (tstep == 2'd1);
+
+    // -----------------------------------------------------------------------
+    // Step of the current job
+    // -----------------------------------------------------------------------
+
+    reg          want;
+    reg          want_read;
+    reg  [9:0]   want_word;
+    reg  [1:0]   want_capx;
+    reg          want_xhalf;
+    reg          want_xzero;
+    reg          want_capy;
+    reg          want_capbase;
+    reg          want_basehalf;
+    reg          want_capr;
+    reg          want_rhalf;
+    reg  [2:0]   want_op;
+    reg  [1:0]   want_form;
+    reg          want_last;
+    reg          want_idle;
+    reg          step_final;
+    reg  [2:0]   step_next;
+    reg          grp_advance;
+
+    always @(*) begin
+        want = (state == S_RUN) & ~failed;
+        want_read = 1'b1;
+        want_word = 10'd0;
+        want_capx = X_NONE;
+        want_xhalf = jrow[0];
+        want_xzero = 1'b0;
+        want_capy = 1'b0;
+        want_capbase = 1'b0;
+        want_basehalf = 1'b0;
+        want_capr = 1'b0;
+        want_rhalf = 1'b0;
+        want_op = OP_NONE;
+        want_form = F_XCY;
+        want_last = 1'b0;
+        want_idle = 1'b0;
+        step_final = 1'b0;
+        step_next = step;
+        grp_advance = 1'b0;
+        case (job)
+            // Row i of column j: x from row i, y from row j, base g_ij
+            J_ROW: begin
+                case (step)
+                    P_X: begin
+                        want_word = row_word + {4'd0, grp};
+                        want_capx = X_FULL;
+                        want_capbase = fwd_last & count_odd;
+                        want_basehalf = 1'b1;
+                        step_next = (fwd_last & ~count_odd) ? P_BASE : P_Y;
+                    end
+                    P_BASE: begin
+                        want_word = row_word + {5'd0, jcol[5:1]};
+                        want_capbase = 1'b1;
+                        want_op = count_zero ? OP_NULL : OP_NONE;
+                        want_last = count_zero;
+                        step_final = count_zero;
+                        step_next = P_Y;
+                    end
+                    default: begin
+                        want_word = col_word + {4'd0, grp};
+                        want_capy = 1'b1;
+                        want_op = (fwd_last & count_odd) ? OP_SINGLE : OP_PAIR;
+                        want_last = fwd_last;
+                        step_final = fwd_last;
+                        grp_advance = ~fwd_last;
+                        step_next = P_X;
+                    end
+                endcase
+            end
+
+            // Pivot of column j from row j alone, with the diagonal load
+            J_DIAG: begin
+                if (step == P_BASE) begin
+                    want_word = col_half;
+                    want_capbase = 1'b1;
+                    want_op = count_zero ? OP_NULL : OP_NONE;
+                    want_last = count_zero;
+                    step_final = count_zero;
+                    step_next = P_Y;
+                end else begin
+                    want_word = col_word + {4'd0, grp};
+                    want_capy = 1'b1;
+                    want_capbase = fwd_last & count_odd;
+                    want_basehalf = 1'b1;
+                    want_op = (fwd_last & count_odd) ? OP_DIAG1 : OP_DIAG2;
+                    want_last = fwd_last;
+                    want_idle = fwd_last & near_end;
+                    step_final = fwd_last;
+                    grp_advance = ~fwd_last;
+                    step_next = (next_last & ~count_odd) ? P_BASE : P_Y;
+                end
+            end
+
+            // Forward substitution row i: x from row i, y from z
+            J_FWD: begin
+                case (step)
+                    P_X: begin
+                        want_word = row_word + {4'd0, grp};
+                        want_capx = X_FULL;
+                        want_capr = fwd_last & count_odd;
+                        want_rhalf = 1'b1;
+                        want_idle = fwd_last & count_odd;
+                        step_next = (fwd_last & ~count_odd) ? P_BASE : P_Y;
+                    end
+                    P_BASE: begin
+                        want_word = z_half;
+                        want_capbase = 1'b1;
+                        want_op = count_zero ? OP_NULL : OP_NONE;
+                        want_last = count_zero;
+                        step_final = count_zero;
+                        step_next = P_R;
+                    end
+                    P_R: begin
+                        want_word = row_half;
+                        want_capr = 1'b1;
+                        want_idle = 1'b1;
+                        step_next = count_zero ? P_BASE : P_Y;
+                    end
+                    default: begin
+                        want_word = 10'(ZBASE) + {4'd0, grp};
+                        want_capy = 1'b1;
+                        want_capbase = fwd_last & count_odd;
+                        want_basehalf = 1'b1;
+                        want_op = (fwd_last & count_odd) ? OP_SINGLE : OP_PAIR;
+                        want_form = F_XY;
+                        want_last = fwd_last;
+                        want_idle = fwd_last;
+                        step_final = fwd_last;
+                        grp_advance = ~fwd_last;
+                        step_next = P_X;
+                    end
+                endcase
+            end
+
+            // Back substitution row i: L_ki of two rows k, then the w word
+            J_BWD: begin
+                case (step)
+                    P_X1: begin
+                        want_word = bw_low + {5'd0, jrow[5:1]};
+                        want_capx = X_LOW;
+                        step_next = high_valid ? P_X2 : (bwd_last ? (jrow[0] ? P_BASE : P_R) : P_Y);
+                    end
+                    P_X2: begin
+                        want_word = bw_high + {5'd0, jrow[5:1]};
+                        want_capx = X_HIGH;
+                        want_xzero = ~low_valid;
+                        step_next = bwd_last ? (jrow[0] ? P_BASE : P_R) : P_Y;
+                    end
+                    P_BASE: begin
+                        want_word = z_half;
+                        want_capbase = 1'b1;
+                        want_basehalf = jrow[0];
+                        want_op = count_zero ? OP_NULL : OP_NONE;
+                        want_last = count_zero;
+                        step_final = count_zero;
+                        step_next = P_R;
+                    end
+                    P_R: begin
+                        want_word = row_half;
+                        want_capr = 1'b1;
+                        want_rhalf = jrow[0];
+                        want_idle = 1'b1;
+                        step_next = count_zero ? P_BASE : P_Y;
+                    end
+                    default: begin
+                        want_word = 10'(ZBASE) + {4'd0, grp};
+                        want_capy = 1'b1;
+                        want_capbase = bwd_last & ~jrow[0];
+                        want_op = high_valid ? OP_PAIR : OP_SINGLE;
+                        want_form = F_CXY;
+                        want_last = bwd_last;
+                        want_idle = bwd_last;
+                        step_final = bwd_last;
+                        grp_advance = ~bwd_last;
+                        step_next = next_low ? P_X1 : P_X2;
+                    end
+                endcase
+            end
+
+            // Transform entry L r at shift 33 + k
+            J_RAW: begin
+                if (step == P_R) begin
+                    want_word = raw_r_word;
+                    want_capr = 1'b1;
+                    want_rhalf = raw_r_half;
+                    want_idle = 1'b1;
+                    step_next = P_BASE;
+                end else begin
+                    want_word = raw_word;
+                    want_capbase = 1'b1;
+                    want_basehalf = raw_half;
+                    want_op = OP_NULL;
+                    want_last = 1'b1;
+                    step_final = 1'b1;
+                end
+            end
+
+            // Product t21 t32, no memory read
+            default: begin
+                want_read = 1'b0;
+                want_op = OP_DIRECT;
+                want_form = F_XY;
+                want_last = 1'b1;
+                want_idle = 1'b1;
+                step_final = 1'b1;
+            end
+        endcase
+    end
+
+    // -----------------------------------------------------------------------
+    // Issue
+    // -----------------------------------------------------------------------
+    // One operation a cycle enters the tag pipeline: a read of the current
+    // step, or the claim of the multipliers for a waiting scale. A claim of
+    // the post stages for a diagonal write needs no tag. The post unit's
+    // read and write take the port at fixed stages after their claim.
+
+    wire         post_busy  = |post_stage[8:1];
+    wire         post_idle  = ~handoff_pending & ~pending_valid & ~dw_pending & ~root_busy & ~post_busy;
+    wire         port_taken = post_stage[6] | post_stage[8];
+
+    wire         dw_claim    = dw_pending & (claim_wait == 3'd0) & ~failed;
+    wire         scale_claim = ~dw_claim & pending_valid & (pending_kind != K_DIAG) & r_valid
+                             & (mult_wait == 2'd0) & (claim_wait == 3'd0) & ~failed;
+
+    reg  [1:0]   op_length;
+
+    always @(*) begin
+        case (want_op)
+            OP_PAIR:                     op_length = 2'd3;
+            OP_SINGLE, OP_DIAG2, OP_DIRECT: op_length = 2'd2;
+            default:                     op_length = 2'd1;
+        endcase
+    end
+
+    wire         want_mult = (want_op != OP_NONE);
+    wire         x_ready   = (want_capx == X_NONE) | (mult_wait <= ((want_capx == X_LOW) ? 2'd2 : 2'd1));
+    wire         issue     = want & ~scale_claim
+                           & (~want_read | ~port_taken)
+                           & (~want_mult | (mult_wait == 2'd0))
+                           & x_ready
+                           & (~want_capbase | (base_wait == 3'd0))
+                           & (~want_last | (~handoff_pending & ~pending_valid))
+                           & (~want_idle | post_idle);
+
+    // Kind and target of the sum that this job hands over
+    reg  [2:0]   job_kind;
+    reg  [9:0]   job_word;
+    reg          job_half;
+    reg  [5:0]   job_index;
+
+    always @(*) begin
+        job_word = z_half;
+        job_half = jrow[0];
+        job_index = jrow;
+        case (job)
+            J_DIAG: begin
+                job_kind = K_DIAG;
+                job_word = col_half;
+                job_half = jcol[0];
+                job_index = jcol;
+            end
+            J_ROW: begin
+                job_kind = K_L;
+                job_word = row_word + {5'd0, jcol[5:1]};
+                job_half = jcol[0];
+            end
+            J_FWD:   job_kind = K_Z;
+            J_BWD:   job_kind = K_W;
+            J_RAW:   job_kind = K_RAW;
+            default: job_kind = K_DIR;
+        endcase
+    end
 
     always @(posedge clk) begin
         if (clear) begin
-            st_busy <= 1'b0;
-            st_issued <= 1'b0;
-            st_slot <= 4'd0;
-            st_phase <= 1'b0;
-        end else if (launch) begin
-            st_busy <= 1'b1;
-            st_issued <= 1'b0;
-            st_slot <= 4'd0;
-            st_phase <= 1'b0;
-        end else if (st_busy) begin
-            if (st_end) begin
-                st_busy <= 1'b0;
+            mult_wait <= 2'd0;
+            base_wait <= 3'd0;
+            claim_wait <= 3'd0;
+            post_stage <= 9'd0;
+            handoff_pending <= 1'b0;
+        end else begin
+            if (scale_claim) begin
+                mult_wait <= 2'd1;
+            end else if (issue && want_mult) begin
+                mult_wait <= op_length - 2'd1;
+            end else if (mult_wait != 2'd0) begin
+                mult_wait <= mult_wait - 2'd1;
             end
-            if (slot_free && st_slot != 4'd15) begin
-                st_slot <= st_slot + 4'd1;
+            if (issue && want_last) begin
+                base_wait <= {1'b0, op_length} + 3'd1;
+            end else if (base_wait != 3'd0) begin
+                base_wait <= base_wait - 3'd1;
             end
-            if (issue) begin
-                st_phase <= reuse_y ? 1'b0 : ~st_phase;
-                if (st_final_issue) begin
-                    st_issued <= 1'b1;
-                end
+            if (dw_claim || scale_claim) begin
+                claim_wait <= 3'd5;
+            end else if (claim_wait != 3'd0) begin
+                claim_wait <= claim_wait - 3'd1;
+            end
+            post_stage <= {post_stage[8:1], dw_claim | scale_claim};
+            if (issue && want_last) begin
+                handoff_pending <= 1'b1;
+            end else if (handoff) begin
+                handoff_pending <= 1'b0;
             end
         end
-
-        if (launch) begin
-            st_column <= launch_column;
-            st_header <= 1'b1;
-            st_q <= 6'd0;
-            st_qlast <= {1'b0, launch_kcount[5:1]};
-            st_kcount <= launch_kcount;
-            st_offset <= launch_kcount[5:1];
-            st_xaddr <= launch_xaddr;
-            st_yaddr <= launch_yaddr;
-            st_rk_x <= launch_rk_x;
-            st_base_y <= launch_base_y;
-            st_half <= launch_half;
-            st_k <= launch_k;
-            st_kfirst <= launch_k;
-            st_kword <= launch_kword;
-            st_op <= launch_op;
-        end else if (issue && reuse_y) begin
-            st_k <= st_k + 6'd1;
-            st_kword <= st_kword + {5'd0, st_k[5:1]} + 10'd1;
-        end else if (issue && st_phase) begin
-            if (!st_column) begin
-                st_q <= st_q + 6'd1;
-                st_xaddr <= st_xaddr + 10'd1;
-                st_yaddr <= st_yaddr + 10'd1;
-            end else if (st_header) begin
-                st_header <= 1'b0;
-            end else begin
-                st_k <= st_k + 6'd1;
-                st_kword <= st_kword + {5'd0, st_k[5:1]} + 10'd1;
-            end
+        if (dw_claim || scale_claim) begin
+            flight_claim_dw <= dw_claim;
+        end
+        if (issue && want_last) begin
+            flight_kind <= job_kind;
+            flight_word <= job_word;
+            flight_half <= job_half;
+            flight_index <= job_index;
         end
     end
 
@@ -401,398 +555,553 @@ module chol_solver #(
     // Memory request and read tags
     // -----------------------------------------------------------------------
 
-    wire [9:0]   write_word = out_addr;
-    wire [127:0] write_data = out_half ? {out_re, out_im, out_save[63:0]}
-                                       : {out_save[127:64], out_re, out_im};
+    reg  [9:0]   request_word;
+    reg  [9:0]   post_word;
+    reg          post_half;
+    wire         post_kind_write;
+
+    wire         post_read  = post_stage[6] & post_kind_write;
+    wire         post_write = post_stage[8] & post_kind_write;
 
     always @(posedge clk) begin
         if (clear) begin
             ram_ce <= 1'b0;
             ram_we <= 1'b0;
-            tag1_valid <= 1'b0;
-            tag2_valid <= 1'b0;
-            tag3_valid <= 1'b0;
         end else begin
-            ram_ce <= write_request | issue;
-            ram_we <= write_request;
-            tag1_valid <= issue;
-            tag2_valid <= tag1_valid;
-            tag3_valid <= tag2_valid;
+            ram_ce <= post_read | post_write | (issue & want_read);
+            ram_we <= post_write;
         end
-        request_word <= write_request ? write_word : tag_word;
-        ram_wdata <= write_data;
-        tag1 <= {st_op, tag_is_y, tag_fire0, tag_fire1, tag_xh, tag_yh, tag_last,
-                 tag_base, tag_rk, tag_save, st_half, 1'b0};
-        tag1_word <= tag_word;
-        tag2 <= tag1;
-        tag2_word <= tag1_word;
-        tag3 <= tag2;
-        tag3_word <= tag2_word;
+        request_word <= (post_stage[6] | post_stage[8]) ? post_word : want_word;
     end
 
     assign ram_select = request_word[9:8];
     assign ram_addr   = request_word[7:0];
 
-    wire [1:0] rt_op    = tag3[12:11];
-    wire       rt_is_y  = tag3[10];
-    wire       rt_fire0 = tag3[9];
-    wire       rt_fire1 = tag3[8];
-    wire       rt_xh    = tag3[7];
-    wire       rt_yh    = tag3[6];
-    wire       rt_last  = tag3[5];
-    wire       rt_base  = tag3[4];
-    wire       rt_rk    = tag3[3];
-    wire       rt_save  = tag3[2];
-    wire       rt_half  = tag3[1];
+    // Tag of an operation: captures on its read data and the multiplier work
+    reg          tag1_valid, tag2_valid, tag3_valid;
+    reg  [19:0]  tag1, tag2, tag3;
 
-    // -----------------------------------------------------------------------
-    // Read return
-    // -----------------------------------------------------------------------
-
-    wire [63:0] data_half = rt_half ? ram_rdata[127:64] : ram_rdata[63:0];
-    wire [63:0] x_fire0   = rt_xh ? x_word[127:64] : x_word[63:0];
-    wire [63:0] y_fire0   = rt_yh ? ram_rdata[127:64] : ram_rdata[63:0];
-
-    // Operands of the next product, with their form and sign
-    reg  [63:0] pick_x;
-    reg  [63:0] pick_y;
-    reg  [1:0]  pick_op;
-
-    always @(*) begin
-        if (direct_valid) begin
-            pick_op = OP_XY;
-            pick_x = direct_x;
-            pick_y = direct_y;
-        end else if (fire1_pending) begin
-            pick_op = fire1_op;
-            pick_x = x_word[127:64];
-            pick_y = y_word[127:64];
-        end else if (rt_is_y) begin
-            pick_op = rt_op;
-            pick_x = x_fire0;
-            pick_y = y_fire0;
-        end else begin
-            pick_op = rt_op;
-            pick_x = rt_xh ? ram_rdata[127:64] : ram_rdata[63:0];
-            pick_y = rt_yh ? y_word[127:64] : y_word[63:0];
-        end
-    end
-
-    // Every product but the direct one is subtracted from the base
-    wire        negate_a = ~direct_valid;
-    wire        negate_b = negate_a ^ (pick_op == OP_CXY);
-    wire        conj_y   = (pick_op == OP_XCY);
-    wire        negate_c = ~negate_a;
-    wire        negate_ad = negate_a ^ conj_y;
-    wire        negate_bd = negate_b ^ conj_y;
-    wire [33:0] pick_xr  = {{2{pick_x[63]}}, pick_x[63:32]};
-    wire [33:0] pick_xi  = {{2{pick_x[31]}}, pick_x[31:0]};
-    wire [33:0] pick_yr  = {{2{pick_y[63]}}, pick_y[63:32]};
-    wire [33:0] pick_yi  = {{2{pick_y[31]}}, pick_y[31:0]};
-
-    integer copy;
+    wire [19:0]  issue_tag = scale_claim ? {17'd0, OP_SCALE}
+                           : {want_capx, want_xhalf, want_xzero, want_capy, want_capbase,
+                              want_basehalf, (job == J_DIAG) & run_mode, want_capr, want_rhalf,
+                              want_form, want_last, 4'd0, want_op};
 
     always @(posedge clk) begin
         if (clear) begin
-            fire1_pending <= 1'b0;
-            m0_valid <= 1'b0;
-            m0_last <= 1'b0;
+            tag1_valid <= 1'b0;
+            tag2_valid <= 1'b0;
+            tag3_valid <= 1'b0;
         end else begin
-            fire1_pending <= 1'b0;
-            m0_valid <= 1'b0;
-            m0_last <= 1'b0;
-            if (direct_valid) begin
-                m0_valid <= 1'b1;
-                m0_last <= 1'b1;
-            end else if (fire1_pending) begin
-                m0_valid <= 1'b1;
-                m0_last <= fire1_last;
-            end else if (tag3_valid && rt_is_y) begin
-                m0_valid <= rt_fire0;
-                m0_last <= rt_last & ~rt_fire1;
-                fire1_pending <= rt_fire1;
-            end else if (tag3_valid && rt_fire0) begin
-                m0_valid <= 1'b1;
-                m0_last <= rt_last;
-            end
+            tag1_valid <= scale_claim | issue;
+            tag2_valid <= tag1_valid;
+            tag3_valid <= tag2_valid;
         end
+        tag1 <= issue_tag;
+        tag2 <= tag1;
+        tag3 <= tag2;
+    end
 
-        m0_a <= pick_x[63:32];
-        m0_b <= pick_x[31:0];
-        m0_c <= pick_y[63:32];
-        for (copy = 0; copy < 2; copy = copy + 1) begin
-            m0_f1[copy] <= (pick_xr ^ {34{negate_a}}) + (pick_xi ^ {34{negate_b}})
-                         + {33'd0, negate_a} + {33'd0, negate_b};
-            m0_f2[copy] <= (pick_yi ^ {34{negate_ad}}) + (pick_yr ^ {34{negate_c}})
-                         + {33'd0, negate_ad} + {33'd0, negate_c};
-            m0_f3[copy] <= (pick_yr ^ {34{negate_b}}) + (pick_yi ^ {34{negate_bd}})
-                         + {33'd0, negate_b} + {33'd0, negate_bd};
-        end
-        fire1_last <= rt_last;
-        fire1_op <= rt_op;
+    wire [1:0]   rt_capx     = tag3[19:18];
+    wire         rt_xhalf    = tag3[17];
+    wire         rt_xzero    = tag3[16];
+    wire         rt_capy     = tag3[15] & tag3_valid;
+    wire         rt_capbase  = tag3[14] & tag3_valid;
+    wire         rt_basehalf = tag3[13];
+    wire         rt_baseload = tag3[12];
+    wire         rt_capr     = tag3[11] & tag3_valid;
+    wire         rt_rhalf    = tag3[10];
+    wire [1:0]   rt_form     = tag3[9:8];
+    wire         rt_last     = tag3[7];
+    wire [2:0]   rt_op       = tag3_valid ? tag3[2:0] : OP_NONE;
 
+    // -----------------------------------------------------------------------
+    // Read captures
+    // -----------------------------------------------------------------------
+
+    reg  [127:0] x_word;
+    reg  [127:0] y_word;
+    reg  [31:0]  base_re;
+    reg  [31:0]  base_im;
+
+    wire [63:0]  x_source    = rt_xhalf ? ram_rdata[127:64] : ram_rdata[63:0];
+    wire [63:0]  base_source = rt_basehalf ? ram_rdata[127:64] : ram_rdata[63:0];
+    wire [63:0]  r_source    = rt_rhalf ? ram_rdata[127:64] : ram_rdata[63:0];
+    wire [32:0]  loaded      = {1'b0, base_source[63:32]} + {2'b00, dload};
+    wire [31:0]  diagonal    = loaded[32:31] != 2'b00 ? 32'h7fffffff : loaded[31:0];
+
+    // Transform result t31 needs the entry rhte(L20 r0, 33 + k0), kept here
+    wire         keep_raw;
+    wire [63:0]  raw_result;
+
+    always @(posedge clk) begin
         if (tag3_valid) begin
-            if (rt_is_y) begin
-                y_word <= ram_rdata;
-            end else begin
-                x_word <= ram_rdata;
-            end
-            if (rt_base) begin
-                base_entry <= data_half;
-            end
-            if (rt_rk) begin
-                entry_r <= data_half[63:32];
-                entry_k <= data_half[4:0];
-            end
-            if (rt_save) begin
-                save_word <= ram_rdata;
-                save_addr <= tag3_word;
-                save_half <= rt_half;
-            end
+            case (rt_capx)
+                X_FULL: x_word <= ram_rdata;
+                X_LOW:  x_word[63:0] <= x_source;
+                X_HIGH: begin
+                    x_word[127:64] <= x_source;
+                    if (rt_xzero) begin
+                        x_word[63:0] <= 64'd0;
+                    end
+                end
+                default: begin
+                end
+            endcase
+        end
+        if (rt_capy) begin
+            y_word <= ram_rdata;
+        end
+        if (rt_capbase) begin
+            base_re <= (rt_baseload) ? diagonal : base_source[63:32];
+            base_im <= base_source[31:0];
+        end else if (keep_raw) begin
+            base_re <= raw_result[63:32];
+            base_im <= raw_result[31:0];
         end
     end
 
     // -----------------------------------------------------------------------
-    // Complex MAC
+    // Multiplier phases
     // -----------------------------------------------------------------------
-    // The sums are exact in 72 bits: |g 2^30| < 2^61, and one part of one
-    // product L_ik conj(L_jk) is below 2 * 2^62 = 2^63, so the base and 51
-    // terms stay below 51 * 2^63 + 2^61 < 2^69. The forward substitution has
-    // the same bound, the back substitution z 2^20 plus terms below 2^54.
+    // A pair of terms (x word entries a + jb, a' + jb'; y word entries
+    // c + jd, c' + jd') takes three cycles on the two multipliers, with the
+    // products k1 = c (a +- b), k2 = a (d - c) or a (c + d), k3 = b (c +- d):
+    //     A: k1, k2    B: k3, k1'    C: k2', k3'
+    // A single term takes A and B. The first phase reads the y word from the
+    // memory output, the others from y_word. The signs of the form and of
+    // the subtraction are applied in the accumulator, so every factor sum
+    // fits 33 bits. A diagonal term |c + jd|^2 is c c and d d in one phase,
+    // and a scale is r a_hi and r a_lo for one part a cycle.
 
-    // The product is formed with three multipliers: for x' = sa a + j sb b
-    // and y' = c + j sd d, where the signs give the form and the subtraction,
-    //     k1 = c (sa a + sb b)
-    //     k2 = a sa (sd d - c)
-    //     k3 = b sb (c + sd d)
-    // and x' y' = (k1 - k3) + j (k1 + k2). The sums in brackets are formed
-    // as the operands are registered. The second factors stay below 2^32 in
-    // magnitude, so 34 bits hold them.
+    reg  [3:0]   seq_phase;
+    reg  [1:0]   seq_form;
+    reg          seq_add;
+    reg          seq_last;
+    reg          seq_more;
+    reg          seq_direct;
 
-    // Stage 1: twelve pieces, each sum times one byte of a, b or c, the top
-    // byte signed. A piece is below 2^32 * 255 < 2^40 in magnitude. Each sum
-    // is held twice, one copy for the two low bytes and one for the two high
-    // ones, to halve the load on its register.
-    function automatic signed [8:0] factor_byte(input [31:0] word, input integer index);
-        begin
-            factor_byte = (index == 3) ? {word[31], word[31:24]} : {1'b0, word[8*index +: 8]};
-        end
-    endfunction
-
-    wire signed [42:0] k1_product [0:3];
-    wire signed [42:0] k2_product [0:3];
-    wire signed [42:0] k3_product [0:3];
-
-    genvar byte_index;
-
-    generate
-        for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1) begin : pieces
-            assign k1_product[byte_index] = m0_f1[byte_index/2] * factor_byte(m0_c, byte_index);
-            assign k2_product[byte_index] = m0_f2[byte_index/2] * factor_byte(m0_a, byte_index);
-            assign k3_product[byte_index] = m0_f3[byte_index/2] * factor_byte(m0_b, byte_index);
-        end
-    endgenerate
-
-    integer piece_index;
-
-    always @(posedge clk) begin
-        if (clear) begin
-            m1_valid <= 1'b0;
-            m1_last <= 1'b0;
-        end else begin
-            m1_valid <= m0_valid;
-            m1_last <= m0_last;
-        end
-        for (piece_index = 0; piece_index < 4; piece_index = piece_index + 1) begin
-            k1_piece[piece_index] <= k1_product[piece_index][40:0];
-            k2_piece[piece_index] <= k2_product[piece_index][40:0];
-            k3_piece[piece_index] <= k3_product[piece_index][40:0];
-        end
-    end
-
-    // Stage 2: the three products joined into the complex form
-    function automatic signed [65:0] join_pieces(input signed [40:0] byte0,
-                                                 input signed [40:0] byte1,
-                                                 input signed [40:0] byte2,
-                                                 input signed [40:0] byte3);
-        begin
-            join_pieces = 66'(byte0) + (66'(byte1) <<< 8) + (66'(byte2) <<< 16) + (66'(byte3) <<< 24);
-        end
-    endfunction
-
-    wire signed [65:0] k1 = join_pieces(k1_piece[0], k1_piece[1], k1_piece[2], k1_piece[3]);
-    wire signed [65:0] k2 = join_pieces(k2_piece[0], k2_piece[1], k2_piece[2], k2_piece[3]);
-    wire signed [65:0] k3 = join_pieces(k3_piece[0], k3_piece[1], k3_piece[2], k3_piece[3]);
-
-    always @(posedge clk) begin
-        if (clear) begin
-            m2_valid <= 1'b0;
-            m2_last <= 1'b0;
-        end else begin
-            m2_valid <= m1_valid;
-            m2_last <= m1_last;
-        end
-        m2_re <= k1 - k3;
-        m2_im <= k1 + k2;
-    end
-
-    // Stage 3: accumulate; the sum is handed over in the cycle after its
-    // last term, and the next sum starts in that cycle
-    wire signed [71:0] acc_base_re = m3_last ? 72'sd0 : acc_re;
-    wire signed [71:0] acc_base_im = m3_last ? 72'sd0 : acc_im;
-    wire signed [71:0] term_re     = m2_valid ? 72'(m2_re) : 72'sd0;
-    wire signed [71:0] term_im     = m2_valid ? 72'(m2_im) : 72'sd0;
-
-    always @(posedge clk) begin
-        if (clear) begin
-            acc_re <= 72'sd0;
-            acc_im <= 72'sd0;
-            m3_last <= 1'b0;
-        end else begin
-            m3_last <= m2_last;
-            acc_re <= acc_base_re + term_re;
-            acc_im <= acc_base_im + term_im;
-        end
-    end
-
-    // -----------------------------------------------------------------------
-    // Post unit
-    // -----------------------------------------------------------------------
-
-    // Base entry, scaled, with the diagonal load on the NxN pivots
-    wire signed [31:0] base_re  = base_entry[63:32];
-    wire signed [31:0] base_im  = base_entry[31:0];
-    wire signed [32:0] loaded   = 33'(base_re) + $signed({2'b00, load_value});
-    wire signed [31:0] diagonal = !run_mode ? base_re
-                                : (loaded > 33'sh07fffffff ? 32'sh7fffffff : loaded[31:0]);
-
-    // The loaded pivot is registered off the handoff path. Its base word is
-    // read at least four cycles before the pivot sum is handed over.
-    reg  signed [31:0] diagonal_entry;
-
-    always @(posedge clk) begin
-        diagonal_entry <= diagonal;
-    end
-
-    reg  signed [71:0] base_shift_re;
-    reg  signed [71:0] base_shift_im;
-    reg         [31:0] scale_r;
-    reg         [5:0]  scale_s;
+    reg  [3:0]   phase;
+    reg  [1:0]   phase_form;
+    reg          phase_add;
+    reg          phase_last;
+    reg          phase_first;
+    reg          phase_direct;
 
     always @(*) begin
-        case (post_kind)
-            KIND_DIAG: begin
-                base_shift_re = 72'(diagonal_entry) <<< 30;
-                base_shift_im = 72'sd0;
+        phase = seq_phase;
+        phase_form = seq_form;
+        phase_add = seq_add;
+        phase_last = seq_last & ~seq_more;
+        phase_first = 1'b0;
+        phase_direct = seq_direct;
+        case (rt_op)
+            OP_PAIR, OP_SINGLE: begin
+                phase = PH_A;
+                phase_form = rt_form;
+                phase_add = 1'b0;
+                phase_last = 1'b0;
+                phase_first = 1'b1;
+                phase_direct = 1'b0;
             end
-            KIND_W: begin
-                base_shift_re = 72'(base_re) <<< 20;
-                base_shift_im = 72'(base_im) <<< 20;
+            OP_DIRECT: begin
+                phase = PH_A;
+                phase_form = F_XY;
+                phase_add = 1'b1;
+                phase_last = 1'b0;
+                phase_direct = 1'b1;
             end
-            KIND_RAW: begin
-                base_shift_re = raw_unit ? 72'sd0 : 72'(base_re);
-                base_shift_im = raw_unit ? 72'sd0 : 72'(base_im);
+            OP_DIAG2, OP_DIAG1: begin
+                phase = PH_D1;
+                phase_add = 1'b0;
+                phase_last = rt_last & (rt_op == OP_DIAG1);
+                phase_first = 1'b1;
+                phase_direct = 1'b0;
+            end
+            OP_NULL: begin
+                phase = PH_NULL;
+                phase_last = 1'b1;
+                phase_direct = 1'b0;
+            end
+            OP_SCALE: begin
+                phase = PH_S1;
+                phase_last = 1'b0;
+                phase_direct = 1'b0;
             end
             default: begin
-                base_shift_re = 72'(base_re) <<< 30;
-                base_shift_im = 72'(base_im) <<< 30;
-            end
-        endcase
-        case (post_kind)
-            KIND_L: begin
-                scale_r = col_r;
-                scale_s = 6'd46 + {col_k[4], col_k};
-            end
-            KIND_RAW: begin
-                scale_r = raw_unit ? 32'd1 : entry_r;
-                scale_s = raw_unit ? 6'd13 : 6'd33 + {entry_k[4], entry_k};
-            end
-            default: begin
-                scale_r = entry_r;
-                scale_s = 6'd46 + {entry_k[4], entry_k};
             end
         endcase
     end
 
-    wire signed [71:0] handoff_re  = acc_re + base_shift_re;
-    wire signed [71:0] handoff_im  = acc_im + base_shift_im;
-    wire               handoff     = m3_last;
-    wire               handoff_mul = handoff & (post_kind != KIND_DIAG);
-    wire               handoff_diag = handoff & (post_kind == KIND_DIAG);
+    always @(posedge clk) begin
+        if (clear) begin
+            seq_phase <= PH_NONE;
+            seq_more <= 1'b0;
+        end else begin
+            case (phase)
+                PH_A: begin
+                    seq_phase <= (rt_op == OP_PAIR) ? PH_B : PH_SB;
+                    seq_more <= (rt_op == OP_PAIR);
+                end
+                PH_B: begin
+                    seq_phase <= PH_C;
+                    seq_more <= 1'b0;
+                end
+                PH_D1: begin
+                    seq_phase <= (rt_op == OP_DIAG2) ? PH_D2 : PH_NONE;
+                    seq_more <= 1'b0;
+                end
+                PH_S1: begin
+                    seq_phase <= PH_S2;
+                    seq_more <= 1'b0;
+                end
+                default: begin
+                    seq_phase <= PH_NONE;
+                    seq_more <= 1'b0;
+                end
+            endcase
+        end
+        if (rt_op != OP_NONE) begin
+            seq_form <= phase_form;
+            seq_add <= phase_add;
+            seq_last <= rt_last;
+            seq_direct <= phase_direct;
+        end
+    end
 
-    // Reciprocal square root of the pivot
-    wire        root_done;
-    wire [31:0] root_mantissa;
-    wire [4:0]  root_shift;
+    // Operand entries
+    function automatic [31:0] widen16(input [15:0] part);
+        begin
+            widen16 = {{16{part[15]}}, part};
+        end
+    endfunction
+
+    wire [63:0]  x_low   = phase_direct ? {widen16(new_t21[31:16]), widen16(new_t21[15:0])} : x_word[63:0];
+    wire [63:0]  y_low   = phase_direct ? {widen16(new_t32[31:16]), widen16(new_t32[15:0])}
+                         : (phase_first ? ram_rdata[63:0] : y_word[63:0]);
+    wire [31:0]  op_a    = x_low[63:32];
+    wire [31:0]  op_b    = x_low[31:0];
+    wire [31:0]  op_c    = y_low[63:32];
+    wire [31:0]  op_d    = y_low[31:0];
+    wire [31:0]  op_a1   = x_word[127:96];
+    wire [31:0]  op_b1   = x_word[95:64];
+    wire [31:0]  op_c1   = y_word[127:96];
+    wire [31:0]  op_d1   = y_word[95:64];
+    wire         form_xcy = (phase_form == F_XCY);
+    wire         form_cxy = (phase_form == F_CXY);
+
+    // Factor sums: first = +-P +-Q, and the second factor
+    reg  [31:0]  sum1_p, sum1_q, sum2_p, sum2_q;
+    reg          sum1_np, sum1_nq, sum2_np, sum2_nq;
+    reg  [31:0]  second1, second2;
+    reg          scale1, scale2;
+
+    // Accumulator routing of each product: enable and negate, real and imaginary
+    reg  [3:0]   route1, route2;
+
+    always @(*) begin
+        sum1_p = op_a;
+        sum1_q = op_b;
+        sum1_np = 1'b0;
+        sum1_nq = form_cxy;
+        second1 = op_c;
+        sum2_p = op_c;
+        sum2_q = op_d;
+        sum2_np = ~form_xcy;
+        sum2_nq = 1'b0;
+        second2 = op_a;
+        scale1 = 1'b0;
+        scale2 = 1'b0;
+        route1 = 4'b0000;
+        route2 = 4'b0000;
+        case (phase)
+            PH_A: begin
+                route1 = 4'b1010;
+                route2 = {2'b00, 1'b1, form_xcy};
+            end
+            PH_B, PH_SB: begin
+                sum1_p = op_c;
+                sum1_q = op_d;
+                sum1_nq = form_xcy;
+                second1 = op_b;
+                route1 = {1'b1, ~form_cxy, 2'b00};
+                sum2_p = op_a1;
+                sum2_q = op_b1;
+                sum2_np = 1'b0;
+                sum2_nq = form_cxy;
+                second2 = op_c1;
+                route2 = (phase == PH_B) ? 4'b1010 : 4'b0000;
+            end
+            PH_C: begin
+                sum1_p = op_c1;
+                sum1_q = op_d1;
+                sum1_np = ~form_xcy;
+                sum1_nq = 1'b0;
+                second1 = op_a1;
+                route1 = {2'b00, 1'b1, form_xcy};
+                sum2_p = op_c1;
+                sum2_q = op_d1;
+                sum2_np = 1'b0;
+                sum2_nq = form_xcy;
+                second2 = op_b1;
+                route2 = {1'b1, ~form_cxy, 2'b00};
+            end
+            PH_D1: begin
+                sum1_p = op_c;
+                sum1_q = 32'd0;
+                sum1_nq = 1'b0;
+                second1 = op_c;
+                sum2_p = 32'd0;
+                sum2_q = op_d;
+                sum2_np = 1'b0;
+                second2 = op_d;
+                route1 = 4'b1000;
+                route2 = 4'b1000;
+            end
+            PH_D2: begin
+                sum1_p = op_c1;
+                sum1_q = 32'd0;
+                sum1_nq = 1'b0;
+                second1 = op_c1;
+                sum2_p = 32'd0;
+                sum2_q = op_d1;
+                sum2_np = 1'b0;
+                second2 = op_d1;
+                route1 = 4'b1000;
+                route2 = 4'b1000;
+            end
+            PH_S1: begin
+                scale1 = 1'b1;
+                scale2 = 1'b1;
+                second1 = pending_re[62:31];
+                second2 = {1'b0, pending_re[30:0]};
+            end
+            PH_S2: begin
+                scale1 = 1'b1;
+                scale2 = 1'b1;
+                second1 = pending_im[62:31];
+                second2 = {1'b0, pending_im[30:0]};
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    function automatic [32:0] factor_sum(input [31:0] p, input [31:0] q, input np, input nq);
+        reg [32:0] wide_p;
+        reg [32:0] wide_q;
+        begin
+            wide_p = {p[31], p} ^ {33{np}};
+            wide_q = {q[31], q} ^ {33{nq}};
+            factor_sum = wide_p + wide_q + {32'd0, np} + {32'd0, nq};
+        end
+    endfunction
+
+    wire         subtract = ~phase_add;
+    wire         phase_sum = (phase != PH_NONE) & (phase != PH_S1) & (phase != PH_S2);
+
+    reg  signed [32:0] mult1_a, mult2_a;
+    reg  signed [31:0] mult1_b, mult2_b;
+    reg  [3:0]   mult_route1, mult_route2;
+    reg          mult_valid;
+    reg          mult_last;
+
+    always @(posedge clk) begin
+        if (clear) begin
+            mult_valid <= 1'b0;
+            mult_last <= 1'b0;
+        end else begin
+            mult_valid <= phase_sum;
+            mult_last <= phase_sum & phase_last;
+        end
+        mult1_a <= scale1 ? {1'b0, r_value} : factor_sum(sum1_p, sum1_q, sum1_np, sum1_nq);
+        mult2_a <= scale2 ? {1'b0, r_value} : factor_sum(sum2_p, sum2_q, sum2_np, sum2_nq);
+        mult1_b <= second1;
+        mult2_b <= second2;
+        mult_route1 <= {route1[3], route1[2] ^ subtract, route1[1], route1[0] ^ subtract};
+        mult_route2 <= {route2[3], route2[2] ^ subtract, route2[1], route2[0] ^ subtract};
+    end
+
+    // Products, registered as today's design does
+    reg  signed [64:0] product1, product2;
+    reg  [3:0]   product_route1, product_route2;
+    reg          product_valid;
+    reg          product_last;
+
+    always @(posedge clk) begin
+        if (clear) begin
+            product_valid <= 1'b0;
+            product_last <= 1'b0;
+        end else begin
+            product_valid <= mult_valid;
+            product_last <= mult_last;
+        end
+        product1 <= mult1_a * mult1_b;
+        product2 <= mult2_a * mult2_b;
+        product_route1 <= mult_route1;
+        product_route2 <= mult_route2;
+    end
+
+    // -----------------------------------------------------------------------
+    // Accumulators
+    // -----------------------------------------------------------------------
+    // A part of one product is below 2^63 in magnitude and a sum has at most
+    // 51 terms and g 2^30 < 2^61, with one unpaired Gauss product at most,
+    // so 71 bits hold every sum exactly.
+
+    reg  signed [70:0] acc_re, acc_im;
+    reg          acc_fresh;
+    reg          handoff;
+
+    function automatic [70:0] term(input signed [64:0] value, input enable, input negate);
+        begin
+            term = enable ? ({{6{value[64]}}, value} ^ {71{negate}}) : 71'd0;
+        end
+    endfunction
+
+    wire [70:0]  acc_base_re = acc_fresh ? 71'd0 : acc_re;
+    wire [70:0]  acc_base_im = acc_fresh ? 71'd0 : acc_im;
+    wire [70:0]  carry_re    = {69'd0, product_route1[3] & product_route1[2]}
+                             + {69'd0, product_route2[3] & product_route2[2]};
+    wire [70:0]  carry_im    = {69'd0, product_route1[1] & product_route1[0]}
+                             + {69'd0, product_route2[1] & product_route2[0]};
+
+    always @(posedge clk) begin
+        if (clear) begin
+            acc_fresh <= 1'b1;
+            handoff <= 1'b0;
+        end else begin
+            if (product_valid) begin
+                acc_fresh <= product_last;
+            end
+            handoff <= product_valid & product_last;
+        end
+        if (product_valid) begin
+            acc_re <= acc_base_re + term(product1, product_route1[3], product_route1[2])
+                    + term(product2, product_route2[3], product_route2[2]) + carry_re;
+            acc_im <= acc_base_im + term(product1, product_route1[1], product_route1[0])
+                    + term(product2, product_route2[1], product_route2[0]) + carry_im;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Handoff: base added, sum waits for its scale
+    // -----------------------------------------------------------------------
+
+    reg  [70:0]  shifted_re, shifted_im;
+
+    always @(*) begin
+        case (flight_kind)
+            K_W: begin
+                shifted_re = {{19{base_re[31]}}, base_re, 20'd0};
+                shifted_im = {{19{base_im[31]}}, base_im, 20'd0};
+            end
+            K_RAW: begin
+                shifted_re = {{26{base_re[31]}}, base_re, 13'd0};
+                shifted_im = {{26{base_im[31]}}, base_im, 13'd0};
+            end
+            K_DIR: begin
+                shifted_re = 71'd0;
+                shifted_im = 71'd0;
+            end
+            K_DIAG: begin
+                shifted_re = {{9{base_re[31]}}, base_re, 30'd0};
+                shifted_im = 71'd0;
+            end
+            default: begin
+                shifted_re = {{9{base_re[31]}}, base_re, 30'd0};
+                shifted_im = {{9{base_im[31]}}, base_im, 30'd0};
+            end
+        endcase
+    end
+
+    wire [70:0]  sum_re = acc_re + shifted_re;
+    wire [70:0]  sum_im = acc_im + shifted_im;
+
+    // Pivot decision of a column, on the registered pivot
+    wire         take_diag   = pending_valid & (pending_kind == K_DIAG) & (claim_wait == 3'd0)
+                             & ~root_busy & ~dw_pending & ~post_busy & ~failed;
+    wire         diag_linear = run_mode ? (pending_index < 6'(TAPS)) : (pending_index == 6'd0);
+    wire         diag_fifth  = (pending_index >= 6'(TAPS + 8));
+    wire         droppable   = drop_enable & ~diag_linear;
+    wire         forced      = run_mode & ~diag_linear & (diag_fifth ? order_drop[1] : order_drop[0]);
+    wire         drop_column = droppable & (~pending_positive | pending_small | forced);
+    wire         pivot_bad   = ~droppable & ~pending_positive;
+    wire         root_start  = take_diag & ~drop_column & ~pivot_bad;
+    wire         column_drop = take_diag & drop_column;
+
+    wire         root_done;
+    wire [31:0]  root_mantissa;
+    wire [4:0]   root_shift;
 
     rsqrt_unit u_rsqrt (
         .clk      (clk),
         .rst      (clear),
         .start    (root_start),
-        .value    (root_value),
+        .value    (pending_re[60:0]),
         .done     (root_done),
         .mantissa (root_mantissa),
         .shift    (root_shift)
     );
 
-    // Order dropping: a nonlinear column whose pivot is below 2^36 is dropped
-    // while dropping is enabled, and so is every NxN column of an order that
-    // the 3x3 dropped. A dropped column takes r = 0 and k = 0 in place of its
-    // root, so its entries, z and w come out zero. A pivot that is not
-    // positive skips the root and writes the zero place one cycle later; a
-    // small positive one is judged on the registered pivot while its root
-    // runs, and the root's result is replaced.
-    wire         col_linear   = run_mode ? (col < 6'(TAPS)) : (col == 6'd0);
-    wire         col_fifth    = (col >= 6'(TAPS + 8));
-    wire         droppable    = drop_enable & ~col_linear;
-    wire         forced       = run_mode & ~col_linear & (col_fifth ? order_drop[1] : order_drop[0]);
-    wire         small_pivot  = (root_value[60:36] == 25'd0);
-    wire         drop_root    = root_start & droppable & (small_pivot | forced);
-    wire         zero_root    = drop_now | (drop_wait & root_done);
-    wire         col_dropped  = drop_now | drop_root;
+    wire         raw_capture = rt_capr;
 
     always @(posedge clk) begin
         if (clear) begin
-            root_start <= 1'b0;
+            pending_valid <= 1'b0;
             root_busy <= 1'b0;
-            root_write <= 1'b0;
-            pivot_bad <= 1'b0;
-            drop_now <= 1'b0;
-            drop_wait <= 1'b0;
+            r_valid <= 1'b0;
+            dw_pending <= 1'b0;
         end else begin
-            root_start <= 1'b0;
-            root_write <= root_done | drop_now;
-            drop_now <= 1'b0;
-            if (handoff_diag) begin
-                if (handoff_re <= 72'sd0) begin
-                    if (droppable & ~pivot_bad) begin
-                        drop_now <= 1'b1;
-                    end else begin
-                        pivot_bad <= 1'b1;
-                    end
-                end else begin
-                    root_start <= 1'b1;
-                    root_busy <= 1'b1;
-                end
+            if (handoff & ~failed) begin
+                pending_valid <= 1'b1;
+            end else if (scale_claim || take_diag) begin
+                pending_valid <= 1'b0;
             end
-            if (root_done) begin
-                root_busy <= 1'b0;
-            end
-            if (drop_root) begin
-                drop_wait <= 1'b1;
+            if (root_start) begin
+                root_busy <= 1'b1;
+                r_valid <= 1'b0;
             end else if (root_done) begin
-                drop_wait <= 1'b0;
+                root_busy <= 1'b0;
+                r_valid <= 1'b1;
+            end else if (column_drop || raw_capture || (issue && job == J_DIRECT)) begin
+                r_valid <= 1'b1;
+            end
+            if (root_done || column_drop) begin
+                dw_pending <= 1'b1;
+            end else if (dw_claim) begin
+                dw_pending <= 1'b0;
             end
         end
-        if (handoff_diag) begin
-            root_value <= handoff_re[60:0];
+        if (handoff) begin
+            pending_kind <= flight_kind;
+            pending_word <= flight_word;
+            pending_half <= flight_half;
+            pending_index <= flight_index;
+            pending_re <= sum_re[62:0];
+            pending_im <= sum_im[62:0];
+            pending_over_re <= (sum_re[70:62] != {9{sum_re[70]}});
+            pending_over_im <= (sum_im[70:62] != {9{sum_im[70]}});
+            pending_sign_re <= sum_re[70];
+            pending_sign_im <= sum_im[70];
+            pending_positive <= ~sum_re[70] & (sum_re != 71'd0);
+            pending_small <= (sum_re[70:36] == 35'd0);
         end
-        if (zero_root) begin
-            col_r <= 32'd0;
-            col_k <= 5'd0;
+        if (take_diag) begin
+            dw_word <= pending_word;
+            dw_half <= pending_half;
+        end
+        if (column_drop) begin
+            r_value <= 32'd0;
+            r_shift <= 5'd0;
         end else if (root_done) begin
-            col_r <= root_mantissa;
-            col_k <= root_shift;
+            r_value <= root_mantissa;
+            r_shift <= root_shift;
+        end else if (raw_capture) begin
+            r_value <= r_source[63:32];
+            r_shift <= r_source[4:0];
+        end else if (issue && job == J_DIRECT) begin
+            r_value <= 32'h00040000;
+            r_shift <= 5'h11;
         end
     end
 
@@ -805,125 +1114,96 @@ module chol_solver #(
         end else if (run_begin & ~mode) begin
             order_drop <= 2'd0;
             drop_mask <= 16'd0;
-        end else begin
-            if (col_dropped & ~run_mode & (col == 6'd1)) begin
+        end else if (column_drop) begin
+            if (~run_mode && pending_index == 6'd1) begin
                 order_drop[0] <= 1'b1;
             end
-            if (col_dropped & ~run_mode & (col == 6'd2)) begin
+            if (~run_mode && pending_index == 6'd2) begin
                 order_drop[1] <= 1'b1;
             end
             for (int i = 0; i < 16; i++) begin
-                if (col_dropped & run_mode & (col == 6'(TAPS + i))) begin
+                if (run_mode && pending_index == 6'(TAPS + i)) begin
                     drop_mask[i] <= 1'b1;
                 end
             end
         end
     end
 
-    // Scale: a (72 bits) times r (32 bits) in four 41x17 pieces a part,
-    // (a hi, r hi), (a hi, r lo), (a lo, r hi), (a lo, r lo), with a split
-    // at bit 32 of a and bit 16 of r; the real part first. The weights fall
-    // by 16 from piece to piece, so the sum is shifted by 16 before each
-    // piece is added. The operands of a piece are registered before the
-    // multiply, which is split in two halves of r.
-    wire signed [71:0] mul_a   = mul_count[2] ? mul_a_im : mul_a_re;
-    wire signed [40:0] a_piece = mul_count[1] ? {1'b0, mul_a[31:0]} : {mul_a[71], mul_a[71:32]};
-    wire [16:0]        r_piece = mul_count[0] ? {1'b0, mul_r[15:0]} : {1'b0, mul_r[31:16]};
+    // -----------------------------------------------------------------------
+    // Scale, round and saturate
+    // -----------------------------------------------------------------------
+    // The window a keeps 63 bits: with r >= 2^30 and a shift of at most 61,
+    // a sum of 2^62 or more saturates, and a dropped column (r = 0) gives 0.
+    // Every shift is 46 + k, from 31 to 61: the transform's L r at 33 + k is
+    // taken as (L 2^13) r, and t21 t32 at 13 as (t21 t32) 2^18 at 31.
 
-    wire signed [103:0] product_next = (piece_first ? 104'sd0 : product <<< 16)
-                                     + 104'(piece_low) + (104'(piece_high) <<< 9);
+    reg  [2:0]   post_kind;
+    reg  [5:0]   post_index;
+    reg  [4:0]   post_shift;
+    reg          post_over_re, post_over_im;
+    reg          post_sign_re, post_sign_im;
+    reg  signed [95:0] scaled;
+
+    assign post_kind_write = (post_kind != K_RAW) & (post_kind != K_DIR);
 
     always @(posedge clk) begin
-        if (clear) begin
-            mul_busy <= 1'b0;
-            mul_count <= 3'd0;
-            select_valid <= 1'b0;
-            piece_valid <= 1'b0;
-            product_ready <= 1'b0;
-        end else begin
-            if (handoff_mul) begin
-                mul_busy <= 1'b1;
-                mul_count <= 3'd0;
-            end else if (mul_busy) begin
-                mul_count <= mul_count + 3'd1;
-                if (mul_count == 3'd7) begin
-                    mul_busy <= 1'b0;
-                end
+        scaled <= ({{31{product1[64]}}, product1} <<< 31) + {{31{product2[64]}}, product2};
+        if (post_stage[3]) begin
+            if (flight_claim_dw) begin
+                post_kind <= K_DW;
+                post_word <= dw_word;
+                post_half <= dw_half;
+            end else begin
+                post_kind <= pending_kind;
+                post_word <= pending_word;
+                post_half <= pending_half;
             end
-            select_valid <= mul_busy;
-            piece_valid <= select_valid;
-            product_ready <= piece_valid & piece_end;
-        end
-        if (handoff_mul) begin
-            mul_a_re <= handoff_re;
-            mul_a_im <= handoff_im;
-            mul_r <= scale_r;
-            mul_s <= scale_s;
-            mul_narrow <= (post_kind == KIND_W);
-            mul_kind <= post_kind;
-            mul_save <= save_word;
-            mul_addr <= save_addr;
-            mul_half <= save_half;
-            mul_index <= row;
-        end
-        select_a <= a_piece;
-        select_r <= r_piece;
-        select_first <= (mul_count[1:0] == 2'd0);
-        select_end <= (mul_count[1:0] == 2'd3);
-        select_part <= mul_count[2];
-        piece_low <= select_a * $signed({1'b0, select_r[8:0]});
-        piece_high <= select_a * $signed({1'b0, select_r[16:9]});
-        piece_first <= select_first;
-        piece_end <= select_end;
-        piece_part <= select_part;
-        product_part <= piece_part;
-        if (piece_valid) begin
-            product <= product_next;
+            post_index <= pending_index;
+            post_shift <= r_shift + 5'd15;
+            post_over_re <= pending_over_re & (r_value != 32'd0);
+            post_over_im <= pending_over_im & (r_value != 32'd0);
+            post_sign_re <= pending_sign_re;
+            post_sign_im <= pending_sign_im;
         end
     end
 
-    // Round half to even at shift out_s, then saturate to 32 or 23 bits. The
-    // shift and the round bits are registered before the rounding. The masks
-    // compare each bit place with the shift, which keeps carry chains out.
-    wire [6:0]   top_place = {1'b0, out_s} + (out_narrow ? 7'd22 : 7'd31);
-    wire [103:0] half_place;
-    wire [103:0] below_mask;
-    wire [103:0] high_mask;
-    wire [103:0] shifted   = product >>> out_s;
+    // First stage: bits from 30 up shifted by s - 30, so that bit s - 1 (the
+    // half) lands at place 0
+    wire         round_part_im = post_stage[7];
+    wire [65:0]  window     = scaled[95:30];
+    wire [65:0]  aligned    = $signed(window) >>> post_shift;
+    wire [30:0]  low_mask   = ~(31'h7fffffff << post_shift);
+    wire         narrow     = (post_kind == K_W);
+    wire         part_over  = round_part_im ? post_over_im : post_over_re;
+    wire         part_sign  = round_part_im ? post_sign_im : post_sign_re;
+    wire [33:0]  wide_top   = aligned[65:32];
+    wire [42:0]  narrow_top = aligned[65:23];
+    wire         range_out  = narrow ? (narrow_top != {43{aligned[65]}}) : (wide_top != {34{aligned[65]}});
 
-    genvar place;
-
-    generate
-        for (place = 0; place < 104; place = place + 1) begin : round_masks
-            assign half_place[place] = (7'(place + 1) == {1'b0, out_s});
-            assign below_mask[place] = (7'(place + 1) < {1'b0, out_s});
-            assign high_mask[place]  = (7'(place) >= top_place);
-        end
-    endgenerate
+    reg  [31:0]  round_floor;
+    reg          round_half;
+    reg          round_sticky;
+    reg          round_over;
+    reg          round_sign;
 
     always @(posedge clk) begin
-        if (clear) begin
-            round_valid <= 1'b0;
-        end else begin
-            round_valid <= product_ready;
-        end
-        round_part <= product_part;
-        round_sign <= product[103];
-        round_shifted <= shifted[31:0];
-        round_half <= |(product & half_place);
-        round_sticky <= |(product & below_mask);
-        round_overflow <= |((product ^ {104{product[103]}}) & high_mask);
+        round_floor <= aligned[32:1];
+        round_half <= aligned[0];
+        round_sticky <= (|scaled[29:0]) | (|(window[30:0] & low_mask));
+        round_over <= part_over | range_out;
+        round_sign <= part_over ? part_sign : aligned[65];
     end
 
-    wire         round_up  = round_half & (round_sticky | round_shifted[0]);
-    wire [32:0]  rounded   = {round_shifted[31], round_shifted[31:0]} + {32'd0, round_up};
-    wire [23:0]  rounded_w = {round_shifted[22], round_shifted[22:0]} + {23'd0, round_up};
+    // Second stage: round half to even, saturate to 32 or 23 bits
+    wire         round_up  = round_half & (round_sticky | round_floor[0]);
+    wire [32:0]  rounded   = {round_floor[31], round_floor} + {32'd0, round_up};
+    wire [23:0]  rounded_w = {round_floor[22], round_floor[22:0]} + {23'd0, round_up};
 
     reg  [31:0]  saturated;
 
     always @(*) begin
-        if (out_narrow) begin
-            if (round_overflow) begin
+        if (narrow) begin
+            if (round_over) begin
                 saturated = round_sign ? 32'hffc00000 : 32'h003fffff;
             end else if (rounded_w[23:22] == 2'b01) begin
                 saturated = 32'h003fffff;
@@ -931,7 +1211,7 @@ module chol_solver #(
                 saturated = {{9{rounded_w[22]}}, rounded_w[22:0]};
             end
         end else begin
-            if (round_overflow) begin
+            if (round_over) begin
                 saturated = round_sign ? 32'h80000000 : 32'h7fffffff;
             end else if (rounded[32:31] == 2'b01) begin
                 saturated = 32'h7fffffff;
@@ -941,117 +1221,68 @@ module chol_solver #(
         end
     end
 
-    // The place and shift of a product are taken in the cycle before its
-    // first round, and they hold until the write after its last.
+    reg  [31:0]  out_re, out_im;
+
     always @(posedge clk) begin
-        if (clear) begin
-            out_write <= 1'b0;
-            out_raw_done <= 1'b0;
+        if (post_stage[3] && flight_claim_dw) begin
+            out_re <= r_value;
+            out_im <= {{27{r_shift[4]}}, r_shift};
         end else begin
-            out_write <= round_valid & round_part & (out_kind != KIND_RAW);
-            out_raw_done <= round_valid & round_part & (out_kind == KIND_RAW);
-        end
-        if (handoff_diag) begin
-            out_save <= save_word;
-            out_addr <= save_addr;
-            out_half <= save_half;
-            out_kind <= KIND_DIAG;
-        end else if (mul_busy && mul_count == 3'd5) begin
-            out_s <= mul_s;
-            out_narrow <= mul_narrow;
-            out_kind <= mul_kind;
-            out_save <= mul_save;
-            out_addr <= mul_addr;
-            out_half <= mul_half;
-            out_index <= mul_index;
-        end
-        if (zero_root) begin
-            out_re <= 32'd0;
-            out_im <= 32'd0;
-        end else if (root_done) begin
-            out_re <= root_mantissa;
-            out_im <= {{27{root_shift[4]}}, root_shift};
-        end else if (round_valid) begin
-            if (round_part) begin
-                out_im <= saturated;
-            end else begin
+            if (post_stage[7] && post_kind != K_DW) begin
                 out_re <= saturated;
+            end
+            if (post_stage[8] && post_kind != K_DW) begin
+                out_im <= saturated;
             end
         end
     end
 
-    wire post_idle = ~mul_busy & ~select_valid & ~piece_valid & ~product_ready & ~round_valid
-                   & ~out_write & ~out_raw_done
-                   & ~root_start & ~root_busy & ~root_write;
-    wire pipe_idle = ~st_busy & ~tag1_valid & ~tag2_valid & ~tag3_valid & ~fire1_pending
-                   & ~m0_valid & ~m0_last & ~m1_valid & ~m1_last & ~m2_valid & ~m2_last
-                   & ~m3_last & ~direct_valid;
-    wire all_idle  = pipe_idle & post_idle;
+    // Write of the result into the word read again two cycles before
+    assign ram_wdata = post_half ? {out_re, out_im, ram_rdata[63:0]} : {ram_rdata[127:64], out_re, out_im};
+
+    // Coefficient write with each w
+    assign cw_valid = post_stage[9] & (post_kind == K_W);
+    assign cw_lane  = post_index[1:0];
+    assign cw_addr  = {~active_page, post_index[5:2]};
+    assign cw_data  = {out_re[22:0], out_im[22:0]};
+
+    // Transform results
+    wire         result_ready = post_stage[9] & ~post_kind_write;
+
+    function automatic [15:0] sat16(input [32:0] value);
+        begin
+            if (value[32] && value[31:15] != 17'h1ffff) begin
+                sat16 = 16'h8000;
+            end else if (!value[32] && value[31:15] != 17'd0) begin
+                sat16 = 16'h7fff;
+            end else begin
+                sat16 = value[15:0];
+            end
+        end
+    endfunction
+
+    wire [32:0]  negative_re = 33'd0 - {out_re[31], out_re};
+    wire [32:0]  negative_im = 33'd0 - {out_im[31], out_im};
+    wire [32:0]  t31_re      = {out_re[31], out_re} - {base_re[31], base_re};
+    wire [32:0]  t31_im      = {out_im[31], out_im} - {base_im[31], base_im};
+
+    assign keep_raw   = result_ready & (tstep == 2'd2);
+    assign raw_result = {out_re, out_im};
 
     // -----------------------------------------------------------------------
     // Controller
     // -----------------------------------------------------------------------
 
-    wire       row_last      = (row == size - 6'd1);
-    wire [5:0] row_below     = row - 6'd1;
-    wire [9:0] next_row_word = row_word + {5'd0, row[5:1]} + 10'd1;
-    wire [9:0] next_col_word = col_word + {5'd0, col[5:1]} + 10'd1;
-    wire       engine_free   = ~st_busy | st_end;
+    wire [5:0]   jcol_next     = jcol + 6'd1;
+    wire [9:0]   row_word_next = row_word + {5'd0, jrow[5:1]} + 10'd1;
+    wire [9:0]   col_word_next = col_word + {5'd0, jcol[5:1]} + 10'd1;
 
-    // Stream launched this cycle
-    always @(*) begin
-        launch        = 1'b0;
-        launch_column = 1'b0;
-        launch_kcount = col;
-        launch_xaddr  = row_word;
-        launch_yaddr  = col_word;
-        launch_rk_x   = 1'b0;
-        launch_base_y = 1'b0;
-        launch_half   = col[0];
-        launch_k      = 6'd0;
-        launch_kword  = next_row_word;
-        launch_op     = OP_XCY;
-        case (state)
-            S_DIAG: begin
-                launch = ~st_busy;
-                launch_xaddr = col_word;
-            end
-            S_ROWS: begin
-                launch = engine_free;
-            end
-            S_FWD: begin
-                launch = ~st_busy;
-                launch_kcount = row;
-                launch_yaddr = ZBASE[9:0];
-                launch_rk_x = 1'b1;
-                launch_base_y = 1'b1;
-                launch_half = row[0];
-                launch_op = OP_XY;
-            end
-            S_BWD: begin
-                launch = ~st_busy;
-                launch_column = 1'b1;
-                launch_kcount = row;
-                launch_xaddr = row_word + {5'd0, row[5:1]};
-                launch_yaddr = ZBASE[9:0];
-                launch_half = row[0];
-                launch_k = row + 6'd1;
-                launch_op = OP_CXY;
-            end
-            S_T21, S_T32, S_T31A: begin
-                launch = ~st_busy;
-                launch_column = 1'b1;
-                launch_kcount = 6'd0;
-                launch_xaddr = (state == S_T32) ? 10'd1 : 10'd0;
-                launch_yaddr = (state == S_T21) ? 10'd1 : 10'd2;
-                launch_half = (state == S_T32);
-                launch_k = size;
-                launch_op = OP_XY;
-            end
-            default: begin
-            end
-        endcase
-    end
+    // First step of a forward or diagonal job over count terms
+    function automatic [2:0] diag_first(input [5:0] terms);
+        begin
+            diag_first = (terms == 6'd0 || terms == 6'd2) ? P_BASE : P_Y;
+        end
+    endfunction
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1067,175 +1298,127 @@ module chol_solver #(
         if (clear) begin
             state <= S_IDLE;
             done <= 1'b0;
-            direct_valid <= 1'b0;
-            cw_valid <= 1'b0;
+            failed <= 1'b0;
         end else begin
             done <= 1'b0;
-            direct_valid <= 1'b0;
-
-            // Coefficient write with each w
-            cw_valid <= out_write & (out_kind == KIND_W);
-            cw_lane <= out_index[1:0];
-            cw_addr <= {~active_page, out_index[5:2]};
-            cw_data <= {out_re[22:0], out_im[22:0]};
 
             case (state)
                 S_IDLE: begin
                     if (run_begin) begin
                         run_mode <= mode;
                         size <= mode ? 6'(N) : 6'd3;
-                        load_value <= dload;
                         pivot_fail <= 1'b0;
-                        col <= 6'd0;
+                        tstep <= 2'd0;
+                        job <= J_DIAG;
+                        step <= P_BASE;
+                        grp <= 6'd0;
+                        jcol <= 6'd0;
                         col_word <= 10'd0;
-                        post_kind <= KIND_DIAG;
-                        state <= S_DIAG;
+                        state <= S_RUN;
                     end
                 end
 
-                // Pivot of column j
-                S_DIAG: begin
-                    if (launch) begin
-                        state <= S_DIAG_WAIT;
-                    end
-                end
-
-                S_DIAG_WAIT: begin
-                    if (pivot_bad) begin
-                        pivot_fail <= 1'b1;
-                        state <= S_FINISH;
-                    end else if (all_idle) begin
-                        row <= col + 6'd1;
-                        row_word <= next_col_word;
-                        post_kind <= KIND_L;
-                        state <= (col == size - 6'd1) ? S_COL_END : S_ROWS;
-                    end
-                end
-
-                // Entries below the pivot, one stream a row, back to back
-                S_ROWS: begin
-                    if (launch) begin
-                        row <= row + 6'd1;
-                        row_word <= next_row_word;
-                        if (row_last) begin
-                            state <= S_COL_END;
+                S_RUN: begin
+                    if (issue) begin
+                        step <= step_next;
+                        if (grp_advance) begin
+                            if (job == J_BWD) begin
+                                grp <= grp - 6'd1;
+                                bw_low <= bw_low - {3'd0, grp, 1'b0};
+                                bw_high <= bw_high - {3'd0, grp, 1'b0} - 10'd1;
+                            end else begin
+                                grp <= grp + 6'd1;
+                            end
+                        end
+                        if (step_final && !failed) begin
+                            grp <= 6'd0;
+                            case (job)
+                                J_DIAG: begin
+                                    if (jcol == size - 6'd1) begin
+                                        if (run_mode) begin
+                                            job <= J_FWD;
+                                            step <= P_R;
+                                            jrow <= 6'd0;
+                                            row_word <= 10'd0;
+                                        end else begin
+                                            job <= J_RAW;
+                                            step <= P_R;
+                                        end
+                                    end else begin
+                                        job <= J_ROW;
+                                        step <= (jcol == 6'd0) ? P_BASE : P_X;
+                                        jrow <= jcol_next;
+                                        row_word <= col_word_next;
+                                    end
+                                end
+                                J_ROW: begin
+                                    if (jrow == size - 6'd1) begin
+                                        job <= J_DIAG;
+                                        step <= diag_first(jcol_next);
+                                        jcol <= jcol_next;
+                                        col_word <= col_word_next;
+                                    end else begin
+                                        step <= (jcol == 6'd0) ? P_BASE : P_X;
+                                        jrow <= jrow + 6'd1;
+                                        row_word <= row_word_next;
+                                    end
+                                end
+                                J_FWD: begin
+                                    if (jrow == 6'(N - 1)) begin
+                                        job <= J_BWD;
+                                        step <= P_R;
+                                        grp <= 6'(TOP);
+                                        bw_low <= 10'(TOP_LO);
+                                        bw_high <= 10'(TOP_HI);
+                                    end else begin
+                                        step <= P_X;
+                                        jrow <= jrow + 6'd1;
+                                        row_word <= row_word_next;
+                                    end
+                                end
+                                J_BWD: begin
+                                    if (jrow == 6'd0) begin
+                                        state <= S_FINISH;
+                                    end else begin
+                                        step <= (jrow - 6'd1 <= 6'(2 * TOP - 1)) ? P_X1 : P_X2;
+                                        grp <= 6'(TOP);
+                                        bw_low <= 10'(TOP_LO);
+                                        bw_high <= 10'(TOP_HI);
+                                        jrow <= jrow - 6'd1;
+                                        row_word <= row_word - {5'd0, (jrow + 6'd1) >> 1};
+                                    end
+                                end
+                                default: begin
+                                    state <= S_RESULT;
+                                end
+                            endcase
                         end
                     end
                 end
 
-                S_COL_END: begin
-                    if (all_idle) begin
-                        col <= col + 6'd1;
-                        col_word <= next_col_word;
-                        if (col != size - 6'd1) begin
-                            post_kind <= KIND_DIAG;
-                            state <= S_DIAG;
-                        end else if (run_mode) begin
-                            row <= 6'd0;
-                            row_word <= 10'd0;
-                            post_kind <= KIND_Z;
-                            state <= S_FWD;
-                        end else begin
-                            post_kind <= KIND_RAW;
-                            raw_unit <= 1'b0;
-                            state <= S_T21;
-                        end
-                    end
-                end
-
-                // Forward substitution
-                S_FWD: begin
-                    if (launch) begin
-                        state <= S_FWD_WAIT;
-                    end
-                end
-
-                S_FWD_WAIT: begin
-                    if (all_idle) begin
-                        if (row_last) begin
-                            post_kind <= KIND_W;
-                            state <= S_BWD;
-                        end else begin
-                            row <= row + 6'd1;
-                            row_word <= next_row_word;
-                            state <= S_FWD;
-                        end
-                    end
-                end
-
-                // Back substitution, from row N - 1 down
-                S_BWD: begin
-                    if (launch) begin
-                        state <= S_BWD_WAIT;
-                    end
-                end
-
-                S_BWD_WAIT: begin
-                    if (all_idle) begin
-                        if (row == 6'd0) begin
+                // Transform steps, one result at a time
+                S_RESULT: begin
+                    if (result_ready) begin
+                        tstep <= tstep + 2'd1;
+                        case (tstep)
+                            2'd0: new_t21 <= {sat16(negative_re), sat16(negative_im)};
+                            2'd1: new_t32 <= {sat16(negative_re), sat16(negative_im)};
+                            2'd2: begin
+                            end
+                            default: new_t31 <= {sat16(t31_re), sat16(t31_im)};
+                        endcase
+                        if (tstep == 2'd3) begin
                             state <= S_FINISH;
                         end else begin
-                            row <= row_below;
-                            row_word <= row_word - {5'd0, row_below[5:1]} - 10'd1;
-                            state <= S_BWD;
+                            job <= (tstep == 2'd2) ? J_DIRECT : J_RAW;
+                            step <= (tstep == 2'd2) ? P_Y : P_R;
+                            state <= S_RUN;
                         end
-                    end
-                end
-
-                // Transform from the 3x3 factor
-                S_T21: begin
-                    if (launch) begin
-                        state <= S_T21_WAIT;
-                    end
-                end
-
-                S_T21_WAIT: begin
-                    if (out_raw_done) begin
-                        new_t21 <= {negate_sat16(out_re), negate_sat16(out_im)};
-                        state <= S_T32;
-                    end
-                end
-
-                S_T32: begin
-                    if (launch) begin
-                        state <= S_T32_WAIT;
-                    end
-                end
-
-                S_T32_WAIT: begin
-                    if (out_raw_done) begin
-                        new_t32 <= {negate_sat16(out_re), negate_sat16(out_im)};
-                        state <= S_T31A;
-                    end
-                end
-
-                S_T31A: begin
-                    if (launch) begin
-                        state <= S_T31A_WAIT;
-                    end
-                end
-
-                S_T31A_WAIT: begin
-                    if (out_raw_done) begin
-                        raw_re <= out_re;
-                        raw_im <= out_im;
-                        raw_unit <= 1'b1;
-                        direct_valid <= 1'b1;
-                        direct_x <= {{16{new_t21[31]}}, new_t21[31:16], {16{new_t21[15]}}, new_t21[15:0]};
-                        direct_y <= {{16{new_t32[31]}}, new_t32[31:16], {16{new_t32[15]}}, new_t32[15:0]};
-                        state <= S_T31B_WAIT;
-                    end
-                end
-
-                S_T31B_WAIT: begin
-                    if (out_raw_done) begin
-                        new_t31 <= {sat16_difference(out_re, raw_re), sat16_difference(out_im, raw_im)};
-                        state <= S_FINISH;
                     end
                 end
 
                 S_FINISH: begin
-                    if (all_idle) begin
+                    if (post_idle && !post_stage[9]) begin
                         done <= 1'b1;
                         state <= S_HOLD;
                     end
@@ -1244,35 +1427,14 @@ module chol_solver #(
                 default: begin
                 end
             endcase
+
+            // A pivot that is not positive in a column that cannot be dropped
+            if (take_diag && pivot_bad) begin
+                failed <= 1'b1;
+                pivot_fail <= 1'b1;
+                state <= S_FINISH;
+            end
         end
     end
-
-    function automatic [15:0] negate_sat16(input [31:0] value);
-        reg signed [32:0] negative;
-        begin
-            negative = -33'($signed(value));
-            if (negative > 33'sd32767) begin
-                negate_sat16 = 16'h7fff;
-            end else if (negative < -33'sd32768) begin
-                negate_sat16 = 16'h8000;
-            end else begin
-                negate_sat16 = negative[15:0];
-            end
-        end
-    endfunction
-
-    function automatic [15:0] sat16_difference(input [31:0] first, input [31:0] second);
-        reg signed [32:0] difference;
-        begin
-            difference = 33'($signed(first)) - 33'($signed(second));
-            if (difference > 33'sd32767) begin
-                sat16_difference = 16'h7fff;
-            end else if (difference < -33'sd32768) begin
-                sat16_difference = 16'h8000;
-            end else begin
-                sat16_difference = difference[15:0];
-            end
-        end
-    endfunction
 
 endmodule

@@ -13,6 +13,7 @@ module chol_solver_tb #(
     reg          start = 1'b0;
     reg          mode = 1'b0;
     reg  [30:0]  dload = 31'd0;
+    reg          drop_enable = 1'b0;
     reg          active_page = 1'b0;
     wire         done;
     wire         pivot_fail;
@@ -29,6 +30,7 @@ module chol_solver_tb #(
     wire [1:0]   cw_lane;
     wire [4:0]   cw_addr;
     wire [45:0]  cw_data;
+    wire [15:0]  drop_mask;
 
     chol_solver #(
         .LINEAR_TAPS (TAPS)
@@ -40,6 +42,7 @@ module chol_solver_tb #(
         .done        (done),
         .pivot_fail  (pivot_fail),
         .dload       (dload),
+        .drop_enable (drop_enable),
         .active_page (active_page),
         .ram_ce      (ram_ce),
         .ram_we      (ram_we),
@@ -53,7 +56,8 @@ module chol_solver_tb #(
         .cw_valid    (cw_valid),
         .cw_lane     (cw_lane),
         .cw_addr     (cw_addr),
-        .cw_data     (cw_data)
+        .cw_data     (cw_data),
+        .drop_mask   (drop_mask)
     );
 
     // Three Gram memories with the read select delayed like the Gram engine
@@ -83,6 +87,10 @@ module chol_solver_tb #(
     integer     expect_column = 0;
     reg [31:0]  t21_expect, t31_expect, t32_expect;
     integer     has_transform = 0;
+    reg  [15:0] mask_expect = 16'd0;
+    integer     has_mask = 0;
+    integer     order_expect = 0;
+    integer     has_order = 0;
     integer     errors = 0;
     integer     cycles = 0;
     integer     cw_count = 0;
@@ -104,8 +112,8 @@ module chol_solver_tb #(
     integer     backward_at = 0;
 
     always @(posedge clk) begin
-        if (start && u_dut.state == 5'd5 && forward_at == 0) forward_at = cycles;
-        if (start && u_dut.state == 5'd7 && backward_at == 0) backward_at = cycles;
+        if (start && u_dut.job == 3'd2 && forward_at == 0) forward_at = cycles;
+        if (start && u_dut.job == 3'd3 && backward_at == 0) backward_at = cycles;
     end
 
     // Coefficient writes, checked by slot
@@ -151,6 +159,15 @@ module chol_solver_tb #(
             end else if (key == "dload") begin
                 void'($sscanf(line, "%s %d", key, value));
                 dload = value[30:0];
+            end else if (key == "drop") begin
+                void'($sscanf(line, "%s %d", key, value));
+                drop_enable = value[0];
+            end else if (key == "mask") begin
+                void'($sscanf(line, "%s %h", key, mask_expect));
+                has_mask = 1;
+            end else if (key == "orders") begin
+                void'($sscanf(line, "%s %d", key, order_expect));
+                has_order = 1;
             end else if (key == "page") begin
                 void'($sscanf(line, "%s %d", key, value));
                 active_page = value[0];
@@ -236,6 +253,15 @@ module chol_solver_tb #(
             end
         end else if (cw_count != 0) begin
             $display("coefficient writes after a pivot failure");
+            errors = errors + 1;
+        end
+
+        if (has_mask && drop_mask !== mask_expect) begin
+            $display("drop mask %h, expected %h", drop_mask, mask_expect);
+            errors = errors + 1;
+        end
+        if (has_order && u_dut.order_drop !== order_expect[1:0]) begin
+            $display("dropped orders %b, expected %0d", u_dut.order_drop, order_expect);
             errors = errors + 1;
         end
 
