@@ -102,9 +102,8 @@ module chol_solver #(
     localparam [3:0] PH_SB   = 4'd4;
     localparam [3:0] PH_D1   = 4'd5;
     localparam [3:0] PH_D2   = 4'd6;
-    localparam [3:0] PH_NULL = 4'd7;
-    localparam [3:0] PH_S1   = 4'd8;
-    localparam [3:0] PH_S2   = 4'd9;
+    localparam [3:0] PH_S1   = 4'd7;
+    localparam [3:0] PH_S2   = 4'd8;
 
     // Product forms: L conj(L), L z, conj(L) w
     localparam [1:0] F_XCY = 2'd0;
@@ -158,6 +157,7 @@ module chol_solver #(
     reg  [2:0]   base_wait;
     reg  [2:0]   claim_wait;
     reg  [9:1]   post_stage;
+    reg  [127:0] write_word;
     reg          handoff_pending;
     reg          flight_claim_dw;
 
@@ -282,7 +282,7 @@ module chol_solver #(
                         want_capx = X_FULL;
                         want_capbase = fwd_last & count_odd;
                         want_basehalf = 1'b1;
-                        step_next = (fwd_last & ~count_odd) ? P_BASE : P_Y;
+                        step_next = P_Y;
                     end
                     P_BASE: begin
                         want_word = row_word + {5'd0, jcol[5:1]};
@@ -290,7 +290,7 @@ module chol_solver #(
                         want_op = count_zero ? OP_NULL : OP_NONE;
                         want_last = count_zero;
                         step_final = count_zero;
-                        step_next = P_Y;
+                        step_next = P_X;
                     end
                     default: begin
                         want_word = col_word + {4'd0, grp};
@@ -299,7 +299,7 @@ module chol_solver #(
                         want_last = fwd_last;
                         step_final = fwd_last;
                         grp_advance = ~fwd_last;
-                        step_next = P_X;
+                        step_next = (next_last & ~count_odd) ? P_BASE : P_X;
                     end
                 endcase
             end
@@ -451,9 +451,9 @@ module chol_solver #(
     // the post stages for a diagonal write needs no tag. The post unit's
     // read and write take the port at fixed stages after their claim.
 
-    wire         post_busy  = |post_stage[8:1];
+    wire         post_busy  = |post_stage[9:1];
     wire         post_idle  = ~handoff_pending & ~pending_valid & ~dw_pending & ~root_busy & ~post_busy;
-    wire         port_taken = post_stage[6] | post_stage[8];
+    wire         port_taken = post_stage[6] | post_stage[9];
 
     wire         dw_claim    = dw_pending & (claim_wait == 3'd0) & ~failed;
     wire         scale_claim = ~dw_claim & pending_valid & (pending_kind != K_DIAG) & r_valid
@@ -469,7 +469,7 @@ module chol_solver #(
         endcase
     end
 
-    wire         want_mult = (want_op != OP_NONE);
+    wire         want_mult = (want_op != OP_NONE) & (want_op != OP_NULL);
     wire         x_ready   = (want_capx == X_NONE) | (mult_wait <= ((want_capx == X_LOW) ? 2'd2 : 2'd1));
     wire         issue     = want & ~scale_claim
                            & (~want_read | ~port_taken)
@@ -523,7 +523,7 @@ module chol_solver #(
             end else if (mult_wait != 2'd0) begin
                 mult_wait <= mult_wait - 2'd1;
             end
-            if (issue && want_last) begin
+            if (issue && want_last && want_mult) begin
                 base_wait <= {1'b0, op_length} + 3'd1;
             end else if (base_wait != 3'd0) begin
                 base_wait <= base_wait - 3'd1;
@@ -561,7 +561,7 @@ module chol_solver #(
     wire         post_kind_write;
 
     wire         post_read  = post_stage[6] & post_kind_write;
-    wire         post_write = post_stage[8] & post_kind_write;
+    wire         post_write = post_stage[9] & post_kind_write;
 
     always @(posedge clk) begin
         if (clear) begin
@@ -571,7 +571,7 @@ module chol_solver #(
             ram_ce <= post_read | post_write | (issue & want_read);
             ram_we <= post_write;
         end
-        request_word <= (post_stage[6] | post_stage[8]) ? post_word : want_word;
+        request_word <= port_taken ? post_word : want_word;
     end
 
     assign ram_select = request_word[9:8];
@@ -715,11 +715,6 @@ module chol_solver #(
                 phase_add = 1'b0;
                 phase_last = rt_last & (rt_op == OP_DIAG1);
                 phase_first = 1'b1;
-                phase_direct = 1'b0;
-            end
-            OP_NULL: begin
-                phase = PH_NULL;
-                phase_last = 1'b1;
                 phase_direct = 1'b0;
             end
             OP_SCALE: begin
@@ -951,6 +946,7 @@ module chol_solver #(
     reg  signed [70:0] acc_re, acc_im;
     reg          acc_fresh;
     reg          handoff;
+    reg          handoff_base;
 
     function automatic [70:0] term(input signed [64:0] value, input enable, input negate);
         begin
@@ -969,11 +965,13 @@ module chol_solver #(
         if (clear) begin
             acc_fresh <= 1'b1;
             handoff <= 1'b0;
+            handoff_base <= 1'b0;
         end else begin
             if (product_valid) begin
                 acc_fresh <= product_last;
             end
-            handoff <= product_valid & product_last;
+            handoff <= (product_valid & product_last) | (rt_op == OP_NULL);
+            handoff_base <= (rt_op == OP_NULL);
         end
         if (product_valid) begin
             acc_re <= acc_base_re + term(product1, product_route1[3], product_route1[2])
@@ -1014,12 +1012,14 @@ module chol_solver #(
         endcase
     end
 
-    wire [70:0]  sum_re = acc_re + shifted_re;
-    wire [70:0]  sum_im = acc_im + shifted_im;
+    // A sum without terms is handed over from its base alone, one cycle
+    // after the base arrives
+    wire [70:0]  sum_re = (handoff_base ? 71'd0 : acc_re) + shifted_re;
+    wire [70:0]  sum_im = (handoff_base ? 71'd0 : acc_im) + shifted_im;
 
     // Pivot decision of a column, on the registered pivot
     wire         take_diag   = pending_valid & (pending_kind == K_DIAG) & (claim_wait == 3'd0)
-                             & ~root_busy & ~dw_pending & ~post_busy & ~failed;
+                             & ~root_busy & ~dw_pending & ~failed;
     wire         diag_linear = run_mode ? (pending_index < 6'(TAPS)) : (pending_index == 6'd0);
     wire         diag_fifth  = (pending_index >= 6'(TAPS + 8));
     wire         droppable   = drop_enable & ~diag_linear;
@@ -1237,8 +1237,12 @@ module chol_solver #(
         end
     end
 
-    // Write of the result into the word read again two cycles before
-    assign ram_wdata = post_half ? {out_re, out_im, ram_rdata[63:0]} : {ram_rdata[127:64], out_re, out_im};
+    // Result merged into the word read again three cycles before its write
+    always @(posedge clk) begin
+        write_word <= post_half ? {out_re, out_im, ram_rdata[63:0]} : {ram_rdata[127:64], out_re, out_im};
+    end
+
+    assign ram_wdata = write_word;
 
     // Coefficient write with each w
     assign cw_valid = post_stage[9] & (post_kind == K_W);
@@ -1346,7 +1350,7 @@ module chol_solver #(
                                         end
                                     end else begin
                                         job <= J_ROW;
-                                        step <= (jcol == 6'd0) ? P_BASE : P_X;
+                                        step <= (jcol == 6'd0 || jcol == 6'd2) ? P_BASE : P_X;
                                         jrow <= jcol_next;
                                         row_word <= col_word_next;
                                     end
@@ -1358,7 +1362,7 @@ module chol_solver #(
                                         jcol <= jcol_next;
                                         col_word <= col_word_next;
                                     end else begin
-                                        step <= (jcol == 6'd0) ? P_BASE : P_X;
+                                        step <= (jcol == 6'd0 || jcol == 6'd2) ? P_BASE : P_X;
                                         jrow <= jrow + 6'd1;
                                         row_word <= row_word_next;
                                     end
