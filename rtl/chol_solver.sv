@@ -219,7 +219,6 @@ module chol_solver #(
     wire         low_valid   = ({grp, 1'b0} >= {1'b0, jrow} + 7'd1);
     wire         high_valid  = ({grp, 1'b1} <= 7'(N - 1));
     wire         next_low    = ({grp - 6'd1, 1'b0} >= {1'b0, jrow} + 7'd1);
-    wire         last_group  = (job == J_BWD) ? bwd_last : fwd_last;
     wire         near_end    = ({1'b0, size} - {1'b0, jcol} <= 7'd3);
     wire [9:0]   row_half    = row_word + {5'd0, jrow[5:1]};
     wire [9:0]   col_half    = col_word + {5'd0, jcol[5:1]};
@@ -1389,7 +1388,7 @@ module chol_solver #(
                                         bw_low <= 10'(TOP_LO);
                                         bw_high <= 10'(TOP_HI);
                                         jrow <= jrow - 6'd1;
-                                        row_word <= row_word - {5'd0, (jrow + 6'd1) >> 1};
+                                        row_word <= row_word - {4'd0, (jrow + 6'd1) >> 1};
                                     end
                                 end
                                 default: begin
