@@ -91,6 +91,7 @@ module chol_solver_tb #(
     integer     has_mask = 0;
     integer     order_expect = 0;
     integer     has_order = 0;
+    integer     preset = 0;
     integer     errors = 0;
     integer     cycles = 0;
     integer     cw_count = 0;
@@ -165,6 +166,8 @@ module chol_solver_tb #(
             end else if (key == "mask") begin
                 void'($sscanf(line, "%s %h", key, mask_expect));
                 has_mask = 1;
+            end else if (key == "preset") begin
+                void'($sscanf(line, "%s %d", key, preset));
             end else if (key == "orders") begin
                 void'($sscanf(line, "%s %d", key, order_expect));
                 has_order = 1;
@@ -201,6 +204,10 @@ module chol_solver_tb #(
         repeat (4) @(posedge clk);
         rst <= 1'b0;
         repeat (2) @(posedge clk);
+
+        // Orders dropped by an earlier 3x3 of the same retrain
+        u_dut.order_drop = preset[1:0];
+        @(posedge clk);
         start <= 1'b1;
         while (!done && cycles < 400000) begin
             @(posedge clk);

@@ -52,6 +52,14 @@ for bench in $benches; do
         run solver_nxn_t32_load "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/nxn_t32_load
         run solver_nxn_t36 "$BUILD/solver_t36/bench" +case=$CASES/unit_chol_solver/nxn_t36
         run solver_pivot_t32 "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/pivot_t32
+        run solver_transform_drop5 "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/transform_drop5
+        run solver_transform_drop35 "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/transform_drop35
+        run solver_drop_t24 "$BUILD/solver_t24/bench" +case=$CASES/unit_chol_solver/drop_t24
+        run solver_drop_t32 "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/drop_t32
+        run solver_drop_t36 "$BUILD/solver_t36/bench" +case=$CASES/unit_chol_solver/drop_t36
+        run solver_nodrop_t32 "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/nodrop_t32
+        run solver_nodrop_small_t24 "$BUILD/solver_t24/bench" +case=$CASES/unit_chol_solver/nodrop_small_t24
+        run solver_drop_linear_t36 "$BUILD/solver_t36/bench" +case=$CASES/unit_chol_solver/drop_linear_t36
         ;;
     gram)
         for taps in 24 25 32 35 36; do
