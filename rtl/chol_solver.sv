@@ -220,14 +220,11 @@ module chol_solver #(
     wire         high_valid  = ({grp, 1'b1} <= 7'(N - 1));
     wire         next_low    = ({grp - 6'd1, 1'b0} >= {1'b0, jrow} + 7'd1);
     wire         near_end    = ({1'b0, size} - {1'b0, jcol} <= 7'd3);
-    wire [9:0]   row_half    = row_word + {5'd0, jrow[5:1]};
-    wire [9:0]   col_half    = col_word + {5'd0, jcol[5:1]};
-    wire [9:0]   z_half      = 10'(ZBASE) + {5'd0, jrow[5:1]};
 
     // Transform steps read L10, L21 and L20 with r0, r1 and r0
-    wire [9:0]   raw_word    = (tstep == 2'd0) ? 10'd1 : 10'd2;
+    wire [5:0]   raw_word    = (tstep == 2'd0) ? 6'd1 : 6'd2;
     wire         raw_half    = (tstep == 2'd1);
-    wire [9:0]   raw_r_word  = (tstep == 2'd1) ? 10'd1 : 10'd0;
+    wire [5:0]   raw_r_word  = (tstep == 2'd1) ? 6'd1 : 6'd0;
     wire         raw_r_half  = (tstep == 2'd1);
 
     // -----------------------------------------------------------------------
@@ -236,7 +233,8 @@ module chol_solver #(
 
     reg          want;
     reg          want_read;
-    reg  [9:0]   want_word;
+    reg  [9:0]   want_start;
+    reg  [5:0]   want_offset;
     reg  [1:0]   want_capx;
     reg          want_xhalf;
     reg          want_xzero;
@@ -256,7 +254,8 @@ module chol_solver #(
     always @(*) begin
         want = (state == S_RUN) & ~failed;
         want_read = 1'b1;
-        want_word = 10'd0;
+        want_start = row_word;
+        want_offset = grp;
         want_capx = X_NONE;
         want_xhalf = jrow[0];
         want_xzero = 1'b0;
@@ -277,14 +276,13 @@ module chol_solver #(
             J_ROW: begin
                 case (step)
                     P_X: begin
-                        want_word = row_word + {4'd0, grp};
                         want_capx = X_FULL;
                         want_capbase = fwd_last & count_odd;
                         want_basehalf = 1'b1;
                         step_next = P_Y;
                     end
                     P_BASE: begin
-                        want_word = row_word + {5'd0, jcol[5:1]};
+                        want_offset = {1'b0, jcol[5:1]};
                         want_capbase = 1'b1;
                         want_op = count_zero ? OP_NULL : OP_NONE;
                         want_last = count_zero;
@@ -292,7 +290,7 @@ module chol_solver #(
                         step_next = P_X;
                     end
                     default: begin
-                        want_word = col_word + {4'd0, grp};
+                        want_start = col_word;
                         want_capy = 1'b1;
                         want_op = (fwd_last & count_odd) ? OP_SINGLE : OP_PAIR;
                         want_last = fwd_last;
@@ -305,15 +303,15 @@ module chol_solver #(
 
             // Pivot of column j from row j alone, with the diagonal load
             J_DIAG: begin
+                want_start = col_word;
                 if (step == P_BASE) begin
-                    want_word = col_half;
+                    want_offset = {1'b0, jcol[5:1]};
                     want_capbase = 1'b1;
                     want_op = count_zero ? OP_NULL : OP_NONE;
                     want_last = count_zero;
                     step_final = count_zero;
                     step_next = P_Y;
                 end else begin
-                    want_word = col_word + {4'd0, grp};
                     want_capy = 1'b1;
                     want_capbase = fwd_last & count_odd;
                     want_basehalf = 1'b1;
@@ -330,7 +328,6 @@ module chol_solver #(
             J_FWD: begin
                 case (step)
                     P_X: begin
-                        want_word = row_word + {4'd0, grp};
                         want_capx = X_FULL;
                         want_capr = fwd_last & count_odd;
                         want_rhalf = 1'b1;
@@ -338,7 +335,8 @@ module chol_solver #(
                         step_next = (fwd_last & ~count_odd) ? P_BASE : P_Y;
                     end
                     P_BASE: begin
-                        want_word = z_half;
+                        want_start = 10'(ZBASE);
+                        want_offset = {1'b0, jrow[5:1]};
                         want_capbase = 1'b1;
                         want_op = count_zero ? OP_NULL : OP_NONE;
                         want_last = count_zero;
@@ -346,13 +344,13 @@ module chol_solver #(
                         step_next = P_R;
                     end
                     P_R: begin
-                        want_word = row_half;
+                        want_offset = {1'b0, jrow[5:1]};
                         want_capr = 1'b1;
                         want_idle = 1'b1;
                         step_next = count_zero ? P_BASE : P_Y;
                     end
                     default: begin
-                        want_word = 10'(ZBASE) + {4'd0, grp};
+                        want_start = 10'(ZBASE);
                         want_capy = 1'b1;
                         want_capbase = fwd_last & count_odd;
                         want_basehalf = 1'b1;
@@ -371,18 +369,21 @@ module chol_solver #(
             J_BWD: begin
                 case (step)
                     P_X1: begin
-                        want_word = bw_low + {5'd0, jrow[5:1]};
+                        want_start = bw_low;
+                        want_offset = {1'b0, jrow[5:1]};
                         want_capx = X_LOW;
                         step_next = high_valid ? P_X2 : (bwd_last ? (jrow[0] ? P_BASE : P_R) : P_Y);
                     end
                     P_X2: begin
-                        want_word = bw_high + {5'd0, jrow[5:1]};
+                        want_start = bw_high;
+                        want_offset = {1'b0, jrow[5:1]};
                         want_capx = X_HIGH;
                         want_xzero = ~low_valid;
                         step_next = bwd_last ? (jrow[0] ? P_BASE : P_R) : P_Y;
                     end
                     P_BASE: begin
-                        want_word = z_half;
+                        want_start = 10'(ZBASE);
+                        want_offset = {1'b0, jrow[5:1]};
                         want_capbase = 1'b1;
                         want_basehalf = jrow[0];
                         want_op = count_zero ? OP_NULL : OP_NONE;
@@ -391,14 +392,14 @@ module chol_solver #(
                         step_next = P_R;
                     end
                     P_R: begin
-                        want_word = row_half;
+                        want_offset = {1'b0, jrow[5:1]};
                         want_capr = 1'b1;
                         want_rhalf = jrow[0];
                         want_idle = 1'b1;
                         step_next = count_zero ? P_BASE : P_Y;
                     end
                     default: begin
-                        want_word = 10'(ZBASE) + {4'd0, grp};
+                        want_start = 10'(ZBASE);
                         want_capy = 1'b1;
                         want_capbase = bwd_last & ~jrow[0];
                         want_op = high_valid ? OP_PAIR : OP_SINGLE;
@@ -414,14 +415,15 @@ module chol_solver #(
 
             // Transform entry L r at shift 33 + k
             J_RAW: begin
+                want_start = 10'd0;
                 if (step == P_R) begin
-                    want_word = raw_r_word;
+                    want_offset = raw_r_word;
                     want_capr = 1'b1;
                     want_rhalf = raw_r_half;
                     want_idle = 1'b1;
                     step_next = P_BASE;
                 end else begin
-                    want_word = raw_word;
+                    want_offset = raw_word;
                     want_capbase = 1'b1;
                     want_basehalf = raw_half;
                     want_op = OP_NULL;
@@ -478,28 +480,17 @@ module chol_solver #(
                            & (~want_last | (~handoff_pending & ~pending_valid))
                            & (~want_idle | post_idle);
 
-    // Kind and target of the sum that this job hands over
+    // The read that carries a sum's base is the word its result goes to
+    wire [9:0]   want_word = want_start + {4'd0, want_offset};
+    reg  [9:0]   target_word;
     reg  [2:0]   job_kind;
-    reg  [9:0]   job_word;
-    reg          job_half;
-    reg  [5:0]   job_index;
+    wire         job_half  = (job == J_ROW || job == J_DIAG) ? jcol[0] : jrow[0];
+    wire [5:0]   job_index = (job == J_DIAG) ? jcol : jrow;
 
     always @(*) begin
-        job_word = z_half;
-        job_half = jrow[0];
-        job_index = jrow;
         case (job)
-            J_DIAG: begin
-                job_kind = K_DIAG;
-                job_word = col_half;
-                job_half = jcol[0];
-                job_index = jcol;
-            end
-            J_ROW: begin
-                job_kind = K_L;
-                job_word = row_word + {5'd0, jcol[5:1]};
-                job_half = jcol[0];
-            end
+            J_DIAG:  job_kind = K_DIAG;
+            J_ROW:   job_kind = K_L;
             J_FWD:   job_kind = K_Z;
             J_BWD:   job_kind = K_W;
             J_RAW:   job_kind = K_RAW;
@@ -542,9 +533,12 @@ module chol_solver #(
         if (dw_claim || scale_claim) begin
             flight_claim_dw <= dw_claim;
         end
+        if (issue && want_capbase) begin
+            target_word <= want_word;
+        end
         if (issue && want_last) begin
             flight_kind <= job_kind;
-            flight_word <= job_word;
+            flight_word <= want_capbase ? want_word : target_word;
             flight_half <= job_half;
             flight_index <= job_index;
         end
@@ -578,12 +572,12 @@ module chol_solver #(
 
     // Tag of an operation: captures on its read data and the multiplier work
     reg          tag1_valid, tag2_valid, tag3_valid;
-    reg  [19:0]  tag1, tag2, tag3;
+    reg  [15:0]  tag1, tag2, tag3;
 
-    wire [19:0]  issue_tag = scale_claim ? {17'd0, OP_SCALE}
+    wire [15:0]  issue_tag = scale_claim ? {13'd0, OP_SCALE}
                            : {want_capx, want_xhalf, want_xzero, want_capy, want_capbase,
                               want_basehalf, (job == J_DIAG) & run_mode, want_capr, want_rhalf,
-                              want_form, want_last, 4'd0, want_op};
+                              want_form, want_last, want_op};
 
     always @(posedge clk) begin
         if (clear) begin
@@ -600,17 +594,17 @@ module chol_solver #(
         tag3 <= tag2;
     end
 
-    wire [1:0]   rt_capx     = tag3[19:18];
-    wire         rt_xhalf    = tag3[17];
-    wire         rt_xzero    = tag3[16];
-    wire         rt_capy     = tag3[15] & tag3_valid;
-    wire         rt_capbase  = tag3[14] & tag3_valid;
-    wire         rt_basehalf = tag3[13];
-    wire         rt_baseload = tag3[12];
-    wire         rt_capr     = tag3[11] & tag3_valid;
-    wire         rt_rhalf    = tag3[10];
-    wire [1:0]   rt_form     = tag3[9:8];
-    wire         rt_last     = tag3[7];
+    wire [1:0]   rt_capx     = tag3[15:14];
+    wire         rt_xhalf    = tag3[13];
+    wire         rt_xzero    = tag3[12];
+    wire         rt_capy     = tag3[11] & tag3_valid;
+    wire         rt_capbase  = tag3[10] & tag3_valid;
+    wire         rt_basehalf = tag3[9];
+    wire         rt_baseload = tag3[8];
+    wire         rt_capr     = tag3[7] & tag3_valid;
+    wire         rt_rhalf    = tag3[6];
+    wire [1:0]   rt_form     = tag3[5:4];
+    wire         rt_last     = tag3[3];
     wire [2:0]   rt_op       = tag3_valid ? tag3[2:0] : OP_NONE;
 
     // -----------------------------------------------------------------------
@@ -1264,10 +1258,15 @@ module chol_solver #(
         end
     endfunction
 
-    wire [32:0]  negative_re = 33'd0 - {out_re[31], out_re};
-    wire [32:0]  negative_im = 33'd0 - {out_im[31], out_im};
-    wire [32:0]  t31_re      = {out_re[31], out_re} - {base_re[31], base_re};
-    wire [32:0]  t31_im      = {out_im[31], out_im} - {base_im[31], base_im};
+    // t21 and t32 are -out, t31 is out - rhte(L20 r0, 33 + k0)
+    wire         t31_step    = (tstep == 2'd3);
+    wire [31:0]  minuend_re  = t31_step ? out_re : 32'd0;
+    wire [31:0]  minuend_im  = t31_step ? out_im : 32'd0;
+    wire [31:0]  subtrahend_re = t31_step ? base_re : out_re;
+    wire [31:0]  subtrahend_im = t31_step ? base_im : out_im;
+    wire [32:0]  t_re        = {minuend_re[31], minuend_re} - {subtrahend_re[31], subtrahend_re};
+    wire [32:0]  t_im        = {minuend_im[31], minuend_im} - {subtrahend_im[31], subtrahend_im};
+    wire [31:0]  t_value     = {sat16(t_re), sat16(t_im)};
 
     assign keep_raw   = result_ready & (tstep == 2'd2);
     assign raw_result = {out_re, out_im};
@@ -1404,11 +1403,11 @@ module chol_solver #(
                     if (result_ready) begin
                         tstep <= tstep + 2'd1;
                         case (tstep)
-                            2'd0: new_t21 <= {sat16(negative_re), sat16(negative_im)};
-                            2'd1: new_t32 <= {sat16(negative_re), sat16(negative_im)};
+                            2'd0: new_t21 <= t_value;
+                            2'd1: new_t32 <= t_value;
                             2'd2: begin
                             end
-                            default: new_t31 <= {sat16(t31_re), sat16(t31_im)};
+                            default: new_t31 <= t_value;
                         endcase
                         if (tstep == 2'd3) begin
                             state <= S_FINISH;
