@@ -314,12 +314,15 @@ def main():
     cases.append(("transform_a", transform_case("transform_a", 21, 2047)))
     cases.append(("transform_b", transform_case("transform_b", 22, 700)))
     cases.append(("transform_fail", transform_case("transform_fail", 23, 2047, degenerate=True)))
+    cases.append(("nxn_t25", nxn_case("nxn_t25", 25, 16, 2047, 777, 1)))
+    cases.append(("nxn_t35", nxn_case("nxn_t35", 35, 17, 1800, 0, 0)))
     cases.append(("drop_t24", eco_case("drop_t24", 24, 31, 1)))
     cases.append(("drop_t32", eco_case("drop_t32", 32, 32, 1, preset=1)))
     cases.append(("drop_t36", eco_case("drop_t36", 36, 33, 1, preset=2)))
     cases.append(("nodrop_t32", eco_case("nodrop_t32", 32, 34, 0)))
     cases.append(("nodrop_small_t24", eco_case("nodrop_small_t24", 24, 36, 0, negative=False, dload=0)))
     cases.append(("drop_linear_t36", eco_case("drop_linear_t36", 36, 35, 1, negative_linear=True)))
+    cases.append(("drop_t35", eco_case("drop_t35", 35, 37, 1, preset=2)))
     for name, seed, third, fifth in (("transform_drop5", 24, 1, 4096),
                                      ("transform_drop35", 25, 4096, 4096)):
         fail, orders = transform_drop_case(name, seed, 2047, third, fifth)

@@ -40,7 +40,7 @@ for bench in $benches; do
         run rsqrt "$BUILD/rsqrt/bench" +vectors=$CASES/unit_rsqrt_unit/vectors.txt
         ;;
     solver)
-        for taps in 24 32 36; do
+        for taps in 24 25 32 35 36; do
             build solver_t$taps --top-module chol_solver_tb -GTAPS=$taps tests/unit/chol_solver_tb.sv \
                 rtl/chol_solver.sv rtl/rsqrt_unit.sv rtl/sram_256x128.sv models/fakeram_256x128.sv
         done
@@ -60,6 +60,9 @@ for bench in $benches; do
         run solver_nodrop_t32 "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/nodrop_t32
         run solver_nodrop_small_t24 "$BUILD/solver_t24/bench" +case=$CASES/unit_chol_solver/nodrop_small_t24
         run solver_drop_linear_t36 "$BUILD/solver_t36/bench" +case=$CASES/unit_chol_solver/drop_linear_t36
+        run solver_nxn_t25 "$BUILD/solver_t25/bench" +case=$CASES/unit_chol_solver/nxn_t25
+        run solver_nxn_t35 "$BUILD/solver_t35/bench" +case=$CASES/unit_chol_solver/nxn_t35
+        run solver_drop_t35 "$BUILD/solver_t35/bench" +case=$CASES/unit_chol_solver/drop_t35
         ;;
     gram)
         for taps in 24 25 32 35 36; do
