@@ -909,7 +909,7 @@ module chol_solver #(
         mult_route2 <= {route2[3], route2[2] ^ subtract, route2[1], route2[0] ^ subtract};
     end
 
-    // Products, registered as today's design does
+    // Registered products
     reg  signed [64:0] product1, product2;
     reg  [3:0]   product_route1, product_route2;
     reg          product_valid;
@@ -1160,7 +1160,7 @@ module chol_solver #(
         end
     end
 
-    // First stage: bits from 30 up shifted by s - 30, so that bit s - 1 (the
+    // First stage: bits from 30 up shifted by s - 31, so that bit s - 1 (the
     // half) lands at place 0
     wire         round_part_im = post_stage[7];
     wire [65:0]  window     = scaled[95:30];
@@ -1279,7 +1279,7 @@ module chol_solver #(
     wire [9:0]   row_word_next = row_word + {5'd0, jrow[5:1]} + 10'd1;
     wire [9:0]   col_word_next = col_word + {5'd0, jcol[5:1]} + 10'd1;
 
-    // First step of a forward or diagonal job over count terms
+    // First step of a pivot sum over the given number of terms
     function automatic [2:0] diag_first(input [5:0] terms);
         begin
             diag_first = (terms == 6'd0 || terms == 6'd2) ? P_BASE : P_Y;
