@@ -157,7 +157,6 @@ module chol_solver #(
     reg  [2:0]   base_wait;
     reg  [2:0]   claim_wait;
     reg  [9:1]   post_stage;
-    reg  [127:0] write_word;
     reg          flight_claim_dw;
     reg          handoff;
     reg          handoff_base;
@@ -195,8 +194,8 @@ module chol_solver #(
     // Root and scale factor of the current column or row
     reg          root_busy;
     reg          r_valid;
-    reg  [31:0]  r_value;
-    reg  [4:0]   r_shift;
+    wire [31:0]  r_value;
+    wire [4:0]   r_shift;
     reg          dw_pending;
     reg  [9:0]   dw_word;
     reg          dw_half;
@@ -464,7 +463,7 @@ module chol_solver #(
 
     wire         post_busy  = |post_stage[9:1];
     wire         post_idle  = ~handoff_pending & ~pending_valid & ~dw_pending & ~root_busy & ~post_busy;
-    wire         port_taken = post_stage[6] | post_stage[9];
+    wire         port_taken = post_stage[6] | post_stage[8];
 
     wire         dw_claim    = dw_pending & (claim_wait == 3'd0) & ~failed;
     wire         scale_claim = ~dw_claim & pending_valid & (pending_kind != K_DIAG) & r_valid
@@ -595,7 +594,7 @@ module chol_solver #(
     wire         post_kind_write;
 
     wire         post_read  = post_stage[6] & post_kind_write;
-    wire         post_write = post_stage[9] & post_kind_write;
+    wire         post_write = post_stage[8] & post_kind_write;
 
     always @(posedge clk) begin
         if (clear) begin
@@ -986,8 +985,11 @@ module chol_solver #(
         end
     endfunction
 
-    wire [70:0]  acc_base_re = acc_fresh ? 71'd0 : acc_re;
-    wire [70:0]  acc_base_im = acc_fresh ? 71'd0 : acc_im;
+    // The accumulators load every cycle: a cycle without a product adds
+    // nothing, because its routes are all off
+    wire         acc_start   = acc_fresh & product_valid;
+    wire [70:0]  acc_base_re = acc_start ? 71'd0 : acc_re;
+    wire [70:0]  acc_base_im = acc_start ? 71'd0 : acc_im;
     wire [70:0]  carry_re    = {69'd0, product_route1[3] & product_route1[2]}
                              + {69'd0, product_route2[3] & product_route2[2]};
     wire [70:0]  carry_im    = {69'd0, product_route1[1] & product_route1[0]}
@@ -1005,12 +1007,10 @@ module chol_solver #(
             handoff <= (product_valid & product_last) | (rt_op == OP_NULL);
             handoff_base <= (rt_op == OP_NULL);
         end
-        if (product_valid) begin
-            acc_re <= acc_base_re + term(product1, product_route1[3], product_route1[2])
-                    + term(product2, product_route2[3], product_route2[2]) + carry_re;
-            acc_im <= acc_base_im + term(product1, product_route1[1], product_route1[0])
-                    + term(product2, product_route2[1], product_route2[0]) + carry_im;
-        end
+        acc_re <= acc_base_re + term(product1, product_route1[3], product_route1[2])
+                + term(product2, product_route2[3], product_route2[2]) + carry_re;
+        acc_im <= acc_base_im + term(product1, product_route1[1], product_route1[0])
+                + term(product2, product_route2[1], product_route2[0]) + carry_im;
     end
 
     // -----------------------------------------------------------------------
@@ -1062,20 +1062,28 @@ module chol_solver #(
     wire         column_drop = take_diag & drop_column;
 
     wire         root_done;
-    wire [31:0]  root_mantissa;
-    wire [4:0]   root_shift;
+    wire         raw_capture = rt_capr;
+    wire         direct_load = issue & (job == J_DIRECT);
+
+    // The root register keeps r and k: the root's result, 0 for a dropped
+    // column, r_i and k_i read from the diagonal place, or 2^18 at 17 for
+    // the product t21 t32
+    wire         r_load          = column_drop | raw_capture | direct_load;
+    wire [31:0]  r_load_mantissa = column_drop ? 32'd0 : (raw_capture ? r_source[63:32] : 32'h00040000);
+    wire [4:0]   r_load_shift    = column_drop ? 5'd0 : (raw_capture ? r_source[4:0] : 5'h11);
 
     rsqrt_unit u_rsqrt (
-        .clk      (clk),
-        .rst      (clear),
-        .start    (root_start),
-        .value    (pending_re[60:0]),
-        .done     (root_done),
-        .mantissa (root_mantissa),
-        .shift    (root_shift)
+        .clk           (clk),
+        .rst           (clear),
+        .start         (root_start),
+        .value         (pending_re[60:0]),
+        .load          (r_load),
+        .load_mantissa (r_load_mantissa),
+        .load_shift    (r_load_shift),
+        .done          (root_done),
+        .mantissa      (r_value),
+        .shift         (r_shift)
     );
-
-    wire         raw_capture = rt_capr;
 
     always @(posedge clk) begin
         if (clear) begin
@@ -1095,7 +1103,7 @@ module chol_solver #(
             end else if (root_done) begin
                 root_busy <= 1'b0;
                 r_valid <= 1'b1;
-            end else if (column_drop || raw_capture || (issue && job == J_DIRECT)) begin
+            end else if (r_load) begin
                 r_valid <= 1'b1;
             end
             if (root_done || column_drop) begin
@@ -1121,19 +1129,6 @@ module chol_solver #(
         if (take_diag) begin
             dw_word <= pending_word;
             dw_half <= pending_half;
-        end
-        if (column_drop) begin
-            r_value <= 32'd0;
-            r_shift <= 5'd0;
-        end else if (root_done) begin
-            r_value <= root_mantissa;
-            r_shift <= root_shift;
-        end else if (raw_capture) begin
-            r_value <= r_source[63:32];
-            r_shift <= r_source[4:0];
-        end else if (issue && job == J_DIRECT) begin
-            r_value <= 32'h00040000;
-            r_shift <= 5'h11;
         end
     end
 
@@ -1174,12 +1169,10 @@ module chol_solver #(
     reg  [4:0]   post_shift;
     reg          post_over_re, post_over_im;
     reg          post_sign_re, post_sign_im;
-    reg  signed [95:0] scaled;
 
     assign post_kind_write = (post_kind != K_RAW) & (post_kind != K_DIR);
 
     always @(posedge clk) begin
-        scaled <= ({{31{product1[64]}}, product1} <<< 31) + {{31{product2[64]}}, product2};
         if (post_stage[3]) begin
             if (flight_claim_dw) begin
                 post_kind <= K_DW;
@@ -1199,10 +1192,11 @@ module chol_solver #(
         end
     end
 
-    // First stage: bits from 30 up shifted by s - 31, so that bit s - 1 (the
-    // half) lands at place 0
-    wire         round_part_im = post_stage[7];
-    wire [65:0]  window     = scaled[95:30];
+    // First stage, from the product registers: bits from 30 up of
+    // a_hi r 2^31 + a_lo r shifted by s - 31, so that bit s - 1 (the half)
+    // lands at place 0
+    wire         round_part_im = post_stage[6];
+    wire [65:0]  window     = {product1, 1'b0} + {{31{product2[64]}}, product2[64:30]};
     wire [65:0]  aligned    = $signed(window) >>> post_shift;
     wire [30:0]  low_mask   = ~(31'h7fffffff << post_shift);
     wire         narrow     = (post_kind == K_W);
@@ -1221,7 +1215,7 @@ module chol_solver #(
     always @(posedge clk) begin
         round_floor <= aligned[32:1];
         round_half <= aligned[0];
-        round_sticky <= (|scaled[29:0]) | (|(window[30:0] & low_mask));
+        round_sticky <= (|product2[29:0]) | (|(window[30:0] & low_mask));
         round_over <= part_over | range_out;
         round_sign <= part_over ? part_sign : aligned[65];
     end
@@ -1260,21 +1254,18 @@ module chol_solver #(
             out_re <= r_value;
             out_im <= {{27{r_shift[4]}}, r_shift};
         end else begin
-            if (post_stage[7] && post_kind != K_DW) begin
+            if (post_stage[6] && post_kind != K_DW) begin
                 out_re <= saturated;
             end
-            if (post_stage[8] && post_kind != K_DW) begin
+            if (post_stage[7] && post_kind != K_DW) begin
                 out_im <= saturated;
             end
         end
     end
 
-    // Result merged into the word read again three cycles before its write
-    always @(posedge clk) begin
-        write_word <= post_half ? {out_re, out_im, ram_rdata[63:0]} : {ram_rdata[127:64], out_re, out_im};
-    end
-
-    assign ram_wdata = write_word;
+    // Result merged into the word read again two cycles before its write,
+    // which the read port still shows in the write cycle
+    assign ram_wdata = post_half ? {out_re, out_im, ram_rdata[63:0]} : {ram_rdata[127:64], out_re, out_im};
 
     // Coefficient write with each w
     assign cw_valid = post_stage[9] & (post_kind == K_W);

@@ -7,6 +7,9 @@ module rsqrt_unit (
     input         rst,
     input         start,
     input  [60:0] value,
+    input         load,
+    input  [31:0] load_mantissa,
+    input  [4:0]  load_shift,
     output reg    done,
     output [31:0] mantissa,
     output [4:0]  shift
@@ -18,7 +21,8 @@ module rsqrt_unit (
     // bits of E are zero. Bounds: e < (2^(35-b) + 4) 2^32 < 2^68 and
     // t < 2^66 + 2^32, so 69-bit signed arithmetic is exact. The result is the
     // nearest integer to 2^46 / sqrt(m), which is (R + 1) / 2 rounded down.
-    // Mantissa and shift hold from done until the next start.
+    // The root register then holds the result until the next start. A load
+    // while idle puts a scale factor read from memory in its place.
 
     localparam [1:0] IDLE      = 2'd0;
     localparam [1:0] NORMALIZE = 2'd1;
@@ -33,14 +37,16 @@ module rsqrt_unit (
     reg [32:0] root;
     reg [5:0]  bit_count;
 
-    // m stays in the low bits of norm while the root is found
-    wire [68:0] m_wide     = {37'd0, norm[31:0]};
+    // m is the top of norm once norm is in [2^60, 2^62)
+    wire [31:0] m          = norm[61:30];
+    wire        normalized = (norm[61:60] != 2'd0);
+    wire [68:0] m_wide     = {37'd0, m};
     wire [68:0] difference = remainder - trial;
     wire        take       = ~difference[68];
     wire [68:0] trial_next = (trial << 1) + (take ? m_wide + (m_wide << 1) : -m_wide);
     wire [32:0] root_up    = root + 33'd1;
 
-    assign mantissa = root_up[32:1];
+    assign mantissa = root[31:0];
     assign shift    = exponent;
 
     always @(posedge clk) begin
@@ -57,7 +63,7 @@ module rsqrt_unit (
                 end
 
                 NORMALIZE: begin
-                    if (norm[61:30] != 32'd0 && norm[61:32] == 30'd0) begin
+                    if (normalized) begin
                         state <= ITERATE;
                     end
                 end
@@ -76,44 +82,62 @@ module rsqrt_unit (
         end
     end
 
-    // Scale by powers of four into [2^30, 2^32), by 4^4 while far, then
-    // one root bit a cycle
+    // Scale by powers of four into [2^60, 2^62), by 4^4 while far, with
+    // the exponent counted down from 15
     always @(posedge clk) begin
+        if (state == IDLE) begin
+            norm <= {1'b0, value};
+        end else if (norm[61:54] == 8'd0) begin
+            norm <= norm << 8;
+        end else if (!normalized) begin
+            norm <= norm << 2;
+        end
+
+        if (state == IDLE) begin
+            if (start) begin
+                exponent <= 5'd15;
+            end else if (load) begin
+                exponent <= load_shift;
+            end
+        end else if (state == NORMALIZE) begin
+            if (norm[61:54] == 8'd0) begin
+                exponent <= exponent - 5'd4;
+            end else if (!normalized) begin
+                exponent <= exponent - 5'd1;
+            end
+        end
+    end
+
+    // One root bit a cycle; remainder, trial and count load on every
+    // cycle before the first bit
+    always @(posedge clk) begin
+        if (state == ITERATE) begin
+            remainder <= (take ? difference : remainder) << 2;
+            trial <= trial_next;
+            bit_count <= bit_count - 6'd1;
+        end else begin
+            remainder <= 69'd1 << 30;
+            trial <= m_wide;
+            bit_count <= 6'd32;
+        end
+
         case (state)
             IDLE: begin
-                norm <= {1'b0, value};
-                exponent <= 5'd0;
+                if (load) begin
+                    root <= {1'b0, load_mantissa};
+                end
             end
 
             NORMALIZE: begin
-                if (norm[61:40] != 22'd0) begin
-                    norm <= norm >> 8;
-                    exponent <= exponent + 5'd4;
-                end else if (norm[39:32] != 8'd0) begin
-                    norm <= norm >> 2;
-                    exponent <= exponent + 5'd1;
-                end else if (norm[31:22] == 10'd0) begin
-                    norm <= norm << 8;
-                    exponent <= exponent - 5'd4;
-                end else if (norm[31:30] == 2'd0) begin
-                    norm <= norm << 2;
-                    exponent <= exponent - 5'd1;
-                end else begin
-                    remainder <= 69'd1 << 30;
-                    trial <= {37'd0, norm[31:0]};
-                    root <= 33'd0;
-                    bit_count <= 6'd32;
-                end
+                root <= 33'd0;
             end
 
             ITERATE: begin
                 root <= {root[31:0], take};
-                remainder <= (take ? difference : remainder) << 2;
-                trial <= trial_next;
-                bit_count <= bit_count - 6'd1;
             end
 
             default: begin
+                root <= {1'b0, root_up[32:1]};
             end
         endcase
     end

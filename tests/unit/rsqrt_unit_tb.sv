@@ -13,13 +13,16 @@ module rsqrt_unit_tb;
     wire [4:0]  shift;
 
     rsqrt_unit u_dut (
-        .clk      (clk),
-        .rst      (rst),
-        .start    (start),
-        .value    (value),
-        .done     (done),
-        .mantissa (mantissa),
-        .shift    (shift)
+        .clk           (clk),
+        .rst           (rst),
+        .start         (start),
+        .value         (value),
+        .load          (1'b0),
+        .load_mantissa (32'd0),
+        .load_shift    (5'd0),
+        .done          (done),
+        .mantissa      (mantissa),
+        .shift         (shift)
     );
 
     always #1 clk = ~clk;
