@@ -157,24 +157,14 @@ module chol_solver #(
     reg  [2:0]   base_wait;
     reg  [2:0]   claim_wait;
     reg  [9:1]   post_stage;
+    reg          handoff_pending;
     reg          flight_claim_dw;
-    reg          handoff;
-    reg          handoff_base;
 
-    // Rows in flight between their last operation and the handoff, at most
-    // two, with the cycles left to each handoff
-    reg  [1:0]   flight_count;
-    reg  [3:0]   flight_timer;
+    // Row in flight between its last operation and the handoff
     reg  [2:0]   flight_kind;
     reg  [9:0]   flight_word;
     reg          flight_half;
     reg  [5:0]   flight_index;
-    reg  [3:0]   later_timer;
-    reg  [2:0]   later_kind;
-    reg  [9:0]   later_word;
-    reg          later_half;
-    reg  [5:0]   later_index;
-    wire         handoff_pending = (flight_count != 2'd0);
 
     // Sum waiting for its scale
     reg          pending_valid;
@@ -480,20 +470,13 @@ module chol_solver #(
     end
 
     wire         want_mult = (want_op != OP_NONE) & (want_op != OP_NULL);
-
-    // A second sum may follow one in flight when the first is sure to be
-    // claimed before the second hands over: the first lands while this
-    // operation holds the multipliers, and its claim takes them next
-    wire         follow_ok = (flight_count == 2'd1) & ~pending_valid & (flight_kind != K_DIAG) & want_mult
-                           & (flight_timer < {2'b00, op_length}) & (claim_wait <= {1'b0, op_length})
-                           & r_valid & ~root_busy & ~dw_pending;
     wire         x_ready   = (want_capx == X_NONE) | (mult_wait <= ((want_capx == X_LOW) ? 2'd2 : 2'd1));
     wire         issue     = want & ~scale_claim
                            & (~want_read | ~port_taken)
                            & (~want_mult | (mult_wait == 2'd0))
                            & x_ready
                            & (~want_capbase | (base_wait == 3'd0))
-                           & (~want_last | (~handoff_pending & ~pending_valid) | follow_ok)
+                           & (~want_last | (~handoff_pending & ~pending_valid))
                            & (~want_idle | post_idle);
 
     // The read that carries a sum's base is the word its result goes to
@@ -514,19 +497,13 @@ module chol_solver #(
         endcase
     end
 
-    // A sum hands over L + 5 cycles after its last operation, or 4 after the
-    // read of a base without terms
-    wire         flight_push = issue & want_last;
-    wire [3:0]   push_timer  = want_mult ? {2'b00, op_length} + 4'd4 : 4'd3;
-    wire [9:0]   push_word   = want_capbase ? want_word : target_word;
-
     always @(posedge clk) begin
         if (clear) begin
             mult_wait <= 2'd0;
             base_wait <= 3'd0;
             claim_wait <= 3'd0;
             post_stage <= 9'd0;
-            flight_count <= 2'd0;
+            handoff_pending <= 1'b0;
         end else begin
             if (scale_claim) begin
                 mult_wait <= 2'd1;
@@ -546,7 +523,11 @@ module chol_solver #(
                 claim_wait <= claim_wait - 3'd1;
             end
             post_stage <= {post_stage[8:1], dw_claim | scale_claim};
-            flight_count <= flight_count + {1'b0, flight_push} - {1'b0, handoff};
+            if (issue && want_last) begin
+                handoff_pending <= 1'b1;
+            end else if (handoff) begin
+                handoff_pending <= 1'b0;
+            end
         end
         if (dw_claim || scale_claim) begin
             flight_claim_dw <= dw_claim;
@@ -554,33 +535,11 @@ module chol_solver #(
         if (issue && want_capbase) begin
             target_word <= want_word;
         end
-
-        // Head entry: the next sum to hand over
-        if ((flight_push && (flight_count == 2'd0 || (handoff && flight_count == 2'd1)))) begin
-            flight_timer <= push_timer;
+        if (issue && want_last) begin
             flight_kind <= job_kind;
-            flight_word <= push_word;
+            flight_word <= want_capbase ? want_word : target_word;
             flight_half <= job_half;
             flight_index <= job_index;
-        end else if (handoff && flight_count == 2'd2) begin
-            flight_timer <= later_timer - 4'd1;
-            flight_kind <= later_kind;
-            flight_word <= later_word;
-            flight_half <= later_half;
-            flight_index <= later_index;
-        end else if (flight_timer != 4'd0) begin
-            flight_timer <= flight_timer - 4'd1;
-        end
-
-        // Second entry
-        if (flight_push && flight_count == 2'd1 && !handoff) begin
-            later_timer <= push_timer;
-            later_kind <= job_kind;
-            later_word <= push_word;
-            later_half <= job_half;
-            later_index <= job_index;
-        end else if (later_timer != 4'd0) begin
-            later_timer <= later_timer - 4'd1;
         end
     end
 
@@ -978,6 +937,8 @@ module chol_solver #(
 
     reg  signed [70:0] acc_re, acc_im;
     reg          acc_fresh;
+    reg          handoff;
+    reg          handoff_base;
 
     function automatic [70:0] term(input signed [64:0] value, input enable, input negate);
         begin
