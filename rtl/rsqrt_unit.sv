@@ -18,9 +18,11 @@ module rsqrt_unit (
     // The root R = floor(2^47 / sqrt(m)) is found bit by bit from bit 32 down.
     // With E = 2^94 - R^2 m, the scaled remainder e = E / 4^b and the trial
     // t = (2^(b+1) R m + 4^b m) / 4^b stay exact integers because the low 62
-    // bits of E are zero. Bounds: e < (2^(35-b) + 4) 2^32 < 2^68 and
-    // t < 2^66 + 2^32, so 69-bit signed arithmetic is exact. The result is the
-    // nearest integer to 2^46 / sqrt(m), which is (R + 1) / 2 rounded down.
+    // bits of E are zero. With Q the root bits found so far, t = 4 Q m + m,
+    // so only the product P = Q m is kept, P < 2^65. Bounds: e < (2^(35-b)
+    // + 4) 2^32 < 2^68 and t < 2^67, so 69-bit signed arithmetic is exact.
+    // The result is the nearest integer to 2^46 / sqrt(m), which is (R + 1) / 2
+    // rounded down.
     // The root register then holds the result until the next start. A load
     // while idle puts a scale factor read from memory in its place.
 
@@ -33,17 +35,17 @@ module rsqrt_unit (
     reg [61:0] norm;
     reg [4:0]  exponent;
     reg [68:0] remainder;
-    reg [68:0] trial;
+    reg [64:0] product;
     reg [32:0] root;
     reg [5:0]  bit_count;
 
     // m is the top of norm once norm is in [2^60, 2^62)
     wire [31:0] m          = norm[61:30];
     wire        normalized = (norm[61:60] != 2'd0);
-    wire [68:0] m_wide     = {37'd0, m};
+    wire [68:0] trial      = {2'b00, product, 2'b00} + {37'd0, m};
     wire [68:0] difference = remainder - trial;
     wire        take       = ~difference[68];
-    wire [68:0] trial_next = (trial << 1) + (take ? m_wide + (m_wide << 1) : -m_wide);
+    wire [64:0] product_up = {product[63:0], 1'b0} + {33'd0, m & {32{take}}};
     wire [32:0] root_up    = root + 33'd1;
 
     assign mantissa = root[31:0];
@@ -108,16 +110,16 @@ module rsqrt_unit (
         end
     end
 
-    // One root bit a cycle; remainder, trial and count load on every
+    // One root bit a cycle; remainder, product and count load on every
     // cycle before the first bit
     always @(posedge clk) begin
         if (state == ITERATE) begin
             remainder <= (take ? difference : remainder) << 2;
-            trial <= trial_next;
+            product <= product_up;
             bit_count <= bit_count - 6'd1;
         end else begin
             remainder <= 69'd1 << 30;
-            trial <= m_wide;
+            product <= 65'd0;
             bit_count <= 6'd32;
         end
 
