@@ -219,7 +219,32 @@ def eco_case(name, taps, seed, drop, preset=0, negative_linear=False, negative=T
         tests[6] = 65
         anchors_of[6] = [(5, (300000, -777))]
     g, c = eco_matrix(rng, taps, tests, anchors_of)
+    return write_drop_case(name, taps, g, c, drop, preset, dload)
 
+
+def overflow_case(name, taps, seed):
+    """NxN solve whose dropped columns have sums beyond 2^62.
+
+    Linear columns 0 to 3 have the pivot 1, so r scales by exactly 1 and L of
+    a column against them equals its coupling. Columns T + 2 and T + 5 are
+    coupled to all four with 2^30 (1 + j), so their pivots are far below zero
+    and both are dropped. The factor sum of L between them and the forward
+    sums of their z reach 2^63 and more, and r = 0 must still give 0.
+    """
+    rng = random.Random(seed)
+    anchors = range(4)
+    coupling = (1 << 30, 1 << 30)
+    tests = {taps + 2: 1 << 28, taps + 5: 1 << 28}
+    anchors_of = {t: [(a, coupling) for a in anchors] for t in tests}
+    g, c = eco_matrix(rng, taps, tests, anchors_of, negative=anchors)
+    for a in anchors:
+        c[a] = (1 << 30, -(1 << 30))
+    return write_drop_case(name, taps, g, c, 1, 0, 0)
+
+
+def write_drop_case(name, taps, g, c, drop, preset, dload):
+    """Memory images and expected results of an NxN solve with dropping."""
+    n = taps + 16
     words = [0] * 768
     for i in range(n):
         for k in range(i + 1):
@@ -323,6 +348,7 @@ def main():
     cases.append(("nodrop_small_t24", eco_case("nodrop_small_t24", 24, 36, 0, negative=False, dload=0)))
     cases.append(("drop_linear_t36", eco_case("drop_linear_t36", 36, 35, 1, negative_linear=True)))
     cases.append(("drop_t35", eco_case("drop_t35", 35, 37, 1, preset=2)))
+    cases.append(("drop_overflow_t24", overflow_case("drop_overflow_t24", 24, 38)))
     for name, seed, third, fifth in (("transform_drop5", 24, 1, 4096),
                                      ("transform_drop35", 25, 4096, 4096)):
         fail, orders = transform_drop_case(name, seed, 2047, third, fifth)
