@@ -15,16 +15,15 @@ module rsqrt_unit (
     output [4:0]  shift
 );
 
-    // The root R = floor(2^47 / sqrt(m)) is found bit by bit from bit 32 down.
-    // With E = 2^94 - R^2 m, the scaled remainder e = E / 4^b and the trial
-    // t = (2^(b+1) R m + 4^b m) / 4^b stay exact integers because the low 62
-    // bits of E are zero. With Q the root bits found so far, t = 4 Q m + m,
-    // so only the product P = Q m is kept, P < 2^65. Bounds: e < (2^(35-b)
-    // + 4) 2^32 < 2^68 and t < 2^67, so 69-bit signed arithmetic is exact.
-    // The result is the nearest integer to 2^46 / sqrt(m), which is (R + 1) / 2
-    // rounded down.
-    // The root register then holds the result until the next start. A load
-    // while idle puts a scale factor read from memory in its place.
+    // The root R = floor(2^47 / sqrt(m)) equals the integer square root of
+    // the quotient q = floor(2^94 / m), q <= 2^64. The division gives two
+    // quotient bits a cycle, from bit 64 down, and the square root takes the
+    // two bits of the cycle before as its next radicand pair. The division
+    // remainder stays below m < 2^32 and the root remainder at most 2 R, so
+    // 33 and 36 bits hold them exactly. The result is the nearest integer to
+    // 2^46 / sqrt(m), which is (R + 1) / 2 rounded down. The root register
+    // then holds the result until the next start. A load while idle puts a
+    // scale factor read from memory in its place.
 
     localparam [1:0] IDLE      = 2'd0;
     localparam [1:0] NORMALIZE = 2'd1;
@@ -34,19 +33,34 @@ module rsqrt_unit (
     reg [1:0]  state;
     reg [61:0] norm;
     reg [4:0]  exponent;
-    reg [68:0] remainder;
-    reg [64:0] product;
+    reg [31:0] divide;
+    reg [33:0] remainder;
+    reg [1:0]  pair;
     reg [32:0] root;
     reg [5:0]  bit_count;
 
     // m is the top of norm once norm is in [2^60, 2^62)
     wire [31:0] m          = norm[61:30];
     wire        normalized = (norm[61:60] != 2'd0);
-    wire [68:0] trial      = {2'b00, product, 2'b00} + {37'd0, m};
-    wire [68:0] difference = remainder - trial;
-    wire        take       = ~difference[68];
-    wire [64:0] product_up = {product[63:0], 1'b0} + {33'd0, m & {32{take}}};
+
+    // Two quotient bits
+    wire [32:0] double_1   = {divide, 1'b0};
+    wire [32:0] reduced_1  = double_1 - {1'b0, m};
+    wire        quotient_1 = ~reduced_1[32];
+    wire [31:0] divide_1   = quotient_1 ? reduced_1[31:0] : double_1[31:0];
+    wire [32:0] double_2   = {divide_1, 1'b0};
+    wire [32:0] reduced_2  = double_2 - {1'b0, m};
+    wire        quotient_2 = ~reduced_2[32];
+    wire [31:0] divide_2   = quotient_2 ? reduced_2[31:0] : double_2[31:0];
+
+    // One root bit
+    wire [35:0] radicand   = {remainder, pair};
+    wire [35:0] difference = radicand - {1'b0, root, 2'b01};
+    wire        take       = ~difference[35];
     wire [32:0] root_up    = root + 33'd1;
+
+    // First quotient bit 1 only for m = 2^30
+    wire        first_bit  = (m == 32'h40000000);
 
     assign mantissa = root[31:0];
     assign shift    = exponent;
@@ -110,16 +124,18 @@ module rsqrt_unit (
         end
     end
 
-    // One root bit a cycle; remainder, product and count load on every
+    // One root bit a cycle; divider, remainder and count load on every
     // cycle before the first bit
     always @(posedge clk) begin
         if (state == ITERATE) begin
-            remainder <= (take ? difference : remainder) << 2;
-            product <= product_up;
+            divide <= divide_2;
+            pair <= {quotient_1, quotient_2};
+            remainder <= take ? difference[33:0] : radicand[33:0];
             bit_count <= bit_count - 6'd1;
         end else begin
-            remainder <= 69'd1 << 30;
-            product <= 65'd0;
+            divide <= first_bit ? 32'd0 : 32'h40000000;
+            pair <= {1'b0, first_bit};
+            remainder <= 34'd0;
             bit_count <= 6'd32;
         end
 
