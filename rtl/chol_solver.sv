@@ -978,6 +978,11 @@ module chol_solver #(
     // Handoff: base added, sum waits for its scale
     // -----------------------------------------------------------------------
 
+    // Transform steps scale -L, and the product t21 t32 takes the kept
+    // result rhte(-L20 r0, 33 + k0) as its base
+    wire [32:0]  negated_re = 33'd0 - {base_re[31], base_re};
+    wire [32:0]  negated_im = 33'd0 - {base_im[31], base_im};
+
     reg  [70:0]  shifted_re, shifted_im;
 
     always @(*) begin
@@ -987,12 +992,12 @@ module chol_solver #(
                 shifted_im = {{19{base_im[31]}}, base_im, 20'd0};
             end
             K_RAW: begin
-                shifted_re = {{26{base_re[31]}}, base_re, 13'd0};
-                shifted_im = {{26{base_im[31]}}, base_im, 13'd0};
+                shifted_re = {{25{negated_re[32]}}, negated_re, 13'd0};
+                shifted_im = {{25{negated_im[32]}}, negated_im, 13'd0};
             end
             K_DIR: begin
-                shifted_re = 71'd0;
-                shifted_im = 71'd0;
+                shifted_re = {{26{base_re[31]}}, base_re, 13'd0};
+                shifted_im = {{26{base_im[31]}}, base_im, 13'd0};
             end
             K_DIAG: begin
                 shifted_re = {{9{base_re[31]}}, base_re, 30'd0};
@@ -1237,11 +1242,11 @@ module chol_solver #(
     // Transform results
     wire         result_ready = post_stage[9] & ~post_kind_write;
 
-    function automatic [15:0] sat16(input [32:0] value);
+    function automatic [15:0] sat16(input [31:0] value);
         begin
-            if (value[32] && value[31:15] != 17'h1ffff) begin
+            if (value[31] && value[30:15] != 16'hffff) begin
                 sat16 = 16'h8000;
-            end else if (!value[32] && value[31:15] != 17'd0) begin
+            end else if (!value[31] && value[30:15] != 16'd0) begin
                 sat16 = 16'h7fff;
             end else begin
                 sat16 = value[15:0];
@@ -1249,15 +1254,9 @@ module chol_solver #(
         end
     endfunction
 
-    // t21 and t32 are -out, t31 is out - rhte(L20 r0, 33 + k0)
-    wire         t31_step    = (tstep == 2'd3);
-    wire [31:0]  minuend_re  = t31_step ? out_re : 32'd0;
-    wire [31:0]  minuend_im  = t31_step ? out_im : 32'd0;
-    wire [31:0]  subtrahend_re = t31_step ? base_re : out_re;
-    wire [31:0]  subtrahend_im = t31_step ? base_im : out_im;
-    wire [32:0]  t_re        = {minuend_re[31], minuend_re} - {subtrahend_re[31], subtrahend_re};
-    wire [32:0]  t_im        = {minuend_im[31], minuend_im} - {subtrahend_im[31], subtrahend_im};
-    wire [31:0]  t_value     = {sat16(t_re), sat16(t_im)};
+    // Rounding is symmetric and a sum past the 32-bit range saturates in
+    // 16 bits either way, so sat16(rhte(-x)) equals sat16(-sat32(rhte(x)))
+    wire [31:0]  t_value     = {sat16(out_re), sat16(out_im)};
 
     assign keep_raw   = result_ready & (tstep == 2'd2);
     assign raw_result = {out_re, out_im};
