@@ -1032,8 +1032,8 @@ module chol_solver #(
     wire         direct_load = issue & (job == J_DIRECT);
 
     // The root register keeps r and k: the root's result, 0 for a dropped
-    // column, r_i and k_i read from the diagonal place, or 2^18 at 17 for
-    // the product t21 t32
+    // column, r_i and k_i read from the diagonal place, or 2^18 with k = -15
+    // for the product t21 t32
     wire         r_load          = column_drop | raw_capture | direct_load;
     wire [31:0]  r_load_mantissa = column_drop ? 32'd0 : (raw_capture ? r_source[63:32] : 32'h00040000);
     wire [4:0]   r_load_shift    = column_drop ? 5'd0 : (raw_capture ? r_source[4:0] : 5'h11);
