@@ -731,10 +731,10 @@ that order, whose coefficients the commit sets to zero.
 The commit point, the cause priority, the retrain cycles and the LMS pause
 of section 5 are unchanged. A dropped column's w = 0 is written to the idle
 page as any coefficient is. ORDERS takes the NxN drop flags at the commit,
-and a failed or abandoned retrain leaves it unchanged. A column dropped with
-a pivot that is not positive skips its root, about 40 cycles, and one
-dropped with a positive pivot runs it, so the solve takes no longer than
-the phases of section 4.7, which are for a solve without drops.
+and a failed or abandoned retrain leaves it unchanged. A dropped column
+skips its root, about 40 cycles (in release 1.1 only a column dropped with
+a pivot that is not positive did), so the solve takes no longer than the
+phases of section 4.7, which are for a solve without drops.
 
 11.4 LMS and later retrains
 ---------------------------
