@@ -100,10 +100,8 @@ module train_capture #(
     reg  [2:0]  phase;
     reg         enable_seen;
     reg  [1:0]  track;
-    reg  [15:0] last_est;
     reg         window_known;
     reg  [15:0] window_start;
-    reg  [15:0] commit_est;
     reg         capture_failed;
     reg         pivot_failed;
     reg  [8:0]  psi_next;
@@ -128,11 +126,15 @@ module train_capture #(
 
     // Positions against the window, modulo 2^16
     wire [15:0] est_in_window  = est_num - window_start;
-    wire [15:0] est_to_commit  = est_num - commit_est;
+    wire [15:0] est_to_commit  = est_in_window - COMMIT_DISTANCE;
     wire [15:0] est_to_resume  = est_num - pause_end;
     wire [15:0] est_to_expected = est_num - expected_start;
     wire [15:0] psi_in_window  = psi_num - window_start;
     wire [15:0] rx_in_window   = rxs_num - window_start;
+
+    // The last estimate number is kept in the start register that is free:
+    // window_start until the window is known, expected_start after it
+    wire [15:0] last_est       = window_known ? expected_start : window_start;
     wire        gap            = (track == TRACK_ON) && (est_num != last_est + 16'd1);
 
     // Commit point: first estimate started at or after ec
@@ -141,8 +143,8 @@ module train_capture #(
                                : (phase != P_FINISHED) ? CAUSE_TIMEOUT
                                : pivot_failed ? CAUSE_PIVOT
                                : (shadow_count != 3'd7) ? CAUSE_TIMEOUT : 2'd0;
-    wire [15:0] commit_resume  = commit_est + LMS_DELAY;
-    wire [15:0] est_to_new_end = est_num - commit_resume;
+    wire [15:0] commit_resume  = window_start + COMMIT_DISTANCE + LMS_DELAY;
+    wire [15:0] est_to_new_end = est_in_window - (COMMIT_DISTANCE + LMS_DELAY);
 
     // The new transform is released a fixed time after the complete window,
     // however early the order covariance and the 3x3 end
@@ -191,10 +193,8 @@ module train_capture #(
             phase <= P_IDLE;
             enable_seen <= 1'b0;
             track <= TRACK_OFF;
-            last_est <= 16'd0;
             window_known <= 1'b0;
             window_start <= 16'd0;
-            commit_est <= 16'd0;
             capture_failed <= 1'b0;
             pivot_failed <= 1'b0;
             psi_next <= 9'd0;
@@ -245,14 +245,13 @@ module train_capture #(
                 expected_start <= est_num + {8'd0, delay_used} - 16'd3;
                 if (est_start) begin
                     track <= TRACK_ON;
-                    last_est <= est_num;
+                    window_start <= est_num;
                 end
                 // At D = 3 the marked reference is read with its own sample,
                 // so its estimate starts in the same cycle as the retrain.
                 if (est_start && est_mark) begin
                     window_known <= 1'b1;
-                    window_start <= est_num;
-                    commit_est <= est_num + COMMIT_DISTANCE;
+                    expected_start <= est_num;
                 end
                 if (!est_start) begin
                     track <= TRACK_FIRST;
@@ -265,8 +264,11 @@ module train_capture #(
                 if (track == TRACK_FIRST) begin
                     track <= TRACK_ON;
                 end
-                if (track != TRACK_OFF) begin
-                    last_est <= est_num;
+                if (track != TRACK_OFF && window_known) begin
+                    expected_start <= est_num;
+                end
+                if (track != TRACK_OFF && !window_known) begin
+                    window_start <= est_num;
                 end
                 if (gap) begin
                     capture_failed <= 1'b1;
@@ -275,13 +277,13 @@ module train_capture #(
                     if (est_mark) begin
                         window_known <= 1'b1;
                         window_start <= est_num;
-                        commit_est <= est_num + COMMIT_DISTANCE;
+                        expected_start <= est_num;
                     end else if (track == TRACK_ON && !est_to_expected[15]) begin
                         // The marked estimate was never started, because its
                         // transmit sample was dropped
                         window_known <= 1'b1;
                         window_start <= expected_start;
-                        commit_est <= expected_start + COMMIT_DISTANCE;
+                        expected_start <= est_num;
                         capture_failed <= 1'b1;
                     end
                 end
@@ -429,31 +431,32 @@ module train_capture #(
     // -----------------------------------------------------------------------
     // Each window word is {28'b0, psi[71:0], y[27:0]}. The two halves arrive
     // at different times, so each is merged into its word by a
-    // read-modify-write of four cycles; both streams are at least ten cycles
-    // apart, so one held sample per stream is enough. The merged word is
-    // formed in the cycle of the write from the read word, which the
-    // memory's read register keeps until then, and from the held sample,
-    // which the next sample of its stream cannot replace that early.
+    // read-modify-write of four cycles. Both streams are at least S >= 10
+    // cycles apart, so a write ends at most 9 cycles after its sample and
+    // one held sample per stream is enough. The merged word is formed in the
+    // cycle of the write from the read word, which the memory's read
+    // register keeps until then, and from the sample.
+    //
+    // The received word and psi5 stay at the unit's inputs until the next
+    // sample of their stream, so only x and psi3 are held: the basis
+    // generator replaces them four and two cycles before its next psi_valid.
+    // The address of a held sample is its stream's count less one, as the
+    // count moves only with the next accepted sample.
 
-    localparam [2:0] W_IDLE  = 3'd0;
-    localparam [2:0] W_READ  = 3'd1;
-    localparam [2:0] W_WAIT  = 3'd2;
-    localparam [2:0] W_MERGE = 3'd3;
+    localparam [1:0] W_IDLE  = 2'd0;
+    localparam [1:0] W_READ  = 2'd1;
+    localparam [1:0] W_WAIT  = 2'd2;
+    localparam [1:0] W_MERGE = 2'd3;
 
     wire        writer_clear = rst | (phase != P_CAPTURE);
 
-    reg  [2:0]   writer_state;
+    reg  [1:0]   writer_state;
     reg          op_psi;
-    reg  [7:0]   op_index;
     reg          psi_held;
-    reg  [7:0]   psi_index;
-    reg  [71:0]  psi_word;
+    reg  [47:0]  psi_word;
     reg          rx_held;
-    reg  [7:0]   rx_index;
-    reg  [27:0]  rx_word;
     reg          writer_ce;
     reg          writer_we;
-    reg  [7:0]   writer_addr;
     wire [127:0] ram_rdata;
 
     assign writer_idle = (writer_state == W_IDLE) & ~psi_held & ~rx_held & ~writer_ce;
@@ -470,21 +473,16 @@ module train_capture #(
             writer_we <= 1'b0;
             if (psi_accept) begin
                 psi_held <= 1'b1;
-                psi_index <= psi_in_window[7:0];
-                psi_word <= psi_data;
+                psi_word <= psi_data[71:24];
             end
             if (rx_accept) begin
                 rx_held <= 1'b1;
-                rx_index <= rx_in_window[7:0];
-                rx_word <= rxs_data;
             end
             case (writer_state)
                 W_IDLE: begin
                     if (psi_held || rx_held) begin
                         op_psi <= psi_held;
-                        op_index <= psi_held ? psi_index : rx_index;
                         writer_ce <= 1'b1;
-                        writer_addr <= psi_held ? psi_index : rx_index;
                         writer_state <= W_READ;
                     end
                 end
@@ -497,7 +495,6 @@ module train_capture #(
                 W_MERGE: begin
                     writer_ce <= 1'b1;
                     writer_we <= 1'b1;
-                    writer_addr <= op_index;
                     if (op_psi) begin
                         psi_held <= psi_accept;
                     end else begin
@@ -505,15 +502,13 @@ module train_capture #(
                     end
                     writer_state <= W_IDLE;
                 end
-                default: begin
-                    writer_state <= W_IDLE;
-                end
             endcase
         end
     end
 
-    wire [127:0] writer_wdata = op_psi ? {28'd0, psi_word, ram_rdata[27:0]}
-                                       : {28'd0, ram_rdata[99:28], rx_word};
+    wire [7:0]   writer_addr  = (op_psi ? psi_next[7:0] : rx_next[7:0]) - 8'd1;
+    wire [127:0] writer_wdata = op_psi ? {28'd0, psi_word, psi_data[23:0], ram_rdata[27:0]}
+                                       : {28'd0, ram_rdata[99:28], rxs_data};
 
     // Capture memory: the writer owns it during the capture
     wire         own_port = (phase == P_CAPTURE);
