@@ -583,15 +583,25 @@ module gram_engine #(
     // Decorrelated words
     // -----------------------------------------------------------------------
 
+    // A rounded value beyond 13 bits saturates the sum whatever the base,
+    // so it is clamped to 13 bits before the add
     function automatic [11:0] round_sat12(input signed [11:0] base, input [29:0] biased);
         reg signed [16:0] rounded;
-        reg signed [17:0] total;
+        reg signed [12:0] clamped;
+        reg signed [13:0] total;
         begin
             rounded = {biased[29:14], biased[13] & (|biased[12:0])};
-            total = 18'(base) + 18'(rounded);
-            if (total > 18'sd2047) begin
+            if (rounded > 17'sd4095) begin
+                clamped = 13'h0fff;
+            end else if (rounded < -17'sd4096) begin
+                clamped = 13'h1000;
+            end else begin
+                clamped = rounded[12:0];
+            end
+            total = 14'(base) + 14'(clamped);
+            if (total > 14'sd2047) begin
                 round_sat12 = 12'h7ff;
-            end else if (total < -18'sd2048) begin
+            end else if (total < -14'sd2048) begin
                 round_sat12 = 12'h800;
             end else begin
                 round_sat12 = total[11:0];
@@ -599,8 +609,14 @@ module gram_engine #(
         end
     endfunction
 
-    // phi3 is formed two cycles before phi5, on the same rounding
-    wire        phi3_turn  = decor_run && (decor_step == 3'd6);
+    // phi3 is formed two cycles before phi5, on the same rounding. Its turn
+    // is registered to keep the state decode off the capture write path.
+    reg         phi3_turn;
+
+    always @(posedge clk) begin
+        phi3_turn <= decor_run && (decor_step == 3'd5);
+    end
+
     wire [23:0] decor_base = phi3_turn ? capture_rdata[75:52] : capture_rdata[51:28];
     wire [23:0] decor_word = {round_sat12(decor_base[23:12], acc_a_im[29:0]),
                               round_sat12(decor_base[11:0], acc_a_re[29:0])};
