@@ -28,7 +28,7 @@ module train_capture #(
 
     // Retrain status
     output reg     armed,
-    output reg     busy,
+    output         busy,
     output reg     done,
     output reg     fail,
     output reg [1:0]  fail_cause,
@@ -120,6 +120,9 @@ module train_capture #(
     wire        writer_idle;
 
     wire        enable_fall   = enable_seen & ~enable;
+
+    // A retrain is busy from its start to its commit or abandon
+    assign busy = (phase != P_IDLE);
     wire        train_run     = (phase != P_IDLE) && (phase != P_FINISHED);
     wire        solver_run    = (phase == P_SOLVE3) || (phase == P_SOLVEN);
     wire        capturing     = (phase == P_CAPTURE) & window_known & ~capture_failed;
@@ -180,7 +183,6 @@ module train_capture #(
     always @(posedge clk) begin
         if (rst) begin
             armed <= 1'b0;
-            busy <= 1'b0;
             done <= 1'b0;
             fail <= 1'b0;
             fail_cause <= 2'd0;
@@ -229,7 +231,6 @@ module train_capture #(
             end
             if (train_start && armed && !busy) begin
                 armed <= 1'b0;
-                busy <= 1'b1;
                 fail_cause <= 2'd0;
                 phase <= P_CAPTURE;
                 cycle_count <= 32'd1;
@@ -369,7 +370,6 @@ module train_capture #(
 
             // Commit or failure at the fixed sample
             if (commit_point) begin
-                busy <= 1'b0;
                 phase <= P_IDLE;
                 track <= TRACK_OFF;
                 new_t_valid <= 1'b0;
@@ -391,7 +391,6 @@ module train_capture #(
             // Abandon when the canceller is disabled
             if (enable_fall) begin
                 armed <= 1'b0;
-                busy <= 1'b0;
                 phase <= P_IDLE;
                 track <= TRACK_OFF;
                 new_t_valid <= 1'b0;
