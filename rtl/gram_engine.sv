@@ -264,12 +264,9 @@ module gram_engine #(
     // Controller
     // -----------------------------------------------------------------------
 
-    reg          start_seen;
-    wire         run_begin = start & ~start_seen;
     wire         clear     = rst | ~start;
 
     reg  [2:0]   state;
-    reg          gram_run;
     reg  [5:0]   lag;
     reg  [2:0]   pass;
     reg  [8:0]   read_next;
@@ -293,8 +290,9 @@ module gram_engine #(
     reg  [3:0]   kind_a;
     reg  [3:0]   kind_b;
 
-    wire [22:0]  fields_a = kind_fields(gram_run, kind_a, lag);
-    wire [22:0]  fields_b = kind_fields(gram_run, kind_b, lag);
+    // The mode input is held for the whole run
+    wire [22:0]  fields_a = kind_fields(mode, kind_a, lag);
+    wire [22:0]  fields_b = kind_fields(mode, kind_b, lag);
     wire [1:0]   x_channel_a = fields_a[22:21];
     wire [1:0]   y_channel_a = fields_a[20:19];
     wire         swap_a      = fields_a[18];
@@ -305,13 +303,13 @@ module gram_engine #(
     wire [5:0]   walk_steps  = ((length_a > length_b) ? length_a : length_b) - 6'd1;
 
     wire         lag_zero    = (lag == 6'd0);
-    wire [8:0]   first_read  = gram_run ? 9'(T - 1) - {3'd0, lag} : 9'd0;
+    wire [8:0]   first_read  = mode ? 9'(T - 1) - {3'd0, lag} : 9'd0;
     wire [8:0]   stride_next = read_next + (lag_zero ? 9'd1 : {3'd0, lag});
     wire         chain_head  = ~lag_zero & (read_next[7:0] == chain_start);
     wire         sweep_last  = lag_zero ? (read_next[7:0] == 8'd255)
                                         : (stride_next[8] & (chain_start == 8'(T - 2)));
-    wire         last_pass   = gram_run ? ((lag == 6'(T - 1)) && (pass == 3'd1)) : (pass == 3'd2);
-    wire [2:0]   last_pass_index = !gram_run ? 3'd2 : lag_zero ? 3'd4 : (lag < 6'd8) ? 3'd5 : 3'd1;
+    wire         last_pass   = mode ? ((lag == 6'(T - 1)) && (pass == 3'd1)) : (pass == 3'd2);
+    wire [2:0]   last_pass_index = !mode ? 3'd2 : lag_zero ? 3'd4 : (lag < 6'd8) ? 3'd5 : 3'd1;
     wire [7:0]   walk_head   = 8'(T - 2) - {2'd0, step};
     wire [7:0]   walk_tail   = 8'd255 - {2'd0, step};
     wire [7:0]   walk_base   = quarter[1] ? walk_tail : walk_head;
@@ -338,12 +336,6 @@ module gram_engine #(
     end
 
     always @(posedge clk) begin
-        if (rst) begin
-            start_seen <= 1'b0;
-        end else begin
-            start_seen <= start;
-        end
-
         if (clear) begin
             state <= S_IDLE;
             done <= 1'b0;
@@ -351,14 +343,11 @@ module gram_engine #(
             done <= 1'b0;
             case (state)
                 S_IDLE: begin
-                    if (run_begin) begin
-                        gram_run <= mode;
-                        lag <= 6'd0;
-                        pass <= 3'd0;
-                        read_next <= 9'd0;
-                        step <= 6'd0;
-                        state <= mode ? S_DECOR : S_SETUP;
-                    end
+                    lag <= 6'd0;
+                    pass <= 3'd0;
+                    read_next <= 9'd0;
+                    step <= 6'd0;
+                    state <= mode ? S_DECOR : S_SETUP;
                 end
 
                 // One sample each eight cycles: read, three products, write
@@ -373,8 +362,8 @@ module gram_engine #(
                 end
 
                 S_SETUP: begin
-                    kind_a <= lane_a_kind(gram_run, lag, pass);
-                    kind_b <= lane_b_kind(gram_run, lag, pass);
+                    kind_a <= lane_a_kind(mode, lag, pass);
+                    kind_b <= lane_b_kind(mode, lag, pass);
                     read_next <= first_read;
                     chain_start <= first_read[7:0];
                     pair_seen <= 1'b0;
@@ -414,7 +403,7 @@ module gram_engine #(
                             done <= 1'b1;
                             state <= S_HOLD;
                         end else begin
-                            if (gram_run && pass == last_pass_index) begin
+                            if (mode && pass == last_pass_index) begin
                                 lag <= lag + 6'd1;
                                 pass <= 3'd0;
                             end else begin
