@@ -472,14 +472,15 @@ module gram_engine #(
     wire        decor_run  = (state == S_DECOR);
     wire        decor_op   = decor_run && (decor_step >= 3'd3) && (decor_step <= 3'd5);
     wire        direct     = decor_run | lag_zero;
-    wire [1:0]  x_select   = decor_run ? ((decor_step == 3'd5) ? CH_3 : CH_1) : x_channel_a;
+    wire [1:0]  x_select   = decor_run ? ((decor_step == 3'd4) ? CH_3 : CH_1) : x_channel_a;
     wire [23:0] x_live     = channel12(capture_rdata, x_select);
     wire [23:0] y_live_b   = channel12(capture_rdata, y_channel_b);
     wire        take_x     = decor_op | tag3[3];
 
-    // X t as conj(X) (t_i + j t_r): its parts are Im(X t) and Re(X t)
-    wire [31:0] t_crossed  = (decor_step == 3'd3) ? {t21[15:0], t21[31:16]}
-                           : (decor_step == 3'd4) ? {t31[15:0], t31[31:16]} : {t32[15:0], t32[31:16]};
+    // X t as conj(X) (t_i + j t_r): its parts are Im(X t) and Re(X t).
+    // The phi5 sum t31 psi1 + t32 psi3 comes first, then t21 psi1 for phi3.
+    wire [31:0] t_crossed  = (decor_step == 3'd3) ? {t31[15:0], t31[31:16]}
+                           : (decor_step == 3'd4) ? {t32[15:0], t32[31:16]} : {t21[15:0], t21[31:16]};
     wire [31:0] y_live_a   = decor_run ? t_crossed
                            : (y_channel_a == CH_Y) ? {{2{capture_rdata[27]}}, capture_rdata[27:14],
                                                       {2{capture_rdata[13]}}, capture_rdata[13:0]}
@@ -497,7 +498,7 @@ module gram_engine #(
         x_both <= take_x ? (direct ? x_live : older) : 24'd0;
         y_a <= y_live_a;
         y_b <= y_live_b;
-        op_first <= decor_run ? (decor_step == 3'd3 || decor_step == 3'd4) : tag3[2];
+        op_first <= decor_run ? (decor_step == 3'd3 || decor_step == 3'd5) : tag3[2];
         op_negate <= ~decor_run & tag3[1];
     end
 
@@ -598,27 +599,25 @@ module gram_engine #(
         end
     endfunction
 
-    // phi3 is formed two cycles before phi5, on the same rounding. Its turn
-    // is registered to keep the state decode off the capture write path.
-    reg         phi3_turn;
+    // phi5 is formed one cycle before phi3, on the same rounding, and kept
+    // for that cycle. Its turn is registered to keep the state decode off
+    // the capture write path.
+    reg         phi5_turn;
+    reg  [23:0] phi5_word;
 
     always @(posedge clk) begin
-        phi3_turn <= decor_run && (decor_step == 3'd5);
+        phi5_turn <= decor_run && (decor_step == 3'd6);
     end
 
-    wire [23:0] decor_base = phi3_turn ? capture_rdata[75:52] : capture_rdata[51:28];
+    wire [23:0] decor_base = phi5_turn ? capture_rdata[51:28] : capture_rdata[75:52];
     wire [23:0] decor_word = {round_sat12(decor_base[23:12], acc_a_im[29:0]),
                               round_sat12(decor_base[11:0], acc_a_re[29:0])};
 
-    reg  [23:0] phi3_word;
-
     always @(posedge clk) begin
-        if (phi3_turn) begin
-            phi3_word <= decor_word;
-        end
+        phi5_word <= decor_word;
     end
 
-    assign capture_wdata = {28'd0, capture_rdata[99:76], phi3_word, decor_word, capture_rdata[27:0]};
+    assign capture_wdata = {28'd0, capture_rdata[99:76], decor_word, phi5_word, capture_rdata[27:0]};
 
     // -----------------------------------------------------------------------
     // Entry writes
