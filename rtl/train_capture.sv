@@ -136,9 +136,10 @@ module train_capture #(
     wire [15:0] rx_in_window   = rxs_num - window_start;
 
     // The last estimate number is kept in the start register that is free:
-    // window_start until the window is known, expected_start after it
-    wire [15:0] last_est       = window_known ? expected_start : window_start;
-    wire        gap            = (track == TRACK_ON) && (est_num != last_est + 16'd1);
+    // window_start until the window is known, expected_start after it, so
+    // the distance to it is one of the two positions above
+    wire [15:0] est_to_last    = window_known ? est_to_expected : est_in_window;
+    wire        gap            = (track == TRACK_ON) && (est_to_last != 16'd1);
 
     // Commit point: first estimate started at or after ec
     wire        commit_point   = est_start & busy & window_known & ~est_to_commit[15];
@@ -436,9 +437,13 @@ module train_capture #(
     // cycle of the write from the read word, which the memory's read
     // register keeps until then, and from the sample.
     //
-    // The received word and psi5 stay at the unit's inputs until the next
-    // sample of their stream, so only x and psi3 are held: the basis
-    // generator replaces them four and two cycles before its next psi_valid.
+    // The received word, x and psi5 stay at the unit's inputs until the
+    // next sample of their stream comes near, so only psi3 is held: the
+    // basis generator replaces it four cycles before its next psi_valid, x
+    // two cycles and psi5 one cycle before. A basis sample accepted while a
+    // received sample waits is taken at once, ahead of it, which brings its
+    // write within 7 cycles of its psi_valid and leaves the received write
+    // within 9 cycles of its own. The window's last write keeps its cycle.
     // The address of a held sample is its stream's count less one, as the
     // count moves only with the next accepted sample.
 
@@ -452,7 +457,7 @@ module train_capture #(
     reg  [1:0]   writer_state;
     reg          op_psi;
     reg          psi_held;
-    reg  [47:0]  psi_word;
+    reg  [23:0]  psi_word;
     reg          rx_held;
     reg          writer_ce;
     reg          writer_we;
@@ -472,7 +477,7 @@ module train_capture #(
             writer_we <= 1'b0;
             if (psi_accept) begin
                 psi_held <= 1'b1;
-                psi_word <= psi_data[71:24];
+                psi_word <= psi_data[47:24];
             end
             if (rx_accept) begin
                 rx_held <= 1'b1;
@@ -480,9 +485,12 @@ module train_capture #(
             case (writer_state)
                 W_IDLE: begin
                     if (psi_held || rx_held) begin
-                        op_psi <= psi_held;
+                        op_psi <= psi_held | psi_accept;
                         writer_ce <= 1'b1;
                         writer_state <= W_READ;
+                    end
+                    if (rx_held && psi_accept) begin
+                        psi_held <= 1'b0;
                     end
                 end
                 W_READ: begin
@@ -506,7 +514,7 @@ module train_capture #(
     end
 
     wire [7:0]   writer_addr  = (op_psi ? psi_next[7:0] : rx_next[7:0]) - 8'd1;
-    wire [127:0] writer_wdata = op_psi ? {28'd0, psi_word, psi_data[23:0], ram_rdata[27:0]}
+    wire [127:0] writer_wdata = op_psi ? {28'd0, psi_data[71:48], psi_word, psi_data[23:0], ram_rdata[27:0]}
                                        : {28'd0, ram_rdata[99:28], rxs_data};
 
     // Capture memory: the writer owns it during the capture
