@@ -116,7 +116,6 @@ module train_capture #(
     reg  [2:0]  shadow_count;
     reg  [10:0] transform_wait;
     reg         transform_solved;
-    reg  [3:0]  rx_done_age;
     wire        writer_idle;
 
     wire        enable_fall   = enable_seen & ~enable;
@@ -212,7 +211,6 @@ module train_capture #(
             shadow_count <= 3'd0;
             transform_wait <= 11'd0;
             transform_solved <= 1'b0;
-            rx_done_age <= 4'd0;
         end else begin
             enable_seen <= enable;
             if (enable && !enable_seen) begin
@@ -242,7 +240,6 @@ module train_capture #(
                 rx_next <= 9'd0;
                 shadow_count <= 3'd0;
                 transform_solved <= 1'b0;
-                rx_done_age <= 4'd0;
                 // e0 = m0 + D, where the retrain's own estimate is m0 + 3
                 expected_start <= est_num + {8'd0, delay_used} - 16'd3;
                 if (est_start) begin
@@ -312,15 +309,18 @@ module train_capture #(
                 capture_failed <= 1'b1;
             end
 
-            // Transform release
-            if (rx_last) begin
-                rx_done_age <= 4'd1;
-            end else if (rx_done_age != 4'd0 && rx_done_age != PSI_LATE_LIMIT) begin
-                rx_done_age <= rx_done_age + 4'd1;
-            end
-            if (window_done) begin
-                transform_wait <= 11'(rx_done_age);
-            end else if (!transform_due) begin
+            // Transform release. Until the window is complete the count is
+            // the age of the last received sample, up to the limit, and it is
+            // held in the cycle that completes the window.
+            if (train_start && armed && !busy) begin
+                transform_wait <= 11'd0;
+            end else if (window_full) begin
+                if (!transform_due) begin
+                    transform_wait <= transform_wait + 11'd1;
+                end
+            end else if (rx_last && !window_done) begin
+                transform_wait <= 11'd1;
+            end else if (!window_done && transform_wait != 11'd0 && transform_wait != 11'(PSI_LATE_LIMIT)) begin
                 transform_wait <= transform_wait + 11'd1;
             end
             if (transform_due && transform_ready) begin
