@@ -108,8 +108,8 @@ module train_capture #(
     reg  [8:0]  rx_next;
     reg  [31:0] cycle_count;
     reg         pause_tail;
-    reg  [15:0] pause_end;
-    reg  [7:0]  delay_used;
+    reg  [15:0] paused_window;
+    reg  [7:0]  delay_above_3;
     reg  [15:0] expected_start;
     reg         train_run_seen;
     reg         solver_run_seen;
@@ -129,7 +129,7 @@ module train_capture #(
     // Positions against the window, modulo 2^16
     wire [15:0] est_in_window  = est_num - window_start;
     wire [15:0] est_to_commit  = est_in_window - COMMIT_DISTANCE;
-    wire [15:0] est_to_resume  = est_num - pause_end;
+    wire [15:0] est_to_resume  = est_num - paused_window - (COMMIT_DISTANCE + LMS_DELAY);
     wire [15:0] est_to_expected = est_num - expected_start;
     wire [15:0] psi_in_window  = psi_num - window_start;
     wire [15:0] rx_in_window   = rxs_num - window_start;
@@ -146,7 +146,6 @@ module train_capture #(
                                : (phase != P_FINISHED) ? CAUSE_TIMEOUT
                                : pivot_failed ? CAUSE_PIVOT
                                : (shadow_count != 3'd7) ? CAUSE_TIMEOUT : 2'd0;
-    wire [15:0] commit_resume  = window_start + COMMIT_DISTANCE + LMS_DELAY;
     wire [15:0] est_to_new_end = est_in_window - (COMMIT_DISTANCE + LMS_DELAY);
 
     // The new transform is released a fixed time after the complete window,
@@ -203,8 +202,8 @@ module train_capture #(
             rx_next <= 9'd0;
             cycle_count <= 32'd0;
             pause_tail <= 1'b0;
-            pause_end <= 16'd0;
-            delay_used <= 8'd3;
+            paused_window <= 16'd0;
+            delay_above_3 <= 8'd0;
             expected_start <= 16'd0;
             train_run_seen <= 1'b0;
             solver_run_seen <= 1'b0;
@@ -213,8 +212,9 @@ module train_capture #(
             transform_solved <= 1'b0;
         end else begin
             enable_seen <= enable;
+            // The register file keeps DELAY at 3 or more
             if (enable && !enable_seen) begin
-                delay_used <= delay;
+                delay_above_3 <= delay - 8'd3;
             end
             train_run_seen <= train_run;
             solver_run_seen <= solver_run;
@@ -241,7 +241,7 @@ module train_capture #(
                 shadow_count <= 3'd0;
                 transform_solved <= 1'b0;
                 // e0 = m0 + D, where the retrain's own estimate is m0 + 3
-                expected_start <= est_num + {8'd0, delay_used} - 16'd3;
+                expected_start <= est_num + {8'd0, delay_above_3};
                 if (est_start) begin
                     track <= TRACK_ON;
                     window_start <= est_num;
@@ -377,7 +377,7 @@ module train_capture #(
                 transform_solved <= 1'b0;
                 retrain_cycles <= cycle_count;
                 pause_tail <= 1'b1;
-                pause_end <= commit_resume;
+                paused_window <= window_start;
                 if (commit_cause == 2'd0) begin
                     commit <= 1'b1;
                     done <= 1'b1;
