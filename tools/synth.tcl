@@ -73,7 +73,10 @@ if {[llength $clock_gates]} {
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-synthesize -stages $out_dir/stages
+# The longest search on the sized cells. Against the default effort it gave
+# 2.4% fewer cells and 1.4% less area on revision 2's RTL, for about five
+# times the run time, which is still under two minutes.
+synthesize -effort max -stages $out_dir/stages
 
 report_results
 report_cell_usage > $out_dir/cell_usage.txt
