@@ -592,9 +592,12 @@ dropped column whose sum overflows.
        with TIMEOUT, and a check of the count from the phase entry cannot
        see it.
      - High
-     - The count starts at the same edge as in release 1.1, with the
-       capture writer's timing unchanged, whichever stream completes the
-       window.
+     - The count starts at the cycle whose accepted sample completes the
+       window, less the cycles by which a late basis word trails the last
+       received sample, so the transform takes effect 1,360 cycles after
+       the later port edge, whichever stream completes the window. The
+       new bench showed that release 1.1 itself took 1,363 to 1,376 cycles
+       (specification, section 12.8).
      - Training path unit bench: windows at 1,359, 1,360 and 1,361 cycles
        compared with the model, and the transform's time asserted in every
        run.
@@ -617,8 +620,11 @@ dropped column whose sum overflows.
        3x3, the pivot of column 1 reads L_10 before its scaled value is
        written, so the transform is wrong.
      - Medium
-     - One interlock: a read of a word whose scaled result is not yet
-       written waits for that write.
+     - The reads that can meet a pending result (z(i - 1), w(i + 1) and
+       the 3x3's entries) wait until the write stage is idle. In the NxN
+       factor the schedule keeps at least three sums between a row's write
+       and its next read; no address interlock or assertion checks it
+       (open).
      - Solver unit cases transform_a and transform_b, and every locked
        run that commits.
    * - A9
@@ -637,10 +643,11 @@ dropped column whose sum overflows.
        1.1 gives TIMEOUT. At T = 36 the NxN solve also ends later, which
        moves the TIMEOUT boundary for such streams.
      - Medium
-     - The 3x3 outcome is held to the 1,360 mark with the transform. The
-       later end of the solve at large T is stated in section 4.7, whose
-       table gives revision 2's measured cycles; it stays within the
-       limit of (W - 6) S.
+     - A 3x3 failure is reported as the model reports it, when it is
+       known, so revision 2 follows the model where release 1.1 did not
+       (specification, section 12.8). The later end of the solve at large
+       T is stated in section 4.7, whose table gives revision 2's measured
+       cycles; it stays within the limit of (W - 6) S.
      - Training path unit bench: the phase table at T = 24, 32 and 36
        against the limit.
    * - A11
@@ -678,8 +685,9 @@ dropped column whose sum overflows.
        1,360 mark would break identity silently, and a count behind the
        training clock gate would stop while the gate is closed.
      - Low
-     - An assertion in place of the fallback; the count runs on the
-       ungated clock.
+     - The count runs on the free core clock. The RTL keeps the late
+       release, which the cycle table excludes (the first two phases take
+       at most 1,051 cycles); the bench asserts the time in every run.
      - Training path unit bench assertion.
    * - A16
      - The Gram engine's write of an event has one cycle of margin against

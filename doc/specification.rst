@@ -327,19 +327,27 @@ page of the coefficient banks.
 
 The retrain counts from the edge that samples the marked transmit sample to
 the commit. The capture takes D + 256 samples (at most 5,110 cycles at
-T = 24 and D = 255). The compute after it is listed below by phase, as the
-training path's unit bench measures it, with the limit.
+T = 24 and D = 255). The compute after it is listed below by phase for a
+window without drops, as the training path's unit bench measures it on
+revision 2 (section 12), with the limit. Dropped columns skip their roots,
+so a retrain with drops takes fewer cycles.
 
 =========================  ===========  ===========  ===========
 Phase                      T = 24       T = 32       T = 36
 =========================  ===========  ===========  ===========
-Order covariance           1,052        1,052        1,052
-3x3 transform              308          308          308
-Decorrelation and Gram     23,969       28,689       31,049
-NxN solve and write        20,245       30,913       37,487
-Compute after capture      45,574       60,962       69,896
+Order covariance           794          794          794
+3x3 transform              254          254          254
+Decorrelation and Gram     23,837       28,477       30,845
+NxN solve and write        22,331       36,238       45,005
+Compute after capture      47,216       65,763       76,898
 Limit (W - 6) S            63,940       76,728       83,122
 =========================  ===========  ===========  ===========
+
+The new transform takes effect 1,360 cycles after the window is complete
+whatever the length of the first two phases (section 12.8). Release 1.1
+took 45,574, 60,962 and 69,896 cycles. At T = 32 and 36 revision 2's solve
+ends later, which moves the point at which a stream far outside the arrival
+rule of section 3.1 meets a solver still running at ec.
 
 The solver's work after the capture must end within (W - 6) S cycles at
 every T from 24 to 36, because the last window sample can arrive up to six
@@ -599,59 +607,48 @@ words all take effect for that estimate.
 10.3 Planned size
 -----------------
 
-The planned size of the block at T = 24 is about 74,100 synthesized and
-81,900 placed standard cells, with nine memories. It replaces the plan's
-estimate of about 50,000 placed cells and stays below the ceiling of 100,000
-cells that the block's limits set. LINEAR_TAPS moves the count by about 1%
-over its range, because it changes only the tap line, the LMS extension
-words and the solver's loop bounds.
-
-The training path accounts for most of the difference. Retrain control, Gram
-engine and Cholesky solver map to about 41,200 cells against the plan's
-15,000 to 20,000. The solver holds about 3,600 registers, most of them in
-its datapath: full 128-bit memory words for reads, writes and the saved
-halves, 72-bit accumulators and operands, and the registered byte products
-of its complex multiply-accumulate. That unit forms each complex product
-with three real multipliers (Gauss's method), each made of four 34 x 9-bit
-byte products, and the scale stage adds two products of a 41-bit operand
-with 9 and 8 bits of r. The Gram
-engine keeps full 128-bit words as well. The real-time path and the register port take about
-32,800 cells, and the layout adds about 7,900 buffers for timing repair,
-hold, the ports, scan enable and the clock trees.
+Revision 2 at T = 24 has 52,895 synthesized and 58,353 placed standard
+cells, with nine memories. The requirements estimate about 50,000 placed
+cells, and the block's limits set a ceiling of 100,000. LINEAR_TAPS moves
+the count by about 1% over its range, because it changes only the tap line,
+the LMS extension words and the solver's loop bounds. Release 1.1 had
+74,246 synthesized and 82,212 placed cells, and section 12 gives how the
+training path was brought from about 41,000 to 20,439 of them. The
+real-time path and the register port take about 32,300 cells, and the
+layout adds about 5,500 buffers for timing repair, hold, the ports, scan
+enable and the clock trees.
 
 The table gives the cells of each unit of section 10.1 in the synthesis and
-layout of sign-off run SO06 at commit 2ea0fd7, as counted by
-``flow/unit_cells.py``. The placed column counts the final layout without
-memories, taps and fillers, which is the placed-cell figure of sign-off.
-The totals equal the figures that SO06 reports, 74,098 synthesized and
-81,892 placed cells.
+layout of sign-off run SO10, as counted by ``flow/unit_cells.py``. The
+placed column counts the final layout without memories, taps and fillers,
+which is the placed-cell figure of sign-off.
 
 =============================  ===========  =======
 Unit                           Synthesized   Placed
 =============================  ===========  =======
-u_reg_bridge                           275      269
-u_reg_file                             895      919
-u_ref_align                            775      775
-u_basis_gen                          6,980    6,960
-u_tap_line                           5,009    4,987
-u_lane[0..3].u_mac                  10,000    9,931
-u_lane[0..3].u_coef_bank               536      716
-u_rx_path                            3,196    3,184
-u_lms_update                         5,174    5,152
-u_train_capture                      2,432    2,406
-u_gram_engine                       14,046   14,041
-u_chol_solver                       24,754   24,620
-Top-level glue                          26       22
-Clock tree buffers                       0      342
-Port buffers                             0      174
-Repair buffers                           0    4,291
-Hold buffers                             0    1,923
-Scan enable and link buffers             0    1,180
-Standard cells                      74,098   81,892
-Training path, included above       41,232   41,067
+u_reg_bridge                           275      243
+u_reg_file                             961      967
+u_ref_align                            750      748
+u_basis_gen                          6,598    6,586
+u_tap_line                           5,748    5,725
+u_lane[0..3].u_mac                   9,051    8,982
+u_lane[0..3].u_coef_bank               543      729
+u_rx_path                            3,183    3,190
+u_lms_update                         5,190    5,171
+u_train_capture                      1,544    1,572
+u_gram_engine                        5,474    5,421
+u_chol_solver                       13,421   13,331
+Top-level glue                         157      148
+Clock tree buffers                       0      327
+Port buffers                             0      176
+Repair buffers                           0    3,500
+Hold buffers                             0    1,156
+Scan enable and link buffers             0      381
+Standard cells                      52,895   58,353
+Training path, included above       20,439   20,324
 Memories                                 9        9
-Taps and end caps                        0    4,712
-Fillers                                  0  526,599
+Taps and end caps                        0    4,107
+Fillers                                  0  426,456
 =============================  ===========  =======
 
 Registers, clock gates and memories carry their instance path in their
@@ -660,12 +657,9 @@ cell is counted with the unit whose registers, memory inputs or ports it
 drives through other such cells. A cell that drives more than one unit goes
 to the unit whose registers drive it, and a cell that still fits no single
 unit is counted as top-level glue, with the reset synchronizers and the port
-cells. Cells that the layout flow adds are counted by their names. In layout
-the synthesized logic shrinks by 116 cells net, because timing repair
-removes synthesis buffers and rebuilds some logic, while the coefficient
-bank wrappers gain 183 tie cells for their memories' write masks. The count
-fails on a netlist or DEF that it cannot read and on any cell that fits no
-row.
+cells. Cells that the layout flow adds are counted by their names. The
+count fails on a netlist or DEF that it cannot read and on any cell that
+fits no row.
 
 11 ECO 1: order dropping
 ========================
@@ -839,22 +833,29 @@ products.
 12.3 Order covariance and decorrelation
 ---------------------------------------
 
-The Gram engine has two complex multiply-accumulate lanes. Lane A forms
-conj(X) Y for a 12-bit X and a 16-bit Y, lane B for two 12-bit operands.
-Each lane forms only the two dot products of conj(X) Y, (xr yr + xi yi) and
-(xr yi - xi yr), and registers them. A conjugate on the other operand
-negates the imaginary part at the accumulator.
+The Gram engine has two complex multiply-accumulate lanes that share their
+X operand. Lane A forms conj(X) Y for a 12-bit X and a 16-bit Y, lane B
+for two 12-bit operands. Each lane forms only the two dot products of
+conj(X) Y, (xr yr + xi yi) and (xr yi - xi yr), and registers them. A
+conjugate on the other operand negates the imaginary part at the
+accumulator. The same two lanes, their two accumulators and one rounding
+path serve the order covariance, the decorrelation and the Gram sums.
 
 The order covariance reads the capture memory once per sample in three
-passes, and the lanes form (C11, C31), (C51, C33) and (C55, C53). Each pass
-takes the 256 samples and a few cycles to drain.
+passes, and the lanes form (C11, C31), (C51, C33) and (C55, C53), with X
+the lower order, so that each sum is psi_a conj(psi_b) as section 4.2
+defines it. The 3x3 follows on the solver, and the decorrelation may start
+as soon as it ends.
 
-The decorrelation then reads each window sample, forms the products with
-the new transform on lane A (Y holds the transform word with its parts
-swapped, so the real and imaginary parts of X t come out crossed), and
-writes phi back in place, eight cycles per sample. The write data are
-formed from the wrapper's read register and the rounded sums, so no word
-is held.
+The decorrelation reads each window sample, forms the products with the new
+transform on lane A (the transform word enters with its parts swapped, so
+the real and imaginary parts of X t come out crossed), and writes phi back
+in place, eight cycles per sample. It forms the phi5 sum first and phi3
+last, and one rounding serves both. The write data are formed from the
+wrapper's read register and the rounded sums in the cycle of the write, so
+no word is held. The capture writer of retrain control also writes each
+window word from the unit's inputs in the cycle of its write, and holds
+only psi3 of a basis sample that arrives while a received sample waits.
 
 12.4 Gram and cross-correlation
 -------------------------------
@@ -868,57 +869,85 @@ at the window's start and one at its end::
 The sums are exact, so this gives every entry of a diagonal bit exact from
 its first entry, which is a full sum over the window. The c entries have
 no such structure and are full sums. There are 4 T + 61 full sums, as in
-release 1.1.
+release 1.1, in 2 T + 31 passes of two sums each.
 
-A full-sum pass fixes a lag l and two sums, one for each lane. The capture
-memory is read in chains of stride l (samples m, m + l, m + 2 l, and so on),
-so that each read pairs the word just read with the one before it, which is
-sample n - l against sample n, and each lane keeps only the 24-bit part of
-the earlier word that its sum needs. Each read then gives both lanes a
-product, two complex products a cycle with one accumulator per lane. The
-walk along a diagonal takes four reads a step.
+A full-sum pass fixes a lag l. The capture memory is read in chains of
+stride l (samples m, m + l, m + 2 l, and so on), so that each read pairs the
+word just read with the one before it, which is sample n - l against
+sample n. Each lane keeps only the 24-bit part of the earlier word that its
+sum needs, and each read gives both lanes a product: two complex products
+a cycle with one accumulator per lane. The walk along a diagonal takes four
+reads a step. An entry is rounded and written in an event of four cycles
+(two reads and two writes, one entry of each lane), and the two entries of
+an event never share a word, because every row starts in a fresh word.
 
 12.5 Cholesky factor and substitution
 -------------------------------------
 
 The solver has two signed 33 x 32 multipliers with registered operands and
-products, shared by every phase. A complex product by Gauss's method takes
-three real products. A pair of terms, one word of x and one of y, takes
-three cycles on the two multipliers, and a single term two. The diagonal
-terms |L_jk|^2 take two squares in one cycle. The signs of the conjugate
-forms are applied at the accumulator, so the pre-adders stay 33 bits.
+products, shared by every phase: the factor's sums, the pivot sums, the
+scale by r, forward and back substitution, and the transform. A complex
+product by Gauss's method takes three real products, so a pair of terms
+(one word of x and one of y, two entries each) takes three cycles on the
+two multipliers and a single term two. The diagonal terms |L_jk|^2 take two
+squares in one cycle. The signs of the conjugate forms are applied at the
+accumulator, so the pre-adders stay 33 bits. The two 71-bit accumulators
+load every cycle. One sum at a time waits at the handoff for its scale,
+with the base entry (and the diagonal load) added there.
 
-The scale of a sum by r_j runs on the same two multipliers. The sum a is
-kept as a 63-bit window and an overflow flag per part, because with r at
-least 2^30 and a shift of at most 61 any larger a saturates. The high and
-low halves of a are multiplied by r in one cycle for each part, joined to a
-96-bit product and rounded and saturated to 32 or 23 bits. The transform's
-scales use the same path (the shift is brought to the range 31 to 61), as
-does the product t21 t32. The scale of row i is placed in the first free
-multiplier slot after its sum is complete, normally inside row i + 1. The
-forward and back substitutions use the same rule, and a read that needs
-z(i - 1) or w(i + 1) waits until that result is written.
+The scale of a sum by r_j runs on the same two multipliers. The sum is kept
+as a 63-bit window and an overflow flag per part, because with r at least
+2^30 and a shift of at most 61 any larger sum saturates. A dropped column
+has r = 0, and its result is 0 whatever the flag. The high and low halves of
+the window are multiplied by r in one cycle for each part, and the round
+stage reads the product registers directly: it rounds half to even and
+saturates to 32, 23 or 16 bits. Every shift is brought to 46 + k, from 31 to
+61: the transform's L r at 33 + k is taken as (L 2^13) r, and the product
+t21 t32 at 13 as (t21 t32) 2^18 with k = -15. The transform steps scale -L
+and t31 takes the kept -L20 r0 result as its base, so t21, t32 and t31 are
+sat16 of the round stage's results.
 
-The reciprocal square root runs one bit a cycle, as in release 1.1, and
-starts from the handed-over pivot while the next rows of the column
-accumulate. A memory word that is written is read again two cycles ahead
-of its write and merged with the result, so no word is held for the write.
+A result is merged into its memory word in the cycle of the write, from the
+word read again two cycles before, so no word is held for the write. The
+reads that can meet a result not yet written (z(i - 1), w(i + 1) and the
+3x3's entries) wait until the write stage is idle. In the NxN factor at
+least three sums lie between a row's write and its next read, so the
+schedule alone keeps them apart; no address comparison checks it.
+
+The reciprocal square root finds R = floor(2^47 / sqrt(m)) as the integer
+square root of q = floor(2^94 / m): a division gives two quotient bits a
+cycle and the square root takes them as its next radicand pair, one root bit
+a cycle. The result (R + 1) / 2, rounded down, is the nearest integer to
+2^46 / sqrt(m). It starts from the handed-over pivot while the next rows of
+the column accumulate. A dropped column skips its root and keeps r = 0 and
+k = 0 in its diagonal place.
+
+Each unit reports done only when it is idle, with no valid tag, pending sum,
+root or write. A core reset, a cleared CTRL.ENABLE or a failure at ec clears
+the valid bits and pending state while the unit's clock gate is open, so
+nothing of an abandoned retrain fires later.
 
 12.6 Widths
 -----------
+
+The table gives the widths of the exact sums and their reason.
 
 =============================  ==========  ==========================================
 Quantity                       Bits        Reason
 =============================  ==========  ==========================================
 Gram lane A term               29          2 x 2^11 x 2^15
 Gram lane B term               25          2 x 2^22
-Gram lane A sum                35          257 terms of 2^25 (phi against y)
+Gram lane A sum                34          257 terms below 2^25 (phi against y)
 Gram lane B sum                33          258 terms of 2^23 (phi against phi)
 Solver multiplier              33 x 32     pre-added 33-bit part against a 32-bit part
-Solver accumulator             71          51 terms of 2^63 and g 2^30, below 2^70
+Solver accumulator             71          53 terms of 2^63 and g 2^30, below 2^70
 Scale input                    63 + flag   larger sums saturate (r >= 2^30, shift <= 61)
-Scale product                  96          joined halves of a times r
+Root division remainder        33          below m < 2^32
+Root remainder                 36          at most 2 R
 =============================  ==========  ==========================================
+
+The Gram entries are never saturated, because for T >= 24 no sum reaches
+2^33 before the rounding by 2^2.
 
 12.7 Memory ports
 -----------------
@@ -926,42 +955,52 @@ Scale product                  96          joined halves of a times r
 The capture memory is read every cycle during the covariance, the full
 sums and the walks, and read and written once every eight cycles in the
 decorrelation. The Gram memories are read and written by the Gram engine
-in events of four cycles (two reads and two writes, one entry each), and
-the two entries of one event never share a word. The solver reads the two
-words of a pair of terms and uses the third cycle of each pair for its
-re-read or write.
+in events of four cycles. The solver reads the two words of a pair of terms
+and uses the third cycle of each pair for its re-read or write.
 
 12.8 Transform time
 -------------------
 
-The new transform is available to the basis generator exactly 1,360 cycles
-after the window is complete, at every T and with any drop, as in release
-1.1 (section 5.2). Retrain control counts the 1,360 cycles from the entry
-to the covariance phase and raises new_t_valid then, or when the 3x3 ends
-if that were later, which the cycle table excludes. The decorrelation may
-start as soon as the 3x3 has ended.
+The new transform is available to the basis generator 1,360 cycles after
+the window is complete, at every T and with any drop, as the model has it
+(section 5.2). The window is complete at the later of the edges that sample
+its last transmit sample and its last received sample at the ports. Retrain
+control counts from the cycle whose accepted sample completes the window,
+less the cycles by which a late basis word trails the last received sample
+(the basis word reaches the unit 14 cycles after its transmit sample, the
+received sample 1 cycle after it), and raises new_t_valid then. The count
+runs on the free core clock. The order covariance and the 3x3 take at most
+1,051 cycles (1,048 without drops) and start within a few cycles of the
+complete window, so the transform is always held. A 3x3 pivot failure is known when the 3x3 ends, as in the
+model, where release 1.1 knew it only 1,360 cycles or more after the window.
 
-12.9 Planned cycles and cells
------------------------------
+Release 1.1 counted from the entry to the covariance phase, and its
+transform took effect 1,363 cycles after the complete window when the
+received stream completed it and 1,376 when the transmit stream did, and
+between 1,321 and 1,362 cycles with drops. Only a stream far outside the
+arrival rule can tell the two apart, and none of the locked runs does.
 
-The table gives the planned cycles of each phase with the limit of section
-4.7.
+12.9 Cycles and cells
+---------------------
 
-=========================  ===========  ===========  ===========
-Phase                      T = 24       T = 32       T = 36
-=========================  ===========  ===========  ===========
-Order covariance           about 810    about 810    about 810
-3x3 transform              about 260    about 260    about 260
-Transform held until       1,360        1,360        1,360
-Decorrelation and Gram     23,730       28,350       30,710
-NxN solve and write        20,500       34,000       42,600
-Compute after capture      45,300       63,420       74,380
-Limit (W - 6) S            63,940       76,728       83,122
-=========================  ===========  ===========  ===========
+The cycles of each phase are those of section 4.7. The NxN solve at T = 36
+ends with 6,224 cycles to spare against the limit.
 
-The planned cells are about 2,100 for retrain control, 5,900 for the Gram
-engine and 10,900 for the solver, 18,900 for the training path. The two
-33 x 32 multipliers with their registers take about 4,450 of the solver's
-cells. Fewer multipliers cannot meet the cycle limit at T = 36: one
-complex product needs three real products, and at 1.7 cycles a product for
-every overhead the solver needs two products a cycle.
+The table gives the synthesized cells of the training path's units against
+the plan (the unit count of section 10.3, run SO10).
+
+========================  ===========  ===========  ===========
+Unit                      Release 1.1  Plan         Revision 2
+========================  ===========  ===========  ===========
+u_train_capture           2,429        2,100        1,544
+u_gram_engine             14,072       5,900        5,474
+u_chol_solver             24,373       10,900       13,421
+Training path             40,874       18,900       20,439
+========================  ===========  ===========  ===========
+
+The solver is 2,500 cells over its plan. Its two multipliers with their
+registers take about 4,700 cells, and fewer cannot meet the cycle limit at
+T = 36: one complex product needs three real products, and the budget
+allows about 1.7 cycles a product with every overhead. The plan priced
+multiplexers, adders and enabled registers at about half of what synthesis
+gives. The training path is 439 cells (2.2%) over the 20,000 aimed at.
