@@ -17,14 +17,14 @@ find every object by its instance or port name and derive each position from
 the netlist and the outline, so the figures below follow the netlist that
 is placed.
 
-Revision 2 rebuilds the training path and is planned at 53,000 synthesized
-cells, against 74,246 in release 1.1, so its outline is smaller. Until its
-netlist exists the floorplan is laid out with the release 1.1 netlist at
-the outline planned for revision 2 (``CORE_OUTLINE=3803x507``), which puts
-that netlist at 64% starting utilization instead of 52%. Figures given
-at the planned outline in this document come from that layout. They hold
-for the real-time path, which revision 2 keeps, and will be taken again on
-revision 2's netlist for the training path and the outline.
+Revision 2 rebuilds the training path. Its netlist has 52,895 synthesized
+cells, against 74,246 in release 1.1, so its outline is smaller. The
+figures in this document are those of revision 2's layout as the flow
+builds it at commit 7302038, read from the final DEF and the reports of the
+layout stages. Before revision 2's netlist existed, the floorplan was laid
+out with the release 1.1 netlist at a planned outline of 207.522 x 139.050
+um (run FP01). Comparisons of floorplan variants below come from that run
+and are marked as such.
 
 1.1 Core size
 -------------
@@ -41,78 +41,83 @@ the pins sit outside the core.
 The floorplan stage applies this rule to the netlist that it reads. An
 outline given as sites by rows, in the make variable ``CORE_OUTLINE`` or in
 ``core_outline`` in ``flow/settings.tcl``, replaces the rule's, and the
-stage still reports the rule's core. Revision 2's outline is set by the
-rule from its first netlist and then written into ``core_outline``, so
-that later netlists keep it. The table gives the derivation for the plan of
-revision 2 and for the release 1.1 netlist.
+stage still reports the rule's core. Revision 2's outline was set by the
+rule from its netlist of commit 340496c and then written into
+``core_outline`` as 3807x508, so that later netlists keep it. The table
+gives the derivation for that netlist and, for comparison, for the release
+1.1 netlist.
 
 ====================================  ==========================  ====================  ====================
-Quantity                              Rule                        Revision 2 (plan)     Release 1.1 netlist
+Quantity                              Rule                        Revision 2            Release 1.1 netlist
 ====================================  ==========================  ====================  ====================
-Synthesized cells                                                 53,000                74,246
-Standard cells after the scan swap    sum of LEF areas            8,241.5 um2           11,589.9 um2
+Synthesized cells                                                 52,895                74,246
+Standard cells after the scan swap    sum of LEF areas            8,277.1 um2           11,589.9 um2
 Macros (nine)                         sum of LEF areas            6,377.6 um2           6,377.6 um2
-Core area A                           (cells + macros) / 0.52     28,113.7 um2          34,552.9 um2
-Core width                            sqrt(1.5 A), whole sites    205.362 um            227.664 um
-Core height                           width / 1.5, whole rows     136.890 um            151.740 um
-Sites and rows                                                    3,803 x 507           4,216 x 562
-Die                                   core + 1.08 um a side       207.522 x 139.050 um  229.824 x 153.900 um
-Die area                                                          28,856 um2            35,370 um2
+Core area A                           (cells + macros) / 0.52     28,182.1 um2          34,552.9 um2
+Core width                            sqrt(1.5 A), whole sites    205.578 um            227.664 um
+Core height                           width / 1.5, whole rows     137.160 um            151.740 um
+Sites and rows                                                    3,807 x 508           4,216 x 562
+Die                                   core + 1.08 um a side       207.738 x 139.320 um  229.824 x 153.900 um
+Die area                                                          28,942 um2            35,370 um2
 ====================================  ==========================  ====================  ====================
 
-The plan counts 0.1555 um2 a cell after the scan swap, the mean of release
-1.1. The die of the plan stays below the 29,000 um2 set for revision 2. The
-release 1.1 netlist at the planned outline starts at 63.91%.
+The unrounded width is 205.604 um (3,807.5 sites) and the unrounded height
+137.070 um (507.7 rows). The die stays below the 29,000 um2 set for
+revision 2, and the floorplan stage reports a starting utilization of
+51.97% for revision 2's netlist. The netlist of commit 7302038 has the
+same cell count and area (52,895 cells, 9,025 flops, 8,277.1 um2).
 
 1.2 Regions
 -----------
 
 The core is divided by the data flow. The table lists the regions with
-their extent at the planned outline (core coordinates in um, origin at the
+their extent in revision 2's layout (core coordinates in um, origin at the
 die's lower left corner).
 
 ====================  ==================  ==================  ==========================================
 Region                x                   y                   Holds
 ====================  ==================  ==================  ==========================================
-South strip           1.08 to 206.44      1.08 to 5.40        no macro, cells as the placer puts them
-West part             1.08 to 73.35       6.48 to 137.97      delay memory, basis generator, tap line,
+South strip           1.08 to 206.66      1.08 to 5.40        no macro, cells as the placer puts them
+West part             1.08 to 73.03       6.48 to 138.24      delay memory, basis generator, tap line,
                                                               four lanes, LMS, register file
-Lane bands            19.39 to 73.36      6.48 to 127.44      slice columns and the four
+Lane bands            19.01 to 73.04      6.48 to 127.44      slice columns and the four
                                                               coefficient banks
-North zone            1.08 to 73.35       129.33 to 137.97    register bridge, north pins
-West channel          73.35 to 85.32      53.95 to 137.97     window capture
-Middle channel        118.76 to 164.38    53.95 to 137.97     Gram engine and solver
-East channel          197.82 to 206.44    53.95 to 137.97     Gram memory 2 read register
-Under the memories    73.35 to 206.44     5.40 to 53.95       rest of the training path
+North zone            1.08 to 73.03       129.60 to 138.24    register bridge, north pins
+West channel          73.03 to 85.75      54.24 to 138.24     window capture
+Middle channel        119.19 to 164.59    54.24 to 138.24     Gram engine and solver
+East channel          198.03 to 206.66    54.24 to 138.24     Gram memory 2 read register
+Under the memories    73.03 to 206.66     5.40 to 54.24       rest of the training path
 ====================  ==================  ==================  ==========================================
 
 The south strip keeps the banks and the delay memory off the south edge.
 Its height is the area of the receive path at the placement density spread
 over the core width, rounded up to 2.16 um, with 4.32 um as its least
-height. Here 491 um2 / (205.4 um x 0.6) gives 4.0 um, which rounds up to
+height. Here 475 um2 / (205.6 um x 0.6) gives 3.9 um, which rounds up to
 4.32 um. The receive path itself is placed freely and lies among the
 lanes, beside the lane sum that feeds it. Fenced into the strip (all of it
 but the lane sum), it left the global route with 13 tracks of overflow
-instead of 3 and 1.9% of the die above capacity instead of 1.2%, because
-the cancelled pins stay on the east edge and the sample and error words
-that the receive path sends back to the window capture and the LMS grew
-longer. The north zone is 8.64 um, enough for the register bridge and the
-95 north pins above it.
+instead of 3 and 1.9% of the die above capacity instead of 1.2% in run
+FP01, because the cancelled pins stay on the east edge and the sample and
+error words that the receive path sends back to the window capture and the
+LMS grew longer. The north zone is 8.64 um, enough for the register bridge
+and the 95 north pins above it.
 
 The west part ends with the bank column, and its width is the larger of
 two figures. By area it must hold the real-time units other than the
-receive path (4,850 um2) at the placement density, with the delay memory
+receive path (4,740 um2) at the placement density, with the delay memory
 and the banks, over the height from the foot of the bank column to the
-north edge, which takes 67.25 um. By geometry it must hold, side by side, a
+north edge, which takes 65.72 um. By geometry it must hold, side by side, a
 zone for the delay memory and the basis generator, the register columns of
-one band (46.82 um, section 6), the keep-outs on either side of them (2 x
+one band (46.87 um, section 6), the keep-outs on either side of them (2 x
 1.08 um) and the bank (6.08 um). The zone takes the basis generator's
-1,038 um2 at the placement density plus the delay memory's 351 um2 over
-the four bands (120.96 um), which is 17.21 um, so the geometry takes
-72.27 um and governs. The delay memory and the basis generator share the
+1,011 um2 at the placement density plus the delay memory's 351 um2 over
+the four bands (120.96 um), which is 16.84 um, so the geometry takes
+71.95 um and governs. The delay memory and the basis generator share the
 zone because the memory covers only a third of its height. Both figures
-depend on the real-time path alone, so they will not change with revision
-2's training path.
+depend on the real-time path alone. In run FP01 the release 1.1 netlist
+gave 72.27 um. Revision 2's basis generator comes out of synthesis smaller
+(1,011 against 1,038 um2), which narrows the zone by 0.37 um, while the
+register columns are 0.05 um wider.
 
 2 Memories
 ==========
@@ -121,21 +126,21 @@ The pins of all three memory types lie on the west edge of their LEF views,
 on M4. Every memory is therefore placed R0, pins facing west, or MY, pins
 facing east, never rotated, with its pins towards the logic that uses them.
 Origins lie on the M4 track grid (0.048 um), and the banks' origins also on
-rows, on a 2.16 um grid. The table lists the placement at the planned
-outline.
+rows, on a 2.16 um grid. The table lists the placement in revision 2's
+final DEF.
 
 =========================================  ==================  ======  =================  =========
 Instance                                   Macro               Orient  Origin (um)        Pins face
 =========================================  ==================  ======  =================  =========
 u_ref_align.u_delay_ram.u_macro            fakeram7_256x32     MY      1.080, 17.520      east
-u_lane[0].u_coef_bank.u_macro              fakeregfile_32x46   R0      67.284, 6.480      west
-u_lane[1].u_coef_bank.u_macro              fakeregfile_32x46   R0      67.284, 36.720     west
-u_lane[3].u_coef_bank.u_macro              fakeregfile_32x46   R0      67.284, 66.960     west
-u_lane[2].u_coef_bank.u_macro              fakeregfile_32x46   R0      67.284, 97.200     west
-u_train_capture.u_capture_ram.u_macro      fakeram_256x128     R0      85.320, 53.952     west
-u_gram_engine.u_gram_ram[0].u_macro        fakeram_256x128     MY      102.040, 53.952    east
-u_gram_engine.u_gram_ram[1].u_macro        fakeram_256x128     R0      164.376, 53.952    west
-u_gram_engine.u_gram_ram[2].u_macro        fakeram_256x128     MY      181.096, 53.952    east
+u_lane[0].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.960, 6.480      west
+u_lane[1].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.960, 36.720     west
+u_lane[3].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.960, 66.960     west
+u_lane[2].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.960, 97.200     west
+u_train_capture.u_capture_ram.u_macro      fakeram_256x128     R0      85.752, 54.240     west
+u_gram_engine.u_gram_ram[0].u_macro        fakeram_256x128     MY      102.472, 54.240    east
+u_gram_engine.u_gram_ram[1].u_macro        fakeram_256x128     R0      164.592, 54.240    west
+u_gram_engine.u_gram_ram[2].u_macro        fakeram_256x128     MY      181.312, 54.240    east
 =========================================  ==================  ======  =================  =========
 
 The delay memory stands at the west edge with its pins east towards the
@@ -147,9 +152,9 @@ lane 0.
 The four coefficient banks stand in a column at the east end of the west
 part, pins west towards their lanes. The column runs from the south strip
 towards the north zone, so the bank pitch is the quarter of that height
-rounded down to 2.16 um: (137.97 - 8.64 - 6.48) / 4 = 30.71 um gives
+rounded down to 2.16 um: (138.24 - 8.64 - 6.48) / 4 = 30.78 um gives
 30.24 um. Each lane's band is the bank pitch tall and level with its bank,
-so the four bands end at 127.44 um, 1.89 um below the north zone. Tap word
+so the four bands end at 127.44 um, 2.16 um below the north zone. Tap word
 k is read by lane k mod 4 and shifts each sample into the band of lane (k +
 1) mod 4. With the lanes in the order 0, 1, 3, 2 from the south every shift
 crosses at most two bands and every band boundary is crossed by exactly
@@ -165,32 +170,33 @@ can face one channel, and of the four only the capture memory has logic of
 its own beside the Gram engine, so this order keeps two of the three Gram
 memories and the engine together. The west pair starts in the eastern two
 thirds of the core. Each channel is given at least 8.64 um, and the west
-and middle channels share the remaining 39.21 um in proportion to the area
-of the units they hold (354 and 5,895 um2 in the release 1.1 netlist). The
+and middle channels share the remaining 39.75 um in proportion to the area
+of the units they hold (230 and 2,832 um2 in revision 2's netlist), which
+makes the west channel 11.62 um wide and the middle channel 45.40 um. The
 east pair is rounded to the nearest site, which leaves the east channel
-8.626 um wide. Revision 2 shrinks the Gram engine and the solver far more
-than the window capture (to at most 15,500 and 2,300 cells), so the west
-channel will widen to about 13.7 um and the middle channel narrow to about
-42.8 um if their areas follow the cell counts.
+8.626 um wide. With the release 1.1 netlist (354 and 5,895 um2, run FP01)
+the channels were 10.86 and 45.62 um wide.
 
-The memories are 84 um tall, so 48.55 um of the core height remains under
-them, against 63.14 um in release 1.1. Their read-data pins lie on the
-lowest 36.6 um of the pin edge, next to the logic under them.
+The memories are 84 um tall, so 48.84 um of the core height remains under
+them, above the south strip, against 63.14 um in release 1.1. Their
+read-data pins lie on the lowest 36.6 um of the pin edge, next to the logic
+under them.
 
 The three Gram memories share their address and write data, which are
 driven from the middle channel, so the inputs of Gram memory 2 and its
 registered read data cross the east pair (33.4 um) on M6, the one
-horizontal layer above the memories' obstructions (M1 to M4). At the
-planned outline M6 over the east pair is 66% used at global route, against
-48% over the west pair.
+horizontal layer above the memories' obstructions (M1 to M4). In run FP01
+M6 over the east pair was 66% used at global route, against 48% over the
+west pair.
 
 The read register of each memory's wrapper is fenced into a strip 2.16 um
 wide along the memory's pin edge, just beyond its keep-out, during global
 placement. Without it the placer pulled the 128 read registers of Gram
 memory 2 across the memory towards the logic they drive, which left the
 east channel nearly empty and the memory's pins facing away from its logic.
-At the planned outline the strips lie at x = 82.08, 119.84, 161.14 and
-198.90 um (capture memory and Gram memories 0, 1 and 2).
+In revision 2's layout the strips start at x = 82.51, 120.27, 161.35 and
+199.11 um (capture memory and Gram memories 0, 1 and 2), as the placement
+stage reports them.
 
 Rows are cut 1.08 um around every memory (four rows, twenty sites). The
 keep-out leaves the M4 pins room for their M5 escapes and keeps the hold
@@ -203,7 +209,7 @@ Pins on the west and east edges are on M4, pins on the north and south
 edges on M5, at least 0.192 um apart. A group of n pins is given a stretch of
 1.25 x n x 0.192 um of its edge, and the pin placer orders the pins within
 it. The edges and the order along them are those of release 1.1. The table
-gives the plan at the planned outline.
+gives the stretches of revision 2's layout.
 
 ==================================  =====  ===================  =======================================
 Ports                               Edge   Stretch (um)         Reason
@@ -211,10 +217,10 @@ Ports                               Edge   Stretch (um)         Reason
 rx_valid, rx_data (29)              west   3.24 to 10.20        receive path in the south strip
 tx_valid, tx_data, tx_train (26)    west   10.20 to 16.44       reference alignment, below the memory
 can_valid, can_data (29)            east   3.24 to 10.20        end of the south strip
-reg_* (75), clk_reg, rst_reg_n      north  3.24 to 67.28        register bridge in the north zone
-scan_en, scan_mode, scan_in,        north  3.24 to 67.28        beside the register port
+reg_* (75), clk_reg, rst_reg_n      north  3.24 to 66.96        register bridge in the north zone
+scan_en, scan_mode, scan_in,        north  3.24 to 66.96        beside the register port
 scan_out (18)
-clk_core, rst_core_n                south  whole edge           placed by the pin placer (x 48.4, 57.9)
+clk_core, rst_core_n                south  whole edge           placed by the pin placer (x 60.7, 62.3)
 ==================================  =====  ===================  =======================================
 
 The north stretch ends at the west edge of the bank column, so it follows
@@ -229,16 +235,17 @@ M7 is vertical with a 0.064 um pitch, its tracks at x = 0.016 + 0.064 i from
 the die's west edge, as many as fit with half a wire width to spare at the
 east edge. The tracks with i = 0 mod 3 are the top's, at x = 0.016 + 0.192 k,
 so the block's origin must lie on a multiple of 0.064 um at the top. The
-table gives the counts at the planned outline.
+table gives the counts in revision 2's layout, which the track stage reports
+and the final DEF holds (3,246 M7 tracks from x = 0.016 um).
 
 =========================================  ==============================  ========
 Quantity                                   Rule                            Value
 =========================================  ==============================  ========
-M7 tracks across the die                   (207.522 - 0.032) / 0.064 + 1   3,243
-Reserved for the top                       i = 0 mod 3                     1,081
-Owned by the block                                                         2,162
-Block supply straps                        two tracks a pair, 60 pairs     120
-Block tracks left for signals                                              2,042
+M7 tracks across the die                   (207.738 - 0.032) / 0.064 + 1   3,246
+Reserved for the top                       i = 0 mod 3                     1,082
+Owned by the block                                                         2,164
+Block supply straps                        two tracks a pair, 59 pairs     118
+Block tracks left for signals                                              2,046
 =========================================  ==============================  ========
 
 Each reserved track carries an obstruction of one wire width (0.032 um) over
@@ -274,7 +281,7 @@ takes the second track and the VSS strap the third, both at the minimum
 width. A pair repeats every 28 groups (84 tracks, 5.376 um), the whole
 number of groups nearest the 5.4 um pitch of the M5 and M6 straps, so that
 every M7 strap meets the M6 straps of its net as often as the M5 straps do.
-That gives 39 pairs across the core at the planned outline. Because the M7
+That gives 39 pairs across the core in revision 2's layout. Because the M7
 straps are thin, the static drop is met by their number and by the M5 and
 M6 straps under them. The drop itself is judged at sign-off from the M7
 pins down, with the memories at the powers given in the requirements.
@@ -285,26 +292,24 @@ nearly all of that current came down one via stack under one feed point,
 and where the top's M8 strap fell between two M6 straps of its net the
 feed point reached the grid only through 2.7 um of thin M7 each way: the
 banks then missed the 3% limit (4.09% on VDD, run P02). The bank column,
-widened by the macro halo on each side (x = 66.204 to 74.444 um at the
-planned outline), therefore has an M7 pair every two groups (0.384 um), 21
-pairs on the same track phases as above. At the planned outline none of
-them falls on a pair of the core pattern, so each net has 60 straps and the
-supply pins take 120 of the 2,162 block-owned M7 tracks (5.6%). A top M8
-strap that crosses a bank then feeds it through about twenty short M7 runs
-in parallel wherever it falls.
+widened by the macro halo on each side (x = 65.880 to 74.120 um in
+revision 2's layout), therefore has an M7 pair every two groups (0.384 um),
+21 pairs on the same track phases as above. One of them, at x = 71.120 um
+(VDD, track 1,111) and 71.184 um (VSS), falls on pair 13 of the core
+pattern, so each net has 59 straps and the supply pins take 118 of the
+2,164 block-owned M7 tracks (5.5%). A top M8 strap that crosses a bank then
+feeds it through about twenty short M7 runs in parallel wherever it falls.
 
-The memories and the real-time path keep their power at the planned
-outline, so the block's power falls less than its core area (18.4%), and
-the mean current density rises, by about a tenth if the power of the logic
-scales with its cell count. Sign-off has not yet judged the static drop
-at the planned outline. The router's own drop analysis, run on the release
-1.1 netlist with its default activity (0.22 W at the slow corner, about
-2.7 times sign-off's workload power) and fed at the M8 crossings of the
-integration notes, gives the table below. It compares the two outlines on
-equal terms and is no sign-off figure.
+Revision 2's die is 17.9% smaller than release 1.0's (28,942 against
+35,258 um2), while the memories and the real-time path keep their power.
+Run FP01 compared the two outlines on equal terms with the router's own
+drop analysis, on the release 1.1 netlist with its default activity (0.22 W
+at the slow corner, about 2.7 times sign-off's workload power) and fed at
+the recommended M8 crossings. The table gives its result, which is no
+sign-off figure.
 
 ==============================  ===================  ===================
-Worst drop                      Rule outline         Planned outline
+Worst drop (run FP01)           Rule outline         Planned outline
                                 (229.824 x 153.900)  (207.522 x 139.050)
 ==============================  ===================  ===================
 VDD, anywhere                   3.04%                4.09%
@@ -312,15 +317,20 @@ VSS, anywhere                   3.36%                4.46%
 VDD, at a coefficient bank      3.04%                3.05%
 ==============================  ===================  ===================
 
-The banks keep their drop, since their column and its M7 pairs are
-unchanged. At the planned outline the worst point lies in the training
-logic under Gram memory 2 (198.6, 28.4), where that netlist is densest,
-with every cell at the same activity. Scaled by the ratio of the two
-columns, the released block's sign-off drop (1.52% on VDD) would become
-about 2.0% there. Revision 2's training path has about half the cells and
-is clock-gated outside training, so it should draw less. The drop is judged
-at sign-off on revision 2's routed block, with the feed points of
-``signoff/dsic.toml`` written from that block by ``flow/feed_points.py``.
+The banks kept their drop, since their column and its M7 pairs did not
+change. At the planned outline the worst point lay in the training logic
+under Gram memory 2 (198.6, 28.4), where the release 1.1 netlist is
+densest, with every cell at the same activity. Revision 2's training path
+has about half of those cells and is clock-gated outside training.
+Sign-off judges the drop on revision 2's routed block, fed at the points of
+``signoff/dsic.toml``, which ``flow/feed_points.py`` wrote from a routed
+block of the frozen outline. There are 767 a net, where the 13 recommended
+M8 straps of each net cross its 59 M7 straps, and they lie on exactly the
+M7 straps of revision 2's final DEF. In sign-off run SO10, at a workload power of 79.6
+mW, the worst static drop is 1.49% on VDD (10.5 mV, at the coefficient
+bank of lane 0) and 1.46% on VSS (10.2 mV, at the bank of lane 2), against
+1.52% and 1.25% for release 1.0 (run SO06). The worst points are at the
+banks again, not in the training logic.
 
 The vias between M6 and M7 are given a cut pitch of 0.08 um both ways. The
 grid generator's own arrays stand 34 nm apart, below the 45 nm that the
@@ -417,8 +427,8 @@ north edge. Where a stripe holds two groups, each group's part is ordered
 so on its own, and the chain changes group once. A link between flops under
 different gates sees the skew between two branches of the clock tree, and
 with stripes by x alone most such links needed hold buffers: with the
-release 1.1 netlist at the planned outline, grouping took the hold buffers
-on scan links from 820 to 229. The clk_reg flops form chain 7. The clock
+release 1.1 netlist in run FP01, grouping took the hold buffers on scan
+links from 820 to 229. The clk_reg flops form chain 7. The clock
 of each flop is traced back through clock gates and buffers to its port,
 so no chain mixes clocks. A synchronizer's first stage (a flop of a
 synchronizer instance with no flop of the same instance in the fan-in of
@@ -427,16 +437,30 @@ than 10 um gets a buffer beside its source flop, so that the long scan wire
 does not load the functional net.
 
 Grouping lengthens some links, since the flops of one group lie among
-those of another: 158 links were buffered instead of 70. The table gives
-the chains of the released block (run SO06), which were cut by x alone.
+those of another: in run FP01, 158 links were buffered instead of 70. In
+revision 2's layout the 8,941 clk_core flops form three groups (6,421 under
+no gate, 986 under the training gate and 1,534 under the solver gate), and
+142 links are buffered. The table gives revision 2's chains with the
+inversions recorded after legalization in ``scan_chains.tsv`` and those
+traced from the ports in the final netlist of the build of commit 7302038.
 
-==============  ========  ===========  ============
-Chains          Clock     Length       Inversions
-==============  ========  ===========  ============
-0, 1, 3, 5      clk_core  1,856 each   1,856 each
-2, 4, 6         clk_core  1,857 each   1,857 each
-7               clk_reg   84           84
-==============  ========  ===========  ============
+=====  ========  ======  ===================  ===================
+Chain  Clock     Length  Inversions, placed   Inversions, final
+=====  ========  ======  ===================  ===================
+0      clk_core  1,277   1,293                1,301
+1      clk_core  1,277   1,287                1,287
+2      clk_core  1,277   1,305                1,333
+3      clk_core  1,278   1,308                1,334
+4      clk_core  1,277   1,303                1,307
+5      clk_core  1,277   1,319                1,337
+6      clk_core  1,278   1,340                1,362
+7      clk_reg   84      96                   94
+=====  ========  ======  ===================  ===================
+
+The clock tree and routing stages repair timing after the chains are
+recorded and add or remove inverters on some scan links, so the counts of
+``scan_chains.tsv`` are not those of the final netlist. The parity of each
+chain, and with it the polarity at scan_out, is the same in both.
 
 Every SDFH passes its stored value to the next scan input through QN, so
 each flop inverts once, and the bit at scan_out is the bit at scan_in
@@ -445,9 +469,10 @@ loads through a buffer tree: the loads are cut across the wider side until
 each group holds at most 24, a buffer at each group's centre drives it, and
 the buffers are grouped again, level by level, up to the port. Each cut
 gives either side a whole share of the groups that its loads need, so the
-groups hold nearly 24 loads (two levels, 570 buffers with the release 1.1
-netlist, against three levels and 1,092 buffers when the loads were cut in
-halves). The chains are traced again after repair, which may buffer a scan
+groups hold nearly 24 loads. Revision 2's tree has two levels and 393
+buffers. In run FP01 the release 1.1 netlist took two levels and 570
+buffers, against three levels and 1,092 buffers when the loads were cut in
+halves. The chains are traced again after repair, which may buffer a scan
 link, and each chain's length and inversion count are written to
 ``scan_chains.tsv`` and the order of its flops to ``scan_order.tsv`` in the
 layout's build folder.
