@@ -9,22 +9,27 @@ dsic Integration Notes
 1 Block
 =======
 
-dsic is placed at the top level as one hard macro. It is a flat ASAP7 block
-with nine memories and 81,892 standard cells, a rectangular outline of
-229.500 x 153.630 um, and metal up to M7. Every third M7 track across it
-belongs to the top, and M8 and M9 are left to the top's power grid. The
-block takes VDD and VSS from the top's M8 straps through its own M7 straps,
-which are its supply pins. The function is given in *dsic: Receive-Chain
-Digital Self-Interference Canceller*, the ports and registers in *dsic
-Interface*, and the floorplan and grid in *dsic Physical Design*. Positions
-below are in um from the lower left corner of the die, which is the origin
-of the abstract.
+dsic is placed at the top level as one hard macro. In revision 2 it is a
+flat ASAP7 block with nine memories and 58,353 standard cells (without its
+4,107 taps and 426,456 fillers), a rectangular outline of 207.738 x 139.320
+um (28,942 um2, around a core of 205.578 x 137.160 um), and metal up to M7.
+Every third M7 track across it belongs to the top, and M8 and M9 are left
+to the top's power grid. The block takes VDD and VSS from the top's M8
+straps through its own M7 straps, which are its supply pins. The function
+is given in *dsic: Receive-Chain Digital Self-Interference Canceller*, the
+ports and registers in *dsic Interface*, and the floorplan and grid in
+*dsic Physical Design*. Positions below are in um from the lower left
+corner of the die, which is the origin of the abstract.
 
-The figures are those of the released block, built from commit 2ea0fd7 and
-signed off in run SO06, the closure run at that commit. The static drop with
-the top's straps shifted comes from the drop runs P02 on the same block.
-Figures read from the views or the final netlist themselves are marked as
-such.
+Sections 1, 3 to 5, 6.1, 6.3 and 10 give the block of revision 2, as the
+flow built it from commit 7302038 in a clean checkout and as sign-off run
+SO10 judged it. The outline, pins, tracks, straps and scan chains are read
+from that build's final DEF, final netlist and stage reports. The other
+sections give the released block, built from commit 2ea0fd7 and signed off
+in run SO06, the closure run at that commit, with release 1.1's changes in
+section 9. The static drop of release 1.0 with the top's straps shifted
+comes from the drop runs P02. Figures read from the views or the final
+netlist themselves are marked as such.
 
 2 Views
 =======
@@ -77,47 +82,49 @@ folder call.
 3 Pins
 ======
 
-Sections 3 to 5 give the block of revision 2, whose outline is planned at
-207.522 x 139.050 um. Their figures come from the release 1.1 netlist laid
-out at that outline (*dsic Physical Design*, section 1) and will be taken
-again from revision 2's routed block. The pin edges, their order and the rules for tracks and
-straps are those of the released block.
+Sections 3 to 5 give the block of revision 2 (207.738 x 139.320 um), with
+the figures of the final DEF of the build of commit 7302038. The pin edges,
+their order and the rules for tracks and straps are those of the released
+block.
 
 Pins on the west and east edges are on M4 (0.084 x 0.024 um), pins on the
 north and south edges on M5 (0.024 x 0.084 um), all at the die edge with
 their centres at least 0.192 um apart. Each group is given a stretch of its
 edge, within which the pin placer orders the pins, and the abstract gives
 each pin exactly. The table gives the stretches and the span of the pin
-centres in the routed DEF at the planned outline.
+centres in revision 2's final DEF.
 
 =====================================  ====  =====  =====  ==================  ==================
 Ports                                  Pins  Edge   Layer  Stretch (um)        Pin centres (um)
 =====================================  ====  =====  =====  ==================  ==================
 rx_valid, rx_data                      29    west   M4     y = 3.24 to 10.20   y = 4.668 to 10.044
 tx_valid, tx_train, tx_data            26    west   M4     y = 10.20 to 16.44  y = 11.580 to 16.380
-can_valid, can_data                    29    east   M4     y = 3.24 to 10.20   y = 3.324 to 10.044
-clk_reg, rst_reg_n, reg_*              77    north  M5     x = 3.24 to 67.28   x = 4.860 to 67.068
-scan_en, scan_mode, scan_in, scan_out  18    north  M5     x = 3.24 to 67.28   x = 3.324 to 67.260
-clk_core                               1     south  M5     whole edge          x = 48.444
-rst_core_n                             1     south  M5     whole edge          x = 57.852
+can_valid, can_data                    29    east   M4     y = 3.24 to 10.20   y = 4.668 to 10.044
+clk_reg, rst_reg_n, reg_*              77    north  M5     x = 3.24 to 66.96   x = 4.860 to 66.876
+scan_en, scan_mode, scan_in, scan_out  18    north  M5     x = 3.24 to 66.96   x = 3.324 to 52.284
+clk_core                               1     south  M5     whole edge          x = 60.732
+rst_core_n                             1     south  M5     whole edge          x = 62.268
 =====================================  ====  =====  =====  ==================  ==================
 
-The two north groups share one stretch, so their pins interleave. The north
-stretch ends at the bank column, whose position depends on the real-time
-path alone, so it is expected to stay. The west and east stretches are
-counted from the south edge and do not move with the outline. These 181
-signal pins and the two supply pins of section 5.1 are all the pins of the
-abstract.
+The west and east pins lie at the die edge with their centres at x = 0.042
+and x = 207.696 um, the north pins at y = 139.278 um and the south pins at
+y = 0.042 um. The two north groups share one stretch, so their pins
+interleave. The north stretch ends at the west edge of the bank column,
+whose position depends on the real-time path alone. The west and east
+stretches are counted from the south edge and do not move with the
+outline. These 181 signal pins and the two supply pins of section 5.1 are
+all the pins of the block.
 
 4 Reserved M7 tracks
 ====================
 
-M7 is vertical with a pitch of 0.064 um. At the planned outline its 3,243
-tracks lie at x = 0.016 + 0.064 i from the die's west edge, and track i
-belongs to the top when i is a multiple of 3 (x = 0.016 + 0.192 k, 1,081
-tracks). On these tracks the block has no shape of any kind, supply straps
-included, over the whole die height. The abstract's M7 obstruction covers
-only the block's own tracks and leaves the reserved ones open.
+M7 is vertical with a pitch of 0.064 um. In revision 2's block its 3,246
+tracks lie at x = 0.016 + 0.064 i from the die's west edge (i = 0 to
+3,245), and track i belongs to the top when i is a multiple of 3 (x = 0.016
++ 0.192 k, 1,082 tracks). On these tracks the block has no shape of any
+kind, supply straps included, over the whole die height. The block owns
+the other 2,164. The abstract's M7 obstruction covers only the block's own
+tracks and leaves the reserved ones open.
 
 The top must place the block so that the two track grids coincide, that is
 with every block track x = 0.016 + 0.064 i on one of the top's M7 tracks.
@@ -133,41 +140,41 @@ well, the block's origin lies on a multiple of 0.064 um.
 The supply pins are minimum-width M7 straps that run the full core height.
 Across the core there is one VDD and one VSS strap in each group of 84 M7
 tracks. Over the coefficient bank column, widened by the macro keep-out on
-either side (x = 66.204 to 74.444 um), there is a pair every six tracks.
-At the planned outline no pair of the column falls on a pair of the core
-pattern, so each net has 60 straps. The table gives them.
+either side (x = 65.880 to 74.120 um), there is a pair every six tracks.
+In revision 2's block one pair of the column falls on a pair of the core
+pattern, so each net has 59 straps. The table gives them.
 
 ===================  =======================================================
 Quantity             Value
 ===================  =======================================================
-Straps               60 VDD and 60 VSS
+Straps               59 VDD and 59 VSS
 Width                0.032 um
-Extent               y = 1.071 to 137.979 um
+Extent               y = 1.071 to 138.249 um
 Core pattern         39 pairs, 5.376 um (84 tracks) apart
 Core VDD centres     x = 1.232 + 5.376 j, j = 0 to 38, on track 84 j + 19
 Core VSS centres     x = 1.296 + 5.376 j, j = 0 to 38, on track 84 j + 20
 Column pattern       21 pairs, 0.384 um (6 tracks) apart
-Column VDD centres   x = 66.320 + 0.384 m, m = 0 to 20, on track 6 m + 1036
-Column VSS centres   x = 66.384 + 0.384 m, m = 0 to 20, on track 6 m + 1037
-Pairs in both        none
+Column VDD centres   x = 66.128 + 0.384 m, m = 0 to 20, on track 6 m + 1033
+Column VSS centres   x = 66.192 + 0.384 m, m = 0 to 20, on track 6 m + 1034
+Pairs in both        one, j = 13 and m = 13 (VDD x = 71.120, VSS x = 71.184)
 ===================  =======================================================
 
-The M7 stripes of the VDD and VSS special nets in the routed DEF lie on
-exactly these 120 positions. The column pattern starts at the first block
+The M7 stripes of the VDD and VSS special nets in the final DEF lie on
+exactly these 118 positions. The column pattern starts at the first block
 track inside the widened column, so it moves with the bank column, and
 whether it meets the core pattern depends on that position.
 
 Under the M7 straps the block has M6 straps 0.288 um wide on a 5.4 um pitch
 for each net, with the VDD centres at y = 1.977 + 5.4 k and the VSS centres
-at y = 1.593 + 5.4 k (k = 0 to 25), and every M7 strap has vias to each M6
-strap of its net.
+at y = 1.593 + 5.4 k (k = 0 to 25, 26 a net in the final DEF), and every
+M7 strap has vias to each M6 strap of its net.
 
 5.2 Top-level M8 straps
 -----------------------
 
 The block needs horizontal M8 straps of each net at a pitch of 10.8 um or
 less, each crossing every M7 supply strap of its net. The table gives the
-recommended straps at the planned outline.
+recommended straps for revision 2's block.
 
 ===================  ==================================================
 Quantity             Value
@@ -178,7 +185,7 @@ Pitch                10.8 um for each net, VDD and VSS alternating
 VDD centres          y = 1.977 + 10.8 k in block coordinates, k = 0 to 12
 VSS centres          y = 6.993 + 10.8 k in block coordinates, k = 0 to 12
 Feed points          every crossing with an M7 strap of the same net,
-                     13 straps and 780 points for each net
+                     13 straps and 767 points for each net
 ===================  ==================================================
 
 The positions in the table are recommended, not required. Their pitch is
@@ -191,14 +198,13 @@ straps moved 2.7 um north, midway between two M6 straps of their net, took
 the drop at the banks to 4.09% on VDD and 3.51% on VSS. The M7 straps over
 the bank column give an M8 strap about twenty short M7 runs into each bank
 wherever it falls, and on the released block the drop stayed at 1.83% or
-less on both rails at each of the offsets in section 5.3. The planned
-outline keeps the pitches, the bank column and its straps, but sign-off has
-not judged its drop yet, and an estimate on equal terms (*dsic Physical
-Design*, section 5) put the planned outline's worst drop about a third above
-that of the release 1.1 outline, in the training logic rather than at the
-banks. The freedom to place the block without regard to its M8 positions
-therefore rests on the released block's analysis until revision 2's block
-is analysed.
+less on both rails at each of the offsets in section 5.3. Revision 2 keeps
+the pitches, the bank column and its straps. At the recommended positions
+sign-off run SO10 finds a worst drop of 1.49% on VDD and 1.46% on VSS, both
+at a coefficient bank (section 5.3). Revision 2's drop with the straps
+moved is given by run P03. Until that run is recorded, the freedom to place
+the block without regard to its M8 positions rests on the released block's
+analysis.
 
 A 1.6 um strap stays below the width of 1.805 um from which the technology
 asks for two cuts in a via to it, and at the recommended positions the
@@ -208,45 +214,49 @@ allowed, and a sparser one needs a new analysis.
 5.3 Power and static drop
 -------------------------
 
-The figures of this section are those of the released block (229.500 x
-153.630 um, section 1). The block's power on the workload of the testbench (70.1 us, all 350,149
-pins annotated), at the typical corner (0.7 V, 25 C), is given in the
-table. The memories are counted with their Liberty power (34.3 mW) and, on
-top of it, the estimates set for the drop analysis (4 mW for a 256x128
-memory, 1.5 mW for the 256x32 and 1 mW for a coefficient bank, 21.5 mW
-together). The supply current is the total power over 0.7 V.
+The power of revision 2 on the workload of the testbench (70.1 us, all
+251,542 pins annotated), at the typical corner (0.7 V, 25 C), is given in
+the table from sign-off run SO10, with release 1.0's figures of run SO06.
+The memories are counted with their Liberty power and, on top of it, the
+estimates set for the drop analysis (4 mW for a 256x128 memory, 1.5 mW for
+the 256x32 and 1 mW for a coefficient bank, 21.5 mW together). The supply
+current is the total power over 0.7 V.
 
-========================  ==========
-Quantity                  Value
-========================  ==========
-Total power               82.4 mW
-Memories                  55.8 mW
-Sequential                13.7 mW
-Combinational             7.9 mW
-Clock tree                5.0 mW
-Leakage (in the above)    1.3 mW
-Supply current            118 mA
-========================  ==========
+========================  ===================  ===================
+Quantity                  Revision 2 (SO10)    Release 1.0 (SO06)
+========================  ===================  ===================
+Total power               79.6 mW              82.4 mW
+Memories                  56.1 mW              55.8 mW
+Sequential                11.1 mW              13.7 mW
+Combinational             7.9 mW               7.9 mW
+Clock tree                4.6 mW               5.0 mW
+Leakage (in the above)    1.3 mW               1.3 mW
+Supply current            114 mA               118 mA
+========================  ===================  ===================
 
-The static drop is given in the table for the recommended M8 positions and
-with the straps shifted north by the given offset. The limit is 3% of the
-supply on each rail.
+The static drop is given in the table for the recommended M8 positions and,
+for release 1.0, with the straps shifted north by the given offset. The
+limit is 3% of the supply on each rail. Revision 2's runs with the straps
+moved are in run P03.
 
-==============  ================  ================  ====
-M8 offset (um)  VDD               VSS               Run
-==============  ================  ================  ====
-0               1.52% (10.7 mV)   1.25% (8.75 mV)   SO06
-1.35            1.81% (12.7 mV)   1.54% (10.8 mV)   P02
-2.7             1.83% (12.8 mV)   1.66% (11.6 mV)   P02
-4.05            1.69% (11.8 mV)   1.61% (11.3 mV)   P02
-5.4             1.30% (9.11 mV)   1.33% (9.28 mV)   P02
-==============  ================  ================  ====
+==============  ================  ================  ===========  ====
+M8 offset (um)  VDD               VSS               Block        Run
+==============  ================  ================  ===========  ====
+0               1.49% (10.5 mV)   1.46% (10.2 mV)   revision 2   SO10
+0               1.52% (10.7 mV)   1.25% (8.75 mV)   release 1.0  SO06
+1.35            1.81% (12.7 mV)   1.54% (10.8 mV)   release 1.0  P02
+2.7             1.83% (12.8 mV)   1.66% (11.6 mV)   release 1.0  P02
+4.05            1.69% (11.8 mV)   1.61% (11.3 mV)   release 1.0  P02
+5.4             1.30% (9.11 mV)   1.33% (9.28 mV)   release 1.0  P02
+==============  ================  ================  ===========  ====
 
-At every offset the worst drop is at a coefficient bank, at the
-recommended positions the bank of lane 3 (69.244, 79.824 on VDD and 69.244,
-79.056 on VSS). The power is 82.4 mW in every run. The drop is measured from
-the feed points down, so it does not include the drop of the top's own grid
-above M7.
+In revision 2 the worst drop at the recommended positions is at the
+coefficient bank of lane 0 on VDD (70.0, 15.024) and at the bank of lane 2
+on VSS (70.0, 104.976). In release 1.0 it is at a coefficient bank at every
+offset, at the recommended positions the bank of lane 3 (69.244, 79.824 on
+VDD and 69.244, 79.056 on VSS), and the power is 82.4 mW in every run. The
+drop is measured from the feed points down, so it does not include the
+drop of the top's own grid above M7.
 
 6 Clocks, resets and test
 =========================
@@ -262,23 +272,30 @@ constraints create both clocks at their pins with the same waveform, so
 those hold checks take both edges to reach the pins together, within the
 hold uncertainty.
 
-Each clock has its own tree in the block. The table gives its insertion
-delay from the timing models, as their minimum and maximum clock tree paths
-for a rising edge at zero transition on the pin, and the mean arrival at
-the registers in the sign-off timing of SO06. The models' figures grow with
-the transition at the pin. Sign-off's mean counts from a BUFx4_ASAP7_75t_R
-on the pin, which the mode files put on every input, clock pins included.
+Each clock has its own tree in the block. The table gives the mean
+arrival at the registers of revision 2 in the sign-off timing of SO10.
+Revision 2's timing models have not been written yet (section 10.2), so
+for release 1.0 it also gives the insertion delay from its timing models,
+as their minimum and maximum clock tree paths for a rising edge at zero
+transition on the pin, and the mean arrival of SO06. The models' figures
+grow with the transition at the pin. Sign-off's mean counts from a
+BUFx4_ASAP7_75t_R on the pin, which the mode files put on every input,
+clock pins included.
 
-========  ======  ==============  ==============  ==================
-Clock     Corner  Model min (ps)  Model max (ps)  SO06 mean (ps)
-========  ======  ==============  ==============  ==================
-clk_core  SS      225.80          266.59          248.0
-clk_core  TT      167.80          201.83          184.7
-clk_core  FF      134.71          165.93          149.3
-clk_reg   SS      56.46           61.24           72.4
-clk_reg   TT      42.45           46.32           52.7
-clk_reg   FF      34.48           37.85           41.8
-========  ======  ==============  ==============  ==================
+========  ======  ==============  ==================  ==================  ==============
+Clock     Corner  SO10 mean (ps)  1.0 model min (ps)  1.0 model max (ps)  SO06 mean (ps)
+========  ======  ==============  ==================  ==================  ==============
+clk_core  SS      225.3           225.80              266.59              248.0
+clk_core  TT      164.8           167.80              201.83              184.7
+clk_core  FF      131.3           134.71              165.93              149.3
+clk_reg   SS      97.4            56.46               61.24               72.4
+clk_reg   TT      70.5            42.45               46.32               52.7
+clk_reg   FF      55.7            34.48               37.85               41.8
+========  ======  ==============  ==================  ==================  ==============
+
+At SS revision 2's mean clk_core arrival is 22.7 ps earlier than release
+1.0's and its mean clk_reg arrival 25.0 ps later. In SO10 the mean arrival
+is the same in func, shift and capture.
 
 The block is timed with a clock uncertainty of 28 ps for setup and 8 ps for
 hold, which must cover the jitter of the clocks that the top delivers.
@@ -316,25 +333,33 @@ over.
 
 The block has eight scan chains, seven on clk_core and one on clk_reg, and
 chain n runs from scan_in[n] to scan_out[n]. The ASAP7 scan flop has only
-an inverted output, so each chain inverts once for each flop. The table
-gives the chains as the layout traced them, which the shift simulation of
-the final netlist matched with no wrong bit.
+an inverted output, so each chain inverts once for each flop and once for
+each inverter that timing repair put on its links. The table gives the
+chains of revision 2 as traced from the ports in the final netlist of the
+build of commit 7302038. The inversions count every flop and every
+inverting cell on the links.
 
-=====  ========  ======  ==========
-Chain  Clock     Flops   Inversions
-=====  ========  ======  ==========
-0      clk_core  1,856   1,856
-1      clk_core  1,856   1,856
-2      clk_core  1,857   1,857
-3      clk_core  1,856   1,856
-4      clk_core  1,857   1,857
-5      clk_core  1,856   1,856
-6      clk_core  1,857   1,857
-7      clk_reg   84      84
-=====  ========  ======  ==========
+=====  ========  ======  ==========  ==================
+Chain  Clock     Flops   Inversions  Bit at scan_out
+=====  ========  ======  ==========  ==================
+0      clk_core  1,277   1,301       inverted
+1      clk_core  1,277   1,287       inverted
+2      clk_core  1,277   1,333       inverted
+3      clk_core  1,278   1,334       not inverted
+4      clk_core  1,277   1,307       inverted
+5      clk_core  1,277   1,337       inverted
+6      clk_core  1,278   1,362       not inverted
+7      clk_reg   84      94          not inverted
+=====  ========  ======  ==========  ==================
 
-The eight chains hold all 13,079 flops of the block. A bit shifted through
-chain 2, 4 or 6 comes out inverted, and through the other chains unchanged.
+The eight chains hold all 9,025 flops of revision 2. The chain record that
+the layout writes after legalization (*dsic Physical Design*, section 8)
+has the same lengths and the same polarity at every scan_out, but other
+inverter counts, because the clock tree and routing stages repair timing
+after it is written. No shift simulation of revision 2's final netlist has
+been run, and sign-off compares the netlists only with scan_en at 0, so
+the chains of the table rest on the trace alone.
+
 The table gives the levels of the test inputs in each mode, which the top
 must drive.
 
@@ -498,8 +523,9 @@ checked at the top.
 =============
 
 Release 1.1 is ECO 1 (order dropping, specification section 11) made on
-release 1.0's routed block. Sections 1 to 8 give release 1.0's figures; this
-section gives what changes for the top. The figures are those of sign-off
+release 1.0's routed block. Where sections 1 to 8 give the released block,
+they give release 1.0's figures, and this section gives what changes for
+the top. The figures are those of sign-off
 run SO08, the whole run of both releases from a clean checkout, and of the
 view checks V02 on its views.
 
@@ -554,8 +580,8 @@ and with them the polarity at scan_out of those four chains. The table
 gives the chains of the ECO's final netlist as traced from the ports. The
 inversions count every flop and every inverting cell on the links. In
 release 1.0's final netlist, timing repair had put inverter pairs on some
-links after the chains were recorded, so its counts of section 6.3 give the
-flops only; its polarities are as stated there.
+links after the chains were recorded, so the inversion counts recorded for
+release 1.0 gave the flops only. The pairs left its polarities unchanged.
 
 =====  ========  ======  ==========  =====================================
 Chain  Clock     Flops   Inversions  Bit at scan_out against release 1.0
@@ -571,3 +597,159 @@ Chain  Clock     Flops   Inversions  Bit at scan_out against release 1.0
 =====  ========  ======  ==========  =====================================
 
 The eight chains hold all 13,117 flops of release 1.1.
+
+10 Revision 2
+=============
+
+Revision 2 rebuilds the training path and is laid out again from its own
+netlist. This section lists what changes for the top against release 1.1
+(section 9). The layout figures are those of the final DEF, final netlist
+and stage reports of the build of commit 7302038, and the timing and power
+figures those of sign-off run SO10 on that build.
+
+10.1 Outline
+------------
+
+The block keeps its nine memories, their types and orientations, its metal
+up to M7 and its origin at the lower left corner of the die. The table
+compares the outline.
+
+==============================  ========================  ========================
+Figure                          Release 1.1               Revision 2
+==============================  ========================  ========================
+Die                             229.500 x 153.630 um      207.738 x 139.320 um
+Die area                        35,258 um2                28,942 um2
+Core                            227.340 x 151.470 um      205.578 x 137.160 um
+Standard cells                  82,212                    58,353
+==============================  ========================  ========================
+
+10.2 Pins
+---------
+
+Every port keeps its edge, its layer and its place in the order along the
+edge, and the pins keep their size and least spacing. The west and east
+stretches are counted from the south edge and do not move. The east pins
+stay at the die edge, so their x follows the die width (x = 207.696 um),
+and the north pins follow the die height (y = 139.278 um). The north
+stretch ends at the west edge of the bank column, which stands 0.76 um
+further east than in release 1.1. The table compares the stretches and the
+span of the pin centres.
+
+=====================================  ==================  ====================  ====================  ====================
+Ports                                  Stretch, 1.1 (um)   Centres, 1.1 (um)     Stretch, rev. 2 (um)  Centres, rev. 2 (um)
+=====================================  ==================  ====================  ====================  ====================
+rx_valid, rx_data                      y = 3.24 to 10.20   y = 4.668 to 10.044   y = 3.24 to 10.20     y = 4.668 to 10.044
+tx_valid, tx_train, tx_data            y = 10.20 to 16.44  y = 11.580 to 16.380  y = 10.20 to 16.44    y = 11.580 to 16.380
+can_valid, can_data                    y = 3.24 to 10.20   y = 4.668 to 10.044   y = 3.24 to 10.20     y = 4.668 to 10.044
+clk_reg, rst_reg_n, reg_*              x = 3.24 to 66.20   x = 4.860 to 66.108   x = 3.24 to 66.96     x = 4.860 to 66.876
+scan_en, scan_mode, scan_in, scan_out  x = 3.24 to 66.20   x = 3.324 to 51.516   x = 3.24 to 66.96     x = 3.324 to 52.284
+clk_core                               south edge          x = 54.012            south edge            x = 60.732
+rst_core_n                             south edge          x = 60.924            south edge            x = 62.268
+=====================================  ==================  ====================  ====================  ====================
+
+The pin placer orders the pins within their stretch, so a pin's own
+position is not fixed by these rules. The top should read every pin from
+the abstract of revision 2's hand-off views, which gives each pin exactly.
+The build of commit 7302038 did not write the hand-off views, so the
+centres above are read from the PINS section of its final DEF.
+
+10.3 Reserved M7 tracks
+-----------------------
+
+The rule is that of section 4: every M7 track x = 0.016 + 0.064 i with i a
+multiple of 3 belongs to the top, and the block's origin lies on a multiple
+of 0.064 um. With the narrower die the block spans 3,246 tracks, of which
+1,082 are the top's, against 3,586 and 1,196 in release 1.1.
+
+10.4 Supply straps and feed points
+----------------------------------
+
+The strap rules, widths and pitches are those of release 1.1, and the
+counts and positions follow the outline and the bank column (section 5).
+The table compares them.
+
+=========================  =======================  =======================
+Figure                     Release 1.1              Revision 2
+=========================  =======================  =======================
+M7 supply straps           62 VDD and 62 VSS        59 VDD and 59 VSS
+M7 extent                  y = 1.071 to 152.559 um  y = 1.071 to 138.249 um
+Core pattern               43 pairs, VDD at         39 pairs, VDD at
+                           x = 1.232 + 5.376 j      x = 1.232 + 5.376 j
+Bank column with keep-out  x = 65.124 to 73.364 um  x = 65.880 to 74.120 um
+Column pattern             21 pairs, VDD at         21 pairs, VDD at
+                           x = 65.360 + 0.384 m     x = 66.128 + 0.384 m
+Pairs in both patterns     two                      one
+M6 straps                  28 a net, k = 0 to 27    26 a net, k = 0 to 25
+Recommended M8 straps      14 a net                 13 a net, k = 0 to 12
+Feed points                868 a net                767 a net
+=========================  =======================  =======================
+
+The VSS straps stand one track (0.064 um) east of the VDD straps of their
+pair. The M6 and recommended M8 centres keep their formulas (VDD at y =
+1.977 + 5.4 k and 1.977 + 10.8 k, VSS at y = 1.593 + 5.4 k and 6.993 + 10.8
+k), so only their number changes. The feed points are those of
+``signoff/dsic.toml``, which lie on exactly the M7 straps of revision 2's
+final DEF.
+
+10.5 Timing
+-----------
+
+The constraints folder is the same as at release 1.1 (commit 36e6728), so
+the clocks, the uncertainties, the exceptions and every port budget of
+section 7 stay as they are. In SO10 the block meets every mode at every
+corner. The least setup slack is +21.4 ps (func, SS) and the least hold
+slack +9.9 ps (func, shift and capture, FF). The budgets count from the
+mean clock arrival at the block's registers, which moves (section 6.1), so
+the top must time its paths to the block with revision 2's arrivals. The
+table compares the figures.
+
+=============================  ==================  =================
+Figure                         Release 1.1 (SO08)  Revision 2 (SO10)
+=============================  ==================  =================
+Setup slack, func, SS          +29.6 ps            +21.4 ps
+Hold slack, shift/capture, FF  +6.2 ps             +9.9 ps
+Hold slack, func, FF           +9.1 ps             +9.9 ps
+clk_core mean arrival, SS      248.3 ps            225.3 ps
+clk_reg mean arrival, SS       72.5 ps             97.4 ps
+=============================  ==================  =================
+
+10.6 Power
+----------
+
+Revision 2 draws 79.6 mW on the workload of the testbench at the typical
+corner in SO10, 2.9 mW less than release 1.1's 82.5 mW. The memories draw
+about what they drew before (56.1 mW), and the logic draws less, mostly in
+its flops (section 5.3 compares the parts with release 1.0). The static drop at the recommended M8 positions stays within
+the 3% limit on both rails. The table compares the figures.
+
+========================  ==================  ======================
+Figure                    Release 1.1 (SO08)  Revision 2 (SO10)
+========================  ==================  ======================
+Power, workload at TT     82.5 mW             79.6 mW
+Supply current            118 mA              114 mA
+Static drop, VDD and VSS  1.52%, 1.25%        1.49%, 1.46%
+Worst drop at             bank of lane 3      banks of lanes 0 and 2
+========================  ==================  ======================
+
+10.7 Scan chains
+----------------
+
+The chains are stitched again from revision 2's placement, so their lengths
+and polarities change. The ports, clocks and test levels of section 6.3
+stay. The table compares the chains of release 1.1's final netlist (section
+9.4) with those of revision 2 (section 6.3).
+
+=====  ========  ==========  =============  ============================
+Chain  Clock     Flops, 1.1  Flops, rev. 2  Bit at scan_out, rev. 2
+=====  ========  ==========  =============  ============================
+0      clk_core  1,856       1,277          inverted (1.1: not inverted)
+1      clk_core  1,856       1,277          inverted (1.1: not inverted)
+2      clk_core  1,857       1,277          inverted, as in 1.1
+3      clk_core  1,889       1,278          not inverted (1.1: inverted)
+4      clk_core  1,860       1,277          inverted (1.1: not inverted)
+5      clk_core  1,857       1,277          inverted, as in 1.1
+6      clk_core  1,858       1,278          not inverted, as in 1.1
+7      clk_reg   84          84             not inverted, as in 1.1
+=====  ========  ==========  =============  ============================
+
+The eight chains hold 9,025 flops against 13,117 in release 1.1.
