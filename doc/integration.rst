@@ -356,9 +356,10 @@ The eight chains hold all 9,025 flops of revision 2. The chain record that
 the layout writes after legalization (*dsic Physical Design*, section 8)
 has the same lengths and the same polarity at every scan_out, but other
 inverter counts, because the clock tree and routing stages repair timing
-after it is written. No shift simulation of revision 2's final netlist has
-been run, and sign-off compares the netlists only with scan_en at 0, so
-the chains of the table rest on the trace alone.
+after it is written. The project's scan shift check, run on the final
+netlist in SO10, shifted a pattern through every chain with those lengths
+and polarities and found no wrong bit. Sign-off itself compares the
+netlists only with scan_en at 0.
 
 The table gives the levels of the test inputs in each mode, which the top
 must drive.
