@@ -36,12 +36,13 @@ SO07    8a44135   release      +31.6     0.0       +6.0      0         0      12
 SO08    36e6728   ECO 1        +29.6     0.0       +6.2      0         0      12,243
 SO09    1f8f148   release 1.1  +29.6     0.0       +6.2      0         0      12,243
 FP01    0434a87   routed       +26.8     0.0       +6.9      3         0      12,289
+SO10    7302038   revision 2   +21.4     0.0       +9.9      0         0      8,787
 ======  ========  ===========  ========  ========  ========  ========  =====  ==========
 
 Notes on the columns: PL01's overflow is the routability estimate of the
 placer (share of the die above 100%), RT01's DRC count is the router's own
 check after detailed routing, and RT01's figures are the flow's own timing
-after the ECO stage, with the router's extracted parasitics. SO01's to SO09's
+after the ECO stage, with the router's extracted parasitics. SO01's to SO10's
 figures are sign-off's, with its own extraction, and its overflow and DRC columns
 are sign-off's router check and DRC deck. SO07 is the release run on the
 build of SO06. SO08 rebuilt release 1.0 from a clean checkout with SO06's
@@ -49,9 +50,10 @@ figures, then made ECO 1 on it; its row gives the ECO's configuration,
 dsic_eco1. SO09 is release 1.1's release run on the build of SO08. FP01
 is the release 1.1 netlist laid out at revision 2's planned outline, with
 the flow's own figures after detailed routing and the global router's
-overflow in tracks.
-runs/signoff.csv holds the figures of SO06 (dsic) and of SO08 (dsic_eco1),
-written by sign-off's --record.
+overflow in tracks. SO10 is revision 2's run of record from a clean
+checkout, with sign-off's figures.
+runs/signoff.csv holds the figures of SO10 (dsic), which replaced those of
+SO06, and of SO08 (dsic_eco1), written by sign-off's --record.
 
 2 Records
 =========
@@ -80,4 +82,6 @@ SO08    so08_release_1_1.rst              ECO 1 on release 1.0, both SIGNOFF PAS
 V02     v02_handoff_views_1_1.rst         hand-off views of release 1.1, checks pass
 SO09    release_1_1.rst                   release 1.1, SIGNOFF PASS with --release
 FP01    fp01_planned_outline.rst          floorplan and scan chains at revision 2's outline
+SO10    so10_revision_2.rst               revision 2 from a clean checkout, SIGNOFF PASS
+V03     v03_handoff_views_2_0.rst         hand-off views of release 2.0, checks pass
 ======  ================================  ==============================================
