@@ -272,26 +272,24 @@ constraints create both clocks at their pins with the same waveform, so
 those hold checks take both edges to reach the pins together, within the
 hold uncertainty.
 
-Each clock has its own tree in the block. The table gives the mean
-arrival at the registers of revision 2 in the sign-off timing of SO10.
-Revision 2's timing models have not been written yet (section 10.2), so
-for release 1.0 it also gives the insertion delay from its timing models,
-as their minimum and maximum clock tree paths for a rising edge at zero
-transition on the pin, and the mean arrival of SO06. The models' figures
-grow with the transition at the pin. Sign-off's mean counts from a
-BUFx4_ASAP7_75t_R on the pin, which the mode files put on every input,
-clock pins included.
+Each clock has its own tree in the block. The table gives the insertion
+delay from revision 2's timing models (run V03), as their minimum and
+maximum clock tree paths for a rising edge at zero transition on the pin,
+the mean arrival at the registers in the sign-off timing of SO10, and
+release 1.0's mean arrival of SO06. The models' figures grow with the
+transition at the pin. Sign-off's mean counts from a BUFx4_ASAP7_75t_R on
+the pin, which the mode files put on every input, clock pins included.
 
-========  ======  ==============  ==================  ==================  ==============
-Clock     Corner  SO10 mean (ps)  1.0 model min (ps)  1.0 model max (ps)  SO06 mean (ps)
-========  ======  ==============  ==================  ==================  ==============
-clk_core  SS      225.3           225.80              266.59              248.0
-clk_core  TT      164.8           167.80              201.83              184.7
-clk_core  FF      131.3           134.71              165.93              149.3
-clk_reg   SS      97.4            56.46               61.24               72.4
-clk_reg   TT      70.5            42.45               46.32               52.7
-clk_reg   FF      55.7            34.48               37.85               41.8
-========  ======  ==============  ==================  ==================  ==============
+========  ======  ==============  ==============  ==============  ==============
+Clock     Corner  Model min (ps)  Model max (ps)  SO10 mean (ps)  SO06 mean (ps)
+========  ======  ==============  ==============  ==============  ==============
+clk_core  SS      183.91          223.66          225.3           248.0
+clk_core  TT      137.91          170.82          164.8           184.7
+clk_core  FF      112.31          140.46          131.3           149.3
+clk_reg   SS      75.53           84.85           97.4            72.4
+clk_reg   TT      56.01           64.87           70.5            52.7
+clk_reg   FF      45.12           53.35           55.7            41.8
+========  ======  ==============  ==============  ==============  ==============
 
 At SS revision 2's mean clk_core arrival is 22.7 ps earlier than release
 1.0's and its mean clk_reg arrival 25.0 ps later. In SO10 the mean arrival
@@ -651,8 +649,9 @@ rst_core_n                             south edge          x = 60.924           
 The pin placer orders the pins within their stretch, so a pin's own
 position is not fixed by these rules. The top should read every pin from
 the abstract of revision 2's hand-off views, which gives each pin exactly.
-The build of commit 7302038 did not write the hand-off views, so the
-centres above are read from the PINS section of its final DEF.
+The centres above are read from the PINS section of the final DEF of run
+SO10, and the abstract of run V03 was checked to give the same pins
+(view_lef).
 
 10.3 Reserved M7 tracks
 -----------------------
@@ -701,8 +700,9 @@ section 7 stay as they are. In SO10 the block meets every mode at every
 corner. The least setup slack is +21.4 ps (func, SS) and the least hold
 slack +9.9 ps (func, shift and capture, FF). The budgets count from the
 mean clock arrival at the block's registers, which moves (section 6.1), so
-the top must time its paths to the block with revision 2's arrivals. The
-table compares the figures.
+the top must time its paths to the block with revision 2's arrivals, as the
+timing models of run V03 give them; those models differ from sign-off's
+port timing by up to 36.8 ps. The table compares the figures.
 
 =============================  ==================  =================
 Figure                         Release 1.1 (SO08)  Revision 2 (SO10)
