@@ -242,6 +242,92 @@ def overflow_case(name, taps, seed):
     return write_drop_case(name, taps, g, c, 1, 0, 0)
 
 
+def tie_case(name, taps, seed):
+    """NxN solve whose column 2 entries are exact ties of the rounding.
+
+    Columns 0 and 1 are anchors with g = 2^30, so L against them equals g.
+    Row 2 has L = 2^14 (1 + j) against both and g_22 = 2, so the pivot of
+    column 2 is 2^30, r = 2^31 and k = 0, and L_i2 rounds x / 2^15. The
+    terms of x are then odd multiples of 2^14 wherever the couplings of row i
+    have an odd sum, so the real and imaginary sums both land on a tie. The
+    rows hold ties of both parities, so an error of one unit
+    in either part of the sum changes a stored entry.
+    """
+    rng = random.Random(seed)
+    n = taps + 16
+    g = [[(0, 0) for _ in range(i + 1)] for i in range(n)]
+    g[0][0] = (1 << 30, 0)
+    g[1][1] = (1 << 30, 0)
+    g[2][0] = (1 << 14, 1 << 14)
+    g[2][1] = (1 << 14, 1 << 14)
+    g[2][2] = (2, 0)
+    for i in range(3, n):
+        g[i][0] = (rng.randint(-3000, 3000), rng.randint(-3000, 3000))
+        g[i][1] = (rng.randint(-3000, 3000), rng.randint(-3000, 3000))
+        if sum(g[i][0]) % 2 == sum(g[i][1]) % 2:
+            g[i][1] = (g[i][1][0] + 1, g[i][1][1])
+        g[i][2] = (rng.randint(-2, 2), rng.randint(-2, 2))
+        g[i][i] = (1 << 30, 0)
+    c = [(rng.randint(-(1 << 30), 1 << 30), rng.randint(-(1 << 30), 1 << 30)) for _ in range(n)]
+
+    # every entry of column 2 a tie, both ways in both parts
+    down = {0: 0, 1: 0}
+    up = {0: 0, 1: 0}
+    for i in range(3, n):
+        for part in (0, 1):
+            x = (g[i][2][part] << 30) - sum(fx.cmulc(g[i][k], g[2][k])[part] for k in (0, 1))
+            assert x % (1 << 15) == 1 << 14
+            if (x >> 15) & 1:
+                up[part] += 1
+            else:
+                down[part] += 1
+    assert min(down.values()) > 0 and min(up.values()) > 0
+    return write_drop_case(name, taps, g, c, 0, 0, 0)
+
+
+def saturation_case(name, taps, seed):
+    """NxN solve whose sums beyond 2^62 in a kept column saturate.
+
+    Linear columns 0 to 3 are anchors with g = 2^30, and column 4 is coupled
+    to each with 2^29, which leaves it the pivot 2^61 - 2^60 - 2^30 and a
+    root. The nonlinear rows are coupled to the anchors with 2^31 - 1 in the
+    real part and, in two rows of three, in the imaginary part, with signs
+    that change from row to row, and g of the row against column 4 adds to
+    that sum. The sums of those rows in column 4 are then near 1.5 2^62 or
+    small, so that consecutive entries saturate to opposite ends or not at
+    all. The nonlinear columns have pivots far below zero and are dropped.
+    """
+    rng = random.Random(seed)
+    n = taps + 16
+    anchors = range(4)
+    big = (1 << 31) - 1
+    g = [[(0, 0) for _ in range(i + 1)] for i in range(n)]
+    for i in range(n):
+        g[i][i] = (1 << 30, 0)
+    g[4][4] = (big, 0)
+    for a in anchors:
+        g[4][a] = (1 << 29, 0)
+    for i in range(taps, n):
+        step = i - taps
+        sign_re = 1 if step % 2 == 0 else -1
+        sign_im = (1, 0, -1)[step % 3]
+        for a in anchors:
+            g[i][a] = (sign_re * big, sign_im * big)
+        g[i][4] = (-sign_re * big, -sign_im * big)
+        g[i][i] = (rng.randint(1, 1 << 20), 0)
+    c = [(rng.randint(-(1 << 30), 1 << 30), rng.randint(-(1 << 30), 1 << 30)) for _ in range(n)]
+
+    # sums of column 4 beyond 2^62 with both signs in both parts
+    over = set()
+    for i in range(taps, n):
+        for part in (0, 1):
+            x = (g[i][4][part] << 30) - sum(fx.cmulc(g[i][a], g[4][a])[part] for a in anchors)
+            if abs(x) >= 1 << 62:
+                over.add((part, x > 0))
+    assert len(over) == 4
+    return write_drop_case(name, taps, g, c, 1, 0, 0)
+
+
 def write_drop_case(name, taps, g, c, drop, preset, dload):
     """Memory images and expected results of an NxN solve with dropping."""
     n = taps + 16
@@ -349,6 +435,8 @@ def main():
     cases.append(("drop_linear_t36", eco_case("drop_linear_t36", 36, 35, 1, negative_linear=True)))
     cases.append(("drop_t35", eco_case("drop_t35", 35, 37, 1, preset=2)))
     cases.append(("drop_overflow_t24", overflow_case("drop_overflow_t24", 24, 38)))
+    cases.append(("ties_t24", tie_case("ties_t24", 24, 39)))
+    cases.append(("saturation_t24", saturation_case("saturation_t24", 24, 40)))
     for name, seed, third, fifth in (("transform_drop5", 24, 1, 4096),
                                      ("transform_drop35", 25, 4096, 4096)):
         fail, orders = transform_drop_case(name, seed, 2047, third, fifth)

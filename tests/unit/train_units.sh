@@ -64,6 +64,8 @@ for bench in $benches; do
         run solver_nxn_t35 "$BUILD/solver_t35/bench" +case=$CASES/unit_chol_solver/nxn_t35
         run solver_drop_t35 "$BUILD/solver_t35/bench" +case=$CASES/unit_chol_solver/drop_t35
         run solver_drop_overflow_t24 "$BUILD/solver_t24/bench" +case=$CASES/unit_chol_solver/drop_overflow_t24
+        run solver_ties_t24 "$BUILD/solver_t24/bench" +case=$CASES/unit_chol_solver/ties_t24
+        run solver_saturation_t24 "$BUILD/solver_t24/bench" +case=$CASES/unit_chol_solver/saturation_t24
         ;;
     gram)
         for taps in 24 25 32 35 36; do
