@@ -553,6 +553,39 @@ def shadow_retrain(run, window, offset, drop=0):
         raise ValueError("%s: model gives %s, the rule %s" % (run.name, got, rule))
 
 
+def psi_last_retrain(run, window, lag):
+    """Last window sample at the training path a transmit one, lag cycles after the received one.
+
+    The transmit stream pauses after transmit sample e0 + 100 for 3 S - 10 + lag edges
+    while the received stream keeps its pace, so received sample e0 + 255
+    completes the window at the ports and its pulse comes lag cycles before
+    the psi of estimate e0 + 255. The received stream then runs ahead of the
+    transmit stream by up to three samples, outside the arrival rule of
+    section 3.1 of the specification, where the outputs are still defined.
+    The transform age counts from the received sample and must not advance
+    in the cycle of that psi.
+    """
+    s = run.period
+    base = run.edge
+    e0 = M0 + run.delay
+    pause_after = e0 + 100
+    pause = 3 * s - 10 + lag
+
+    def tx_at(m):
+        return base + s * m + (pause if m > pause_after else 0)
+
+    def rx_at(r):
+        return base + s * r + 3
+
+    last_psi = tx_at(e0 + WINDOW - 4) + PSI_LATENCY
+    last_rx = rx_at(e0 + WINDOW - 1) + RX_LATENCY
+    if last_psi - last_rx != lag:
+        raise ValueError("%s: last psi %d cycles after the last received sample" % (run.name, last_psi - last_rx))
+    rid = run.retrain(window, tx_at=tx_at, rx_at=rx_at, note="last psi %d cycles after the last received sample" % lag)
+    if run.retrains[rid]["complete"] != rx_at(e0 + WINDOW - 1):
+        raise ValueError("%s: window complete at %s" % (run.name, run.retrains[rid]["complete"]))
+
+
 def main_runs():
     runs = []
     for taps, seed in ((24, 42), (32, 41), (36, 43)):
@@ -593,6 +626,11 @@ def main_runs():
         return base + s * m + (10 * s if m > pause_after else 0)
 
     run.retrain(full_window(44), tx_at=tx_paused, rx_at=lambda r: base + s * r + 3)
+    runs.append(run)
+
+    run = Run("path_psi_last", 32, 10, "transmit stream paused in the window, so its last sample reaches the training path last by 1 to 12 cycles")
+    for lag in (1, 6, 12):
+        psi_last_retrain(run, full_window(80 + lag), lag)
     runs.append(run)
 
     run = Run("path_rx_early", 32, 10, "received stream ahead from the start, so the first window sample comes before e0")

@@ -86,7 +86,7 @@ for bench in $benches; do
                 models/ICGx1_ASAP7_75t_R.sv
         done
         for path_case in path_t24 path_t32 path_t36 path_drop_t24 path_drop_t32 path_drop_t36 \
-                         path_shadow_t24 path_shadow_t32 path_shadow_t36 path_d3 path_tx_last path_rx_early \
+                         path_shadow_t24 path_shadow_t32 path_shadow_t36 path_d3 path_tx_last path_psi_last path_rx_early \
                          path_failures path_abandon path_reset_3x3 path_reset_factor \
                          path_reset_substitution path_reset_write path_negative_pivot path_pivot_limit; do
             taps=$(sed -n 's/^taps //p' $CASES/unit_train_path/$path_case/case.txt 2>/dev/null)
