@@ -168,7 +168,34 @@ level earlier (a few hundred), and chains ordered by clock leaf after the
 tree (about 100). The attributions of the table are inferred from the
 groups and the changed inputs; no layout separated them.
 
-4 Not checked
+4 Surviving mutants
+===================
+
+The mutants check passed its bars (28 of 30, 17 of 20 in control) with five
+survivors against the locked bench, which may not gain runs. Each was made
+by hand in a scratch copy of the RTL and run through the unit benches
+(*dsic Tests*, unit bench notes, section 1.9).
+
+======  =========================================  =================================
+Mutant  Change                                     Answer
+======  =========================================  =================================
+20      solver: imaginary carry inverted           solver_ties_t24 (23 mismatches)
+25      retrain control: window size 320 in        path_psi_last (transform one
+        rx_done                                    cycle early in three retrains)
+95      solver: imaginary overflow flag loaded     solver_saturation_t24 (11
+        every cycle                                mismatches)
+96      solver: post stage sign load inverted      equivalent: a new sum comes at
+                                                   least 5 cycles after the last is
+                                                   claimed
+108     solver: forward step table match stuck     equivalent: that table gives the
+                                                   same value for every step the
+                                                   other jobs use
+======  =========================================  =================================
+
+The two equivalents rest on reasoning and on every unit run passing with
+the mutant; no proof was run.
+
+5 Not checked
 =============
 
 * The hand-off views and the release run are run V03 and SO11, the drop
