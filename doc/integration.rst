@@ -201,10 +201,10 @@ wherever it falls, and on the released block the drop stayed at 1.83% or
 less on both rails at each of the offsets in section 5.3. Revision 2 keeps
 the pitches, the bank column and its straps. At the recommended positions
 sign-off run SO10 finds a worst drop of 1.49% on VDD and 1.46% on VSS, both
-at a coefficient bank (section 5.3). Revision 2's drop with the straps
-moved is given by run P03. Until that run is recorded, the freedom to place
-the block without regard to its M8 positions rests on the released block's
-analysis.
+at a coefficient bank (section 5.3), and with the straps moved north by
+1.35, 2.7, 4.05 and 5.4 um (run P03) at most 1.82%. The top may therefore
+place the block without regard to its M8 positions, as long as the pitch
+is kept.
 
 A 1.6 um strap stays below the width of 1.805 um from which the technology
 asks for two cuts in a via to it, and at the recommended positions the
@@ -234,15 +234,18 @@ Leakage (in the above)    1.3 mW               1.3 mW
 Supply current            114 mA               118 mA
 ========================  ===================  ===================
 
-The static drop is given in the table for the recommended M8 positions and,
-for release 1.0, with the straps shifted north by the given offset. The
-limit is 3% of the supply on each rail. Revision 2's runs with the straps
-moved are in run P03.
+The static drop is given in the table for the recommended M8 positions and
+with the straps shifted north by the given offset. The limit is 3% of the
+supply on each rail.
 
 ==============  ================  ================  ===========  ====
 M8 offset (um)  VDD               VSS               Block        Run
 ==============  ================  ================  ===========  ====
 0               1.49% (10.5 mV)   1.46% (10.2 mV)   revision 2   SO10
+1.35            1.77% (12.4 mV)   1.71% (12.0 mV)   revision 2   P03
+2.7             1.80% (12.6 mV)   1.82% (12.7 mV)   revision 2   P03
+4.05            1.73% (12.1 mV)   1.78% (12.5 mV)   revision 2   P03
+5.4             1.46% (10.2 mV)   1.53% (10.7 mV)   revision 2   P03
 0               1.52% (10.7 mV)   1.25% (8.75 mV)   release 1.0  SO06
 1.35            1.81% (12.7 mV)   1.54% (10.8 mV)   release 1.0  P02
 2.7             1.83% (12.8 mV)   1.66% (11.6 mV)   release 1.0  P02
@@ -252,7 +255,8 @@ M8 offset (um)  VDD               VSS               Block        Run
 
 In revision 2 the worst drop at the recommended positions is at the
 coefficient bank of lane 0 on VDD (70.0, 15.024) and at the bank of lane 2
-on VSS (70.0, 104.976). In release 1.0 it is at a coefficient bank at every
+on VSS (70.0, 104.976), and with the straps moved at the banks of lanes 2
+and 3. In release 1.0 it is at a coefficient bank at every
 offset, at the recommended positions the bank of lane 3 (69.244, 79.824 on
 VDD and 69.244, 79.056 on VSS), and the power is 82.4 mW in every run. The
 drop is measured from the feed points down, so it does not include the

@@ -84,4 +84,5 @@ SO09    release_1_1.rst                   release 1.1, SIGNOFF PASS with --relea
 FP01    fp01_planned_outline.rst          floorplan and scan chains at revision 2's outline
 SO10    so10_revision_2.rst               revision 2 from a clean checkout, SIGNOFF PASS
 V03     v03_handoff_views_2_0.rst         hand-off views of release 2.0, checks pass
+P03     p03_ir_offsets_2_0.rst            revision 2's drop at moved M8 straps, at most 1.82%
 ======  ================================  ==============================================
