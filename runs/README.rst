@@ -37,6 +37,7 @@ SO08    36e6728   ECO 1        +29.6     0.0       +6.2      0         0      12
 SO09    1f8f148   release 1.1  +29.6     0.0       +6.2      0         0      12,243
 FP01    0434a87   routed       +26.8     0.0       +6.9      3         0      12,289
 SO10    7302038   revision 2   +21.4     0.0       +9.9      0         0      8,787
+SO11    efdf76d   release 2.0  +21.4     0.0       +9.9      0         0      8,787
 ======  ========  ===========  ========  ========  ========  ========  =====  ==========
 
 Notes on the columns: PL01's overflow is the routability estimate of the
@@ -51,7 +52,8 @@ dsic_eco1. SO09 is release 1.1's release run on the build of SO08. FP01
 is the release 1.1 netlist laid out at revision 2's planned outline, with
 the flow's own figures after detailed routing and the global router's
 overflow in tracks. SO10 is revision 2's run of record from a clean
-checkout, with sign-off's figures.
+checkout, with sign-off's figures, and SO11 release 2.0's release run on
+its build.
 runs/signoff.csv holds the figures of SO10 (dsic), which replaced those of
 SO06, and of SO08 (dsic_eco1), written by sign-off's --record.
 
@@ -85,4 +87,5 @@ FP01    fp01_planned_outline.rst          floorplan and scan chains at revision 
 SO10    so10_revision_2.rst               revision 2 from a clean checkout, SIGNOFF PASS
 V03     v03_handoff_views_2_0.rst         hand-off views of release 2.0, checks pass
 P03     p03_ir_offsets_2_0.rst            revision 2's drop at moved M8 straps, at most 1.82%
+SO11    release_2_0.rst                   release 2.0, SIGNOFF PASS with --release
 ======  ================================  ==============================================
