@@ -195,6 +195,10 @@ Mutant  Change                                     Answer
 The two equivalents rest on reasoning and on every unit run passing with
 the mutant; no proof was run.
 
+The self-test of the project's own checks (``make check-selftest``) passed
+its 49 cases on SO10's build; the two cases of release 1.0's manifest check
+left with the manifest.
+
 5 Not checked
 =============
 
