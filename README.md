@@ -62,7 +62,7 @@ Closed in release 2.0:
 - Cells added by the layout fell from 7,910 to 5,540: chains grouped by clock gate, scan enable groups filled, the smaller training path and floorplan (run SO10, section 3).
 - The training path's unit bench drives the boundary alone, compares every output with the model at T = 24, 32 and 36, measures each phase against the cycle limit, and covers the transform's time (windows at 1,359, 1,360 and 1,361 cycles), an abandoned retrain after a drop, a core reset in each phase of the solve with dropping on, a negative NxN pivot with a nonzero Gram diagonal, and pivots at 2^36 - 1, 2^36 and 2^36 + 1 (tests/unit/README.rst).
 - Review findings A1 to A16 with their covers (doc/design_review.rst, section 4).
-- CI runs revision 2 alone: a clean clone with an empty HOME passed `.ci/run` at commit 90d12d7 in 13 min 15 s, with the release run SO11 running beside it.
+- CI runs revision 2 alone: a clean clone with an empty HOME passed `.ci/run` at commit 90d12d7 in 13 min 15 s, with the release run SO11 running beside it, and again at 4e64a44 in 9 min 45 s.
 
 Open (weaknesses that stay with release 2.0):
 
