@@ -76,7 +76,7 @@ Open (weaknesses that stay with release 2.0):
 - ASAP7 has no LVS deck and no antenna rules: LVS traced the GDS's metal to the cells' pins, and antenna repair was never exercised.
 - The bench cannot place a register write within the sample period, and register-port resets during traffic are placed by the specification's cycle budget.
 - The Liberty views are up to 36.8 ps optimistic for input setup against sign-off, within the check's tolerance of 47 ps (run V03).
-- duplicates reports repeated declarations and case tables inside the solver and the Gram engine, and repeated blocks in the solver's vector generator; they were read and left.
+- duplicates reports repeated declarations and case tables inside the solver and the Gram engine, and testbench code of the same shape; they were read and left.
 
 ## Building and testing
 
