@@ -23,7 +23,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "clk_core", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "clk_reg", "period_ns": 4.0, "target_ns": 4.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},

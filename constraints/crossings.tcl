@@ -2,7 +2,8 @@
 # crossings.tcl    Clock domain crossings and asynchronous resets
 # ===========================================================================
 
-set crossing_bound 941
+# One core clock period of the faster grade, in every mode and grade
+set crossing_bound 833
 
 # ---------------------------------------------------------------------------
 # Register bridge, clk_reg and clk_core

@@ -7,7 +7,12 @@ set constraints_dir [file dirname [info script]]
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
-create_clock -name clk_core -period 941  [get_ports clk_core]
+# The 1.2 GHz grade's period unless the mode file of another grade has set
+# it (func_941.sdc)
+if {![info exists ::core_period]} {
+    set ::core_period 833
+}
+create_clock -name clk_core -period $::core_period [get_ports clk_core]
 create_clock -name clk_reg  -period 4000 [get_ports clk_reg]
 
 # ---------------------------------------------------------------------------
