@@ -48,12 +48,12 @@ set core_utilization    0.52
 set core_aspect         1.5
 set die_margin          1.08
 
-# Outline kept for every netlist, as SITESxROWS of the core: revision 2's
-# freeze, the rule above on its netlist of commit 340496c (8,277.1 um2 of
-# cells after the scan swap and 6,377.6 um2 of memories). Empty, the core
+# Outline kept for every netlist, as SITESxROWS of the core: revision 3's
+# freeze, the rule above on its netlist synthesized at 833 ps (8,435.7 um2
+# of cells after the scan swap and 6,377.6 um2 of memories). Empty, the core
 # follows the rule from the netlist that is placed. The make variable
 # CORE_OUTLINE overrides it.
-set core_outline        {3807x508}
+set core_outline        {3828x510}
 
 # ---------------------------------------------------------------------------
 # Macros
