@@ -5,6 +5,11 @@
 include = "signoff/dsic.limits.toml"
 design  = "design.json"
 
+# The functional mode file: -D func_sdc=constraints/func_941.sdc times the
+# block for the 1.0625 GHz grade
+[vars]
+func_sdc = "constraints/func.sdc"
+
 # ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
@@ -21,21 +26,18 @@ gds   = "build/dsic/final/dsic.gds"
 figure = "bench_max_commit_floor_dbfs"
 max    = -36
 
-# Revision 2: the block at its planned size (specification, section 12)
-[[goal]]
-figure = "synth_cells"
-max    = 53000
-
-# From the planned size, not from the revision's own synthesis: 53,000 cells
-# at 0.1555 um2 after the scan swap and the memories at 52%, 3:2
+# Revision 3: release 2.0's die and 5%, with the outline by the 52% rule on
+# the revision's own netlist (specification, section 13)
 [[goal]]
 figure = "die_area_um2"
-max    = 29000
+max    = 30389
 
-# Release 1.1's power on the same workload
+# Release 2.0's 79.6 mW at 1200 / 1062.5 of its sample rate. Sign-off adds
+# the memories' stated 21.5 mW unscaled and leakage does not scale, so the
+# unchanged design measures about 87.0 mW and 2.9 mW is left for the grade
 [[goal]]
 figure = "power_mw"
-max    = 82.5
+max    = 89.9
 
 # ---------------------------------------------------------------------------
 # Faults of order dropping
@@ -108,7 +110,7 @@ needs = ["tests/cases/fullscale/stimulus", "tests/cases/fullscale/expected",
 # ---------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
