@@ -92,9 +92,9 @@ synth: $(NETLIST)
 # Layout through placement
 # ---------------------------------------------------------------------------
 # Any change of the layout's scripts, settings, constraints or pinned
-# outline redoes every stage from the floorplan. The view and picture scripts read the layout
+# outline redoes every stage from the floorplan. The view, picture and endpoint scripts read the layout
 # and change nothing in it.
-LAYOUT_FILES := $(filter-out flow/views.tcl flow/picture.tcl,$(wildcard flow/*.tcl flow/*.mk tools/stages.mk))
+LAYOUT_FILES := $(filter-out flow/views.tcl flow/picture.tcl flow/endpoints.tcl,$(wildcard flow/*.tcl flow/*.mk tools/stages.mk))
 $(eval $(call content_stamp,layout,$(LAYOUT_FILES) $(CONSTRAINTS),$(FLOW_HOME) $(CORE_OUTLINE),$(PNR_VERSION); $(OPENROAD_VERSION),))
 
 $(PNR_BUILD)/1_floorplan.odb: $(STAMPS)/layout.sha

@@ -142,3 +142,20 @@ backend_picture: $(FINAL_DIR)/dsic.def
 	PICTURE_DEF=$(FINAL_DIR)/dsic.def PICTURE_PNG=$(PNR_BUILD)/dsic_routed.png \
 	  $(PICTURE_RUN) flow/picture.tcl > $(PNR_BUILD)/picture_routed.log 2>&1 \
 	  || { tail -25 $(PNR_BUILD)/picture_routed.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Setup endpoints by unit and cause
+# ---------------------------------------------------------------------------
+# ENDPOINT_STAGE names a database of the flow, ENDPOINT_TREE is 1 once the
+# clock trees are built. Parasitics are estimated from placement.
+ENDPOINT_STAGE ?= 8_place
+ENDPOINT_TREE  ?= 0
+
+.PHONY: endpoints
+endpoints: $(PNR_BUILD)/$(ENDPOINT_STAGE).odb
+	ENDPOINT_ODB=$< ENDPOINT_TREE=$(ENDPOINT_TREE) \
+	  ENDPOINT_REPORT=$(PNR_BUILD)/$(ENDPOINT_STAGE)_endpoints.tsv \
+	  $(PNR_STAGE) flow/endpoints.tcl > $(PNR_BUILD)/endpoints.log 2>&1 \
+	  || { tail -25 $(PNR_BUILD)/endpoints.log; exit 1; }
+	python3 flow/endpoint_causes.py $(PNR_BUILD)/$(ENDPOINT_STAGE)_endpoints.tsv \
+	  | tee $(PNR_BUILD)/$(ENDPOINT_STAGE)_causes.txt
