@@ -1004,3 +1004,270 @@ T = 36: one complex product needs three real products, and the budget
 allows about 1.7 cycles a product with every overhead. The plan priced
 multiplexers, adders and enabled registers at about half of what synthesis
 gives. The training path is 439 cells (2.2%) over the 20,000 aimed at.
+
+13 Revision 3: the 1.2 GHz grade
+================================
+
+13.1 Purpose
+------------
+
+Revision 3 is a faster speed grade of the block for chips whose core clock
+runs at 1.2 GHz. It keeps release 2.0's function cycle for cycle at a
+clk_core period of 833 ps at SS, 0.63 V, 100 C: every output, register read
+and cycle count of the locked runs, the receive latency of exactly 3
+cycles, the sample period of S = 10 cycles at T = 24 (120 MS/s), QLAT of
+section 3.5, the new transform exactly 1,360 cycles after the complete
+window, and the compute after capture within (W - 6) S at every T from 24
+to 36. The port budgets stay those of the specification's limits in
+picoseconds, so the block's own share of each port path shrinks. The same
+routed block serves the 1.0625 GHz grade, for which it is also timed at
+941 ps.
+
+13.2 Release 2.0 at 833 ps
+--------------------------
+
+Two readings of release 2.0's RTL at 833 ps decided the plan. Both list
+every setup endpoint of clk_core below zero slack at SS, with the
+uncertainty, derates and port budgets of the functional mode, grouped by
+unit and cause by ``make endpoints`` (``flow/endpoint_causes.py``).
+
+The first reading times release 2.0's routed block (run SO10), whose
+netlist was synthesized and repaired for 941 ps, at 833 ps with its own
+extracted parasitics. The table gives the groups (run PL03).
+
+====================  ===============================  =========  ========
+Unit                  Cause                            Endpoints  Worst ps
+====================  ===============================  =========  ========
+Lanes (four)          multiplier depth                 192        -92.3
+u_gram_engine         multiplier depth                 59         -90.8
+u_lms_update          multiplier depth                 46         -86.3
+u_chol_solver         multiplier depth                 90         -84.7
+u_basis_gen           multiplier depth                 123        -84.4
+u_gram_engine         operand selection and fanout     7          -78.9
+u_chol_solver         adder width                      68         -78.2
+u_basis_gen           adder width                      23         -73.4
+u_rx_path             adder width                      21         -70.0
+u_chol_solver         operand selection and fanout     32         -66.8
+u_lms_update          adder width                      44         -66.7
+u_gram_engine         adder width                      12         -66.1
+Lanes (four)          adder width                      20         -65.1
+u_train_capture       logic into memory                22         -44.8
+u_train_capture       adder width                      43         -23.1
+u_chol_solver         memory read into logic           5          -26.5
+u_rx_path             operand selection and fanout     16         -3.3
+Other                                                  15         -29.0
+Total                                                  838        -92.3
+====================  ===============================  =========  ========
+
+The second reading synthesizes the same RTL for 833 ps and places it with
+the flow of release 2.0 in the outline of section 13.8. At global placement,
+before any timing repair, the groups are those of the table (run PL03).
+
+====================  ===============================  =========  ========
+Unit                  Cause                            Endpoints  Worst ps
+====================  ===============================  =========  ========
+Lanes (four)          multiplier depth                 107        -68.4
+u_chol_solver         multiplier depth                 77         -46.9
+Lanes (four)          adder width                      12         -39.5
+u_train_capture       logic into memory                2          -36.0
+u_gram_engine         multiplier depth                 45         -33.6
+u_chol_solver         adder width                      5          -31.6
+u_lms_update          multiplier depth                 16         -29.1
+u_rx_path             operand selection and fanout     63         -27.1
+u_chol_solver         operand selection and fanout     6          -25.4
+u_basis_gen           multiplier depth                 36         -24.7
+u_rx_path             adder width                      6          -17.3
+u_basis_gen           adder width                      6          -15.7
+u_gram_engine         operand selection and fanout     2          -12.6
+Total                                                  383        -68.4
+====================  ===============================  =========  ========
+
+After the placement's own repair the worst setup slack is +1.9 ps, after
+the clock trees and their repair +16.1 ps, at global route +1.6 ps and
+after detailed routing +14.2 ps, as the flow times it, with hold at FF at
++5.7 ps. No path of the reading is missed by more than the placement's
+repair recovers, and no group is limited by the floorplan or the crossing.
+
+13.3 Fix by cause
+-----------------
+
+Every group of section 13.2 is a path inside one cycle whose logic is deep
+for 833 ps at the cells that synthesis chose for 941 ps. The fix at the
+cause is the cells: synthesis maps the partial-product trees, adders and
+compares for 833 ps, with faster adder structures, larger drive and more
+SLVT cells, and the layout's repair finishes them. No pipeline stage, no
+operand split, no register moved to a memory output and no floorplan change
+is needed, so no schedule changes. The table gives each group, the
+alternative that a miss would have called for and its cost, and the fix
+taken with its measured cost in synthesized cells (synthesis at 941 ps
+against 833 ps of the same RTL).
+
+==========================  ======================================  ========================  ========
+Group                       Alternative and its cost                Fix taken                 Cells
+==========================  ======================================  ========================  ========
+Lane multipliers and        a stage after the partial products,     cells for 833 ps          +181
+accumulators                paid by an earlier bank and basis
+                            read (QLAT stays 3 S - 3)
+Solver products (33 x 32)   a second product stage: one cycle more  cells for 833 ps          +668
+and compares                a product in a solve that has 6,224
+                            cycles to spare at T = 36
+Gram products               a product stage, one cycle more a slot  cells for 833 ps          +151
+LMS products and write      a stage before the bank write, with     cells for 833 ps          +32
+word                        the write one cycle later in its slot
+Basis generator products    a stage before the transform, paid by   cells for 833 ps          +166
+and rounding                an earlier delay memory read
+Receive path queue match    none within the 3-cycle latency; a      cells for 833 ps          -92
+                            narrower tag compare
+Capture memory write word   register at the memory, one cycle       placement repair          -7
+                            later write
+==========================  ======================================  ========================  ========
+
+The other units move by -248 cells (tap line -233) between the two
+syntheses, so the block grows from 52,895 to 53,761 synthesized cells
+(+866, 1.6%) and from 7,619.1 to 7,777.8 um2 of cells. SLVT cells rise from
+15.1% to 24.5% of the synthesized cells, within the 28% of the
+specification's limits. Should a later change of the RTL or the flow leave
+a group short, the alternative in the table is the planned fix, with its
+schedule change checked against the cycle table of section 13.4.
+
+13.4 Schedules and cycles
+-------------------------
+
+The RTL of revision 3 is release 2.0's, so every schedule is unchanged. The
+cycle table of section 4.7 holds as it stands: the compute after capture
+takes 47,216, 65,763 and 76,898 cycles at T = 24, 32 and 36 against
+63,940, 76,728 and 83,122. Each estimate is queued QLAT = 3 S - 3 cycles
+after the edge that samples its transmit sample, and the receive latency
+is 3 cycles. At 833 ps the retrain of 69,080 cycles at T = 24 and D = 255
+takes 57.5 us, and a sample period is 8.33 ns.
+
+13.5 Clock tree plan
+--------------------
+
+Each clock keeps a tree of its own, built from BUFx12 LVT buffers with the
+clock wires priced on M5, and the memories' clock pins taken off the tree
+builder and hung on the register tree afterwards (*dsic Physical Design*,
+section 9). At 833 ps the tree is planned against four bounds:
+
+* The registers on port paths stay within 5% of the period (41.6 ps) of
+  the mean arrival at every corner. The tree builder is held to a skew
+  of 25 ps, as in release 2.0.
+* The memories' clock pins arrive no later than the registers that write
+  them. Release 2.0 fed each memory beside the nearest leaf buffer, so its
+  memories were clocked 17 to 28 ps after their writers and their inputs
+  took 640 hold buffers against the memories' 50 ps hold. Revision 3 feeds
+  each memory from the input of that leaf's driver, one tree level
+  earlier, which moves their clock ahead of the writers. The memory read
+  paths gain that time and the write paths lose it.
+* The crossing paths of the register bridge, timed for hold in shift and
+  capture where both clocks come from the tester in one phase, see the
+  difference of the two insertions. Release 2.0's clk_reg tree was about
+  130 ps shorter than clk_core's and its crossing took 260 hold buffers.
+  Revision 3 delays clk_reg at its root by that difference. The register
+  port's 1.8 ns budget within 4 ns leaves room for it.
+* Scan links between consecutive flops of a chain see the skew between
+  their leaves. Release 2.0 ordered each chain by place within its clock
+  gate's group, and 173 links across far tree branches took hold buffers.
+  Revision 3 orders each chain by clock leaf once the tree is built,
+  within the same groups.
+
+The two clock gates keep their enables as in release 2.0: a gate's enable
+comes from a register on the free tree and must settle within the gate's
+setup before the rising edge of its clock pin, which the sign-off timing
+checks as a gating check. Hold is repaired at FF and SS with 10 ps of
+margin at the registers and 10 ps more at the memory clock pins. Section
+13.8 gives what the tree measured.
+
+13.6 Port budgets
+-----------------
+
+The port budgets stay those of the specification's limits in picoseconds,
+because the top's paths to the pins do not change with the block's grade.
+The table gives the share left to the block at 833 ps, counted from the
+mean clock arrival at the registers, as the budgets are.
+
+================  ===========  =============  ===================
+Port group        Budget (ps)  Block at 941   Block at 833
+================  ===========  =============  ===================
+tx_*              380 in       561 ps         453 ps
+rx_*              420 in       521 ps         413 ps
+can_*             470 out      471 ps         363 ps
+reg_*             1,800 of     2,200 ps       2,200 ps (clk_reg
+                  4,000                       unchanged)
+================  ===========  =============  ===================
+
+Every input is registered in its first stage and every output comes
+straight from a register, so each share holds a buffer and a wire at most.
+
+13.7 Resets at 833 ps
+---------------------
+
+Both reset synchronizers sample on the rising edges of their clock only
+(section 7.2), so a reset pulse acts on the edges that it spans, not on its
+length. A register-port reset that spans no rising clk_reg edge is not seen
+at all: the bridge, the request in flight and the core are unaffected. One
+that spans one or more rising edges asserts the bridge's reset for as many
+clk_reg cycles and then has every effect of section 7.2. A pulse that
+lacks a falling clk_reg edge acts as one that has it. A pulse edge within
+the synchronizer's setup and hold window of an edge may be taken at that
+edge or the next, and either outcome is one of the two above. Core resets
+in the locked runs span more than one clk_reg period at 833 ps. The
+integration notes' rule of two rising edges of each sampling clock keeps
+every reset of a top within the outcomes of section 7.2.
+
+At 833 ps the locked bench's resets run holds register-port resets for
+five clk_core cycles less 0.3 ns, 3.865 ns, which is less than one clk_reg
+period, and some of them span no rising or no falling clk_reg edge. The
+unit bench notes (*dsic Tests*) list each such reset with the edges it
+spans and its outcome.
+
+13.8 Cells and area
+-------------------
+
+The table gives the cells of each unit, counted as in section 10.3:
+release 2.0 (run SO10) and release 2.0's RTL synthesized for 833 ps and
+laid out with the flow of release 2.0 (run PL03). The figures of revision
+3 as signed off are those of its run of record.
+
+=============================  ===========  ===========  ===========
+Unit                           2.0 synth.   833 synth.   833 placed
+=============================  ===========  ===========  ===========
+u_reg_bridge                   275          279          240
+u_reg_file                     961          956          951
+u_ref_align                    750          736          733
+u_basis_gen                    6,598        6,764        6,723
+u_tap_line                     5,748        5,515        5,497
+u_lane[0..3].u_mac             9,051        9,232        9,138
+u_lane[0..3].u_coef_bank       543          568          755
+u_rx_path                      3,183        3,091        3,087
+u_lms_update                   5,190        5,222        5,192
+u_train_capture                1,544        1,537        1,565
+u_gram_engine                  5,474        5,625        5,549
+u_chol_solver                  13,421       14,089       13,877
+Top-level glue                 157          147          139
+Added by the layout            0            0            5,346
+Standard cells                 52,895       53,761       58,792
+=============================  ===========  ===========  ===========
+
+The outline follows the 52% rule of *dsic Physical Design*, section 1.1,
+on the netlist synthesized for 833 ps: 8,435.7 um2 of standard cells after
+the scan swap and 6,377.6 um2 of memories give a core of 3,828 sites by
+510 rows (206.712 x 137.700 um) and a die of 208.872 x 139.860 um
+(29,212.8 um2). The goal of at most 30,389 um2, release 2.0's die and 5%,
+allows about 9,030 um2 of standard cells after the scan swap by the same
+rule, so the netlist has about 590 um2 in hand.
+
+13.9 Power and energy
+---------------------
+
+The power goal is 89.9 mW at 1.2 GHz on the workload: release 2.0's
+79.6 mW (run SO10) at 1,200 / 1,062.5 of its sample rate. That would be
+release 2.0's energy per sample if the memories' stated powers followed
+their access rate. Sign-off adds the stated 21.5 mW of the nine memories
+unscaled, and leakage (1.3 mW at TT) does not scale with the clock, so the
+unchanged design would measure about 87.0 mW at 833 ps. The goal
+therefore leaves about 2.9 mW, 4.5% of the logic's power, for the grade's
+faster cells. The workload's energy (workload_energy_nj) is reported
+beside release 2.0's 5,585 nJ; the unchanged design would give about
+5,400 nJ, because the memories' fixed power is spread over a shorter
+run.
