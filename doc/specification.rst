@@ -22,7 +22,8 @@ window by a fixed-point Cholesky solver and then tracked by a delayed LMS on
 the decorrelated basis, after section III-B of the same paper.
 
 The block is one flat level, ``dsic``, clocked by ``clk_core`` at 1.0625 GHz
-(941 ps) and ``clk_reg`` at 250 MHz. Its size parameter ``LINEAR_TAPS`` (T)
+(941 ps), or 1.2 GHz (833 ps) in the faster grade of section 13, and
+``clk_reg`` at 250 MHz. Its size parameter ``LINEAR_TAPS`` (T)
 is accepted from 24 to 36, and its default is 24, the value that comes
 nearest the block's cell estimate. Figures of this document that depend on T
 are given for T = 24 unless a column says otherwise.
@@ -443,9 +444,13 @@ stable while its acknowledge level is high.
 ============  ==========  =========================================
 Clock         Period      Domain
 ============  ==========  =========================================
-clk_core      941 ps      datapath, training path, solver, registers
+clk_core      833 ps      datapath, training path, solver, registers
 clk_reg       4.0 ns      register bridge
 ============  ==========  =========================================
+
+From revision 3 the block is closed at 833 ps (1.2 GHz, section 13) and
+serves the 1.0625 GHz grade at 941 ps with the same layout. Releases 1.0
+to 2.0 were closed at 941 ps.
 
 7.2 Resets
 ----------
@@ -487,7 +492,7 @@ The modes are fixed by the specification's limits.
 =========  ==========  ==========  ================================
 Mode       clk_core    clk_reg     Case analysis
 =========  ==========  ==========  ================================
-func       941 ps      4.0 ns      scan_en = 0, scan_mode = 0
+func       833 ps      4.0 ns      scan_en = 0, scan_mode = 0
 shift      10 ns       10 ns       scan_en = 1, scan_mode = 1
 capture    10 ns       10 ns       scan_en = 0, scan_mode = 1
 =========  ==========  ==========  ================================
