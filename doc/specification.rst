@@ -1112,20 +1112,40 @@ Group                       Alternative and its cost                Fix taken   
 ==========================  ======================================  ========================  ========
 Lane multipliers and        a stage after the partial products,     cells for 833 ps          +181
 accumulators                paid by an earlier bank and basis
-                            read (QLAT stays 3 S - 3)
-Solver products (33 x 32)   a second product stage: one cycle more  cells for 833 ps          +668
-and compares                a product in a solve that has 6,224
-                            cycles to spare at T = 36
+                            read (QLAT stays 3 S - 3), with a
+                            write-first bypass in each bank at
+                            S = 10 (about 350 cells)
+Solver products (33 x 32)   a pipelined second product stage,       cells for 833 ps          +668
+and compares                paid at each dependency (about 150 to
+                            250 cycles at T = 36, 6,224 to spare)
 Gram products               a product stage, one cycle more a slot  cells for 833 ps          +151
 LMS products and write      a stage before the bank write, with     cells for 833 ps          +32
 word                        the write one cycle later in its slot
+                            and the same bypass at S = 10
 Basis generator products    a stage before the transform, paid by   cells for 833 ps          +166
-and rounding                an earlier delay memory read
+and rounding                a speculative delay memory read every
+                            idle cycle
 Receive path queue match    none within the 3-cycle latency; a      cells for 833 ps          -92
                             narrower tag compare
 Capture memory write word   register at the memory, one cycle       placement repair          -7
                             later write
 ==========================  ======================================  ========================  ========
+
+The lane and LMS alternatives meet in the coefficient banks. The LMS
+writes slot s of the lane of estimate e at the edge S + 9 + s after the edge
+that samples transmit sample e - 3, and estimate e + 1 reads that slot at
+edge 2 S - 10 + s. At S = 10 one cycle separates them, so a stage on either
+side puts the read and the write of one word on the same edge, and the
+estimate would take the old coefficient. At S = 10 either alternative
+therefore needs a write-first bypass in the bank wrapper, and from S = 11
+neither does. The LMS decision cannot move earlier, because it reads the
+error in the last cycle in which the error can be there. The basis
+generator's alternative reads the delay memory before the transmit edge,
+so it must read speculatively in every idle cycle, about ten times the
+reads of today, and keep psi_valid at 14 cycles after the transmit edge,
+which retrain control's transform count relies on (section 12.8). A
+pipelined solver stage writes a factor word one cycle later, which narrows
+the margin of section 12.5 between a write and a read of the same word.
 
 The other units move by -248 cells (tap line -233) between the two
 syntheses, so the block grows from 52,895 to 53,761 synthesized cells
@@ -1201,24 +1221,50 @@ reg_*             1,800 of     2,200 ps       2,200 ps (clk_reg
                   4,000                       unchanged)
 ================  ===========  =============  ===================
 
-Every input is registered in its first stage and every output comes
-straight from a register, so each share holds a buffer and a wire at most.
+Every output comes straight from a register, so the output share holds a
+buffer and a wire. The inputs are registered in their first stage, but the
+valid strobes also reach the register enables behind that stage through the
+acceptance logic: tx_valid about 130 enables through the spacing check and
+the numbering, rx_valid about 67. The receive path's operand selection
+group of section 13.2 lies on these paths, so the 453 ps and 413 ps shares
+hold that logic as well, and the sign-off timing of the functional mode at
+833 ps checks them with the port registers' skew.
+
+The clk_reg root delay of section 13.5 moves clk_reg's insertion from about
+97 ps to about the insertion of clk_core at SS. The register port's budgets
+count from the mean arrival, so they are unchanged, but the top balances
+clk_reg to the new insertion (*dsic Integration Notes*, section 6.1).
 
 13.7 Resets at 833 ps
 ---------------------
 
 Both reset synchronizers sample on the rising edges of their clock only
-(section 7.2), so a reset pulse acts on the edges that it spans, not on its
-length. A register-port reset that spans no rising clk_reg edge is not seen
-at all: the bridge, the request in flight and the core are unaffected. One
-that spans one or more rising edges asserts the bridge's reset for as many
-clk_reg cycles and then has every effect of section 7.2. A pulse that
-lacks a falling clk_reg edge acts as one that has it. A pulse edge within
-the synchronizer's setup and hold window of an edge may be taken at that
-edge or the next, and either outcome is one of the two above. Core resets
-in the locked runs span more than one clk_reg period at 833 ps. The
-integration notes' rule of two rising edges of each sampling clock keeps
-every reset of a top within the outcomes of section 7.2.
+(section 7.2), so a reset pulse acts on the rising edges that it spans, not
+on its length. The outcome at the register port also depends on reg_req,
+because the bridge abandons a request whenever it samples reg_req low
+(section 7.2), and a master drops reg_req across a register-port reset
+(*dsic Interface*, section 2).
+
+* A register-port reset that spans no rising clk_reg edge never asserts
+  the bridge's reset. If the master drops reg_req across the next rising
+  edge, the bridge abandons the request in flight as in section 7.2: it
+  gives no acknowledge, the core may still serve the request, and the
+  bridge waits for four low samples of the acknowledge before the next
+  request. If the master keeps reg_req high, the access completes with
+  one acknowledge, as if there had been no reset.
+* A register-port reset that spans one or more rising clk_reg edges resets
+  the bridge for that many clk_reg cycles, with every effect of section
+  7.2. A master that keeps reg_req high gets one acknowledge for the
+  request, and a write can then act twice, as the integration notes state.
+* A pulse edge within the synchronizer's setup and hold window of an edge
+  may be taken at that edge or the next, and either outcome is one of the
+  above. Whether the pulse also spans a falling clk_reg edge does not
+  matter inside the block, where every flop samples on the rising edge.
+
+The core is not affected in any case. Core resets in the locked runs last
+20 or 32 clk_core cycles, so each spans more than one clk_reg period at
+833 ps. The integration notes' rule of two rising edges of each sampling
+clock keeps every reset of a top within the outcomes of section 7.2.
 
 At 833 ps the locked bench's resets run holds register-port resets for
 five clk_core cycles less 0.3 ns, 3.865 ns, which is less than one clk_reg
