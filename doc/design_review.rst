@@ -697,3 +697,68 @@ dropped column whose sum overflows.
      - The event's cycles are written against the read-to-accumulator
        latency; a write register would move the walk's reads a cycle later.
      - Gram unit benches compare every Gram word at T = 24, 32 and 36.
+
+5 Findings of revision 3
+========================
+
+Revision 3 closes release 2.0's function at 833 ps (specification, section
+13). Findings G1 to G5 were found in the request for the revision and fixed
+in it. Findings G6 onward come from an independent reading of the
+revision's plan against the requirements and the specification, which
+worked by hand from the RTL each alternative stage at its hand-over, the
+lanes' bank reads against the LMS writes, the transform at 1,360 cycles,
+core and register-port resets in each phase at 833 ps with the bench's
+edge times, clock gate enables a stage earlier and later, scan, the port
+shares, hold with the planned tree, and the power and die goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At 833 ps the locked resets run holds register-port resets for
+       3.865 ns, less than one clk_reg period, and nine of them miss a
+       rising or a falling clk_reg edge. The twelve runs pass, but no
+       document gave the outcome.
+     - Low
+     - Specification section 13.7 states it.
+     - The locked bench at 833 ps on revision 3's RTL and netlists (the
+       run of record); the register bridge unit run of short resets.
+   * - G2
+     - One more stage in the lane pipeline would move the tap line's push
+       to 28 cycles while INFO.QLAT reads 27, and every in-rule output
+       still passes, so the locked bench would not see it.
+     - Medium
+     - QLAT stays exact; a unit run of the tap line and lanes asserts the
+       push cycle.
+     - Unit run estimate_time at T = 24, 32 and 36, seen to fail on a
+       planted extra stage.
+   * - G3
+     - The power goal of 79.6 mW x 1200 / 1062.5 = 89.9 mW was called
+       release 2.0's energy per sample, but sign-off adds the memories'
+       21.5 mW unscaled and leakage does not scale, so the unchanged design
+       measures about 87.0 mW and the goal's allowance was unstated.
+     - Medium
+     - The goal stays 89.9 mW with its derivation and the 2.9 mW it
+       leaves (specification, section 13.9).
+     - power_mw and workload_energy_nj of the run of record.
+   * - G4
+     - The die goal was written as 30,400 um2 (5% gives 30,389) and
+       required the rule's outline to fall within it, which a larger
+       netlist cannot do.
+     - Medium
+     - 30,389 um2, with the cell area it allows (about 9,030 um2 after the
+       scan swap) stated, and a miss handled as a listed goal.
+     - die_area_um2 goal of the run of record.
+   * - G5
+     - The request allowed release 3.0 with a listed goal and also required
+       the release run to pass, which it cannot with a row open.
+     - Low
+     - For a release that is not signed off, its verdict is recorded with
+       the open goal.
+     - The release record.
