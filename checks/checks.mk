@@ -66,6 +66,7 @@ VIEW_NETLIST_RUN = $(CHECK_PYTHON) checks/view_netlist.py --netlist $(VIEW_DIR)/
 VIEW_LIBERTY_RUN = $(CHECK_PYTHON) checks/view_liberty.py --views $(VIEW_DIR) --signoff $(VIEW_SIGNOFF) \
                   --sdc constraints/func.sdc
 VIEW_SDC_RUN    = $(CHECK_PYTHON) checks/view_sdc.py --views $(VIEW_DIR) --run "$(TIMING_RUN)" \
+                  --modes func func_941 shift capture \
                   --build $(CHECK_BUILD)/view_sdc
 SELFTEST_RUN    = BUILD=$(BUILD) PNR_BUILD=$(PNR_BUILD) CHECK_BUILD=$(CHECK_BUILD) \
                   START_DEF=$(START_DEF) FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) \

@@ -76,7 +76,7 @@ $(FINAL_DIR)/dsic.gds $(FINAL_DIR)/dsic.v: $(FINAL_DIR)/dsic.def
 # The views are read from the block as make final leaves it. The layout
 # stamp leaves out the view script, so a change of it writes the views
 # again without routing the block again.
-VIEW_MODES    = func shift capture
+VIEW_MODES    = func func_941 shift capture
 ROUTED_DEF    = $(PNR_BUILD)/15_eco.def
 ROUTED_GDS    = $(PNR_BUILD)/15_eco.gds
 VIEW_SDC_DIR  = $(PNR_BUILD)/view_sdc
