@@ -1038,7 +1038,7 @@ unit and cause by ``make endpoints`` (``flow/endpoint_causes.py``).
 
 The first reading times release 2.0's routed block (run SO10), whose
 netlist was synthesized and repaired for 941 ps, at 833 ps with its own
-extracted parasitics. The table gives the groups (run PL03).
+extracted parasitics. The table gives the groups (run PL07).
 
 ====================  ===============================  =========  ========
 Unit                  Cause                            Endpoints  Worst ps
@@ -1066,7 +1066,7 @@ Total                                                  838        -92.3
 
 The second reading synthesizes the same RTL for 833 ps and places it with
 the flow of release 2.0 in the outline of section 13.8. At global placement,
-before any timing repair, the groups are those of the table (run PL03).
+before any timing repair, the groups are those of the table (run PL07).
 
 ====================  ===============================  =========  ========
 Unit                  Cause                            Endpoints  Worst ps
@@ -1277,7 +1277,7 @@ spans and its outcome.
 
 The table gives the cells of each unit, counted as in section 10.3:
 release 2.0 (run SO10) and release 2.0's RTL synthesized for 833 ps and
-laid out with the flow of release 2.0 (run PL03). The figures of revision
+laid out with the flow of release 2.0 (run PL07). The figures of revision
 3 as signed off are those of its run of record.
 
 =============================  ===========  ===========  ===========
