@@ -36,6 +36,8 @@ set clock_max_skew      25
 # further away than the reach in um
 set memory_clock_buffer BUFx12_ASAP7_75t_L
 set memory_clock_reach  20.0
+# Levels above the nearest leaf buffer's input at which a memory is fed
+set memory_clock_lift   1
 
 # ---------------------------------------------------------------------------
 # Repair

@@ -78,11 +78,14 @@ report_cts -out_file $build_dir/cts_tree.rpt
 # ---------------------------------------------------------------------------
 # Memory clocks on the register tree
 # ---------------------------------------------------------------------------
-# Each memory is fed in parallel with the leaf buffer of its own clock's
-# tree that stands nearest to its clock pins, so that it is clocked with the
-# registers around it and its pin load stays off their net. A leaf further
-# than memory_clock_reach is tapped one level higher, and a second buffer
-# beside the pins drives them, so that the long wire carries no pin load.
+# Each memory is fed in parallel with the parent of the leaf buffer of its
+# own clock's tree that stands nearest to its clock pins, so that its pin
+# load stays off the registers' nets. Fed one level above the registers
+# around it, the memory is clocked about one stage ahead of its writers and
+# the 50 ps hold of its inputs needs fewer buffers. A leaf further than
+# memory_clock_reach is tapped one more level higher where the tree has one,
+# and a second buffer beside the pins drives them, so that the long wire
+# carries no pin load.
 proc tree_leaf_buffers {root_name} {
   set leaves {}
   set nets [list [[ord::get_db_block] findNet $root_name]]
@@ -159,6 +162,13 @@ foreach name [dict keys $memory_pins] {
 
   set label clkmem_[string map {\\ {} [ _ ] _ . _} $name]
   set tap [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $memory_clock_lift} {incr level} {
+    set parent [driver_inst $tap]
+    if {$parent eq {} || ![is_repeater $parent]} {
+      break
+    }
+    set tap [[$parent findITerm A] getNet]
+  }
   lassign [$nearest getLocation] leaf_x leaf_y
   set stages 1
   if {[um $best] > $memory_clock_reach && [driver_inst $tap] ne {} && [is_repeater [driver_inst $tap]]} {
