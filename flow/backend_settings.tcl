@@ -38,6 +38,10 @@ set memory_clock_buffer BUFx12_ASAP7_75t_L
 set memory_clock_reach  20.0
 # Levels above the nearest leaf buffer's input at which a memory is fed
 set memory_clock_lift   1
+# clk_reg's root is delayed to clk_core's mean arrival by a chain of these,
+# at most this many. LVT like the tree, so that the match holds at SS too.
+set clock_reg_delay_buffer  BUFx2_ASAP7_75t_L
+set clock_reg_stage_limit   16
 
 # ---------------------------------------------------------------------------
 # Repair

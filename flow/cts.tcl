@@ -184,6 +184,56 @@ foreach name [dict keys $memory_pins] {
           [plain_name $inst] $root [plain_name $nearest] [um $best] $stages]
 }
 detailed_placement
+
+# ---------------------------------------------------------------------------
+# Delay at the clk_reg root
+# ---------------------------------------------------------------------------
+# In shift and capture the bridge's crossing paths are timed for hold
+# between the two clocks, and clk_reg's tree is far shorter than clk_core's.
+# Buffers between the clk_reg pin and its tree root are added one at a time
+# until its mean arrival at FF is within half a stage of clk_core's, so that
+# those paths need no hold buffers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+set reg_root_net [[$block findBTerm clk_reg] getNet]
+set reg_root_loads {}
+foreach iterm [$reg_root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend reg_root_loads $iterm
+  }
+}
+if {[llength $reg_root_loads] != 1 || ![is_repeater [[lindex $reg_root_loads 0] getInst]]} {
+  error "cts: clk_reg must drive one root buffer, not [llength $reg_root_loads] loads"
+}
+set reg_root [[lindex $reg_root_loads 0] getInst]
+lassign [$reg_root getLocation] root_x root_y
+
+set gap [expr {[mean_clock_arrival clk_core ff] - [mean_clock_arrival clk_reg ff]}]
+set stage_delay 0.0
+set stages 0
+puts [format "cts: clk_reg %.1f ps ahead of clk_core at FF" $gap]
+while {$gap > $stage_delay / 2 && $stages < $clock_reg_stage_limit} {
+  set root_input [$reg_root findITerm A]
+  set name clkreg_delay_[incr stages]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $clock_reg_delay_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$stage findITerm A] connect [$root_input getNet]
+  $root_input disconnect
+  [$stage findITerm Y] connect $net
+  $root_input connect $net
+  $stage setLocation [expr {$root_x - $stages * [dbu 1.0]}] $root_y
+  $stage setPlacementStatus PLACED
+
+  estimate_parasitics -placement
+  set before $gap
+  set gap [expr {[mean_clock_arrival clk_core ff] - [mean_clock_arrival clk_reg ff]}]
+  set stage_delay [expr {$before - $gap}]
+  puts [format "cts: %d delay stages at the clk_reg root, %.1f ps ahead at FF" $stages $gap]
+}
+detailed_placement
 global_connect
 
 # ---------------------------------------------------------------------------
