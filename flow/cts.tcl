@@ -186,6 +186,203 @@ foreach name [dict keys $memory_pins] {
 detailed_placement
 
 # ---------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ---------------------------------------------------------------------------
+# The chains were stitched by place before the tree was built, so most links
+# join flops on different leaf buffers and see the skew between branches.
+# Each chain keeps its flops, its clock gate groups and its last flop, and
+# is ordered again so that the flops of one leaf buffer follow one another,
+# each leaf and each flop in it taken nearest first. The record of
+# lengths and inversions from legalization stays the one that the scan
+# check reads, so the new chains are traced and held to it.
+proc leaf_and_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set leaf [driver_inst $net]
+  set gate {}
+  set inst $leaf
+  while {$inst ne {} && [is_repeater $inst]} {
+    set inst [driver_inst [[$inst findITerm A] getNet]]
+  }
+  if {$inst ne {} && [string match ICG* [[$inst getMaster] getName]]} {
+    set gate [$inst getName]
+  }
+  return [list [expr {$leaf eq {} ? {} : [$leaf getName]}] $gate]
+}
+
+# Removes repeaters that drive nothing, back along their inputs
+proc sweep_repeaters {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+    set driver [$iterm getInst]
+  }
+  if {$driver eq {} || ![is_repeater $driver]} {
+    return 0
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  return [expr {1 + [sweep_repeaters $input]}]
+}
+
+# Leaf and flop nearest to a point, from a dict of leaves of flops of places
+proc nearest_flop {leaves x y} {
+  set best {}
+  set least 1e30
+  dict for {leaf flops} $leaves {
+    dict for {flop place} $flops {
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$distance < $least} {
+        set least $distance
+        set best [list $leaf $flop]
+      }
+    }
+  }
+  return $best
+}
+
+proc connect_held {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
+proc disconnect_held {iterm} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $inst setDoNotTouch $held
+}
+
+set chain_count [expr {$scan_chains_core + $scan_chains_reg}]
+set removed 0
+set link_buffers 0
+set leaf_changes_before 0
+set leaf_changes_after 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port "scan_out\[$chain\]"
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set old_order {}
+  while {1} {
+    set stop [next_in_chain $net $port]
+    if {$stop eq {}} {
+      error "cts: scan chain $chain breaks after [llength $old_order] flops"
+    }
+    set inst [lindex $stop 0]
+    if {$inst eq $port} {
+      break
+    }
+    lappend old_order $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # Walk of each group: from the end of the chain so far to the nearest
+  # leaf, through all its flops nearest first, and on to the next leaf
+  set last [lindex $old_order end]
+  set parts [dict create]
+  set previous_leaf {}
+  foreach flop [lrange $old_order 0 end-1] {
+    lassign [leaf_and_gate $flop] leaf gate
+    lassign [$flop getLocation] x y
+    dict set parts $gate $leaf $flop [list $x $y]
+    if {$leaf ne $previous_leaf} {
+      incr leaf_changes_before
+    }
+    set previous_leaf $leaf
+  }
+  lassign [[lindex $old_order 0] getLocation] at_x at_y
+  set new_order {}
+  dict for {gate leaves} $parts {
+    while {[dict size $leaves] > 0} {
+      lassign [nearest_flop $leaves $at_x $at_y] leaf
+      set flops [dict get $leaves $leaf]
+      dict unset leaves $leaf
+      while {[dict size $flops] > 0} {
+        lassign [nearest_flop [dict create $leaf $flops] $at_x $at_y] - flop
+        lassign [dict get $flops $flop] at_x at_y
+        dict unset flops $flop
+        lappend new_order $flop
+      }
+    }
+  }
+  lappend new_order $last
+
+  # Links undone, and what only drove them removed
+  set head [[[lindex $old_order 0] findITerm SI] getNet]
+  set stale {}
+  foreach flop $old_order {
+    set iterm [$flop findITerm SI]
+    if {[$iterm getNet] ne $head} {
+      lappend stale [[$iterm getNet] getName]
+    }
+    disconnect_held $iterm
+  }
+  foreach name [lsort -unique $stale] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      incr removed [sweep_repeaters $net]
+    }
+  }
+
+  # Links in the new order
+  set previous $head
+  set source {}
+  set previous_leaf {}
+  foreach flop $new_order {
+    if {$source ne {}} {
+      set previous [[$source findITerm QN] getNet]
+      lassign [$source getLocation] x1 y1
+      lassign [$flop getLocation] x2 y2
+      if {abs($x1 - $x2) + abs($y1 - $y2) > [dbu $scan_link_limit]} {
+        set name "scan_leaf_link_${chain}_[incr link_buffers]"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_link_buffer] "${name}_buffer"]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x1 $y1
+        $buffer setPlacementStatus PLACED
+        set previous $net
+      }
+    }
+    connect_held [$flop findITerm SI] $previous
+    set leaf [lindex [leaf_and_gate $flop] 0]
+    if {$leaf ne $previous_leaf} {
+      incr leaf_changes_after
+    }
+    set previous_leaf $leaf
+    set source $flop
+  }
+}
+puts "cts: scan links change leaf $leaf_changes_before times before and $leaf_changes_after after, $removed repeaters removed, $link_buffers links buffered"
+
+# The new chains against the record of legalization
+file mkdir $build_dir/scan_by_leaf
+set chain_records [dict create]
+write_scan_record $chain_count $build_dir/scan_by_leaf
+foreach file [list $build_dir/scan_chains.tsv $build_dir/scan_by_leaf/scan_chains.tsv] {
+  set records [open $file]
+  foreach line [split [read $records] \n] {
+    if {[regexp {^(\d+)\t\S+\t(\d+)\t(\d+)\t} $line -> chain length inversions]} {
+      dict lappend chain_records $chain [list $length [expr {$inversions % 2}]]
+    }
+  }
+  close $records
+}
+dict for {chain pair} $chain_records {
+  if {[llength $pair] != 2 || [lindex $pair 0] ne [lindex $pair 1]} {
+    error "cts: chain $chain differs from its record in length or parity: $pair"
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Delay at the clk_reg root
 # ---------------------------------------------------------------------------
 # In shift and capture the bridge's crossing paths are timed for hold
