@@ -29,11 +29,11 @@ GLUE_PREFIXES = ("u_core_rst_sync", "u_reg_rst_sync")
 
 # Cells the layout flow adds, by instance name
 LAYOUT_CELLS = [
-    ("clock", "Clock tree buffers", re.compile(r"^(clkbuf|clkmem)_\w+$")),
+    ("clock", "Clock tree buffers", re.compile(r"^(clkbuf|clkmem|clkreg_delay)_\w+$")),
     ("ports", "Port buffers", re.compile(r"^(input|output|port_buffer)\d+$")),
     ("repair", "Repair buffers", re.compile(r"^(rebuffer|load_slew|split|wire|max_length)\d+$")),
     ("hold", "Hold buffers", re.compile(r"^hold\d+$")),
-    ("scan", "Scan enable and link buffers", re.compile(r"^scan_(enable|link|out)_\d+(_\d+)?_buffer$")),
+    ("scan", "Scan enable and link buffers", re.compile(r"^scan_(enable|link|leaf_link|out)_\d+(_\d+)?_buffer$")),
 ]
 PHYSICAL = [
     ("tap", "Taps and end caps", re.compile(r"^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\w+$")),
