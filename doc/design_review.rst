@@ -762,3 +762,87 @@ shares, hold with the planned tree, and the power and die goals.
      - For a release that is not signed off, its verdict is recorded with
        the open goal.
      - The release record.
+   * - G6
+     - The lane and LMS alternatives of section 13.3 collide at S = 10: the
+       LMS writes slot s at edge S + 9 + s and the next estimate reads it
+       at 2 S - 10 + s, one cycle later. A stage on either side puts the
+       read and the write on one edge, and estimate e + 1 takes the old
+       coefficient, against section 3.7.
+     - Medium
+     - No stage is added in revision 3. Section 13.3 states that either
+       alternative needs a write-first bypass in the bank wrapper at
+       S = 10 (about 350 cells) and that from S = 11 neither does.
+     - The schedule is unchanged; the locked runs and the LMS unit bench
+       cover it. A future stage needs the unit run the finding names.
+   * - G7
+     - The evidence that no stage is needed was read with release 2.0's
+       tree. Feeding the memories one level earlier takes a buffer delay
+       from every path into a memory input, and logic into the capture
+       memory was already a failing group at 833 ps.
+     - Medium
+     - The run of record times the block with the new tree. One level is
+       kept for every memory because every write path keeps setup margin
+       at SS and hold at FF (section 13.5).
+     - Run SO12: setup and hold at every memory pin with the new tree;
+       hold buffers at memory inputs against release 2.0's tree.
+   * - G8
+     - Section 13.7 said that a register-port reset spanning no rising
+       clk_reg edge leaves the request in flight unaffected. The bench's
+       master drops reg_req across the reset, and the bridge abandons a
+       request whenever it samples reg_req low: at cycle 104725 of the
+       resets run the read of 0x07 gets no acknowledge and the bridge's
+       reset never asserts.
+     - Medium
+     - Section 13.7 states the outcome by the rising edges spanned and by
+       the reg_req level.
+     - The register bridge unit run of short resets; the bench notes list
+       the nine resets of the locked run with their outcomes.
+   * - G9
+     - The basis generator's alternative reads the delay memory before the
+       transmit edge, which needs a speculative read in every idle cycle,
+       and moves psi_valid, on which retrain control's transform count
+       (14 cycles after the transmit edge) relies, so the transform would
+       come at 1,359 cycles.
+     - Low
+     - Section 13.3 names the speculative read and keeps psi_valid at 14
+       cycles for any such stage.
+     - The schedule is unchanged; the training path unit bench's windows
+       at 1,359, 1,360 and 1,361 cycles.
+   * - G10
+     - "One cycle more a product" for the solver's alternative would cost
+       about 26,000 cycles at T = 36 against 6,224 to spare; only a
+       pipelined stage fits, and its later write narrows the margin that
+       finding A8 relies on.
+     - Low
+     - Section 13.3 states a pipelined stage paid at each dependency.
+     - The training path unit bench's factor interlock assertion at
+       T = 24, 32 and 36, seen to fail on a planted early read.
+   * - G11
+     - The clk_reg root delay moves clk_reg's insertion from about 97 ps
+       to about clk_core's, which the top must balance, and moves the
+       crossing's hold risk to the clk_core to clk_reg paths rather than
+       removing it.
+     - Low
+     - Section 13.6 and the integration notes give the new insertion; the
+       flow repairs hold on both directions of the crossing in shift and
+       capture.
+     - Run SO12: hold in shift and capture at FF on both directions of
+       the crossing; integration notes, section 6.1.
+   * - G12
+     - Section 13.6 said that each port share holds a buffer and a wire at
+       most, but tx_valid reaches about 130 register enables and rx_valid
+       about 67 through the acceptance logic.
+     - Low
+     - Section 13.6 states the real paths; the functional mode's port
+       budgets time them with the port registers' skew.
+     - Run SO12: slack of the functional mode at SS, port skew in the
+       clocks check.
+   * - G13
+     - The outline's utilization is 52.04%, slightly over 52%, where
+       release 2.0's was 51.97%.
+     - Low
+     - None: the rule rounds the width to the nearest site and the height
+       to the nearest row, so the utilization lands within about 0.1% of
+       52% either way, and the floorplan check holds it to 52 +- 1%.
+     - The utilization check of the run of record and the floorplan check
+       in CI.
