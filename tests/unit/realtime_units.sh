@@ -3,7 +3,7 @@
 # realtime_units.sh    Build and run the real-time path unit benches
 # ===========================================================================
 # Usage: tests/unit/realtime_units.sh [bench ...] from the repository root.
-# Benches: lane basis rx lms ref smoke. Builds go to build/rt/.
+# Benches: lane basis rx lms ref smoke qtime. Builds go to build/rt/.
 
 set -u
 BUILD=${BUILD:-build/rt}
@@ -36,7 +36,40 @@ build() {
     verilator $FLAGS -Mdir "$BUILD/$dir" -o bench "$@" > "$BUILD/$dir/build.log" 2>&1
 }
 
-benches=${*:-lane basis rx lms ref smoke}
+# A planted fault is applied to a scratch copy of the RTL, and its run must
+# end in UNIT FAIL with the expected message. A clean build is required, so
+# that a patch that no longer applies or compiles is not taken for a catch.
+planted() {
+    name=$1
+    fault=$2
+    message=$3
+    shift 3
+    scratch="$BUILD/$name.src"
+    rm -rf "$scratch"
+    mkdir -p "$scratch"
+    cp -r rtl "$scratch/rtl"
+    if ! patch -s -p1 -d "$scratch" < "$fault" > "$BUILD/$name.log" 2>&1; then
+        echo "FAIL $name (patch does not apply)"
+        FAILED=1
+        return
+    fi
+    sources=$(echo $CORE | sed "s#rtl/#$scratch/rtl/#g")
+    if ! build $name "$@" $sources; then
+        echo "FAIL $name (build failed)"
+        FAILED=1
+        return
+    fi
+    "$BUILD/$name/bench" +verilator+quiet > "$BUILD/$name.log" 2>&1
+    if grep -q "^UNIT FAIL" "$BUILD/$name.log" && grep -q -E "$message" "$BUILD/$name.log"; then
+        echo "PASS $name (planted fault caught)"
+    else
+        echo "FAIL $name (planted fault not caught)"
+        FAILED=1
+    fi
+    grep -E "$message" "$BUILD/$name.log" | head -3 | sed 's/^/    /'
+}
+
+benches=${*:-lane basis rx lms ref smoke qtime}
 
 for bench in $benches; do
     case $bench in
@@ -70,6 +103,14 @@ for bench in $benches; do
             taps=${name%%_*}
             run "smoke_$name" "$BUILD/smoke_$taps/bench" +case=$path
         done
+        ;;
+    qtime)
+        for taps in 24 32 36; do
+            build qtime_t$taps --top-module estimate_time_tb -GTAPS=$taps tests/unit/estimate_time_tb.sv $CORE
+            run qtime_t$taps "$BUILD/qtime_t$taps/bench"
+        done
+        planted qtime_push_late tests/unit/estimate_push_late.patch "(early|late) by|not pushed|extra push|where estimate" \
+            --top-module estimate_time_tb -GTAPS=24 tests/unit/estimate_time_tb.sv
         ;;
     *)
         echo "unknown bench $bench"
