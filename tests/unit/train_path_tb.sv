@@ -765,6 +765,125 @@ module train_path_tb #(
         end
     endtask
 
+    // -----------------------------------------------------------------------
+    // Factor store interlock
+    // -----------------------------------------------------------------------
+    // A result is pending from the edge that issues the last operation of its
+    // sum through the edge that performs its write at the memory port, the
+    // write stage included. No read may be issued for a half of a word while
+    // a result for that half is pending. The read issued with the last
+    // operation carries the sum's base from the result's own word, and the
+    // post stages read the word again two cycles before the write to merge
+    // the result, so both belong to the result itself and are not checked.
+    // The other half of a word may be read while a result for one half is
+    // pending, which happens for the diagonal place of every odd row during
+    // its root.
+
+    integer      factor_edge = 0;
+    integer      factor_reads = 0;
+    integer      factor_writes = 0;
+    integer      factor_hazards = 0;
+    integer      factor_margin = -1;
+    integer      result_word [$];
+    integer      result_half [$];
+    integer      result_issue [$];
+    integer      written_at [0:2047];
+    reg          margin_open [0:2047];
+    integer      slot;
+    integer      match;
+    integer      half;
+
+    initial begin
+        for (slot = 0; slot < 2048; slot = slot + 1) begin
+            written_at[slot] = -1;
+            margin_open[slot] = 1'b0;
+        end
+    end
+
+    wire         read_out    = u_chol_solver.issue & u_chol_solver.want_read;
+    wire [9:0]   read_word   = u_chol_solver.want_word;
+    wire         result_out  = u_chol_solver.issue & u_chol_solver.want_last
+                             & (u_chol_solver.job_kind <= 3'd3);
+    wire [9:0]   result_into = u_chol_solver.want_capbase ? u_chol_solver.want_word
+                                                          : u_chol_solver.target_word;
+    wire [9:0]   port_word   = {u_chol_solver.ram_select, u_chol_solver.ram_addr};
+    wire         port_write  = u_chol_solver.ram_ce & u_chol_solver.ram_we;
+
+    // Halves that a read feeds: a whole x word, or the half of a row's x,
+    // base or r entry, and the y word's low half for a single term
+    wire         one_term    = (u_chol_solver.want_op == 3'd2) || (u_chol_solver.want_op == 3'd4);
+    wire [1:0]   x_halves    = (u_chol_solver.want_capx == 2'd1) ? 2'b11
+                             : (u_chol_solver.want_capx == 2'd0) ? 2'b00
+                             : (u_chol_solver.want_xhalf ? 2'b10 : 2'b01);
+    wire [1:0]   y_halves    = u_chol_solver.want_capy ? (one_term ? 2'b01 : 2'b11) : 2'b00;
+    wire [1:0]   base_halves = u_chol_solver.want_capbase ? (u_chol_solver.want_basehalf ? 2'b10 : 2'b01) : 2'b00;
+    wire [1:0]   r_halves    = u_chol_solver.want_capr ? (u_chol_solver.want_rhalf ? 2'b10 : 2'b01) : 2'b00;
+    wire [1:0]   read_halves = x_halves | y_halves | base_halves | r_halves;
+
+    always @(posedge solver_clk) begin
+        factor_edge = factor_edge + 1;
+
+        // Read issued at this edge, against results issued before it
+        if (read_out && !u_chol_solver.clear) begin
+            factor_reads = factor_reads + 1;
+            if (read_halves == 2'b00) begin
+                error($sformatf("factor read of word %0d that feeds no entry", read_word));
+            end
+            match = -1;
+            for (slot = 0; slot < result_word.size(); slot = slot + 1) begin
+                if (match < 0 && result_word[slot] == read_word && read_halves[result_half[slot]]) begin
+                    match = slot;
+                end
+            end
+            if (match >= 0) begin
+                factor_hazards = factor_hazards + 1;
+                error($sformatf("factor read of word %0d half %0d issued while its result, issued %0d edges before, is not written",
+                                read_word, result_half[match], factor_edge - result_issue[match]));
+            end
+            for (half = 0; half < 2; half = half + 1) begin
+                if (read_halves[half] && margin_open[2 * read_word + half]) begin
+                    if (factor_margin < 0 || factor_edge - written_at[2 * read_word + half] < factor_margin) begin
+                        factor_margin = factor_edge - written_at[2 * read_word + half];
+                    end
+                    margin_open[2 * read_word + half] = 1'b0;
+                end
+            end
+        end
+
+        // Write performed at this edge
+        if (port_write && !u_chol_solver.clear) begin
+            factor_writes = factor_writes + 1;
+            match = -1;
+            for (slot = 0; slot < result_word.size(); slot = slot + 1) begin
+                if (match < 0 && result_word[slot] == port_word && result_half[slot] == u_chol_solver.post_half) begin
+                    match = slot;
+                end
+            end
+            if (match < 0) begin
+                error($sformatf("factor write of word %0d half %0d without a pending result", port_word,
+                                u_chol_solver.post_half));
+            end else begin
+                result_word.delete(match);
+                result_half.delete(match);
+                result_issue.delete(match);
+            end
+            written_at[2 * port_word + u_chol_solver.post_half] = factor_edge;
+            margin_open[2 * port_word + u_chol_solver.post_half] = 1'b1;
+        end
+
+        // Result issued at this edge
+        if (result_out && !u_chol_solver.clear) begin
+            result_word.push_back(result_into);
+            result_half.push_back(u_chol_solver.job_half);
+            result_issue.push_back(factor_edge);
+        end
+        if (u_chol_solver.clear) begin
+            result_word.delete();
+            result_half.delete();
+            result_issue.delete();
+        end
+    end
+
     task automatic finish_run;
         for (index = 0; index < r_count; index = index + 1) begin
             if (seen_start[index] < 0) begin
@@ -782,6 +901,9 @@ module train_path_tb #(
         end
         if (current + 1 != r_count) error($sformatf("%0d retrains started, %0d expected", current + 1, r_count));
         if (busy || armed || new_t_valid) error("busy, armed or new_t_valid at the end");
+        $display("factor store: %0d reads checked, %0d writes, %0d reads of a pending write, nearest read issued %0d edges after the write of its half",
+                 factor_reads, factor_writes, factor_hazards, factor_margin);
+        if (factor_reads == 0) error("no factor store read checked");
         $display("run %s: %0d retrains, errors %0d, of them transform time %0d", case_dir, r_count, errors,
                  timing_errors);
         if (errors == 0) begin

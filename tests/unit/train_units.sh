@@ -21,7 +21,7 @@ run() {
         echo "FAIL $name"
         FAILED=1
     fi
-    grep -E "cycles|phases|scenario" "$BUILD/$name.log" | sed 's/^/    /'
+    grep -E "cycles|phases|scenario|factor store" "$BUILD/$name.log" | sed 's/^/    /'
 }
 
 build() {
@@ -29,6 +29,39 @@ build() {
     shift
     mkdir -p "$BUILD/$dir"
     verilator $FLAGS -Mdir "$BUILD/$dir" -o bench "$@" > "$BUILD/$dir/build.log" 2>&1
+}
+
+# A planted fault is applied to a scratch copy of the RTL, and its run must
+# end in UNIT FAIL with the expected message. A clean build is required, so
+# that a patch that no longer applies or compiles is not taken for a catch.
+planted() {
+    name=$1
+    fault=$2
+    message=$3
+    case_dir=$4
+    shift 4
+    scratch="$BUILD/$name.src"
+    rm -rf "$scratch"
+    mkdir -p "$scratch"
+    cp -r rtl "$scratch/rtl"
+    if ! patch -s -p1 -d "$scratch" < "$fault" > "$BUILD/$name.log" 2>&1; then
+        echo "FAIL $name (patch does not apply)"
+        FAILED=1
+        return
+    fi
+    if ! build $name $(echo "$@" | sed "s#rtl/#$scratch/rtl/#g"); then
+        echo "FAIL $name (build failed)"
+        FAILED=1
+        return
+    fi
+    "$BUILD/$name/bench" +case=$case_dir > "$BUILD/$name.log" 2>&1
+    if grep -q "^UNIT FAIL" "$BUILD/$name.log" && grep -q -E "$message" "$BUILD/$name.log"; then
+        echo "PASS $name (planted fault caught)"
+    else
+        echo "FAIL $name (planted fault not caught)"
+        FAILED=1
+    fi
+    grep -E "$message|factor store" "$BUILD/$name.log" | head -4 | sed 's/^/    /'
 }
 
 benches=${*:-rsqrt solver gram path}
@@ -92,6 +125,11 @@ for bench in $benches; do
             taps=$(sed -n 's/^taps //p' $CASES/unit_train_path/$path_case/case.txt 2>/dev/null)
             run $path_case "$BUILD/path_t${taps:-none}/bench" +case=$CASES/unit_train_path/$path_case
         done
+        planted path_read_early tests/unit/factor_read_early.patch "issued while its result" \
+            $CASES/unit_train_path/path_t24 --top-module train_path_tb -GLINEAR_TAPS=24 tests/unit/train_path_tb.sv \
+            rtl/train_capture.sv rtl/gram_engine.sv rtl/chol_solver.sv rtl/rsqrt_unit.sv \
+            rtl/clock_gate.sv rtl/sram_256x128.sv models/fakeram_256x128.sv \
+            models/ICGx1_ASAP7_75t_R.sv
         ;;
     *)
         echo "unknown bench $bench"
