@@ -3,7 +3,7 @@
 # realtime_units.sh    Build and run the real-time path unit benches
 # ===========================================================================
 # Usage: tests/unit/realtime_units.sh [bench ...] from the repository root.
-# Benches: lane basis rx lms ref smoke qtime. Builds go to build/rt/.
+# Benches: lane basis rx lms ref smoke qtime pulse. Builds go to build/rt/.
 
 set -u
 BUILD=${BUILD:-build/rt}
@@ -26,7 +26,7 @@ run() {
         echo "FAIL $name"
         FAILED=1
     fi
-    grep -E "checked|checks|outputs|starts" "$BUILD/$name.log" | sed 's/^/    /'
+    grep -E "checked|checks|outputs|starts|spanning" "$BUILD/$name.log" | sed 's/^/    /'
 }
 
 build() {
@@ -69,7 +69,7 @@ planted() {
     grep -E "$message" "$BUILD/$name.log" | head -3 | sed 's/^/    /'
 }
 
-benches=${*:-lane basis rx lms ref smoke qtime}
+benches=${*:-lane basis rx lms ref smoke qtime pulse}
 
 for bench in $benches; do
     case $bench in
@@ -111,6 +111,12 @@ for bench in $benches; do
         done
         planted qtime_push_late tests/unit/estimate_push_late.patch "(early|late) by|not pushed|extra push|where estimate" \
             --top-module estimate_time_tb -GTAPS=24 tests/unit/estimate_time_tb.sv
+        ;;
+    pulse)
+        build pulse --top-module reg_reset_pulse_tb tests/unit/reg_reset_pulse_tb.sv $CORE
+        run pulse "$BUILD/pulse/bench"
+        planted pulse_falling_sync tests/unit/reset_sync_falling.patch "a reset that spans" \
+            --top-module reg_reset_pulse_tb tests/unit/reg_reset_pulse_tb.sv
         ;;
     *)
         echo "unknown bench $bench"
