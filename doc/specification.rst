@@ -1268,9 +1268,15 @@ clock keeps every reset of a top within the outcomes of section 7.2.
 
 At 833 ps the locked bench's resets run holds register-port resets for
 five clk_core cycles less 0.3 ns, 3.865 ns, which is less than one clk_reg
-period, and some of them span no rising or no falling clk_reg edge. The
-unit bench notes (*dsic Tests*) list each such reset with the edges it
-spans and its outcome.
+period. Of its 329 register-port resets, five span no rising clk_reg edge
+and are never seen by the bridge, and four span one rising edge but no
+falling edge. In four of the five the bench's master, which acts on falling
+edges, drops its request within the pulse and the bridge abandons it; in
+the fifth the access was acknowledged before the pulse. The four with one
+rising edge reset the bridge for one cycle, and the master's held request
+is then served again with one acknowledge. *Unit Testbenches*, section
+2.2, lists each of the nine, and its pulse run places 240 pulses of zero,
+one and two rising edges in register traffic against both kinds of master.
 
 13.8 Cells and area
 -------------------
