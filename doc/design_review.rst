@@ -728,7 +728,7 @@ shares, hold with the planned tree, and the power and die goals.
      - Low
      - Specification section 13.7 states it.
      - The locked bench at 833 ps on revision 3's RTL and netlists (the
-       run of record); the register bridge unit run of short resets.
+       run of record); the unit run pulse.
    * - G2
      - One more stage in the lane pipeline would move the tap line's push
        to 28 cycles while INFO.QLAT reads 27, and every in-rule output
@@ -736,8 +736,8 @@ shares, hold with the planned tree, and the power and die goals.
      - Medium
      - QLAT stays exact; a unit run of the tap line and lanes asserts the
        push cycle.
-     - Unit run estimate_time at T = 24, 32 and 36, seen to fail on a
-       planted extra stage.
+     - Unit runs qtime_t24, qtime_t32 and qtime_t36 (500 pushes each, all
+       at QLAT); the planted extra stage qtime_push_late fails.
    * - G3
      - The power goal of 79.6 mW x 1200 / 1062.5 = 89.9 mW was called
        release 2.0's energy per sample, but sign-off adds the memories'
@@ -795,8 +795,9 @@ shares, hold with the planned tree, and the power and die goals.
      - Medium
      - Section 13.7 states the outcome by the rising edges spanned and by
        the reg_req level.
-     - The register bridge unit run of short resets; the bench notes list
-       the nine resets of the locked run with their outcomes.
+     - Unit run pulse (240 pulses of zero, one and two rising edges,
+       both kinds of master); the locked resets run measured pulse by
+       pulse at 833 ps (*Unit Testbenches*, section 2.2).
    * - G9
      - The basis generator's alternative reads the delay memory before the
        transmit edge, which needs a speculative read in every idle cycle,
@@ -815,8 +816,9 @@ shares, hold with the planned tree, and the power and die goals.
        finding A8 relies on.
      - Low
      - Section 13.3 states a pipelined stage paid at each dependency.
-     - The training path unit bench's factor interlock assertion at
-       T = 24, 32 and 36, seen to fail on a planted early read.
+     - The training path unit bench's factor interlock check at T = 24,
+       32 and 36 (39,522, 66,042 and 82,878 reads, none of a pending
+       result); the planted early read path_read_early fails.
    * - G11
      - The clk_reg root delay moves clk_reg's insertion from about 97 ps
        to about clk_core's, which the top must balance, and moves the
