@@ -3,20 +3,20 @@ dsic,bench_commit_floor_dbfs,-36
 dsic,bench_retrain_cycles,66580
 dsic,bench_rx_latency_cycles,3
 dsic,bench_sample_cycles,10
-dsic,cell_area_um2,8787.19
-dsic,core_area_um2,28197.1
-dsic,die_area_um2,28942.1
+dsic,cell_area_um2,8870.27
+dsic,core_area_um2,28464.2
+dsic,die_area_um2,29212.8
 dsic,excepted_endpoints,4544
 dsic,exceptions,16
-dsic,hold_slack_ns,0.009861
-dsic,max_delays_ns,0.941
-dsic,period_ns,0.941
-dsic,power_mw,79.6317
-dsic,setup_slack_ns,0.021438
-dsic,synth_cells,52895
+dsic,hold_slack_ns,0.00969
+dsic,max_delays_ns,0.833
+dsic,period_ns,0.833
+dsic,power_mw,87.5173
+dsic,setup_slack_ns,0.02085
+dsic,synth_cells,53761
 dsic,throughput_msps,106.25
 dsic,timed_endpoints,56726
-dsic,wire_length_um,487921
+dsic,wire_length_um,480476
 dsic_eco1,bench_commit_floor_dbfs,-36
 dsic_eco1,bench_retrain_cycles,66580
 dsic_eco1,bench_rx_latency_cycles,3
