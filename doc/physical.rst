@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. physical.rst    Floorplan, power grid, slices and scan of dsic
+.. physical.rst    Floorplan, power grid, clock tree and scan of dsic
 .. ===========================================================================
 
 ====================
@@ -17,14 +17,17 @@ find every object by its instance or port name and derive each position from
 the netlist and the outline, so the figures below follow the netlist that
 is placed.
 
-Revision 2 rebuilds the training path. Its netlist has 52,895 synthesized
-cells, against 74,246 in release 1.1, so its outline is smaller. The
-figures in this document are those of revision 2's layout as the flow
-builds it at commit 7302038, read from the final DEF and the reports of the
-layout stages. Before revision 2's netlist existed, the floorplan was laid
-out with the release 1.1 netlist at a planned outline of 207.522 x 139.050
-um (run FP01). Comparisons of floorplan variants below come from that run
-and are marked as such.
+Revision 3 is release 2.0's RTL synthesized for a clk_core period of 833
+ps. Its netlist has 53,761 synthesized cells against release 2.0's 52,895,
+so its outline is slightly larger. The figures in this document are those
+of revision 3's layout in run SO12, the run of record built from commit
+96b8e21 in a clean checkout, read from its final DEF and netlist and from
+the logs and reports of its layout stages. Release 2.0's figures are those
+of run SO10 (commit 7302038) and are given where a comparison helps. Before
+release 2.0's netlist existed, the floorplan was laid out with the release
+1.1 netlist at a planned outline of 207.522 x 139.050 um (run FP01).
+Comparisons of floorplan variants below come from that run and are marked
+as such.
 
 1.1 Core size
 -------------
@@ -41,58 +44,58 @@ the pins sit outside the core.
 The floorplan stage applies this rule to the netlist that it reads. An
 outline given as sites by rows, in the make variable ``CORE_OUTLINE`` or in
 ``core_outline`` in ``flow/settings.tcl``, replaces the rule's, and the
-stage still reports the rule's core. Revision 2's outline was set by the
-rule from its netlist of commit 340496c and then written into
-``core_outline`` as 3807x508, so that later netlists keep it. The table
-gives the derivation for that netlist and, for comparison, for the release
-1.1 netlist.
+stage still reports the rule's core. Revision 3's outline was set by the
+rule from its netlist synthesized at 833 ps and written into
+``core_outline`` as 3828x510, so that later netlists keep it. The table
+gives the derivation for that netlist, which is the one placed in SO12,
+and for release 2.0's netlist (SO10).
 
 ====================================  ==========================  ====================  ====================
-Quantity                              Rule                        Revision 2            Release 1.1 netlist
+Quantity                              Rule                        Revision 3 (SO12)     Release 2.0 (SO10)
 ====================================  ==========================  ====================  ====================
-Synthesized cells                                                 52,895                74,246
-Standard cells after the scan swap    sum of LEF areas            8,277.1 um2           11,589.9 um2
+Synthesized cells                                                 53,761                52,895
+Flops                                                             9,025                 9,025
+Standard cells after the scan swap    sum of LEF areas            8,435.7 um2           8,277.1 um2
 Macros (nine)                         sum of LEF areas            6,377.6 um2           6,377.6 um2
-Core area A                           (cells + macros) / 0.52     28,182.1 um2          34,552.9 um2
-Core width                            sqrt(1.5 A), whole sites    205.578 um            227.664 um
-Core height                           width / 1.5, whole rows     137.160 um            151.740 um
-Sites and rows                                                    3,807 x 508           4,216 x 562
-Die                                   core + 1.08 um a side       207.738 x 139.320 um  229.824 x 153.900 um
-Die area                                                          28,942 um2            35,370 um2
+Core area A                           (cells + macros) / 0.52     28,487.1 um2          28,182.1 um2
+Core width                            sqrt(1.5 A), whole sites    206.712 um            205.578 um
+Core height                           width / 1.5, whole rows     137.700 um            137.160 um
+Sites and rows                                                    3,828 x 510           3,807 x 508
+Die                                   core + 1.08 um a side       208.872 x 139.860 um  207.738 x 139.320 um
+Die area                                                          29,213 um2            28,942 um2
 ====================================  ==========================  ====================  ====================
 
-The unrounded width is 205.604 um (3,807.5 sites) and the unrounded height
-137.070 um (507.7 rows). The die stays below the 29,000 um2 set for
-revision 2, and the floorplan stage reports a starting utilization of
-51.97% for revision 2's netlist. The netlist of commit 7302038 has the
-same cell count and area (52,895 cells, 9,025 flops, 8,277.1 um2).
+The unrounded width is 206.714 um (3,828.0 sites) and the unrounded height
+137.809 um (510.4 rows). The die stays below the 30,389 um2 set for
+revision 3 (release 2.0's die and 5%), and the floorplan stage of SO12
+reports a starting utilization of 52.04%.
 
 1.2 Regions
 -----------
 
 The core is divided by the data flow. The table lists the regions with
-their extent in revision 2's layout (core coordinates in um, origin at the
-die's lower left corner).
+their extent in revision 3's layout in SO12 (coordinates in um, origin at
+the die's lower left corner).
 
 ====================  ==================  ==================  ==========================================
 Region                x                   y                   Holds
 ====================  ==================  ==================  ==========================================
-South strip           1.08 to 206.66      1.08 to 5.40        no macro, cells as the placer puts them
-West part             1.08 to 73.03       6.48 to 138.24      delay memory, basis generator, tap line,
+South strip           1.08 to 207.79      1.08 to 5.40        no macro, cells as the placer puts them
+West part             1.08 to 73.48       6.48 to 138.78      delay memory, basis generator, tap line,
                                                               four lanes, LMS, register file
-Lane bands            19.01 to 73.04      6.48 to 127.44      slice columns and the four
+Lane bands            19.39 to 73.47      6.48 to 127.44      slice columns and the four
                                                               coefficient banks
-North zone            1.08 to 73.03       129.60 to 138.24    register bridge, north pins
-West channel          73.03 to 85.75      54.24 to 138.24     window capture
-Middle channel        119.19 to 164.59    54.24 to 138.24     Gram engine and solver
-East channel          198.03 to 206.66    54.24 to 138.24     Gram memory 2 read register
-Under the memories    73.03 to 206.66     5.40 to 54.24       rest of the training path
+North zone            1.08 to 73.48       130.14 to 138.78    register bridge, north pins
+West channel          73.48 to 86.13      54.77 to 138.78     window capture
+Middle channel        119.57 to 165.73    54.77 to 138.78     Gram engine and solver
+East channel          199.17 to 207.79    54.77 to 138.78     Gram memory 2 read register
+Under the memories    73.48 to 207.79     5.40 to 54.77       rest of the training path
 ====================  ==================  ==================  ==========================================
 
 The south strip keeps the banks and the delay memory off the south edge.
 Its height is the area of the receive path at the placement density spread
 over the core width, rounded up to 2.16 um, with 4.32 um as its least
-height. Here 475 um2 / (205.6 um x 0.6) gives 3.9 um, which rounds up to
+height. Here 480 um2 / (206.7 um x 0.6) gives 3.9 um, which rounds up to
 4.32 um. The receive path itself is placed freely and lies among the
 lanes, beside the lane sum that feeds it. Fenced into the strip (all of it
 but the lane sum), it left the global route with 13 tracks of overflow
@@ -104,20 +107,22 @@ and the 95 north pins above it.
 
 The west part ends with the bank column, and its width is the larger of
 two figures. By area it must hold the real-time units other than the
-receive path (4,740 um2) at the placement density, with the delay memory
-and the banks, over the height from the foot of the bank column to the
-north edge, which takes 65.72 um. By geometry it must hold, side by side, a
-zone for the delay memory and the basis generator, the register columns of
-one band (46.87 um, section 6), the keep-outs on either side of them (2 x
-1.08 um) and the bank (6.08 um). The zone takes the basis generator's
-1,011 um2 at the placement density plus the delay memory's 351 um2 over
-the four bands (120.96 um), which is 16.84 um, so the geometry takes
-71.95 um and governs. The delay memory and the basis generator share the
-zone because the memory covers only a third of its height. Both figures
-depend on the real-time path alone. In run FP01 the release 1.1 netlist
-gave 72.27 um. Revision 2's basis generator comes out of synthesis smaller
-(1,011 against 1,038 um2), which narrows the zone by 0.37 um, while the
-register columns are 0.05 um wider.
+receive path at the placement density, with the delay memory and the
+banks, over the height from the foot of the bank column to the north edge,
+which takes 66.21 um. By geometry it must hold, side by side, a zone for
+the delay memory and the basis generator, the register columns of one
+band (46.93 um, section 6), the keep-outs on either side of them (2 x 1.08
+um) and the bank (6.08 um). The zone takes the basis generator's 1,040 um2
+at the placement density plus the delay memory's 351 um2 over the four
+bands (120.96 um), which is 17.23 um, so the geometry takes 72.40 um and
+governs. The delay memory and the basis generator share the zone because
+the memory covers only a third of its height. Both figures depend on the
+real-time path alone. Synthesized for 833 ps, the basis generator is
+larger than release 2.0's (1,040 against 1,011 um2) and the register
+columns are 0.06 um wider, so the west part is 0.45 um wider than release
+2.0's 71.95 um. The bank column moves east with it by 0.432 um, on the
+0.048 um grid of the memory origins, and with the column the north pin
+stretch and the bank's M7 straps.
 
 2 Memories
 ==========
@@ -126,21 +131,21 @@ The pins of all three memory types lie on the west edge of their LEF views,
 on M4. Every memory is therefore placed R0, pins facing west, or MY, pins
 facing east, never rotated, with its pins towards the logic that uses them.
 Origins lie on the M4 track grid (0.048 um), and the banks' origins also on
-rows, on a 2.16 um grid. The table lists the placement in revision 2's
-final DEF.
+rows, on a 2.16 um grid. The table lists the placement in SO12's final
+DEF.
 
 =========================================  ==================  ======  =================  =========
 Instance                                   Macro               Orient  Origin (um)        Pins face
 =========================================  ==================  ======  =================  =========
 u_ref_align.u_delay_ram.u_macro            fakeram7_256x32     MY      1.080, 17.520      east
-u_lane[0].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.960, 6.480      west
-u_lane[1].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.960, 36.720     west
-u_lane[3].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.960, 66.960     west
-u_lane[2].u_coef_bank.u_macro              fakeregfile_32x46   R0      66.960, 97.200     west
-u_train_capture.u_capture_ram.u_macro      fakeram_256x128     R0      85.752, 54.240     west
-u_gram_engine.u_gram_ram[0].u_macro        fakeram_256x128     MY      102.472, 54.240    east
-u_gram_engine.u_gram_ram[1].u_macro        fakeram_256x128     R0      164.592, 54.240    west
-u_gram_engine.u_gram_ram[2].u_macro        fakeram_256x128     MY      181.312, 54.240    east
+u_lane[0].u_coef_bank.u_macro              fakeregfile_32x46   R0      67.392, 6.480      west
+u_lane[1].u_coef_bank.u_macro              fakeregfile_32x46   R0      67.392, 36.720     west
+u_lane[3].u_coef_bank.u_macro              fakeregfile_32x46   R0      67.392, 66.960     west
+u_lane[2].u_coef_bank.u_macro              fakeregfile_32x46   R0      67.392, 97.200     west
+u_train_capture.u_capture_ram.u_macro      fakeram_256x128     R0      86.130, 54.768     west
+u_gram_engine.u_gram_ram[0].u_macro        fakeram_256x128     MY      102.850, 54.768    east
+u_gram_engine.u_gram_ram[1].u_macro        fakeram_256x128     R0      165.726, 54.768    west
+u_gram_engine.u_gram_ram[2].u_macro        fakeram_256x128     MY      182.446, 54.768    east
 =========================================  ==================  ======  =================  =========
 
 The delay memory stands at the west edge with its pins east towards the
@@ -152,9 +157,9 @@ lane 0.
 The four coefficient banks stand in a column at the east end of the west
 part, pins west towards their lanes. The column runs from the south strip
 towards the north zone, so the bank pitch is the quarter of that height
-rounded down to 2.16 um: (138.24 - 8.64 - 6.48) / 4 = 30.78 um gives
+rounded down to 2.16 um: (138.78 - 8.64 - 6.48) / 4 = 30.92 um gives
 30.24 um. Each lane's band is the bank pitch tall and level with its bank,
-so the four bands end at 127.44 um, 2.16 um below the north zone. Tap word
+so the four bands end at 127.44 um, 2.70 um below the north zone. Tap word
 k is read by lane k mod 4 and shifts each sample into the band of lane (k +
 1) mod 4. With the lanes in the order 0, 1, 3, 2 from the south every shift
 crosses at most two bands and every band boundary is crossed by exactly
@@ -170,15 +175,15 @@ can face one channel, and of the four only the capture memory has logic of
 its own beside the Gram engine, so this order keeps two of the three Gram
 memories and the engine together. The west pair starts in the eastern two
 thirds of the core. Each channel is given at least 8.64 um, and the west
-and middle channels share the remaining 39.75 um in proportion to the area
-of the units they hold (230 and 2,832 um2 in revision 2's netlist), which
-makes the west channel 11.62 um wide and the middle channel 45.40 um. The
-east pair is rounded to the nearest site, which leaves the east channel
-8.626 um wide. With the release 1.1 netlist (354 and 5,895 um2, run FP01)
-the channels were 10.86 and 45.62 um wide.
+and middle channels share the rest in proportion to the area of the units
+they hold (227 and 2,929 um2 in revision 3's netlist, against 230 and
+2,832 um2 in release 2.0's). In SO12 the west channel is 11.55 um wide, as
+the macro stage reports it, and the middle channel 46.16 um between the
+memories, against 11.62 and 45.40 um in release 2.0. The east pair is
+rounded to the nearest site, which leaves the east channel 8.626 um wide.
 
-The memories are 84 um tall, so 48.84 um of the core height remains under
-them, above the south strip, against 63.14 um in release 1.1. Their
+The memories are 84 um tall, so 49.37 um of the core height remains under
+them, above the south strip, against 48.84 um in release 2.0. Their
 read-data pins lie on the lowest 36.6 um of the pin edge, next to the logic
 under them.
 
@@ -194,9 +199,9 @@ wide along the memory's pin edge, just beyond its keep-out, during global
 placement. Without it the placer pulled the 128 read registers of Gram
 memory 2 across the memory towards the logic they drive, which left the
 east channel nearly empty and the memory's pins facing away from its logic.
-In revision 2's layout the strips start at x = 82.51, 120.27, 161.35 and
-199.11 um (capture memory and Gram memories 0, 1 and 2), as the placement
-stage reports them.
+In SO12 the strips start at x = 82.89, 120.65, 162.49 and 200.25 um
+(capture memory and Gram memories 0, 1 and 2), as the placement stage
+reports them.
 
 Rows are cut 1.08 um around every memory (four rows, twenty sites). The
 keep-out leaves the M4 pins room for their M5 escapes and keeps the hold
@@ -209,7 +214,7 @@ Pins on the west and east edges are on M4, pins on the north and south
 edges on M5, at least 0.192 um apart. A group of n pins is given a stretch of
 1.25 x n x 0.192 um of its edge, and the pin placer orders the pins within
 it. The edges and the order along them are those of release 1.1. The table
-gives the stretches of revision 2's layout.
+gives the stretches of revision 3's layout in SO12.
 
 ==================================  =====  ===================  =======================================
 Ports                               Edge   Stretch (um)         Reason
@@ -217,10 +222,10 @@ Ports                               Edge   Stretch (um)         Reason
 rx_valid, rx_data (29)              west   3.24 to 10.20        receive path in the south strip
 tx_valid, tx_data, tx_train (26)    west   10.20 to 16.44       reference alignment, below the memory
 can_valid, can_data (29)            east   3.24 to 10.20        end of the south strip
-reg_* (75), clk_reg, rst_reg_n      north  3.24 to 66.96        register bridge in the north zone
-scan_en, scan_mode, scan_in,        north  3.24 to 66.96        beside the register port
+reg_* (75), clk_reg, rst_reg_n      north  3.24 to 67.39        register bridge in the north zone
+scan_en, scan_mode, scan_in,        north  3.24 to 67.39        beside the register port
 scan_out (18)
-clk_core, rst_core_n                south  whole edge           placed by the pin placer (x 60.7, 62.3)
+clk_core, rst_core_n                south  whole edge           placed by the pin placer (x 60.2, 62.5)
 ==================================  =====  ===================  =======================================
 
 The north stretch ends at the west edge of the bank column, so it follows
@@ -235,17 +240,17 @@ M7 is vertical with a 0.064 um pitch, its tracks at x = 0.016 + 0.064 i from
 the die's west edge, as many as fit with half a wire width to spare at the
 east edge. The tracks with i = 0 mod 3 are the top's, at x = 0.016 + 0.192 k,
 so the block's origin must lie on a multiple of 0.064 um at the top. The
-table gives the counts in revision 2's layout, which the track stage reports
-and the final DEF holds (3,246 M7 tracks from x = 0.016 um).
+table gives the counts in revision 3's layout, which the track stage of
+SO12 reports and its final DEF holds (3,264 M7 tracks from x = 0.016 um).
 
 =========================================  ==============================  ========
 Quantity                                   Rule                            Value
 =========================================  ==============================  ========
-M7 tracks across the die                   (207.738 - 0.032) / 0.064 + 1   3,246
-Reserved for the top                       i = 0 mod 3                     1,082
-Owned by the block                                                         2,164
+M7 tracks across the die                   (208.872 - 0.032) / 0.064 + 1   3,264
+Reserved for the top                       i = 0 mod 3                     1,088
+Owned by the block                                                         2,176
 Block supply straps                        two tracks a pair, 59 pairs     118
-Block tracks left for signals                                              2,046
+Block tracks left for signals                                              2,058
 =========================================  ==============================  ========
 
 Each reserved track carries an obstruction of one wire width (0.032 um) over
@@ -281,7 +286,8 @@ takes the second track and the VSS strap the third, both at the minimum
 width. A pair repeats every 28 groups (84 tracks, 5.376 um), the whole
 number of groups nearest the 5.4 um pitch of the M5 and M6 straps, so that
 every M7 strap meets the M6 straps of its net as often as the M5 straps do.
-That gives 39 pairs across the core in revision 2's layout. Because the M7
+That gives 39 pairs across the core in revision 3's layout, as in release
+2.0's. Because the M7
 straps are thin, the static drop is met by their number and by the M5 and
 M6 straps under them. The drop itself is judged at sign-off from the M7
 pins down, with the memories at the powers given in the requirements.
@@ -292,16 +298,17 @@ nearly all of that current came down one via stack under one feed point,
 and where the top's M8 strap fell between two M6 straps of its net the
 feed point reached the grid only through 2.7 um of thin M7 each way: the
 banks then missed the 3% limit (4.09% on VDD, run P02). The bank column,
-widened by the macro halo on each side (x = 65.880 to 74.120 um in
-revision 2's layout), therefore has an M7 pair every two groups (0.384 um),
-21 pairs on the same track phases as above. One of them, at x = 71.120 um
-(VDD, track 1,111) and 71.184 um (VSS), falls on pair 13 of the core
-pattern, so each net has 59 straps and the supply pins take 118 of the
-2,164 block-owned M7 tracks (5.5%). A top M8 strap that crosses a bank then
+widened by the macro halo on each side (x = 66.312 to 74.552 um in
+revision 3's layout), therefore has an M7 pair every two groups (0.384 um),
+21 pairs on the same track phases as above, from the first whole group
+inside the column (VDD at x = 66.512 um, track 1,039). One of them, at x =
+71.120 um (VDD, track 1,111) and 71.184 um (VSS), falls on pair 13 of the
+core pattern, so each net has 59 straps and the supply pins take 118 of
+the 2,176 block-owned M7 tracks (5.4%). A top M8 strap that crosses a bank then
 feeds it through about twenty short M7 runs in parallel wherever it falls.
 
-Revision 2's die is 17.9% smaller than release 1.0's (28,942 against
-35,258 um2), while the memories and the real-time path keep their power.
+Release 2.0's die was 17.9% smaller than release 1.0's (28,942 against
+35,258 um2), while the memories and the real-time path kept their power.
 Run FP01 compared the two outlines on equal terms with the router's own
 drop analysis, on the release 1.1 netlist with its default activity (0.22 W
 at the slow corner, about 2.7 times sign-off's workload power) and fed at
@@ -320,17 +327,17 @@ VDD, at a coefficient bank      3.04%                3.05%
 The banks kept their drop, since their column and its M7 pairs did not
 change. At the planned outline the worst point lay in the training logic
 under Gram memory 2 (198.6, 28.4), where the release 1.1 netlist is
-densest, with every cell at the same activity. Revision 2's training path
+densest, with every cell at the same activity. Release 2.0's training path
 has about half of those cells and is clock-gated outside training.
-Sign-off judges the drop on revision 2's routed block, fed at the points of
-``signoff/dsic.toml``, which ``flow/feed_points.py`` wrote from a routed
-block of the frozen outline. There are 767 a net, where the 13 recommended
-M8 straps of each net cross its 59 M7 straps, and they lie on exactly the
-M7 straps of revision 2's final DEF. In sign-off run SO10, at a workload power of 79.6
-mW, the worst static drop is 1.49% on VDD (10.5 mV, at the coefficient
-bank of lane 0) and 1.46% on VSS (10.2 mV, at the bank of lane 2), against
-1.52% and 1.25% for release 1.0 (run SO06). The worst points are at the
-banks again, not in the training logic.
+Sign-off judges the drop on the routed block, fed at the points of
+``signoff/dsic.toml``, which ``flow/feed_points.py`` wrote again from a
+routed block of revision 3's outline. There are 767 a net, where the 13
+recommended M8 straps of each net cross its 59 M7 straps, and they lie on
+exactly the M7 straps of SO12's final DEF. In SO12, at a workload power of
+87.5 mW at 1.2 GHz, the worst static drop is 1.66% on VDD (11.6 mV, at the
+coefficient bank of lane 3) and 1.64% on VSS (11.4 mV, at the bank of lane
+2), against 1.49% and 1.46% for release 2.0 at 79.6 mW (run SO10). The
+worst points are at the banks, not in the training logic.
 
 The vias between M6 and M7 are given a cut pitch of 0.08 um both ways. The
 grid generator's own arrays stand 34 nm apart, below the 45 nm that the
@@ -438,51 +445,211 @@ does not load the functional net.
 
 Grouping lengthens some links, since the flops of one group lie among
 those of another: in run FP01, 158 links were buffered instead of 70. In
-revision 2's layout the 8,941 clk_core flops form three groups (6,421 under
-no gate, 986 under the training gate and 1,534 under the solver gate), and
-142 links are buffered. The table gives revision 2's chains with the
-inversions recorded after legalization in ``scan_chains.tsv`` and those
-traced from the ports in the final netlist of the build of commit 7302038.
-
-=====  ========  ======  ===================  ===================
-Chain  Clock     Length  Inversions, placed   Inversions, final
-=====  ========  ======  ===================  ===================
-0      clk_core  1,277   1,293                1,301
-1      clk_core  1,277   1,287                1,287
-2      clk_core  1,277   1,305                1,333
-3      clk_core  1,278   1,308                1,334
-4      clk_core  1,277   1,303                1,307
-5      clk_core  1,277   1,319                1,337
-6      clk_core  1,278   1,340                1,362
-7      clk_reg   84      96                   94
-=====  ========  ======  ===================  ===================
-
-The clock tree and routing stages repair timing after the chains are
-recorded and add or remove inverters on some scan links, so the counts of
-``scan_chains.tsv`` are not those of the final netlist. The parity of each
-chain, and with it the polarity at scan_out, is the same in both.
+SO12 the 8,941 clk_core flops form three groups (6,421 under no gate, 986
+under the training gate and 1,534 under the solver gate), and 147 links are
+buffered at stitching.
 
 Every SDFH passes its stored value to the next scan input through QN, so
 each flop inverts once, and the bit at scan_out is the bit at scan_in
 inverted as often as the chain has flops and inverters. scan_en drives its
-loads through a buffer tree: the loads are cut across the wider side until
-each group holds at most 24, a buffer at each group's centre drives it, and
-the buffers are grouped again, level by level, up to the port. Each cut
-gives either side a whole share of the groups that its loads need, so the
-groups hold nearly 24 loads. Revision 2's tree has two levels and 393
-buffers. In run FP01 the release 1.1 netlist took two levels and 570
-buffers, against three levels and 1,092 buffers when the loads were cut in
-halves. The chains are traced again after repair, which may buffer a scan
-link, and each chain's length and inversion count are written to
-``scan_chains.tsv`` and the order of its flops to ``scan_order.tsv`` in the
-layout's build folder.
+loads through a buffer tree: the loads are cut across
+the wider side until each group holds at most 24, a buffer at each group's
+centre drives it, and the buffers are grouped again, level by level, up to
+the port. Each cut gives either side a whole share of the groups that its
+loads need, so the groups hold nearly 24 loads. Revision 3's tree has two
+levels and 393 buffers, as release 2.0's. In run FP01 the release 1.1
+netlist took two levels and 570 buffers, against three levels and 1,092
+buffers when the loads were cut in halves. The chains are traced again
+after repair, which may buffer a scan link, and each chain's length and
+inversion count are written to ``scan_chains.tsv`` and the order of its
+flops to ``scan_order.tsv`` in the layout's build folder. The scan check
+reads this record.
 
-9 Flow stages
-=============
+8.1 Order by clock leaf
+-----------------------
+
+The order of section 8 is made before the clock tree exists, so most links
+join flops on different leaf buffers and see the skew between two branches
+of the tree. Once the trees are built, the clock tree stage orders every
+chain again. Each chain keeps its flops, its clock gate groups, its length
+and its last flop. Within each group it starts from the end of the chain so
+far, takes the nearest leaf buffer, visits every flop of that leaf nearest
+first, and goes on to the nearest leaf left. The old link buffers, and
+repeaters that drove only scan inputs, are removed, and a link longer than
+10 um again gets a buffer beside its source flop. The new chains are traced
+and their lengths, inversions and order are written to ``scan_by_leaf/``
+in the layout's build folder, so the order in ``scan_order.tsv`` of
+legalization is no longer the final one. The stage stops unless each chain
+has the length and the inversion parity of the record written after
+legalization, so the polarity at every scan_out stays the recorded one.
+
+In SO12 the links that change leaf fell from 1,813 to 348, 62 repeaters
+were removed and 114 links were buffered. The table gives the chains with
+their inversions as recorded after legalization, after the leaf order, and
+as traced from the ports in SO12's final netlist.
+
+=====  ========  ======  ==================  ==================  ==================
+Chain  Clock     Length  Inversions, placed  Inversions, leaf    Inversions, final
+=====  ========  ======  ==================  ==================  ==================
+0      clk_core  1,277   1,301               1,277               1,289
+1      clk_core  1,277   1,277               1,277               1,279
+2      clk_core  1,277   1,299               1,277               1,327
+3      clk_core  1,278   1,290               1,278               1,292
+4      clk_core  1,277   1,305               1,279               1,295
+5      clk_core  1,277   1,319               1,277               1,299
+6      clk_core  1,278   1,362               1,280               1,368
+7      clk_reg   84      92                  84                  86
+=====  ========  ======  ==================  ==================  ==================
+
+The clock tree and routing stages repair timing after the chains are
+ordered and add or remove inverters on some scan links, so the counts of
+the records are not those of the final netlist. The parity of each chain,
+and with it the polarity at scan_out, is the same in all three. In SO12 every chain also
+keeps its first flop.
+
+9 Clock tree
+============
+
+Each clock has a tree of its own, built by the tree builder from BUFx12 LVT
+buffers (BUFx12_ASAP7_75t_L) with a skew target of 25 ps and the clock
+wires priced on M5. The clock tree stage first gives every switching input
+and output a BUFx4 of its own, and takes the memories' clock pins off their
+nets, because the tree builder would put the memories on a tree of their
+own and clock them well ahead of the registers. The capture and Gram
+memories and the training path's registers lie behind the training clock
+gate, and the solver's behind the solver gate. In SO12 the tree builder
+placed 318 buffers for 9,025 sinks.
+
+9.1 Memory clocks
+-----------------
+
+After the trees are built, each memory is fed from the tree of its own
+clock. The stage finds the leaf buffer nearest to the memory's clock pins
+and taps the input of that leaf's driver, one tree level above the
+registers around the memory, through a BUFx12 of its own beside the pins,
+so that the memory's pin load stays off the registers' nets. A memory is
+therefore clocked about one buffer stage ahead of the registers that write
+it. Its read paths gain that time and its write paths lose it, and the 50
+ps hold of its inputs needs fewer hold buffers. Release 2.0 tapped the
+input of the nearest leaf itself, and its memories were clocked 17 to 28 ps
+after their writers (run SO10). Where the nearest leaf is further than 20
+um from the pins and the tree has one more level, the memory is tapped one
+more level up, with a second buffer halfway. The table gives the feeds in
+SO12, as the clock tree stage reports them.
+
+=========================================  ===============  =========================  ==============  =======
+Memory                                     Tree             Nearest leaf               Distance (um)   Buffers
+=========================================  ===============  =========================  ==============  =======
+u_gram_engine.u_gram_ram[0].u_macro        training gate    clkbuf_leaf_24__009755_    15.4            1
+u_gram_engine.u_gram_ram[1].u_macro        training gate    clkbuf_leaf_28__009755_    37.3            1
+u_gram_engine.u_gram_ram[2].u_macro        training gate    clkbuf_leaf_33__009755_    6.4             1
+u_lane[0].u_coef_bank.u_macro              clk_core         clkbuf_leaf_125_clk_core   6.5             1
+u_lane[1].u_coef_bank.u_macro              clk_core         clkbuf_leaf_73_clk_core    8.1             1
+u_lane[2].u_coef_bank.u_macro              clk_core         clkbuf_leaf_22_clk_core    5.1             1
+u_lane[3].u_coef_bank.u_macro              clk_core         clkbuf_leaf_88_clk_core    6.7             1
+u_ref_align.u_delay_ram.u_macro            clk_core         clkbuf_leaf_115_clk_core   4.7             1
+u_train_capture.u_capture_ram.u_macro      training gate    clkbuf_leaf_8__009755_     48.3            1
+=========================================  ===============  =========================  ==============  =======
+
+The training gate's tree is that of its output net (_009755_ in SO12's
+netlist). The capture memory and Gram memory 1 are 48.3 and 37.3 um from
+their nearest leaves, but in SO12 the tap one level up is the gate's own
+output, which has no buffer above it, so each still has one buffer.
+
+9.2 Delay at the clk_reg root
+-----------------------------
+
+clk_reg clocks only the 84 flops of the register bridge and its reset
+synchronizer, so its tree is far shorter than clk_core's. In shift and
+capture the tester drives both clocks in one phase, and the bridge's
+crossing paths are timed for hold between them, so the difference of the
+two insertions would take hold buffers on those paths. After the memory
+feeds, the stage therefore adds BUFx2 LVT buffers (BUFx2_ASAP7_75t_L) one at
+a time between the clk_reg pin and the root buffer of its tree, until
+clk_reg's mean arrival at its registers at FF is within half a stage of
+clk_core's, with at most 16 stages. The stages are LVT like the tree, so
+that the two arrivals also match at SS. The table gives the steps in SO12,
+as the clock tree stage reports them at FF with placement parasitics.
+
+======  ======================================
+Stages  clk_reg ahead of clk_core at FF (ps)
+======  ======================================
+0       71.3
+1       61.6
+2       51.1
+3       40.7
+4       30.3
+5       19.8
+6       9.4
+7       -1.0
+======  ======================================
+
+The table gives the mean clock arrival at the registers in sign-off's own
+timing of SO12 and of release 2.0 (SO10), the same in func, shift and
+capture. Sign-off's mean counts from a BUFx4_ASAP7_75t_R on the clock pin.
+
+======  ======================  ======================  ======================  ======================
+Corner  clk_core, SO12 (ps)     clk_reg, SO12 (ps)      clk_core, SO10 (ps)     clk_reg, SO10 (ps)
+======  ======================  ======================  ======================  ======================
+SS      230.4                   233.6                   225.3                   97.4
+TT      168.6                   170.3                   164.8                   70.5
+FF      134.3                   134.3                   131.3                   55.7
+======  ======================  ======================  ======================  ======================
+
+With seven stages clk_reg's mean arrival in SO12 is 3.2 ps later than
+clk_core's at SS, 1.7 ps later at TT and the same within 0.1 ps at FF,
+where release 2.0's was 128.0 ps earlier at SS. The top must balance
+clk_reg to this insertion (*dsic Integration Notes*, section 6.1).
+
+9.3 Repair behind the tree
+--------------------------
+
+Once the tree is built, the mode file is read again, so that the port
+budgets count from the mean arrival, and setup and hold are repaired at SS
+and FF with 10 ps of hold margin at the registers and 10 ps more at the
+memory clock pins. Slice registers that repair moved further than one row
+are put back. The routing stage repairs again on the global routes, and
+the ECO stage repairs the extracted block where setup fails or hold is
+below 5 ps. The table gives the flow's own worst slack after each step in
+SO12, setup at SS and hold at FF and SS, as the stage logs report it. The
+figures before extraction use placement or global route parasitics.
+
+==============================  ==========  ==========  ==========
+Step (SO12)                     Setup, SS   Hold, FF    Hold, SS
+==============================  ==========  ==========  ==========
+Trees built, before repair      -76.0 ps    -18.9 ps    +2.7 ps
+Clock tree stage, repaired      +13.6 ps    +10.0 ps    +26.1 ps
+Global route                    +6.3 ps     +2.0 ps     +26.3 ps
+Global route, repaired          +11.1 ps    +10.1 ps    +27.1 ps
+Detailed route                  +16.4 ps    +9.9 ps     +26.1 ps
+Extracted, before the ECO       +16.4 ps    +9.9 ps     +26.1 ps
+==============================  ==========  ==========  ==========
+
+The ECO stage found nothing to repair in SO12 and changed no cell.
+
+In SO12 the registers on port paths lie within 5.9 ps (clk_core) and 4.3
+ps (clk_reg) of the mean arrival of their clock in func mode at every
+corner, against a limit of 5% of the period (41.6 ps for clk_core). The table gives the cells that the layout adds in SO12's
+final netlist, counted by ``flow/unit_cells.py``, with release 2.0's
+(SO10).
+
+===================================  ==============  ==============
+Cells added by the layout            SO12            SO10
+===================================  ==============  ==============
+Clock tree buffers                   334             327
+Port buffers                         176             176
+Repair buffers                       3,202           3,500
+Hold buffers                         491             1,156
+Scan enable and link buffers         424             381
+Standard cells in all                58,102          58,353
+===================================  ==============  ==============
+
+10 Flow stages
+==============
 
 Each stage reads the database of the one before and writes its own. The
-make targets are in ``flow/stages.mk``, and ``tools/`` names the tools that
-run them. The table lists the stages.
+make targets are in ``flow/stages.mk`` and ``flow/backend.mk``, and
+``tools/`` names the tools that run them. The table lists the stages.
 
 =============  ==================  ========================  ====================================
 Target         Script              Database                  Work
@@ -497,8 +664,18 @@ slices         slices.tcl          7_slices.odb              slice registers fix
 place          place.tcl           8_place.odb               global placement
 scan_stitch    scan_stitch.tcl     9_scan_stitch.odb         chains, scan enable tree
 legalize       legalize.tcl        10_placed.odb, .def, .v   repair, legal placement, timing
+cts            cts.tcl             11_cts.odb                port buffers, trees, memory clocks,
+                                                             chains by leaf, clk_reg root delay,
+                                                             repair
+route          route.tcl           12_route.odb, .def        global route, repair, detailed route
+fill           fill.tcl            13_fill.odb               fillers
+finish         finish.tcl          14_final.odb, .def, .v    extraction, reports, GDS
+eco            eco.tcl             15_eco.odb, .def, .v      timing ECO on the extracted block, GDS
 picture        picture.tcl         dsic_placed.png           picture of the placed block
 =============  ==================  ========================  ====================================
+
+The final DEF, netlist and GDS are copies of the ECO stage's, and the
+hand-off views are written from them by ``flow/views.tcl``.
 
 ``checks/floorplan_check.py`` (``make floorplan_check``) holds the placed
 block and ``flow/settings.tcl`` to this document: outline and starting
@@ -511,7 +688,7 @@ faults in a copy of the placed DEF (a bank turned R180, a cancelled output
 on the west edge, a reserved track without its blockage, a chain cut at its
 first flop) and requires the check to fail on each.
 
-10 ECO 1 on the routed block
+11 ECO 1 on the routed block
 ============================
 
 Release 1.1 adds the order dropping of the specification's section 11 to
