@@ -9,10 +9,10 @@ dsic Integration Notes
 1 Block
 =======
 
-dsic is placed at the top level as one hard macro. In revision 2 it is a
-flat ASAP7 block with nine memories and 58,353 standard cells (without its
-4,107 taps and 426,456 fillers), a rectangular outline of 207.738 x 139.320
-um (28,942 um2, around a core of 205.578 x 137.160 um), and metal up to M7.
+dsic is placed at the top level as one hard macro. In revision 3 it is a
+flat ASAP7 block with nine memories and 58,102 standard cells (without its
+4,119 taps and 432,729 fillers), a rectangular outline of 208.872 x 139.860
+um (29,213 um2, around a core of 206.712 x 137.700 um), and metal up to M7.
 Every third M7 track across it belongs to the top, and M8 and M9 are left
 to the top's power grid. The block takes VDD and VSS from the top's M8
 straps through its own M7 straps, which are its supply pins. The function
@@ -21,15 +21,19 @@ ports and registers in *dsic Interface*, and the floorplan and grid in
 *dsic Physical Design*. Positions below are in um from the lower left
 corner of the die, which is the origin of the abstract.
 
-Sections 1, 3 to 5, 6.1, 6.3 and 10 give the block of revision 2, as the
-flow built it from commit 7302038 in a clean checkout and as sign-off run
-SO10 judged it. The outline, pins, tracks, straps and scan chains are read
-from that build's final DEF, final netlist and stage reports. The other
-sections give the released block, built from commit 2ea0fd7 and signed off
-in run SO06, the closure run at that commit, with release 1.1's changes in
-section 9. The static drop of release 1.0 with the top's straps shifted
-comes from the drop runs P02. Figures read from the views or the final
-netlist themselves are marked as such.
+Revision 3 is the 1.2 GHz grade of release 2.0's function: the same RTL,
+closed at a clk_core period of 833 ps at SS, with the same routed block
+also timed at 941 ps for the 1.0625 GHz grade. Sections 1 to 7 and 11 give
+the block of revision 3, as the flow built it from commit 96b8e21 in a
+clean checkout and as sign-off run SO12 judged it. The outline, pins,
+tracks, straps and scan chains are read from that build's final DEF, final
+netlist and stage reports, and the timing models are the hand-off views of
+run V04, written from the same build. Release 2.0's figures, given for
+comparison, are those of sign-off run SO10. The exception endpoints of
+section 7.1 are counted on release 1.0's block (run SO06), and the static
+drop with the top's straps shifted comes from the drop runs P03 on release
+2.0's block. Sections 9 and 10 give what release 1.1 and revision 2 changed
+for the top, and section 11 what revision 3 changes against release 2.0.
 
 2 Views
 =======
@@ -43,26 +47,31 @@ View         File                             Made by
 ===========  ===============================  ================================================
 Layout       dsic.gds                         final DEF merged with the standard cells'
                                               layouts, the memory cells left empty
-Abstract     dsic.lef                         abstract of the routed block, with its M7
-                                              obstruction drawn again in 1,133 rectangles
-                                              that leave every reserved track open
-Netlist      dsic.v                           routed netlist without the 4,712 taps and
-                                              526,599 fillers
+Abstract     dsic.lef                         abstract of the routed block, with
+                                              obstructions on M1 to M7 only, its M7
+                                              obstruction drawn again in 1,029
+                                              rectangles that leave every reserved
+                                              track open
+Netlist      dsic.v                           routed netlist without the 4,119 taps and
+                                              432,729 fillers
 Timing       dsic_ss.lib, dsic_tt.lib,        timing model of func mode at each corner,
              dsic_ff.lib                      written with only that corner's Liberty
                                               loaded, from the corner's own extraction and
                                               the mode file without its port drivers
 Parasitics   dsic_ss.spef, dsic_tt.spef,      extraction of the routed wires, written with
              dsic_ff.spef                     the timing model of the same corner
-Constraints  dsic_func.sdc, dsic_shift.sdc,   each mode file with its port drivers, read at
-             dsic_capture.sdc                 SS with the routed parasitics and the clock
-                                              tree built, and written out flat by the
-                                              timing tool
+Constraints  dsic_func.sdc,                   each mode file with its port drivers, read at
+             dsic_func_941.sdc,               SS with the routed parasitics and the clock
+             dsic_shift.sdc,                  tree built, and written out flat by the
+             dsic_capture.sdc                 timing tool
 ===========  ===============================  ================================================
 
-Besides the metal layers, the abstract's obstructions hold the cells'
-threshold-voltage implant shapes (LVTN to SLVTP, about 56,000 rectangles),
-as the router's abstract writer copies them from the cells' own views.
+The two functional constraint files differ only in the period of
+clk_core: dsic_func.sdc gives 833 ps for the 1.2 GHz grade and
+dsic_func_941.sdc gives 941 ps for the 1.0625 GHz grade. The top reads the
+one of its own grade. The port budgets, the uncertainties and the bound of
+833 ps on the crossing paths are the same in both (section 7). The timing
+models are written from the 833 ps functional mode.
 
 The memories have abstract views only, so their cells in dsic.gds
 (fakeram7_256x32, fakeregfile_32x46 and fakeram_256x128) hold no layout,
@@ -71,7 +80,7 @@ port drivers, so that the drive of the top's own cells is not counted
 twice. The model writer also leaves out path exceptions with ``-to``, so the
 models keep the clock-to-output arcs of scan_out, which func mode cuts.
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
-88,974 nets and differ in fewer than 300 of their 3.85 million lines.
+64,257 nets and are nearly the same (run V04).
 
 The constraint files give each port budget with the reference register
 from which it counts (section 7). They source nothing, so they read in any
@@ -82,17 +91,16 @@ folder call.
 3 Pins
 ======
 
-Sections 3 to 5 give the block of revision 2 (207.738 x 139.320 um), with
-the figures of the final DEF of the build of commit 7302038. The pin edges,
-their order and the rules for tracks and straps are those of the released
-block.
+Sections 3 to 5 give the block of revision 3 (208.872 x 139.860 um), with
+the figures of SO12's final DEF. The pin edges, their order and the rules
+for tracks and straps are those of the released block.
 
 Pins on the west and east edges are on M4 (0.084 x 0.024 um), pins on the
 north and south edges on M5 (0.024 x 0.084 um), all at the die edge with
 their centres at least 0.192 um apart. Each group is given a stretch of its
 edge, within which the pin placer orders the pins, and the abstract gives
 each pin exactly. The table gives the stretches and the span of the pin
-centres in revision 2's final DEF.
+centres in SO12's final DEF.
 
 =====================================  ====  =====  =====  ==================  ==================
 Ports                                  Pins  Edge   Layer  Stretch (um)        Pin centres (um)
@@ -100,14 +108,14 @@ Ports                                  Pins  Edge   Layer  Stretch (um)        P
 rx_valid, rx_data                      29    west   M4     y = 3.24 to 10.20   y = 4.668 to 10.044
 tx_valid, tx_train, tx_data            26    west   M4     y = 10.20 to 16.44  y = 11.580 to 16.380
 can_valid, can_data                    29    east   M4     y = 3.24 to 10.20   y = 4.668 to 10.044
-clk_reg, rst_reg_n, reg_*              77    north  M5     x = 3.24 to 66.96   x = 4.860 to 66.876
-scan_en, scan_mode, scan_in, scan_out  18    north  M5     x = 3.24 to 66.96   x = 3.324 to 52.284
-clk_core                               1     south  M5     whole edge          x = 60.732
-rst_core_n                             1     south  M5     whole edge          x = 62.268
+clk_reg, rst_reg_n, reg_*              77    north  M5     x = 3.24 to 67.39   x = 4.860 to 67.260
+scan_en, scan_mode, scan_in, scan_out  18    north  M5     x = 3.24 to 67.39   x = 3.324 to 52.668
+clk_core                               1     south  M5     whole edge          x = 60.156
+rst_core_n                             1     south  M5     whole edge          x = 62.460
 =====================================  ====  =====  =====  ==================  ==================
 
 The west and east pins lie at the die edge with their centres at x = 0.042
-and x = 207.696 um, the north pins at y = 139.278 um and the south pins at
+and x = 208.830 um, the north pins at y = 139.818 um and the south pins at
 y = 0.042 um. The two north groups share one stretch, so their pins
 interleave. The north stretch ends at the west edge of the bank column,
 whose position depends on the real-time path alone. The west and east
@@ -118,12 +126,12 @@ all the pins of the block.
 4 Reserved M7 tracks
 ====================
 
-M7 is vertical with a pitch of 0.064 um. In revision 2's block its 3,246
+M7 is vertical with a pitch of 0.064 um. In revision 3's block its 3,264
 tracks lie at x = 0.016 + 0.064 i from the die's west edge (i = 0 to
-3,245), and track i belongs to the top when i is a multiple of 3 (x = 0.016
-+ 0.192 k, 1,082 tracks). On these tracks the block has no shape of any
+3,263), and track i belongs to the top when i is a multiple of 3 (x = 0.016
++ 0.192 k, 1,088 tracks). On these tracks the block has no shape of any
 kind, supply straps included, over the whole die height. The block owns
-the other 2,164. The abstract's M7 obstruction covers only the block's own
+the other 2,176. The abstract's M7 obstruction covers only the block's own
 tracks and leaves the reserved ones open.
 
 The top must place the block so that the two track grids coincide, that is
@@ -140,29 +148,30 @@ well, the block's origin lies on a multiple of 0.064 um.
 The supply pins are minimum-width M7 straps that run the full core height.
 Across the core there is one VDD and one VSS strap in each group of 84 M7
 tracks. Over the coefficient bank column, widened by the macro keep-out on
-either side (x = 65.880 to 74.120 um), there is a pair every six tracks.
-In revision 2's block one pair of the column falls on a pair of the core
-pattern, so each net has 59 straps. The table gives them.
+either side (x = 66.312 to 74.552 um), there is a pair every six tracks.
+In revision 3's block one pair of the column falls on a pair of the core
+pattern, so each net has 59 straps. The table gives them as SO12's final
+DEF holds them.
 
 ===================  =======================================================
 Quantity             Value
 ===================  =======================================================
 Straps               59 VDD and 59 VSS
 Width                0.032 um
-Extent               y = 1.071 to 138.249 um
+Extent               y = 1.071 to 138.789 um
 Core pattern         39 pairs, 5.376 um (84 tracks) apart
 Core VDD centres     x = 1.232 + 5.376 j, j = 0 to 38, on track 84 j + 19
 Core VSS centres     x = 1.296 + 5.376 j, j = 0 to 38, on track 84 j + 20
 Column pattern       21 pairs, 0.384 um (6 tracks) apart
-Column VDD centres   x = 66.128 + 0.384 m, m = 0 to 20, on track 6 m + 1033
-Column VSS centres   x = 66.192 + 0.384 m, m = 0 to 20, on track 6 m + 1034
-Pairs in both        one, j = 13 and m = 13 (VDD x = 71.120, VSS x = 71.184)
+Column VDD centres   x = 66.512 + 0.384 m, m = 0 to 20, on track 6 m + 1039
+Column VSS centres   x = 66.576 + 0.384 m, m = 0 to 20, on track 6 m + 1040
+Pairs in both        one, j = 13 and m = 12 (VDD x = 71.120, VSS x = 71.184)
 ===================  =======================================================
 
 The M7 stripes of the VDD and VSS special nets in the final DEF lie on
-exactly these 118 positions. The column pattern starts at the first block
-track inside the widened column, so it moves with the bank column, and
-whether it meets the core pattern depends on that position.
+exactly these 118 positions. The column pattern starts at the first whole
+group of three tracks inside the widened column, so it moves with the bank
+column, and whether it meets the core pattern depends on that position.
 
 Under the M7 straps the block has M6 straps 0.288 um wide on a 5.4 um pitch
 for each net, with the VDD centres at y = 1.977 + 5.4 k and the VSS centres
@@ -174,7 +183,7 @@ M7 strap has vias to each M6 strap of its net.
 
 The block needs horizontal M8 straps of each net at a pitch of 10.8 um or
 less, each crossing every M7 supply strap of its net. The table gives the
-recommended straps for revision 2's block.
+recommended straps for revision 3's block.
 
 ===================  ==================================================
 Quantity             Value
@@ -198,13 +207,14 @@ straps moved 2.7 um north, midway between two M6 straps of their net, took
 the drop at the banks to 4.09% on VDD and 3.51% on VSS. The M7 straps over
 the bank column give an M8 strap about twenty short M7 runs into each bank
 wherever it falls, and on the released block the drop stayed at 1.83% or
-less on both rails at each of the offsets in section 5.3. Revision 2 keeps
-the pitches, the bank column and its straps. At the recommended positions
-sign-off run SO10 finds a worst drop of 1.49% on VDD and 1.46% on VSS, both
-at a coefficient bank (section 5.3), and with the straps moved north by
-1.35, 2.7, 4.05 and 5.4 um (run P03) at most 1.82%. The top may therefore
-place the block without regard to its M8 positions, as long as the pitch
-is kept.
+less on both rails at each of the offsets of run P02. Revisions 2 and 3
+keep the pitches, the bank column and its straps. At the recommended
+positions sign-off run SO12 finds a worst drop of 1.66% on VDD and 1.64%
+on VSS, both at a coefficient bank (section 5.3). With the straps moved
+north by 1.35, 2.7, 4.05 and 5.4 um, release 2.0's block stayed at 1.82%
+or less (run P03). The offsets were not run again on revision 3's block.
+The top may place the block without regard to its M8 positions, as long as
+the pitch is kept.
 
 A 1.6 um strap stays below the width of 1.805 um from which the technology
 asks for two cuts in a via to it, and at the recommended positions the
@@ -214,53 +224,51 @@ allowed, and a sparser one needs a new analysis.
 5.3 Power and static drop
 -------------------------
 
-The power of revision 2 on the workload of the testbench (70.1 us, all
-251,542 pins annotated), at the typical corner (0.7 V, 25 C), is given in
-the table from sign-off run SO10, with release 1.0's figures of run SO06.
-The memories are counted with their Liberty power and, on top of it, the
-estimates set for the drop analysis (4 mW for a 256x128 memory, 1.5 mW for
-the 256x32 and 1 mW for a coefficient bank, 21.5 mW together). The supply
-current is the total power over 0.7 V.
+The power of revision 3 on the workload of the testbench (62.1 us with
+clk_core at 833 ps, all 250,963 pins annotated), at the typical corner
+(0.7 V, 25 C), is given in the table from sign-off run SO12, with release
+2.0's figures of run SO10 at 941 ps. The memories are counted with their
+Liberty power and, on top of it, the estimates set for the drop analysis
+(4 mW for a 256x128 memory, 1.5 mW for the 256x32 and 1 mW for a
+coefficient bank, 21.5 mW together). The supply current is the total power
+over 0.7 V.
 
 ========================  ===================  ===================
-Quantity                  Revision 2 (SO10)    Release 1.0 (SO06)
+Quantity                  Revision 3 (SO12)    Release 2.0 (SO10)
 ========================  ===================  ===================
-Total power               79.6 mW              82.4 mW
-Memories                  56.1 mW              55.8 mW
-Sequential                11.1 mW              13.7 mW
-Combinational             7.9 mW               7.9 mW
-Clock tree                4.6 mW               5.0 mW
-Leakage (in the above)    1.3 mW               1.3 mW
-Supply current            114 mA               118 mA
+clk_core                  833 ps               941 ps
+Total power               87.5 mW              79.6 mW
+Memories                  60.4 mW              56.1 mW
+Sequential                12.8 mW              11.1 mW
+Combinational             9.2 mW               7.9 mW
+Clock tree                5.1 mW               4.6 mW
+Leakage (in the above)    1.4 mW               1.3 mW
+Supply current            125 mA               114 mA
+Workload energy           5,433 nJ             5,585 nJ
 ========================  ===================  ===================
 
-The static drop is given in the table for the recommended M8 positions and
-with the straps shifted north by the given offset. The limit is 3% of the
-supply on each rail.
+The total stays below the 89.9 mW set for revision 3 at 1.2 GHz. The
+static drop is given in the table for the recommended M8 positions and,
+for release 2.0's block, with the straps shifted north by the given
+offset. The limit is 3% of the supply on each rail.
 
 ==============  ================  ================  ===========  ====
 M8 offset (um)  VDD               VSS               Block        Run
 ==============  ================  ================  ===========  ====
-0               1.49% (10.5 mV)   1.46% (10.2 mV)   revision 2   SO10
-1.35            1.77% (12.4 mV)   1.71% (12.0 mV)   revision 2   P03
-2.7             1.80% (12.6 mV)   1.82% (12.7 mV)   revision 2   P03
-4.05            1.73% (12.1 mV)   1.78% (12.5 mV)   revision 2   P03
-5.4             1.46% (10.2 mV)   1.53% (10.7 mV)   revision 2   P03
-0               1.52% (10.7 mV)   1.25% (8.75 mV)   release 1.0  SO06
-1.35            1.81% (12.7 mV)   1.54% (10.8 mV)   release 1.0  P02
-2.7             1.83% (12.8 mV)   1.66% (11.6 mV)   release 1.0  P02
-4.05            1.69% (11.8 mV)   1.61% (11.3 mV)   release 1.0  P02
-5.4             1.30% (9.11 mV)   1.33% (9.28 mV)   release 1.0  P02
+0               1.66% (11.6 mV)   1.64% (11.4 mV)   revision 3   SO12
+0               1.49% (10.5 mV)   1.46% (10.2 mV)   release 2.0  SO10
+1.35            1.77% (12.4 mV)   1.71% (12.0 mV)   release 2.0  P03
+2.7             1.80% (12.6 mV)   1.82% (12.7 mV)   release 2.0  P03
+4.05            1.73% (12.1 mV)   1.78% (12.5 mV)   release 2.0  P03
+5.4             1.46% (10.2 mV)   1.53% (10.7 mV)   release 2.0  P03
 ==============  ================  ================  ===========  ====
 
-In revision 2 the worst drop at the recommended positions is at the
-coefficient bank of lane 0 on VDD (70.0, 15.024) and at the bank of lane 2
-on VSS (70.0, 104.976), and with the straps moved at the banks of lanes 2
-and 3. In release 1.0 it is at a coefficient bank at every
-offset, at the recommended positions the bank of lane 3 (69.244, 79.824 on
-VDD and 69.244, 79.056 on VSS), and the power is 82.4 mW in every run. The
-drop is measured from the feed points down, so it does not include the
-drop of the top's own grid above M7.
+In revision 3 the worst drop at the recommended positions is at the
+coefficient bank of lane 3 on VDD (70.432, 75.504) and at the bank of lane
+2 on VSS (70.432, 104.976). In release 2.0 it was at the banks of lanes 0
+and 2, and with the straps moved at the banks of lanes 2 and 3. The drop is
+measured from the feed points down, so it does not include the drop of the
+top's own grid above M7.
 
 6 Clocks, resets and test
 =========================
@@ -268,36 +276,46 @@ drop of the top's own grid above M7.
 6.1 Clocks
 ----------
 
-clk_core (941 ps) and clk_reg (4.0 ns) are asynchronous in func mode, and
-the top needs no phase relation between them there. In shift and capture
-the tester drives both at 10 ns in one phase, and the crossing paths of the
-register bridge are timed for hold between them (section 7.1). The test
-constraints create both clocks at their pins with the same waveform, so
-those hold checks take both edges to reach the pins together, within the
-hold uncertainty.
+clk_core (833 ps at the 1.2 GHz grade, 941 ps at the 1.0625 GHz grade) and
+clk_reg (4.0 ns) are asynchronous in func mode, and the top needs no phase
+relation between them there. In shift and capture the tester drives both
+at 10 ns in one phase, and the crossing paths of the register bridge are
+timed for hold between them (section 7.1). The test constraints create
+both clocks at their pins with the same waveform, so those hold checks
+take both edges to reach the pins together, within the hold uncertainty.
 
-Each clock has its own tree in the block. The table gives the insertion
-delay from revision 2's timing models (run V03), as their minimum and
-maximum clock tree paths for a rising edge at zero transition on the pin,
-the mean arrival at the registers in the sign-off timing of SO10, and
-release 1.0's mean arrival of SO06. The models' figures grow with the
-transition at the pin. Sign-off's mean counts from a BUFx4_ASAP7_75t_R on
-the pin, which the mode files put on every input, clock pins included.
+Each clock has its own tree in the block. clk_reg's tree starts with seven
+LVT buffer stages that bring its insertion to about clk_core's, so that the
+crossing paths need few hold buffers in shift and capture (*dsic Physical
+Design*, section 9.2). The top must balance clk_reg to this insertion, not
+to release 2.0's. The table gives the insertion delay from revision 3's
+timing models (run V04), as their minimum and maximum clock tree paths for
+a rising edge at zero transition on the pin, the mean arrival at the
+registers in the sign-off timing of SO12, and release 2.0's mean arrival
+of SO10. The models'
+figures grow with the transition at the pin. Sign-off's mean counts from a
+BUFx4_ASAP7_75t_R on the pin, which the mode files put on every input,
+clock pins included.
 
 ========  ======  ==============  ==============  ==============  ==============
-Clock     Corner  Model min (ps)  Model max (ps)  SO10 mean (ps)  SO06 mean (ps)
+Clock     Corner  Model min (ps)  Model max (ps)  SO12 mean (ps)  SO10 mean (ps)
 ========  ======  ==============  ==============  ==============  ==============
-clk_core  SS      183.91          223.66          225.3           248.0
-clk_core  TT      137.91          170.82          164.8           184.7
-clk_core  FF      112.31          140.46          131.3           149.3
-clk_reg   SS      75.53           84.85           97.4            72.4
-clk_reg   TT      56.01           64.87           70.5            52.7
-clk_reg   FF      45.12           53.35           55.7            41.8
+clk_core  SS      159.87          226.10          230.4           225.3
+clk_core  TT      120.30          169.82          168.6           164.8
+clk_core  FF      97.66           138.24          134.3           131.3
+clk_reg   SS      207.99          222.20          233.6           97.4
+clk_reg   TT      153.55          165.31          170.3           70.5
+clk_reg   FF      121.65          132.23          134.3           55.7
 ========  ======  ==============  ==============  ==============  ==============
 
-At SS revision 2's mean clk_core arrival is 22.7 ps earlier than release
-1.0's and its mean clk_reg arrival 25.0 ps later. In SO10 the mean arrival
-is the same in func, shift and capture.
+At SS revision 3's mean clk_reg arrival is 3.2 ps later than its mean
+clk_core arrival, where release 2.0's was 128.0 ps earlier, and its mean
+clk_core arrival is 5.1 ps later than release 2.0's. In SO12 the mean
+arrival is the same in func, shift and capture. The registers on port
+paths lie within 5.9 ps (clk_core) and 4.3 ps (clk_reg) of the mean at
+every corner. At SS the models' minimum lies 66 ps below their maximum for
+clk_core and 14 ps for clk_reg, against 40 ps and 9 ps in release 2.0's
+models (run V03).
 
 The block is timed with a clock uncertainty of 28 ps for setup and 8 ps for
 hold, which must cover the jitter of the clocks that the top delivers.
@@ -337,31 +355,32 @@ The block has eight scan chains, seven on clk_core and one on clk_reg, and
 chain n runs from scan_in[n] to scan_out[n]. The ASAP7 scan flop has only
 an inverted output, so each chain inverts once for each flop and once for
 each inverter that timing repair put on its links. The table gives the
-chains of revision 2 as traced from the ports in the final netlist of the
-build of commit 7302038. The inversions count every flop and every
-inverting cell on the links.
+chains of revision 3 as traced from the ports in SO12's final netlist. The
+inversions count every flop and every inverting cell on the links.
 
 =====  ========  ======  ==========  ==================
 Chain  Clock     Flops   Inversions  Bit at scan_out
 =====  ========  ======  ==========  ==================
-0      clk_core  1,277   1,301       inverted
-1      clk_core  1,277   1,287       inverted
-2      clk_core  1,277   1,333       inverted
-3      clk_core  1,278   1,334       not inverted
-4      clk_core  1,277   1,307       inverted
-5      clk_core  1,277   1,337       inverted
-6      clk_core  1,278   1,362       not inverted
-7      clk_reg   84      94          not inverted
+0      clk_core  1,277   1,289       inverted
+1      clk_core  1,277   1,279       inverted
+2      clk_core  1,277   1,327       inverted
+3      clk_core  1,278   1,292       not inverted
+4      clk_core  1,277   1,295       inverted
+5      clk_core  1,277   1,299       inverted
+6      clk_core  1,278   1,368       not inverted
+7      clk_reg   84      86          not inverted
 =====  ========  ======  ==========  ==================
 
-The eight chains hold all 9,025 flops of revision 2. The chain record that
-the layout writes after legalization (*dsic Physical Design*, section 8)
-has the same lengths and the same polarity at every scan_out, but other
-inverter counts, because the clock tree and routing stages repair timing
-after it is written. The project's scan shift check, run on the final
-netlist in SO10, shifted a pattern through every chain with those lengths
-and polarities and found no wrong bit. Sign-off itself compares the
-netlists only with scan_en at 0.
+The eight chains hold all 9,025 flops of revision 3. Once the clock tree is
+built, each chain is ordered again by clock leaf within its clock gate
+groups, keeping its flops, its length and its last flop (*dsic Physical
+Design*, section 8.1). The chain record that the layout writes after
+legalization has the same lengths and the same polarity at every scan_out,
+but other inverter counts, because the clock tree and routing stages
+repair timing after it is written. The project's scan shift check, run on
+the final netlist in SO12, shifted a pattern through every chain with
+those lengths and polarities and found no wrong bit in 3,255 bits compared.
+Sign-off itself compares the netlists only with scan_en at 0.
 
 The table gives the levels of the test inputs in each mode, which the top
 must drive.
@@ -369,12 +388,13 @@ must drive.
 =========  ==========  ==========  =======  =========
 Mode       clk_core    clk_reg     scan_en  scan_mode
 =========  ==========  ==========  =======  =========
-func       941 ps      4.0 ns      0        0
+func       833 ps      4.0 ns      0        0
 shift      10 ns       10 ns       1        1
 capture    10 ns       10 ns       0        1
 =========  ==========  ==========  =======  =========
 
-In shift and capture scan_mode bypasses the reset synchronizers, so the
+At the 1.0625 GHz grade clk_core runs at 941 ps in func mode. In
+shift and capture scan_mode bypasses the reset synchronizers, so the
 tester drives the resets directly (section 6.2).
 
 7 Port timing budgets
@@ -382,9 +402,10 @@ tester drives the resets directly (section 6.2).
 
 The budgets are the delays outside the block, counted from the mean clock
 arrival at the block's registers, and the block meets its paths in the
-rest of the period. Every input is assumed to be driven by a
-BUFx4_ASAP7_75t_R and every output to drive 5 fF. The table gives the
-budgets of the top.
+rest of the period. They are the same at both grades, so at 833 ps the
+block's own share of each path is smaller. Every input is assumed to be
+driven by a BUFx4_ASAP7_75t_R and every output to drive 5 fF. The table
+gives the budgets of the top.
 
 ======================================  ========  ==============  ============  ============
 Ports                                   Clock     Mode            Input delay   Output delay
@@ -409,9 +430,29 @@ are held by case analysis in every mode and have no budget. The resets have
 no budget either, and only their delay from the pin inside the block is
 bounded (section 7.1).
 
-In SO06 the block meets every mode at every corner. The least setup slack
-is +31.6 ps (func, SS) and the least hold slack +6.0 ps (shift and capture,
-FF).
+The table gives the share of each functional path that is left to the
+block, the period less the budget, at both grades.
+
+======================================  ============  ============  ============
+Ports                                   Budget        Block, 833    Block, 941
+======================================  ============  ============  ============
+tx_valid, tx_train, tx_data             380 ps in     453 ps        561 ps
+rx_valid, rx_data                       420 ps in     413 ps        521 ps
+can_valid, can_data                     470 ps out    363 ps        471 ps
+reg_* ports                             1.8 ns        2.2 ns        2.2 ns
+======================================  ============  ============  ============
+
+Every output comes straight from a register. The inputs are registered in
+their first stage, but tx_valid and rx_valid also reach register enables
+behind that stage through the acceptance logic, so the input shares hold
+that logic as well.
+
+In SO12 the block meets every mode at every corner with clk_core at 833
+ps. The least setup slack is +20.9 ps (func, SS) and the least hold slack
++9.7 ps (func, shift and capture, FF). SO12 times func mode at 833 ps only,
+so the 1.0625 GHz grade was not signed off at 941 ps in that run. Every
+functional path of the 941 ps file has the same budget and 108 ps more of
+period, except the crossing paths, whose bound stays 833 ps.
 
 7.1 Timing exceptions
 ---------------------
@@ -419,19 +460,23 @@ FF).
 The block is timed with sixteen exceptions, case analysis included, in the
 mode files and the crossings file of its constraints folder. The table gives
 each one with its source line, its modes, the endpoints it covers and its
-written reason. The endpoints of a path exception are those that SO06
-reports it to cover at SS. Summed over the three modes they are the 8,888
-excepted endpoints that SO06 reports out of 81,131 timed endpoints. For case
-analysis the table gives the pins that the constant holds, or the endpoints
-whose paths it selects, counted on the final netlist of SO06.
+written reason. The exceptions are those of release 1.0 with the crossing
+bound cut from 941 to 833 ps, one clk_core period of the faster grade, in
+every mode and at both grades. The endpoint counts are those of release
+1.0's block and were not counted again for revision 3: the endpoints of a
+path exception are those that SO06 reports it to cover at SS, 8,888
+excepted endpoints out of 81,131 timed endpoints summed over the three
+modes, and for case analysis the table gives the pins that the constant
+holds, or the endpoints whose paths it selects, on the final netlist of
+SO06.
 
 ==========================================  ========  ================  ==========================================
 Exception (source line)                     Modes     Endpoints         Reason
 ==========================================  ========  ================  ==========================================
 set_case_analysis 0 scan_en                 func      13,081 held       every scan flop takes its data input
-(func.sdc:17)
+(func.sdc:22)
 set_case_analysis 0 scan_mode               func      2,102 selected    the reset synchronizers are not bypassed
-(func.sdc:19)
+(func.sdc:24)
 set_case_analysis 1 scan_en                 shift     13,081 held       every scan flop takes its scan input
 (shift.sdc:17)
 set_case_analysis 1 scan_mode               shift     2,102 selected    scan_mode bypasses the reset
@@ -440,35 +485,35 @@ set_case_analysis 0 scan_en                 capture   13,081 held       every sc
 (capture.sdc:17)
 set_case_analysis 1 scan_mode               capture   2,102 selected    scan_mode bypasses the reset
 (capture.sdc:19)                                                        synchronizers
-set_max_delay 941 -ignore_clock_latency     all       41 each mode      request level through two-flop
+set_max_delay 833 -ignore_clock_latency     all       41 each mode      request level through two-flop
 -from clk_reg -to clk_core                                              synchronizers, address and data held
-(crossings.tcl:14)                                                      while it is high, no phase relation in
+(crossings.tcl:15)                                                      while it is high, no phase relation in
                                                                         functional operation
-set_max_delay 941 -ignore_clock_latency     all       33 each mode      acknowledge level and held read data
+set_max_delay 833 -ignore_clock_latency     all       33 each mode      acknowledge level and held read data
 -from clk_core -to clk_reg                                              back to the bridge, bounded alike
-(crossings.tcl:16)
+(crossings.tcl:17)
 set_false_path -hold -from clk_reg          func      41                no phase relation between the clocks in
--to clk_core (func.sdc:63)                                              functional operation, so no hold
+-to clk_core (func.sdc:68)                                              functional operation, so no hold
                                                                         relation, request direction
 set_false_path -hold -from clk_core         func      33                the same, acknowledge direction
--to clk_reg (func.sdc:64)
-set_max_delay 941 -ignore_clock_latency     all       4 func,           asynchronous, enters through the reset
--from rst_core_n (crossings.tcl:25)                   2,102 shift,      synchronizers of the core and of the
+-to clk_reg (func.sdc:69)
+set_max_delay 833 -ignore_clock_latency     all       4 func,           asynchronous, enters through the reset
+-from rst_core_n (crossings.tcl:26)                   2,102 shift,      synchronizers of the core and of the
                                                       2,102 capture     bridge, so only its delay is bounded.
                                                                         In shift and capture taken past them
                                                                         and held still by the tester
 set_false_path -hold -from rst_core_n       all       as above          asynchronous input, no hold relation
-(crossings.tcl:27)                                                      to either clock
-set_max_delay 941 -ignore_clock_latency     all       2 func,           asynchronous, enters through the
--from rst_reg_n (crossings.tcl:31)                    39 shift,         bridge's own reset synchronizer, so only
+(crossings.tcl:28)                                                      to either clock
+set_max_delay 833 -ignore_clock_latency     all       2 func,           asynchronous, enters through the
+-from rst_reg_n (crossings.tcl:32)                    39 shift,         bridge's own reset synchronizer, so only
                                                       39 capture        its delay is bounded. In shift and
                                                                         capture taken past it and held still
 set_false_path -hold -from rst_reg_n        all       as above          asynchronous input, no hold relation to
-(crossings.tcl:33)                                                      clk_reg
+(crossings.tcl:34)                                                      clk_reg
 set_false_path -from scan_in[*]             func      8                 with scan_en at 0 no scan flop takes
-(func.sdc:68)                                                           scan_in
+(func.sdc:73)                                                           scan_in
 set_false_path -to scan_out[*]              func      8                 scan_out carries no data in functional
-(func.sdc:70)                                                           operation
+(func.sdc:75)                                                           operation
 ==========================================  ========  ================  ==========================================
 
 The scan enable pins held are those of the 13,079 scan flops and of the two
@@ -480,16 +525,17 @@ in the test modes. The eight endpoints of the scan_in exception are the scan
 inputs of the first flop of each chain, and those of the scan_out exception
 are the eight ports.
 
-In shift and capture the crossing paths keep their bound of 941 ps, well
+In shift and capture the crossing paths keep their bound of 833 ps, well
 inside the 10 ns test period, and are also timed for hold, because the
-tester drives both clocks in one phase. In SO06 these paths meet hold at
-every corner.
+tester drives both clocks in one phase. In SO12 these paths meet hold at
+every corner, with clk_reg's insertion brought to about clk_core's
+(section 6.1).
 
 8 Limits of the analysis
 ========================
 
 Some figures above rest on views or checks that are weaker than the rest of
-the sign-off. The table lists them.
+the sign-off. The table lists them with the figures of SO12.
 
 =====================  ==============================================================
 Item                   Limit
@@ -499,21 +545,23 @@ Memory timing          The memories have typical Liberty views only, read at eve
                        against 0.95 and 1.05). Slack into and out of the memories is
                        an estimate.
 Memory power and drop  The memories' power is their Liberty power plus the stated
-                       estimates (21.5 of 55.8 mW), so the power, the supply current
+                       estimates (21.5 of 60.4 mW), so the power, the supply current
                        and the static drop are estimates.
 Memory layout          The memories are empty cells in dsic.gds. DRC and LVS took
                        them as black boxes with their LEF pins.
 LVS                    ASAP7 has no LVS deck. Sign-off traced the GDS metal and vias
-                       to the cells' pins (no open of 89,240 nets, no short) and
+                       to the cells' pins (no open of 64,422 nets, no short) and
                        extracted no device.
-DRC                    The deck ran on 74 of the die's 368 windows, with no
-                       violation. The 30,234 markers in 11 rules that stock blocks
+DRC                    The deck ran on 59 of the die's 294 windows, with no
+                       violation. The 25,286 markers in 12 rules that stock blocks
                        break too were not judged.
 Antennas               ASAP7 has no antenna rules, so the router's antenna repair
                        has never had anything to repair and the block's nets were
                        never checked for antennas.
 Static drop            Typical corner only, with activity from a run without cell
                        delays (no glitches). Current density was not judged.
+1.0625 GHz grade       Sign-off timed func mode at 833 ps only. The 941 ps
+                       constraint file was not signed off on revision 3's block.
 Extraction             One set of RC rules serves every corner, so the three SPEF
                        files are nearly the same.
 =====================  ==============================================================
@@ -758,3 +806,180 @@ Chain  Clock     Flops, 1.1  Flops, rev. 2  Bit at scan_out, rev. 2
 =====  ========  ==========  =============  ============================
 
 The eight chains hold 9,025 flops against 13,117 in release 1.1.
+
+11 Revision 3
+=============
+
+Revision 3 is the 1.2 GHz grade of release 2.0's function. Its RTL is
+release 2.0's, synthesized for a clk_core period of 833 ps and laid out
+again in an outline of its own. This section lists what changes for the top
+against release 2.0 (section 10). The layout figures are those of SO12's
+final DEF, final netlist and stage reports, the timing and power figures
+those of sign-off run SO12, and the timing models those of run V04.
+
+11.1 Clocks
+-----------
+
+The block is closed with clk_core at 833 ps (1.2 GHz) at SS, and the same
+routed block serves the 1.0625 GHz grade at 941 ps. The hand-off carries
+the functional constraints at both periods, dsic_func.sdc at 833 ps and
+dsic_func_941.sdc at 941 ps, and the top reads the file of its own grade
+(section 2). clk_reg keeps its 4.0 ns period. The crossing paths of the
+register bridge are bounded by 833 ps in every mode and at both grades.
+
+clk_reg's tree now starts with seven LVT buffer stages between the clk_reg
+pin and its root buffer, added until clk_reg's mean arrival at its
+registers matched clk_core's at FF (*dsic Physical Design*, section 9.2).
+At SS clk_reg's mean arrival moves from 97.4 to 233.6 ps, 3.2 ps after
+clk_core's. The top must balance clk_reg to this insertion, as the timing
+models give it (section 6.1), and in shift and capture it must still
+deliver both clocks to the pins in one phase. The table compares the
+figures.
+
+=============================  ==================  ==================
+Figure                         Release 2.0 (SO10)  Revision 3 (SO12)
+=============================  ==================  ==================
+clk_core period, func          941 ps              833 ps
+clk_core mean arrival, SS      225.3 ps            230.4 ps
+clk_reg mean arrival, SS       97.4 ps             233.6 ps
+clk_core mean arrival, FF      131.3 ps            134.3 ps
+clk_reg mean arrival, FF       55.7 ps             134.3 ps
+Setup slack, func, SS          +21.4 ps            +20.9 ps
+Hold slack, shift/capture, FF  +9.9 ps             +9.7 ps
+Hold slack, func, FF           +9.9 ps             +9.7 ps
+=============================  ==================  ==================
+
+11.2 Port timing
+----------------
+
+Every port keeps its function, its budget and the register from which the
+budget counts. The budgets stay in picoseconds, so at 833 ps the block's
+own share of each functional path is 453 ps for tx_*, 413 ps for rx_* and
+363 ps for can_*, against 561, 521 and 471 ps at 941 ps (section 7). The
+register port's budgets are unchanged, but they count from clk_reg's mean
+arrival, which moves (section 11.1), so the top must time its paths to the
+register port with revision 3's arrivals, as the timing models of run V04
+give them. In SO12 every port path meets its budget at every corner with
+clk_core at 833 ps, and the registers on port paths lie within 5.9 ps of
+the mean arrival of clk_core and 4.3 ps of clk_reg's, against 41.6 ps.
+
+11.3 Power and supply current
+-----------------------------
+
+Revision 3 draws 87.5 mW on the workload of the testbench at the typical
+corner in SO12, with clk_core at 833 ps, against release 2.0's 79.6 mW at
+941 ps (SO10) and the 89.9 mW set for revision 3. The workload runs in
+62.1 us instead of 70.1 us, so its energy falls from 5,585 to 5,433 nJ. The
+supply current rises to 125 mA. The static drop at the recommended M8
+positions stays within the 3% limit on both rails. The table compares the
+figures.
+
+========================  ======================  ======================
+Figure                    Release 2.0 (SO10)      Revision 3 (SO12)
+========================  ======================  ======================
+clk_core on the workload  941 ps                  833 ps
+Power, workload at TT     79.6 mW                 87.5 mW
+Supply current            114 mA                  125 mA
+Static drop, VDD and VSS  1.49%, 1.46%            1.66%, 1.64%
+Worst drop at             banks of lanes 0 and 2  banks of lanes 3 and 2
+========================  ======================  ======================
+
+11.4 Outline
+------------
+
+The block keeps its nine memories, their types and orientations, its metal
+up to M7 and its origin at the lower left corner of the die. The outline
+follows the netlist synthesized for 833 ps, which is larger, so the die
+grows by 1.134 um east-west and by 0.540 um north-south. The table
+compares the outline.
+
+==============================  ========================  ========================
+Figure                          Release 2.0               Revision 3
+==============================  ========================  ========================
+Die                             207.738 x 139.320 um      208.872 x 139.860 um
+Die area                        28,942 um2                29,213 um2
+Core                            205.578 x 137.160 um      206.712 x 137.700 um
+Standard cells                  58,353                    58,102
+==============================  ========================  ========================
+
+11.5 Pins
+---------
+
+Every port keeps its edge, its layer and its place in the order along the
+edge, and the pins keep their size and least spacing. The west pins do not
+move. The east pins follow the die width (x = 208.830 um) and the north
+pins the die height (y = 139.818 um). The north stretch ends at the west
+edge of the bank column, which stands 0.432 um further east than in
+release 2.0, and the pin placer has moved clk_core and rst_core_n along the
+south edge. The table compares the stretches and the span of the pin
+centres in the final DEFs of SO10 and SO12.
+
+=====================================  ====================  ====================  ====================  ====================
+Ports                                  Stretch, 2.0 (um)     Centres, 2.0 (um)     Stretch, rev. 3 (um)  Centres, rev. 3 (um)
+=====================================  ====================  ====================  ====================  ====================
+rx_valid, rx_data                      y = 3.24 to 10.20     y = 4.668 to 10.044   y = 3.24 to 10.20     y = 4.668 to 10.044
+tx_valid, tx_train, tx_data            y = 10.20 to 16.44    y = 11.580 to 16.380  y = 10.20 to 16.44    y = 11.580 to 16.380
+can_valid, can_data                    y = 3.24 to 10.20     y = 4.668 to 10.044   y = 3.24 to 10.20     y = 4.668 to 10.044
+clk_reg, rst_reg_n, reg_*              x = 3.24 to 66.96     x = 4.860 to 66.876   x = 3.24 to 67.39     x = 4.860 to 67.260
+scan_en, scan_mode, scan_in, scan_out  x = 3.24 to 66.96     x = 3.324 to 52.284   x = 3.24 to 67.39     x = 3.324 to 52.668
+clk_core                               south edge            x = 60.732            south edge            x = 60.156
+rst_core_n                             south edge            x = 62.268            south edge            x = 62.460
+=====================================  ====================  ====================  ====================  ====================
+
+The top should read every pin from the abstract of revision 3's hand-off
+views, which gives each pin exactly.
+
+11.6 Reserved M7 tracks and supply straps
+-----------------------------------------
+
+The track rule of section 4 and the strap rules of section 5 are those of
+release 2.0. With the wider die the block spans 3,264 M7 tracks, of which
+1,088 are the top's, against 3,246 and 1,082. The bank column's M7 pairs
+move east with the column. The table compares the straps.
+
+=========================  =======================  =======================
+Figure                     Release 2.0              Revision 3
+=========================  =======================  =======================
+M7 supply straps           59 VDD and 59 VSS        59 VDD and 59 VSS
+M7 extent                  y = 1.071 to 138.249 um  y = 1.071 to 138.789 um
+Core pattern               39 pairs, VDD at         39 pairs, VDD at
+                           x = 1.232 + 5.376 j      x = 1.232 + 5.376 j
+Bank column with keep-out  x = 65.880 to 74.120 um  x = 66.312 to 74.552 um
+Column pattern             21 pairs, VDD at         21 pairs, VDD at
+                           x = 66.128 + 0.384 m     x = 66.512 + 0.384 m
+Pair in both patterns      j = 13, m = 13           j = 13, m = 12
+M6 straps                  26 a net                 26 a net
+Recommended M8 straps      13 a net                 13 a net
+Feed points                767 a net                767 a net
+=========================  =======================  =======================
+
+The M6 and recommended M8 centres keep their formulas (section 5.2). The
+feed points of ``signoff/dsic.toml`` were written again for revision 3's
+outline and lie on exactly the M7 straps of SO12's final DEF.
+
+11.7 Scan chains
+----------------
+
+The chains are stitched again from revision 3's placement and then ordered
+by clock leaf once the clock tree is built, so their flops, first and last
+flops and inversion counts change. Their lengths and the polarity at every
+scan_out are those of release 2.0, and the ports, clocks and test levels of
+section 6.3 stay. The table compares the chains as traced from the ports
+in the final netlists of SO10 and SO12.
+
+=====  ========  ======  ==================  ==================  ==================
+Chain  Clock     Flops   Inversions, 2.0     Inversions, rev. 3  Bit at scan_out
+=====  ========  ======  ==================  ==================  ==================
+0      clk_core  1,277   1,301               1,289               inverted, as in 2.0
+1      clk_core  1,277   1,287               1,279               inverted, as in 2.0
+2      clk_core  1,277   1,333               1,327               inverted, as in 2.0
+3      clk_core  1,278   1,334               1,292               not inverted, as in 2.0
+4      clk_core  1,277   1,307               1,295               inverted, as in 2.0
+5      clk_core  1,277   1,337               1,299               inverted, as in 2.0
+6      clk_core  1,278   1,362               1,368               not inverted, as in 2.0
+7      clk_reg   84      94                  86                  not inverted, as in 2.0
+=====  ========  ======  ==================  ==================  ==================
+
+A tester program of release 2.0 keeps its chain lengths and the expected
+polarity at each scan_out, but the flop order within each chain is new and
+must be traced from revision 3's hand-off netlist.
