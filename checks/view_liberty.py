@@ -54,9 +54,20 @@ def budgets(sdc_path):
                 elif line:
                     lines.append(line)
     found = {"period": {}, "uncertainty": {}, "load": None, "delays": [], "clock_of": {}}
+    numbers = {}
     for line in lines:
+        # A number set in the mode file, also as a default inside an if
+        for match in re.finditer(r"(?:^|[{;]\s*)set\s+(?:::)?(\w+)\s+(-?[0-9.]+)\s*(?=$|[};])", line):
+            numbers.setdefault(match.group(1), float(match.group(2)))
         if match := re.match(r"create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)", line):
-            found["period"][match.group(1)] = float(match.group(2))
+            period = match.group(2)
+            if period.startswith("$"):
+                name = period.lstrip("$").removeprefix("::")
+                if name not in numbers:
+                    raise view_files.FormatError(f"{sdc_path}: period {period} is not set to a number")
+                found["period"][match.group(1)] = numbers[name]
+            else:
+                found["period"][match.group(1)] = float(period)
         elif match := re.match(r"set_clock_uncertainty\s+-(setup|hold)\s+(\S+)\s+\[all_clocks\]", line):
             found["uncertainty"][match.group(1)] = float(match.group(2))
         elif match := re.match(r"set_load\s+(\S+)\s+\[all_outputs\]", line):
