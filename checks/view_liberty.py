@@ -184,7 +184,10 @@ def clock_to_output(pin, templates, clock, side, point):
 
 
 def tree_latency(pins, templates, clock, point):
-    """Midpoint of the clock tree path range at the clock pin, rise."""
+    """Longest clock tree path at the clock pin, rise. The memories are
+    clocked ahead of the registers, so the shortest path is a memory's and
+    the longest the latest register's, within the registers' spread of
+    their mean arrival."""
     bounds = []
     for timing in pins[clock].find("timing"):
         if timing.get("timing_type") in ("min_clock_tree_path", "max_clock_tree_path"):
@@ -193,7 +196,7 @@ def tree_latency(pins, templates, clock, point):
                 bounds.append(lookup(tables[0], templates, point))
     if len(bounds) != 2:
         raise view_files.FormatError(f"clock {clock} has {len(bounds)} clock tree path tables, two expected")
-    return sum(bounds) / 2
+    return max(bounds)
 
 
 # ---------------------------------------------------------------------------
@@ -232,7 +235,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off output folder of a slack run")
     parser.add_argument("--sdc", default="constraints/func.sdc", help="mode file with the port budgets")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
-    parser.add_argument("--tolerance", type=float, default=47.0, help="largest difference in ps")
+    parser.add_argument("--tolerance", type=float, default=None,
+                        help="largest difference in ps; default 5%% of the mode file's clk_core period")
     options = parser.parse_args()
 
     try:
@@ -240,6 +244,10 @@ def main():
     except (view_files.FormatError, OSError) as error:
         return result(False, "none", str(error))
     mode = os.path.splitext(os.path.basename(options.sdc))[0]
+    if options.tolerance is None:
+        if "clk_core" not in found["period"]:
+            return result(False, "none", f"{options.sdc}: no clk_core period for the tolerance")
+        options.tolerance = 0.05 * found["period"]["clk_core"]
     print(f"view_liberty: budgets of {options.sdc}: periods "
           + ", ".join(f"{clock} {period:g} ps" for clock, period in found["period"].items())
           + f", uncertainty {found['uncertainty']['setup']:g}/{found['uncertainty']['hold']:g} ps, "
@@ -320,7 +328,7 @@ def main():
                       f"{len(paired):3d}/{len(rows)}")
         print(f"view_liberty: {corner}: sign-off reference latency "
               + ", ".join(f"{clock} {value:.1f} ps" for clock, value in sorted(references.items()))
-              + f" (the Liberty's tree midpoint above), nominal {voltage} V")
+              + f" (the Liberty's longest tree path above), nominal {voltage} V")
 
     for note in sorted(notes):
         print(f"view_liberty: {note}")
