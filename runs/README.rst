@@ -38,6 +38,9 @@ SO09    1f8f148   release 1.1  +29.6     0.0       +6.2      0         0      12
 FP01    0434a87   routed       +26.8     0.0       +6.9      3         0      12,289
 SO10    7302038   revision 2   +21.4     0.0       +9.9      0         0      8,787
 SO11    efdf76d   release 2.0  +21.4     0.0       +9.9      0         0      8,787
+PL07    a885e6a   placement    -68.4     -6,275.2  n/a       n/a       n/a    7,778
+RT02    659d02f   sign-off     +17.9     0.0       +9.4      0         0      8,941
+SO12    96b8e21   revision 3   +20.9     0.0       +9.7      0         0      8,870
 ======  ========  ===========  ========  ========  ========  ========  =====  ==========
 
 Notes on the columns: PL01's overflow is the routability estimate of the
@@ -53,9 +56,15 @@ is the release 1.1 netlist laid out at revision 2's planned outline, with
 the flow's own figures after detailed routing and the global router's
 overflow in tracks. SO10 is revision 2's run of record from a clean
 checkout, with sign-off's figures, and SO11 release 2.0's release run on
-its build.
-runs/signoff.csv holds the figures of SO10 (dsic), which replaced those of
-SO06, and of SO08 (dsic_eco1), written by sign-off's --record.
+its build. From PL07 on, setup slack is at 833 ps. PL07 is release 2.0's
+RTL synthesized for 833 ps at global placement before timing repair, with
+the flow's own figures and the synthesized cell area. RT02 is revision 3's
+netlist and outline with release 2.0's clock tree, through a whole
+sign-off that failed only the record comparison, and SO12 revision 3's run
+of record from a clean checkout.
+runs/signoff.csv holds the figures of SO12 (dsic), which replaced those of
+SO10 and SO06 before them, and of SO08 (dsic_eco1), written by sign-off's
+--record.
 
 2 Records
 =========
@@ -88,4 +97,6 @@ SO10    so10_revision_2.rst               revision 2 from a clean checkout, SIGN
 V03     v03_handoff_views_2_0.rst         hand-off views of release 2.0, checks pass
 P03     p03_ir_offsets_2_0.rst            revision 2's drop at moved M8 straps, at most 1.82%
 SO11    release_2_0.rst                   release 2.0, SIGNOFF PASS with --release
+PL07    pl07_grade_833.rst                release 2.0's RTL closes at 833 ps, no stage
+SO12    so12_revision_3.rst               revision 3 at 833 ps, SIGNOFF PASS (RT02 within)
 ======  ================================  ==============================================
