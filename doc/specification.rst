@@ -1200,8 +1200,32 @@ The two clock gates keep their enables as in release 2.0: a gate's enable
 comes from a register on the free tree and must settle within the gate's
 setup before the rising edge of its clock pin, which the sign-off timing
 checks as a gating check. Hold is repaired at FF and SS with 10 ps of
-margin at the registers and 10 ps more at the memory clock pins. Section
-13.8 gives what the tree measured.
+margin at the registers and 10 ps more at the memory clock pins.
+
+The table gives the tree as built in run SO12, from sign-off's figures and
+the flow's timing of the routed block.
+
+=========================================  =================================
+Figure                                     Run SO12
+=========================================  =================================
+clk_core tree                              310 BUFx12 buffers, 5 levels,
+                                           277 leaves, 8,941 registers
+clk_reg tree                               8 buffers, 7 leaves, 84
+                                           registers, 7 BUFx2 LVT stages
+                                           at the root
+Mean arrival, clk_core (SS / TT / FF)      230.4 / 168.6 / 134.3 ps
+Mean arrival, clk_reg (SS / TT / FF)       233.6 / 170.3 / 134.3 ps
+Port registers from the mean               within 6.4 ps (limit 41.6 ps)
+Clock skew, clock-pin slew at TT           29.7 ps, 26.6 ps (limit 60 ps)
+Memory clocks ahead of their writers       8 to 42 ps
+Write paths into the memories, setup SS    +36 ps at the worst
+Hold at FF, every mode                     +9.7 ps
+Hold buffers                               491 (1,226 with release 2.0's
+                                           tree, run RT02)
+=========================================  =================================
+
+The two clock gates stand near the root of the clk_core tree. Run SO12's
+record gives the hold buffers by cause.
 
 13.6 Port budgets
 -----------------
