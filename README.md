@@ -21,11 +21,11 @@ Each release is rebuilt from a clean checkout of its commit. At 96b8e21 or later
 
 ## Status of release 3.0
 
-Release 3.0 is signed off by run SO12 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone at 96b8e21 with an empty build folder: SIGNOFF PASS with its goals and faults, and every own check passing) and the release run SO13 (`signoff run signoff/dsic.toml --release` at a140f64: RELEASE_VERDICT). There is no pending list. Records: [runs/pl07_grade_833.rst](runs/pl07_grade_833.rst) (release 2.0's RTL read at 833 ps), [runs/so12_revision_3.rst](runs/so12_revision_3.rst), [runs/v04_handoff_views_3_0.rst](runs/v04_handoff_views_3_0.rst), [runs/t01_timing_941.rst](runs/t01_timing_941.rst), [runs/release_3_0.rst](runs/release_3_0.rst) and [runs/p04_ir_offsets_3_0.rst](runs/p04_ir_offsets_3_0.rst); runs and their commits are listed in [runs/README.rst](runs/README.rst). Its figures come from SO12 unless the row names another run; release 2.0's from SO10.
+Release 3.0 is signed off by run SO12 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone at 96b8e21 with an empty build folder: SIGNOFF PASS with its goals and faults, and every own check passing) and the release run SO13 (`signoff run signoff/dsic.toml --release` at a140f64: SIGNOFF PASS, 30 passed, record 20 of 20). There is no pending list. Records: [runs/pl07_grade_833.rst](runs/pl07_grade_833.rst) (release 2.0's RTL read at 833 ps), [runs/so12_revision_3.rst](runs/so12_revision_3.rst), [runs/v04_handoff_views_3_0.rst](runs/v04_handoff_views_3_0.rst), [runs/t01_timing_941.rst](runs/t01_timing_941.rst), [runs/release_3_0.rst](runs/release_3_0.rst) and [runs/p04_ir_offsets_3_0.rst](runs/p04_ir_offsets_3_0.rst); runs and their commits are listed in [runs/README.rst](runs/README.rst). Its figures come from SO12 unless the row names another run; release 2.0's from SO10.
 
 | Target | Limit | Release 3.0 | Release 2.0 |
 |---|---|---|---|
-| Core clock, setup at SS, func | 833 ps for the grade (specification's limit 941 ps), slack >= 0 | +20.9 ps at 833 ps; T01_SETUP at 941 ps (run T01) | +21.4 ps at 941 ps |
+| Core clock, setup at SS, func | 833 ps for the grade (specification's limit 941 ps), slack >= 0 | +20.9 ps at 833 ps; +128.9 ps at 941 ps (run T01) | +21.4 ps at 941 ps |
 | Hold, every mode, FF and SS | slack >= 0 | +9.7 ps | +9.9 ps |
 | Throughput | >= 80 MS/s | 120 MS/s at 1.2 GHz (106.25 at 1.0625 GHz) | 106.25 MS/s |
 | Retrain, tx_train to commit | <= 100,000 cycles | 69,080 at D = 255 | 69,080 |
@@ -48,7 +48,7 @@ Release 3.0 is signed off by run SO12 (`make signoff SIGNOFF_FLAGS=--record` in 
 | Faults of order dropping | each caught | 10 of 10 | 10 of 10 |
 | Placed cells | ceiling 100,000 | 58,102 | 58,353 |
 | Cells added by the layout | none | 4,627 (hold 491, repair 3,202, scan 424, clock 334, ports 176) | 5,540 (hold 1,156) |
-| Hand-off views | checked against the block | V04_RESULT | all five (V03) |
+| Hand-off views | checked against the block | all five view checks pass (run V04), with the functional SDC at 833 and 941 ps | all five (V03) |
 
 ## Closed and open
 
@@ -75,7 +75,7 @@ Open (weaknesses that stay with release 3.0):
 - Memory timing, power and IR drop rest on typical-only memory views and stated memory powers, so they are estimates.
 - ASAP7 has no LVS deck and no antenna rules: LVS traced the GDS's metal to the cells' pins, and antenna repair was never exercised.
 - The bench cannot place a register write within the sample period, and register-port resets during traffic are placed by the specification's cycle budget.
-- duplicates reports repeated declarations and case tables inside the solver and the Gram engine, and testbench code of the same shape; they were read and left.
+- duplicates reports repeated declarations and case tables inside the solver and the Gram engine, and testbench code of the same shape, among them the new unit benches' DUT hookups and clock and reset code and the planted-run helpers of the two unit scripts; they were read and left.
 
 Release 2.0's closed and open items are in its records (runs SO10 and SO11) and in the history of this file at e5da185; its training path stays 439 cells over the 20,000 aimed at.
 
