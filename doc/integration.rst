@@ -31,8 +31,8 @@ netlist and stage reports, and the timing models are the hand-off views of
 run V04, written from the same build. Release 2.0's figures, given for
 comparison, are those of sign-off run SO10. The exception endpoints of
 section 7.1 are counted on release 1.0's block (run SO06), and the static
-drop with the top's straps shifted comes from the drop runs P03 on release
-2.0's block. Sections 9 and 10 give what release 1.1 and revision 2 changed
+drop with the top's straps shifted comes from the drop runs P04 on the
+same block. Sections 9 and 10 give what release 1.1 and revision 2 changed
 for the top, and section 11 what revision 3 changes against release 2.0.
 
 2 Views
@@ -211,8 +211,8 @@ less on both rails at each of the offsets of run P02. Revisions 2 and 3
 keep the pitches, the bank column and its straps. At the recommended
 positions sign-off run SO12 finds a worst drop of 1.66% on VDD and 1.64%
 on VSS, both at a coefficient bank (section 5.3). With the straps moved
-north by 1.35, 2.7, 4.05 and 5.4 um, release 2.0's block stayed at 1.82%
-or less (run P03). The offsets were not run again on revision 3's block.
+north by 1.35, 2.7, 4.05 and 5.4 um, revision 3's block stays at 2.04% or
+less (run P04), and release 2.0's stayed at 1.82% or less (run P03).
 The top may place the block without regard to its M8 positions, as long as
 the pitch is kept.
 
@@ -248,14 +248,17 @@ Workload energy           5,433 nJ             5,585 nJ
 ========================  ===================  ===================
 
 The total stays below the 89.9 mW set for revision 3 at 1.2 GHz. The
-static drop is given in the table for the recommended M8 positions and,
-for release 2.0's block, with the straps shifted north by the given
-offset. The limit is 3% of the supply on each rail.
+static drop is given in the table for the recommended M8 positions and
+with the straps shifted north by the given offset. The limit is 3% of the supply on each rail.
 
 ==============  ================  ================  ===========  ====
 M8 offset (um)  VDD               VSS               Block        Run
 ==============  ================  ================  ===========  ====
 0               1.66% (11.6 mV)   1.64% (11.4 mV)   revision 3   SO12
+1.35            1.97% (13.8 mV)   1.92% (13.4 mV)   revision 3   P04
+2.7             2.04% (14.2 mV)   2.04% (14.3 mV)   revision 3   P04
+4.05            1.92% (13.4 mV)   2.00% (14.0 mV)   revision 3   P04
+5.4             1.62% (11.4 mV)   1.71% (12.0 mV)   revision 3   P04
 0               1.49% (10.5 mV)   1.46% (10.2 mV)   release 2.0  SO10
 1.35            1.77% (12.4 mV)   1.71% (12.0 mV)   release 2.0  P03
 2.7             1.80% (12.6 mV)   1.82% (12.7 mV)   release 2.0  P03
@@ -265,8 +268,9 @@ M8 offset (um)  VDD               VSS               Block        Run
 
 In revision 3 the worst drop at the recommended positions is at the
 coefficient bank of lane 3 on VDD (70.432, 75.504) and at the bank of lane
-2 on VSS (70.432, 104.976). In release 2.0 it was at the banks of lanes 0
-and 2, and with the straps moved at the banks of lanes 2 and 3. The drop is
+2 on VSS (70.432, 104.976), and with the straps moved at the banks of
+lanes 2 and 3. In release 2.0 it was at the banks of lanes 0 and 2, and
+with the straps moved at the banks of lanes 2 and 3. The drop is
 measured from the feed points down, so it does not include the drop of the
 top's own grid above M7.
 

@@ -37,7 +37,7 @@ Release 3.0 is signed off by run SO12 (`make signoff SIGNOFF_FLAGS=--record` in 
 | Synthesized cells | estimate 50,000 | 53,761 | 52,895 |
 | Die area | goal 30,389 um2; limit 35,260 | 208.872 x 139.860 um (29,213 um2) | 207.738 x 139.320 um (28,942 um2) |
 | Power, workload at TT | goal 89.9 mW at 1.2 GHz | 87.5 mW (60.4 mW memories), 5,433 nJ | 79.6 mW at 1.0625 GHz, 5,585 nJ |
-| Static IR drop per rail | <= 3% | 1.66% VDD, 1.64% VSS; moved M8 straps in P04 | 1.49%, 1.46% |
+| Static IR drop per rail | <= 3% | 1.66% VDD, 1.64% VSS; at most 2.04% with the M8 straps moved (P04) | 1.49%, 1.46% |
 | SLVT share of cells | <= 28% | 25.00% | 15.40% |
 | Slice registers, reserved M7 tracks | <= 2 rows; no route | 0 rows; 0 shapes on the reserved tracks | 0; 0 |
 | Scan | full scan, 8 chains | 9,025 flops, chains ordered by clock leaf, shift through all, 0 wrong bits | 9,025 flops |
