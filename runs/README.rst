@@ -41,6 +41,8 @@ SO11    efdf76d   release 2.0  +21.4     0.0       +9.9      0         0      8,
 PL07    a885e6a   placement    -68.4     -6,275.2  n/a       n/a       n/a    7,778
 RT02    659d02f   sign-off     +17.9     0.0       +9.4      0         0      8,941
 SO12    96b8e21   revision 3   +20.9     0.0       +9.7      0         0      8,870
+T01     a140f64   timing 941   +128.9    0.0       +9.7      n/a       n/a    8,870
+SO13    a140f64   release 3.0  +20.9     0.0       +9.7      0         0      8,870
 ======  ========  ===========  ========  ========  ========  ========  =====  ==========
 
 Notes on the columns: PL01's overflow is the routability estimate of the
@@ -61,7 +63,9 @@ RTL synthesized for 833 ps at global placement before timing repair, with
 the flow's own figures and the synthesized cell area. RT02 is revision 3's
 netlist and outline with release 2.0's clock tree, through a whole
 sign-off that failed only the record comparison, and SO12 revision 3's run
-of record from a clean checkout.
+of record from a clean checkout. T01 is SO12's block timed at 941 ps by
+sign-off's slack and clocks checks alone, and SO13 release 3.0's release
+run on SO12's build.
 runs/signoff.csv holds the figures of SO12 (dsic), which replaced those of
 SO10 and SO06 before them, and of SO08 (dsic_eco1), written by sign-off's
 --record.
@@ -99,4 +103,8 @@ P03     p03_ir_offsets_2_0.rst            revision 2's drop at moved M8 straps, 
 SO11    release_2_0.rst                   release 2.0, SIGNOFF PASS with --release
 PL07    pl07_grade_833.rst                release 2.0's RTL closes at 833 ps, no stage
 SO12    so12_revision_3.rst               revision 3 at 833 ps, SIGNOFF PASS (RT02 within)
+V04     v04_handoff_views_3_0.rst         hand-off views of release 3.0, checks pass
+T01     t01_timing_941.rst                release 3.0's block meets 941 ps, +128.9 ps
+SO13    release_3_0.rst                   release 3.0, SIGNOFF PASS with --release
+P04     p04_ir_offsets_3_0.rst            revision 3's drop at moved M8 straps, at most 2.04%
 ======  ================================  ==============================================
