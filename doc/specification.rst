@@ -788,22 +788,22 @@ inverter, and the multiplexer of its enable.
 
 The table gives the Gram engine (14,072 cells by the unit count).
 
-==========================================================  =====  ======
-Cause                                                       Flops   Cells
-==========================================================  =====  ======
-Eight real 12 x 16 multipliers with 28-bit product registers  224   3,533
-Four complex sum terms and four 36-bit complex accumulators   404   2,192
-Order queue of four unrounded sums with their addresses       341   1,736
-Decorrelation sums, rounding and write word                   244   1,223
-Gram write word (rounding, merge, 128 bits)                   128   1,005
-Operand registers and their multiplexers                      112     981
-Slot set-up and diagonal addressing                           136     902
-Held sample words (current, lagged, decorrelation)            300     895
-Control, tags and counters                                    197     877
-Gram memory read registers (three wrappers)                   384     384
-Capture write word                                            128     192
-Gram memory port multiplexer                                    3     191
-==========================================================  =====  ======
+============================================================  =====  ======
+Cause                                                         Flops   Cells
+============================================================  =====  ======
+Eight real 12 x 16 multipliers with 28-bit product registers    224   3,533
+Four complex sum terms and four 36-bit complex accumulators     404   2,192
+Order queue of four unrounded sums with their addresses         341   1,736
+Decorrelation sums, rounding and write word                     244   1,223
+Gram write word (rounding, merge, 128 bits)                     128   1,005
+Operand registers and their multiplexers                        112     981
+Slot set-up and diagonal addressing                             136     902
+Held sample words (current, lagged, decorrelation)              300     895
+Control, tags and counters                                      197     877
+Gram memory read registers (three wrappers)                     384     384
+Capture write word                                              128     192
+Gram memory port multiplexer                                      3     191
+============================================================  =====  ======
 
 The table gives the solver (24,373 cells by the unit count).
 
@@ -894,7 +894,7 @@ products, shared by every phase: the factor's sums, the pivot sums, the
 scale by r, forward and back substitution, and the transform. A complex
 product by Gauss's method takes three real products, so a pair of terms
 (one word of x and one of y, two entries each) takes three cycles on the
-two multipliers and a single term two. The diagonal terms |L_jk|^2 take two
+two multipliers and a single term two. The diagonal terms ``|L_jk|^2`` take two
 squares in one cycle. The signs of the conjugate forms are applied at the
 accumulator, so the pre-adders stay 33 bits. The two 71-bit accumulators
 load every cycle. One sum at a time waits at the handoff for its scale,
