@@ -96,6 +96,7 @@ It runs sign-off's lock, design, bench, coverage and mutants checks, synthesis a
 | `make signoff` | the whole sign-off run with the project's own target checks; `SIGNOFF_FLAGS=--record` for a run of record |
 | `make check-views` | the checks of the hand-off views against the routed block and the sign-off run |
 | `make levels` | the model's table of retrains against preamble level (run record SO08, section 4), build/dsic/levels.txt |
+| `make endpoints` | setup endpoints of a layout stage grouped by unit and cause (ENDPOINT_STAGE, default the global placement), build/dsic/pnr/STAGE_causes.txt |
 
 A release is built from an empty build folder by `make signoff SIGNOFF_FLAGS=--record`, followed by `make handoff`, `make check-views` and `signoff run signoff/dsic.toml --release --out build/signoff/release`.
 
@@ -113,7 +114,7 @@ The flow needs the installed `signoff` command (the project's sign-off), the syn
 | models/ | behavioural models of the three macro types and the clock gate cell |
 | model/ | bit-exact Python reference model and its self-check |
 | tb/, tests/ | top-level testbench, case generator and cases, unit benches |
-| constraints/ | SDC by mode (func, shift, capture) |
+| constraints/ | SDC by mode (func at 833 ps, func_941 for the 1.0625 GHz grade, shift, capture) |
 | flow/ | layout stage scripts and settings |
 | tools/ | tool commands, synthesis and equivalence scripts |
 | checks/ | the project's own target checks |
