@@ -92,7 +92,7 @@ It runs sign-off's lock, design, bench, coverage and mutants checks, synthesis a
 | `make synth` | synthesized netlist, build/dsic/synth/dsic.v |
 | `make legalize` | placed block with stitched scan chains, build/dsic/pnr/10_placed.def |
 | `make final` | clock trees, routing, fill, ECO and GDS, build/dsic/final/ |
-| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, build/dsic/handoff/ |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode (the functional one at 833 and 941 ps), build/dsic/handoff/ |
 | `make signoff` | the whole sign-off run with the project's own target checks; `SIGNOFF_FLAGS=--record` for a run of record |
 | `make check-views` | the checks of the hand-off views against the routed block and the sign-off run |
 | `make levels` | the model's table of retrains against preamble level (run record SO08, section 4), build/dsic/levels.txt |
