@@ -1297,8 +1297,9 @@ and are never seen by the bridge, and four span one rising edge but no
 falling edge. In four of the five the bench's master, which acts on falling
 edges, drops its request within the pulse and the bridge abandons it; in
 the fifth the access was acknowledged before the pulse. The four with one
-rising edge reset the bridge for one cycle, and the master's held request
-is then served again with one acknowledge. *Unit Testbenches*, section
+rising edge reset the bridge for one cycle; in three of them the master's
+held request is then served again with one acknowledge, and the fourth
+meets no request. *Unit Testbenches*, section
 2.2, lists each of the nine, and its pulse run places 240 pulses of zero,
 one and two rising edges in register traffic against both kinds of master.
 
