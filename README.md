@@ -61,7 +61,7 @@ Closed in release 3.0:
 - Unit runs added: the estimate queue time at T = 24, 32 and 36 (each estimate exactly QLAT cycles after its transmit edge), the factor store interlock of finding A8 in the training path bench at T = 24, 32 and 36 (no read of a word whose write is pending), and register-port resets shorter than one clk_reg period; each is seen to fail on a planted fault (*Unit Testbenches*, sections 1.10, 2.1 and 2.2).
 - The specification states the outcome of register-port resets that span no rising clk_reg edge, as the locked resets run places them at 833 ps (section 13.7).
 - Review findings G1 to G13 with their covers (doc/design_review.rst, section 5).
-- CI runs revision 3: a clean clone with an empty HOME passed `.ci/run` at commit 65d128f in 12 min 7 s (bench 252 s, legalize 161, eq 51, early 251, floorplan check 12), with the moved-strap runs of P04 beside it. The self-test of the project's own checks (`make check-selftest`) passed its 49 cases on SO12's build.
+- CI runs revision 3: a clean clone with an empty HOME passed `.ci/run` at commit 65d128f in 12 min 7 s (bench 252 s, legalize 161, eq 51, early 251, floorplan check 12), with the self-test below running beside it. The self-test of the project's own checks (`make check-selftest`) passed its 49 cases on SO12's build.
 
 Open (weaknesses that stay with release 3.0):
 
