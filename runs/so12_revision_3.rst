@@ -119,10 +119,23 @@ Standard cells                 52,895        58,353        53,761        58,102
 =============================  ============  ============  ============  ============
 
 The RTL and every schedule are release 2.0's. The training path's unit
-bench, run on revision 3's RTL, gives the largest compute after capture as
-47,216, 65,763 and 76,898 cycles at T = 24, 32 and 36, against 63,940,
-76,728 and 83,122, and the transform at 1,360 cycles after the complete
-window in every run, as for release 2.0. The estimate queue time runs
+bench (``tests/unit/train_units.sh``), run on revision 3's RTL, gives the
+phases of its longest retrain at each T in the table, each equal to
+section 4.7's figure for release 2.0, and the transform at 1,360 cycles
+after the complete window in every run.
+
+=========================  ===========  ===========  ===========
+Phase                      T = 24       T = 32       T = 36
+=========================  ===========  ===========  ===========
+Order covariance           794          794          794
+3x3 transform              254          254          254
+Decorrelation and Gram     23,837       28,477       30,845
+NxN solve and write        22,331       36,238       45,005
+Compute after capture      47,216       65,763       76,898
+Limit (W - 6) S            63,940       76,728       83,122
+=========================  ===========  ===========  ===========
+
+At 833 ps the longest compute, 76,898 cycles at T = 36, takes 64.1 us. The estimate queue time runs
 (qtime_t24, qtime_t32, qtime_t36) found every estimate queued exactly QLAT
 cycles after its transmit edge.
 
