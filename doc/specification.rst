@@ -1354,3 +1354,271 @@ faster cells. The workload's energy (workload_energy_nj) is reported
 beside release 2.0's 5,585 nJ; the unchanged design would give about
 5,400 nJ, because the memories' fixed power is spread over a shorter
 run.
+
+14 Revision 4: clocks gated by use
+==================================
+
+14.1 Purpose
+------------
+
+Revision 4 keeps release 3.0's function cycle for cycle at 833 ps and
+lowers its power at the causes that the workload shows. Every output,
+register read and cycle count of the locked runs stays as in release 3.0,
+with the receive latency of exactly 3 cycles, S = 10 at T = 24, QLAT of
+section 3.5, the new transform exactly 1,360 cycles after the complete
+window, the retrain of 69,080 cycles at D = 255 and the compute after
+capture within (W - 6) S at every T from 24 to 36. Revision 4 is also a
+new base-layer revision, so it carries spare cells for later metal-only
+changes (section 14.8).
+
+14.2 Power of release 3.0 by cause
+----------------------------------
+
+Release 3.0 draws 87.5 mW on the workload at 833 ps, typical corner
+(run SO12). The table divides it by group, as ``flow/power_causes.py``
+reads sign-off's instance report and the routed netlist. Leakage is part
+of each group's figure.
+
+=============================  ========  ==========
+Group                          mW        Leakage mW
+=============================  ========  ==========
+Memories, Liberty power        38.89     1.160
+Memories, stated powers        21.50     (none)
+Sequential cells               12.83     0.038
+Combinational cells            9.21      0.151
+Clock tree buffers             5.08      0.001
+Total                          87.52     1.350
+=============================  ========  ==========
+
+Nearly all of the memories' Liberty power is clock-pin energy: 1.345 pJ
+an edge, drawn whether or not the macro is enabled, so a clock pin that
+toggles on every edge of clk_core costs 3.23 mW. The coefficient banks
+have two clock pins each (read and write) and the other memories one.
+The stated powers are added unscaled by sign-off and do not change with
+use. The workload's accesses were counted by ``tests/unit/access_counts.sh``,
+which binds a counter into the memory wrappers, the tap line and the basis
+generator of the locked testbench's design. The run has 74,530 rising
+edges of clk_core, 49,851 of them on the training gate's clock. The table
+gives each memory's power and the edges on which it is accessed.
+
+=====================================  =======  =======================  ================
+Memory                                 mW       Clock edges              Accessed edges
+=====================================  =======  =======================  ================
+u_lane[0..3].u_coef_bank, each         6.588    74,530 read, 74,530      73,000 read,
+                                                write                    1,266 to 1,276
+                                                                         write
+u_ref_align.u_delay_ram                3.365    74,530                   14,884
+u_gram_engine.u_gram_ram[0]            2.295    49,851                   10,150
+u_gram_engine.u_gram_ram[1]            2.293    49,851                   6,568
+u_gram_engine.u_gram_ram[2]            2.290    49,851                   0
+u_train_capture.u_capture_ram          2.298    49,851                   23,459
+=====================================  =======  =======================  ================
+
+A bank is written by the zero fill on every cycle of a core reset and
+for 256 cycles after it, by the solver's commit (40 words, 10 to each
+bank), and by the LMS, which writes the bank of estimate e mod 4 on S
+consecutive edges, so a quarter of the cycles while LMS runs. The lanes
+read a bank on S consecutive edges an estimate, and the register port
+reads one word. The delay memory is written with each transmit sample
+and read for the reference, whose read is skipped at D = 3 and while the
+reference index is negative, and the zero fill writes it during and after
+a core reset. The training memories are accessed by their phases only
+(sections 12.4 and 12.5); the Gram memory 2 holds the fifth order's
+entries, which the workload's window leaves unused.
+
+The flops' power is almost all internal power at the clock pin, about
+1.4 uW a flop. The table gives the sequential and combinational power by
+unit; a combinational cell is counted with the unit of the nearest
+register or memory that its output reaches.
+
+=====================  ======  ===========  ======  ==============
+Unit                   Flops   Sequential   Cells   Combinational
+                               mW                   mW
+=====================  ======  ===========  ======  ==============
+u_tap_line             1,885   2.888        3,898   0.444
+u_lane[0..3]           1,208   2.012        8,828   2.861
+u_lms_update           1,002   1.851        4,552   1.160
+u_basis_gen            982     1.818        6,311   1.287
+u_gram_engine          855     1.046        4,740   0.783
+u_rx_path              715     1.042        2,575   0.186
+u_chol_solver          1,534   0.998        13,527  1.715
+u_train_capture        338     0.526        1,015   0.012
+u_reg_file             221     0.318        774     0.010
+u_ref_align            201     0.307        646     0.082
+Other                  86      0.029        1,875   0.667
+=====================  ======  ===========  ======  ==============
+
+The tap line's word flops (1,728, 2.62 mW) load once a sample, on
+shift1, shift3 and shift5, 7,300 times each on the workload; its stage,
+tag and context flops load on most edges. In the basis generator 660
+flops (0.97 mW) load on one step of the estimate's pipeline (est_start
+and step 1 to 12, 7,300 times each) or on commit (t21, t31 and t32).
+The Gram engine and the solver already run on gated clocks. The lanes'
+accumulators and the LMS update load on most edges while they work.
+
+14.3 Fix by cause
+-----------------
+
+The table gives each fix with its saving on the workload, from the figures
+of section 14.2, and its cost.
+
+==============================  ===============================  ========  ==================
+Cause                           Fix                              Saving    Cost
+                                                                 mW
+==============================  ===============================  ========  ==================
+Bank write clocks               gate on the write enable         12.70     4 gates
+Bank read clocks                gate on the read enable          0.26      4 gates
+Delay memory clock              gate on the chip enable          2.59      1 gate
+Gram memory clocks              gate on the chip enable,         5.76      3 gates
+                                after the training gate
+Capture memory clock            gate on the chip enable,         1.14      1 gate
+                                after the training gate
+Tap line word flops             one gate a load enable           2.36      3 gates, the
+                                                                           enable multiplexers
+                                                                           removed
+Basis generator flops           one gate a load enable           0.87      one gate an
+                                                                           enable
+Clock tree below the gates      follows the gates                about     none
+                                                                 0.9
+Gates' own power                                                 -0.2      about 30 gates
+==============================  ===============================  ========  ==================
+
+Each memory's gate is enabled on exactly the edges that access it: the
+write enable and the read enable of a bank, the chip enable of the other
+memories. A macro whose enable is low changes neither its contents nor its
+read data, so the gate changes nothing that the macro does. The wrappers'
+read data registers stay on the ungated clock and keep loading the macro's
+output on every edge.
+
+Each register group that loads on an enable gets an integrated clock gate
+of its own, and the group's enable multiplexers are removed. The gate's
+enable is the group's load enable or the unit's synchronized core reset,
+so that a reset still reaches every register that it clears, as the
+training gates do (section 7.4). scan_en drives every gate's test enable.
+Groups of fewer than 16 flops keep their multiplexers.
+
+Two further fixes were read and not taken. Holding a multiplier's
+operands while its result is unused would touch the lanes, whose banks
+are read on 98% of the edges, and the LMS update, whose combinational
+power is 1.16 mW in all; the saving is below 0.5 mW and each hold adds a
+register stage's multiplexers on the slowest paths of section 13.3. A
+threshold swap by slack acts on the standard cells' leakage, 0.19 mW at
+TT, so it cannot save more than 0.1 mW.
+
+14.4 Gate enables at 833 ps
+---------------------------
+
+A gate's enable must settle within the gate's setup before the rising
+edge at the gate's own clock pin, which lies upstream of its registers,
+and must hold past that edge. A memory gate stands where the memory's
+clock pin stood in release 3.0, one tree level ahead of the registers,
+and a register gate one level or more ahead of its group. The enables are
+launched by registers of the free tree, so a setup path loses the
+difference of the two insertions, at most about 70 ps at SS, and the
+gate's setup, about 40 ps, against 833 ps less 28 ps of uncertainty and
+5% derate. The memory enables pass through at most the two levels of
+selection logic that release 3.0's memory pins already met with the same
+clock. The register enables are a stage register ORed with the reset.
+Hold at the gate gains the same difference. Sign-off checks every gate as
+a gating check at SS and FF in every mode.
+
+14.5 Expected power
+-------------------
+
+The table gives the expected power on the workload, release 3.0's figure
+less the savings of section 14.3.
+
+=============================  ========  ========
+Group                          3.0 mW    4 mW
+=============================  ========  ========
+Memories, Liberty power        38.89     16.42
+Memories, stated powers        21.50     21.50
+Sequential cells               12.83     9.80
+Combinational cells            9.21      9.1
+Clock tree buffers             5.08      4.2
+Total                          87.52     about 61
+=============================  ========  ========
+
+The goal is 72.0 mW: release 3.0's 87.5 mW less 15.5 mW, from the parts
+that hold at any LMS duty. Those are the bank write clocks at a quarter
+of the edges (9.7 mW), the delay memory's clock at two edges a sample
+(2.6 mW), the tap line's 1,728 word flops at one load a sample (2.3 mW),
+the basis generator's 660 load-enabled flops (0.9 mW) and a part of the
+tree below them (0.7 mW), 16.2 mW together, with 0.7 mW left for the
+gates' own power and the spares' leakage. The workload runs LMS on few
+estimates, so its bank write clocks toggle on 1.7% of the edges and the
+expected figure lies well below the goal.
+
+Continuous tracking with LMS on is not a run of the locked bench. As a
+derivation from the same figures: each bank's write clock toggles on a
+quarter of the edges, in bursts of S, which adds 0.75 mW a bank (3.0 mW)
+to the workload's figure. The training memories and the training and
+solver gates stay shut, which removes about 1.7 mW of memory clock power
+and about 2.0 mW of the Gram engine's and the solver's flops. The LMS
+update's datapath switches on every estimate instead of a few, which the
+workload does not measure; its combinational power on the workload is
+1.16 mW. Tracking is thus expected near the workload's figure, within a
+few mW.
+
+14.6 Clock tree plan
+--------------------
+
+The plan of section 13.5 stands, with the memory clocks behind their
+gates:
+
+* Each memory's gate is placed beside the memory's clock pin. The gate's
+  clock pin takes the place that the memory's clock pin had in release
+  3.0, one tree level ahead of the registers, and the gate drives the
+  memory's pin over a short net. The training memories' gates take the
+  training gate's clock.
+* The memory pin arrives one gate delay after the gate's clock pin, about
+  20 ps at FF, so the memories stand nearer their writers than in release
+  3.0 (8 to 42 ps ahead). Hold at the memory inputs is repaired at FF and
+  SS with 10 ps more margin than at the registers, as before, and the
+  hold buffers on memory inputs are counted against release 3.0's 256.
+* Register gates stand in the register tree as the training gates do,
+  and the trees below them are built by the tree builder with the skew
+  bound of 25 ps.
+* Port registers are not behind a new gate, so the registers on port
+  paths stay within 5% of the period (41.6 ps) of the mean at every
+  corner.
+
+14.7 Scan and resets with the gates
+-----------------------------------
+
+In shift mode scan_en opens every gate, so the chains shift through
+every flop and every memory's clock runs as in release 3.0. In capture
+mode the gates follow their functional enables. A gate with its reset
+term opens on every edge of a core reset, so the registers behind it see
+the synchronous reset, and the memories' gates open on the zero fill's
+writes during and after the reset. A register-port reset touches no
+gate.
+
+14.8 Spare cells
+----------------
+
+Revision 4 carries spare cells for metal-only changes, about 1% of the
+placed standard cells, in clusters of one cell of each kind: a two-input
+NAND and NOR, an inverter, a buffer, an AND-OR (AO22) and an OR-AND
+(OA22) gate, an exclusive-OR and a flop. The library has no multiplexer,
+so an AND-OR gate with an inverter stands in for one. A spare flop is the
+block's scan flop cell. Every input of a spare is tied low by a tie cell
+of its cluster, outputs are left open, and the spares are kept from
+resizing and removal. Their names begin with ``spare_``. Spare flops are
+on no chain, so the scan rule of section 7.4 exempts exactly the cells of
+that prefix: a spare has no function until a metal change uses it, and a
+change that uses a spare flop stitches it into its clock leaf's chain.
+The clusters stand on a regular grid over the standard-cell area, with
+more of them around the register file, the register bridge and the
+training control, where changes are most likely. The spares count in the
+outline rule, the area and the power.
+
+14.9 Targets
+------------
+
+Revision 4 is held to release 3.0's timing at 833 ps, to the gating
+checks at SS and FF in every mode, and to goals of its own: power on the
+workload at most 72.0 mW and a die of at most 29,500 um2, release 3.0's
+29,213 um2 and 1% for the spares, with the outline by the 52% rule on
+revision 4's own netlist with the spares. The SLVT share stays at most
+28% and the static drop at most 3% a rail.
