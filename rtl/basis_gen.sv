@@ -5,6 +5,7 @@
 module basis_gen (
     input             clk,
     input             rst,
+    input             scan_en,
 
     // Reference of one estimate
     input             est_start,
@@ -78,6 +79,45 @@ module basis_gen (
     wire signed [11:0] x_q = est_x[11:0];
 
     // ------------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------------
+
+    // One gate for each strobe that loads registers. Like every register gate
+    // of the core each also opens during reset. The registers without a
+    // reset then take their inputs, and each is loaded again by the next
+    // estimate before it is read.
+    wire        start_clk;
+    wire [12:3] step_clk;
+    wire        commit_clk;
+
+    clock_gate u_start_gate (
+        .clk     (clk),
+        .enable  (est_start | rst),
+        .scan_en (scan_en),
+        .gclk    (start_clk)
+    );
+
+    genvar index;
+
+    generate
+        for (index = 3; index <= 12; index = index + 1) begin : u_step
+            clock_gate u_gate (
+                .clk     (clk),
+                .enable  (step[index] | rst),
+                .scan_en (scan_en),
+                .gclk    (step_clk[index])
+            );
+        end
+    endgenerate
+
+    clock_gate u_commit_gate (
+        .clk     (clk),
+        .enable  (commit | rst),
+        .scan_en (scan_en),
+        .gclk    (commit_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Squared magnitude
     // ------------------------------------------------------------------------
 
@@ -88,14 +128,13 @@ module basis_gen (
     wire signed [23:0] square_i = x_i * x_i;
     wire signed [23:0] square_q = x_q * x_q;
 
-    always @(posedge clk) begin
-        if (est_start) begin
-            m2 <= square_i + square_q;
-            num_hold <= est_num;
-        end
-        if (step[7]) begin
-            x_hold <= est_x;
-        end
+    always @(posedge start_clk) begin
+        m2 <= square_i + square_q;
+        num_hold <= est_num;
+    end
+
+    always @(posedge step_clk[7]) begin
+        x_hold <= est_x;
     end
 
     // ------------------------------------------------------------------------
@@ -151,41 +190,47 @@ module basis_gen (
     wire [47:0] square_full = {mag_product[35:0], 12'd0} + {12'd0, low_hold};
     wire        square_up = square_top[0] & (square_sticky | square_top[1]);
 
-    always @(posedge clk) begin
-        if (step[3]) begin
-            low_hold <= mag_product[35:0];
-        end
-        if (step[4]) begin
-            square_top <= square_full[47:21];
-            square_sticky <= |square_full[20:0];
-        end
-        if (step[5]) begin
-            m4 <= square_top[26:1] + {25'd0, square_up};
-        end
+    always @(posedge step_clk[3]) begin
+        low_hold <= mag_product[35:0];
+    end
+
+    always @(posedge step_clk[4]) begin
+        square_top <= square_full[47:21];
+        square_sticky <= |square_full[20:0];
+    end
+
+    always @(posedge step_clk[5]) begin
+        m4 <= square_top[26:1] + {25'd0, square_up};
     end
 
     // ------------------------------------------------------------------------
     // Raw basis
     // ------------------------------------------------------------------------
 
-    reg  [23:0] psi3;
-    reg  [23:0] psi5;
+    reg  signed [11:0] psi3_i;
+    reg  signed [11:0] psi3_q;
+    reg  signed [11:0] psi5_i;
+    reg  signed [11:0] psi5_q;
+
+    wire [23:0] psi3 = {psi3_i, psi3_q};
+    wire [23:0] psi5 = {psi5_i, psi5_q};
 
     wire [11:0] mag_clip = clip12(round22(mag_product));
 
-    always @(posedge clk) begin
-        if (step[5]) begin
-            psi3[23:12] <= mag_clip;
-        end
-        if (step[6]) begin
-            psi3[11:0] <= mag_clip;
-        end
-        if (step[8]) begin
-            psi5[23:12] <= mag_clip;
-        end
-        if (step[9]) begin
-            psi5[11:0] <= mag_clip;
-        end
+    always @(posedge step_clk[5]) begin
+        psi3_i <= mag_clip;
+    end
+
+    always @(posedge step_clk[6]) begin
+        psi3_q <= mag_clip;
+    end
+
+    always @(posedge step_clk[8]) begin
+        psi5_i <= mag_clip;
+    end
+
+    always @(posedge step_clk[9]) begin
+        psi5_q <= mag_clip;
     end
 
     always @(posedge clk) begin
@@ -196,10 +241,8 @@ module basis_gen (
         end
     end
 
-    always @(posedge clk) begin
-        if (step[9]) begin
-            psi_num <= num_hold;
-        end
+    always @(posedge step_clk[9]) begin
+        psi_num <= num_hold;
     end
 
     assign psi_data = {x_hold, psi3, psi5};
@@ -208,12 +251,12 @@ module basis_gen (
     // Active transform
     // ------------------------------------------------------------------------
 
-    always @(posedge clk) begin
+    always @(posedge commit_clk) begin
         if (rst) begin
             t21 <= 32'd0;
             t31 <= 32'd0;
             t32 <= 32'd0;
-        end else if (commit) begin
+        end else begin
             t21 <= new_t21;
             t31 <= new_t31;
             t32 <= new_t32;
@@ -304,42 +347,41 @@ module basis_gen (
     wire signed [29:0] sum5_new_i = term_i + term31_new_i;
     wire signed [29:0] sum5_new_q = term_q + term31_new_q;
 
-    wire signed [11:0] psi3_i = psi3[23:12];
-    wire signed [11:0] psi3_q = psi3[11:0];
-    wire signed [11:0] psi5_i = psi5[23:12];
-    wire signed [11:0] psi5_q = psi5[11:0];
+    always @(posedge step_clk[6]) begin
+        round21_i <= term_round_i;
+        round21_q <= term_round_q;
+    end
 
-    always @(posedge clk) begin
-        if (step[6]) begin
-            round21_i <= term_round_i;
-            round21_q <= term_round_q;
-        end
-        if (step[7]) begin
-            term31_i <= term_i;
-            term31_q <= term_q;
-            phi3 <= {clip12(psi3_i + round21_i), clip12(psi3_q + round21_q)};
-        end
-        if (step[8]) begin
-            round21_new_i <= term_round_i;
-            round21_new_q <= term_round_q;
-        end
-        if (step[9]) begin
-            term31_new_i <= term_i;
-            term31_new_q <= term_q;
-            phi3_shadow <= {clip12(psi3_i + round21_new_i), clip12(psi3_q + round21_new_q)};
-        end
-        if (step[10]) begin
-            round5_i <= round13(sum5_i);
-            round5_q <= round13(sum5_q);
-        end
-        if (step[11]) begin
-            round5_new_i <= round13(sum5_new_i);
-            round5_new_q <= round13(sum5_new_q);
-            phi5 <= {clip12(psi5_i + round5_i), clip12(psi5_q + round5_q)};
-        end
-        if (step[12]) begin
-            phi5_shadow <= {clip12(psi5_i + round5_new_i), clip12(psi5_q + round5_new_q)};
-        end
+    always @(posedge step_clk[7]) begin
+        term31_i <= term_i;
+        term31_q <= term_q;
+        phi3 <= {clip12(psi3_i + round21_i), clip12(psi3_q + round21_q)};
+    end
+
+    always @(posedge step_clk[8]) begin
+        round21_new_i <= term_round_i;
+        round21_new_q <= term_round_q;
+    end
+
+    always @(posedge step_clk[9]) begin
+        term31_new_i <= term_i;
+        term31_new_q <= term_q;
+        phi3_shadow <= {clip12(psi3_i + round21_new_i), clip12(psi3_q + round21_new_q)};
+    end
+
+    always @(posedge step_clk[10]) begin
+        round5_i <= round13(sum5_i);
+        round5_q <= round13(sum5_q);
+    end
+
+    always @(posedge step_clk[11]) begin
+        round5_new_i <= round13(sum5_new_i);
+        round5_new_q <= round13(sum5_new_q);
+        phi5 <= {clip12(psi5_i + round5_i), clip12(psi5_q + round5_q)};
+    end
+
+    always @(posedge step_clk[12]) begin
+        phi5_shadow <= {clip12(psi5_i + round5_new_i), clip12(psi5_q + round5_new_q)};
     end
 
 endmodule

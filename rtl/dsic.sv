@@ -162,6 +162,7 @@ module dsic #(
     ) u_reg_file (
         .clk            (clk_core),
         .rst            (rst),
+        .scan_en        (scan_en),
         .core_req       (core_req),
         .core_we        (core_we),
         .core_addr      (core_addr),
@@ -215,6 +216,7 @@ module dsic #(
     ) u_ref_align (
         .clk          (clk_core),
         .rst          (rst),
+        .scan_en      (scan_en),
         .init         (init),
         .init_addr    (init_addr),
         .enable       (enable),
@@ -245,6 +247,7 @@ module dsic #(
     basis_gen u_basis_gen (
         .clk         (clk_core),
         .rst         (rst),
+        .scan_en     (scan_en),
         .est_start   (est_start),
         .est_num     (est_num),
         .est_x       (est_x),
@@ -294,6 +297,7 @@ module dsic #(
     ) u_tap_line (
         .clk            (clk_core),
         .rst            (rst),
+        .scan_en        (scan_en),
         .enable         (enable),
         .restart        (restart),
         .est_start      (est_start),
@@ -357,13 +361,14 @@ module dsic #(
             wire [31:0] acc_q;
 
             coef_bank u_coef_bank (
-                .clk   (clk_core),
-                .ren   (bank_ren),
-                .raddr (bank_raddr),
-                .rdata (coef_word),
-                .wen   (bank_wen),
-                .waddr (bank_waddr),
-                .wdata (bank_wdata)
+                .clk     (clk_core),
+                .scan_en (scan_en),
+                .ren     (bank_ren),
+                .raddr   (bank_raddr),
+                .rdata   (coef_word),
+                .wen     (bank_wen),
+                .waddr   (bank_waddr),
+                .wdata   (bank_wdata)
             );
 
             mac_lane u_mac (
@@ -404,6 +409,7 @@ module dsic #(
     ) u_rx_path (
         .clk            (clk_core),
         .rst            (rst),
+        .scan_en        (scan_en),
         .init           (init),
         .enable         (enable),
         .restart        (restart),
@@ -432,6 +438,7 @@ module dsic #(
     ) u_lms_update (
         .clk            (clk_core),
         .rst            (rst),
+        .scan_en        (scan_en),
         .restart        (restart),
         .err_valid      (err_valid),
         .err_num        (err_num),
@@ -534,6 +541,7 @@ module dsic #(
     ) u_gram_engine (
         .clk               (train_clk),
         .rst               (rst),
+        .scan_en           (scan_en),
         .start             (gram_start),
         .mode              (gram_mode),
         .done              (gram_done),

@@ -7,6 +7,7 @@ module gram_engine #(
 ) (
     input              clk,
     input              rst,
+    input              scan_en,
 
     // Phase control
     input              start,
@@ -703,12 +704,13 @@ module gram_engine #(
     assign ram_wdata = {3{port_wdata}};
 
     sram_256x128 u_gram_ram [2:0] (
-        .clk   (clk),
-        .ce    (ram_ce),
-        .we    (ram_we),
-        .addr  (ram_addr),
-        .wdata (ram_wdata),
-        .rdata (ram_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (ram_ce),
+        .we      (ram_we),
+        .addr    (ram_addr),
+        .wdata   (ram_wdata),
+        .rdata   (ram_rdata)
     );
 
     always @(posedge clk) begin

@@ -7,6 +7,7 @@ module lms_update #(
 ) (
     input             clk,
     input             rst,
+    input             scan_en,
     input             restart,
 
     // Errors of cancelled samples
@@ -54,8 +55,8 @@ module lms_update #(
     // Only errors of samples cancelled with their own estimate are kept, at
     // the sample number modulo 8. Each decision clears the entry it reads.
     reg  [7:0]  table_valid;
-    reg  [15:0] table_num [0:7];
-    reg  [27:0] table_err [0:7];
+    wire [15:0] table_num [0:7];
+    wire [27:0] table_err [0:7];
 
     wire [15:0] wanted = decide_num - ERR_DELAY;
     wire [2:0]  wanted_index = wanted[2:0];
@@ -74,12 +75,33 @@ module lms_update #(
         end
     end
 
-    always @(posedge clk) begin
-        if (err_valid) begin
-            table_num[err_num[2:0]] <= err_num;
-            table_err[err_num[2:0]] <= err_data;
+    // One gate for each entry. While a gate is open for a reset its entry
+    // takes the error at the input, and the entry's valid bit, which the
+    // reset clears, keeps it from being read.
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : error_entry
+            wire        entry_clk;
+            reg  [15:0] entry_num;
+            reg  [27:0] entry_err;
+
+            clock_gate u_gate (
+                .clk     (clk),
+                .enable  ((err_valid & (err_num[2:0] == entry)) | rst),
+                .scan_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_num <= err_num;
+                entry_err <= err_data;
+            end
+
+            assign table_num[entry] = entry_num;
+            assign table_err[entry] = entry_err;
         end
-    end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Estimate decision
@@ -88,20 +110,29 @@ module lms_update #(
     reg         update_on;
     reg  [27:0] update_err;
     reg  [14:0] update_step;
+    wire        decide_clk;
 
-    always @(posedge clk) begin
+    // The error and step are used only while update_on is set, which the
+    // reset clears, so they may take their inputs while the gate is open
+    // for a reset.
+    clock_gate u_decide_gate (
+        .clk     (clk),
+        .enable  (decide | rst),
+        .scan_en (scan_en),
+        .gclk    (decide_clk)
+    );
+
+    always @(posedge decide_clk) begin
         if (rst) begin
             update_on <= 1'b0;
-        end else if (decide) begin
+        end else begin
             update_on <= decide_enabled & decide_lms_en & ~decide_block & found;
         end
     end
 
-    always @(posedge clk) begin
-        if (decide) begin
-            update_err <= table_err[wanted_index];
-            update_step <= decide_step;
-        end
+    always @(posedge decide_clk) begin
+        update_err <= table_err[wanted_index];
+        update_step <= decide_step;
     end
 
     // ------------------------------------------------------------------------

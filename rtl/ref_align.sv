@@ -7,6 +7,7 @@ module ref_align #(
 ) (
     input             clk,
     input             rst,
+    input             scan_en,
 
     // Initialization and configuration
     input             init,
@@ -188,12 +189,13 @@ module ref_align #(
     end
 
     sram_256x32 u_delay_ram (
-        .clk   (clk),
-        .ce    (ram_ce),
-        .we    (ram_we),
-        .addr  (ram_addr),
-        .wdata (ram_wdata),
-        .rdata (ram_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (ram_ce),
+        .we      (ram_we),
+        .addr    (ram_addr),
+        .wdata   (ram_wdata),
+        .rdata   (ram_rdata)
     );
 
     // ------------------------------------------------------------------------
@@ -210,21 +212,31 @@ module ref_align #(
         end
     end
 
-    always @(posedge clk) begin
-        if (sample_go_read) begin
-            est_num <= sample_estimate;
-            est_lms_en <= sample_lms_en;
-            est_step <= sample_step;
-            if (sample_negative) begin
-                est_x <= 24'd0;
-                est_mark <= 1'b0;
-            end else if (sample_self) begin
-                est_x <= sample_x;
-                est_mark <= sample_mark;
-            end else begin
-                est_x <= ram_rdata[23:0];
-                est_mark <= ram_rdata[24];
-            end
+    // The gate also opens during reset, as every register gate of the core
+    // does. The reference then takes what it would read, which no unit uses
+    // before the next est_start.
+    wire reference_clk;
+
+    clock_gate u_reference_gate (
+        .clk     (clk),
+        .enable  (sample_go_read | rst),
+        .scan_en (scan_en),
+        .gclk    (reference_clk)
+    );
+
+    always @(posedge reference_clk) begin
+        est_num <= sample_estimate;
+        est_lms_en <= sample_lms_en;
+        est_step <= sample_step;
+        if (sample_negative) begin
+            est_x <= 24'd0;
+            est_mark <= 1'b0;
+        end else if (sample_self) begin
+            est_x <= sample_x;
+            est_mark <= sample_mark;
+        end else begin
+            est_x <= ram_rdata[23:0];
+            est_mark <= ram_rdata[24];
         end
     end
 

@@ -7,6 +7,7 @@ module reg_file #(
 ) (
     input              clk,
     input              rst,
+    input              scan_en,
 
     // Request from the register bridge
     input              core_req,
@@ -183,7 +184,6 @@ module reg_file #(
             step_1 <= 5'd31;
             step_3 <= 5'd31;
             step_5 <= 5'd31;
-            dload <= 31'd0;
             drop_enable <= 1'b0;
             arm <= 1'b0;
         end else begin
@@ -200,12 +200,27 @@ module reg_file #(
                 step_3 <= access_wdata[12:8];
                 step_5 <= access_wdata[20:16];
             end
-            if (write_dload) begin
-                dload <= access_wdata[30:0];
-            end
             if (write_order) begin
                 drop_enable <= access_wdata[0];
             end
+        end
+    end
+
+    // DLOAD
+    wire dload_clk;
+
+    clock_gate u_dload_gate (
+        .clk     (clk),
+        .enable  (write_dload | rst),
+        .scan_en (scan_en),
+        .gclk    (dload_clk)
+    );
+
+    always @(posedge dload_clk) begin
+        if (rst) begin
+            dload <= 31'd0;
+        end else begin
+            dload <= access_wdata[30:0];
         end
     end
 
@@ -260,7 +275,6 @@ module reg_file #(
         if (rst) begin
             coef_sel <= 6'd0;
             hold_valid <= 1'b0;
-            held <= 46'd0;
             pending <= 1'b0;
             capture_first <= 1'b0;
             capture_second <= 1'b0;
@@ -271,18 +285,35 @@ module reg_file #(
                 coef_sel <= access_wdata[5:0];
                 hold_valid <= out_of_range;
                 pending <= ~out_of_range;
-                if (out_of_range) begin
-                    held <= 46'd0;
-                end
             end else begin
                 if (lane_hit | idle_read) begin
                     pending <= 1'b0;
                 end
                 if (capture_second) begin
-                    held <= bank_rdata[46*target_lane +: 46];
                     hold_valid <= 1'b1;
                 end
             end
+        end
+    end
+
+    // Held readback word
+    wire held_load = (write_select & out_of_range) | (~write_select & capture_second);
+    wire held_clk;
+
+    clock_gate u_held_gate (
+        .clk     (clk),
+        .enable  (held_load | rst),
+        .scan_en (scan_en),
+        .gclk    (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        if (rst) begin
+            held <= 46'd0;
+        end else if (write_select) begin
+            held <= 46'd0;
+        end else begin
+            held <= bank_rdata[46*target_lane +: 46];
         end
     end
 

@@ -7,6 +7,7 @@ module rx_path #(
 ) (
     input             clk,
     input             rst,
+    input             scan_en,
     input             init,
     input             enable,
     input             restart,
@@ -62,19 +63,40 @@ module rx_path #(
     reg  [31:0] total_i;
     reg  [31:0] total_q;
     reg         sum_second;
+    wire        sum_clk;
+    wire        total_clk;
 
     always @(posedge clk) begin
         sum_second <= sum_strobe;
-        if (sum_strobe) begin
-            pair01_i <= acc0_i + acc1_i;
-            pair01_q <= acc0_q + acc1_q;
-            pair23_i <= acc2_i + acc3_i;
-            pair23_q <= acc2_q + acc3_q;
-        end
-        if (sum_second) begin
-            total_i <= pair01_i + pair23_i;
-            total_q <= pair01_q + pair23_q;
-        end
+    end
+
+    // Every stage gate also opens during reset. The stage registers that have
+    // no reset then take their inputs, and each is read only after its
+    // strobe or valid flag, which the reset clears, has loaded it again.
+    clock_gate u_sum_gate (
+        .clk     (clk),
+        .enable  (sum_strobe | rst),
+        .scan_en (scan_en),
+        .gclk    (sum_clk)
+    );
+
+    clock_gate u_total_gate (
+        .clk     (clk),
+        .enable  (sum_second | rst),
+        .scan_en (scan_en),
+        .gclk    (total_clk)
+    );
+
+    always @(posedge sum_clk) begin
+        pair01_i <= acc0_i + acc1_i;
+        pair01_q <= acc0_q + acc1_q;
+        pair23_i <= acc2_i + acc3_i;
+        pair23_q <= acc2_q + acc3_q;
+    end
+
+    always @(posedge total_clk) begin
+        total_i <= pair01_i + pair23_i;
+        total_q <= pair01_q + pair23_q;
     end
 
     // est = rhte(acc, 11), clipped to 16 bits, which leaves sat14(y - est)
@@ -169,8 +191,8 @@ module rx_path #(
     // Estimate queue
     // ------------------------------------------------------------------------
 
-    reg  [15:0] queue_tag [0:DEPTH-1];
-    reg  [31:0] queue_est [0:DEPTH-1];
+    wire [15:0] entry_tag [0:DEPTH-1];
+    wire [31:0] entry_est [0:DEPTH-1];
     reg  [2:0]  head;
     reg  [2:0]  count;
 
@@ -184,11 +206,11 @@ module rx_path #(
     generate
         for (index = 0; index < DEPTH; index = index + 1) begin : entry
             wire [2:0]  offset = (index >= head) ? (index - head) : (index + DEPTH - head);
-            wire [15:0] distance = queue_tag[index] - in_num;
+            wire [15:0] distance = entry_tag[index] - in_num;
             assign occupied[index] = (offset < count);
             assign older[index] = occupied[index] & distance[15];
             assign equal[index] = occupied[index] & (distance == 16'd0);
-            assign select_term[index] = equal[index] ? queue_est[index] : 32'd0;
+            assign select_term[index] = equal[index] ? entry_est[index] : 32'd0;
         end
     endgenerate
 
@@ -218,19 +240,38 @@ module rx_path #(
         end
     end
 
-    integer slot;
+    // One gate for each entry. A restart presets the first three entries
+    // and takes no push.
+    wire        queue_write = push_now & ~full & ~restart;
 
-    always @(posedge clk) begin
-        if (restart) begin
-            for (slot = 0; slot < 3; slot = slot + 1) begin
-                queue_tag[slot] <= slot;
-                queue_est[slot] <= 32'd0;
+    generate
+        for (index = 0; index < DEPTH; index = index + 1) begin : queue
+            wire        preset = restart & (index < 3);
+            wire        entry_clk;
+            reg  [15:0] queue_tag;
+            reg  [31:0] queue_est;
+
+            clock_gate u_gate (
+                .clk     (clk),
+                .enable  (preset | (queue_write & (tail == index)) | rst),
+                .scan_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (preset) begin
+                    queue_tag <= index;
+                    queue_est <= 32'd0;
+                end else begin
+                    queue_tag <= push_tag;
+                    queue_est <= {push_i, push_q};
+                end
             end
-        end else if (push_now & ~full) begin
-            queue_tag[tail] <= push_tag;
-            queue_est[tail] <= {push_i, push_q};
+
+            assign entry_tag[index] = queue_tag;
+            assign entry_est[index] = queue_est;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
@@ -251,6 +292,7 @@ module rx_path #(
     reg  [15:0] match_num;
     reg  [27:0] match_y;
     reg  [31:0] match_est;
+    wire        match_clk;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -260,13 +302,18 @@ module rx_path #(
         end
     end
 
-    always @(posedge clk) begin
-        if (in_valid) begin
-            match_own <= matched;
-            match_num <= in_num;
-            match_y <= in_data;
-            match_est <= matched ? matched_est : 32'd0;
-        end
+    clock_gate u_match_gate (
+        .clk     (clk),
+        .enable  (in_valid | rst),
+        .scan_en (scan_en),
+        .gclk    (match_clk)
+    );
+
+    always @(posedge match_clk) begin
+        match_own <= matched;
+        match_num <= in_num;
+        match_y <= in_data;
+        match_est <= matched ? matched_est : 32'd0;
     end
 
     reg         diff_valid;
@@ -274,6 +321,7 @@ module rx_path #(
     reg  [15:0] diff_num;
     reg  signed [16:0] diff_i;
     reg  signed [16:0] diff_q;
+    wire        diff_clk;
 
     wire signed [13:0] y_i = match_y[27:14];
     wire signed [13:0] y_q = match_y[13:0];
@@ -288,13 +336,18 @@ module rx_path #(
         end
     end
 
-    always @(posedge clk) begin
-        if (match_valid) begin
-            diff_own <= match_own;
-            diff_num <= match_num;
-            diff_i <= y_i - est_i;
-            diff_q <= y_q - est_q;
-        end
+    clock_gate u_diff_gate (
+        .clk     (clk),
+        .enable  (match_valid | rst),
+        .scan_en (scan_en),
+        .gclk    (diff_clk)
+    );
+
+    always @(posedge diff_clk) begin
+        diff_own <= match_own;
+        diff_num <= match_num;
+        diff_i <= y_i - est_i;
+        diff_q <= y_q - est_q;
     end
 
     // ------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 module sram_256x128 (
     input          clk,
+    input          scan_en,
     input          ce,
     input          we,
     input  [7:0]   addr,
@@ -13,9 +14,18 @@ module sram_256x128 (
 
     wire [127:0] macro_rdata;
     reg  [127:0] read_word;
+    wire         macro_clk;
+
+    // Macro clock gate
+    clock_gate u_macro_gate (
+        .clk     (clk),
+        .enable  (ce),
+        .scan_en (scan_en),
+        .gclk    (macro_clk)
+    );
 
     fakeram_256x128 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),

@@ -7,6 +7,7 @@ module tap_line #(
 ) (
     input             clk,
     input             rst,
+    input             scan_en,
     input             enable,
     input             restart,
 
@@ -123,25 +124,53 @@ module tap_line #(
     reg  [15:0] tag_middle;
     reg  [15:0] tag_last;
     reg  [SHIFT5:2] commit_stage;
+    wire        start_clk;
+    wire        middle_clk;
+    wire        last_clk;
+
+    // Context clock gates
+    clock_gate u_start_gate (
+        .clk     (clk),
+        .enable  (est_start | rst),
+        .scan_en (scan_en),
+        .gclk    (start_clk)
+    );
+
+    clock_gate u_middle_gate (
+        .clk     (clk),
+        .enable  (stage[PERIOD] | rst),
+        .scan_en (scan_en),
+        .gclk    (middle_clk)
+    );
+
+    clock_gate u_last_gate (
+        .clk     (clk),
+        .enable  (stage[2*PERIOD] | rst),
+        .scan_en (scan_en),
+        .gclk    (last_clk)
+    );
+
+    always @(posedge start_clk) begin
+        number <= est_num;
+        number_lms_en <= est_lms_en;
+        number_step <= est_step;
+    end
 
     always @(posedge clk) begin
-        if (est_start) begin
-            number <= est_num;
-            number_lms_en <= est_lms_en;
-            number_step <= est_step;
-        end
         if (stage[1]) begin
             number_block <= lms_block;
         end
         if (stage[PERIOD-3]) begin
             number_enabled <= enable;
         end
-        if (stage[PERIOD]) begin
-            tag_middle <= number;
-        end
-        if (stage[2*PERIOD]) begin
-            tag_last <= tag_middle;
-        end
+    end
+
+    always @(posedge middle_clk) begin
+        tag_middle <= number;
+    end
+
+    always @(posedge last_clk) begin
+        tag_last <= tag_middle;
     end
 
     always @(posedge clk) begin
@@ -183,6 +212,33 @@ module tap_line #(
     wire [23:0] phi5_word [0:LINE3-1];
     wire [23:0] phi3_shadow_word [0:SHADOW-1];
     wire [23:0] phi5_shadow_word [0:SHADOW-1];
+    wire        shift1_clk;
+    wire        shift3_clk;
+    wire        shift5_clk;
+
+    // Word clock gates. Like every register gate of the core they also open
+    // during reset. The words have no reset and take their inputs then,
+    // which the shift counts below keep from being read.
+    clock_gate u_shift1_gate (
+        .clk     (clk),
+        .enable  (shift1 | rst),
+        .scan_en (scan_en),
+        .gclk    (shift1_clk)
+    );
+
+    clock_gate u_shift3_gate (
+        .clk     (clk),
+        .enable  (shift3 | rst),
+        .scan_en (scan_en),
+        .gclk    (shift3_clk)
+    );
+
+    clock_gate u_shift5_gate (
+        .clk     (clk),
+        .enable  (shift5 | rst),
+        .scan_en (scan_en),
+        .gclk    (shift5_clk)
+    );
 
     genvar k;
 
@@ -195,10 +251,8 @@ module tap_line #(
             end else begin : older
                 assign next_word = phi1_word[k-1];
             end
-            always @(posedge clk) begin
-                if (shift1) begin
-                    word <= next_word;
-                end
+            always @(posedge shift1_clk) begin
+                word <= next_word;
             end
             assign phi1_word[k] = word;
         end
@@ -213,10 +267,8 @@ module tap_line #(
             end else begin : extension
                 assign next_word = phi3_word[k-1];
             end
-            always @(posedge clk) begin
-                if (shift3) begin
-                    word <= next_word;
-                end
+            always @(posedge shift3_clk) begin
+                word <= next_word;
             end
             assign phi3_word[k] = word;
         end
@@ -231,10 +283,8 @@ module tap_line #(
             end else begin : extension
                 assign next_word = phi5_word[k-1];
             end
-            always @(posedge clk) begin
-                if (shift5) begin
-                    word <= next_word;
-                end
+            always @(posedge shift5_clk) begin
+                word <= next_word;
             end
             assign phi5_word[k] = word;
         end
@@ -247,10 +297,8 @@ module tap_line #(
             end else begin : older
                 assign next_word = phi3_shadow_word[k-1];
             end
-            always @(posedge clk) begin
-                if (shift3) begin
-                    word <= next_word;
-                end
+            always @(posedge shift3_clk) begin
+                word <= next_word;
             end
             assign phi3_shadow_word[k] = word;
         end
@@ -263,10 +311,8 @@ module tap_line #(
             end else begin : older
                 assign next_word = phi5_shadow_word[k-1];
             end
-            always @(posedge clk) begin
-                if (shift5) begin
-                    word <= next_word;
-                end
+            always @(posedge shift5_clk) begin
+                word <= next_word;
             end
             assign phi5_shadow_word[k] = word;
         end

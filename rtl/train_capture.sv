@@ -521,12 +521,13 @@ module train_capture #(
     wire         own_port = (phase == P_CAPTURE);
 
     sram_256x128 u_capture_ram (
-        .clk   (train_clk),
-        .ce    (own_port ? writer_ce : capture_ce),
-        .we    (own_port ? writer_we : capture_we),
-        .addr  (own_port ? writer_addr : capture_addr),
-        .wdata (own_port ? writer_wdata : capture_wdata),
-        .rdata (ram_rdata)
+        .clk     (train_clk),
+        .scan_en (scan_en),
+        .ce      (own_port ? writer_ce : capture_ce),
+        .we      (own_port ? writer_we : capture_we),
+        .addr    (own_port ? writer_addr : capture_addr),
+        .wdata   (own_port ? writer_wdata : capture_wdata),
+        .rdata   (ram_rdata)
     );
 
     assign capture_rdata = ram_rdata;

@@ -41,6 +41,7 @@ module basis_gen_tb;
     basis_gen u_dut (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (1'b0),
         .est_start   (est_start),
         .est_num     (est_num),
         .est_x       (est_x),

@@ -64,9 +64,9 @@ module chol_solver_tb #(
     wire [127:0] rdata0, rdata1, rdata2;
     reg  [1:0]   select_d1, select_d2;
 
-    sram_256x128 u_ram0 (.clk(clk), .ce(ram_ce && ram_select == 2'd0), .we(ram_we), .addr(ram_addr), .wdata(ram_wdata), .rdata(rdata0));
-    sram_256x128 u_ram1 (.clk(clk), .ce(ram_ce && ram_select == 2'd1), .we(ram_we), .addr(ram_addr), .wdata(ram_wdata), .rdata(rdata1));
-    sram_256x128 u_ram2 (.clk(clk), .ce(ram_ce && ram_select == 2'd2), .we(ram_we), .addr(ram_addr), .wdata(ram_wdata), .rdata(rdata2));
+    sram_256x128 u_ram0 (.clk(clk), .scan_en(1'b0), .ce(ram_ce && ram_select == 2'd0), .we(ram_we), .addr(ram_addr), .wdata(ram_wdata), .rdata(rdata0));
+    sram_256x128 u_ram1 (.clk(clk), .scan_en(1'b0), .ce(ram_ce && ram_select == 2'd1), .we(ram_we), .addr(ram_addr), .wdata(ram_wdata), .rdata(rdata1));
+    sram_256x128 u_ram2 (.clk(clk), .scan_en(1'b0), .ce(ram_ce && ram_select == 2'd2), .we(ram_we), .addr(ram_addr), .wdata(ram_wdata), .rdata(rdata2));
 
     always @(posedge clk) begin
         select_d1 <= ram_select;

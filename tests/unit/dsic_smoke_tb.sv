@@ -195,6 +195,24 @@ module dsic_smoke_tb #(
         end
     end
 
+    // The simulator takes a new value of a forced net's expression only when
+    // a clocked process next reads the net, so a clock gate's enable latch,
+    // open while the clock is low, would see it one cycle late. The forces
+    // that follow the drive registers are therefore made again at each
+    // falling edge.
+    always @(negedge clk_core) begin
+        if (boundary_on) begin
+            force u_dut.armed = drive_armed;
+            force u_dut.lms_block = drive_block;
+            force u_dut.commit = drive_commit;
+            force u_dut.done = drive_commit;
+            force u_dut.cw_valid = drive_cw_valid;
+            force u_dut.cw_lane = drive_cw_lane;
+            force u_dut.cw_addr = drive_cw_addr;
+            force u_dut.cw_data = drive_cw_data;
+        end
+    end
+
     task automatic stream_writes;
         integer index;
         for (index = 0; index < 8 && write_words[index] !== {72{1'b1}}; index = index + 1) begin

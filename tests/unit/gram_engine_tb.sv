@@ -26,6 +26,7 @@ module gram_engine_tb #(
     ) u_dut (
         .clk               (clk),
         .rst               (rst),
+        .scan_en           (1'b0),
         .start             (start),
         .mode              (mode),
         .done              (done),
@@ -46,12 +47,13 @@ module gram_engine_tb #(
     );
 
     sram_256x128 u_capture (
-        .clk   (clk),
-        .ce    (capture_ce),
-        .we    (capture_we),
-        .addr  (capture_addr),
-        .wdata (capture_wdata),
-        .rdata (capture_rdata)
+        .clk     (clk),
+        .scan_en (1'b0),
+        .ce      (capture_ce),
+        .we      (capture_we),
+        .addr    (capture_addr),
+        .wdata   (capture_wdata),
+        .rdata   (capture_rdata)
     );
 
     always #1 clk = ~clk;

@@ -44,6 +44,7 @@ module lms_update_tb;
     ) u_dut (
         .clk           (clk),
         .rst           (rst),
+        .scan_en       (1'b0),
         .restart       (restart),
         .err_valid     (err_valid),
         .err_num       (err_num),

@@ -60,31 +60,34 @@ module memories_tb;
     );
 
     sram_256x32 u_narrow (
-        .clk   (clk),
-        .ce    (narrow_ce),
-        .we    (narrow_we),
-        .addr  (narrow_addr),
-        .wdata (narrow_wdata),
-        .rdata (narrow_rdata)
+        .clk     (clk),
+        .scan_en (1'b0),
+        .ce      (narrow_ce),
+        .we      (narrow_we),
+        .addr    (narrow_addr),
+        .wdata   (narrow_wdata),
+        .rdata   (narrow_rdata)
     );
 
     sram_256x128 u_wide (
-        .clk   (clk),
-        .ce    (wide_ce),
-        .we    (wide_we),
-        .addr  (wide_addr),
-        .wdata (wide_wdata),
-        .rdata (wide_rdata)
+        .clk     (clk),
+        .scan_en (1'b0),
+        .ce      (wide_ce),
+        .we      (wide_we),
+        .addr    (wide_addr),
+        .wdata   (wide_wdata),
+        .rdata   (wide_rdata)
     );
 
     coef_bank u_bank (
-        .clk   (clk),
-        .ren   (bank_ren),
-        .raddr (bank_raddr),
-        .rdata (bank_rdata),
-        .wen   (bank_wen),
-        .waddr (bank_waddr),
-        .wdata (bank_wdata)
+        .clk     (clk),
+        .scan_en (1'b0),
+        .ren     (bank_ren),
+        .raddr   (bank_raddr),
+        .rdata   (bank_rdata),
+        .wen     (bank_wen),
+        .waddr   (bank_waddr),
+        .wdata   (bank_wdata)
     );
 
     fakeregfile_32x46 u_file (

@@ -78,20 +78,23 @@ for bench in $benches; do
         run lane "$BUILD/lane/bench"
         ;;
     basis)
-        build basis --top-module basis_gen_tb tests/unit/basis_gen_tb.sv rtl/basis_gen.sv
+        build basis --top-module basis_gen_tb tests/unit/basis_gen_tb.sv rtl/basis_gen.sv rtl/clock_gate.sv \
+            models/ICGx1_ASAP7_75t_R.sv
         run basis "$BUILD/basis/bench"
         ;;
     rx)
-        build rx --top-module rx_path_tb tests/unit/rx_path_tb.sv rtl/rx_path.sv
+        build rx --top-module rx_path_tb tests/unit/rx_path_tb.sv rtl/rx_path.sv rtl/clock_gate.sv \
+            models/ICGx1_ASAP7_75t_R.sv
         run rx "$BUILD/rx/bench"
         ;;
     lms)
-        build lms --top-module lms_update_tb tests/unit/lms_update_tb.sv rtl/lms_update.sv
+        build lms --top-module lms_update_tb tests/unit/lms_update_tb.sv rtl/lms_update.sv rtl/clock_gate.sv \
+            models/ICGx1_ASAP7_75t_R.sv
         run lms "$BUILD/lms/bench"
         ;;
     ref)
         build ref --top-module ref_align_tb tests/unit/ref_align_tb.sv rtl/ref_align.sv rtl/sram_256x32.sv \
-            models/fakeram7_256x32.sv
+            rtl/clock_gate.sv models/fakeram7_256x32.sv models/ICGx1_ASAP7_75t_R.sv
         run ref "$BUILD/ref/bench"
         ;;
     smoke)

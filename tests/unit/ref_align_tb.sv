@@ -43,6 +43,7 @@ module ref_align_tb;
     ) u_dut (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (1'b0),
         .init        (init),
         .init_addr   (init_addr),
         .enable      (enable),

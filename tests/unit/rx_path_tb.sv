@@ -45,6 +45,7 @@ module rx_path_tb;
     ) u_dut (
         .clk            (clk),
         .rst            (rst),
+        .scan_en        (1'b0),
         .init           (1'b0),
         .enable         (enable),
         .restart        (restart),

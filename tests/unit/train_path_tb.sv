@@ -139,6 +139,7 @@ module train_path_tb #(
     ) u_gram_engine (
         .clk               (train_clk),
         .rst               (rst),
+        .scan_en           (scan_en),
         .start             (gram_start),
         .mode              (gram_mode),
         .done              (gram_done),

@@ -75,7 +75,8 @@ for bench in $benches; do
     solver)
         for taps in 24 25 32 35 36; do
             build solver_t$taps --top-module chol_solver_tb -GTAPS=$taps tests/unit/chol_solver_tb.sv \
-                rtl/chol_solver.sv rtl/rsqrt_unit.sv rtl/sram_256x128.sv models/fakeram_256x128.sv
+                rtl/chol_solver.sv rtl/rsqrt_unit.sv rtl/clock_gate.sv rtl/sram_256x128.sv \
+                models/fakeram_256x128.sv models/ICGx1_ASAP7_75t_R.sv
         done
         run solver_transform_a "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/transform_a
         run solver_transform_b "$BUILD/solver_t32/bench" +case=$CASES/unit_chol_solver/transform_b
@@ -103,7 +104,8 @@ for bench in $benches; do
     gram)
         for taps in 24 25 32 35 36; do
             build gram_t$taps --top-module gram_engine_tb -GTAPS=$taps tests/unit/gram_engine_tb.sv \
-                rtl/gram_engine.sv rtl/sram_256x128.sv models/fakeram_256x128.sv
+                rtl/gram_engine.sv rtl/clock_gate.sv rtl/sram_256x128.sv models/fakeram_256x128.sv \
+                models/ICGx1_ASAP7_75t_R.sv
             run gram_t$taps "$BUILD/gram_t$taps/bench" +case=$CASES/unit_gram_engine/window_t$taps
         done
         for taps in 24 36; do
