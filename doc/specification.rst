@@ -501,14 +501,18 @@ capture    10 ns       10 ns       scan_en = 0, scan_mode = 1
 -------------------------
 
 Every flop is a scan flop on one of eight chains, seven on clk_core and one on
-clk_reg. No chain mixes clocks or ends on a synchronizer's first stage. The
+clk_reg, except the spare flops of section 14.9, which serve no function
+until a metal change stitches them in. No chain mixes clocks or ends on a synchronizer's first stage. The
 ASAP7 scan flop has only an inverted output, so chain segments invert. The
 scan ports stand in the RTL, scan_out tied low until the chains are stitched.
 
 The training path (capture, order covariance, decorrelation, Gram) and the
 solver each sit behind an integrated clock gate in a wrapper. Each gate is
 enabled while its unit works, while the synchronized core reset is asserted
-(so that its flops see the synchronous reset) and by scan_en.
+(so that its flops see the synchronous reset) and by scan_en. From revision 4
+every memory clock pin and 40 register groups have gates of their own
+(section 14.4), enabled by the memory's access or the group's load, the
+register gates also by the core reset, and every gate by scan_en.
 
 8 Memories
 ==========
@@ -1369,7 +1373,7 @@ section 3.5, the new transform exactly 1,360 cycles after the complete
 window, the retrain of 69,080 cycles at D = 255 and the compute after
 capture within (W - 6) S at every T from 24 to 36. Revision 4 is also a
 new base-layer revision, so it carries spare cells for later metal-only
-changes (section 14.8).
+changes (section 14.9).
 
 14.2 Power of release 3.0 by cause
 ----------------------------------
@@ -1391,8 +1395,9 @@ Total                          87.52     1.350
 =============================  ========  ==========
 
 Nearly all of the memories' Liberty power is clock-pin energy: 1.345 pJ
-an edge, drawn whether or not the macro is enabled, so a clock pin that
-toggles on every edge of clk_core costs 3.23 mW. The coefficient banks
+on each transition of a clock pin, 2.69 pJ a cycle, drawn whether or not
+the macro is enabled, so a clock pin that runs on every cycle of clk_core
+costs 3.23 mW. Edges in this section are rising edges. The coefficient banks
 have two clock pins each (read and write) and the other memories one.
 The stated powers are added unscaled by sign-off and do not change with
 use. The workload's accesses were counted by ``tests/unit/access_counts.sh``,
@@ -1415,20 +1420,22 @@ u_train_capture.u_capture_ram          2.298    49,851                   23,459
 =====================================  =======  =======================  ================
 
 A bank is written by the zero fill on every cycle of a core reset and
-for 256 cycles after it, by the solver's commit (40 words, 10 to each
-bank), and by the LMS, which writes the bank of estimate e mod 4 on S
+for 256 cycles after it, by the solver (40 words, 10 to each bank,
+written to the idle page while it solves and made active by the commit),
+and by the LMS, which writes the bank of estimate e mod 4 on S
 consecutive edges, so a quarter of the cycles while LMS runs. The lanes
 read a bank on S consecutive edges an estimate, and the register port
 reads one word. The delay memory is written with each transmit sample
 and read for the reference, whose read is skipped at D = 3 and while the
 reference index is negative, and the zero fill writes it during and after
 a core reset. The training memories are accessed by their phases only
-(sections 12.4 and 12.5); the Gram memory 2 holds the fifth order's
-entries, which the workload's window leaves unused.
+(sections 12.4 and 12.5). At T = 24 the Gram word layout places all
+860 entries below word 441, so the Gram memory 2 is not accessed; it is
+used from T = 28, and its power depends on T.
 
 The flops' power is almost all internal power at the clock pin, about
 1.4 uW a flop. The table gives the sequential and combinational power by
-unit; a combinational cell is counted with the unit of the nearest
+unit (u_train_capture's sequential cells include its two clock gates); a combinational cell is counted with the unit of the nearest
 register or memory that its output reaches.
 
 =====================  ======  ===========  ======  ==============
@@ -1480,7 +1487,9 @@ Basis generator flops           one gate a load enable           0.87      one g
                                                                            enable
 Clock tree below the gates      follows the gates                about     none
                                                                  0.9
-Gates' own power                                                 -0.2      about 30 gates
+Further register groups         one gate a load enable           about     27 gates
+(section 14.4)                                                   1.6
+Gates' own power                                                 -0.3      53 gates
 ==============================  ===============================  ========  ==================
 
 Each memory's gate is enabled on exactly the edges that access it: the
@@ -1494,8 +1503,56 @@ Each register group that loads on an enable gets an integrated clock gate
 of its own, and the group's enable multiplexers are removed. The gate's
 enable is the group's load enable or the unit's synchronized core reset,
 so that a reset still reaches every register that it clears, as the
-training gates do (section 7.4). scan_en drives every gate's test enable.
-Groups of fewer than 16 flops keep their multiplexers.
+training gates do (section 7.4). The load enable is the OR of every
+condition under which the group is assigned, so a group that is also
+preset or cleared (the receive queue's entries on restart, the register
+file's held coefficient on an out-of-range selection) keeps that term.
+Registers without a reset take their inputs while the gate is open for a
+reset, and each is loaded again before it is read. scan_en drives every
+gate's test enable. Groups of fewer than 16 flops keep their multiplexers.
+Port registers and groups whose load enable comes straight from a port
+(the accepted transmit sample and tx count, the received sample and rx
+count, can_data) keep their multiplexers, because a gate stands a tree
+level ahead of its registers and the port's share of the path would pay
+for it. The register file's request words, which a qualified crossing
+loads, and its read data, which must hold through a core reset (section
+7.2), keep theirs as well.
+
+14.4 Gated groups
+-----------------
+
+The table lists the register gates of revision 4 with the flops behind
+each and the edges on which each opens in the workload (74,530 edges, 31
+of them in reset). Every gate's enable includes the unit's core reset.
+
+=================================  ================================  ========  =======
+Gate                               Load enable                       Flops     Opens
+=================================  ================================  ========  =======
+u_tap_line.u_shift1_gate           shift1                            720       7,331
+u_tap_line.u_shift3_gate           shift3                            504       7,331
+u_tap_line.u_shift5_gate           shift5                            504       7,331
+u_tap_line.u_start_gate            est_start                         32        7,331
+u_tap_line.u_middle_gate           stage[S]                          16        7,331
+u_tap_line.u_last_gate             stage[2S]                         16        7,331
+u_basis_gen.u_start_gate           est_start                         40        7,331
+u_basis_gen.u_step[3..12].u_gate   step[3] to step[12]               524       7,331
+u_basis_gen.u_commit_gate          commit                            96        32
+u_ref_align.u_reference_gate       sample_go_read                    57        7,331
+u_rx_path.u_sum_gate               sum_strobe                        128       7,331
+u_rx_path.u_total_gate             sum_second                        64        7,331
+u_rx_path.u_match_gate             in_valid                          77        7,331
+u_rx_path.u_diff_gate              match_valid                       51        7,331
+u_rx_path.queue[0..5].u_gate       restart, or a push to the entry   48 each   1,248
+u_lms_update.error_entry[0..7]     an error to the entry             44 each   943
+u_lms_update.u_decide_gate         decide                            44        7,331
+u_reg_file.u_dload_gate            a DLOAD write                     31        32
+u_reg_file.u_held_gate             a coefficient read or clear       46        36
+=================================  ================================  ========  =======
+
+With the thirteen memory gates (two for each bank, one for the delay
+memory and one for each training memory) revision 4 has 53 gates more
+than release 3.0. The lanes' accumulators load on 98% of the edges and
+keep the free clock.
 
 Two further fixes were read and not taken. Holding a multiplier's
 operands while its result is unused would touch the lanes, whose banks
@@ -1505,24 +1562,28 @@ register stage's multiplexers on the slowest paths of section 13.3. A
 threshold swap by slack acts on the standard cells' leakage, 0.19 mW at
 TT, so it cannot save more than 0.1 mW.
 
-14.4 Gate enables at 833 ps
+14.5 Gate enables at 833 ps
 ---------------------------
 
 A gate's enable must settle within the gate's setup before the rising
 edge at the gate's own clock pin, which lies upstream of its registers,
-and must hold past that edge. A memory gate stands where the memory's
-clock pin stood in release 3.0, one tree level ahead of the registers,
-and a register gate one level or more ahead of its group. The enables are
-launched by registers of the free tree, so a setup path loses the
-difference of the two insertions, at most about 70 ps at SS, and the
-gate's setup, about 40 ps, against 833 ps less 28 ps of uncertainty and
-5% derate. The memory enables pass through at most the two levels of
-selection logic that release 3.0's memory pins already met with the same
-clock. The register enables are a stage register ORed with the reset.
-Hold at the gate gains the same difference. Sign-off checks every gate as
-a gating check at SS and FF in every mode.
+and must hold past that edge. The gate's setup is 57 to 155 ps at SS by
+the ICG cell's Liberty, depending on the slews. A memory gate's clock pin
+stands one tree level ahead of the registers (section 14.7) and a
+register gate's one level or more ahead of its group, so a setup path
+from a register of the free tree loses the difference of the two
+insertions as well. Most enables are a stage register ORed with the
+reset. The receive queue's, the error table's and the register file's
+are decoded from a few registers, the bank read enable passes the
+register port's 5-bit lane compare, and the training memories' enables
+come from registers on the training gate's own clock. With ideal clocks
+every enable has at least 169 ps of slack at SS, the least at the receive
+queue's gates, which is more than the insertion difference can take.
+Hold at a gate gains that difference. Sign-off times every gate as a
+gating check at SS and FF in every mode, and the run of record lists the
+worst of them.
 
-14.5 Expected power
+14.6 Expected power
 -------------------
 
 The table gives the expected power on the workload, release 3.0's figure
@@ -1533,10 +1594,10 @@ Group                          3.0 mW    4 mW
 =============================  ========  ========
 Memories, Liberty power        38.89     16.42
 Memories, stated powers        21.50     21.50
-Sequential cells               12.83     9.80
-Combinational cells            9.21      9.1
-Clock tree buffers             5.08      4.2
-Total                          87.52     about 61
+Sequential cells               12.83     8.3
+Combinational cells            9.21      9.0
+Clock tree buffers             5.08      4.1
+Total                          87.52     about 59
 =============================  ========  ========
 
 The goal is 72.0 mW: release 3.0's 87.5 mW less 15.5 mW, from the parts
@@ -1549,52 +1610,63 @@ gates' own power and the spares' leakage. The workload runs LMS on few
 estimates, so its bank write clocks toggle on 1.7% of the edges and the
 expected figure lies well below the goal.
 
-Continuous tracking with LMS on is not a run of the locked bench. As a
-derivation from the same figures: each bank's write clock toggles on a
+Continuous tracking with LMS on is not a run of the locked testbench. As
+a derivation from the same figures: each bank's write clock runs on a
 quarter of the edges, in bursts of S, which adds 0.75 mW a bank (3.0 mW)
 to the workload's figure. The training memories and the training and
-solver gates stay shut, which removes about 1.7 mW of memory clock power
-and about 2.0 mW of the Gram engine's and the solver's flops. The LMS
-update's datapath switches on every estimate instead of a few, which the
-workload does not measure; its combinational power on the workload is
-1.16 mW. Tracking is thus expected near the workload's figure, within a
-few mW.
+solver gates stay shut, which removes about 1.7 mW of memory clock
+power, about 2.0 mW of the Gram engine's and the solver's flops and
+about 2.5 mW of their combinational power. The LMS update's datapath
+already switches on every estimate, because no operand is held, and its
+error table's gates open on every cancelled sample instead of a few.
+Continuous tracking is therefore expected a few mW below the workload's
+figure.
 
-14.6 Clock tree plan
+14.7 Clock tree plan
 --------------------
 
 The plan of section 13.5 stands, with the memory clocks behind their
 gates:
 
-* Each memory's gate is placed beside the memory's clock pin. The gate's
-  clock pin takes the place that the memory's clock pin had in release
-  3.0, one tree level ahead of the registers, and the gate drives the
-  memory's pin over a short net. The training memories' gates take the
-  training gate's clock.
-* The memory pin arrives one gate delay after the gate's clock pin, about
-  20 ps at FF, so the memories stand nearer their writers than in release
-  3.0 (8 to 42 ps ahead). Hold at the memory inputs is repaired at FF and
-  SS with 10 ps more margin than at the registers, as before, and the
-  hold buffers on memory inputs are counted against release 3.0's 256.
+* A memory's clock pin is 25 fF. An ICGx1 gate drives it in 167 ps at SS
+  and 71 ps at FF with an output slew of 329 ps at SS, against the clock
+  slew limit of 60 ps at TT, so the memory gates are sized up in the
+  layout to the library's strongest gate (ICGx8DC, 60 ps at SS and 29 ps
+  at FF into the pin). Each stands beside its memory's clock pin and
+  drives it over a short net. The gate's clock pin takes the place that
+  the memory's clock pin had in release 3.0, or a tree level earlier, so
+  that the memory pin keeps release 3.0's arrival ahead of its writers
+  (8 to 42 ps). The run of record gives each memory's pin arrival against
+  its writers, and the hold buffers on memory inputs against release
+  3.0's 256.
+* A bank's read and write gates stand side by side and take their clock
+  from one net, so the two pins of one register file differ by the two
+  gates' delays into equal loads. The register file's Liberty has no arc
+  from the write clock to the read clock, so the run of record states that
+  difference.
+* The training memories' gates take the training gate's clock.
 * Register gates stand in the register tree as the training gates do,
   and the trees below them are built by the tree builder with the skew
   bound of 25 ps.
-* Port registers are not behind a new gate, so the registers on port
-  paths stay within 5% of the period (41.6 ps) of the mean at every
-  corner.
+* Port registers are behind no new gate, so the registers on port paths
+  stay within 5% of the period (41.6 ps) of the mean at every corner.
 
-14.7 Scan and resets with the gates
+14.8 Scan and resets with the gates
 -----------------------------------
 
 In shift mode scan_en opens every gate, so the chains shift through
-every flop and every memory's clock runs as in release 3.0. In capture
-mode the gates follow their functional enables. A gate with its reset
-term opens on every edge of a core reset, so the registers behind it see
-the synchronous reset, and the memories' gates open on the zero fill's
+every flop, and the memories are clocked and written with whatever the
+shifting registers present, as in release 3.0. In capture mode the gates
+follow their functional enables. The chains are ordered by clock leaf
+once the tree is built, so a chain crosses from one gate's group to
+another only where the leaf order puts it, and the hold buffers of such
+links are counted in the run of record. A gate with its reset term opens
+on every edge of a core reset, so the registers behind it see the
+synchronous reset, and the memories' gates open on the zero fill's
 writes during and after the reset. A register-port reset touches no
 gate.
 
-14.8 Spare cells
+14.9 Spare cells
 ----------------
 
 Revision 4 carries spare cells for metal-only changes, about 1% of the
@@ -1613,8 +1685,8 @@ more of them around the register file, the register bridge and the
 training control, where changes are most likely. The spares count in the
 outline rule, the area and the power.
 
-14.9 Targets
-------------
+14.10 Targets
+-------------
 
 Revision 4 is held to release 3.0's timing at 833 ps, to the gating
 checks at SS and FF in every mode, and to goals of its own: power on the

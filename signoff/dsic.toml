@@ -26,18 +26,18 @@ gds   = "build/dsic/final/dsic.gds"
 figure = "bench_max_commit_floor_dbfs"
 max    = -36
 
-# Revision 3: release 2.0's die and 5%, with the outline by the 52% rule on
-# the revision's own netlist (specification, section 13)
+# Revision 4: release 3.0's die and 1% for the spare cells, with the
+# outline by the 52% rule on the revision's own netlist and spares
+# (specification, section 14.10)
 [[goal]]
 figure = "die_area_um2"
-max    = 30389
+max    = 29500
 
-# Release 2.0's 79.6 mW at 1200 / 1062.5 of its sample rate. Sign-off adds
-# the memories' stated 21.5 mW unscaled and leakage does not scale, so the
-# unchanged design measures about 87.0 mW and 2.9 mW is left for the grade
+# Release 3.0's 87.5 mW less the 15.5 mW that gating saves at any LMS duty
+# (specification, section 14.6)
 [[goal]]
 figure = "power_mw"
-max    = 89.9
+max    = 72.0
 
 # ---------------------------------------------------------------------------
 # Faults of order dropping
