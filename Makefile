@@ -92,9 +92,9 @@ synth: $(NETLIST)
 # Layout through placement
 # ---------------------------------------------------------------------------
 # Any change of the layout's scripts, settings, constraints or pinned
-# outline redoes every stage from the floorplan. The view, picture and endpoint scripts read the layout
-# and change nothing in it.
-LAYOUT_FILES := $(filter-out flow/views.tcl flow/picture.tcl flow/endpoints.tcl,$(wildcard flow/*.tcl flow/*.mk tools/stages.mk))
+# outline redoes every stage from the floorplan. The view, picture, endpoint and clock report scripts
+# read the layout and change nothing in it.
+LAYOUT_FILES := $(filter-out flow/views.tcl flow/picture.tcl flow/endpoints.tcl flow/clock_report.tcl,$(wildcard flow/*.tcl flow/*.mk tools/stages.mk))
 $(eval $(call content_stamp,layout,$(LAYOUT_FILES) $(CONSTRAINTS),$(FLOW_HOME) $(CORE_OUTLINE),$(PNR_VERSION); $(OPENROAD_VERSION),))
 
 $(PNR_BUILD)/1_floorplan.odb: $(STAMPS)/layout.sha
@@ -129,7 +129,7 @@ early: legalize
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/early
 
 # The whole run, then the project's own target checks. Outside CI.
-SIGNOFF_CHECKS := check-utilization check-slvt check-slices check-m7 check-scan check-xcheck
+SIGNOFF_CHECKS := check-utilization check-slvt check-slices check-m7 check-scan check-xcheck check-spares
 
 # SIGNOFF_FLAGS takes --record or --release for a run of record.
 SIGNOFF_FLAGS  ?=

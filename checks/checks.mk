@@ -25,6 +25,7 @@ SLICES_TSV     ?= $(PNR_BUILD)/slices.tsv
 M7_DEF         ?= $(FINAL_DEF)
 SCAN_NETLIST   ?= $(FINAL_NETLIST)
 SCAN_CHAINS    ?= $(PNR_BUILD)/scan_chains.tsv
+SPARES_DEF     ?= $(FINAL_DEF)
 
 # Hand-off views, and the sign-off slack run that the Liberty views are
 # held against
@@ -57,6 +58,8 @@ M7_RUN          = $(CHECK_PYTHON) checks/m7_tracks.py --def $(M7_DEF) --lef $(CH
 SCAN_RUN        = $(CHECK_PYTHON) checks/scan_shift.py --netlist $(SCAN_NETLIST) \
                   --chains $(SCAN_CHAINS) --build $(CHECK_BUILD)/scan
 XCHECK_RUN      = $(CHECK_PYTHON) checks/reset_xcheck.py --build $(CHECK_BUILD)/xcheck
+SPARES_RUN      = $(CHECK_PYTHON) checks/spare_spacing.py --def $(SPARES_DEF) --lef $(CHECK_LEFS) \
+                  --settings flow/settings.tcl --tsv $(CHECK_BUILD)/spares.tsv
 VIEW_LEF_RUN    = $(CHECK_PYTHON) checks/view_lef.py --abstract $(VIEW_DIR)/dsic.lef --def $(FINAL_DEF) \
                   --routing-obs-only $(CHECK_TECH_LEF)
 M7_ABSTRACT_RUN = $(CHECK_PYTHON) checks/m7_tracks.py --def $(FINAL_DEF) --lef $(CHECK_TECH_LEF) \
@@ -75,7 +78,7 @@ SELFTEST_RUN    = BUILD=$(BUILD) PNR_BUILD=$(PNR_BUILD) CHECK_BUILD=$(CHECK_BUIL
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-.PHONY: check-utilization check-slvt check-slices check-m7 check-scan check-xcheck check-selftest
+.PHONY: check-utilization check-slvt check-slices check-m7 check-scan check-xcheck check-spares check-selftest
 .PHONY: check-view-lef check-m7-abstract check-view-netlist check-view-liberty check-view-sdc check-views
 
 # Each check reads what the build holds and fails where an input is missing
@@ -96,6 +99,10 @@ check-scan:
 
 check-xcheck:
 	$(call run_check,reset_xcheck,$(XCHECK_RUN))
+
+# The list of spares for the hand-off is written beside the check's log
+check-spares:
+	$(call run_check,spare_spacing,$(SPARES_RUN))
 
 check-selftest:
 	$(call run_check,selftest,$(SELFTEST_RUN))

@@ -17,6 +17,8 @@ import os
 import re
 import sys
 
+import layout_files
+
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
@@ -222,7 +224,7 @@ def core_box(design):
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-def check_outline_and_utilization(start, masters, settings, figures):
+def check_outline_and_utilization(start, masters, settings, spare_settings, figures):
     units = start["units"]
     core = core_box(start)
     width = (core[2] - core[0]) / units
@@ -233,6 +235,7 @@ def check_outline_and_utilization(start, masters, settings, figures):
 
     cell_area = 0.0
     macro_area = 0.0
+    cells = 0
     for component in start["components"].values():
         master = masters.get(component["master"])
         if master is None:
@@ -243,13 +246,19 @@ def check_outline_and_utilization(start, masters, settings, figures):
             macro_area += area
         elif "WELLTAP" not in master["class"]:
             cell_area += area
+            cells += 1
+
+    # The spares come after global placement, but the outline counts them
+    sizes = {name: master["size"] for name, master in masters.items()}
+    clusters, _, spare_area = layout_files.spare_plan(spare_settings, sizes, cells)
     scan_flops = sum(1 for c in start["components"].values() if c["master"].startswith("SDF"))
     plain_flops = sum(1 for c in start["components"].values() if re.match(r"DFF", c["master"]))
-    utilization = (cell_area + macro_area) / (width * height)
+    utilization = (cell_area + spare_area + macro_area) / (width * height)
     target = float(settings["core_utilization"])
     pinned = " on a pinned outline" if figures.get("outline_pinned") == "1" else ""
     report(abs(utilization - target) <= UTILIZATION_TOLERANCE, "start utilization",
-           f"cells {cell_area:.1f} um2 after the scan swap ({scan_flops} scan flops, {plain_flops} plain) "
+           f"cells {cell_area:.1f} um2 after the scan swap ({scan_flops} scan flops, {plain_flops} plain), "
+           f"{clusters} spare clusters {spare_area:.1f} um2 "
            f"and macros {macro_area:.1f} um2 over the core{pinned}: {100 * utilization:.2f}% (target {100 * target:.0f}%)")
     report(plain_flops == 0 and scan_flops > 0, "scan swap", f"{scan_flops} scan flops, {plain_flops} flops left unswapped")
 
@@ -476,7 +485,11 @@ def next_in_chain(design, flops, net, port):
 
 
 def check_scan(design, masters, settings, chains_file):
-    flops = {n for n, c in design["components"].items() if c["master"].startswith("SDF")}
+    # Spare flops keep every input tied until a change takes one, so they
+    # belong on no chain. Every other scan flop must be on one.
+    prefix = settings["spare_prefix"]
+    flops = {n for n, c in design["components"].items() if c["master"].startswith("SDF") and not n.startswith(prefix)}
+    spare_flops = sum(1 for n, c in design["components"].items() if c["master"].startswith("SDF") and n.startswith(prefix))
     design["net_of"] = {}
     drivers = {}
     for net, connections in design["nets"].items():
@@ -553,7 +566,8 @@ def check_scan(design, masters, settings, chains_file):
     report(not broken and len(chains) == count_core + count_reg, "scan chains",
            f"{len(chains)} chains traced from scan_in to scan_out"
            + (f", first fault {broken[0]}" if broken else ""))
-    report(len(seen) == len(flops), "scan coverage", f"{len(seen)} of {len(flops)} scan flops on a chain")
+    report(len(seen) == len(flops), "scan coverage",
+           f"{len(seen)} of {len(flops)} scan flops on a chain, {spare_flops} spare flops left off")
 
     clocks = []
     mixed = []
@@ -612,16 +626,17 @@ def main():
             return 1
     try:
         settings = read_settings(args.settings)
+        spare_settings = layout_files.settings(args.settings)
         masters = read_lefs(lefs)
         start_design = read_def(start)
         design = read_def(placed)
         figures = read_figures(os.path.join(args.build, "floorplan.txt"))
-    except (AttributeError, ValueError, KeyError) as error:
+    except (AttributeError, ValueError, KeyError, layout_files.FormatError) as error:
         print(f"FAIL input: cannot read the layout ({error!r})")
         return 1
 
     try:
-        check_outline_and_utilization(start_design, masters, settings, figures)
+        check_outline_and_utilization(start_design, masters, settings, spare_settings, figures)
         check_placed_utilization(design, masters)
         check_keepouts(design, masters, settings)
         check_pins(design)
@@ -629,7 +644,7 @@ def main():
         check_layers(design, settings)
         check_reserved_tracks(design, settings)
         check_scan(design, masters, settings, chains)
-    except (KeyError, ValueError, ZeroDivisionError, StopIteration) as error:
+    except (KeyError, ValueError, ZeroDivisionError, StopIteration, layout_files.FormatError) as error:
         report(False, "check", f"stopped on {error!r}")
 
     print(f"floorplan check: {len(failures)} failed" + (f" ({', '.join(failures)})" if failures else ""))

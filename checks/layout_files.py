@@ -2,6 +2,7 @@
 # layout_files.py    DEF, LEF and flow settings readers
 # ===========================================================================
 
+import math
 import os
 import re
 
@@ -89,6 +90,22 @@ def setting(values, name, kind=str):
         raise FormatError(f"flow setting '{name}' = {values[name]!r} is not a {kind.__name__}")
 
 
+def spare_plan(values, sizes, cells):
+    """Clusters, cells and area (um2) of the spares that the floorplan sets
+    aside for a netlist of the given number of standard cells. sizes maps a
+    master to its width and height."""
+    words = setting(values, "spare_cells").split()
+    masters = words[1::2] + [setting(values, "spare_tie")]
+    if not words or len(words) % 2:
+        raise FormatError("flow setting 'spare_cells' is not a list of kinds and cells")
+    for master in masters:
+        if sizes.get(master) is None:
+            raise FormatError(f"spare cell {master} is not in the LEF files")
+    clusters = math.ceil(setting(values, "spare_share", float) * cells / len(masters))
+    area = clusters * sum(sizes[master][0] * sizes[master][1] for master in masters)
+    return clusters, clusters * len(masters), area
+
+
 # ---------------------------------------------------------------------------
 # LEF
 # ---------------------------------------------------------------------------
@@ -145,7 +162,8 @@ def _read_one_lef(path, lef):
                     via = lef.vias.setdefault(name, [])
                     via_layer = None
                 elif key == "MACRO":
-                    macro = lef.macros.setdefault(name, {"name": name, "class": None, "size": None, "site": None})
+                    macro = lef.macros.setdefault(name, {"name": name, "class": None, "size": None, "site": None,
+                                                         "pins": {}})
                 elif key == "SITE":
                     lef.sites.setdefault(name, None)
             continue
@@ -179,6 +197,8 @@ def _read_one_lef(path, lef):
                 macro["site"] = tokens[1]
         elif context == "PIN" and key == "PORT":
             stack.append(("PORT", "PORT"))
+        elif context == "PIN" and key in ("DIRECTION", "USE") and macro is not None:
+            macro["pins"].setdefault(stack[-1][1], {})[key.lower()] = tokens[1]
         elif context == "NONDEFAULTRULE" and key in ("LAYER", "VIA", "SPACING"):
             stack.append((key, tokens[1] if len(tokens) > 1 else key))
     return lef

@@ -11,6 +11,7 @@ import subprocess
 import sys
 
 import layout_files
+import view_files
 from slvt_share import netlist_masters
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -21,6 +22,12 @@ COLUMNS = ["chain", "clock", "length", "inversions", "scan_in", "scan_out", "fir
 
 # Cells without function, given empty models
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+# Storage cells, which must all lie on a chain, and the repeaters that a
+# chain may pass
+STORAGE = re.compile(r"^(SDF|DFF|ASYNC_DFF|DHL|DLL)")
+REPEATER = re.compile(r"^(BUF|INV|HB)")
+REPORT_LIMIT = 10
 
 SUMMARY = re.compile(r"^scan_shift: (\d+) edges, (\d+) bits compared, (\d+) wrong$")
 CHAIN = re.compile(r"^scan_shift: chain (\d+) length (\d+) inversion (\d+): (\d+) bits compared, (\d+) wrong$")
@@ -60,6 +67,49 @@ def read_chains(path):
     return chains
 
 
+def off_chain(path, prefix):
+    """Storage cells that no scan input port reaches through scan inputs,
+    outputs and repeaters, and the spares among them."""
+    netlist = view_files.read_netlist(path)
+    loads = {}
+    for name, (master, pins) in netlist.instances.items():
+        for pin, nets in pins.items():
+            for net in nets:
+                loads.setdefault(net, []).append((name, pin))
+    for left, right in netlist.assigns:
+        loads.setdefault(right, []).append((None, left))
+
+    frontier = [f"scan_in[{chain}]" for chain in range(CHAINS)]
+    seen_nets = set(frontier)
+    reached = set()
+    while frontier:
+        following = []
+        for net in frontier:
+            for name, pin in loads.get(net, []):
+                if name is None:
+                    outputs = [pin]
+                else:
+                    master, pins = netlist.instances[name]
+                    if pin == "SI" and STORAGE.match(master):
+                        reached.add(name)
+                        outputs = pins.get("QN", ()) + pins.get("Q", ())
+                    elif pin == "A" and REPEATER.match(master):
+                        outputs = pins.get("Y", ())
+                    else:
+                        continue
+                for out in outputs:
+                    if out not in seen_nets:
+                        seen_nets.add(out)
+                        following.append(out)
+        frontier = following
+
+    storage = sorted(name for name, (master, _) in netlist.instances.items() if STORAGE.match(master))
+    missed = [name for name in storage if name not in reached]
+    spares = [name for name in missed if name.startswith(prefix)]
+    others = [name for name in missed if not name.startswith(prefix)]
+    return len(storage), spares, others
+
+
 def kit_modules(folder):
     """Module name to (header ports, declarations) in the kit's cell models."""
     files = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*.v")))
@@ -90,6 +140,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain record of the scan stitch stage")
     parser.add_argument("--build", default="build/checks/scan")
+    parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms/asap7/verilog/stdcell"))
     options = parser.parse_args()
@@ -98,8 +149,18 @@ def main():
         chains = read_chains(options.chains)
         masters = {master for _, master in netlist_masters(options.netlist)}
         kit_files, kit = kit_modules(options.cells)
-    except (layout_files.FormatError, OSError) as error:
+        prefix = layout_files.setting(layout_files.settings(options.settings), "spare_prefix")
+        storage, spares, others = off_chain(options.netlist, prefix)
+    except (layout_files.FormatError, view_files.FormatError, OSError) as error:
         return result(False, "none", str(error))
+
+    # Spare flops keep every input tied until a metal-only change takes one,
+    # so they are on no chain. Exactly the cells named with the spare prefix
+    # are let off; any other storage cell off a chain fails the check.
+    print(f"scan_shift: {storage} storage cells, {len(spares)} spares off the chains ({prefix}*), "
+          f"{len(others)} other cells off the chains")
+    for name in others[:REPORT_LIMIT]:
+        print(f"scan_shift: {name} is on no chain")
 
     # Models of every cell of the netlist
     models = model_modules()
@@ -169,7 +230,7 @@ def main():
         return result(False, "none", f"simulation exit {status}, no complete summary (see {log})")
     edges, compared, wrong = summary
     print(f"scan_shift: {edges} shift edges, {compared} bits compared, {wrong} wrong, exit {status}")
-    return result(status == 0 and wrong == 0 and failing == 0, str(failing))
+    return result(status == 0 and wrong == 0 and failing == 0 and not others, str(failing + len(others)))
 
 
 if __name__ == "__main__":

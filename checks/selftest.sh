@@ -153,6 +153,8 @@ fi
 # ---------------------------------------------------------------------------
 expect scan_shift FAIL broken python3 checks/scan_shift.py --netlist $CASES/check_scan_shift/broken.v \
     --chains $CASES/check_scan_shift/chains.tsv --build "$WORK/scan_broken"
+expect scan_shift FAIL off_chain python3 checks/scan_shift.py --netlist $CASES/check_scan_shift/off_chain.v \
+    --chains $CASES/check_scan_shift/chains.tsv --build "$WORK/scan_off_chain"
 expect scan_shift PASS good python3 checks/scan_shift.py --netlist $CASES/check_scan_shift/good.v \
     --chains $CASES/check_scan_shift/chains.tsv --build "$WORK/scan_good"
 if [ -n "$netlist" ] && [ -f "$PNR_BUILD/scan_chains.tsv" ]; then
@@ -162,6 +164,25 @@ if [ -n "$netlist" ] && [ -f "$PNR_BUILD/scan_chains.tsv" ]; then
         > "$WORK/scan_cut.log" 2>&1
     expect scan_shift FAIL build_cut python3 checks/scan_shift.py --netlist "$WORK/scan_cut.v" \
         --chains "$PNR_BUILD/scan_chains.tsv" --build "$WORK/scan_build_cut"
+    python3 $CASES/check_scan_shift/rename_spare.py "$netlist" "$WORK/scan_renamed.v" \
+        > "$WORK/scan_renamed.log" 2>&1
+    expect scan_shift FAIL build_renamed python3 checks/scan_shift.py --netlist "$WORK/scan_renamed.v" \
+        --chains "$PNR_BUILD/scan_chains.tsv" --build "$WORK/scan_build_renamed"
+fi
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+SPARE_CASES=$CASES/check_spare_spacing
+for bad in removed missing untied; do
+    expect spare_spacing FAIL $bad python3 checks/spare_spacing.py --def $SPARE_CASES/$bad.def --lef $LEFS
+done
+expect spare_spacing PASS good python3 checks/spare_spacing.py --def $SPARE_CASES/good.def --lef $LEFS
+if [ -n "$layout" ]; then
+    expect spare_spacing PASS build python3 checks/spare_spacing.py --def "$layout" --lef $LEFS
+    python3 $SPARE_CASES/remove_spare.py "$layout" "$WORK/spare_removed.def" > "$WORK/spare_removed.log" 2>&1
+    expect spare_spacing FAIL build_removed python3 checks/spare_spacing.py --def "$WORK/spare_removed.def" \
+        --lef $LEFS
 fi
 
 # ---------------------------------------------------------------------------

@@ -26,7 +26,7 @@ def result(passed, figure, note=None):
 
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell area after the scan flop swap "
-                                     "plus macro area, over the core area")
+                                     "plus the planned spares and macro area, over the core area")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
@@ -35,6 +35,7 @@ def main():
     try:
         settings = layout_files.settings(options.settings)
         twins = dict(zip(*[iter(layout_files.setting(settings, "scan_twin").split())] * 2))
+        prefix = layout_files.setting(settings, "spare_prefix")
         lef = layout_files.read_lef(options.lef)
         design = layout_files.read_def(options.def_file, keep={"COMPONENTS"})
     except (layout_files.FormatError, OSError) as error:
@@ -66,6 +67,7 @@ def main():
     cells = 0
     macros = 0
     physical = 0
+    spares_found = 0
     counted_as_twin = 0
     for component in design.components:
         master = lef.macros.get(component["master"])
@@ -83,6 +85,9 @@ def main():
         if any(word in kind.split() for word in PHYSICAL):
             physical += 1
             continue
+        if component["name"].startswith(prefix):
+            spares_found += 1
+            continue
         match = re.match(r"^([^_]+)_(.*)$", component["master"])
         if match and match.group(1) in twins:
             twin = f"{twins[match.group(1)]}_{match.group(2)}"
@@ -97,9 +102,18 @@ def main():
         return result(False, "none", f"{cells} cells and {macros} macros in the DEF, "
                                      "so it is no floorplan of the block")
 
-    utilization = 100.0 * (cell_area + macro_area) / core_area
+    # Spares as the floorplan plans them, also where the DEF already holds them
+    try:
+        sizes = {name: master["size"] for name, master in lef.macros.items()}
+        clusters, spare_cells, spare_area = layout_files.spare_plan(settings, sizes, cells)
+    except layout_files.FormatError as error:
+        return result(False, "none", str(error))
+
+    utilization = 100.0 * (cell_area + spare_area + macro_area) / core_area
     print(f"utilization: core      {core_width:.3f} x {core_height:.3f} um, {core_area:.1f} um2")
     print(f"utilization: cells     {cells}, {cell_area:.1f} um2, {counted_as_twin} flops at their scan twins' area")
+    print(f"utilization: spares    {clusters} clusters, {spare_cells} cells, {spare_area:.1f} um2 "
+          f"({spares_found} in the DEF, counted as planned)")
     print(f"utilization: macros    {macros}, {macro_area:.1f} um2")
     print(f"utilization: left out  {physical} taps, fill and decap cells")
     passed = abs(utilization - TARGET) <= TOLERANCE

@@ -144,6 +144,19 @@ backend_picture: $(FINAL_DIR)/dsic.def
 	  || { tail -25 $(PNR_BUILD)/picture_routed.log; exit 1; }
 
 # ---------------------------------------------------------------------------
+# Clock report
+# ---------------------------------------------------------------------------
+# Memory clocks against their writers and readers, clock gate enables and
+# port registers of the routed block, one session a corner
+.PHONY: clock_report
+clock_report: $(FINAL_DIR)/dsic.def
+	for corner in ss ff; do \
+	  CLOCK_REPORT_CORNER=$$corner $(PNR_STAGE) flow/clock_report.tcl > $(PNR_BUILD)/clock_report_$$corner.log 2>&1 \
+	    || { tail -25 $(PNR_BUILD)/clock_report_$$corner.log; exit 1; }; \
+	done
+	cat $(PNR_BUILD)/15_eco_clocks_ss.txt $(PNR_BUILD)/15_eco_clocks_ff.txt
+
+# ---------------------------------------------------------------------------
 # Setup endpoints by unit and cause
 # ---------------------------------------------------------------------------
 # ENDPOINT_STAGE names a database of the flow, ENDPOINT_TREE is 1 once the

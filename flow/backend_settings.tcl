@@ -36,8 +36,21 @@ set clock_max_skew      25
 # further away than the reach in um
 set memory_clock_buffer BUFx12_ASAP7_75t_L
 set memory_clock_reach  20.0
-# Levels above the nearest leaf buffer's input at which a memory is fed
+# Levels above the nearest leaf buffer's input at which a memory, or the
+# clock gates in front of it, are fed. A gated memory is fed one level
+# higher, so that with the gate's delay its pin stays about one stage ahead
+# of its writers. Fed at the memory pin's own level, the banks were clocked
+# with their writers and setup at SS fell by 3 ps.
 set memory_clock_lift   1
+set memory_gate_lift    2
+# Least lead in ps of a memory's clock over the mean arrival of its writers
+# at SS; a memory fed later is fed from higher up the tree
+set memory_clock_lead   20
+# A memory's own clock gate drives the memory's 25 fF clock pin alone. The
+# wrapper's ICGx1 gives it about 250 ps of slew at SS, so the gate is
+# swapped for the strongest one, LVT like the tree: about 40 ps of slew and
+# 33 ps of delay at SS.
+set memory_gate_cell    ICGx8DC_ASAP7_75t_L
 # clk_reg's root is delayed to clk_core's mean arrival by a chain of these,
 # at most this many. LVT like the tree, so that the match holds at SS too.
 set clock_reg_delay_buffer  BUFx2_ASAP7_75t_L

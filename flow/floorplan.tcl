@@ -40,9 +40,20 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# The spares are placed after global placement, but their area is counted
+# here. The count is kept in the database for the spare stage.
+set spare_clusters [spare_cluster_count $cell_count]
+set spare_area     [expr {$spare_clusters * [spare_cluster_area]}]
+odb::dbIntProperty_create $block spare_clusters $spare_clusters
+puts [format "floorplan: %d spare clusters of %d cells, %.1f um2" \
+        $spare_clusters [spare_cluster_cells] $spare_area]
+
+# ---------------------------------------------------------------------------
 # Core and die
 # ---------------------------------------------------------------------------
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_area   [expr {($cell_area + $spare_area + $macro_area) / $core_utilization}]
 set core_width  [expr {sqrt($core_area * $core_aspect)}]
 set core_height [expr {$core_width / $core_aspect}]
 set rows        [expr {int(round($core_height / $row_height))}]
@@ -74,9 +85,9 @@ initialize_floorplan -site $site \
                    [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "floorplan: %d cells (%d flops), cell area %.1f um2 after scan swap, macro area %.1f um2" \
-        $cell_count $flop_count $cell_area $macro_area]
+set utilization [expr {($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: %d cells (%d flops), cell area %.1f um2 after scan swap, spares %.1f um2, macro area %.1f um2" \
+        $cell_count $flop_count $cell_area $spare_area $macro_area]
 puts [format "floorplan: core %.3f x %.3f um (%d rows, %d sites), die %.3f x %.3f um, utilization %.2f%%" \
         $core_width $core_height $rows $sites $die_width $die_height [expr {100 * $utilization}]]
 
@@ -84,6 +95,8 @@ set figures [open $build_dir/floorplan.txt w]
 puts $figures [format "cells           %d" $cell_count]
 puts $figures [format "flops           %d" $flop_count]
 puts $figures [format "cell_area_um2   %.3f" $cell_area]
+puts $figures [format "spare_clusters  %d" $spare_clusters]
+puts $figures [format "spare_area_um2  %.3f" $spare_area]
 puts $figures [format "macro_area_um2  %.3f" $macro_area]
 puts $figures [format "core_width_um   %.3f" $core_width]
 puts $figures [format "core_height_um  %.3f" $core_height]

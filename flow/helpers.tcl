@@ -123,10 +123,49 @@ proc unit_areas {{max_fanout 32}} {
 }
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+proc is_spare {inst} {
+  return [string match "${::spare_prefix}*" [plain_name $inst]]
+}
+
+# Cells of one cluster, the tie cell included
+proc spare_cluster_cells {} {
+  return [expr {[llength $::spare_cells] / 2 + 1}]
+}
+
+proc spare_cluster_area {} {
+  set masters [list $::spare_tie]
+  foreach {kind master} $::spare_cells {
+    lappend masters $master
+  }
+  set area 0.0
+  foreach master $masters {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+      error "spares: no cell $master"
+    }
+    set area [expr {$area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
+  }
+  return $area
+}
+
+# Clusters for a netlist of the given number of standard cells
+proc spare_cluster_count {cells} {
+  return [expr {int(ceil($::spare_share * $cells / [spare_cluster_cells]))}]
+}
+
+# ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
+# Spare flops stay off the chains: their inputs are tied until a change
+# takes one.
 proc is_scan_flop {inst} {
   return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
+}
+
+proc is_chain_flop {inst} {
+  return [expr {[is_scan_flop $inst] && ![is_spare $inst]}]
 }
 
 proc is_repeater {inst} {
@@ -244,6 +283,85 @@ proc write_scan_record {chains directory} {
   }
   close $report
   close $order
+}
+
+# ---------------------------------------------------------------------------
+# Clocks and register cones
+# ---------------------------------------------------------------------------
+# Late arrival of the rising clock edge at a pin
+proc rise_arrival {name} {
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc pin_name {iterm} {
+  return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+proc is_signal {iterm} {
+  return [expr {[[$iterm getMTerm] getSigType] eq "SIGNAL"}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Registers that feed the given input pins through logic, or that the given
+# output pins feed, by a walk over the netlist
+proc register_cone {iterms direction} {
+  set found [dict create]
+  set seen [dict create]
+  while {[llength $iterms] > 0} {
+    set next {}
+    foreach iterm $iterms {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $seen [$net getId]] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      if {$direction eq "back"} {
+        set driver [driver_of $net]
+        set others [expr {$driver eq {} ? {} : [list $driver]}]
+      } else {
+        set others {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend others $load
+          }
+        }
+      }
+      foreach other $others {
+        set inst [$other getInst]
+        set pin [[$other getMTerm] getName]
+        if {[is_scan_flop $inst]} {
+          if {$direction eq "back" || $pin eq "D"} {
+            dict set found [$inst getName] $inst
+          }
+          continue
+        }
+        if {[[$inst getMaster] isBlock] || [is_gate $inst]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if {[is_signal $iterm] && ($direction eq "back" ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
+            lappend next $iterm
+          }
+        }
+      }
+    }
+    set iterms $next
+  }
+  return [dict values $found]
 }
 
 # ---------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/helpers.tcl
 
-read_db $build_dir/8_place.odb
+read_db $build_dir/8_1_spares.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
@@ -13,11 +13,15 @@ set block [ord::get_db_block]
 # Scan flops by clock
 # ---------------------------------------------------------------------------
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
+  if {[is_chain_flop $inst]} {
     lappend flops $inst
+  } elseif {[is_scan_flop $inst]} {
+    incr spare_flops
   }
 }
+puts "scan_stitch: [llength $flops] scan flops, $spare_flops spare flops left off the chains"
 
 set by_clock [dict create]
 foreach flop $flops {

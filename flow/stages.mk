@@ -55,7 +55,10 @@ $(PNR_BUILD)/7_slices.odb: $(PNR_BUILD)/6_scan_swap.odb flow/slices.tcl $(FLOW_C
 $(PNR_BUILD)/8_place.odb: $(PNR_BUILD)/7_slices.odb flow/place.tcl $(SDC) $(FLOW_COMMON)
 	$(call run_stage,place)
 
-$(PNR_BUILD)/9_scan_stitch.odb: $(PNR_BUILD)/8_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(PNR_BUILD)/8_1_spares.odb: $(PNR_BUILD)/8_place.odb flow/spares.tcl $(FLOW_COMMON)
+	$(call run_stage,spares)
+
+$(PNR_BUILD)/9_scan_stitch.odb: $(PNR_BUILD)/8_1_spares.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call run_stage,scan_stitch)
 
 $(PNR_BUILD)/10_placed.odb: $(PNR_BUILD)/9_scan_stitch.odb flow/legalize.tcl $(SDC) $(FLOW_COMMON)
@@ -67,7 +70,7 @@ $(PNR_BUILD)/dsic_placed.png: $(PNR_BUILD)/10_placed.odb flow/picture.tcl
 	  || { tail -25 $(PNR_BUILD)/picture.log; exit 1; }
 	magick $(PNR_BUILD)/dsic_placed_full.png -resize 640x -colors 64 $@
 
-.PHONY: floorplan macros pins tracks pdn scan_swap slices place scan_stitch legalize picture floorplan_check floorplan_check_bad
+.PHONY: floorplan macros pins tracks pdn scan_swap slices place spares scan_stitch legalize picture floorplan_check floorplan_check_bad
 floorplan:   $(PNR_BUILD)/1_floorplan.odb
 macros:      $(PNR_BUILD)/2_macros.odb
 pins:        $(PNR_BUILD)/3_pins.odb
@@ -76,6 +79,7 @@ pdn:         $(PNR_BUILD)/5_pdn.odb
 scan_swap:   $(PNR_BUILD)/6_scan_swap.odb
 slices:      $(PNR_BUILD)/7_slices.odb
 place:       $(PNR_BUILD)/8_place.odb
+spares:      $(PNR_BUILD)/8_1_spares.odb
 scan_stitch: $(PNR_BUILD)/9_scan_stitch.odb
 legalize:    $(PNR_BUILD)/10_placed.odb
 picture:     $(PNR_BUILD)/dsic_placed.png

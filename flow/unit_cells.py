@@ -34,6 +34,7 @@ LAYOUT_CELLS = [
     ("repair", "Repair buffers", re.compile(r"^(rebuffer|load_slew|split|wire|max_length)\d+$")),
     ("hold", "Hold buffers", re.compile(r"^hold\d+$")),
     ("scan", "Scan enable and link buffers", re.compile(r"^scan_(enable|link|leaf_link|out)_\d+(_\d+)?_buffer$")),
+    ("spare", "Spare cells and their tie cells", re.compile(r"^spare_[a-z0-9]+_\d+$")),
 ]
 PHYSICAL = [
     ("tap", "Taps and end caps", re.compile(r"^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\w+$")),

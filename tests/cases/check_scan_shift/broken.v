@@ -29,6 +29,8 @@ module dsic (can_valid, clk_core, clk_reg, reg_ack, reg_req, reg_we,
  TIELOx1_ASAP7_75t_R tie (.L(tie_low));
  TAPCELL_ASAP7_75t_R PHY_TAP_0 ();
  ICGx1_ASAP7_75t_R gate (.GCLK(gated_clock), .ENA(tie_low), .SE(scan_en), .CLK(clk_core));
+ SDFHx1_ASAP7_75t_R spare_flop_0000 (.CLK(tie_low), .D(tie_low), .SE(tie_low), .SI(tie_low), .QN());
+ NAND2x1_ASAP7_75t_R spare_nand2_0000 (.A(tie_low), .B(tie_low), .Y());
  assign can_valid = tie_low;
  assign reg_ack = tie_low;
  assign can_data = 28'd0;

@@ -2,8 +2,11 @@
 # ===========================================================================
 # make_cases.py    Small scan netlists for the scan shift check
 # ===========================================================================
-# Writes good.v, broken.v and chains.tsv beside this script. broken.v is
-# good.v with the scan input of one flop of chain 3 tied low.
+# Writes good.v, broken.v, off_chain.v and chains.tsv beside this script.
+# Each netlist holds a spare flop with its inputs tied, on no chain.
+# broken.v is good.v with the scan input of one flop of chain 3 tied low.
+# off_chain.v adds a flop on no chain whose name holds the spare prefix
+# without starting with it.
 
 import os
 
@@ -42,13 +45,19 @@ PORTS = """module dsic (can_valid, clk_core, clk_reg, reg_ack, reg_req, reg_we,
 """
 
 
-def netlist(broken):
-    lines = [f"// Written by make_cases.py{' (one chain broken)' if broken else ''}", PORTS]
+def netlist(broken, off_chain=False):
+    note = " (one chain broken)" if broken else " (one flop off the chains)" if off_chain else ""
+    lines = [f"// Written by make_cases.py{note}", PORTS]
     lines.append(" wire tie_low;")
     lines.append(" wire gated_clock;")
     lines.append(" TIELOx1_ASAP7_75t_R tie (.L(tie_low));")
     lines.append(" TAPCELL_ASAP7_75t_R PHY_TAP_0 ();")
     lines.append(" ICGx1_ASAP7_75t_R gate (.GCLK(gated_clock), .ENA(tie_low), .SE(scan_en), .CLK(clk_core));")
+    lines.append(" SDFHx1_ASAP7_75t_R spare_flop_0000 (.CLK(tie_low), .D(tie_low), .SE(tie_low), .SI(tie_low), .QN());")
+    lines.append(" NAND2x1_ASAP7_75t_R spare_nand2_0000 (.A(tie_low), .B(tie_low), .Y());")
+    if off_chain:
+        lines.append(" SDFHx1_ASAP7_75t_R \\u_tap_line.spare_flop_0001  (.CLK(clk_core), .D(tie_low), .SE(scan_en), "
+                     ".SI(tie_low), .QN());")
     lines.append(" assign can_valid = tie_low;")
     lines.append(" assign reg_ack = tie_low;")
     lines.append(" assign can_data = 28'd0;")
@@ -80,6 +89,8 @@ def main():
         handle.write(netlist(False))
     with open(os.path.join(HERE, "broken.v"), "w") as handle:
         handle.write(netlist(True))
+    with open(os.path.join(HERE, "off_chain.v"), "w") as handle:
+        handle.write(netlist(False, off_chain=True))
     with open(os.path.join(HERE, "chains.tsv"), "w") as handle:
         handle.write("# Written by make_cases.py\n")
         handle.write("chain\tclock\tlength\tinversions\tscan_in\tscan_out\tfirst\tlast\n")
