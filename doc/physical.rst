@@ -32,9 +32,11 @@ as such.
 1.1 Core size
 -------------
 
-The core is sized so that the standard-cell area after the scan flop swap
-plus the macro area is 52% of it. Each flop counts with the area of its
-scan twin, because the swap comes after the floorplan. The width follows
+The core is sized so that the standard-cell area after the scan flop swap,
+the spare cells of section 7.1 and the macro area together are 52% of it.
+Each flop counts with the area of its scan twin, because the swap comes
+after the floorplan, and the spares count with the area that the floorplan
+sets aside for them, because they are placed after global placement. The width follows
 from the area and the 3:2 ratio and is rounded to whole sites (0.054 um),
 and the height is the unrounded width over 1.5, rounded to whole rows
 (0.27 um). The die adds 1.08 um on each side, which is four rows and
@@ -65,7 +67,11 @@ Die                                   core + 1.08 um a side       208.872 x 139.
 Die area                                                          29,213 um2            28,942 um2
 ====================================  ==========================  ====================  ====================
 
-The unrounded width is 206.714 um (3,828.0 sites) and the unrounded height
+The table predates the spares. The spares set aside for revision 3's
+netlist (45 clusters of 12 cells, 62.3 um2) move the rule's core to 3,836
+sites by 511 rows, and the pinned outline of 3,828 by 510 then starts at
+52.26% instead of 52.04%, within the utilization check's point either side
+of 52%. The unrounded width is 206.714 um (3,828.0 sites) and the unrounded height
 137.809 um (510.4 rows). The die stays below the 30,389 um2 set for
 revision 3 (release 2.0's die and 5%), and the floorplan stage of SO12
 reports a starting utilization of 52.04%.
@@ -414,6 +420,69 @@ instead of spreading it evenly over the core. Taps are placed every 25 um in
 each row, with a tap at both ends of every row piece, as the platform
 places them.
 
+7.1 Spare cells
+---------------
+
+Spare cells allow a functional change in the metal layers alone. They are
+created after global placement, so that the placer never moves logic for
+them, and the legalizer then fits them in among the placed cells. Each
+cluster holds one NAND2, one NOR2, two inverters, one buffer, one AO21, one
+AO22, one OA21, one OA22, one XOR2 and one scan flop, with a TIELO cell that
+holds every input of the cluster low. The library has no multiplexer, so
+the AO22 and one inverter stand in for one. All are RVT cells of the sizes
+that the block uses most (x1, and x2 where the library has no x1), and the
+flop is SDFHx1, the scan twin of the netlist's DFFHQNx1. Outputs are left
+open. Every name starts with ``spare_`` followed by the kind and an index
+(``spare_nand2_0012``, ``spare_flop_0003``, ``spare_tie_0003``).
+
+The number of clusters is the share of the synthesized cells in
+``spare_share`` (1%) divided by the twelve cells of a cluster and rounded
+up. The floorplan stage derives it from the netlist, counts its area in the
+core size (section 1.1) and keeps it in the database, and the spare stage
+places exactly that many. The clusters stand on a grid of nearly square
+cells over the core. A grid cell holds a cluster where at least 5% of it
+lies 1 um clear of the macros, their keep-outs, the read register fences
+and the core edge, at its free point nearest to the cell centre. Of the
+grids that leave at least one cluster for the control units, the one with
+the most clusters is taken. The clusters left over stand at the median of
+the register bridge's cells in the north zone, where register map changes
+land. A cluster at the median of the register file's cells stood at the
+foot of the capture memory's pin edge, among the hold buffers of its
+inputs, and was dropped.
+
+The table gives the spares of the release 3.0 netlist, from the spare
+stage's log and ``make check-spares`` on the routed block.
+
+==================================  ==========================  ====================
+Quantity                            Rule                        Release 3.0 netlist
+==================================  ==========================  ====================
+Synthesized cells                                               53,761
+Clusters                            ceil(0.01 x cells / 12)     45
+Spare cells and tie cells           12 a cluster                540
+Area                                1.385 um2 a cluster         62.3 um2
+Grid                                                            10 x 5 cells of
+                                                                20.67 x 27.54 um
+Grid clusters                       cells free enough           44
+Register bridge clusters            the rest                    1
+Largest distance to a spare         at most 30 um               25.96 um (flop)
+==================================  ==========================  ====================
+
+The distance is the wire distance (|dx| + |dy|) from any point of the core
+outside the macros and their keep-outs to the centre of the nearest spare
+of a kind. Within one grid cell it is at most half the cell's perimeter,
+24.1 um, and clusters that macros, fences and legalization move off their
+cell centres take it to 25.96 um. The limit of 30 um is held by
+``checks/spare_spacing.py``, which also requires every input of a spare to
+be on a net driven by a tie cell and every output to be open. A change that
+takes a spare therefore renames it, so that the check no longer counts it.
+
+Gates, tie cells and tie nets are kept from repair and removal (dont_touch)
+as soon as they are created. A held flop stops the tree builder, so the
+spare flops are held only once the clock trees are built. The spare flops
+are on no scan chain: their inputs are tied, and scan stitching, the scan
+enable tree and both scan checks leave out exactly the cells named
+``spare_``.
+
 8 Scan
 ======
 
@@ -423,7 +492,8 @@ negative-edge flops by their SDFL twins. The twin keeps the flop's name and
 nets. A flop with no twin, or one with an asynchronous reset, stops the
 stage.
 
-The chains are stitched by location after the first global placement. The
+The chains are stitched by location after the first global placement.
+Spare flops (section 7.1) are left out. The
 clk_core flops are grouped by the clock gate that clocks them (none, the
 training gate or the solver gate), the groups are ordered west to east by
 their mean x, and the flops, in that order and by x within a group, are cut
@@ -644,6 +714,46 @@ Scan enable and link buffers         424             381
 Standard cells in all                58,102          58,353
 ===================================  ==============  ==============
 
+9.4 Memory clock gates
+----------------------
+
+From revision 4 each memory clock pin has a clock gate of its own in front
+of it: two for each coefficient bank (read and write clock), one for the
+delay memory and one for each Gram memory, and one for the capture memory
+behind the training gate. The clock tree stage finds each gate as the
+clock gate whose output drives one memory clock pin and nothing else. It
+moves the gate beside the pin, just outside the keep-out on the pin edge,
+so that the gated net is a direct wire of a few microns, and swaps it for
+ICGx8DC_ASAP7_75t_L. The wrapper's ICGx1 drives the memory's 25 fF pin with
+about 250 ps of slew at SS, and with it the memories were clocked 100 to
+170 ps after their writers and took 2,651 hold buffers on their inputs.
+The strong LVT gate gives about 33 ps of slew at SS and 16 ps at FF.
+
+The gates' clock inputs then take the memory pins' place in section 9.1:
+they are taken off the tree before it is built and fed after it through a
+BUFx12 beside them, and a memory's two bank gates share that buffer. To
+keep the memory about one stage ahead of its writers after the gate's own
+delay, a gated memory is fed one tree level higher than an ungated one
+(``memory_gate_lift`` 2). Fed at the ungated level the banks were clocked
+with their writers (within 7 ps at SS), and setup at SS ended at +17.6 ps
+against +20.5 ps, with the same count of hold buffers in all. After the feeds are made, each memory's clock arrival at SS is compared
+with the mean arrival of the registers that write it, and a memory clocked
+less than 20 ps (``memory_clock_lead``) ahead of them is fed one level
+higher at a time. The capture and Gram memories stay on the training gate's
+tree, whose output is the highest point that their gates can be fed from:
+with revision 4's netlist at its own outline their gates are fed from that
+output, and the memories are still clocked 11 to 19 ps after their writers
+at SS, so their inputs take most of the hold buffers on memory inputs.
+
+The register groups' gates in the tap line, the basis generator, the LMS
+update, the receive path, the register file and the reference alignment
+sit in the register tree like the training gates, and the tree builder
+builds the tree below each. It leaves a gate of up to about 36 registers
+without buffers, and those gates drive their registers directly with at
+most 42 ps of slew at SS, within sign-off's 60 ps at TT. Every enable is timed as a gating check, with no
+exception or disabled arc, and ``make clock_report`` lists the setup and
+hold slack of each.
+
 10 Flow stages
 ==============
 
@@ -662,11 +772,12 @@ pdn            pdn.tcl             5_pdn.odb                 power grid, grid ch
 scan_swap      scan_swap.tcl       6_scan_swap.odb, .def     scan twins
 slices         slices.tcl          7_slices.odb              slice registers fixed
 place          place.tcl           8_place.odb               global placement
+spares         spares.tcl          8_1_spares.odb            spare cell clusters
 scan_stitch    scan_stitch.tcl     9_scan_stitch.odb         chains, scan enable tree
 legalize       legalize.tcl        10_placed.odb, .def, .v   repair, legal placement, timing
-cts            cts.tcl             11_cts.odb                port buffers, trees, memory clocks,
-                                                             chains by leaf, clk_reg root delay,
-                                                             repair
+cts            cts.tcl             11_cts.odb                port buffers, memory clock gates,
+                                                             trees, memory clocks, chains by
+                                                             leaf, clk_reg root delay, repair
 route          route.tcl           12_route.odb, .def        global route, repair, detailed route
 fill           fill.tcl            13_fill.odb               fillers
 finish         finish.tcl          14_final.odb, .def, .v    extraction, reports, GDS
@@ -675,7 +786,14 @@ picture        picture.tcl         dsic_placed.png           picture of the plac
 =============  ==================  ========================  ====================================
 
 The final DEF, netlist and GDS are copies of the ECO stage's, and the
-hand-off views are written from them by ``flow/views.tcl``.
+hand-off views are written from them by ``flow/views.tcl``. ``make
+clock_report`` reads the ECO stage's block with its parasitics, one corner
+a session, and writes ``15_eco_clocks_ss.txt`` and ``15_eco_clocks_ff.txt``:
+each memory clock pin's arrival against the mean, least and most arrival
+of the registers that write and read the memory, the hold buffers in front
+of its inputs and their worst hold slack, the enable setup and hold slack
+of every clock gate with its sinks, tree buffers and worst sink slew, and
+the registers on port paths against the mean arrival of their clock.
 
 ``checks/floorplan_check.py`` (``make floorplan_check``) holds the placed
 block and ``flow/settings.tcl`` to this document: outline and starting

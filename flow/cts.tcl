@@ -52,22 +52,79 @@ set left [lmap bterm [unbuffered_ports] {$bterm getName}]
 puts "cts: ports without a buffer of their own: [llength $left] ($left)"
 detailed_placement
 
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 # ---------------------------------------------------------------------------
-# Memory clock pins off the tree
+# Memory clock gates beside their pins
+# ---------------------------------------------------------------------------
+# A clock gate whose output drives one memory clock pin and nothing else is
+# that memory's gate. It is moved beside the pin, just outside the keep-out
+# on the pin edge, so that the gated net is a short direct wire, and it is
+# made strong enough to drive the pin alone.
+proc memory_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getITermCount] != 2 || [llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  set driver [driver_inst $net]
+  if {$driver ne {} && [string match ICG* [[$driver getMaster] getName]]} {
+    return $driver
+  }
+  return {}
+}
+
+set memory_gates 0
+foreach inst [memory_insts] {
+  set box [$inst getBBox]
+  foreach pin [get_pins -of_objects [get_cells [plain_name $inst]] -filter "is_clock==1"] {
+    set gate [memory_gate [$inst findITerm [get_property $pin name]]]
+    if {$gate eq {}} {
+      continue
+    }
+    $gate swapMaster [[ord::get_db] findMaster $memory_gate_cell]
+    lassign [[$inst findITerm [get_property $pin name]] getAvgXY] - pin_x pin_y
+    set width [[$gate getMaster] getWidth]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+      set x [expr {[$box xMin] - [dbu $macro_halo] - $width}]
+    } else {
+      set x [expr {[$box xMax] + [dbu $macro_halo]}]
+    }
+    $gate setLocation [dbu [snap [um $x] $site_width]] [dbu [snap [um $pin_y] $row_height]]
+    $gate setPlacementStatus PLACED
+    incr memory_gates
+  }
+}
+detailed_placement
+puts "cts: $memory_gates memory clock gates beside their pins"
+
+# ---------------------------------------------------------------------------
+# Memory clocks off the tree
 # ---------------------------------------------------------------------------
 # The tree builder would put the memories on a macro tree of their own and
-# clock them well ahead of the registers. Their clock pins are taken off
-# before the tree is built and fed from the register tree after it.
+# clock them well ahead of the registers. Their clock pins, or the clock
+# inputs of their gates, are taken off before the tree is built and fed
+# from the register tree after it.
 set memory_clocks {}
 foreach inst [memory_insts] {
   foreach pin [get_pins -of_objects [get_cells [plain_name $inst]] -filter "is_clock==1"] {
     set iterm [$inst findITerm [get_property $pin name]]
+    set gate [memory_gate $iterm]
+    if {$gate ne {}} {
+      set iterm [$gate findITerm CLK]
+    }
     set net [$iterm getNet]
     lappend memory_clocks [list $inst $iterm [$net getName]]
     $iterm disconnect
   }
 }
-puts "cts: [llength $memory_clocks] memory clock pins taken off the tree"
+puts "cts: [llength $memory_clocks] memory clocks taken off the tree"
 
 # ---------------------------------------------------------------------------
 # Trees
@@ -75,14 +132,25 @@ puts "cts: [llength $memory_clocks] memory clock pins taken off the tree"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cts_options
 report_cts -out_file $build_dir/cts_tree.rpt
 
+# Spare flops are held from here on, like the other spares
+set held 0
+foreach inst [$block getInsts] {
+  if {[is_spare $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "cts: $held spare flops held"
+
 # ---------------------------------------------------------------------------
 # Memory clocks on the register tree
 # ---------------------------------------------------------------------------
-# Each memory is fed in parallel with the parent of the leaf buffer of its
-# own clock's tree that stands nearest to its clock pins, so that its pin
-# load stays off the registers' nets. Fed one level above the registers
-# around it, the memory is clocked about one stage ahead of its writers and
-# the 50 ps hold of its inputs needs fewer buffers. A leaf further than
+# Each memory, or the gates in front of it, is fed in parallel with the
+# parent of the leaf buffer of its own clock's tree that stands nearest to
+# its clock pins, so that its pin load stays off the registers' nets. Fed
+# one level above the registers around it, the memory is clocked about one
+# stage ahead of its writers and the 50 ps hold of its inputs needs fewer
+# buffers. A leaf further than
 # memory_clock_reach is tapped one more level higher where the tree has one,
 # and a second buffer beside the pins drives them, so that the long wire
 # carries no pin load.
@@ -112,15 +180,6 @@ proc tree_leaf_buffers {root_name} {
   return $leaves
 }
 
-proc driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
-}
-
 proc add_clock_buffer {name input x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::memory_clock_buffer] $name]
@@ -135,6 +194,7 @@ proc add_clock_buffer {name input x y} {
 
 set memory_pins [dict create]
 set memory_root [dict create]
+set memory_feeds {}
 foreach entry $memory_clocks {
   lassign $entry inst iterm root
   dict lappend memory_pins [$inst getName] $iterm
@@ -161,8 +221,10 @@ foreach name [dict keys $memory_pins] {
   }
 
   set label clkmem_[string map {\\ {} [ _ ] _ . _} $name]
+  set gated [expr {[[[lindex $iterms 0] getInst] getName] ne $name}]
+  set lift [expr {$gated ? $memory_gate_lift : $memory_clock_lift}]
   set tap [[$nearest findITerm A] getNet]
-  for {set level 0} {$level < $memory_clock_lift} {incr level} {
+  for {set level 0} {$level < $lift} {incr level} {
     set parent [driver_inst $tap]
     if {$parent eq {} || ![is_repeater $parent]} {
       break
@@ -180,8 +242,11 @@ foreach name [dict keys $memory_pins] {
   foreach iterm $iterms {
     $iterm connect $net
   }
-  puts [format "cts: %s on the tree of %s beside %s, %.1f um from its pins, %d buffers" \
-          [plain_name $inst] $root [plain_name $nearest] [um $best] $stages]
+  set first [$block findInst [expr {$stages == 2 ? "${label}_0" : $label}]]
+  lappend memory_feeds $name [$first findITerm A]
+  puts [format "cts: %s%s on the tree of %s beside %s, %.1f um from its pins, %d levels up, %d buffers" \
+          [plain_name $inst] [expr {$gated ? " (its gates)" : ""}] $root [plain_name $nearest] [um $best] \
+          $lift $stages]
 }
 detailed_placement
 
@@ -380,6 +445,56 @@ dict for {chain pair} $chain_records {
   if {[llength $pair] != 2 || [lindex $pair 0] ne [lindex $pair 1]} {
     error "cts: chain $chain differs from its record in length or parity: $pair"
   }
+}
+
+# ---------------------------------------------------------------------------
+# Memory clock lead
+# ---------------------------------------------------------------------------
+# Each memory must be clocked at least memory_clock_lead ahead of the mean
+# arrival of the registers that write it at SS, as one tree level gives.
+# Where the branch that feeds it is later, as a gate's own delay or a deep
+# gated tree can make it, the feed moves up one tree level at a time.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+foreach {name feed} $memory_feeds {
+  set inst [$block findInst $name]
+  set inputs {}
+  set clock_pin {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [get_pins [pin_name $iterm] -filter "is_clock==1"]] > 0} {
+      set clock_pin [pin_name $iterm]
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  set writers [register_cone $inputs back]
+  if {[llength $writers] == 0 || $clock_pin eq {}} {
+    continue
+  }
+  set sum 0.0
+  foreach writer $writers {
+    set sum [expr {$sum + [rise_arrival [plain_name $writer]/CLK]}]
+  }
+  set writer_mean [expr {$sum / [llength $writers]}]
+  set raised 0
+  while {1} {
+    set lead [expr {$writer_mean - [rise_arrival $clock_pin]}]
+    set parent [driver_inst [$feed getNet]]
+    if {$lead >= $memory_clock_lead || $parent eq {} || ![is_repeater $parent]} {
+      break
+    }
+    set up [[$parent findITerm A] getNet]
+    $feed disconnect
+    $feed connect $up
+    incr raised
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s clocked %.1f ps ahead of its %d writers at SS, fed %d levels higher" \
+          [plain_name $inst] $lead [llength $writers] $raised]
 }
 
 # ---------------------------------------------------------------------------

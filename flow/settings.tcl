@@ -48,12 +48,12 @@ set core_utilization    0.52
 set core_aspect         1.5
 set die_margin          1.08
 
-# Outline kept for every netlist, as SITESxROWS of the core: revision 3's
-# freeze, the rule above on its netlist synthesized at 833 ps (8,435.7 um2
-# of cells after the scan swap and 6,377.6 um2 of memories). Empty, the core
-# follows the rule from the netlist that is placed. The make variable
+# Outline kept for every netlist, as SITESxROWS of the core: revision 4's
+# freeze, the rule above on its netlist (7,991.4 um2 of cells after the scan
+# swap, 58.2 um2 of spare cells and 6,377.6 um2 of memories). Empty, the
+# core follows the rule from the netlist that is placed. The make variable
 # CORE_OUTLINE overrides it.
-set core_outline        {3828x510}
+set core_outline        {3778x504}
 
 # ---------------------------------------------------------------------------
 # Macros
@@ -164,6 +164,52 @@ set slice_parts         {i I q Q real I imag Q}
 set place_density       0.60
 set place_pad           1
 set threads             [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# One cluster holds one cell of each kind below and a tie cell that holds
+# every input low. The AND-OR gate and an inverter make a multiplexer, which
+# the library lacks, so a cluster has two inverters. The flop is the RVT
+# scan twin of the netlist's DFFHQNx1.
+#   kind    cell
+set spare_cells {
+  nand2   NAND2x1_ASAP7_75t_R
+  nor2    NOR2x1_ASAP7_75t_R
+  inv     INVx1_ASAP7_75t_R
+  inv     INVx1_ASAP7_75t_R
+  buf     BUFx2_ASAP7_75t_R
+  ao21    AO21x1_ASAP7_75t_R
+  ao22    AO22x1_ASAP7_75t_R
+  oa21    OA21x2_ASAP7_75t_R
+  oa22    OA22x2_ASAP7_75t_R
+  xor2    XOR2x1_ASAP7_75t_R
+  flop    SDFHx1_ASAP7_75t_R
+}
+set spare_tie           TIELOx1_ASAP7_75t_R
+set spare_prefix        spare_
+
+# Spare cells, tie cells included, as a share of the synthesized cells
+set spare_share         0.01
+
+# Units that get a cluster, and those left over by the grid, at the median
+# of their cells. The register bridge's port logic in the north zone takes most
+# register map changes. The register file and the training control lie
+# under the memories, where the grid has clusters already: a cluster at the
+# register file's median stood at the foot of the capture memory's pin
+# edge, among the hold buffers of its inputs.
+set spare_units         {u_reg_bridge}
+
+# A grid cell holds a cluster when this share of it is free of macros,
+# keep-outs and fences, at least spare_margin from their edges
+set spare_free_share    0.05
+set spare_margin        1.0
+
+# Largest wire distance (|dx| + |dy|, um) from any point of the core outside
+# the macros and their keep-outs to the nearest spare of each kind: half
+# the perimeter of a grid cell (24.1 um for 20.67 x 27.54 um) and room for
+# clusters that macros and legalization move off their cell centres
+set spare_reach         30.0
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -97,6 +97,8 @@ It runs sign-off's lock, design, bench, coverage and mutants checks, synthesis a
 | `make signoff` | the whole sign-off run with the project's own target checks; `SIGNOFF_FLAGS=--record` for a run of record |
 | `make check-views` | the checks of the hand-off views against the routed block and the sign-off run |
 | `make levels` | the model's table of retrains against preamble level (run record SO08, section 4), build/dsic/levels.txt |
+| `make clock_report` | memory clock arrivals against their writers and readers, hold buffers on memory inputs, clock gate enable slack and port registers of the routed block at SS and FF, build/dsic/pnr/15_eco_clocks_ss.txt and _ff.txt |
+| `make check-spares` | spare cell kinds, tied inputs and spacing on the routed block, and the list of spares, build/dsic/checks/spares.tsv |
 | `make endpoints` | setup endpoints of a layout stage grouped by unit and cause (ENDPOINT_STAGE, default the global placement), build/dsic/pnr/STAGE_causes.txt |
 
 A release is built from an empty build folder by `make signoff SIGNOFF_FLAGS=--record`, followed by `make handoff`, `make check-views` and `signoff run signoff/dsic.toml --release --out build/signoff/release`.
