@@ -848,3 +848,198 @@ shares, hold with the planned tree, and the power and die goals.
        52% either way, and the floorplan check holds it to 52 +- 1%.
      - The utilization check of the run of record and the floorplan check
        in CI.
+
+6 Findings of revision 4
+========================
+
+Revision 4 gates the clocks of release 3.0 by use and adds spare cells
+(specification, section 14). Findings W1 to W4 were found in the request
+for the revision and fixed in it. Findings W5 onward come from an
+independent reading of the revision's plan against the requirements and
+the specification, which worked through the LMS burst at S = 10 with the
+next estimate's reads, the zero fill during and after a core reset, the
+commit's writes while the lanes read, a register read of a coefficient, a
+DELAY write at D = 3 and D = 255, core and register-port resets with every
+gate closed, scan shift and capture, the first cycle of each training and
+solver phase, the enable paths at SS and FF, and the supply current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Mode changes. A register group gated by its load enable alone keeps
+       its value through a core reset: the basis generator's transform
+       registers load only on commit, so after a commit and a reset in
+       mid-traffic they stay nonzero, every estimate differs from the model
+       and T21 reads back nonzero. can_data is the same.
+     - High
+     - Every register gate opens on its group's load enable or the unit's
+       synchronized core reset, with scan_en on its test enable
+       (specification, section 14.3). can_data is a port register and
+       keeps its multiplexer.
+     - Unit runs groups_t24, groups_t32 and groups_t36 read every register
+       back after a core reset in mid-traffic and check can_data at the
+       port; the planted transform_reset_drop and can_data_reset_drop fail
+       them.
+   * - W2
+     - Errors. Spare flops off the chains fail the project's own scan check,
+       and the library has no multiplexer cell.
+     - High
+     - Spare flops are the scan flop cell with every input tied and the
+       prefix spare\_, which the scan rule (specification, sections 7.4 and
+       14.9) and the scan check exempt with the reason; an AND-OR gate and
+       an inverter stand in for a multiplexer. The spacing check fails on a
+       layout with a spare removed.
+     - The scan and spare checks of the run of record, and their self-test
+       cases.
+   * - W3
+     - Ordinary operation. A write gate built from the LMS and commit writes
+       would skip the zero fill, which writes every bank and the delay
+       memory during a core reset and for 256 cycles after it, and the
+       lanes would use coefficients from before the reset.
+     - Medium
+     - Each memory gate's enable is the macro's own enable as the RTL makes
+       it, the zero fill included (specification, section 14.2).
+     - The memory shadow over the locked runs and the whole-block unit
+       runs, with the zero fills and the S-edge bursts counted; the
+       planted bank_fill_drop and zero_fill_skip fail.
+   * - W4
+     - Budgets. The request's baseline listed leakage beside the groups that
+       hold it, gave the training memories' clock duty as 71%, and counted
+       every tap line flop as loading once a sample.
+     - Low
+     - Leakage is shown inside the groups, 67% and 2.3 mW are used, and the
+       basis generator's 660 flops are added: 16.2 mW in all, with 0.7 mW
+       left for the gates; the goal stays 72.0 mW.
+     - Specification, sections 14.2 and 14.6; power of the run of record.
+   * - W5
+     - Mode changes. A gate on the load enable and the reset alone misses
+       other terms that assign a group: restart loads the reference
+       pointers with 3 - D, presets the receive queue's tags, and an
+       out-of-range COEF_SEL clears the held coefficient. Gated without
+       them, DELAY or the queue would be wrong after an enable.
+     - High
+     - A gate's load enable is the OR of every condition that assigns its
+       group: the queue entries' gates include restart, the held
+       coefficient's its clear. The reference pointers are loaded from the
+       tx_valid port and keep their multiplexer (section 14.3).
+     - The locked runs leads (DELAY at 3 and 255), registers and readback,
+       the unit smoke runs with restarts at T = 24, 32 and 36, and
+       groups_t24/t32/t36 (COEF_I and COEF_Q after a clear).
+   * - W6
+     - Errors. A reset term on a group without a reset reloads it during a
+       core reset. The register file's read data must hold through a core
+       reset while an acknowledge crosses (specification, section 7.2).
+     - High
+     - The register file's read data and its request words keep their
+       multiplexers. The other groups without a reset take their inputs
+       while a reset holds their gate open and are loaded again before
+       they are read; this is visible in no output.
+     - The locked resets run, which reads across core resets; the unit
+       pulse run.
+   * - W7
+     - Ordinary operation. Gating every group that loads on an enable
+       would put port registers and port-fed groups behind gates one tree
+       level early, at the cost of the port's share of the path.
+     - High
+     - Port registers and groups loaded straight from a port keep their
+       multiplexers (section 14.3); the list of gated groups is section
+       14.4.
+     - The clocks check (port registers within 41.6 ps of the mean) and
+       the port timing of the run of record.
+   * - W8
+     - Timing. The wrapper's ICGx1 drives a memory clock pin of 25 fF in
+       167 ps at SS with a slew of 329 ps, which breaks the clock slew limit
+       and moves the memory pins behind their writers.
+     - High
+     - The layout sizes every memory gate to ICGx8DC and feeds it one tree
+       level ahead of the registers (section 14.7).
+     - Memory pin arrival against writers and readers, clock-pin slew and
+       hold buffers on memory inputs in the run of record.
+   * - W9
+     - Timing. The same gate delay moves the memories' write address and
+       data pins into hold repair at FF.
+     - High
+     - As W8; each memory's pin arrival and hold buffers are recorded.
+     - The run of record's table by memory.
+   * - W10
+     - Test. An enable mutated to always on changes no data, the test
+       enables never toggle in the functional runs, and a gate on an
+       inverted clock is invisible in a simulation without delays.
+     - Medium
+     - Sign-off's mutant analysis replaces a mutant that changes no output
+       as proved, and sets aside one that shows only when a test enable
+       held at 0 by the scan entry rises. The gate edge check of the unit
+       runs fails a gated clock that rises with its clock input low.
+     - Mutants of the run of record; the planted gate_clock_inverted,
+       which answers survivor 16 of the bench run.
+   * - W11
+     - Test. The locked testbench is the only proof that revision 4 acts
+       as release 3.0 cycle for cycle.
+     - Medium
+     - The netlist is proved equal to revision 4's RTL; revision 4's RTL
+       is not register for register equal to release 3.0's, because the
+       reset terms reload groups without a reset and some registers were
+       split or renamed, so no proof against release 3.0's RTL was run. The
+       memory shadow and the locked runs compare behaviour instead.
+     - Equivalence in CI and in the run of record; the gated unit runs.
+   * - W12
+     - Budgets. Gating makes the supply current bursty: the zero fill
+       starts five memory clock pins at once, and an LMS burst runs one
+       bank's write clock on 10 of 40 cycles. The static drop is judged at
+       the workload's average.
+     - Medium
+     - With every gate open the block clocks as release 3.0 did, whose
+       static drop at 87.5 mW was 1.66% (2.04% with the straps moved), so
+       the drop of any mode is bounded by that. The integration notes give
+       the current by mode, the largest step and the burst rate.
+     - Static drop of the run of record and the moved-strap run; the
+       integration notes, section 12.
+   * - W13
+     - Ordinary operation. A bank's read and write clocks come from two
+       gates, and the register file's Liberty has no arc between them.
+     - Low
+     - The two gates of a bank stand side by side on one clock net, and the
+       run of record gives the difference of the two pins' arrivals.
+     - The run of record's memory clock table.
+   * - W14
+     - Test. Scan links between gated groups see the gates' delay.
+     - Medium
+     - The chains are ordered by clock leaf after the tree; link hold
+       buffers are counted.
+     - Shift-mode hold at FF and the hold buffers by cause in the run of
+       record.
+   * - W15
+     - Timing. Section 14 gave the gates' setup as about 40 ps and every
+       register enable as a stage register; the cell's setup is 57 to 155
+       ps, and some enables are decoded or come from gated trees.
+     - Low
+     - Section 14.5 corrected; the run of record lists the worst gating
+       checks.
+     - Gating slack of the run of record.
+   * - W16
+     - Budgets. Section 14.2 gave the Gram memory 2's idleness to the
+       workload, miscounted the flops and called the clock energy per edge.
+     - Low
+     - Corrected: the word layout leaves it unused at T = 24, and 1.345 pJ
+       is per transition.
+     - Specification, section 14.2.
+   * - W17
+     - Budgets. The tracking derivation left out the training path's
+       combinational power and assumed that the LMS datapath switches more.
+     - Low
+     - Restated as a few mW below the workload's figure, still a
+       derivation.
+     - Specification, section 14.6.
+   * - W18
+     - Test. The memories are written with shifting data in shift mode,
+       which the plan did not state.
+     - Low
+     - Stated in section 14.8; harmless, as in release 3.0.
+     - The scan shift check of the run of record.
