@@ -216,7 +216,9 @@ proc add_cluster {cluster x y} {
   set db [ord::get_db]
   set name [format "%stie_%04d" $::spare_prefix $cluster]
   set tie [odb::dbInst_create $block [$db findMaster $::spare_tie] $name]
-  set net [odb::dbNet_create $block $name]
+  # The net takes a name of its own: a netlist cannot give a wire and an
+  # instance the same name.
+  set net [odb::dbNet_create $block [format "%stie_net_%04d" $::spare_prefix $cluster]]
   [output_pin $tie] connect $net
   set cells [list $tie]
   foreach {kind master} $::spare_cells {
