@@ -3,20 +3,20 @@ dsic,bench_commit_floor_dbfs,-36
 dsic,bench_retrain_cycles,66580
 dsic,bench_rx_latency_cycles,3
 dsic,bench_sample_cycles,10
-dsic,cell_area_um2,8870.27
-dsic,core_area_um2,28464.2
-dsic,die_area_um2,29212.8
-dsic,excepted_endpoints,4544
+dsic,cell_area_um2,8576.83
+dsic,core_area_um2,27762
+dsic,die_area_um2,28501.2
+dsic,excepted_endpoints,4704
 dsic,exceptions,16
-dsic,hold_slack_ns,0.00969
+dsic,hold_slack_ns,0.009153
 dsic,max_delays_ns,0.833
 dsic,period_ns,0.833
-dsic,power_mw,87.5173
-dsic,setup_slack_ns,0.02085
-dsic,synth_cells,53761
+dsic,power_mw,58.6509
+dsic,setup_slack_ns,0.019945
+dsic,synth_cells,49668
 dsic,throughput_msps,106.25
-dsic,timed_endpoints,56726
-dsic,wire_length_um,480476
+dsic,timed_endpoints,56885
+dsic,wire_length_um,483950
 dsic_eco1,bench_commit_floor_dbfs,-36
 dsic_eco1,bench_retrain_cycles,66580
 dsic_eco1,bench_rx_latency_cycles,3
