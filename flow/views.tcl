@@ -36,7 +36,9 @@ if {$view eq "abstract"} {
 
   # The abstract blocks all of M7, but every third track is the top's. Its
   # M7 obstruction is drawn again as one rectangle for each run of block
-  # tracks that no pin covers, so the reserved tracks stay open.
+  # tracks that no pin covers, so the reserved tracks stay open. A block
+  # track that a pin covers is blocked above and below the pin, where the
+  # block may route past the end of a supply strap.
   set m7 [[[ord::get_db] getTech] findLayer $reserved_layer]
   set half [expr {[$m7 getWidth] / 2}]
   set die [$block getDieArea]
@@ -45,7 +47,7 @@ if {$view eq "abstract"} {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         if {[$box getTechLayer] eq $m7} {
-          lappend pins [list [$box xMin] [$box xMax]]
+          lappend pins [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
         }
       }
     }
@@ -56,9 +58,27 @@ if {$view eq "abstract"} {
   for {set index 0} {$index <= [llength $tracks]} {incr index} {
     set x [lindex $tracks $index]
     set free [expr {$x ne "" && ($index - $reserved_phase) % $reserved_period != 0}]
+    set covers {}
     foreach pin $pins {
       if {$free && $x >= [lindex $pin 0] && $x <= [lindex $pin 1]} {
-        set free 0
+        lappend covers [lrange $pin 2 3]
+      }
+    }
+    if {$covers ne {}} {
+      set free 0
+      set low [$die yMin]
+      foreach cover [lsort -integer -index 0 $covers] {
+        if {[lindex $cover 0] > $low} {
+          lappend rects [format "        RECT  %.3f %.3f %.3f %.3f ;" \
+            [um [expr {$x - $half - [$die xMin]}]] [um [expr {$low - [$die yMin]}]] \
+            [um [expr {$x + $half - [$die xMin]}]] [um [expr {[lindex $cover 0] - [$die yMin]}]]]
+        }
+        set low [expr {max($low, [lindex $cover 1])}]
+      }
+      if {$low < [$die yMax]} {
+        lappend rects [format "        RECT  %.3f %.3f %.3f %.3f ;" \
+          [um [expr {$x - $half - [$die xMin]}]] [um [expr {$low - [$die yMin]}]] \
+          [um [expr {$x + $half - [$die xMin]}]] [um [expr {[$die yMax] - [$die yMin]}]]]
       }
     }
     if {$free} {
