@@ -17,6 +17,12 @@ find every object by its instance or port name and derive each position from
 the netlist and the outline, so the figures below follow the netlist that
 is placed.
 
+Revision 4 (run SO14, commit 125a9e4) gates its clocks by use and carries
+spare cells. It keeps every rule of this document; its outline, its spare
+cells and its memory clock gates are given in sections 1.1, 7.1 and 9.4,
+and the other figures below remain those of revision 3 where they are not
+marked as revision 4's.
+
 Revision 3 is release 2.0's RTL synthesized for a clk_core period of 833
 ps. Its netlist has 53,761 synthesized cells against release 2.0's 52,895,
 so its outline is slightly larger. The figures in this document are those
@@ -46,35 +52,35 @@ the pins sit outside the core.
 The floorplan stage applies this rule to the netlist that it reads. An
 outline given as sites by rows, in the make variable ``CORE_OUTLINE`` or in
 ``core_outline`` in ``flow/settings.tcl``, replaces the rule's, and the
-stage still reports the rule's core. Revision 3's outline was set by the
-rule from its netlist synthesized at 833 ps and written into
-``core_outline`` as 3828x510, so that later netlists keep it. The table
-gives the derivation for that netlist, which is the one placed in SO12,
-and for release 2.0's netlist (SO10).
+stage still reports the rule's core. Each revision's outline is set by
+the rule from its own netlist and written into ``core_outline``, so that
+later netlists of the revision keep it: revision 4's is 3778x504, revision
+3's was 3828x510. The spare cells of section 7.1 are placed after global
+placement, so the floorplan stage counts their area from the number of
+clusters that it derives from the netlist. The table gives the derivation
+for revision 4's netlist (SO14) and revision 3's (SO12), which had no
+spares.
 
-====================================  ==========================  ====================  ====================
-Quantity                              Rule                        Revision 3 (SO12)     Release 2.0 (SO10)
-====================================  ==========================  ====================  ====================
-Synthesized cells                                                 53,761                52,895
-Flops                                                             9,025                 9,025
-Standard cells after the scan swap    sum of LEF areas            8,435.7 um2           8,277.1 um2
-Macros (nine)                         sum of LEF areas            6,377.6 um2           6,377.6 um2
-Core area A                           (cells + macros) / 0.52     28,487.1 um2          28,182.1 um2
-Core width                            sqrt(1.5 A), whole sites    206.712 um            205.578 um
-Core height                           width / 1.5, whole rows     137.700 um            137.160 um
-Sites and rows                                                    3,828 x 510           3,807 x 508
-Die                                   core + 1.08 um a side       208.872 x 139.860 um  207.738 x 139.320 um
-Die area                                                          29,213 um2            28,942 um2
-====================================  ==========================  ====================  ====================
+====================================  ===============================  ====================  ====================
+Quantity                              Rule                             Revision 4 (SO14)     Revision 3 (SO12)
+====================================  ===============================  ====================  ====================
+Synthesized cells                                                      49,668                53,761
+Flops                                                                  9,025                 9,025
+Standard cells after the scan swap    sum of LEF areas                 7,991.4 um2           8,435.7 um2
+Spare cells                           42 clusters of 1.385 um2         58.2 um2              none
+Macros (nine)                         sum of LEF areas                 6,377.6 um2           6,377.6 um2
+Core area A                           (cells + spares + macros)/0.52   27,744.6 um2          28,487.1 um2
+Core width                            sqrt(1.5 A), whole sites         204.012 um            206.712 um
+Core height                           width / 1.5, whole rows          136.080 um            137.700 um
+Sites and rows                                                         3,778 x 504           3,828 x 510
+Die                                   core + 1.08 um a side            206.172 x 138.240 um  208.872 x 139.860 um
+Die area                                                               28,501 um2            29,213 um2
+====================================  ===============================  ====================  ====================
 
-The table predates the spares. The spares set aside for revision 3's
-netlist (45 clusters of 12 cells, 62.3 um2) move the rule's core to 3,836
-sites by 511 rows, and the pinned outline of 3,828 by 510 then starts at
-52.26% instead of 52.04%, within the utilization check's point either side
-of 52%. The unrounded width is 206.714 um (3,828.0 sites) and the unrounded height
-137.809 um (510.4 rows). The die stays below the 30,389 um2 set for
-revision 3 (release 2.0's die and 5%), and the floorplan stage of SO12
-reports a starting utilization of 52.04%.
+The unrounded width of revision 4 is 204.002 um (3,777.8 sites) and the
+unrounded height 136.001 um (503.7 rows). The die stays below the 29,500
+um2 set for revision 4 (release 3.0's die and 1% for the spares), and the
+floorplan stage of SO14 reports a starting utilization of 51.97%.
 
 1.2 Regions
 -----------
@@ -450,28 +456,29 @@ land. A cluster at the median of the register file's cells stood at the
 foot of the capture memory's pin edge, among the hold buffers of its
 inputs, and was dropped.
 
-The table gives the spares of the release 3.0 netlist, from the spare
-stage's log and ``make check-spares`` on the routed block.
+The table gives the spares of revision 4 (run SO14), and those that the
+same stage placed for the release 3.0 netlist in a trial run, from the
+spare stage's log and ``make check-spares`` on the routed block.
 
-==================================  ==========================  ====================
-Quantity                            Rule                        Release 3.0 netlist
-==================================  ==========================  ====================
-Synthesized cells                                               53,761
-Clusters                            ceil(0.01 x cells / 12)     45
-Spare cells and tie cells           12 a cluster                540
-Area                                1.385 um2 a cluster         62.3 um2
-Grid                                                            10 x 5 cells of
-                                                                20.67 x 27.54 um
-Grid clusters                       cells free enough           44
-Register bridge clusters            the rest                    1
-Largest distance to a spare         at most 30 um               25.96 um (flop)
-==================================  ==========================  ====================
+==================================  ==========================  ====================  ====================
+Quantity                            Rule                        Revision 4 (SO14)     Release 3.0 netlist
+==================================  ==========================  ====================  ====================
+Synthesized cells                                               49,668                53,761
+Clusters                            ceil(0.01 x cells / 12)     42                    45
+Spare cells and tie cells           12 a cluster                504                   540
+Area                                1.385 um2 a cluster         58.2 um2              62.3 um2
+Grid                                                            9 x 5 cells of        10 x 5 cells of
+                                                                22.67 x 27.22 um      20.67 x 27.54 um
+Grid clusters                       cells free enough           39                    44
+Register bridge clusters            the rest                    3                     1
+Largest distance to a spare         at most 30 um               27.64 um (OA22)       25.96 um (flop)
+==================================  ==========================  ====================  ====================
 
-The distance is the wire distance (|dx| + |dy|) from any point of the core
+The distance is the wire distance (the sum of the distances in x and in y) from any point of the core
 outside the macros and their keep-outs to the centre of the nearest spare
 of a kind. Within one grid cell it is at most half the cell's perimeter,
-24.1 um, and clusters that macros, fences and legalization move off their
-cell centres take it to 25.96 um. The limit of 30 um is held by
+24.9 um for revision 4's grid, and clusters that macros, fences and
+legalization move off their cell centres take it to 27.64 um. The limit of 30 um is held by
 ``checks/spare_spacing.py``, which also requires every input of a spare to
 be on a net driven by a tie cell and every output to be open. A change that
 takes a spare therefore renames it, so that the check no longer counts it.
@@ -736,23 +743,30 @@ keep the memory about one stage ahead of its writers after the gate's own
 delay, a gated memory is fed one tree level higher than an ungated one
 (``memory_gate_lift`` 2). Fed at the ungated level the banks were clocked
 with their writers (within 7 ps at SS), and setup at SS ended at +17.6 ps
-against +20.5 ps, with the same count of hold buffers in all. After the feeds are made, each memory's clock arrival at SS is compared
+against +20.5 ps, with the same count of hold buffers in all, in trial
+runs at release 3.0's outline. After the feeds are made, each memory's
+clock arrival at SS is compared
 with the mean arrival of the registers that write it, and a memory clocked
 less than 20 ps (``memory_clock_lead``) ahead of them is fed one level
 higher at a time. The capture and Gram memories stay on the training gate's
 tree, whose output is the highest point that their gates can be fed from:
 with revision 4's netlist at its own outline their gates are fed from that
-output, and the memories are still clocked 11 to 19 ps after their writers
-at SS, so their inputs take most of the hold buffers on memory inputs.
+output, and the memories are still clocked 15 to 20 ps after their writers
+at SS in run SO14, so their inputs take 655 of the 660 hold buffers on
+memory inputs, against 256 on all memory inputs in release 3.0. The banks
+and the delay memory are clocked 39 to 49 ps ahead of their writers and
+take 5.
 
 The register groups' gates in the tap line, the basis generator, the LMS
 update, the receive path, the register file and the reference alignment
 sit in the register tree like the training gates, and the tree builder
 builds the tree below each. It leaves a gate of up to about 36 registers
 without buffers, and those gates drive their registers directly with at
-most 42 ps of slew at SS, within sign-off's 60 ps at TT. Every enable is timed as a gating check, with no
-exception or disabled arc, and ``make clock_report`` lists the setup and
-hold slack of each.
+most 42 ps of slew at SS, within sign-off's 60 ps at TT. Every enable is
+timed as a gating check, with no exception or disabled arc, and ``make
+clock_report`` lists the setup and hold slack of each: in SO14 the worst
+is +34.7 ps of setup at SS, at a receive queue gate, and +62.4 ps of hold
+at FF.
 
 10 Flow stages
 ==============
