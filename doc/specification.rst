@@ -1700,24 +1700,24 @@ revision 4's own netlist with the spares. The SLVT share stays at most
 
 The table compares the plan with revision 4 as signed off in run SO14.
 
-===================================  ======================  ======================
-Figure                               Plan                    Run SO14
-===================================  ======================  ======================
-Power on the workload, TT            about 59 mW (goal 72.0) 58.65 mW
-Memories' Liberty power              16.42 mW                16.44 mW
-Workload energy                                              3,641 nJ (3.0: 5,433)
-Die                                  at most 29,500 um2      28,501 um2
-Gates added                          53                      53
-Worst gating setup, SS                                       +34.7 ps
-Banks and delay memory ahead of      as in release 3.0       39 to 49 ps
+===================================  ========================  ========================
+Figure                               Plan                      Run SO14
+===================================  ========================  ========================
+Power on the workload, TT            about 59 mW (goal 72.0)   58.65 mW
+Memories' Liberty power              16.42 mW                  16.44 mW
+Workload energy                                                3,641 nJ (3.0: 5,433)
+Die                                  at most 29,500 um2        28,501 um2
+Gates added                          53                        53
+Worst gating setup, SS                                         +34.7 ps
+Banks and delay memory ahead of      as in release 3.0         39 to 49 ps
 writers, SS                          (8 to 42 ps)
-Capture and Gram memories after                              15 to 20 ps
+Capture and Gram memories after                                15 to 20 ps
 writers, SS
-Hold buffers on memory inputs        against 3.0's 256       660
-Spares                               about 1% of the cells   504 (42 clusters),
-                                                             27.64 um to each kind
-SLVT share                           at most 28%             26.60%
-===================================  ======================  ======================
+Hold buffers on memory inputs        against 3.0's 256         660
+Spares                               about 1% of the cells     504 (42 clusters),
+                                                               27.64 um to each kind
+SLVT share                           at most 28%               26.60%
+===================================  ========================  ========================
 
 The training memories' gates hang on the training gate's tree, whose
 output is the highest point they can be fed from, so those memories are
