@@ -43,6 +43,7 @@ RT02    659d02f   sign-off     +17.9     0.0       +9.4      0         0      8,
 SO12    96b8e21   revision 3   +20.9     0.0       +9.7      0         0      8,870
 T01     a140f64   timing 941   +128.9    0.0       +9.7      n/a       n/a    8,870
 SO13    a140f64   release 3.0  +20.9     0.0       +9.7      0         0      8,870
+SO14    125a9e4   revision 4   +19.9     0.0       +9.2      0         0      8,577
 ======  ========  ===========  ========  ========  ========  ========  =====  ==========
 
 Notes on the columns: PL01's overflow is the routability estimate of the
@@ -65,9 +66,10 @@ netlist and outline with release 2.0's clock tree, through a whole
 sign-off that failed only the record comparison, and SO12 revision 3's run
 of record from a clean checkout. T01 is SO12's block timed at 941 ps by
 sign-off's slack and clocks checks alone, and SO13 release 3.0's release
-run on SO12's build.
-runs/signoff.csv holds the figures of SO12 (dsic), which replaced those of
-SO10 and SO06 before them, and of SO08 (dsic_eco1), written by sign-off's
+run on SO12's build. SO14 is revision 4's run of record from a clean
+checkout.
+runs/signoff.csv holds the figures of SO14 (dsic), which replaced those of
+SO12, SO10 and SO06 before them, and of SO08 (dsic_eco1), written by sign-off's
 --record.
 
 2 Records
@@ -107,4 +109,9 @@ V04     v04_handoff_views_3_0.rst         hand-off views of release 3.0, checks 
 T01     t01_timing_941.rst                release 3.0's block meets 941 ps, +128.9 ps
 SO13    release_3_0.rst                   release 3.0, SIGNOFF PASS with --release
 P04     p04_ir_offsets_3_0.rst            revision 3's drop at moved M8 straps, at most 2.04%
+SO14    so14_revision_4.rst               revision 4 with gated clocks, SIGNOFF PASS, 58.7 mW
+V05     v05_handoff_views_4_0.rst         hand-off views of release 4.0, Liberty check fails
+T02     t02_timing_941.rst                release 4.0's block timed at 941 ps
+SO15    release_4_0.rst                   release 4.0, the release run
+P05     p05_ir_offsets_4_0.rst            revision 4's drop at moved M8 straps
 ======  ================================  ==============================================
