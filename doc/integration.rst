@@ -987,3 +987,181 @@ Chain  Clock     Flops   Inversions, 2.0     Inversions, rev. 3  Bit at scan_out
 A tester program of release 2.0 keeps its chain lengths and the expected
 polarity at each scan_out, but the flop order within each chain is new and
 must be traced from revision 3's hand-off netlist.
+
+12 Revision 4
+=============
+
+Revision 4 is release 3.0's function at 833 ps with its clocks gated by use
+and with spare cells for metal-only changes (*dsic Specification*, section
+14). Ports, registers, modes, budgets and the clock periods are those of
+release 3.0. This section lists what changes for the top against release
+3.0 (section 11). The layout figures are those of SO14's final DEF and
+netlist, the timing and power figures those of sign-off run SO14, and the
+timing models those of run V05.
+
+12.1 Clock gates
+----------------
+
+Every memory clock pin now has a clock gate of its own, enabled on exactly
+the edges that access the memory, and 40 register groups load through
+gates enabled by their load enable or the core reset. All 55 gates are
+inside the block, their test enables are driven by scan_en, and every gate
+enable is timed by sign-off as a gating check at SS and FF in every mode.
+Nothing changes at the ports: the top drives clk_core and clk_reg as
+before, and in shift mode scan_en opens every gate. The table compares the
+clocks.
+
+=============================  ==================  ==================
+Figure                         Release 3.0 (SO12)  Revision 4 (SO14)
+=============================  ==================  ==================
+Clock gates                    2                   55
+clk_core mean arrival, SS      230.4 ps            232.4 ps
+clk_reg mean arrival, SS       233.6 ps            232.8 ps
+clk_core mean arrival, FF      134.3 ps            135.9 ps
+clk_reg mean arrival, FF       134.3 ps            131.7 ps
+Port registers from the mean   6.4 ps              9.5 ps (limit 41.6)
+Clock-pin slew at TT           26.6 ps             31.2 ps
+Setup slack, func, SS          +20.9 ps            +19.9 ps
+Hold slack, every mode, FF     +9.7 ps             +9.2 ps
+=============================  ==================  ==================
+
+The top balances clk_core and clk_reg to the insertion that the timing
+models of run V05 give, as for release 3.0 (section 6.1).
+
+12.2 Power and supply current
+-----------------------------
+
+Revision 4 draws 58.7 mW on the workload of the testbench at the typical
+corner in SO14, with clk_core at 833 ps, against release 3.0's 87.5 mW.
+The workload's energy falls from 5,433 to 3,641 nJ. The memories' stated
+21.5 mW is added unscaled by sign-off, and the leakage of 1.35 mW is
+unchanged. Gating makes the current depend on what the block does, so the
+table gives it by mode of operation. Only the workload is a run; the other
+rows are derived from its figures and from release 3.0's.
+
+==================================  ===========  =============  ======================
+Mode of operation                   Power        Current        Source
+==================================  ===========  =============  ======================
+Workload of the testbench           58.7 mW      84 mA          run SO14
+(training two thirds of the time)
+Continuous tracking, LMS on         about 55 mW  about 79 mA    derived, specification
+                                                                section 14.6
+Every gate open (release 3.0's      at most      at most        release 3.0's workload
+clocking)                           about 88 mW  about 126 mA   (SO12) and the gates
+==================================  ===========  =============  ======================
+
+The current changes in steps. A core reset opens the five memory gates of
+the zero fill at once for the reset and 256 cycles after it, about 16 mW
+(23 mA) more than a quiet block. An LMS update runs one bank's write clock
+on S = 10 consecutive cycles of each 40, 3.2 mW (4.6 mA) in a square wave
+of 30 MHz at 1.2 GHz, and the four blocks of a four-stream chip run in
+step. The static drop is judged at the workload's power: 0.96% on VDD and
+0.93% on VSS at the recommended M8 positions (SO14), and at most 1.17%
+with the straps moved north by 1.35 to 5.4 um (run P05). With every
+gate open the block clocks as release 3.0 did, whose drop was 1.66% at the
+recommended positions and at most 2.04% with the straps moved (run P04),
+so the static drop of any mode stays below the 3% limit. The top's own
+decoupling must take the steps above; their dynamic drop was not analysed.
+
+12.3 Outline
+------------
+
+The block keeps its nine memories, their types and orientations, its metal
+up to M7 and its origin at the lower left corner of the die. The outline
+follows revision 4's netlist, which is smaller, with the spare cells
+counted, so the die shrinks by 2.700 um east-west and by 1.620 um
+north-south. The table compares the outline.
+
+==============================  ========================  ========================
+Figure                          Release 3.0               Revision 4
+==============================  ========================  ========================
+Die                             208.872 x 139.860 um      206.172 x 138.240 um
+Die area                        29,213 um2                28,501 um2
+Core                            206.712 x 137.700 um      204.012 x 136.080 um
+Standard cells                  58,102                    55,100
+==============================  ========================  ========================
+
+12.4 Pins, M7 tracks and straps
+-------------------------------
+
+Every port keeps its edge, its layer and its place in the order along the
+edge. The west pins do not move. The east pins follow the die width (x =
+206.130 um) and the north pins the die height (y = 138.198 um). The north
+stretch ends at the west edge of the bank column, which stands 0.972 um
+further west than in release 3.0, so the register port's pins end at x =
+66.300 um (67.260 um) and the scan pins at 51.708 um (52.668 um); the pin
+placer has moved clk_core to x = 61.308 um and rst_core_n to 61.884 um
+along the south edge. The top should read every pin from the abstract of
+revision 4's hand-off views.
+
+The track rule of section 4 and the strap rules of section 5 stay. The
+block spans 3,221 M7 tracks, of which 1,074 are the top's. The table
+compares the straps.
+
+=========================  =======================  =======================
+Figure                     Release 3.0              Revision 4
+=========================  =======================  =======================
+M7 supply straps           59 VDD and 59 VSS        59 VDD and 59 VSS
+M7 extent                  y = 1.071 to 138.789 um  y = 1.071 to 137.169 um
+Core pattern               39 pairs, VDD at         38 pairs, VDD at
+                           x = 1.232 + 5.376 j      x = 1.232 + 5.376 j
+Column pattern             21 pairs, VDD at         21 pairs, VDD at
+                           x = 66.512 + 0.384 m     x = 65.552 + 0.384 m
+Recommended M8 straps      13 a net                 13 a net
+Feed points                767 a net                767 a net
+=========================  =======================  =======================
+
+The recommended M8 centres keep their formulas (section 5.2), and the feed
+points of ``signoff/dsic.toml`` were written again for revision 4's
+outline. The abstract's M7 obstruction now also blocks a block track above
+and below the supply strap that covers it, where the block routes past the
+strap's end (run V05).
+
+12.5 Spare cells and metal-only changes
+---------------------------------------
+
+The block carries 42 clusters of spare cells, each with a two-input NAND
+and NOR, two inverters, a buffer, an AO21, an AO22, an OA21, an OA22, an
+exclusive-OR and a scan flop (SDFHx1), all with their inputs tied low by
+the cluster's TIELO cell and their outputs open. An AO22 and an inverter
+stand in for a multiplexer. Every point of the core outside the memories
+lies within 27.64 um (wire distance) of a spare of each kind. The names
+begin with ``spare_``, and ``make check-spares`` writes the list of every
+spare with its kind, cell and place (build/dsic/checks/spares.tsv), which
+goes with the hand-off.
+
+A metal-only change keeps every layer up to V0, the cells and their
+places, frozen and changes wires and vias from M1 to M7 only. The reserved
+M7 tracks stay the top's, and the supply straps and the block's pins stay
+where they are, so the abstract and the top's M8 grid do not change. A
+change that uses a spare cuts its inputs from the tie net and wires them,
+and renames the instance so that the spare list no longer counts it. A
+spare flop has no scan connection: a change that uses one stitches it
+into the chain of its clock leaf in metal, between two neighbouring flops
+of that chain, and gives the tester the new chain length. Its clock pin is
+wired to the nearest leaf net of its clock, and the change is then timed
+and checked for hold like any other.
+
+12.6 Timing models
+------------------
+
+The views of run V05 differ from sign-off at the ports by more than in
+release 3.0. The models carry the 5% derates on their input constraints
+but not on their clock-to-output arcs, so a top that times the block by its
+models must apply its own late derate to the can_* outputs' arcs, or keep
+37 ps of margin on them at SS. The input hold constraints of tx_* and rx_*
+read up to 41 ps more optimistic than sign-off at SS with sign-off's mean
+clock arrival as the reference (42 ps for release 3.0's views); its cause
+was not separated, so the top must keep 45 ps of hold margin at those
+inputs at SS, and 37 ps at FF, over what the models give. The project's
+Liberty check fails on this at 44.9 ps against its tolerance of 41.65 ps.
+
+12.7 Scan chains
+----------------
+
+The chains are stitched again from revision 4's placement and ordered by
+clock leaf once the tree is built. Their lengths and the polarity at every
+scan_out are those of release 3.0, and the ports, clocks and test levels
+of section 6.3 stay. The 42 spare flops are on no chain. The flop order
+within each chain is new and must be traced from revision 4's hand-off
+netlist.
