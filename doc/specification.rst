@@ -616,49 +616,53 @@ words all take effect for that estimate.
 10.3 Planned size
 -----------------
 
-Revision 3 at T = 24 has 53,761 synthesized and 58,102 placed standard
-cells, with nine memories (run SO12). The requirements estimate about
-50,000 placed cells, and the block's limits set a ceiling of 100,000.
-LINEAR_TAPS moves the count by about 1% over its range, because it changes
-only the tap line, the LMS extension words and the solver's loop bounds.
-Release 1.1 had 74,246 synthesized and 82,212 placed cells, and section 12
-gives how the training path was brought from about 41,000 to 20,439 of them
-in revision 2. Synthesis for 833 ps adds 866 cells to revision 2's netlist
-(section 13.3). The real-time path and the register port take about 32,500
-cells, and the layout adds about 4,600 buffers for timing repair, hold, the
-ports, scan enable and the clock trees.
+Revision 4 at T = 24 has 49,668 synthesized and 55,100 placed standard
+cells, with nine memories (run SO14), against revision 3's 53,761 and
+58,102 (run SO12). The clock gates of revision 4 replace the enable
+multiplexers of 40 register groups, which takes 4,093 cells out of the
+netlist, and the layout adds 504 spare and tie cells (section 14.9). The
+requirements estimate about 50,000 placed cells, and the block's limits set
+a ceiling of 100,000. LINEAR_TAPS moves the count by about 1% over its
+range, because it changes only the tap line, the LMS extension words and
+the solver's loop bounds. Release 1.1 had 74,246 synthesized and 82,212
+placed cells, and section 12 gives how the training path was brought from
+about 41,000 to 20,439 of them in revision 2. Synthesis for 833 ps adds 866
+cells to revision 2's netlist (section 13.3). The layout adds about 4,900
+buffers for timing repair, hold, the ports, scan enable and the clock
+trees.
 
 The table gives the cells of each unit of section 10.1 in the synthesis and
-layout of sign-off runs SO12 (revision 3) and SO10 (revision 2), as counted
+layout of sign-off runs SO14 (revision 4) and SO12 (revision 3), as counted
 by ``flow/unit_cells.py``. The placed columns count the final layout without
 memories, taps and fillers, which is the placed-cell figure of sign-off.
 
 =============================  ===========  =======  ===========  =======
-Unit                           Rev 3 synth  placed   Rev 2 synth  placed
+Unit                           Rev 4 synth  placed   Rev 3 synth  placed
 =============================  ===========  =======  ===========  =======
-u_reg_bridge                           279      247          275      243
-u_reg_file                             956      955          961      967
-u_ref_align                            736      734          750      748
-u_basis_gen                          6,764    6,712        6,598    6,586
-u_tap_line                           5,515    5,491        5,748    5,725
-u_lane[0..3].u_mac                   9,232    9,153        9,051    8,982
-u_lane[0..3].u_coef_bank               568      765          543      729
-u_rx_path                            3,091    3,090        3,183    3,190
-u_lms_update                         5,222    5,192        5,190    5,171
-u_train_capture                      1,537    1,548        1,544    1,572
-u_gram_engine                        5,625    5,544        5,474    5,421
-u_chol_solver                       14,089   13,906       13,421   13,331
-Top-level glue                         147      138          157      148
-Clock tree buffers                       0      334            0      327
-Port buffers                             0      176            0      176
-Repair buffers                           0    3,202            0    3,500
-Hold buffers                             0      491            0    1,156
-Scan enable and link buffers             0      424            0      381
-Standard cells                      53,761   58,102       52,895   58,353
-Training path, included above       21,251   20,998       20,439   20,324
+u_reg_bridge                           285      259          279      247
+u_reg_file                             856      877          956      955
+u_ref_align                            659      659          736      734
+u_basis_gen                          5,621    5,593        6,764    6,712
+u_tap_line                           3,900    3,907        5,515    5,491
+u_lane[0..3].u_mac                   9,351    9,332        9,232    9,153
+u_lane[0..3].u_coef_bank               663      836          568      765
+u_rx_path                            2,267    2,271        3,091    3,090
+u_lms_update                         4,547    4,532        5,222    5,192
+u_train_capture                      1,542    1,564        1,537    1,548
+u_gram_engine                        5,743    5,681        5,625    5,544
+u_chol_solver                       14,086   13,912       14,089   13,906
+Top-level glue                         148      136          147      138
+Clock tree buffers                       0      421            0      334
+Port buffers                             0      171            0      176
+Repair buffers                           0    2,802            0    3,202
+Hold buffers                             0    1,059            0      491
+Scan enable and link buffers             0      584            0      424
+Spare cells and their tie cells          0      504            0        0
+Standard cells                      49,668   55,100       53,761   58,102
+Training path, included above       21,371   21,157       21,251   20,998
 Memories                                 9        9            9        9
-Taps and end caps                        0    4,119            0    4,107
-Fillers                                  0  432,729            0  426,456
+Taps and end caps                        0    4,083            0    4,119
+Fillers                                  0  419,224            0  432,729
 =============================  ===========  =======  ===========  =======
 
 Registers, clock gates and memories carry their instance path in their
