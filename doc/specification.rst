@@ -657,7 +657,7 @@ Port buffers                             0      171            0      176
 Repair buffers                           0    2,802            0    3,202
 Hold buffers                             0    1,059            0      491
 Scan enable and link buffers             0      584            0      424
-Spare cells and their tie cells          0      504            0        0
+Spare and tie cells                      0      504            0        0
 Standard cells                      49,668   55,100       53,761   58,102
 Training path, included above       21,371   21,157       21,251   20,998
 Memories                                 9        9            9        9
