@@ -44,6 +44,8 @@ SO12    96b8e21   revision 3   +20.9     0.0       +9.7      0         0      8,
 T01     a140f64   timing 941   +128.9    0.0       +9.7      n/a       n/a    8,870
 SO13    a140f64   release 3.0  +20.9     0.0       +9.7      0         0      8,870
 SO14    125a9e4   revision 4   +19.9     0.0       +9.2      0         0      8,577
+T02     3463845   timing 941   +127.9    0.0       +9.2      n/a       n/a    8,577
+SO15    3463845   release 4.0  +19.9     0.0       +9.2      0         0      8,577
 ======  ========  ===========  ========  ========  ========  ========  =====  ==========
 
 Notes on the columns: PL01's overflow is the routability estimate of the
@@ -67,7 +69,8 @@ sign-off that failed only the record comparison, and SO12 revision 3's run
 of record from a clean checkout. T01 is SO12's block timed at 941 ps by
 sign-off's slack and clocks checks alone, and SO13 release 3.0's release
 run on SO12's build. SO14 is revision 4's run of record from a clean
-checkout.
+checkout, T02 SO14's block timed at 941 ps by sign-off's slack and clocks
+checks alone, and SO15 release 4.0's release run on SO14's build.
 runs/signoff.csv holds the figures of SO14 (dsic), which replaced those of
 SO12, SO10 and SO06 before them, and of SO08 (dsic_eco1), written by sign-off's
 --record.
@@ -111,7 +114,7 @@ SO13    release_3_0.rst                   release 3.0, SIGNOFF PASS with --relea
 P04     p04_ir_offsets_3_0.rst            revision 3's drop at moved M8 straps, at most 2.04%
 SO14    so14_revision_4.rst               revision 4 with gated clocks, SIGNOFF PASS, 58.7 mW
 V05     v05_handoff_views_4_0.rst         hand-off views of release 4.0, Liberty check fails
-T02     t02_timing_941.rst                release 4.0's block timed at 941 ps
-SO15    release_4_0.rst                   release 4.0, the release run
-P05     p05_ir_offsets_4_0.rst            revision 4's drop at moved M8 straps
+T02     t02_timing_941.rst                release 4.0's block meets 941 ps, +127.9 ps
+SO15    release_4_0.rst                   release 4.0, SIGNOFF PASS with --release
+P05     p05_ir_offsets_4_0.rst            revision 4's drop at moved M8 straps, at most 1.17%
 ======  ================================  ==============================================

@@ -26,7 +26,7 @@ Release 4.0 is signed off by run SO14 (`make signoff SIGNOFF_FLAGS=--record` in 
 
 | Target | Limit | Release 4.0 | Release 3.0 |
 |---|---|---|---|
-| Core clock, setup at SS, func | 833 ps for the grade (specification's limit 941 ps), slack >= 0 | +19.9 ps at 833 ps; T02_SETUP at 941 ps (run T02) | +20.9 ps; +128.9 ps at 941 ps |
+| Core clock, setup at SS, func | 833 ps for the grade (specification's limit 941 ps), slack >= 0 | +19.9 ps at 833 ps; +127.9 ps at 941 ps (run T02) | +20.9 ps; +128.9 ps at 941 ps |
 | Hold, every mode, FF and SS | slack >= 0 | +9.2 ps | +9.7 ps |
 | Clock gates | every enable timed, every mode, SS and FF | 55 gates; worst gating setup +34.7 ps at SS, hold +62.4 ps at FF (flow's timing) | 2 gates |
 | Throughput | >= 80 MS/s | 120 MS/s at 1.2 GHz (106.25 at 1.0625 GHz) | same |
@@ -69,7 +69,7 @@ Open (weaknesses that stay with release 4.0):
 - The setup margin at 833 ps is 19.9 ps, and 417 endpoints lie within 50 ps of failing (291 in release 3.0); the cause of the rise was not separated.
 - Removing the reset term from the LMS decision gate passes every run: its register update_on is used only while u_valid is set, which the reset clears, so the fault is not visible at the ports (read from the RTL, not proved).
 - Register groups without a reset take their inputs while a reset holds their gate open; each is reloaded before it is read, which the runs show but no proof covers.
-- The Liberty views differ from sign-off by up to 44.9 ps at a port (rx_data hold at SS) against the check's 41.65 ps, so the Liberty view check fails (run V05). The check's stand-in for the mean clock arrival is now a gated branch, 3.8 ps late at SS; with sign-off's mean the difference reads 41.1 ps, and release 3.0's views 42.2 ps. The models carry the 5% derate on their input constraints but not on their clock-to-output arcs, which makes about 25 ps of the can_* outputs' difference; the cause of the input hold difference was not separated. The integration notes give the margins the top must keep (section 12.6).
+- The Liberty views differ from sign-off by up to 44.9 ps at a port (rx_data hold at SS) against the check's 41.65 ps, so the Liberty view check fails (run V05). The check's stand-in for the mean clock arrival is now a gated branch, 3.8 ps late at SS; with sign-off's mean the difference reads 41.1 ps, and release 3.0's views 42.2 ps. The models carry the 5% derate on their input constraints but not on their clock-to-output arcs, which makes about 25 ps of the can_* outputs' difference; the cause of the input hold difference was not separated. The integration notes give the margins the top must keep (section 12.6). For the same reason the self-test of the own checks (`make check-selftest` on SO14's build) passes 56 of its 57 cases and misses the Liberty check's pass on the build; the other checks' cases, the new spare spacing and scan cases among them, pass.
 - The gating checks were read from the flow's timing; sign-off checks every gate, but its report gives the worst path of each check, not each gate.
 - path_rx_early fails (listed miss, outside the arrival rule); no RTL address interlock in the solver's factor (the unit check covers T = 24, 32 and 36); a register-port reset spanning a rising but no falling clk_reg edge with a master that keeps its request can make a write act twice; full-scale received samples saturate z in the solver (P3); memory timing, power and IR rest on typical-only memory views and stated powers; ASAP7 has no LVS deck and no antenna rules; the bench cannot place a register write within the sample period.
 - duplicates reports repeated declarations and case tables inside the solver and the Gram engine, and testbench code of the same shape, among them the unit benches' DUT hookups, clock and reset code and the planted-run helpers of the three unit scripts, the clock gate instances of the RTL and the generated netlists of the scan check's cases; they were read and left.
