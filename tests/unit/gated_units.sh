@@ -266,6 +266,8 @@ for bench in $benches; do
             "+test=crossing +period_ns=0.833 +memory_idle=$TRAIN_IDLE" $top
         planted planted_delay_ram_late tests/unit/delay_ram_late.patch "UNIT FAIL .*u_delay_ram edge .*: word" \
             "+test=workload +period_ns=0.833 +memory_idle=$GRAM_IDLE_T24" $top
+        planted planted_wide_ram_late tests/unit/wide_ram_late.patch "UNIT FAIL .*(u_capture_ram|u_gram_ram\\[[0-9]\\]) edge" \
+            "+test=workload +period_ns=0.833 +memory_idle=$GRAM_IDLE_T24" $top
         planted planted_transform_reset tests/unit/transform_reset_drop.patch "T(21|31|32) read .* after the core reset" \
             "+memory_idle=$GRAM_IDLE_T24" $groups
         planted planted_can_data_reset tests/unit/can_data_reset_drop.patch "can_data .* after the core reset" \

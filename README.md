@@ -57,7 +57,7 @@ Closed in release 4.0:
 
 - The power on the workload falls from 87.5 to 58.7 mW and the energy from 5,433 to 3,641 nJ at the same timing, against the goal of 72.0 mW and the plan's 59 mW (specification, sections 14.2 to 14.6). Each memory's clock runs only on the edges that access it (the banks' write clocks on 1.7% of the edges), and 40 register groups load through clock gates in place of their enable multiplexers, which took 4,093 cells out of the netlist.
 - The function is release 3.0's cycle for cycle: the locked testbench passes its twelve runs on the RTL and on both netlists with release 3.0's figures, and the unit runs of the queue time, the factor interlock and the register-port reset pulses pass as before.
-- Each gated memory is checked against an ungated copy of its contents and read data over the twelve locked runs and the whole-block unit runs at T = 24, 32 and 36, among them the zero fill after a core reset in mid-traffic and the LMS's S-edge bursts with the next estimate's reads; register groups behind gates are read back after core and register-port resets; eight planted faults are caught (*Unit Testbenches*, section 3).
+- Each gated memory is checked against an ungated copy of its contents and read data over the twelve locked runs and the whole-block unit runs at T = 24, 32 and 36, among them the zero fill after a core reset in mid-traffic and the LMS's S-edge bursts with the next estimate's reads; register groups behind gates are read back after core and register-port resets; nine planted faults are caught (*Unit Testbenches*, section 3).
 - Spare cells for metal-only changes stand on a grid over the core, with more at the register bridge, and `make check-spares` measures their spacing and lists them for the hand-off; the scan rule and check exempt exactly the spare_ prefix.
 - The outline follows the 52% rule on revision 4's netlist with its spares (3,778 sites by 504 rows), within the die goal.
 - Review findings W1 to W18 with their covers (doc/design_review.rst, section 6).
