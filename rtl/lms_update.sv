@@ -145,7 +145,7 @@ module lms_update #(
     reg  [23:0] u_word;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst | restart) begin
             u_valid <= 1'b0;
         end else begin
             u_valid <= lms_valid;
@@ -196,7 +196,7 @@ module lms_update #(
     reg  signed [21:0] imag_low;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst | restart) begin
             product_valid <= 1'b0;
         end else begin
             product_valid <= u_valid;
@@ -223,7 +223,7 @@ module lms_update #(
     reg  signed [26:0] term_q;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst | restart) begin
             term_valid <= 1'b0;
         end else begin
             term_valid <= product_valid;
@@ -262,7 +262,7 @@ module lms_update #(
     reg         step_up_q;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst | restart) begin
             step_valid <= 1'b0;
         end else begin
             step_valid <= term_valid;

@@ -242,7 +242,25 @@ module reg_file #(
         end
     end
 
-    wire [31:0] status_word = {21'd0, fail_cause, sticky, busy, armed, init};
+    // Retrain state, read one edge late so that BUSY falls at the edge that
+    // sets DONE or FAIL
+    reg         busy_seen;
+    reg         armed_seen;
+    reg  [1:0]  fail_cause_seen;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            busy_seen <= 1'b0;
+            armed_seen <= 1'b0;
+            fail_cause_seen <= 2'd0;
+        end else begin
+            busy_seen <= busy;
+            armed_seen <= armed;
+            fail_cause_seen <= fail_cause;
+        end
+    end
+
+    wire [31:0] status_word = {21'd0, fail_cause_seen, sticky, busy_seen, armed_seen, init};
 
     // Columns dropped by the solve of the coefficient set in use
     reg  [15:0] orders;
@@ -332,7 +350,7 @@ module reg_file #(
             ADDR_DELAY:          read_value = {24'd0, delay};
             ADDR_STEP:           read_value = {11'd0, step_5, 3'd0, step_3, 3'd0, step_1};
             ADDR_DLOAD:          read_value = {1'b0, dload};
-            ADDR_RETRAIN:        read_value = {30'd0, busy, armed};
+            ADDR_RETRAIN:        read_value = {30'd0, busy_seen, armed_seen};
             ADDR_STATUS:         read_value = status_word;
             ADDR_RETRAIN_CYCLES: read_value = retrain_cycles;
             ADDR_COEF_SEL:       read_value = {hold_valid, 25'd0, coef_sel};

@@ -172,10 +172,16 @@ module train_capture #(
     wire        rx_done     = (rx_next == 9'(WINDOW)) | rx_last;
     wire        window_done = ~window_full & psi_done & rx_done & ~capture_failed;
 
+    // A mark counts only on the estimate numbered e0. The delay memory keeps
+    // the marks of abandoned retrains, and a dropped transmit sample leaves
+    // its address holding one of them.
+    wire        start_marked = est_mark & (delay_above_3 == 8'd0);
+    wire        e0_marked    = est_mark & (est_to_expected == 16'd0);
+
     // LMS pause from e0 to ec + 5
     wire        paused_now  = (busy & window_known)
-                            | (busy & ~window_known & (track != TRACK_OFF) & (est_mark | ~est_to_expected[15]))
-                            | (train_start & armed & ~busy & est_mark)
+                            | (busy & ~window_known & (track != TRACK_OFF) & ~est_to_expected[15])
+                            | (train_start & armed & ~busy & start_marked)
                             | (pause_tail & est_to_resume[15])
                             | (commit_point & est_to_new_end[15]);
 
@@ -248,7 +254,7 @@ module train_capture #(
                 end
                 // At D = 3 the marked reference is read with its own sample,
                 // so its estimate starts in the same cycle as the retrain.
-                if (est_start && est_mark) begin
+                if (est_start && start_marked) begin
                     window_known <= 1'b1;
                     expected_start <= est_num;
                 end
@@ -273,7 +279,7 @@ module train_capture #(
                     capture_failed <= 1'b1;
                 end
                 if (!window_known && track != TRACK_OFF) begin
-                    if (est_mark) begin
+                    if (e0_marked) begin
                         window_known <= 1'b1;
                         window_start <= est_num;
                         expected_start <= est_num;
