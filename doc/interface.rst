@@ -74,7 +74,8 @@ about three clk_reg cycles plus four clk_core cycles from reg_req to reg_ack.
 
 The address is a word address. Unlisted addresses read as 0 and ignore
 writes. The fields are listed below. RW fields read back what was written,
-after the stated clamps; W1C bits are cleared by writing 1.
+after the stated clamps, and bits outside the listed fields read 0 and ignore
+writes. W1C bits are cleared by writing 1.
 
 =====  ==============  ======  ============  ===============================================
 Addr   Register        Access  Reset         Fields
@@ -122,7 +123,9 @@ edge as section 3.1 of the specification states. DELAY written while ENABLE is
 ENABLE. STEP, LMS_EN and DLOAD act from the next clk_core cycle. DLOAD is
 taken when the training window is complete, so a write during a retrain is
 used by that retrain only if it lands before then. STATUS.INIT cannot be read
-as 1, because no access is served during the initialization.
+as 1, because no access is served during the initialization. BUSY falls at
+the clk_core edge that sets DONE, or FAIL with its FAIL_CAUSE, so a read of
+STATUS or RETRAIN shows a retrain either in progress or finished.
 
 4 Meeting requests
 ==================
@@ -198,8 +201,7 @@ Addr   Register    Access  Reset       Fields
 Bit d of DROP3 is set when the phi3 coefficient of delay d (k = T + d) was
 dropped, and bit d of DROP5 when the phi5 coefficient of delay d
 (k = T + 8 + d) was. An order whose byte reads 0xFF had all its columns
-dropped. The other bits of both registers read 0, writes to ORDERS are
-ignored, and only bit 0 of ORDER_CTRL is stored. The addresses one bit away
+dropped. The addresses one bit away
 from 0x0E and 0x0F (0x0A to 0x0D aside) stay unlisted and read 0.
 
 5.1 Timing and resets

@@ -110,7 +110,9 @@ write but before transmit sample 0 is treated as while CTRL.ENABLE is 0: it is
 passed unchanged, is not numbered and sets no LATE. Both numbers advance on
 every pulse, dropped ones included. At the write the tap line is cleared, the
 delay D is taken from DELAY, the estimate queue is emptied and three zero
-estimates, for received samples 0, 1 and 2, are queued.
+estimates, for received samples 0, 1 and 2, are queued. Estimates still
+being built when CTRL.ENABLE is cleared, or at the 0 to 1 write, are
+discarded: they are not queued and set no QUEUE_OVERFLOW.
 
 The write comes from the asynchronous register port, so software cannot place
 it within the sample period. Numbering the received stream from transmit
@@ -223,11 +225,17 @@ samples transmit sample e - 3. Each coefficient k of the lane becomes::
 
     w_k = sat23(w_k + rhte(err * conj(u_k(e - 6)), STEP.order(k)))
 
+u_k(e - 6) is the word six places beyond tap k in its line, so after a
+dropped transmit pulse it is counted in started estimates, as the tap words
+are.
+
 The estimate e itself uses the coefficients from before this update, and
-estimate e + 1 uses the updated ones. CTRL.LMS_EN and STEP are the values
-held before the edge that samples transmit sample e - 3. Every coefficient is therefore updated once every four
-samples. The shift of each
-order (STEP.S1, STEP.S3, STEP.S5) is a power-of-two step size, 0 to 31.
+estimate e + 1 uses the updated ones. Every coefficient is updated once every
+four samples. The shift of each order (STEP.S1, STEP.S3, STEP.S5) is a
+power-of-two step size, 0 to 31. CTRL.LMS_EN and STEP are the values held
+before the edge that samples transmit sample e - 3. A write that clears
+CTRL.ENABLE cancels the update of every estimate whose transmit sample e - 3
+was sampled at most S cycles before the edge that serves the write.
 
 4 Training window and solver
 ============================
@@ -329,8 +337,8 @@ page of the coefficient banks.
 The retrain counts from the edge that samples the marked transmit sample to
 the commit. The capture takes D + 256 samples (at most 5,110 cycles at
 T = 24 and D = 255). The compute after it is listed below by phase for a
-window without drops, as the training path's unit bench measures it on
-revision 2 (section 12), with the limit. Dropped columns skip their roots,
+window without drops, as the training path's unit bench measures it on the
+design's RTL (section 12), with the limit. Dropped columns skip their roots,
 so a retrain with drops takes fewer cycles.
 
 =========================  ===========  ===========  ===========
@@ -339,8 +347,8 @@ Phase                      T = 24       T = 32       T = 36
 Order covariance           794          794          794
 3x3 transform              254          254          254
 Decorrelation and Gram     23,837       28,477       30,845
-NxN solve and write        22,331       36,238       45,005
-Compute after capture      47,216       65,763       76,898
+NxN solve and write        22,331       36,236       45,005
+Compute after capture      47,216       65,761       76,898
 Limit (W - 6) S            63,940       76,728       83,122
 =========================  ===========  ===========  ===========
 
@@ -398,8 +406,10 @@ the shadow words.
 
 When the retrain has failed, nothing is committed at ec, FAIL is set with its
 cause and BUSY is cleared. Clearing CTRL.ENABLE abandons a retrain and clears
-ARMED and BUSY without setting FAIL. A solver still running at ec fails with cause
-TIMEOUT. FAIL_CAUSE keeps the last cause until the next retrain starts.
+ARMED and BUSY without setting FAIL. A write of ENABLE = 0 while it is already
+0 leaves ARMED as it is. A solver still running at ec fails with cause
+TIMEOUT. FAIL_CAUSE keeps the last cause until the next retrain starts, which clears
+it to 0.
 
 5.3 Retrain time
 ----------------
@@ -1168,9 +1178,7 @@ schedule change checked against the cycle table of section 13.4.
 -------------------------
 
 The RTL of revision 3 is release 2.0's, so every schedule is unchanged. The
-cycle table of section 4.7 holds as it stands: the compute after capture
-takes 47,216, 65,763 and 76,898 cycles at T = 24, 32 and 36 against
-63,940, 76,728 and 83,122. Each estimate is queued QLAT = 3 S - 3 cycles
+cycle table of section 4.7 holds as it stands. Each estimate is queued QLAT = 3 S - 3 cycles
 after the edge that samples its transmit sample, and the receive latency
 is 3 cycles. At 833 ps the retrain of 69,080 cycles at T = 24 and D = 255
 takes 57.5 us, and a sample period is 8.33 ns.
