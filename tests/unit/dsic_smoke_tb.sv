@@ -8,17 +8,33 @@ module dsic_smoke_tb #(
     parameter TAPS = 32
 );
 
-    localparam integer COEFS     = TAPS + 16;
-    localparam integer MAX_LINES = 131072;
+    localparam integer COEFS      = TAPS + 16;
+    localparam integer MAX_LINES  = 131072;
+    localparam integer MAX_WRITES = 64;
+    localparam integer MAX_READS  = 512;
 
     // ------------------------------------------------------------------------
     // Clocks
     // ------------------------------------------------------------------------
 
-    reg clk_core = 1'b0;
-    reg clk_reg = 1'b0;
+    // clk_core takes its period in ps from the case's clock.hex, if any
+    reg     clk_core = 1'b0;
+    reg     clk_reg = 1'b0;
+    integer core_period = 1000;
 
-    always #500 clk_core = ~clk_core;
+    initial begin
+        string     path;
+        reg [31:0] period_words [0:0];
+        if ($value$plusargs("case=%s", path) && has_file({path, "/clock.hex"})) begin
+            $readmemh({path, "/clock.hex"}, period_words);
+            core_period = period_words[0];
+        end
+        forever begin
+            #(core_period / 2) clk_core = 1'b1;
+            #(core_period - core_period / 2) clk_core = 1'b0;
+        end
+    end
+
     always #1930 clk_reg = ~clk_reg;
 
     // ------------------------------------------------------------------------
@@ -76,8 +92,35 @@ module dsic_smoke_tb #(
     integer outputs_checked = 0;
     integer words_checked = 0;
 
+    // Serve edge of each access, as a cycle line of the case. A read returns
+    // the state of the cycle before that edge, which is kept with it.
+    integer    edge_count = 0;
+    integer    stream_origin = 0;
+    integer    serve_line = 0;
+    reg [31:0] serve_status = 32'd0;
+    reg        port_claimed = 1'b0;
+
+    always @(posedge clk_core) begin
+        edge_count <= edge_count + 1;
+    end
+
+    always @(negedge clk_core) begin
+        if (u_dut.u_reg_file.serve) begin
+            serve_line = edge_count - stream_origin + 1;
+            serve_status = u_dut.u_reg_file.status_word;
+        end
+    end
+
+    task automatic claim_port;
+        while (port_claimed) begin
+            @(negedge clk_reg);
+        end
+        port_claimed = 1'b1;
+    endtask
+
     task automatic register_access(input we, input [7:0] addr, input [31:0] data, output [31:0] value);
         integer wait_cycles;
+        claim_port();
         @(negedge clk_reg);
         reg_req = 1'b1;
         reg_we = we;
@@ -97,6 +140,7 @@ module dsic_smoke_tb #(
         value = reg_rdata;
         @(negedge clk_reg);
         reg_req = 1'b0;
+        port_claimed = 1'b0;
     endtask
 
     task automatic register_write(input [7:0] addr, input [31:0] data);
@@ -112,14 +156,16 @@ module dsic_smoke_tb #(
     // Case files
     // ------------------------------------------------------------------------
 
-    reg [39:0] config_words [0:15];
-    reg [83:0] cycle_words [0:MAX_LINES-1];
-    reg [31:0] length_words [0:0];
-    reg [71:0] write_words [0:7];
+    reg [39:0]  config_words [0:15];
+    reg [83:0]  cycle_words [0:MAX_LINES-1];
+    reg [31:0]  length_words [0:0];
+    reg [135:0] write_words [0:MAX_WRITES-1];
+    reg [47:0]  burst_words [0:15];
+    reg [31:0]  cycles_words [0:0];
     reg [127:0] commit_words [0:0];
-    reg [45:0] solution_words [0:63];
-    reg [45:0] coef_words [0:63];
-    reg [31:0] status_words [0:0];
+    reg [45:0]  solution_words [0:63];
+    reg [45:0]  coef_words [0:63];
+    reg [31:0]  status_words [0:0];
 
     // ------------------------------------------------------------------------
     // One case
@@ -213,13 +259,174 @@ module dsic_smoke_tb #(
         end
     end
 
+    // A write that carries a window of lines must be served inside it, the
+    // span over which the model's outcome does not depend on its edge.
     task automatic stream_writes;
         integer index;
-        for (index = 0; index < 8 && write_words[index] !== {72{1'b1}}; index = index + 1) begin
+        integer earliest;
+        integer latest;
+        for (index = 0; index < MAX_WRITES && write_words[index] !== {136{1'b1}}; index = index + 1) begin
             while (current_line < write_words[index][71:40]) begin
                 @(negedge clk_core);
             end
             register_write(write_words[index][39:32], write_words[index][31:0]);
+            earliest = write_words[index][135:104];
+            latest = write_words[index][103:72];
+            if (latest != 0) begin
+                $display("write %0d of %02x served at line %0d, window %0d to %0d", index,
+                         write_words[index][39:32], serve_line, earliest, latest);
+                if (serve_line < earliest || serve_line > latest) begin
+                    $display("write %0d served outside its window", index);
+                    errors = errors + 1;
+                end
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Retrain status reads
+    // ------------------------------------------------------------------------
+
+    // Bursts of back-to-back reads, STATUS and RETRAIN in turn. From the ARM
+    // write on, every STATUS word must show ARMED, BUSY, DONE or FAIL, never
+    // ARMED with BUSY, and FAIL_CAUSE only with FAIL. A RETRAIN read must
+    // agree with STATUS of the cycle in which it was served.
+    integer    reads_checked = 0;
+    integer    read_lines [0:MAX_READS-1];
+    reg [7:0]  read_addrs [0:MAX_READS-1];
+    reg [31:0] read_values [0:MAX_READS-1];
+    integer    outcome_edges [0:3];
+    integer    outcomes = 0;
+    reg        outcome_seen = 1'b0;
+
+    always @(negedge clk_core) begin
+        if ((u_dut.u_reg_file.status_word[4:3] != 2'd0) && !outcome_seen && outcomes < 4) begin
+            outcome_edges[outcomes] = edge_count - stream_origin;
+            outcomes = outcomes + 1;
+        end
+        outcome_seen = (u_dut.u_reg_file.status_word[4:3] != 2'd0);
+    end
+
+    function automatic string status_fault(input [31:0] word);
+        string faults [$];
+        faults = {};
+        if (word[4:1] == 4'd0) begin
+            faults.push_back("neither ARMED, BUSY, DONE nor FAIL");
+        end
+        if (word[1] && word[2]) begin
+            faults.push_back("ARMED with BUSY");
+        end
+        if (word[10:9] != 2'd0 && !word[4]) begin
+            faults.push_back("FAIL_CAUSE without FAIL");
+        end
+        status_fault = "";
+        foreach (faults[index]) begin
+            status_fault = {status_fault, (index > 0) ? " and " : " ", faults[index]};
+        end
+    endfunction
+
+    task automatic check_read(input [7:0] addr, input [31:0] value);
+        string fault;
+        if (addr == 8'h05) begin
+            fault = status_fault(value);
+            if (fault != "") begin
+                $display("line %0d: STATUS read %08x,%s", serve_line, value, fault);
+                errors = errors + 1;
+            end
+        end else begin
+            fault = status_fault(serve_status);
+            if (value !== {30'd0, serve_status[2:1]}) begin
+                $display("line %0d: RETRAIN read %08x, STATUS of the same cycle %08x", serve_line, value, serve_status);
+                errors = errors + 1;
+            end else if (fault != "") begin
+                $display("line %0d: RETRAIN read %08x, STATUS of the same cycle %08x,%s", serve_line, value,
+                         serve_status, fault);
+                errors = errors + 1;
+            end
+        end
+        if (reads_checked < MAX_READS) begin
+            read_lines[reads_checked] = serve_line;
+            read_addrs[reads_checked] = addr;
+            read_values[reads_checked] = value;
+        end
+        reads_checked = reads_checked + 1;
+    endtask
+
+    task automatic read_burst(input integer count);
+        integer index;
+        integer wait_cycles;
+        claim_port();
+        @(negedge clk_reg);
+        reg_req = 1'b1;
+        reg_we = 1'b0;
+        reg_addr = 8'h05;
+        for (index = 0; index < count; index = index + 1) begin
+            wait_cycles = 0;
+            @(posedge clk_reg);
+            while (!reg_ack && wait_cycles < 400) begin
+                wait_cycles = wait_cycles + 1;
+                @(posedge clk_reg);
+            end
+            if (!reg_ack) begin
+                $display("TIMEOUT status read");
+                errors = errors + 1;
+                break;
+            end
+            check_read(reg_addr, reg_rdata);
+
+            // The next request follows in the cycle after the acknowledge
+            @(negedge clk_reg);
+            reg_addr = (reg_addr == 8'h05) ? 8'h04 : 8'h05;
+        end
+        reg_req = 1'b0;
+        port_claimed = 1'b0;
+    endtask
+
+    task automatic stream_reads;
+        integer index;
+        for (index = 0; index < 16 && burst_words[index] !== {48{1'b1}}; index = index + 1) begin
+            while (current_line < burst_words[index][47:16]) begin
+                @(negedge clk_core);
+            end
+            read_burst(burst_words[index][15:0]);
+        end
+    endtask
+
+    // Each DONE or FAIL edge must have a read served in the cycle before it,
+    // where BUSY is the only bit that can show the retrain.
+    task automatic read_cover;
+        integer outcome;
+        integer index;
+        integer offset;
+        integer near [-4:4];
+        string  text;
+        if (outcomes == 0) begin
+            $display("no DONE or FAIL edge seen");
+            errors = errors + 1;
+        end
+        for (outcome = 0; outcome < outcomes; outcome = outcome + 1) begin
+            for (offset = -4; offset <= 4; offset = offset + 1) begin
+                near[offset] = 0;
+            end
+            for (index = 0; index < reads_checked && index < MAX_READS; index = index + 1) begin
+                offset = read_lines[index] - outcome_edges[outcome];
+                if (offset >= -4 && offset <= 4) begin
+                    near[offset] = near[offset] + 1;
+                end
+                if (offset >= -40 && offset <= 40) begin
+                    $display("read of %s served at edge %0d of the outcome: %08x",
+                             (read_addrs[index] == 8'h05) ? "STATUS " : "RETRAIN", offset, read_values[index]);
+                end
+            end
+            text = "";
+            for (offset = -4; offset <= 4; offset = offset + 1) begin
+                text = {text, $sformatf(" %0d", near[offset])};
+            end
+            $display("outcome edge at line %0d, reads served at edges -4 to +4 of it:%s", outcome_edges[outcome], text);
+            if (near[0] == 0) begin
+                $display("no read served in the cycle before the outcome edge at line %0d", outcome_edges[outcome]);
+                errors = errors + 1;
+            end
         end
     endtask
 
@@ -228,6 +435,7 @@ module dsic_smoke_tb #(
         integer lines;
         integer k;
         integer polls;
+        integer output_errors;
         reg [83:0] word;
         reg [83:0] previous;
         reg [31:0] value;
@@ -243,10 +451,20 @@ module dsic_smoke_tb #(
         $readmemh({path, "/config.hex"}, config_words);
         $readmemh({path, "/cycles.hex"}, cycle_words);
         $readmemh({path, "/length.hex"}, length_words);
-        for (line = 0; line < 8; line = line + 1) begin
-            write_words[line] = {72{1'b1}};
+        for (line = 0; line < MAX_WRITES; line = line + 1) begin
+            write_words[line] = {136{1'b1}};
         end
         $readmemh({path, "/writes.hex"}, write_words);
+        for (line = 0; line < 16; line = line + 1) begin
+            burst_words[line] = {48{1'b1}};
+        end
+        if (has_file({path, "/reads.hex"})) begin
+            $readmemh({path, "/reads.hex"}, burst_words);
+        end
+        cycles_words[0] = 32'hffffffff;
+        if (has_file({path, "/retrain.hex"})) begin
+            $readmemh({path, "/retrain.hex"}, cycles_words);
+        end
         commit_words[0] = {128{1'b1}};
         if (has_file({path, "/commit.hex"})) begin
             $readmemh({path, "/commit.hex"}, commit_words);
@@ -254,6 +472,7 @@ module dsic_smoke_tb #(
         end
         $readmemh({path, "/coef.hex"}, coef_words);
         $readmemh({path, "/status.hex"}, status_words);
+        output_errors = 0;
         lines = length_words[0];
         if (lines < 100 || lines > MAX_LINES) begin
             $display("bad case length %0d", lines);
@@ -279,6 +498,7 @@ module dsic_smoke_tb #(
         previous = 84'd0;
         fork
             stream_writes();
+            stream_reads();
         join_none
         if (commit_words[0] !== {128{1'b1}}) begin
             start_boundary();
@@ -288,14 +508,21 @@ module dsic_smoke_tb #(
             @(negedge clk_core);
             if (line > 0) begin
                 if (can_valid !== previous[28]) begin
-                    $display("line %0d: can_valid %b, expected %b", line - 1, can_valid, previous[28]);
-                    errors = errors + 1;
+                    if (output_errors < 20) begin
+                        $display("line %0d: can_valid %b, expected %b", line - 1, can_valid, previous[28]);
+                    end
+                    output_errors = output_errors + 1;
                 end else if (previous[28] && can_data !== previous[27:0]) begin
-                    $display("line %0d: can_data %07x, expected %07x", line - 1, can_data, previous[27:0]);
-                    errors = errors + 1;
+                    if (output_errors < 20) begin
+                        $display("line %0d: can_data %07x, expected %07x", line - 1, can_data, previous[27:0]);
+                    end
+                    output_errors = output_errors + 1;
                 end else if (previous[28]) begin
                     outputs_checked = outputs_checked + 1;
                 end
+            end
+            if (line == 0) begin
+                stream_origin = edge_count + 1;
             end
             word = cycle_words[line];
             tx_valid = word[83];
@@ -308,6 +535,10 @@ module dsic_smoke_tb #(
         @(negedge clk_core);
         tx_valid = 1'b0;
         rx_valid = 1'b0;
+        if (output_errors > 0) begin
+            $display("%0d outputs differ", output_errors);
+            errors = errors + output_errors;
+        end
         repeat (100) @(posedge clk_core);
 
         // Coefficients and status
@@ -341,6 +572,17 @@ module dsic_smoke_tb #(
         if (value !== status_words[0]) begin
             $display("status %03x, expected %03x", value, status_words[0]);
             errors = errors + 1;
+        end
+        if (cycles_words[0] !== 32'hffffffff) begin
+            register_read(8'h06, value);
+            if (value !== cycles_words[0]) begin
+                $display("RETRAIN_CYCLES %0d, expected %0d", value, cycles_words[0]);
+                errors = errors + 1;
+            end
+        end
+        if (burst_words[0] !== {48{1'b1}}) begin
+            read_cover();
+            $display("%0d STATUS and RETRAIN reads checked", reads_checked);
         end
         $display("%0d cycles, %0d outputs and %0d coefficient words checked", lines, outputs_checked, words_checked);
     endtask

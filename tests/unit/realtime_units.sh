@@ -4,9 +4,11 @@
 # ===========================================================================
 # Usage: tests/unit/realtime_units.sh [bench ...] from the repository root.
 # Benches: lane basis rx lms ref smoke qtime pulse. Builds go to build/rt/.
+# RTL=DIR takes the design of the smoke bench from DIR in place of rtl/.
 
 set -u
 BUILD=${BUILD:-build/rt}
+RTL=${RTL:-rtl}
 FLAGS="--binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4"
 CASES=tests/cases
 FAILED=0
@@ -17,16 +19,29 @@ CORE="rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_256x32.sv rtl
       rtl/tap_line.sv rtl/mac_lane.sv rtl/rx_path.sv rtl/lms_update.sv rtl/train_capture.sv
       rtl/gram_engine.sv rtl/chol_solver.sv rtl/rsqrt_unit.sv rtl/dsic.sv models/*.sv"
 
+# A failed assertion in the design fails the run, also where the simulator
+# is set to go on after it. A run named miss_* is a listed miss, which is
+# marked as such and still fails the script.
 run() {
     name=$1
     shift
-    if "$@" +verilator+quiet > "$BUILD/$name.log" 2>&1 && grep -q "^UNIT PASS" "$BUILD/$name.log"; then
+    if "$@" +verilator+quiet > "$BUILD/$name.log" 2>&1 && grep -q "^UNIT PASS" "$BUILD/$name.log" \
+            && ! grep -q "Error: .*Assertion failed" "$BUILD/$name.log"; then
         echo "PASS $name"
     else
-        echo "FAIL $name"
+        case $name in
+        *miss_*)
+            echo "FAIL $name (listed miss)"
+            grep -E "^line [0-9]+: |^coefficient [0-9]+: |served outside" "$BUILD/$name.log" | head -4 | sed 's/^/    /'
+            ;;
+        *)
+            echo "FAIL $name"
+            ;;
+        esac
         FAILED=1
     fi
-    grep -E "checked|checks|outputs|starts|spanning" "$BUILD/$name.log" | sed 's/^/    /'
+    grep -E "checked|checks|outputs|starts|spanning|outcome edge|(STATUS|RETRAIN) read|RETRAIN_CYCLES|Error: .*Assertion" \
+        "$BUILD/$name.log" | sed 's/^/    /'
 }
 
 build() {
@@ -99,11 +114,13 @@ for bench in $benches; do
         ;;
     smoke)
         for taps in 24 32 36; do
-            build smoke_t$taps --top-module dsic_smoke_tb -GTAPS=$taps tests/unit/dsic_smoke_tb.sv $CORE
+            build smoke_t$taps --top-module dsic_smoke_tb -GTAPS=$taps tests/unit/dsic_smoke_tb.sv \
+                $(echo $CORE | sed "s#rtl/#$RTL/#g")
         done
-        for path in $CASES/unit_dsic_smoke/t*; do
+        for path in $CASES/unit_dsic_smoke/t* $CASES/unit_dsic_smoke/miss_*; do
             name=$(basename "$path")
-            taps=${name%%_*}
+            taps=${name#miss_}
+            taps=${taps%%_*}
             run "smoke_$name" "$BUILD/smoke_$taps/bench" +case=$path
         done
         ;;
