@@ -3,20 +3,20 @@ dsic,bench_commit_floor_dbfs,-36
 dsic,bench_retrain_cycles,66580
 dsic,bench_rx_latency_cycles,3
 dsic,bench_sample_cycles,10
-dsic,cell_area_um2,8576.83
+dsic,cell_area_um2,8569.47
 dsic,core_area_um2,27762
 dsic,die_area_um2,28501.2
-dsic,excepted_endpoints,4704
+dsic,excepted_endpoints,4720
 dsic,exceptions,16
-dsic,hold_slack_ns,0.009153
+dsic,hold_slack_ns,0.00995
 dsic,max_delays_ns,0.833
 dsic,period_ns,0.833
-dsic,power_mw,58.6509
-dsic,setup_slack_ns,0.019945
-dsic,synth_cells,49668
+dsic,power_mw,58.6098
+dsic,setup_slack_ns,0.021738
+dsic,synth_cells,50144
 dsic,throughput_msps,106.25
-dsic,timed_endpoints,56885
-dsic,wire_length_um,483950
+dsic,timed_endpoints,56909
+dsic,wire_length_um,476153
 dsic_eco1,bench_commit_floor_dbfs,-36
 dsic_eco1,bench_retrain_cycles,66580
 dsic_eco1,bench_rx_latency_cycles,3
