@@ -247,7 +247,9 @@ A retrain is armed by a write of RETRAIN.ARM and starts at the next accepted
 transmit sample m0 with tx_train high, while CTRL.ENABLE is 1. The window
 holds the references x[m0 + n] and the received samples y(m0 + D + n) for
 n = 0 to 255, paired by number. The capture starts when the marked reference
-leaves the delay memory (estimate e0 = m0 + D). The capture memory holds, per
+leaves the delay memory (estimate e0 = m0 + D). Only the mark read by
+estimate e0 counts. A mark that an abandoned retrain left in the delay
+memory, read by an earlier estimate, starts nothing. The capture memory holds, per
 window sample, the raw basis psi1, psi3 and psi5 and the received sample.
 
 The retrain fails with cause CAPTURE when a transmit sample m0 to m0 + 255,
