@@ -1165,3 +1165,101 @@ scan_out are those of release 3.0, and the ports, clocks and test levels
 of section 6.3 stay. The 42 spare flops are on no chain. The flop order
 within each chain is new and must be traced from revision 4's hand-off
 netlist.
+
+13 Release 4.1
+==============
+
+Release 4.1 is revision 4 with three faults mended that showed at the
+ports, laid out anew by the same flow, floorplan and constraints. The
+layout figures are those of sign-off run SO16's final DEF and netlist, and
+the timing models those of run V06. Outline, supply pins, M7 track rule,
+straps, clock periods, modes and budgets are those of release 4.0
+(section 12).
+
+13.1 Behaviour at the ports
+---------------------------
+
+The three changes are seen only in the cases below. Everything else at the
+ports is release 4.0's, cycle for cycle, on the locked testbench.
+
+==================================  ================================================
+Case                                Release 4.1
+==================================  ================================================
+A mark of an abandoned retrain      Ignored. Only the mark read by estimate e0 =
+left in the delay memory            m0 + D starts the capture, so the retrain commits
+                                    at ec of its own m0 (*dsic Specification*,
+                                    section 4.1)
+STATUS or RETRAIN read in the       BUSY still reads 1. BUSY, ARMED and FAIL_CAUSE
+cycle after the commit or failure   change at the edge that sets DONE or FAIL, one
+edge                                clk_core cycle after they change inside the
+                                    retrain controller (*dsic Interface*, section 3.1)
+ENABLE set again within about 30    The LMS update pipeline is cleared with the tap
+cycles of a disable at T = 33 to    line, so its alignment assertion holds; the data
+36                                  were the same before
+==================================  ================================================
+
+A driver that polls RETRAIN.BUSY and then reads DONE and FAIL from STATUS
+sees a finished retrain as committed or failed in the same read.
+
+13.2 Pins and scan chains
+-------------------------
+
+Every port keeps its edge, its layer and its stretch along the edge
+(section 12.4), but the pin placer orders the pins within each stretch
+from the netlist, so 106 of the 181 signal pins lie elsewhere along their
+stretch than in release 4.0: 86 on the north edge (register port and scan),
+11 on the west edge (rx_data), 7 on the east edge (can_data), and clk_core
+and rst_core_n on the south edge, whose centres are now at x = 60.540 um
+and 62.652 um. The positions were compared with the pin stage of release
+4.0 rebuilt from commit 2252600. The top must read every pin from release
+4.1's abstract.
+
+The chains are stitched again from release 4.1's placement. The register
+file's four new flops join the clk_core chains, so four chains grow by one
+flop and their polarity at scan_out changes. The table gives the chains as
+the scan check traced them in SO16's final netlist.
+
+=====  ========  ======  ===========  ==================
+Chain  Clock     Flops   Inversions   Bit at scan_out
+=====  ========  ======  ===========  ==================
+0      clk_core  1,277   1,291        inverted
+1      clk_core  1,278   1,306        not inverted
+2      clk_core  1,278   1,298        not inverted
+3      clk_core  1,278   1,336        not inverted
+4      clk_core  1,278   1,320        not inverted
+5      clk_core  1,278   1,314        not inverted
+6      clk_core  1,278   1,366        not inverted
+7      clk_reg   84      86           not inverted
+=====  ========  ======  ===========  ==================
+
+A tester program of release 4.0 must take the new lengths and polarities,
+and the flop order from release 4.1's hand-off netlist.
+
+13.3 Clocks and timing models
+-----------------------------
+
+The clock trees are built anew. The table gives sign-off's mean arrival
+at the registers, to which the top balances clk_core and clk_reg.
+
+=============================  ==================  ==================
+Figure                         Release 4.0 (SO14)  Release 4.1 (SO16)
+=============================  ==================  ==================
+clk_core mean arrival, SS      232.4 ps            233.6 ps
+clk_reg mean arrival, SS       232.8 ps            239.8 ps
+clk_core mean arrival, FF      135.9 ps            135.6 ps
+clk_reg mean arrival, FF       131.7 ps            135.1 ps
+Port registers from the mean   9.5 ps              8.6 ps (clk_core 6.4 ps,
+                                                   limit 41.6)
+Clock skew                     37.8 ps             50.4 ps
+Setup slack, func, SS          +19.9 ps            +21.7 ps
+Hold slack, every mode, FF     +9.2 ps             +10.0 ps
+=============================  ==================  ==================
+
+The views of run V06 differ from sign-off at the ports by up to 56.3 ps
+(rx_data hold at SS), against 44.9 ps in V05, with the Liberty's longest
+clock tree path as the reference, which lies 14.5 ps after sign-off's mean
+at SS and at FF. A top that times the block by its models must keep, over
+what they give, 57 ps of hold margin at the tx_* and rx_* inputs at SS and
+35 ps at FF, and apply its own late derate to the can_* outputs' arcs or
+keep 51 ps of margin on them at SS and 31 ps at FF. The project's Liberty
+check fails on this at 56.3 ps against its tolerance of 41.65 ps.
