@@ -64,6 +64,23 @@ def leakage(xs, r, delay, taps, cubic):
 # ---------------------------------------------------------------------------
 
 
+def write_streams(path, config, lines, expected):
+    with open(os.path.join(path, "config.hex"), "w") as out:
+        for addr, data in config:
+            out.write("%02x%08x\n" % (addr, data & 0xFFFFFFFF))
+    with open(os.path.join(path, "cycles.hex"), "w") as out:
+        for cycle, line in enumerate(lines):
+            tx_valid, tx_train, tx_data, rx_valid, rx_data = line
+            can = expected.get(cycle)
+            word = tx_valid << 83 | tx_train << 82 | tx_data << 58 | rx_valid << 57 | rx_data << 29
+            if can is not None:
+                word |= 1 << 28 | can
+            if word:
+                out.write("@%x %021x\n" % (cycle, word))
+    with open(os.path.join(path, "length.hex"), "w") as out:
+        out.write("%08x\n" % len(lines))
+
+
 def make_case(name, taps, seed, samples, delay, lag, lms_en, step, amplitude,
               jitter=0, tx_drop=(), rx_drop=(), disabled=False, second=None, train=None):
     """lag is the received sample's offset from its transmit sample, in cycles
@@ -184,20 +201,7 @@ def make_case(name, taps, seed, samples, delay, lag, lms_en, step, amplitude,
     model.flush()
     path = os.path.join(OUT, "t%d_%s" % (taps, name))
     os.makedirs(path, exist_ok=True)
-    with open(os.path.join(path, "config.hex"), "w") as out:
-        for addr, data in config:
-            out.write("%02x%08x\n" % (addr, data & 0xFFFFFFFF))
-    with open(os.path.join(path, "cycles.hex"), "w") as out:
-        for cycle, line in enumerate(lines):
-            tx_valid, tx_train, tx_data, rx_valid, rx_data = line
-            can = expected.get(cycle)
-            word = tx_valid << 83 | tx_train << 82 | tx_data << 58 | rx_valid << 57 | rx_data << 29
-            if can is not None:
-                word |= 1 << 28 | can
-            if word:
-                out.write("@%x %021x\n" % (cycle, word))
-    with open(os.path.join(path, "length.hex"), "w") as out:
-        out.write("%08x\n" % len(lines))
+    write_streams(path, config, lines, expected)
     with open(os.path.join(path, "writes.hex"), "w") as out:
         for cycle, addr, data in writes:
             out.write("%08x%02x%08x\n" % (cycle, addr, data))
@@ -354,20 +358,7 @@ def make_timed_case(name, taps, seed, delay, lag, lms_en, step, amplitude, runs,
     if period_ps is not None:
         with open(os.path.join(path, "clock.hex"), "w") as out:
             out.write("%08x\n" % period_ps)
-    with open(os.path.join(path, "config.hex"), "w") as out:
-        for addr, data in config:
-            out.write("%02x%08x\n" % (addr, data & 0xFFFFFFFF))
-    with open(os.path.join(path, "cycles.hex"), "w") as out:
-        for cycle, line in enumerate(lines):
-            tx_valid, tx_train, tx_data, rx_valid, rx_data = line
-            can = expected.get(cycle)
-            word = tx_valid << 83 | tx_train << 82 | tx_data << 58 | rx_valid << 57 | rx_data << 29
-            if can is not None:
-                word |= 1 << 28 | can
-            if word:
-                out.write("@%x %021x\n" % (cycle, word))
-    with open(os.path.join(path, "length.hex"), "w") as out:
-        out.write("%08x\n" % len(lines))
+    write_streams(path, config, lines, expected)
     with open(os.path.join(path, "writes.hex"), "w") as out:
         for cycle, addr, data, earliest, latest in writes:
             out.write("%08x%08x%08x%02x%08x\n" % (earliest, latest, cycle, addr, data))
