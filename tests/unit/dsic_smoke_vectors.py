@@ -64,6 +64,20 @@ def leakage(xs, r, delay, taps, cubic):
 # ---------------------------------------------------------------------------
 
 
+def start_model(taps, seed, delay, step):
+    rng = random.Random(seed)
+    model = dm.Dsic(taps)
+    config = []
+
+    def write(addr, data):
+        config.append((addr, data))
+        model.write(addr, data)
+
+    write(dm.DELAY, delay)
+    write(dm.STEP, step[0] | step[1] << 8 | step[2] << 16)
+    return rng, model, config, write
+
+
 def write_streams(path, config, lines, expected):
     with open(os.path.join(path, "config.hex"), "w") as out:
         for addr, data in config:
@@ -90,17 +104,8 @@ def make_case(name, taps, seed, samples, delay, lag, lms_en, step, amplitude,
     again in a quiet gap. train = m0 arms a retrain before the streams and
     marks transmit sample m0; the bench then plays the training path's part
     at its boundary from commit.hex and solution.hex."""
-    rng = random.Random(seed)
-    model = dm.Dsic(taps)
+    rng, model, config, write = start_model(taps, seed, delay, step)
     period = model.period
-    config = []
-
-    def write(addr, data):
-        config.append((addr, data))
-        model.write(addr, data)
-
-    write(dm.DELAY, delay)
-    write(dm.STEP, step[0] | step[1] << 8 | step[2] << 16)
     if not disabled:
         write(dm.CTRL, 1 | lms_en << 1)
     if train is not None:
@@ -257,17 +262,8 @@ def make_timed_case(name, taps, seed, delay, lag, lms_en, step, amplitude, runs,
     transmit sample ec - 3 (event "outcome") of the single retrain. start is
     the cycle of the first transmit pulse, and prefix goes before the folder
     name."""
-    rng = random.Random(seed)
-    model = dm.Dsic(taps)
+    rng, model, config, write = start_model(taps, seed, delay, step)
     period = model.period
-    config = []
-
-    def write(addr, data):
-        config.append((addr, data))
-        model.write(addr, data)
-
-    write(dm.DELAY, delay)
-    write(dm.STEP, step[0] | step[1] << 8 | step[2] << 16)
     write(dm.CTRL, 1 | lms_en << 1)
     if runs[0].get("arm"):
         write(dm.RETRAIN, 1)
