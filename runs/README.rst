@@ -46,6 +46,9 @@ SO13    a140f64   release 3.0  +20.9     0.0       +9.7      0         0      8,
 SO14    125a9e4   revision 4   +19.9     0.0       +9.2      0         0      8,577
 T02     3463845   timing 941   +127.9    0.0       +9.2      n/a       n/a    8,577
 SO15    3463845   release 4.0  +19.9     0.0       +9.2      0         0      8,577
+SO16    739f498   release 4.1  +21.7     0.0       +10.0     0         0      8,569
+T03     739f498   timing 941   +129.7    0.0       +10.0     n/a       n/a    8,569
+SO17    dda8450   release 4.1  +21.7     0.0       +10.0     0         0      8,569
 ======  ========  ===========  ========  ========  ========  ========  =====  ==========
 
 Notes on the columns: PL01's overflow is the routability estimate of the
@@ -71,8 +74,10 @@ sign-off's slack and clocks checks alone, and SO13 release 3.0's release
 run on SO12's build. SO14 is revision 4's run of record from a clean
 checkout, T02 SO14's block timed at 941 ps by sign-off's slack and clocks
 checks alone, and SO15 release 4.0's release run on SO14's build.
-runs/signoff.csv holds the figures of SO14 (dsic), which replaced those of
-SO12, SO10 and SO06 before them, and of SO08 (dsic_eco1), written by sign-off's
+SO16 is release 4.1's run of record from a clean checkout, T03 its block
+timed at 941 ps, and SO17 release 4.1's release run on SO16's build.
+runs/signoff.csv holds the figures of SO16 (dsic), which replaced those of
+SO14, SO12, SO10 and SO06 before them, and of SO08 (dsic_eco1), written by sign-off's
 --record.
 
 2 Records
@@ -117,4 +122,8 @@ V05     v05_handoff_views_4_0.rst         hand-off views of release 4.0, Liberty
 T02     t02_timing_941.rst                release 4.0's block meets 941 ps, +127.9 ps
 SO15    release_4_0.rst                   release 4.0, SIGNOFF PASS with --release
 P05     p05_ir_offsets_4_0.rst            revision 4's drop at moved M8 straps, at most 1.17%
+SO16    so16_release_4_1.rst              release 4.1, three port faults mended, SIGNOFF PASS
+V06     v06_handoff_views_4_1.rst         hand-off views of release 4.1, Liberty check fails
+T03     t03_timing_941.rst                release 4.1's block meets 941 ps, +129.7 ps
+SO17    release_4_1.rst                   release 4.1, SIGNOFF PASS with --release
 ======  ================================  ==============================================
