@@ -21,7 +21,10 @@ Revision 4 (run SO14, commit 125a9e4) gates its clocks by use and carries
 spare cells. It keeps every rule of this document; its outline, its spare
 cells and its memory clock gates are given in sections 1.1, 7.1 and 9.4,
 and the other figures below remain those of revision 3 where they are not
-marked as revision 4's.
+marked as revision 4's. Release 4.1 (run SO16, commit 739f498) is laid out
+by the same scripts from its own netlist in the same outline. Its clock
+figures are given in section 9.4, and every spare kind lies within
+28.18 um, where sections 1.1 and 7.1 give SO14's figures.
 
 Revision 3 is release 2.0's RTL synthesized for a clk_core period of 833
 ps. Its netlist has 53,761 synthesized cells against release 2.0's 52,895,
@@ -751,11 +754,12 @@ less than 20 ps (``memory_clock_lead``) ahead of them is fed one level
 higher at a time. The capture and Gram memories stay on the training gate's
 tree, whose output is the highest point that their gates can be fed from:
 with revision 4's netlist at its own outline their gates are fed from that
-output, and the memories are still clocked 15 to 20 ps after their writers
-at SS in run SO14, so their inputs take 655 of the 660 hold buffers on
-memory inputs, against 256 on all memory inputs in release 3.0. The banks
-and the delay memory are clocked 39 to 49 ps ahead of their writers and
-take 5.
+output. In run SO16 (release 4.1) the capture and Gram memories are clocked
+27 to 33 ps ahead of the mean of their writers at SS, and their inputs take
+367 hold buffers (capture 225, Gram 52, 46 and 44). On release 4.0's
+netlist in run SO14 the same tree clocked them 15 to 20 ps after their
+writers, and they took 655. The banks and the delay memory are clocked 48
+to 58 ps ahead of their writers in SO16 and take no hold buffer.
 
 The register groups' gates in the tap line, the basis generator, the LMS
 update, the receive path, the register file and the reference alignment
@@ -764,8 +768,8 @@ builds the tree below each. It leaves a gate of up to about 36 registers
 without buffers, and those gates drive their registers directly with at
 most 42 ps of slew at SS, within sign-off's 60 ps at TT. Every enable is
 timed as a gating check, with no exception or disabled arc, and ``make
-clock_report`` lists the setup and hold slack of each: in SO14 the worst
-is +34.7 ps of setup at SS, at a receive queue gate, and +62.4 ps of hold
+clock_report`` lists the setup and hold slack of each: in SO16 the worst
+is +34.5 ps of setup at SS, at a receive queue gate, and +70.2 ps of hold
 at FF.
 
 10 Flow stages
