@@ -68,6 +68,12 @@ The die, the pins and the supply pins are those of release 4.0.
 3 Not checked
 =============
 
+``make check-selftest`` on SO16's build passes 56 of its 57 cases. The
+miss is the Liberty check's case on the build, which expects a pass::
+
+    selftest: WRONG  view_liberty on build: expected PASS, exit 1: CHECK view_liberty FAIL 4 0
+    selftest: 56 passed, 1 failed
+
 The views were not read by a top-level design. The cause of the input
 hold difference was not separated, and the check's stand-in latency was
 not changed after the failure.
