@@ -1192,14 +1192,16 @@ left in the delay memory            m0 + D starts the capture, so the retrain co
 STATUS or RETRAIN read in the       BUSY still reads 1. BUSY, ARMED and FAIL_CAUSE
 cycle after the commit or failure   change at the edge that sets DONE or FAIL, one
 edge                                clk_core cycle after they change inside the
-                                    retrain controller (*dsic Interface*, section 3.1)
+                                    retrain controller (*dsic Interface*, section
+                                    3.1). At a retrain start they too reach STATUS
+                                    one cycle later than in release 4.0
 ENABLE set again within about 30    The LMS update pipeline is cleared with the tap
 cycles of a disable at T = 33 to    line, so its alignment assertion holds; the data
 36                                  were the same before
 ==================================  ================================================
 
-A driver that polls RETRAIN.BUSY and then reads DONE and FAIL from STATUS
-sees a finished retrain as committed or failed in the same read.
+A driver that polls STATUS until BUSY is 0 finds DONE or FAIL set in that
+same word, unless it abandoned the retrain by clearing CTRL.ENABLE.
 
 13.2 Pins and scan chains
 -------------------------
