@@ -61,7 +61,7 @@ Closed in release 4.1:
 - The LMS update's alignment assertion no longer stops simulation at T = 33 to 36 when ENABLE is set again about 30 cycles after a disable: the 0 to 1 write now clears the update pipeline's valid bits with the tap line's. Unit run t36_lms_restart fails on release 4.0 and passes. The assertion is unchanged.
 - The specification and the interface now state seven rules that a reader of the ports could not find: the LMS updates that a disable cancels, estimates in flight at a disable or an enable, u_k(e - 6) after a dropped transmit pulse, FAIL_CAUSE cleared at the next start, ARMED kept by a write of ENABLE = 0 while disabled, bits outside the fields, and the cycle table at T = 32, which now gives the 65,761 cycles that the design takes.
 - The block was laid out anew by release 4.0's flow, floorplan and constraints and signed off (SO16). The memory inputs take 367 hold buffers (660 in release 4.0), and 314 endpoints lie within 50 ps of failing (417).
-- CI runs release 4.1: a clean clone with an empty HOME passed `.ci/run` at commit dda8450 in 21 min 30 s, beside the release run and the 941 ps timing run. Later commits change documents, run records and the unit benches' generator, which CI does not run.
+- CI runs release 4.1: a clean clone with an empty HOME passed `.ci/run` at commit 637fadf in 11 min 32 s with the machine otherwise idle, and at dda8450 in 21 min 30 s beside the release run. Later commits change documents only.
 
 Open (weaknesses that stay with release 4.1):
 
