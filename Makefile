@@ -121,9 +121,13 @@ eq: $(EQ_DIR)/proved.sha
 # ---------------------------------------------------------------------------
 # Sign-off runs
 # ---------------------------------------------------------------------------
-.PHONY: bench early
+.PHONY: bench early extra_runs
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/bench
+
+# The bench on the project's cases beyond the twelve runs of design.json
+extra_runs:
+	BUILD=$(BUILD)/extra_runs tests/extra_runs.sh
 
 early: legalize
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/early
@@ -147,7 +151,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 # Continuous integration
 # ---------------------------------------------------------------------------
 # Every step runs, and each failure is listed at the end.
-CI_STEPS := bench legalize eq early floorplan_check
+CI_STEPS := bench extra_runs legalize eq early floorplan_check
 
 .PHONY: ci
 ci:

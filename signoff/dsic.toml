@@ -106,6 +106,17 @@ needs = ["tests/cases/fullscale/stimulus", "tests/cases/fullscale/expected",
          "tests/cases/singular/stimulus", "tests/cases/singular/expected"]
 
 # ---------------------------------------------------------------------------
+# Faults caught by the extra runs
+# ---------------------------------------------------------------------------
+# The rounding run of tests/extra_runs.sh (make extra_runs) retrains on a
+# window with decorrelation sums of each word kind half a step plus one
+# above an even quotient, and reads every coefficient after the commit.
+[[fault]]
+patch   = "tests/faults/decor_round_rest_bit0.patch"
+command = "make extra_runs"
+says    = "FAIL rounding"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 [[mode]]

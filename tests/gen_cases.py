@@ -963,6 +963,149 @@ def narrowband(rng, count, delay):
     return xs, ys
 
 
+# Decorrelation sums are rounded by 2^13. The corner is a sum 2^12 + 1 above
+# a multiple of 2^14: half a step plus one above an even quotient, which
+# must round up to the odd one. A tie test that misses the last bit of the
+# rest takes it as a tie and rounds it down to the even one.
+CORNER_STEP = 1 << 14
+CORNER_REST = (1 << 12) + 1
+DECOR_WORDS = ("phi3 I", "phi3 Q", "phi5 I", "phi5 Q")
+
+
+def decorrelation_sums(psi, t):
+    """The sums that the decorrelation rounds for one sample: phi3 I and Q, phi5 I and Q."""
+    psi1, psi3, _ = psi
+    t21, t31, t32 = t
+    a = fx.cmul(t21, psi1)
+    b = fx.cadd(fx.cmul(t31, psi1), fx.cmul(t32, psi3))
+    return (a[0], a[1], b[0], b[1])
+
+
+def corner_words(psi, t):
+    """Word kinds of one sample whose sum is at the corner and whose word one lower is another value."""
+    phi = fx.decorrelate(psi, t)
+    kinds = []
+    for kind, v in enumerate(decorrelation_sums(psi, t)):
+        base = psi[1 + kind // 2][kind % 2]
+        word = phi[1 + kind // 2][kind % 2]
+        if v % CORNER_STEP == CORNER_REST and fx.sat(base + fx.rhte(v, 13) - 1, 12) != word:
+            kinds.append(kind)
+    return kinds
+
+
+def window_transform(window):
+    """The 3x3 transform of a transmit window, dropping off."""
+    return fx.transform(fx.order_covariance([fx.raw_basis(x) for x in window]))[0]
+
+
+def modular_solutions(a, b):
+    """Solutions z of a z = b modulo 2^14 as (first, spacing), or None."""
+    a %= CORNER_STEP
+    b %= CORNER_STEP
+    if a == 0:
+        return (0, 1) if b == 0 else None
+    shift = (a & -a).bit_length() - 1
+    if b % (1 << shift):
+        return None
+    spacing = CORNER_STEP >> shift
+    return (b >> shift) * pow(a >> shift, -1, spacing) % spacing, spacing
+
+
+def nearest_solution(solutions, x):
+    """The 12-bit solution nearest to x, or None."""
+    first, spacing = solutions
+    below = first + (x - first) // spacing * spacing
+    found = [z for z in (below, below + spacing) if -2048 <= z <= 2047]
+    return min(found, key=lambda z: abs(z - x)) if found else None
+
+
+CORNER_REACH = 96
+CORNER_OFFSETS = sorted(((a, b) for a in range(-CORNER_REACH, CORNER_REACH + 1)
+                         for b in range(-CORNER_REACH, CORNER_REACH + 1)),
+                        key=lambda d: (d[0] * d[0] + d[1] * d[1], d))
+
+
+def corner_sample(x, t, kind):
+    """The transmit sample nearest to x whose word kind is at the corner under t, or None.
+
+    phi3 is linear in x, so one part is solved modulo 2^14 for each value
+    of the other within 64 of x. phi5 takes psi3 too, so the samples within
+    CORNER_REACH of x in each part are tried in order of distance.
+    """
+    found = []
+    if kind < 2:
+        tr, ti = t[0]
+        for d in range(-64, 65):
+            # I: tr xr - ti xi; Q: tr xi + ti xr
+            other = x[1 - kind] + d
+            if not -2048 <= other <= 2047:
+                continue
+            solutions = modular_solutions(tr, CORNER_REST + (ti * other if kind == 0 else -ti * other))
+            if solutions is None:
+                continue
+            part = nearest_solution(solutions, x[kind])
+            if part is None:
+                continue
+            y = (part, other) if kind == 0 else (other, part)
+            if kind in corner_words(fx.raw_basis(y), t):
+                found.append(y)
+    else:
+        for da, db in CORNER_OFFSETS:
+            y = (x[0] + da, x[1] + db)
+            if -2048 <= min(y) and max(y) <= 2047 and kind in corner_words(fx.raw_basis(y), t):
+                found.append(y)
+                break
+    if not found:
+        return None
+    return min(found, key=lambda y: (y[0] - x[0]) ** 2 + (y[1] - x[1]) ** 2)
+
+
+def corner_window(level, m0, count, first_seed, places=(40, 100, 160, 220)):
+    """Transmit stream at level whose window holds a word of each kind at the decorrelation corner.
+
+    Window samples places[kind] are moved to the nearest samples that put
+    word kind at the corner under the window's transform, and the transform
+    is solved again until it no longer changes. Returns the seed, the
+    stream, the transform and the moves.
+    """
+    for seed in range(first_seed, first_seed + 100):
+        xs = transmit(random.Random(seed), count, level)
+        window = xs[m0:m0 + WINDOW]
+        drawn = list(window)
+        t = window_transform(window)
+        for _ in range(8):
+            moved = [corner_sample(drawn[j], t, kind) for kind, j in enumerate(places)]
+            if None in moved:
+                break
+            for j, y in zip(places, moved):
+                window[j] = y
+            solved = window_transform(window)
+            if solved == t:
+                xs[m0:m0 + WINDOW] = window
+                return seed, xs, t, [(j, drawn[j], window[j]) for j in places]
+            t = solved
+    raise ValueError(f"no window with every decorrelation word kind at the corner from seed {first_seed}")
+
+
+def lowered_coefficients(result, taps):
+    """Coefficients of a solved window with every decorrelation word at the corner taken one lower."""
+    if result["drop"]:
+        raise ValueError("lowered_coefficients: dropping on is not handled")
+    phi = []
+    for psi in result["psi"]:
+        words = [list(part) for part in fx.decorrelate(psi, result["t"])]
+        sums = decorrelation_sums(psi, result["t"])
+        for kind in corner_words(psi, result["t"]):
+            base = psi[1 + kind // 2][kind % 2]
+            words[1 + kind // 2][kind % 2] = fx.sat(base + fx.rhte(sums[kind], 13) - 1, 12)
+        phi.append(tuple(tuple(part) for part in words))
+    g, c = fx.gram(phi, result["y"], taps, result["dload"])
+    factor, fail = fx.cholesky(g)
+    if fail is not None:
+        return None
+    return fx.substitution(factor, c)[1]
+
+
 def case_capture():
     c = Case("capture", "a window with a dropped sample at D = 6, then a retrain at D = 3 on full-scale leakage")
     rng = random.Random(18)
@@ -2087,17 +2230,104 @@ def order_registers(c):
     c.qread(ORDERS)
 
 
+def case_rounding():
+    """A retrain on a window with a decorrelation word of each kind at the rounding corner.
+
+    The window's transform is solved as usual, and the generator requires
+    that the corner words taken one lower give other coefficients. Every
+    coefficient is read back whole after the commit, and the outputs after
+    it are compared.
+    """
+    c = Case("rounding", "a retrain at D = 5 on a window with decorrelation sums at the rounding corner")
+    delay = 5
+    m0 = 40
+    ec = m0 + delay + WINDOW + WAIT
+    count = ec + 60
+    seed, xs, t, moves = corner_window(-12, m0, count, 940)
+    ys = Channel(21, delay).receive(xs)
+    c.notes.append(f"corner window: seed {seed}, transform {t}, window samples moved "
+                   + ", ".join(f"{j} {a} to {b}" for j, a, b in moves))
+    c.qread(INFO)
+    c.qwrite(DELAY, delay)
+    c.qwrite(STEP, step_word(9, 7, 5))
+    c.qwrite(DLOAD, 4096)
+    c.qwrite(RETRAIN, 1)
+    c.qwrite(CTRL, ENABLE)
+    start = c.t + 100
+    tx_at = lambda m: start + S * m
+    end = c.stream(xs, ys, start, lead=1, phase=2, train={m0: 1})
+    c.read(tx_at(m0 + 100), STATUS)
+    c.read(tx_at(ec + 10), RETRAIN_CYCLES)
+    status = c.read(tx_at(ec + 20), STATUS)
+    outcome_check(c, status, "commit")
+    for i, addr in enumerate((T21, T31, T32)):
+        c.read(tx_at(ec + 30 + 5 * i), addr)
+    c.t = end + 100
+    for k in range(N_COEF):
+        c.t = c.coef_readback(c.t, k)
+    window = [fx.raw_basis(x) for x in xs[m0:m0 + WINDOW]]
+
+    def corner_check():
+        result = c.model.solver
+        if result["t"] != t or result["psi"] != window:
+            raise ValueError(f"{c.name}: the last solve is not that of the corner window")
+        kinds = sorted({kind for psi in window for kind in corner_words(psi, t)})
+        if kinds != [0, 1, 2, 3]:
+            raise ValueError(f"{c.name}: the window holds corner words of kinds {kinds} only")
+        lowered = lowered_coefficients(result, TAPS)
+        changed = [k for k in range(N_COEF) if lowered is None or lowered[k] != result["w"][k]]
+        if not changed:
+            raise ValueError(f"{c.name}: the corner words one lower give the same coefficients")
+        words = sum(len(corner_words(psi, t)) for psi in window)
+        c.notes.append(f"corner window: {words} words at the corner; one lower, they change "
+                       f"{len(changed)} of {N_COEF} coefficients")
+
+    c.checks.append(corner_check)
+    c.end(c.t + 200)
+    return c
+
+
 CASES = [case_workload, case_leads, case_overrun, case_fullscale, case_singular,
          case_capture, case_readback, case_resets, case_registers, case_lostmark,
          case_crossing, case_shadow]
 
+# Runs of the same bench beyond the twelve of design.json, made by
+# tests/extra_runs.sh
+EXTRA_CASES = [case_rounding]
+
+
+def corner_counts(case):
+    """Decorrelation words at the rounding corner, and t21, of each window that the case's model solves."""
+    counts = []
+    solve = dm.Dsic._solve
+
+    def counted(model, rt):
+        solve(model, rt)
+        result = rt.result
+        if result["phi"] is not None:
+            counts.append((sum(len(corner_words(psi, result["t"])) for psi in result["psi"]), result["t"][0]))
+
+    dm.Dsic._solve = counted
+    try:
+        case.evaluate()
+    finally:
+        dm.Dsic._solve = solve
+    return counts
+
 
 def main(argv):
-    names = argv[1:]
+    """Write the named cases, or all; with --corners, count their corner words and write nothing."""
+    names = [a for a in argv[1:] if a != "--corners"]
     out_root = os.path.join(ROOT, "tests", "cases")
-    for make in CASES:
+    for make in CASES + EXTRA_CASES:
         case = make()
         if names and case.name not in names:
+            continue
+        if "--corners" in argv:
+            counts = corner_counts(case)
+            print(f"{case.name}: {len(counts)} windows decorrelated; words at the rounding corner and t21 of each:")
+            for words, t21 in counts:
+                print(f"  {words} words, t21 {t21}")
             continue
         outputs = case.build(os.path.join(out_root, case.name))
         print(f"{case.name}: {len(case.events)} events, {len(outputs)} outputs, end {case.end_cycle}")

@@ -86,10 +86,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutants checks, synthesis and the layout flow through global placement and legalization (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan target check. Other targets:
+It runs sign-off's lock, design, bench, coverage and mutants checks, the bench on the project's cases beyond design.json's twelve runs (`make extra_runs`), synthesis and the layout flow through global placement and legalization (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan target check. Other targets:
 
 | Target | Result |
 |---|---|
+| `make extra_runs` | the bench on the project's cases beyond the twelve runs of design.json (tests/extra_runs.sh; tests, section 8), build/dsic/extra_runs/ |
 | `make synth` | synthesized netlist, build/dsic/synth/dsic.v |
 | `make legalize` | placed block with stitched scan chains, build/dsic/pnr/10_placed.def |
 | `make final` | clock trees, routing, fill, ECO and GDS, build/dsic/final/ |
