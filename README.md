@@ -63,6 +63,10 @@ Closed in release 4.1:
 - The block was laid out anew by release 4.0's flow, floorplan and constraints and signed off (SO16). The memory inputs take 367 hold buffers (660 in release 4.0), and 314 endpoints lie within 50 ps of failing (417).
 - CI runs release 4.1: a clean clone with an empty HOME passed `.ci/run` at commit 637fadf in 11 min 32 s with the machine otherwise idle, and at dda8450 in 21 min 30 s beside the release run. Later commits change documents only.
 
+Closed after release 4.1, in tests only (commit d16b106; no input of the RTL, the layout or sign-off's bench changed, so release 4.1's build and figures stand):
+
+- A Gram engine whose decorrelation rounding takes a sum half a step plus one above an even quotient for a tie, and rounds it down, passed every CI step: the twelve runs of design.json decorrelate 23 windows and put no sum at that corner (`python3 tests/gen_cases.py --corners`). The rounding run, a further case of the same bench run by `make extra_runs` in CI, retrains on a window with one such sum in each decorrelated word and reads every coefficient; with the fault planted (tests/faults/decor_round_rest_bit0.patch) it fails from its first outputs after the commit, and sign-off's faults check plants it (tests, section 8). At d16b106 a clean clone with an empty HOME passed `.ci/run` in 5 min 44 s with the machine otherwise idle (the rounding run passes with 6,761 outputs and 127 reads compared), and `signoff run signoff/dsic.toml --only faults` in a clean clone caught 11 of 11 faults.
+
 Open (weaknesses that stay with release 4.1):
 
 - The reference model applies the LMS update of an estimate whose transmit sample e - 3 was sampled S cycles before a disable served at the edge of the next transmit pulse, which specification 3.7 cancels and the block cancels. The unit run miss_t36_disable_edge shows it and stays in as a listed miss; the model was not changed.
@@ -70,6 +74,7 @@ Open (weaknesses that stay with release 4.1):
 - The SLVT share is 27.74%, 0.26 points below the specification's limit of 28%, as the flow's timing repair left it; it was not steered.
 - The Liberty views differ from sign-off by up to 56.3 ps at a port (rx_data hold at SS) against the check's 41.65 ps, so the Liberty view check fails (run V06). The check's stand-in for the mean clock arrival, the Liberty's longest tree path, lies 14.5 ps after sign-off's mean at SS and FF, with the clock skew at 50.4 ps (37.8 ps in release 4.0). The models carry the 5% derate on their input constraints but not on their clock-to-output arcs (run V05); the cause of the rest of the input hold difference was not separated. The integration notes give the margins the top must keep (section 13). For the same reason the self-test of the own checks (`make check-selftest` on SO16's build) passes 56 of its 57 cases and misses the Liberty check's expected pass on the build; the other checks' cases pass.
 - The setup margin at 833 ps is 21.7 ps, with 314 endpoints within 50 ps.
+- The rounding run is outside design.json's locked twelve runs, so sign-off's bench, coverage, mutants and gate-level checks do not run it; it runs at RTL in CI and in sign-off's faults check. Its window was built for phi3 and phi5 sums at one corner of the rounding; other corners of the decorrelation rounding (saturation of the rounded sum, exact ties of each parity) were not aimed at by it.
 - Removing the reset term from the LMS decision gate passes every run: its register update_on is used only while u_valid is set, which the reset clears, so the fault is not visible at the ports (read from the RTL, not proved).
 - Register groups without a reset take their inputs while a reset holds their gate open; each is reloaded before it is read, which the runs show but no proof covers.
 - The gating checks were read from the flow's timing; sign-off checks every gate, but its report gives the worst path of each check, not each gate.
